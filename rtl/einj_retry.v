@@ -365,6 +365,7 @@ reg  [2:0]   pending_crc_count_q;
 reg  [3:0]   pending_crc_unknown_q;
 reg  [63:0]  pending_crc_sequence_q;
 reg  [39:0]  pending_crc_number_q;
+integer      pending_slot;
 reg  [3:0]   pending_crc_number_valid_q;
 
 wire         first_drop;
@@ -395,10 +396,18 @@ always @(posedge clock) begin
             if (pending_crc_count_q == 3'd4) begin
                 pending_crc_unknown_q <= pending_crc_unknown_q + {3'd0, ~&pending_crc_unknown_q};
             end else begin
-                pending_crc_count_q                                   <= pending_crc_count_q + 3'd1;
-                pending_crc_sequence_q[16*pending_crc_count_q[1:0] +: 16] <= alert_crc_sequence;
-                pending_crc_number_q[10*pending_crc_count_q[1:0] +: 10]   <= lookup_number;
-                pending_crc_number_valid_q[pending_crc_count_q[1:0]]      <= lookup_found;
+                pending_crc_count_q                                  <= pending_crc_count_q + 3'd1;
+                pending_crc_number_valid_q[pending_crc_count_q[1:0]] <= lookup_found;
+
+                // Multi-bit writes at a computed index are unrolled here and in the
+                // history reader. Yosys writes them out as a part-select with a
+                // negative base, which Verilator reads as zero.
+                for (pending_slot = 0; pending_slot < 4; pending_slot = pending_slot + 1) begin
+                    if (pending_crc_count_q[1:0] == pending_slot[1:0]) begin
+                        pending_crc_sequence_q[16*pending_slot +: 16] <= alert_crc_sequence;
+                        pending_crc_number_q[10*pending_slot +: 10]   <= lookup_number;
+                    end
+                end
             end
         end
     end
@@ -432,46 +441,51 @@ localparam CURSOR_WIDTH = 75;
 
 reg          settle_q;
 
+// The cursor functions are automatic because they are called both from the
+// clocked cursor updates and from the list build. A static function's inputs
+// would be one variable written from two blocks, which synthesis reads as
+// conflicting drivers.
+
 // field accessors, each reading part of the cursor
 /* verilator lint_off UNUSEDSIGNAL */
-function [2:0] cursor_known;
+function automatic [2:0] cursor_known;
     input [CURSOR_WIDTH-1:0] cursor;
     cursor_known = cursor[2:0];
 endfunction
 
-function [4:0] cursor_crc;
+function automatic [4:0] cursor_crc;
     input [CURSOR_WIDTH-1:0] cursor;
     cursor_crc = cursor[7:3];
 endfunction
 
-function [15:0] cursor_range;
+function automatic [15:0] cursor_range;
     input [CURSOR_WIDTH-1:0] cursor;
     cursor_range = cursor[23:8];
 endfunction
 
-function [15:0] cursor_range_next;
+function automatic [15:0] cursor_range_next;
     input [CURSOR_WIDTH-1:0] cursor;
     cursor_range_next = cursor[39:24];
 endfunction
 
-function [15:0] cursor_tail;
+function automatic [15:0] cursor_tail;
     input [CURSOR_WIDTH-1:0] cursor;
     cursor_tail = cursor[55:40];
 endfunction
 
-function [15:0] cursor_tail_next;
+function automatic [15:0] cursor_tail_next;
     input [CURSOR_WIDTH-1:0] cursor;
     cursor_tail_next = cursor[71:56];
 endfunction
 
-function [2:0] cursor_index;
+function automatic [2:0] cursor_index;
     input [CURSOR_WIDTH-1:0] cursor;
     cursor_index = cursor[74:72];
 endfunction
 
 /* verilator lint_on UNUSEDSIGNAL */
 
-function [CURSOR_WIDTH-1:0] cursor_pack;
+function automatic [CURSOR_WIDTH-1:0] cursor_pack;
     input [2:0]  known;
     input [4:0]  crc;
     input [15:0] range;
@@ -483,7 +497,7 @@ function [CURSOR_WIDTH-1:0] cursor_pack;
 endfunction
 
 // one entry on
-function [CURSOR_WIDTH-1:0] cursor_one;
+function automatic [CURSOR_WIDTH-1:0] cursor_one;
     input [CURSOR_WIDTH-1:0] cursor;
     reg   [2:0]  known;
     reg   [4:0]  crc;
@@ -513,7 +527,7 @@ function [CURSOR_WIDTH-1:0] cursor_one;
 endfunction
 
 // two entries on, written out so that no increment follows another
-function [CURSOR_WIDTH-1:0] cursor_two;
+function automatic [CURSOR_WIDTH-1:0] cursor_two;
     input [CURSOR_WIDTH-1:0] cursor;
     reg   [2:0]  known;
     reg   [4:0]  crc;
@@ -555,13 +569,13 @@ function [CURSOR_WIDTH-1:0] cursor_two;
     end
 endfunction
 
-function cursor_first_in;
+function automatic cursor_first_in;
     input [CURSOR_WIDTH-1:0] cursor;
     cursor_first_in = (cursor_crc(cursor) != 5'd0) | (cursor_range(cursor) != 16'd0)
                     | (cursor_tail(cursor) != 16'd0);
 endfunction
 
-function cursor_second_in;
+function automatic cursor_second_in;
     input [CURSOR_WIDTH-1:0] cursor;
     reg   [1:0] crc;
     reg   [1:0] range;
@@ -574,20 +588,20 @@ function cursor_second_in;
     end
 endfunction
 
-function cursor_first_record;
+function automatic cursor_first_record;
     input [CURSOR_WIDTH-1:0] cursor;
     cursor_first_record = (cursor_known(cursor) != 3'd0)
                         | ((cursor_crc(cursor) == 5'd0) & (cursor_range(cursor) != 16'd0));
 endfunction
 
-function cursor_second_record;
+function automatic cursor_second_record;
     input [CURSOR_WIDTH-1:0] cursor;
     cursor_second_record = (cursor_known(cursor) > 3'd1)
                          | ((cursor_crc(cursor) == 5'd1) & (cursor_range(cursor) != 16'd0))
                          | ((cursor_crc(cursor) == 5'd0) & (cursor_range(cursor) > 16'd1));
 endfunction
 
-function [15:0] cursor_first_sequence;
+function automatic [15:0] cursor_first_sequence;
     input [CURSOR_WIDTH-1:0] cursor;
     input [63:0]             crc_sequences;
     reg   [1:0]              first;
@@ -605,7 +619,7 @@ function [15:0] cursor_first_sequence;
     end
 endfunction
 
-function [15:0] cursor_second_sequence;
+function automatic [15:0] cursor_second_sequence;
     input [CURSOR_WIDTH-1:0] cursor;
     input [63:0]             crc_sequences;
     reg   [1:0]              second;
@@ -883,12 +897,20 @@ always @(*) begin
     read_access  = 2'b00;
     read_address = 16'd0;
     if (take_first & first_record) begin
-        read_access[first_sequence[0]]             = 1'b1;
-        read_address[8*first_sequence[0] +: 8]     = first_sequence[8:1];
+        read_access[first_sequence[0]] = 1'b1;
+        if (first_sequence[0]) begin
+            read_address[15:8] = first_sequence[8:1];
+        end else begin
+            read_address[7:0] = first_sequence[8:1];
+        end
     end
     if (take_second & second_record) begin
-        read_access[second_sequence[0]]            = 1'b1;
-        read_address[8*second_sequence[0] +: 8]    = second_sequence[8:1];
+        read_access[second_sequence[0]] = 1'b1;
+        if (second_sequence[0]) begin
+            read_address[15:8] = second_sequence[8:1];
+        end else begin
+            read_address[7:0] = second_sequence[8:1];
+        end
     end
 end
 
@@ -1130,7 +1152,7 @@ assign checked_two        = checked_q + 10'd2;
 assign range_write_count  = {1'b0, a_range_write} + {1'b0, b_range_write};
 assign write_entry_count  = {1'b0, a_write_entry} + {1'b0, b_write_entry};
 
-function [9:0] advance_count;
+function automatic [9:0] advance_count;
     input [1:0] count;
     input [9:0] zero;
     input [9:0] one;
