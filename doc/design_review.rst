@@ -86,8 +86,8 @@ First reading
        and never recovers, so masks, stored words and CRC all straddle bursts.
      - Bursts are framed from the queued command and the programmed write
        latency. ``wrdata_en`` is only checked against that schedule.
-     - ``resets``: ``dfi_rst_n`` alone in mid-traffic under the workload
-       stream
+     - ``reset_stream``: ``dfi_rst_n`` alone in mid-traffic under the
+       workload stream
    * - DR-8
      - serious
      - ``dfi_rst_n`` alone clears write pointer 37 (Gray 00110111) on one
@@ -234,7 +234,8 @@ rule below now stands in the specification.
        PDE, its rank was not held, and its self-refresh read as a stream of
        starts.
      - SRE and SREF have CA10 low and hold the rank, and PDE has CA10 high.
-     - ``idle`` and ``framing`` with SRE, SREF and PDE
+     - ``idle`` with SRE and SREF, ``framing`` with SRE (PDE is not in the
+       bench yet)
    * - 8
      - moderate
      - Other two-UI commands were given as CA[1:0]=10, which the standard
@@ -265,6 +266,7 @@ rule below now stands in the specification.
        two bursts on one phase, and nothing said which one the beats belong
        to.
      - The later write takes the bus from its first phase. The earlier burst
-       ends there, its CRC is not checked, its stored copy counts as not
-       recorded, and a WREN event flags the overlap.
-     - ``triggers`` with overlapping bursts
+       ends there, its CRC is not checked, and a WREN event flags the overlap.
+       The retry tracker is not told in this version (interface, write
+       bursts).
+     - ``framing`` with overlapping bursts

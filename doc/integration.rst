@@ -32,7 +32,7 @@ ALERT_n after the PHY reports it        two cycles later
 
 The controller's retry logic must accept the longer alert latency. The block
 supports 1N mode and BL16 only, and it needs a write latency of at least
-8 phases (WRLAT) for data and CRC injection.
+8 phases (WRLAT), below which write bursts are neither injected nor checked.
 
 Clocks and resets
 -----------------

@@ -107,11 +107,25 @@ is 0. CS_n keeps passing because a rank in self-refresh holds CS_n low, and a
 rising CS_n would start its exit. ``mc_dfi_alert_n`` is 1 (no alert) while the
 domain is in reset.
 
-Because of its synchronizer, the reset takes effect two dfi_clk cycles after
-``dfi_rst_n`` is sampled low and ends two cycles after it is sampled high.
-From the first cycle in reset, every CA that leaves is NOP. A controller cycle
-that enters while the domain is in reset leaves as NOP with idle write data,
-even when it leaves after the reset has ended.
+The reset follows ``dfi_rst_n`` with a fixed delay, set by its two-stage
+synchronizer. Cycles are counted at the ports. A port's value in cycle ``c``
+is the one sampled at the ``c``-th rising edge of dfi_clk, and controller
+cycle ``c`` leaves for the PHY in cycle ``c + 5``. When ``dfi_rst_n`` is first low
+in cycle ``k - 3``, the domain is in reset from cycle ``k`` on:
+
+* The PHY side shows NOP with idle write data from cycle ``k``. Controller
+  cycles ``k - 5`` to ``k - 2``, which are in the pipe at that point, are
+  lost.
+* Every controller cycle from ``k - 1`` on enters as NOP and leaves as NOP
+  with idle write data, even when it leaves after the reset has ended.
+* ``mc_dfi_alert_n`` is 1 from cycle ``k - 1``, one cycle earlier than the
+  PHY side, because the reset masks the output of the forward register
+  directly.
+
+When ``dfi_rst_n`` is first high again in cycle ``m - 3``, the domain is out
+of reset from cycle ``m``. Controller cycle ``m - 1`` is the first to pass
+through, and it leaves in cycle ``m + 4``. ``mc_dfi_alert_n`` is still 1 in
+cycle ``m`` and follows ``phy_dfi_alert_n`` again from cycle ``m + 1``.
 
 Commands
 --------
@@ -180,11 +194,14 @@ not starts and give no event.
 A rank is held from its SRE. After SRE the controller keeps that rank's CS_n
 high for tCPDED, then holds it low through the whole self-refresh and raises it
 to begin the exit (the DDR5 SDRAM standard, self refresh operation). The hold
-ends at the first phase with CS_n high after CS_n has been low, and a held
-rank starts no commands. SRE holds the rank even when the RCD drops it, because
-the hold follows the controller's CS_n. After a reset of the DFI domain both
-ranks are held until their CS_n is seen high, since the block cannot know
-whether they were in self-refresh.
+ends at the first phase with CS_n high after CS_n has been low. A held rank's
+CS_n is left out of framing altogether, as if it were high. While rank 0 sits
+in self-refresh with its CS_n low, a command to rank 1 therefore frames as a
+one-rank start, never as a framing error or a non-target command. SRE holds
+the rank even when the RCD drops it, because the hold follows the
+controller's CS_n. After a reset of the DFI domain both ranks are held until
+their CS_n is seen high, since the block cannot know whether they were in
+self-refresh.
 
 Slots
 ~~~~~
@@ -212,13 +229,18 @@ RD and WR is checked against the state before it: ACT to an open bank, or RD and
 closed bank, is illegal and gives an ``ILLEGAL`` event. The command is applied
 anyway (ACT to an open bank reopens it at the new row).
 
-A command that the RCD will drop is not applied. The RCD drops a command whose
-parity is wrong as it leaves the block (an injected or an original parity
-error), and every command after it until the end of the original stream (see
-retry). An injected CA error with the parity still right (a mask of even
-weight) changes the command that the DRAM sees; the block applies the
-original command and gives a ``CA_ALIAS`` event, because it does not decode
-the corrupted one.
+A command that the RCD will drop is not applied and not checked, so it never
+gives ``ILLEGAL``. The RCD drops a command whose parity is wrong as it leaves
+the block (an injected or an original parity error), and every command after
+it until the end of the original stream (see retry).
+
+A CA injection that the RCD lets through changes the command that the DRAM
+sees. The block does not decode the corrupted command. It applies the original
+one and gives a ``CA_ALIAS`` event. That happens when the applied mask[13:0]
+is not zero and the command is not dropped, which on a command with correct
+parity means a mask of even weight. A mask of odd weight makes a parity error,
+so the command is dropped and gives ``PARITY`` instead, and a zero mask
+changes nothing and gives no ``CA_ALIAS``.
 
 Trigger entries
 ---------------
@@ -241,14 +263,31 @@ behaves as 1.
 ==========  =====  ============================================================
 Kind        Code   Action on the firing command
 ==========  =====  ============================================================
-CA          0      XOR mask[13:0] into the CA of UI ``select[0]`` (0 first, 1 second; a one-UI command takes only 0)
+CA          0      XOR mask[13:0] into the CA of UI ``select[0]`` (0 first, 1 second)
 parity      1      invert the parity bit of UI ``select[0]``
 data        2      XOR mask[39:0] into beat ``select[3:0]`` (0 to 15) of the command's write burst
 CRC         3      XOR mask[39:0] into CRC beat ``16 + select[0]`` of the command's write burst
 ==========  =====  ============================================================
 
-A data or CRC entry matches only WR. A CRC entry that fires while write CRC
-is off gives a ``NO_CRC`` event and changes nothing.
+A one-UI command has only UI 0, so a CA or parity entry with ``select[0]`` of 1
+acts on UI 0 there. Only the applied entry acts, so a command carries at most
+one injection, and a parity entry makes exactly one UI of it wrong.
+
+A data or CRC entry matches only WR. It can fire and still be unable to act,
+and it then counts as fired all the same. It gives ``FIRE``, adds to COUNT[4],
+disarms and sets its fired status, and in place of its action it gives the
+event of the first case below that applies. The burst passes unchanged.
+
+======================================  ==========
+Case                                    Event
+======================================  ==========
+WL below 8                              ``LATE``
+CRC entry while write CRC is off        ``NO_CRC``
+WR that the write queue does not take   ``LATE``
+======================================  ==========
+
+The write bursts section below gives the WL rule and the WRs that the queue
+does not take.
 
 Write bursts
 ~~~~~~~~~~~~
@@ -266,16 +305,32 @@ because bursts of write commands that the reset swallowed can still arrive.
 
 A data or CRC injection needs the write command's fire decision one cycle
 before its first beat reaches the aligning stage, so WL must be at least 8
-phases (the plan derives this). With WL below 8, every data or CRC entry that
-fires gives a ``LATE`` event in place of its action, whatever the write's
-phase, and the burst passes unchanged. WL from 0 to 120 phases is supported,
-and larger values are reserved.
+phases (the plan derives this). WL from 8 to 120 phases is supported, and
+larger values are reserved. Below 8 the write queue takes no WR at all, so no
+burst is framed, injected or stored, and neither ``wrdata_en`` nor the CRC is
+checked. Every data or CRC entry that fires then gives ``LATE``, whatever the
+write's phase.
 
 Two bursts never share a phase in a legal stream. If a burst is framed to
 start while the previous one is still running, the later write takes the bus
-from its first phase. The earlier burst ends there, its CRC is not checked, its
-stored copy counts as not recorded, and the first shared phase gives a ``WREN``
-event with bit 8 of the payload set.
+from its first phase. The earlier burst ends there, its CRC is not checked,
+and the first shared phase gives a ``WREN`` event with bit 8 of the payload
+set.
+
+This version has three more limits on the write path:
+
+* Only the first WR of a cycle is queued. A second WR in the same cycle,
+  which breaks tCCD anyway, gets no burst of its own. The bus is framed as
+  though it had not been sent, and a data fire on it, or a CRC fire with
+  write CRC on, gives ``LATE``.
+* A burst cut short by the next one is not reported to the retry tracker, so
+  its stored copy is not marked as not recorded.
+* The tracker pairs the ``n``-th WR that passes P4 with the ``n``-th burst
+  that arrives with all 16 data beats. A WR sent while WL is below 8, the
+  second WR of a cycle, and a burst cut short before its last data beat each
+  leave a WR without such a burst. From then on until the next reset of the
+  DFI domain the tracker looks up the wrong stored copies, so retry results
+  that involve write data cannot be trusted.
 
 Alert prediction
 ----------------
@@ -290,7 +345,15 @@ XOR of its CA bits is a parity error. A command with a parity error in either
 UI opens one window: the block expects ALERT_n low in at least one phase from
 ``PAR_WINDOW.MIN`` to ``PAR_WINDOW.MAX`` phases after its first erroneous UI.
 A parity error in a command that the RCD drops anyway (while it blocks, see
-retry) opens no window, and it is still counted and reported.
+retry) opens no window, and it is still counted and reported. However many
+UIs of a command are wrong, it gives one ``PARITY`` event, with the phase of
+its first wrong UI, and one count in PARITY_ERRORS.
+
+Parity is predicted only for slotted commands in this version. A parity error
+in an unslotted one-UI command gives no ``PARITY`` event, no count and no
+window, so the RCD's alert for it is reported as ``ALERT_UNEXPECTED`` unless
+another window covers it. The command path still treats that command and
+every later one as dropped until the original stream ends.
 
 CRC: with write CRC on, each x8 device computes two CRC-8 values, one for each
 nibble (DQ[3:0] and DQ[7:4]), each over the 64 bits that its nibble carries in
@@ -322,8 +385,15 @@ Every window that holds at least one phase with ALERT_n low gives
 closes with none gives ``ALERT_MISSING``. A falling edge of ALERT_n (a low
 phase after a high one) in a phase that lies in no window gives one
 ``ALERT_UNEXPECTED``. With ALERT_EN clear no window opens and no alert event
-is given. Forwarding to ``mc_dfi_alert_n`` is fixed at two cycles, never gated
-and never changed.
+is given.
+
+The block tracks at most 8 windows at a time. A window holds its slot from its
+prediction until it has closed and been reported. A window predicted while all
+8 slots are in use is reported at once as ``ALERT_MISSING`` and counted, and
+an alert that only it would have covered gives ``ALERT_UNEXPECTED``.
+
+Forwarding to ``mc_dfi_alert_n`` is fixed at two cycles, never gated and
+never changed.
 
 Retry
 -----
@@ -383,12 +453,20 @@ which a counter also counts leaves that cycle's amount in the counter.
 
 The hclk side learns the DFI domain's reset state through a synchronizer that
 keeps sampling during ``hresetn``, so an access in the first hclk cycle after
-``hresetn`` ends is answered as the DFI domain's state requires. An access in
-flight when ``hresetn`` is asserted is abandoned, and a write may take effect
-or not. An access in flight when the DFI domain enters reset ends with ERROR, and the registers then
-hold their reset values whether or not a write took effect. An access that
-starts within three hclk cycles after the DFI domain leaves reset may end with
-ERROR or be served, and a later one is served.
+``hresetn`` ends is answered as the DFI domain's state requires. The slave's
+own reset is released two hclk edges after ``hresetn`` is sampled high, and an
+address phase sampled in between is held with ``ahb_hreadyout`` low and
+served once that reset has ended. An access whose address phase is sampled at
+the first rising edge of hclk with ``hresetn`` high therefore takes two more
+wait states than usual, and one at the second edge takes one more.
+
+An access in flight when ``hresetn`` is asserted is abandoned, and a write may
+take effect or not. An access in flight when the DFI domain enters reset ends
+with ERROR, and the registers then hold their reset values whether or not a
+write took effect. The hclk side learns that the DFI domain has left reset up
+to 3 dfi_clk cycles plus 4 hclk cycles after ``dfi_rst_n`` rises (19.3 ns at
+the nominal periods). An access whose address phase is sampled within that
+time may still end with ERROR, and every later one is served.
 
 Command codes for ENTRY.MATCH: 0 ACT, 1 WR, 2 RD, 3 MRW, 4 MRR, 5 other 2-UI,
 6 PREpb, 7 PREab, 8 PREsb, 9 REF, 10 SRE, 11 PDE, 12 NOP, 13 other 1-UI.
@@ -403,9 +481,9 @@ n    Name                 Counts
 2    UNSLOTTED            one-UI starts left without a slot
 3    FRAMING              framing errors
 4    FIRES                fires applied (FIRE events)
-5    PARITY_ERRORS        parity errors predicted
+5    PARITY_ERRORS        commands with a parity error predicted
 6    CRC_ERRORS           CRC errors predicted (per burst)
-7    ALERTS               ALERT_n falling edges from the PHY
+7    ALERTS               ALERT_n falling edges from the PHY, ALERT_EN set or not
 8    ALERT_MISSING        windows closed with no alert
 9    ALERT_UNEXPECTED     alerts outside every window
 10   WREN_ERRORS          write-enable phases off schedule
@@ -451,10 +529,11 @@ Code  Name                  Payload
 Several events in one cycle are written in code order, lowest first, one per
 dfi_clk cycle, and two of one code (slot A and slot B) slot A first. Each
 event source (a code, with slot A and slot B apart) holds one record until it
-is written. An event whose source still holds an earlier record, or that
-finds the FIFO full (128 records), is dropped and counted, and the DFI path is
-never stalled. The trace port is a plain
-valid/ready port: a record offered with ``trc_valid`` stays unchanged until
+is written. A holder that is written into the FIFO in a cycle takes a new
+event in that same cycle. An event whose source still holds an earlier record
+that is not written in that cycle, or that finds the FIFO full (128 records),
+is dropped and counted, and the DFI path is never stalled. The trace port is a
+plain valid/ready port: a record offered with ``trc_valid`` stays unchanged until
 ``trc_ready`` takes it, and only ``trc_rst_n`` withdraws it. A reset of the
 DFI domain alone flushes the records that the FIFO holds, but not the one
 already offered. Records that a flush discards are not counted as dropped.

@@ -127,10 +127,10 @@ so we need
 
 A later phase needs less (``p + WL >= 8``), but the rule must hold for every
 phase, so the smallest write latency for data and CRC injection is 8 phases.
-With WL below 8 every data or CRC entry that fires gives a ``LATE`` event in
-place of its action, and the burst passes unchanged. CA and parity injection
-do not depend on WL. The write queue is sized for WL up to 120 phases at one
-write every eight phases, and larger values are reserved.
+Below 8 the write queue takes no commands, so the bursts are neither framed
+nor checked, and the interface gives what is reported then. CA and parity
+injection do not depend on WL. The write queue is sized for WL up to 120
+phases at one write every eight phases, and larger values are reserved.
 
 Alert windows
 -------------
@@ -304,14 +304,25 @@ Reset          What it clears and what the ports show          Effect on the oth
                                                                DFI path is not touched.
 =============  ==============================================  ==============================================
 
-The bridge must not take a stale request after either side's reset. After its
-own reset the DFI side waits until it has seen the request line low before it
-takes a request, and the hclk side raises no request until the DFI side's
-acknowledge is low and the DFI domain is out of reset. The hclk side keeps a
-synchronized copy of the DFI domain's reset state, which reads "in reset"
-until the DFI side has reported. Its synchronizer keeps sampling during
-``hresetn``, so the copy is valid from the first cycle after ``hresetn``
-ends.
+The bridge passes each access as a toggle of a request flag, with the address
+and data held beside it, and the DFI side answers with a toggle of an
+acknowledge flag. It must not take a stale request after either side's reset.
+While the DFI side is in reset, or sees the hclk side in reset, it copies the
+request into its acknowledge, so that nothing is pending when it comes out,
+and an access that arrives then is answered with an error. The hclk side
+toggles the request only while no earlier request is outstanding and its
+synchronized copy of the DFI domain's ready flag is set. That copy reads "in
+reset" from ``hresetn`` on until the DFI side has reported, because dfi_clk
+may be stopped. Its synchronizer keeps sampling during ``hresetn``, so the
+copy is valid from the first cycle after ``hresetn`` ends.
+
+The copy lags the DFI domain by two crossings. After ``dfi_rst_n`` rises, the
+pin is sampled within one dfi_clk cycle, and two cycles later the reset
+synchronizer has released and the ready flag is set, at most 3 dfi_clk cycles
+(3,333 ps) in all. On the hclk side the flag takes one cycle to be caught, two
+synchronizer stages and one register, at most 4 hclk cycles (16,000 ps). So
+for up to 19.3 ns after ``dfi_rst_n`` rises an access can still see the DFI
+domain in reset and end with ERROR.
 
 Reset minimum lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -339,9 +350,9 @@ Interface minimum                                                     16
 ====================================================================  ======
 
 For ``hresetn``, counted in hclk cycles (4000 ps), the synchronizer and the
-gate latch take 3 cycles. Withdrawing a bridge request and seeing the DFI
-side's acknowledge fall takes at most 3 x 1111 + 3 x 4000 = 15,333 ps, or 4
-hclk cycles, and clearing the timeout and response takes 1 more. That is 8
+gate latch take 3 cycles. Clearing the request flag and seeing the DFI side's
+acknowledge follow it takes at most 3 x 1111 + 3 x 4000 = 15,333 ps, or 4 hclk
+cycles, and clearing the timeout and response takes 1 more. That is 8
 cycles, equal to the interface's minimum. Because of the interlock above,
 correctness does not rest on that round trip, and without it the count is 4
 cycles, so the minimum leaves 4 cycles of margin.
@@ -549,7 +560,7 @@ triggers       every injection kind, occurrence counts, care masks, row match fr
                shadow, priority and FIRE_LOST, ARM in the firing cycle, LATE, NO_CRC
 framing        three and four starts in every slot order, unslotted bank effects,
                non-target commands, cancelled commands, framing errors, phase 3 starts
-alert          parity and CRC prediction per device and nibble against independent
+alerts         parity and CRC prediction per device and nibble against independent
                vectors, all window outcomes, corrupted ACT, PRE and SRE with retries
 retry          the retry rules, the Murphi counterexamples, the largest write latency,
                overlapping alerts, a controller that omits the last late command
@@ -558,6 +569,8 @@ trace          backpressure, a full FIFO, record order, an offered record throug
                DFI reset
 resets         each reset alone in mid-traffic, at its minimum length, together, from a
                random start, in each cycle of a pointer transfer, during self-refresh
+reset_stream   ``dfi_rst_n`` alone in the middle of the sustained write stream, then
+               injections that must land on their beats as bursts are framed again
 =============  ===============================================================================
 
 Two Murphi models check the retry protocol before the tracker's RTL is written
@@ -606,3 +619,8 @@ CS_n in patterns that are not commands, so triggers and checks should be off
 while the controller trains. A DFI reset that ends inside the tCPDED gap after
 an SRE releases that rank's hold at the first CS_n high phase, and the
 self-refresh that follows is then decoded as commands.
+
+This version has further limits on the write path (a second WR in a cycle,
+write latencies below 8, bursts cut short) and on alert prediction (unslotted
+one-UI commands, eight windows at a time). The interface states each of them
+with the write bursts and the alert prediction.

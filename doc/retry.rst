@@ -178,7 +178,8 @@ What the other units must provide
 * ``alert_crc_error`` is not given for a write that the RCD dropped, because
   the DRAM never checks its CRC.
 * Every WR that passes P4 yields exactly one burst bundle of two halves, in WR
-  order, since the store slots are assigned by that order.
+  order, since the store slots are assigned by that order. The interface's
+  write bursts section lists the cases in which this version breaks this.
 * ``alert_crc_error`` comes within four bursts of the burst it concerns,
   because the tracker looks the burst number up in a ring of the last four.
 
