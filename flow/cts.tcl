@@ -74,8 +74,8 @@ estimate_parasitics -placement
 
 # Hang a pin on the tap of a tree whose driver latency at SS lies nearest
 # the target, with distance weighed against the latency error
-proc hang_on_tree {iterm root_net clock target_ps} {
-    global block dbu tap_distance_weight
+proc hang_on_tree {iterm root_net clock target_ps {extra_ps 0}} {
+    global block dbu tap_distance_weight tap_wire_ps_per_um
     lassign [$iterm getAvgXY] found x y
     update_arrivals
     set best ""
@@ -90,7 +90,8 @@ proc hang_on_tree {iterm root_net clock target_ps} {
             continue
         }
         set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
-        set cost [expr {abs($latency - $target_ps) + $tap_distance_weight * $distance}]
+        set arrival [expr {$latency + $extra_ps + $tap_wire_ps_per_um * $distance}]
+        set cost [expr {abs($arrival - $target_ps) + $tap_distance_weight * $distance}]
         if {$best eq "" || $cost < [lindex $best 0]} {
             set best [list $cost $net $latency $distance]
         }
@@ -113,6 +114,74 @@ proc nominal_latency {clock corner} {
         }
     }
     return [mean $values]
+}
+
+# Delay chains behind the hclk and trc_clk root muxes, sized in two steps:
+# a first guess at 20 ps a buffer, then the rest at the measured step
+proc mean_latency {clock} {
+    update_arrivals
+    set values {}
+    foreach pin [sta::all_registers -clock_pins -clock $clock] {
+        if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+            set latency [clock_latency $pin $clock ss]
+            if {$latency ne ""} {
+                lappend values $latency
+            }
+        }
+    }
+    return [mean $values]
+}
+
+proc add_root_delay {mux_name count} {
+    global block root_delay_buffer
+    set mux [$block findInst $mux_name]
+    foreach iterm [$mux getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output $iterm
+        }
+    }
+    set root_net [$output getNet]
+    set loads {}
+    foreach iterm [$root_net getITerms] {
+        if {$iterm ne $output} {
+            lappend loads $iterm
+        }
+    }
+    set tail_net $root_net
+    lassign [$mux getLocation] x y
+    set master [[ord::get_db] findMaster $root_delay_buffer]
+    set first [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] root_delay_*]]
+    for {set index $first} {$index < $first + $count} {incr index} {
+        set buffer [odb::dbInst_create $block $master root_delay_$index]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block root_delay_net_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $tail_net
+        [$buffer findITerm Y] connect $net
+        set tail_net $net
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $tail_net
+    }
+}
+
+set target [mean_latency dfi_clk]
+foreach {clock mux_name} $balanced_roots {
+    set before [mean_latency $clock]
+    set count [expr {max(0, int(($target - $before) / 20.0))}]
+    add_root_delay $mux_name $count
+    estimate_parasitics -placement
+    set after [mean_latency $clock]
+    if {$count > 0 && $after > $before} {
+        set more [expr {max(0, int(round(($target - $after) / (($after - $before) / $count))))}]
+        add_root_delay $mux_name $more
+        estimate_parasitics -placement
+        incr count $more
+    }
+    puts [format "cts: %s delayed by %d buffers, mean %.1f ps to %.1f ps against dfi_clk %.1f ps" \
+        $clock $count $before [mean_latency $clock] $target]
 }
 
 # Macro clock pins: the SRAMs lead the flops by their scheduled offset, the
@@ -140,8 +209,10 @@ foreach {iterm net_name} $held_pins {
     }
     set target [dict get $clock_hangs $clock]
     set sink $iterm
+    set extra 0
     if {[[[$iterm getInst] getMaster] getName] eq $sram_master} {
         set target [expr {$target + $sram_offset_ps}]
+        set extra $sram_branch_delay_ps
         set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$index]
         set branch [odb::dbNet_create $block sram_clock_$index]
         $branch setSigType CLOCK
@@ -154,8 +225,8 @@ foreach {iterm net_name} $held_pins {
         set sink [$buffer findITerm A]
         incr index
     }
-    puts "cts: [hang_on_tree $sink $root_net $clock $target]"
-    dict set hang_targets $sink [list $iterm $root_net $clock $target]
+    puts "cts: [hang_on_tree $sink $root_net $clock $target $extra]"
+    dict set hang_targets $sink [list $iterm $root_net $clock $target $extra]
 }
 estimate_parasitics -placement
 
@@ -164,11 +235,11 @@ estimate_parasitics -placement
 # again with the target moved by its miss
 update_arrivals
 dict for {sink hang} $hang_targets {
-    lassign $hang iterm root_net clock target
+    lassign $hang iterm root_net clock target extra
     set miss [expr {[clock_latency [get_pins [iterm_name $iterm]] $clock ss] - $target}]
     if {abs($miss) > 5} {
         $sink disconnect
-        puts "cts: [hang_on_tree $sink $root_net $clock [expr {$target - $miss}]], missed by [format %.1f $miss] ps"
+        puts "cts: [hang_on_tree $sink $root_net $clock [expr {$target - $miss}] $extra], missed by [format %.1f $miss] ps"
     }
 }
 estimate_parasitics -placement
@@ -182,7 +253,8 @@ set gate_net [$gate_clock getNet]
 update_arrivals
 set gate_latency [clock_latency [get_pins [iterm_name $gate_clock]] dfi_clk ss]
 $gate_clock disconnect
-puts "cts: [hang_on_tree $gate_clock [lindex [dict get $root_clocks dfi_clock] 1] dfi_clk [expr {$gate_latency + $decode_shift}]]"
+set decode_target [expr {$gate_latency + $decode_shift}]
+puts "cts: [hang_on_tree $gate_clock [lindex [dict get $root_clocks dfi_clock] 1] dfi_clk $decode_target]"
 if {[llength [$gate_net getITerms]] == 1} {
     # The leaf that fed only the gate is left without loads
     set orphan [[$gate_net getFirstOutput] getInst]
@@ -190,6 +262,40 @@ if {[llength [$gate_net getITerms]] == 1} {
     odb::dbInst_destroy $orphan
     odb::dbNet_destroy $gate_net
 }
+
+# Hung pins load the taps they hang on and slow the flops below them, which
+# moved the nominal mean by 14 ps in run r09. Both groups, and the FIFO's
+# clocks, are trimmed against the means measured afterwards.
+for {set round 0} {$round < 2} {incr round} {
+    estimate_parasitics -placement
+    set groups [clock_groups ss]
+    set means [dict create dfi_clk [lindex [dict get $groups nominal ss] 1]]
+    foreach {clock mux_name} $balanced_roots {
+        dict set means $clock [mean_latency $clock]
+    }
+    update_arrivals
+    dict for {sink hang} $hang_targets {
+        lassign $hang iterm root_net clock target extra
+        set goal [dict get $means $clock]
+        if {$extra != 0} {
+            set goal [expr {$goal + $sram_offset_ps}]
+        }
+        set miss [expr {[clock_latency [get_pins [iterm_name $iterm]] $clock ss] - $goal}]
+        if {abs($miss) > 5} {
+            $sink disconnect
+            set target [expr {$target - $miss}]
+            dict set hang_targets $sink [list $iterm $root_net $clock $target $extra]
+            puts "cts: trim [hang_on_tree $sink $root_net $clock $target $extra], missed by [format %.1f $miss] ps"
+        }
+    }
+    set miss [expr {[lindex [dict get $groups decode ss] 1] - [dict get $means dfi_clk] - $decode_offset_ps}]
+    if {abs($miss) > 5} {
+        $gate_clock disconnect
+        set decode_target [expr {$decode_target - $miss}]
+        puts "cts: trim [hang_on_tree $gate_clock [lindex [dict get $root_clocks dfi_clock] 1] dfi_clk $decode_target], missed by [format %.1f $miss] ps"
+    }
+}
+estimate_parasitics -placement
 
 # Port budgets follow the tree from here on
 set ::clock_tree_built 1

@@ -47,7 +47,10 @@ global_route -congestion_iterations $congestion_iterations \
 estimate_parasitics -global_routing
 log_figures "global route"
 
-# Repair on global-route wires, then legalize and reroute what moved
+# Repair on global-route wires, then legalize and reroute what moved.
+# The slew margin covers the step from global-route to extracted wires,
+# which left 12 pins over the 320 ps limit at SS in run r06.
+repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental

@@ -11,6 +11,10 @@ set scan_chain_report $build_dir/scan_chains.txt
 source $scan_stitch_script
 write_stage $build_dir/3_1_global.odb
 
+# Every data port gets its own buffer beside the pin, so that the block's
+# port timing doesn't depend on the logic behind it
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+
 # Electrical repair on estimated wires
 repair_tie_fanout -separation 5 $tie_low_cell/L
 repair_tie_fanout -separation 5 $tie_high_cell/H
@@ -23,6 +27,10 @@ set test_ports [get_ports $test_port_names]
 unset_case_analysis $test_ports
 repair_design
 set_case_analysis 0 $test_ports
+
+# Setup repair on estimated wires with ideal clocks
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin_ps
 
 # Legal placement
 detailed_placement

@@ -83,7 +83,10 @@ set supply_nets {VDD VSS}
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set m8_strap {width 1.2 spacing 1.0 pitch 21.6 offset 2.300}
+# M5 reaches M8 through stacked vias whose M6 pad is as tall as the M8 strap
+# is wide, and M6 may be at most 0.64 um wide (M6.W.2, 109 errors at 1.2 um
+# in run r06)
+set m8_strap {width 0.544 spacing 1.0 pitch 21.6 offset 2.300}
 set m9_strap {width 1.2 spacing 1.0 pitch 21.6 offset 5.000}
 set m5_m8_cut_pitch {0.34 0.08}
 set m8_m9_cut_pitch 0.114
@@ -94,6 +97,8 @@ set m9_resistance 8.9e-3
 # Placement
 set place_density 0.62
 set gpl_overflow 0.10
+set setup_margin_ps 0
+set port_buffer_cell BUFx4_ASAP7_75t_R
 set routability_rc_target 1.12
 
 # Scan: the swap follows the floorplan, the stitch follows global placement

@@ -2,13 +2,15 @@
 
 set layout_thread_count 8
 
-# Clock tree. Buffers are LVT to keep the far corner under 350 ps at SS,
-# and clock wires are estimated on M5, where the trunks run.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_root_buffer BUFx12_ASAP7_75t_L
+# Clock tree. Buffers are the fast SLVT kind (BUFx*f), to keep the far
+# corner under 350 ps at SS: LVT BUFx12 gave 412 ps (run r06) and LVT BUFx*f
+# 383 ps (r07). Larger leaf clusters take a level out of the tree. Clock
+# wires are estimated on M5, where the trunks run.
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_wire_layer M5
-set clock_sink_cluster_size 20
-set clock_sink_cluster_diameter 20
+set clock_sink_cluster_size 30
+set clock_sink_cluster_diameter 30
 set clock_roots {dfi_clk u_dfi_clock_mux.u_cell hclk u_ahb_clock_mux.u_cell trc_clk u_trace_clock_mux.u_cell}
 
 # Scheduled offsets at SS, in ps from the mean latency of the flops without
@@ -18,12 +20,25 @@ set sram_master fakeram_256x64
 set sram_offset_ps -70
 set decode_gate u_decode.u_slot_gate.u_cell
 set decode_offset_ps -60
-set tap_distance_weight 1.0
-set sram_branch_buffer BUFx4_ASAP7_75t_L
+# A hung pin lands later than its tap's driver by the wire to it and, for an
+# SRAM, its branch buffer: about 0.6 ps/um and 25 ps at SS (run r08).
+set tap_wire_ps_per_um 0.6
+set tap_distance_weight 0.2
+set sram_branch_buffer BUFx4f_ASAP7_75t_SL
+set sram_branch_delay_ps 25
 set sram_buffer_offset 2.0
 
-# Timing repair
-set setup_margin_ps 0
+# In shift mode scan_clk drives all three trees, so hclk and trc_clk, whose
+# trees are small, get a delay chain behind their root mux that brings them
+# to the dfi_clk mean. Their crossings into dfi_clk then keep hold in shift.
+set balanced_roots {hclk u_ahb_clock_mux.u_cell trc_clk u_trace_clock_mux.u_cell}
+set root_delay_buffer BUFx4f_ASAP7_75t_SL
+
+# Repair on global-route wires
+set slew_margin_pct 15
+set cap_margin_pct 15
+
+# Hold repair
 # The limit counts instances. 15% of them as BUFx2 is about 7% of the cell
 # area, under the 8% that the specification allows for hold buffers.
 set hold_margin_ps 10
