@@ -516,7 +516,7 @@ Code  Name                  Payload
 9     ALERT_MISSING         as ALERT_OK
 10    ALERT_UNEXPECTED      [1:0] phase of the falling edge
 11    RETRY_PASS            [15:0] first sequence, [25:16] commands checked
-12    RETRY_WRONG           [15:0] expected sequence, [29:16] first UI CA seen
+12    RETRY_WRONG           [15:0] expected sequence (first sequence after a timeout with the list matched), [29:16] first UI CA seen
 13    RETRY_DATA            [15:0] sequence, [20:16] failing devices
 14    RETRY_NOT_RECORDED    [15:0] sequence reached
 15    RETRY_OVERLAP         [15:0] first sequence of the closed check
@@ -537,4 +537,7 @@ plain valid/ready port: a record offered with ``trc_valid`` stays unchanged unti
 ``trc_ready`` takes it, and only ``trc_rst_n`` withdraws it. A reset of the
 DFI domain alone flushes the records that the FIFO holds, but not the one
 already offered. Records that a flush discards are not counted as dropped.
-Events found while a flush is under way are dropped and counted.
+Events found while a flush is under way are dropped and counted. If
+dfi_clk is stopped when ``trc_rst_n`` is applied, ``trc_valid`` stays 0 after
+the reset ends, and the flush that the reset started completes once dfi_clk
+runs.

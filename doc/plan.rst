@@ -281,6 +281,13 @@ asserts two cycles after the pin is sampled low and releases two cycles after
 it is sampled high. Every clock gate is forced open while its domain is in
 reset, because a synchronous reset needs clock edges to act.
 
+A reset must bring its domain to a defined state from any power-up value of
+its flops. Synthesis therefore must not recode a state register as one-hot,
+since the all-zero one-hot code has no transition out of it, the reset's
+included. The AHB slave's state register carries ``fsm_encoding`` set to
+``none`` for this reason, and the other registers that Yosys recodes take their
+next value from their inputs alone.
+
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
 
@@ -323,6 +330,17 @@ synchronizer has released and the ready flag is set, at most 3 dfi_clk cycles
 synchronizer stages and one register, at most 4 hclk cycles (16,000 ps). So
 for up to 19.3 ns after ``dfi_rst_n`` rises an access can still see the DFI
 domain in reset and end with ERROR.
+
+The event FIFO is flushed by a level handshake. The side in reset raises its
+request, and the other side stops, clears its pointer and raises its
+acknowledge for as long as it sees the request. The requester takes the
+acknowledge only when it also sees the other side's pointer at zero, which
+matters when dfi_clk is stopped at power-up. The DFI side's flops then hold
+arbitrary values, and a high acknowledge among them would otherwise let the
+trace side end its flush and read words that were never written. Instead the
+trace side keeps its request up, with ``trc_valid`` at 0, until dfi_clk runs
+and the DFI side answers. A stale pointer that happens to read zero does no
+harm, because the FIFO then reads as empty.
 
 Reset minimum lengths
 ~~~~~~~~~~~~~~~~~~~~~

@@ -40,9 +40,10 @@ the RCD and must be reissued.
 The original stream ends at the first run of RETRY_GAP consecutive dfi_clk
 cycles with no command start at P4 after the alert. The tracker then pulses
 ``retry_stream_end`` (the command path stops treating commands as dropped),
-stops recording and starts to compare. This edge is the only way the tracker
-can tell a late original command from a reissued one, so two conditions must
-hold for the programmed value:
+stops recording and starts to compare. A CRC error predicted in the cycle of
+the stream end still joins the list that is built there. This edge is the only
+way the tracker can tell a late original command from a reissued one, so two
+conditions must hold for the programmed value:
 
 * The controller must stay idle for at least RETRY_GAP cycles before it
   reissues.
@@ -107,9 +108,12 @@ Event                     When                                          Counter
 The payloads are as in the interface's event table. The sequence of
 RETRY_WRONG is the entry's own (0 for a CRC entry beyond the four kept), that
 of RETRY_DATA is the replayed WR's new sequence, and that of
-RETRY_NOT_RECORDED is the first entry without a record. After the list is
-matched, later commands are new traffic and are not compared, and they are not
-recorded until the check has closed.
+RETRY_NOT_RECORDED is the first entry without a record. A timeout can also
+come after every entry has matched, when an error predicted during the compare
+is not followed by its alert. No entry is then waiting, so RETRY_WRONG carries
+the list's first sequence, which is the one that RETRY_PASS would have given.
+After the list is matched, later commands are new traffic and are not
+compared, and they are not recorded until the check has closed.
 
 Entries without a record
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -158,11 +162,19 @@ Write store during a check
 Bursts numbered below the write count at the stream end are originals and are
 stored even after the stream end, because at long write latencies the bursts
 of the writes in flight arrive late (design review, finding DR-3). Later
-bursts are replays, which always follow every original on the data bus. The
-tracker reads the stored copies ahead, two half bursts before the bus, so the
-first replayed write is compared when its burst arrives at least 3 cycles after
-its WR passes P4 (a write latency of 12 phases or more). An earlier replay is
-not compared, and the check then ends as RETRY_NOT_RECORDED at best.
+bursts are replays, which always follow every original on the data bus.
+
+The tracker reads the stored copies ahead in list order, two half bursts
+before the bus. The first read is issued in the cycle after the stream end and
+its half is staged two cycles later. The first reissue passes P4 no earlier
+than the cycle after the stream end, and at the smallest write latency (8
+phases) its first half reaches the store two cycles after that, so the copy is
+staged in time. Each compared half starts the read of the half two places
+after it, which keeps up with back-to-back bursts. Every replayed write is
+therefore compared at every supported write latency. The macros are single
+port, so a cycle in which a late original is written cannot read ahead. A
+replay whose copy is not staged when it arrives is not compared, and the check
+then ends as RETRY_NOT_RECORDED at best.
 
 RETRY_EN and resets
 ~~~~~~~~~~~~~~~~~~~

@@ -39,7 +39,11 @@ foreach file $rtl_files {
 }
 hierarchy -check -top $design
 
-synth -top $design -flatten -noabc
+# No state machine recoding. A one-hot recode drops the codes that the RTL's
+# default arms cover, and a flop that powers up in the all-zero code then
+# never leaves it (the AHB bridge in run r06). It also keeps the registers'
+# names for the netlist-to-RTL comparison.
+synth -top $design -flatten -noabc -nofsm
 opt -purge
 
 # Registers are named after their Q nets so that equivalence and the scan

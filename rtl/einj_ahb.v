@@ -50,7 +50,13 @@ wire        dfi_ready_seen;
 wire        request_clock;
 
 reg         dfi_up_q;
+
+// Kept in this encoding through synthesis. A one-hot recoding drops the
+// unused code, and its all-zero state, which a flop can power up in, is then
+// left by no transition, not even the reset's.
+(* fsm_encoding = "none" *)
 reg  [2:0]  state_q;
+
 reg         request_q;
 reg         sent_q;
 reg         address_ok_q;

@@ -70,6 +70,7 @@ einj_flush #(
     .reset            (reset),
     .peer_request     (peer_flush_request),
     .peer_acknowledge (peer_flush_acknowledge),
+    .peer_cleared     (read_gray_seen == 8'd0),
     .request          (flush_request),
     .acknowledge      (flush_acknowledge),
     .clear_pointer    (clear_pointer),

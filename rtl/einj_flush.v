@@ -13,6 +13,7 @@ module einj_flush #(
     input  wire reset,
     input  wire peer_request,
     input  wire peer_acknowledge,
+    input  wire peer_cleared,
     output wire request,
     output wire acknowledge,
     output wire clear_pointer,
@@ -55,12 +56,17 @@ end
 // An acknowledge counts only after the request has been up for longer than
 // the peer needs to see it. An acknowledge still high from an earlier flush
 // then no longer matters, because the peer has stopped again by that time.
+//
+// It also needs the peer's pointer seen at zero, which the peer clears in the
+// same cycle as it acknowledges. A peer whose clock has not run since power-up
+// can show a high acknowledge beside a pointer that was never cleared, and
+// the flush must then wait for that clock rather than read unwritten words.
 always @(posedge clock) begin
     request_age_q <= {request_age_q[SETTLE_CYCLES-2:0], request_q};
 end
 
 assign settled = &request_age_q;
-assign accepted = request_q & settled & peer_acknowledge_seen;
+assign accepted = request_q & settled & peer_acknowledge_seen & peer_cleared;
 
 always @(posedge clock) begin
     acknowledged_q <= accepted;

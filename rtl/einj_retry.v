@@ -76,6 +76,7 @@ localparam OUTCOME_OVER   = 3'd4;
 localparam FIFO_DEPTH     = 4'd8;
 localparam TIMEOUT_LIMIT  = 12'hFFF;
 localparam CA_NONE        = 14'h3FFF;
+localparam CRC_SETTLE     = 3'd4;
 
 integer index;
 
@@ -362,7 +363,7 @@ reg          pending_drop_q;
 reg  [15:0]  pending_drop_sequence_q;
 reg  [9:0]   pending_drop_write_q;
 reg  [2:0]   pending_crc_count_q;
-reg  [3:0]   pending_crc_unknown_q;
+reg  [4:0]   pending_crc_unknown_q;
 reg  [63:0]  pending_crc_sequence_q;
 reg  [39:0]  pending_crc_number_q;
 integer      pending_slot;
@@ -380,11 +381,46 @@ assign first_drop_sequence = (p5_valid_q[0] & p5_dropped_q[0]) ? next_sequence_q
 assign first_drop_write    = (p5_valid_q[0] & p5_dropped_q[0]) ? write_count_q
                            : write_count_q + {9'd0, p5_new_write[0]};
 
+// The CRC errors go through their next state, because the list built at a
+// stream end also takes an error that is predicted in that cycle.
+reg  [2:0]   pending_crc_count;
+reg  [4:0]   pending_crc_unknown;
+reg  [63:0]  pending_crc_sequence;
+reg  [39:0]  pending_crc_number;
+reg  [3:0]   pending_crc_number_valid;
+
+always @(*) begin
+    pending_crc_count        = pending_crc_count_q;
+    pending_crc_unknown      = pending_crc_unknown_q;
+    pending_crc_sequence     = pending_crc_sequence_q;
+    pending_crc_number       = pending_crc_number_q;
+    pending_crc_number_valid = pending_crc_number_valid_q;
+    pending_slot             = 0;
+    if (alert_crc_error) begin
+        if (pending_crc_count_q == 3'd4) begin
+            pending_crc_unknown = pending_crc_unknown_q + {4'd0, ~&pending_crc_unknown_q};
+        end else begin
+            pending_crc_count = pending_crc_count_q + 3'd1;
+
+            // Multi-bit writes at a computed index are unrolled here and in the
+            // history reader. Yosys writes them out as a part-select with a
+            // negative base, which Verilator reads as zero.
+            for (pending_slot = 0; pending_slot < 4; pending_slot = pending_slot + 1) begin
+                if (pending_crc_count_q[1:0] == pending_slot[1:0]) begin
+                    pending_crc_sequence[16*pending_slot +: 16] = alert_crc_sequence;
+                    pending_crc_number[10*pending_slot +: 10]   = lookup_number;
+                    pending_crc_number_valid[pending_slot]      = lookup_found;
+                end
+            end
+        end
+    end
+end
+
 always @(posedge clock) begin
     if (reset | stream_end) begin
         pending_drop_q             <= 1'b0;
         pending_crc_count_q        <= 3'd0;
-        pending_crc_unknown_q      <= 4'd0;
+        pending_crc_unknown_q      <= 5'd0;
         pending_crc_number_valid_q <= 4'd0;
     end else begin
         if (first_drop & ~pending_drop_q) begin
@@ -392,25 +428,15 @@ always @(posedge clock) begin
             pending_drop_sequence_q <= first_drop_sequence;
             pending_drop_write_q    <= first_drop_write;
         end
-        if (alert_crc_error) begin
-            if (pending_crc_count_q == 3'd4) begin
-                pending_crc_unknown_q <= pending_crc_unknown_q + {3'd0, ~&pending_crc_unknown_q};
-            end else begin
-                pending_crc_count_q                                  <= pending_crc_count_q + 3'd1;
-                pending_crc_number_valid_q[pending_crc_count_q[1:0]] <= lookup_found;
-
-                // Multi-bit writes at a computed index are unrolled here and in the
-                // history reader. Yosys writes them out as a part-select with a
-                // negative base, which Verilator reads as zero.
-                for (pending_slot = 0; pending_slot < 4; pending_slot = pending_slot + 1) begin
-                    if (pending_crc_count_q[1:0] == pending_slot[1:0]) begin
-                        pending_crc_sequence_q[16*pending_slot +: 16] <= alert_crc_sequence;
-                        pending_crc_number_q[10*pending_slot +: 10]   <= lookup_number;
-                    end
-                end
-            end
-        end
+        pending_crc_count_q        <= pending_crc_count;
+        pending_crc_unknown_q      <= pending_crc_unknown;
+        pending_crc_number_valid_q <= pending_crc_number_valid;
     end
+end
+
+always @(posedge clock) begin
+    pending_crc_sequence_q <= pending_crc_sequence;
+    pending_crc_number_q   <= pending_crc_number;
 end
 
 // ---------------------------------------------------------------------------
@@ -665,6 +691,7 @@ reg  [9:0]   data_failed_index_q;
 reg  [4:0]   data_failed_devices_q;
 reg  [15:0]  data_failed_sequence_q;
 reg  [11:0]  timeout_q;
+reg          timed_out_q;
 
 // Carry: from the first dropped reissue if there was one, else from the
 // compare position. A dropped reissue is always behind the position, because
@@ -697,7 +724,7 @@ reg  [15:0]  build_tail_start;
 reg  [15:0]  build_tail_count;
 reg  [3:0]   source;
 reg  [3:0]   extra;
-reg  [5:0]   crc_sum;
+reg  [6:0]   crc_sum;
 
 always @(*) begin
     build_sequence          = 64'd0;
@@ -713,7 +740,7 @@ always @(*) begin
     build_tail_count        = 16'd0;
     source                  = 4'd0;
     extra                   = 4'd0;
-    crc_sum                 = 6'd0;
+    crc_sum                 = 7'd0;
     index                   = 0;
     if (carry) begin
         // carried known entries, shifted to the front
@@ -730,21 +757,21 @@ always @(*) begin
         if (carry_unknown == 5'd0) begin
             for (index = 0; index < 4; index = index + 1) begin
                 source = index[3:0] - {1'b0, carry_known};
-                if ((index >= carry_known) & (source < {1'b0, pending_crc_count_q})) begin
-                    build_sequence[16*index +: 16] = pending_crc_sequence_q[16*source[1:0] +: 16];
-                    build_number[10*index +: 10]   = pending_crc_number_q[10*source[1:0] +: 10];
-                    build_number_valid[index]      = pending_crc_number_valid_q[source[1:0]];
+                if ((index >= carry_known) & (source < {1'b0, pending_crc_count})) begin
+                    build_sequence[16*index +: 16] = pending_crc_sequence[16*source[1:0] +: 16];
+                    build_number[10*index +: 10]   = pending_crc_number[10*source[1:0] +: 10];
+                    build_number_valid[index]      = pending_crc_number_valid[source[1:0]];
                 end
             end
-            build_known = ({1'b0, carry_known} + {1'b0, pending_crc_count_q} > 4'd4) ? 3'd4
-                        : carry_known + pending_crc_count_q;
-            extra       = {1'b0, carry_known} + {1'b0, pending_crc_count_q} - {1'b0, build_known};
+            build_known = ({1'b0, carry_known} + {1'b0, pending_crc_count} > 4'd4) ? 3'd4
+                        : carry_known + pending_crc_count;
+            extra       = {1'b0, carry_known} + {1'b0, pending_crc_count} - {1'b0, build_known};
         end else begin
             build_known = carry_known;
-            extra       = {1'b0, pending_crc_count_q};
+            extra       = {1'b0, pending_crc_count};
         end
-        crc_sum     = {3'd0, build_known} + {1'b0, carry_unknown} + {2'd0, extra} + {2'd0, pending_crc_unknown_q};
-        build_total = crc_sum[5] ? 5'd31 : crc_sum[4:0];
+        crc_sum     = {4'd0, build_known} + {2'd0, carry_unknown} + {3'd0, extra} + {2'd0, pending_crc_unknown};
+        build_total = (crc_sum[6:5] != 2'd0) ? 5'd31 : crc_sum[4:0];
 
         build_range_start       = cursor_range_next(carry_cursor);
         build_range_count       = cursor_range(carry_cursor);
@@ -754,11 +781,12 @@ always @(*) begin
         build_tail_start        = (cursor_tail(carry_cursor) != 16'd0) ? cursor_tail_next(carry_cursor)
                                 : beyond_sequence_q;
     end else begin
-        build_sequence     = pending_crc_sequence_q;
-        build_number       = pending_crc_number_q;
-        build_number_valid = pending_crc_number_valid_q;
-        build_known        = pending_crc_count_q;
-        build_total        = {2'd0, pending_crc_count_q} + {1'b0, pending_crc_unknown_q};
+        build_sequence     = pending_crc_sequence;
+        build_number       = pending_crc_number;
+        build_number_valid = pending_crc_number_valid;
+        build_known        = pending_crc_count;
+        crc_sum            = {4'd0, pending_crc_count} + {2'd0, pending_crc_unknown};
+        build_total        = (crc_sum[6:5] != 2'd0) ? 5'd31 : crc_sum[4:0];
         if (pending_drop_q) begin
             build_range_start       = pending_drop_sequence_q;
             build_range_count       = next_sequence_q - pending_drop_sequence_q;
@@ -777,8 +805,8 @@ end
 // a check with nothing to compare
 wire         nothing_predicted;
 
-assign nothing_predicted = ~carry & ~pending_drop_q & (pending_crc_count_q == 3'd0)
-                         & (pending_crc_unknown_q == 4'd0);
+assign nothing_predicted = ~carry & ~pending_drop_q & (pending_crc_count == 3'd0)
+                         & (pending_crc_unknown == 5'd0);
 
 
 // ---------------------------------------------------------------------------
@@ -789,7 +817,7 @@ wire         overlap_end;
 
 assign open_check  = alert_fall & config_retry_enable & (state_q == STATE_IDLE);
 assign overlap_end = stream_end & comparing;
-assign carry       = overlap_end & ~failed_q & ~data_decides;
+assign carry       = overlap_end;
 assign build       = stream_end & ((state_q == STATE_COLLECT) | (comparing & overlapped_q));
 
 always @(posedge clock) begin
@@ -1207,6 +1235,7 @@ always @(posedge clock) begin
         dropped_seen_q   <= 1'b0;
         beyond_q         <= 1'b0;
         failed_q         <= 1'b0;
+        timed_out_q      <= 1'b0;
         data_failed_q    <= 1'b0;
     end else begin
         range_writes_q   <= range_writes_next;
@@ -1232,6 +1261,7 @@ always @(posedge clock) begin
             failed_writes_q   <= a_write_entry ? matched_writes_one : matched_writes_q;
         end else if (timeout_q == TIMEOUT_LIMIT) begin
             failed_q          <= 1'b1;
+            timed_out_q       <= 1'b1;
             failed_sequence_q <= list_done ? list_first_sequence : a_sequence;
             failed_ca_q       <= CA_NONE;
             failed_writes_q   <= matched_writes_q;
@@ -1291,6 +1321,20 @@ always @(posedge clock) begin
     end
 end
 
+// A burst's CRC error comes three or four cycles after its second half at P3,
+// later than its data compare. A pass waits until the error would be seen.
+reg  [2:0]   crc_settle_q;
+
+always @(posedge clock) begin
+    if (reset) begin
+        crc_settle_q <= 3'd0;
+    end else if (p3_store_valid & p3_store_half) begin
+        crc_settle_q <= CRC_SETTLE;
+    end else if (crc_settle_q != 3'd0) begin
+        crc_settle_q <= crc_settle_q - 3'd1;
+    end
+end
+
 // no matched command and no burst for 4095 cycles ends the check
 always @(posedge clock) begin
     if (reset | build | ~comparing | (|consumed) | p3_store_valid) begin
@@ -1338,9 +1382,13 @@ einj_retry_store u_store (
 
 assign data_decides  = data_failed_q & (data_failed_index_q < (failed_q ? failed_writes_q : matched_writes_q));
 assign wrong_decides = failed_q & ~data_decides & (data_done >= failed_writes_q);
-assign list_complete = ~failed_q & list_done & (data_done >= matched_writes_q) & ~spoiled_q & ~overlapped_q;
+assign list_complete = ~failed_q & list_done & (data_done >= matched_writes_q) & ~spoiled_q & ~overlapped_q
+                     & (crc_settle_q == 3'd0);
 
-assign close = comparing & ~build & (data_decides | wrong_decides | list_complete)
+// An overlapped check waits for the new stream end with its failure, because
+// the next check carries from the failed entry. Only the timeout closes it early.
+assign close = comparing & ~build & (data_decides | wrong_decides) & (~overlapped_q | timed_out_q)
+             | comparing & ~build & list_complete
              | overlap_end;
 
 assign outcome = data_decides ? OUTCOME_DATA
