@@ -75,7 +75,7 @@ estimate_parasitics -placement
 # Hang a pin on the tap of a tree whose driver latency at SS lies nearest
 # the target, with distance weighed against the latency error
 proc hang_on_tree {iterm root_net clock target_ps {extra_ps 0}} {
-    global block dbu tap_distance_weight tap_wire_ps_per_um
+    global block dbu tap_distance_weight tap_wire_ps_per_um tap_max_distance
     lassign [$iterm getAvgXY] found x y
     update_arrivals
     set best ""
@@ -85,16 +85,27 @@ proc hang_on_tree {iterm root_net clock target_ps {extra_ps 0}} {
             continue
         }
         lassign [$driver getAvgXY] found dx dy
+        set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
+        if {$distance > $tap_max_distance || [string match *_regs [$net getName]] || $net eq $root_net} {
+            continue
+        }
         set latency [clock_latency [get_pins [iterm_name $driver]] $clock ss]
         if {$latency eq ""} {
             continue
         }
-        set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
         set arrival [expr {$latency + $extra_ps + $tap_wire_ps_per_um * $distance}]
         set cost [expr {abs($arrival - $target_ps) + $tap_distance_weight * $distance}]
         if {$best eq "" || $cost < [lindex $best 0]} {
             set best [list $cost $net $latency $distance]
         }
+    }
+    if {$best eq ""} {
+        # Nothing near enough: the nearest tap of any reach
+        set cap $tap_max_distance
+        set tap_max_distance 1e9
+        set line [hang_on_tree $iterm $root_net $clock $target_ps $extra_ps]
+        set tap_max_distance $cap
+        return $line
     }
     lassign $best cost net latency distance
     $iterm connect $net

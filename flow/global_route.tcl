@@ -51,7 +51,7 @@ log_figures "global route"
 # The slew margin covers the step from global-route to extracted wires,
 # which left 12 pins over the 320 ps limit at SS in run r06.
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
-repair_timing -setup -setup_margin $setup_margin_ps
+repair_timing -setup -setup_margin $route_setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 detailed_placement

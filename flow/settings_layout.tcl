@@ -24,6 +24,9 @@ set decode_offset_ps -60
 # SRAM, its branch buffer: about 0.6 ps/um and 25 ps at SS (run r08).
 set tap_wire_ps_per_um 0.6
 set tap_distance_weight 0.2
+# Taps within 60 um only, and never a root net: a long wire on a trunk
+# slowed every flop below it by up to 40 ps (run r11, first tree)
+set tap_max_distance 60
 set sram_branch_buffer BUFx4f_ASAP7_75t_SL
 set sram_branch_delay_ps 25
 set sram_buffer_offset 2.0
@@ -34,7 +37,9 @@ set sram_buffer_offset 2.0
 set balanced_roots {hclk u_ahb_clock_mux.u_cell trc_clk u_trace_clock_mux.u_cell}
 set root_delay_buffer BUFx4f_ASAP7_75t_SL
 
-# Repair on global-route wires
+# Repair on global-route wires. Extracted setup came out 10 ps worse than
+# the global-route estimate in run r10, hence the setup margin there.
+set route_setup_margin_ps 15
 set slew_margin_pct 15
 set cap_margin_pct 15
 
