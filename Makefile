@@ -36,7 +36,10 @@ $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v flow/floorplan.tcl $(OPENRO
 $(BUILD_DIR)/2_pdn.odb: $(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl $(OPENROAD_COMMON)
 	$(call run_stage,2_pdn,$(openroad) flow/pdn.tcl)
 
-$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_pdn.odb flow/place.tcl $(OPENROAD_COMMON) $(wildcard flow/scan_stitch.tcl)
+$(BUILD_DIR)/3_1_global.odb: $(BUILD_DIR)/2_pdn.odb flow/global_place.tcl $(OPENROAD_COMMON) $(wildcard flow/scan_stitch.tcl)
+	$(call run_stage,3_1_global,$(openroad) flow/global_place.tcl)
+
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_1_global.odb flow/place.tcl $(OPENROAD_COMMON)
 	$(call run_stage,3_place,$(openroad) flow/place.tcl)
 
 check-floorplan: $(BUILD_DIR)/3_place.odb scripts/check_floorplan.tcl
@@ -83,18 +86,114 @@ $(BUILD_DIR)/6_final.def: $(BUILD_DIR)/6_final.odb
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def flow/stream_gds.py flow/settings_layout.tcl
 	$(call run_stage,6_gds,$(PYTHON_EXE) flow/stream_gds.py $(BUILD_DIR)/6_final.def $@)
 
+# The project's own layout reports on the final database, and the
+# bad-input test of every layout check
+
+.PHONY: cell-report clock-report check-scripts layout-scripts
+
+$(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/6_final.odb
+
+cell-report: $(BUILD_DIR)/6_final.odb scripts/cell_report.tcl $(FLOW_COMMON)
+	$(call run_stage,cell_report,$(openroad) scripts/cell_report.tcl)
+
+# One openroad session a corner (ss, tt, ff), started by the script itself
+clock-report: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef scripts/clock_report.tcl $(LAYOUT_COMMON)
+	$(call run_stage,clock_report,$(openroad) scripts/clock_report.tcl)
+
+# Each layout check fails on a doctored copy in $(BUILD_DIR)/bad_inputs
+check-scripts: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef \
+		scripts/bad_inputs scripts/check_floorplan.tcl scripts/cell_report.tcl scripts/clock_report.tcl \
+		$(wildcard tests/cases/floorplan_turned_macro.tcl tests/cases/cells_hold_slvt.tcl tests/cases/clock_slow_branches.tcl)
+	$(call run_stage,bad_inputs,scripts/bad_inputs)
+
+layout-scripts: check-floorplan cell-report clock-report check-scripts
+
+# Own simulation checks: the four-state run and the idle power ratio.
+# Each has a bad input that must make it fail.
+.PHONY: four-state four-state-gates four-state-lost-reset idle-power idle-power-doctored
+
+four-state:
+	scripts/four_state_sim --work $(BUILD_DIR)/four_state_sim
+
+four-state-gates: $(BUILD_DIR)/6_final.odb
+	scripts/four_state_sim --netlist $(BUILD_DIR)/6_final.v --work $(BUILD_DIR)/four_state_gates
+
+# The RTL with the trace output register's reset removed must fail on trc_valid
+four-state-lost-reset:
+	rm -rf $(BUILD_DIR)/four_state_lost_reset
+	mkdir -p $(BUILD_DIR)/four_state_lost_reset
+	cp -r rtl $(BUILD_DIR)/four_state_lost_reset/
+	patch -s -d $(BUILD_DIR)/four_state_lost_reset -p1 < tests/cases/four_state_lost_reset.patch
+	! scripts/four_state_sim --rtl $(BUILD_DIR)/four_state_lost_reset/rtl --work $(BUILD_DIR)/four_state_lost_reset/sim > $(BUILD_DIR)/four_state_lost_reset/result.txt
+	grep -q '^trc_valid .* unknown [1-9]' $(BUILD_DIR)/four_state_lost_reset/result.txt
+	grep -q '^FOUR-STATE FAIL$$' $(BUILD_DIR)/four_state_lost_reset/result.txt
+	@echo "four-state-lost-reset: trc_valid caught"
+
+idle-power: $(BUILD_DIR)/6_final.odb
+	scripts/idle_power --netlist $(BUILD_DIR)/6_final.v --spef $(BUILD_DIR)/6_final.spef --work $(BUILD_DIR)/idle_power
+
+# The workload's own activity given as the idle run's must fail on the ratio
+idle-power-doctored: idle-power
+	! scripts/idle_power --netlist $(BUILD_DIR)/6_final.v --spef $(BUILD_DIR)/6_final.spef --work $(BUILD_DIR)/idle_power_doctored \
+		--idle-vcd $(BUILD_DIR)/idle_power/workload.vcd --workload-vcd $(BUILD_DIR)/idle_power/workload.vcd > $(BUILD_DIR)/idle_power_doctored.txt
+	grep -q 'ratio 100.0%' $(BUILD_DIR)/idle_power_doctored.txt
+	grep -q '^IDLE POWER FAIL$$' $(BUILD_DIR)/idle_power_doctored.txt
+	@echo "idle-power-doctored: caught"
+
+# Scan shift through every chain of the routed netlist
+scan-shift: $(BUILD_DIR)/6_final.odb
+	$(call run_stage,scan_shift,scripts/scan_shift_sim $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/scan_chains.txt)
+
+# The project's own scripts, each run whatever the others give
+.PHONY: own-scripts scan-shift
+own-scripts:
+	status=0; \
+	for target in layout-scripts four-state four-state-gates four-state-lost-reset scan-shift idle-power idle-power-doctored; do \
+		$(MAKE) $$target || { echo "own-scripts: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
+
 # Continuous integration: the function checks, the flow through placement with
 # its own checks, and the early sign-off run on the placed database
 .PHONY: ci ci-function model signoff
 
-ci: ci-function ci-flow early
+# The function checks and the flow run side by side, four threads each
+ci:
+	$(MAKE) -j 2 ci-function ci-flow
+	$(MAKE) early
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_function
 
 model:
 	$(MAKE) -C model
 
-# Full sign-off: rebuild to GDS, then the command and the project's own scripts
-signoff: $(BUILD_DIR)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) -j 8
+# Hand-off views from the final database. The timing models are written
+# one corner a session, from the functional SDC without port drivers.
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEW_MODES := func shift
+VIEW_CORNERS := ss ff
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v .spef) \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+
+.PHONY: views
+
+views: $(VIEW_FILES) $(BUILD_DIR)/6_final.gds
+
+$(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v .spef) &: $(BUILD_DIR)/6_final.odb flow/views.tcl $(OPENROAD_COMMON)
+	$(call run_stage,7_views,$(openroad) flow/views.tcl)
+
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/$(DESIGN).spef flow/views_sdc.tcl constraints/$(DESIGN)_%.sdc $(OPENROAD_COMMON)
+	$(call run_stage,7_views_$*,env SDC_FILE=constraints/$(DESIGN)_$*.sdc $(openroad) flow/views_sdc.tcl)
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN).spef flow/views_liberty.tcl constraints/$(DESIGN)_views.sdc $(OPENROAD_COMMON)
+	$(call run_stage,7_views_$*,env VIEW_CORNER=$* $(openroad) flow/views_liberty.tcl)
+
+# Full sign-off: rebuild to GDS and views, then the command and the
+# project's own scripts. Every part runs, and any failure fails the target.
+signoff: $(BUILD_DIR)/6_final.gds views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	$(MAKE) own-scripts || status=1; \
+	exit $$status

@@ -110,3 +110,81 @@ Offset schedule     each early group with planned and built latency
 The 256x64 and 128x64 macro views carry only a typical timing view, so timing
 through them is derated by 10% and the figures that rest on them are
 estimates.
+
+Making and using the views
+--------------------------
+
+``make views`` writes the views from the final database into
+``build/ddr5_einj/views/`` and streams the GDS to
+``build/ddr5_einj/6_final.gds``. Every view comes from the same database and
+the same extraction. The LEF and both Liberty files are also kept in
+``views/`` of the repository, and sign-off checks that they equal the ones
+just built.
+
+========================  =========  ==========================================================
+File                      Corner     Made by
+========================  =========  ==========================================================
+``ddr5_einj.lef``         none       ``write_abstract_lef -bloat_occupied_layers``
+``ddr5_einj.v``           none       ``write_verilog``, scan chains and clock tree included
+``ddr5_einj.spef``        SS and FF  ``extract_parasitics``. The kit has one set of extraction
+                                     rules, so one file serves both corners.
+``ddr5_einj_func.sdc``,   SS and FF  ``write_sdc``, after the mode's constraints are read on the
+``ddr5_einj_shift.sdc``              extracted parasitics, as sign-off reads them
+``ddr5_einj_ss.lib``      SS         ``write_timing_model`` in a session with only SS loaded
+``ddr5_einj_ff.lib``      FF         the same, with only FF loaded
+========================  =========  ==========================================================
+
+The abstract makes every layer that the block uses (M1 to M9) one
+obstruction over the block's shapes, so the chip routes nothing across the
+block. The pins are the signals on M4 (west and east edges) and M5 (north
+edge), and the VDD and VSS straps on M9. The block has no shapes in the
+lowest 2 um of its outline, and the abstract leaves that strip open.
+
+The written SDC files need nothing outside the views. Each port budget is
+tied to one register whose clock arrives at the mean of its domain
+(``-reference_pin``), whereas the SDC in ``constraints/`` measures that mean
+each time it is read.
+
+The timing model describes the ``func`` mode with ``scan_mode`` and
+``scan_en`` low. Its arcs run from each input to the registers that capture
+it and from the registers that launch each output, with the block's clock
+tree inside them, and each clock pin carries its shortest and longest clock
+tree path. Register-to-register paths are signed off in the block and are not
+in the model, and the scan ports have no arcs. Two details of how the model
+is written matter at the chip level:
+
+- Each corner is written in a session of its own. With both corners loaded,
+  the fast model took the slow clock-to-output (515 ps in place of 291 ps at
+  ``phy_dfi_address[0]`` on the routed database of run r06), which would hide
+  hold misses at the chip.
+- The models are written from ``constraints/ddr5_einj_views.sdc``, which is
+  the ``func`` SDC without port drivers, because the model writer counts a
+  port's driving cell into every arc. With the BUFx4 on ``dfi_clk``, the
+  insertion and every dfi_clk clock-to-output grew by 27 ps at SS.
+
+What the chip adds
+~~~~~~~~~~~~~~~~~~
+
+The model carries no port delays, no OCV derate and no clock uncertainty, so
+the chip's own constraints supply them.
+
+==================  ======================================================================
+Item                What the chip must do
+==================  ======================================================================
+Clock latency       Feed ``dfi_clk`` to the block's pin early enough that the block's
+                    registers, after the block's own insertion, are clocked with the
+                    controller and PHY flops that they exchange data with. The port
+                    budgets count from the mean insertion, which the reference register
+                    of the written SDC has. hclk and trc_clk are matched to the AHB and
+                    trace logic in the same way.
+Port timing         Keep the outside part of every port path within the input and output
+                    delays that the block was closed with (the plan, Timing budgets).
+Drivers and loads   Time the chip's own drivers into the model's pin capacitances. Output
+                    arcs are tables over 0.72 to 46 fF. Input arcs are single values taken
+                    with an ideal edge at the pin. A 20 ps edge at every input moved them
+                    by 2 to 5 ps at SS, so inputs should be driven at least as sharply as
+                    by the BUFx4_ASAP7_75t_R that the block was closed with.
+Derates             Apply the chip's 5% OCV and its clock uncertainty to the model's arcs.
+Scan                Time the shift mode flat, from the netlist, the SPEF and
+                    ``ddr5_einj_shift.sdc``, because the model has no shift arcs.
+==================  ======================================================================

@@ -1,19 +1,48 @@
-# Placement of ddr5_einj
+# Port buffers, repair and legal placement of ddr5_einj. A session of its
+# own: in the session that stitched the chains, the same steps left 117
+# endpoints unconstrained (run r12), and from the saved database none.
 source flow/load.tcl
-load_stage $build_dir/2_pdn.odb
-
-# Global placement, timing- and routability-driven
-global_placement -timing_driven -routability_driven -density $place_density -overflow $gpl_overflow \
-    -routability_target_rc_metric $routability_rc_target
-
-# Scan chains are stitched by location once cells have their places
-set scan_chain_report $build_dir/scan_chains.txt
-source $scan_stitch_script
-write_stage $build_dir/3_1_global.odb
+load_stage $build_dir/3_1_global.odb
 
 # Every data port gets its own buffer beside the pin, so that the block's
-# port timing doesn't depend on the logic behind it
+# port timing doesn't depend on the logic behind it. The test ports are
+# released from their case analysis for it, or the scan outputs, constant
+# in functional mode, would be skipped.
+set test_ports [get_ports $test_port_names]
+unset_case_analysis $test_ports
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+set_case_analysis 0 $test_ports
+
+# In shift mode the scan inputs and the resets are timed against scan_clk,
+# and their first flops sit at the tree's mean latency or later, which the
+# functional hold repair never sees (shift hold -80 ps at SS in run r10).
+# Each such input gets a delay chain behind its pin.
+set block [ord::get_db_block]
+set chain_master [[ord::get_db] findMaster $input_delay_cell]
+foreach port [get_ports $input_delay_ports] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$chain_master getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$chain_master getHeight])}]
+    set tail $net
+    for {set index 0} {$index < $input_delay_count} {incr index} {
+        set name [string map {[ _ ] _} [$bterm getName]]_delay_$index
+        set cell [odb::dbInst_create $block $chain_master $name]
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        set next [odb::dbNet_create $block ${name}_net]
+        [$cell findITerm A] connect $tail
+        [$cell findITerm Y] connect $next
+        set tail $next
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $tail
+    }
+}
 
 # Electrical repair on estimated wires
 repair_tie_fanout -separation 5 $tie_low_cell/L
@@ -23,7 +52,6 @@ estimate_parasitics -placement
 # The functional SDC holds the test ports constant, and repair leaves a
 # constant net alone. scan_en reaches every flop, so both are released for
 # the electrical repair and held again for timing.
-set test_ports [get_ports $test_port_names]
 unset_case_analysis $test_ports
 repair_design
 set_case_analysis 0 $test_ports

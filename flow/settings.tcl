@@ -99,6 +99,11 @@ set place_density 0.62
 set gpl_overflow 0.10
 set setup_margin_ps 0
 set port_buffer_cell BUFx4_ASAP7_75t_R
+# Hold in shift mode for the inputs that only that mode times: six BUFx2 are
+# about 70 ps at FF and 150 ps at SS
+set input_delay_ports {scan_in* dfi_rst_n hresetn trc_rst_n}
+set input_delay_cell BUFx2_ASAP7_75t_R
+set input_delay_count 6
 set routability_rc_target 1.12
 
 # Scan: the swap follows the floorplan, the stitch follows global placement

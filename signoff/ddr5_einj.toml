@@ -3,10 +3,14 @@ include = "signoff/ddr5_einj.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's build folder; another run's folder by -D build=...
+[vars]
+build = "build/ddr5_einj"
+
 [files]
-synth = "build/ddr5_einj/1_synth.v"
-odb = "build/ddr5_einj/6_final.odb"
-gds = "build/ddr5_einj/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 # SRAM macros: the kit's views, with the project's own models
 [[macro]]
@@ -80,3 +84,16 @@ name = "scan_broken_link"
 build = "openroad -no_init -exit tests/cases/scan_broken_link.tcl"
 command = "scripts/scan_shift_sim build/ddr5_einj/3_place.odb build/ddr5_einj/scan_chains.txt"
 says = "SCAN FAIL"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "bit 0 of HTRANS only tells SEQ from NONSEQ and BUSY from IDLE; the bridge takes NONSEQ and SEQ alike and ignores IDLE and BUSY, so HTRANS[1] alone decides"
+
+# The four-state run catches a control flop that loses its reset
+[[fault]]
+name = "four_state_lost_reset"
+patch = "tests/cases/four_state_lost_reset.patch"
+command = "scripts/four_state_sim"
+says = "FOUR-STATE FAIL"
