@@ -82,7 +82,7 @@ reason = "the answer of the DFI side, held from before the acknowledge toggles; 
 [[fault]]
 name = "scan_broken_link"
 build = "openroad -no_init -exit tests/cases/scan_broken_link.tcl"
-command = "scripts/scan_shift_sim build/ddr5_einj/3_place.odb build/ddr5_einj/scan_chains.txt"
+command = "scripts/scan_shift_sim $build/3_place.odb $build/scan_chains.txt"
 says = "SCAN FAIL"
 
 # Structure
