@@ -1,8 +1,15 @@
-# Port buffers, repair and legal placement of ddr5_einj. A session of its
-# own: in the session that stitched the chains, the same steps left 117
-# endpoints unconstrained (run r12), and from the saved database none.
+# Port buffers, repair and legal placement of ddr5_einj
 source flow/load.tcl
 load_stage $build_dir/3_1_global.odb
+
+# A full check after each change of case analysis. Without it, check_setup
+# at the end of this stage reported 117 endpoints unconstrained (run r12)
+# that the same steps, checked one by one from the saved database, never had.
+proc settle_timing {} {
+    sta::redirect_string_begin
+    check_setup -unconstrained_endpoints -verbose
+    sta::redirect_string_end
+}
 
 # Every data port gets its own buffer beside the pin, so that the block's
 # port timing doesn't depend on the logic behind it. The test ports are
@@ -12,6 +19,7 @@ set test_ports [get_ports $test_port_names]
 unset_case_analysis $test_ports
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 set_case_analysis 0 $test_ports
+settle_timing
 
 # In shift mode the scan inputs and the resets are timed against scan_clk,
 # and their first flops sit at the tree's mean latency or later, which the
@@ -43,6 +51,7 @@ foreach port [get_ports $input_delay_ports] {
         $iterm connect $tail
     }
 }
+settle_timing
 
 # Electrical repair on estimated wires
 repair_tie_fanout -separation 5 $tie_low_cell/L
@@ -55,6 +64,7 @@ estimate_parasitics -placement
 unset_case_analysis $test_ports
 repair_design
 set_case_analysis 0 $test_ports
+settle_timing
 
 # Setup repair on estimated wires with ideal clocks
 estimate_parasitics -placement
