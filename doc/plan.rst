@@ -441,9 +441,13 @@ Clock tree and offset schedule
 The dfi_clk tree reaches about 10,000 flops, seven SRAM clock pins and the
 FIFO's write clock. Its root is at the middle of the east edge, and the far
 corner of the core is 122 + 92 = 214 um away. Flops without a scheduled offset
-must see at most 350 ps insertion and 80 ps skew at every corner. To keep
-enough nominal latency for the early groups to lead, and still stay under 350
-ps, clock buffers and gates are LVT.
+must see at most 350 ps insertion and 80 ps skew at every corner. The plan
+below was first built with LVT BUFx4 to BUFx12 and came out at 412 ps at the
+slowest flop (run r06), because the tree builder adds delay buffers to
+balance the gated branches against the register tree. The built tree uses
+the fast SLVT buffers (BUFx4f to BUFx16f) with leaf clusters of 30 sinks,
+which gives about 300 ps mean and 335 ps maximum at SS. The clock gates and
+root muxes stay LVT.
 
 The planned stack from the root to a flop, with delays read from the ASAP7 LVT
 Liberty tables at about 20 ps input slew and the loads shown:
@@ -476,19 +480,21 @@ long and whose incoming path has slack.
 =========  ====================  ============================  ===========  ===========  ========  ========
 Group      Members               Paths served                  Plan SS      Plan FF      Built SS  Built FF
 =========  ====================  ============================  ===========  ===========  ========  ========
-nominal    every flop without    all others                    302          182          not yet   not yet
-           an offset                                                                     built     built
-SRAM       clock pins of the     SRAM read into the channel    232 (-70)    142 (-40)    not yet   not yet
-           seven 256x64 macros   capture registers and the                               built     built
+nominal    every flop without    all others                    302          182          291.0     186.0
+           an offset
+SRAM       clock pins of the     SRAM read into the channel    232 (-70)    142 (-40)    223.0     138.1
+           seven 256x64 macros   capture registers and the                               (-68.0)   (-47.9)
                                  replay compare, hold on the
                                  SRAM inputs
-decode     slot registers at P2  P2 into the shadow loop and   242 (-60)    147 (-35)    not yet   not yet
-                                 the trigger field matches                               built     built
+decode     slot registers at P2  P2 into the shadow loop and   242 (-60)    147 (-35)    229.2     141.8
+                                 the trigger field matches                               (-61.8)   (-44.2)
 =========  ====================  ============================  ===========  ===========  ========  ========
 
 Latencies are in ps from the clock root, with the offset from nominal in
-parentheses. Flops without an offset must also stay within 80 ps of each other
-(skew) at every corner.
+parentheses. The built figures are group means on the extracted final
+database of run r12; single SRAM clock pins lie up to 24.5 ps from plan.
+Flops without an offset must also stay within 80 ps of each other (skew) at
+every corner.
 
 The SRAM branch is the flop branch without its leaf gate and leaf buffer, so
 its lead is their delay, 27 + 45 = 72 ps at SS and 16 + 26 = 42 ps at FF.

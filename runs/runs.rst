@@ -2,7 +2,9 @@ Runs
 ====
 
 One row a run that decided something. WNS and TNS are setup at SS (0.63 V,
-100 C) with 5% OCV, in ps; hold is at FF. Area is standard-cell area in um2
+100 C) with 5% OCV, in ps; hold is at FF up to r05 and the worst of any mode
+and corner from r06 (shift mode in r06, r10 and r12). DRC counts the deck's
+errors for runs that signoff judged. Area is standard-cell area in um2
 without taps and fill. Each run has its record beside this table.
 
 ===  ======================================  ==========  ======  ========  =====  ========  =====  ======  ===========================
@@ -13,4 +15,11 @@ r02  complete, 16 entries                    placement   -471.6  -130,709  n/a  
 r03  complete, 8 entries, retry pass 1       placement   -287.2  -63,124   n/a    n/a       n/a    9248    56,873
 r04  complete, 8 entries, retry pass 2       placement   -71.4   -5,952    n/a    n/a       n/a    9291    56,873
 r05  interim (r01's database)                GDS         -16.7   -65       0      0         0      9360    48,870 before the tree
+r06  complete, r04 RTL, LVT tree             signoff     +1.6    0         -163   0         109    10154   65,162 final
+r07  complete, LVT BUFx*f tree               tree        -3.5    -6        0      n/a       n/a    n/a     56,739
+r08  complete, SLVT BUFx*f, 30-sink leaves   tree        -4.0    -5        0      n/a       n/a    n/a     56,739
+r09  r08 with root chains                    tree        -1.2    -2        0      n/a       n/a    n/a     57,701
+r10  complete, r06 fixes, M8 0.544 um        signoff     -10.3   -70       -80    0         0      10351   57,733
+r11  fixed RTL (stopped at the tree)         tree        n/a     n/a       n/a    n/a       n/a    n/a     n/a
+r12  frozen RTL aa79016                      signoff     +3.6    0         -17.5  0         0      10419   58,159; 66,680 final
 ===  ======================================  ==========  ======  ========  =====  ========  =====  ======  ===========================

@@ -83,6 +83,7 @@ reason = "the answer of the DFI side, held from before the acknowledge toggles; 
 name = "scan_broken_link"
 build = "openroad -no_init -exit tests/cases/scan_broken_link.tcl"
 command = "scripts/scan_shift_sim $build/3_place.odb $build/scan_chains.txt"
+needs = ["$build/3_place.odb", "$build/scan_chains.txt"]
 says = "SCAN FAIL"
 
 # Structure
@@ -97,3 +98,12 @@ name = "four_state_lost_reset"
 patch = "tests/cases/four_state_lost_reset.patch"
 command = "scripts/four_state_sim"
 says = "FOUR-STATE FAIL"
+
+# Hand-off views kept in the repository, copied from the build after make views
+[[rebuilt]]
+committed = "views/ddr5_einj.lef"
+built = "$build/views/ddr5_einj.lef"
+
+[[rebuilt]]
+committed = "views/ddr5_einj_*.lib"
+built = "$build/views/ddr5_einj_*.lib"

@@ -10,32 +10,50 @@ against a command history and a write store in seven SRAM macros, and reports
 AHB-Lite. The block is built in ASAP7 as one flat level of about 50,000
 placed standard cells and eight macros.
 
-![Placement of the complete netlist, cells coloured by unit (run r04)](runs/r04_place.png)
+![Final database of run r12, cells coloured by unit, macros in grey](runs/r12_final.png)
 
-The design is **not signed off**. The complete netlist has been taken through
-placement; clock tree, routing and GDS have so far run only on an interim
-netlist (run r05). The figures below come from commit a314315 unless a row
-names another run; each run's record is in `runs/`.
+The design is **not signed off**. The frozen RTL has been taken through
+scan, clock tree, routing, fill, GDS and hand-off views (run r12), and a
+whole `signoff run` on that database passes 28 checks; slack fails on
+shift-mode hold at input ports (about -17 ps), and the idle power ratio
+misses its target. The figures below come from run r12, built from commit
+5939230, whose RTL is that of commit aa79016, unless a row names another
+run; each run's record is in `runs/`.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Placed standard cells | about 50,000 | 56,873 at TRIGGER_ENTRIES = 8, the smallest allowed (63,055 at 16) | r04, r02 |
-| Synthesized cells (ceiling) | at most 100,000 | 57,182 | r04 |
-| Starting utilization | 54% | 54.0% at the floorplan, 55.0% placed | r04 |
-| Outline | 1.5:1, long edges west and east | die 136.89 x 205.20 um, core 132.57 x 200.88 um, 54.0% as sized from the synthesized area (scan flops counted) | r04 |
-| Setup at SS, placed, no repair | within about 5% of 1111 ps (-55 ps) | WNS -71.4 ps, TNS -5,952 ps, in the retry tracker | r04 |
-| Throughput | 288 Gb/s, 2 commands a cycle | 288.03 Gb/s, 2 commands a cycle (bench workload run) | a314315 |
-| Bench under signoff | every run passes | 10 of 10 runs, 16 of 16 items | a314315 |
-| dfi_clk insertion at flops without offset | at most 350 ps | interim netlist only: 349.6 ps mean, 385.6 ps maximum at SS (missed) | r05 |
-| Skew among flops without offset | at most 80 ps | interim netlist only: 73.7 ps at SS, 46.3 ps at FF | r05 |
-| Scheduled offsets | within 20 ps of plan | interim netlist only: SRAM -61.7 ps, decode -58.7 ps at SS | r05 |
-| Hold buffers | under 8% of cell area | interim netlist only: 4.0% | r05 |
-| SLVT share | at most 35% of cells | 9.1% at synthesis | r04 |
-| Idle power | at most 15% of full load | not measured | |
-| Static IR drop | at most 3% per rail | not measured | |
-| Sign-off (`signoff run`) | SIGNOFF PASS | lock, design and bench pass; early run passes (lock, placement, exceptions, constrained, sdc); the rest is open in `signoff/pending` | a314315 |
+| Placed standard cells | about 50,000 | 58,159 at TRIGGER_ENTRIES = 8, the smallest allowed (63,055 at 16 in r02); 66,680 after the tree, hold buffers and repair | r12 |
+| Synthesized cells (ceiling) | at most 100,000 | 57,197, 12,744 flops | r12 |
+| Starting utilization | 54% | 54.0% at the floorplan, 55.4% placed | r12 |
+| Outline | 1.5:1, long edges west and east | die 136.89 x 205.20 um (28,090 um2), core 132.57 x 200.88 um | r12 |
+| Setup at SS | no negative slack | +3.6 ps in func (signoff, extracted); placed WNS -4.0 ps after placement's setup repair | r12 |
+| Hold at every corner | no negative slack | func +5.1 ps at FF; **shift -17.5 ps at TT, -16.3 ps at FF, -15.3 ps at SS** (52 to 59 endpoints behind input ports) | r12 |
+| Throughput | 288 Gb/s, 2 commands a cycle | 288.03 Gb/s, 2 commands a cycle (bench workload run, RTL and both netlists) | r12 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 10 of 10 runs; 99.77% of lines, 98.17% of branches; 30 of 30, control 19 of 20 | r12 |
+| dfi_clk insertion at flops without offset | at most 350 ps | 322.6 ps maximum, 291.0 mean at SS; 206.0 maximum at FF | r12 |
+| Skew among flops without offset | at most 80 ps | 74.6 ps at SS, 57.5 at TT, 49.5 at FF | r12 |
+| Scheduled offsets | within 120 ps of nominal and 20 ps of plan | SRAM -68.0 / -47.9 ps (plan -70 / -40), decode -61.8 / -44.2 ps (plan -60 / -35) at SS / FF, as group means; **single SRAM pins up to 24.5 ps off plan** | r12 |
+| Clock-pin slew at TT | at most 60 ps | 43.7 ps (own script), 35.1 ps (signoff's clocks check) | r12 |
+| Hold buffers | under 8% of cell area | 4.36% (6,233 buffers, 454.4 um2) | r12 |
+| SLVT share | at most 35% of cells | 6.7% of 66,680 cells | r12 |
+| Idle power | at most 15% of full load | **30.3%** (8.32 mW idle, 27.51 mW workload, standard cells at TT) | r12 |
+| Static IR drop | at most 3% per rail | 2.64% on VDD, 2.16% on VSS | r12 |
+| DRC, LVS, routing | clean | clean (258 rules), LVS traced with no short or open, 0 routing violations | r12 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | 28 checks pass; slack fails (shift hold); faults stopped on a missing file in its copy (fixed in the configuration since, see Status) | r12 |
+
+## RTL freeze
+
+The RTL is frozen at commit aa79016. After freeze an RTL change needs a
+reason from a report, a review or a failing test, named in its commit. The
+block's figures at freeze, from run r12:
+
+| Figure | Value |
+|---|---|
+| Synthesized standard-cell area | 8,260.4 um2 (57,197 cells, with scan flops counted at the floorplan) |
+| Macro area | 5,196.6 um2 (seven fakeram_256x64 and one fakeregfile_128x64) |
+| Outline at 54% and 1.5:1 | die 136.89 x 205.20 um, 28,090 um2; core 132.57 x 200.88 um, 26,631 um2 |
 
 ## Status
 
@@ -47,28 +65,48 @@ Closed:
   clock muxes and synchronizers behind wrappers. TRIGGER_ENTRIES is 8.
 - Murphi models of the retry messages and of the shadow pipeline
   (`make model`, outside CI).
-- The self-checking testbench and reference model: all ten runs pass under
-  `signoff run --only lock,design,bench`.
-- Flow through placement: synthesis, floorplan, power grid, scan swap and
-  stitching (16 chains), placement, the floorplan check, and the early
-  sign-off run, all in CI.
+- The self-checking testbench and reference model: all ten runs pass, and
+  coverage and mutants pass their bars, in CI.
+- The flow from RTL to GDS and views: synthesis, floorplan, power grid to
+  M9, scan swap and stitching (16 chains), placement, clock tree with
+  scheduled offsets and root delay chains, routing, fill, GDS, LEF, Liberty
+  per corner, SDC per mode, SPEF.
+- The project's own scripts, each seen to fail on a bad input: floorplan
+  check, cell report, clock report, four-state run, scan shift simulation
+  (SCAN PASS on the routed netlist of r12), idle power.
 
 Open (each also in `signoff/pending`):
-- Placed setup misses the trial bar by 16 ps (r04), in the retry tracker.
-- The block is 14% over the planned 50,000 placed cells at the smallest
-  allowed entry count; nothing else is cut to close the gap.
-- Mutants can't start: with no mutant on, the retry run fails on the RTL as
-  Yosys reads it, so some construct is read differently by Yosys than by
-  Verilator. Gate-level runs are at the same risk until it is found.
-- Clock tree, routing, GDS and a full sign-off run of the complete netlist.
-  The back-end scripts reached a GDS with 0 routing violations on an interim
-  netlist (r05); there the worst flops saw 385.6 ps of insertion against 350.
-  In that run `scan_en` and `scan_mode` were buffered only at global route,
-  and shift-mode hold was not repaired.
-- Coverage, the idle power ratio, IR drop, the four-state Icarus run, and the
-  scan shift simulation on the routed netlist (it has run on an interim
-  placed database only).
-- RTL freeze is not declared.
+- Shift-mode hold at input ports: -17.5 ps at TT, 52 to 59 endpoints
+  (`trc_ready`, `ahb_hwdata` and others timed against scan_clk). The delay
+  chains cover only the scan inputs and the resets; the next step is a
+  shift-mode hold repair of every input.
+- Idle power 30.3% of full load against 15%: 3,453 flops keep their clock
+  in idle, most in the retry tracker. Clock gating of the tracker's history
+  and cursor registers is the next RTL change, with its reason from this
+  report.
+- Offset plan per pin: the SRAM group meets its plan as a mean, but single
+  pins lie up to 24.5 ps from it.
+- The faults check errored in r12 because its copy of the build left out the
+  placed database; the entry now lists it under `needs`, and its rerun on
+  the r12 database is given below when it has run.
+- The block is 16% over the planned 50,000 placed cells at the smallest
+  allowed entry count; nothing is cut to close the gap.
+
+Weaknesses found by reading and not yet covered by a test: the reference
+model and the RTL differ, with no bench case to show it, on unslotted one-UI
+parity (the model predicts it, the RTL does not), on an odd CA mask that
+repairs an original parity error (the RTL gives CA_ALIAS), on
+`mc_dfi_alert_n` in the first reset cycle (the RTL forces it one cycle
+earlier than the bench expects), and on events found during a trace-side
+flush (the RTL keeps them in free holders where the plan says dropped). The
+bench accepts ERROR for 17.8 ns after a DFI reset edge where the RTL can
+give it for 19.3 ns, and checks neither the two extra wait states after
+hresetn nor ALERTS counting with ALERT_EN clear. Mutant 96 (alert slot 0
+close counter bit 9 stuck at 0) survives; by reading, the bit is only set in
+the cycle the window ends and every use is masked then, but the tool did not
+prove it. After a DFI-domain data failure that an alert overlaps, the RTL
+carries the check from its compare position, which the model does not
+follow; no bench case covers it.
 
 ## Use
 
@@ -78,10 +116,12 @@ command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants`, the flow through placement with its floorplan check, and `signoff run --early` on the placed database (about 36 minutes) |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement with its floorplan check, then `signoff run --early` on the placed database (16.8 minutes on a clean clone of commit 5939230) |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/ddr5_einj/` |
-| `make gds` | clock tree, routing, fill and GDS (about 80 minutes on 8 threads in run r05) |
-| `make signoff` | rebuilds the block to GDS and runs `signoff run`; the project's own scripts (clock report, hold buffers, SLVT share, idle power, four-state run, scan shift) are not wired into it yet |
+| `make gds` | clock tree, routing, fill and GDS (about 50 minutes on 8 threads in run r12, with other runs beside it) |
+| `make views` | LEF, netlist, SPEF, SDC per mode and Liberty per corner into `build/ddr5_einj/views/`; the LEF and Liberty are kept in `views/` |
+| `make own-scripts` | the project's own scripts on the final database: floorplan, cell and clock reports and their bad-input runs, four-state runs, scan shift, idle power |
+| `make signoff` | rebuilds the block to GDS and views, runs `signoff run`, then `make own-scripts` |
 | `make model` | the Murphi models |
 
 Test command: `make ci`
@@ -95,8 +135,9 @@ Test command: `make ci`
 | `tests/cases/` | test inputs written by the project |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | synthesis, floorplan, power grid, placement, scan, clock, routing and finishing scripts |
-| `scripts/` | the project's own checks (floorplan, scan shift, pictures) |
+| `scripts/` | the project's own checks (floorplan, cell and clock reports, four-state run, scan shift, idle power, bad inputs, pictures) |
 | `signoff/` | sign-off configuration, limits and pending list |
 | `model/` | Murphi models |
 | `doc/` | specification, interface, integration notes, review table |
-| `runs/` | the runs table and a record of each run that decided something |
+| `runs/` | the runs table, a record of each run that decided something, and `signoff.csv` (figures of the last recorded run) |
+| `views/` | hand-off abstract and timing models, written by `make views` |
