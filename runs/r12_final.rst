@@ -66,7 +66,8 @@ global-route stage.
 The faults check stopped on its clean copy (``scripts/scan_shift_sim``
 found no ``3_place.odb``), because the copy leaves out built files over
 1 MB that no check reads. The fault entry now names them under ``needs``;
-its rerun is recorded in the README.
+its rerun (``signoff run --only faults`` on this database) passes 2 of 2:
+the broken scan link and the lost reset are each caught.
 
 Own scripts on this database: cell report (hold buffers 4.36%, SLVT 6.7% of
 66,680 cells, utilization 48.6% of the free core), clock report (fails only

@@ -14,9 +14,9 @@ placed standard cells and eight macros.
 
 The design is **not signed off**. The frozen RTL has been taken through
 scan, clock tree, routing, fill, GDS and hand-off views (run r12), and a
-whole `signoff run` on that database passes 28 checks; slack fails on
-shift-mode hold at input ports (about -17 ps), and the idle power ratio
-misses its target. The figures below come from run r12, built from commit
+whole `signoff run` on that database passes 28 checks, and faults passes
+on its rerun; slack fails on shift-mode hold at input ports (about -17 ps),
+and the idle power ratio misses its target. The figures below come from run r12, built from commit
 5939230, whose RTL is that of commit aa79016, unless a row names another
 run; each run's record is in `runs/`.
 
@@ -41,7 +41,7 @@ run; each run's record is in `runs/`.
 | Idle power | at most 15% of full load | **30.3%** (8.32 mW idle, 27.51 mW workload, standard cells at TT) | r12 |
 | Static IR drop | at most 3% per rail | 2.64% on VDD, 2.16% on VSS | r12 |
 | DRC, LVS, routing | clean | clean (258 rules), LVS traced with no short or open, 0 routing violations | r12 |
-| Sign-off (`signoff run`) | SIGNOFF PASS | 28 checks pass; slack fails (shift hold); faults stopped on a missing file in its copy (fixed in the configuration since, see Status) | r12 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | 28 checks pass; slack fails (shift hold); faults stopped on a missing file in its copy, and with the file listed under `needs` it passes 2 of 2 (`signoff run --only faults` on the same database) | r12 |
 
 ## RTL freeze
 
@@ -86,9 +86,6 @@ Open (each also in `signoff/pending`):
   report.
 - Offset plan per pin: the SRAM group meets its plan as a mean, but single
   pins lie up to 24.5 ps from it.
-- The faults check errored in r12 because its copy of the build left out the
-  placed database; the entry now lists it under `needs`, and its rerun on
-  the r12 database is given below when it has run.
 - The block is 16% over the planned 50,000 placed cells at the smallest
   allowed entry count; nothing is cut to close the gap.
 
