@@ -69,7 +69,10 @@ route: $(BUILD_DIR)/5_2_route.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
-$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/cts.tcl $(LAYOUT_COMMON)
+$(BUILD_DIR)/4_0_tree.odb: $(BUILD_DIR)/3_place.odb flow/clock_build.tcl $(LAYOUT_COMMON)
+	$(call run_stage,4_0_tree,$(openroad) flow/clock_build.tcl)
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_0_tree.odb flow/cts.tcl $(LAYOUT_COMMON)
 	$(call run_stage,4_cts,$(openroad) flow/cts.tcl)
 
 $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb flow/global_route.tcl $(LAYOUT_COMMON)
@@ -140,6 +143,18 @@ idle-power-doctored: idle-power
 	grep -q '^IDLE POWER FAIL$$' $(BUILD_DIR)/idle_power_doctored.txt
 	@echo "idle-power-doctored: caught"
 
+# Coarse clock gates against held-open gates over every bench test, and the
+# same with the enables taken one cycle late, which must fail
+.PHONY: gating-check gating-check-late
+gating-check:
+	scripts/gating_check --work $(BUILD_DIR)/gating_check > $(BUILD_DIR)/gating_check.txt; status=$$?; cat $(BUILD_DIR)/gating_check.txt; exit $$status
+
+gating-check-late:
+	! scripts/gating_check --bad late --work $(BUILD_DIR)/gating_check_late > $(BUILD_DIR)/gating_check_late.txt
+	grep -q 'ports differ from the open-gate build' $(BUILD_DIR)/gating_check_late.txt
+	grep -q '^GATING FAIL$$' $(BUILD_DIR)/gating_check_late.txt
+	@echo "gating-check-late: caught"
+
 # Scan shift through every chain of the routed netlist
 scan-shift: $(BUILD_DIR)/6_final.odb
 	$(call run_stage,scan_shift,scripts/scan_shift_sim $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/scan_chains.txt)
@@ -148,7 +163,7 @@ scan-shift: $(BUILD_DIR)/6_final.odb
 .PHONY: own-scripts scan-shift
 own-scripts:
 	status=0; \
-	for target in layout-scripts four-state four-state-gates four-state-lost-reset scan-shift idle-power idle-power-doctored; do \
+	for target in layout-scripts four-state four-state-gates four-state-lost-reset gating-check gating-check-late scan-shift idle-power idle-power-doctored; do \
 		$(MAKE) $$target || { echo "own-scripts: $$target failed"; status=1; }; \
 	done; \
 	exit $$status

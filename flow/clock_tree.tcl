@@ -141,3 +141,112 @@ proc format_clock_groups {groups} {
     }
     return [join $lines "\n"]
 }
+
+# Register clock pins below a net, through buffers, inverters and clock
+# gates
+proc branch_registers {net} {
+    set pins {}
+    foreach iterm [tree_sinks $net] {
+        set inst [$iterm getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set output [$inst findITerm GCLK]
+            if {[$output getNet] ne "NULL"} {
+                lappend pins {*}[branch_registers [$output getNet]]
+            }
+        } else {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
+# Clock gates whose clock pin lies on the tree of a root net, buffers and
+# inverters only between them
+proc root_gates {root_net} {
+    set gates {}
+    foreach iterm [tree_sinks $root_net] {
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            lappend gates [$iterm getInst]
+        }
+    }
+    return $gates
+}
+
+# Mean SS latency of a list of clock pins, in ps
+proc pins_mean_latency {iterms clock corner} {
+    set values {}
+    foreach iterm $iterms {
+        set latency [clock_latency [get_pins [iterm_name $iterm]] $clock $corner]
+        if {$latency ne ""} {
+            lappend values $latency
+        }
+    }
+    if {[llength $values] == 0} {
+        return ""
+    }
+    return [mean $values]
+}
+
+# A chain of delay buffers in front of one clock pin, placed at the pin
+proc delay_pin {iterm count prefix} {
+    global block root_delay_buffer
+    set master [[ord::get_db] findMaster $root_delay_buffer]
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set row [[[lindex [$block getRows] 0] getSite] getHeight]
+    set index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] ${prefix}_*]]
+    $iterm disconnect
+    for {set step 0} {$step < $count} {incr step} {
+        set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+        $buffer setLocation $x [expr {($y / $row) * $row}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block ${prefix}_net_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        incr index
+    }
+    $iterm connect $net
+}
+
+# The net at the top of the branch that a clock pin hangs in: up through
+# buffers and inverters to the output of a gate or root mux
+proc branch_root_net {iterm} {
+    set net [$iterm getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return $net
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+            return $net
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+# A chain of delay buffers behind a driver's output pin, so that a gated
+# branch carries its own delay and that delay stops with the gate
+proc delay_output {iterm count prefix} {
+    global block root_delay_buffer
+    set master [[ord::get_db] findMaster $root_delay_buffer]
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set row [[[lindex [$block getRows] 0] getSite] getHeight]
+    set index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] ${prefix}_*]]
+    $iterm disconnect
+    set driver $iterm
+    for {set step 0} {$step < $count} {incr step} {
+        set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+        $buffer setLocation $x [expr {($y / $row) * $row}]
+        $buffer setPlacementStatus PLACED
+        set link [odb::dbNet_create $block ${prefix}_net_$index]
+        $link setSigType CLOCK
+        $driver connect $link
+        [$buffer findITerm A] connect $link
+        set driver [$buffer findITerm Y]
+        incr index
+    }
+    $driver connect $net
+}

@@ -1,9 +1,9 @@
-# Clock tree of ddr5_einj
+# Clock tree of ddr5_einj: branches balanced, offset groups, repair
 source flow/load.tcl
 source flow/settings_layout.tcl
 source flow/clock_tree.tcl
 set_thread_count $layout_thread_count
-load_stage $build_dir/3_place.odb
+load_stage $build_dir/4_0_tree.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set progress [open $build_dir/progress.txt a]
@@ -24,57 +24,32 @@ proc log_figures {stage} {
     flush $progress
 }
 
-# Setup repair on placement wires, while the clocks are still ideal
-estimate_parasitics -placement
-log_figures "placed"
-repair_timing -setup -setup_margin $setup_margin_ps
-log_figures "placed, after setup repair"
-
-# Each root mux sits beside its clock pin, so that the tree starts at the
-# edge and not wherever placement pulled the mux towards the scan pins
-set core [$block getCoreArea]
-foreach {port mux_name} $clock_roots {
-    set pin_box [[$block findBTerm $port] getBBox]
-    set mux [$block findInst $mux_name]
-    set width [[$mux getMaster] getWidth]
-    set row [expr {round($row_height * $dbu)}]
-    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - $width)}]
-    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - $row)}]
-    set y [expr {[$core yMin] + (($y - [$core yMin]) / $row) * $row}]
-    $mux setLocation $x $y
-    $mux setPlacementStatus PLACED
-}
-detailed_placement
-
-# Macro clock pins come off their nets, so that the tree builder gives them
-# no macro tree of its own. They are hung on the built tree below.
-set held_pins {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {[$iterm isClocked] && $net ne "NULL"} {
-            lappend held_pins $iterm [$net getName]
-            $iterm disconnect
-        }
-    }
-}
-puts "cts: [expr {[llength $held_pins] / 2}] macro clock pins held off the tree"
-
-# Tree
-set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -sink_clustering_enable -sink_clustering_size $clock_sink_cluster_size \
-    -sink_clustering_max_diameter $clock_sink_cluster_diameter \
-    -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Root nets of the three clocks
+set root_clocks {}
+foreach {port mux_name} $clock_roots {
+    set mux [$block findInst $mux_name]
+    foreach iterm [$mux getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict set root_clocks [[$iterm getNet] getName] [list $port [$iterm getNet]]
+        }
+    }
+}
+
+# Macro clock pins that the tree stage held off
+set held_pins {}
+set held_file [open $build_dir/4_0_held_pins.txt]
+foreach line [split [string trim [read $held_file]] "\n"] {
+    lassign $line inst_name pin_name net_name
+    lappend held_pins [[$block findInst $inst_name] findITerm $pin_name] $net_name
+}
+close $held_file
+
 # Hang a pin on the tap of a tree whose driver latency at SS lies nearest
 # the target, with distance weighed against the latency error
-proc hang_on_tree {iterm root_net clock target_ps {extra_ps 0}} {
+proc hang_on_tree {iterm root_net clock target_ps {extra_ps 0} {allow_root 0}} {
     global block dbu tap_distance_weight tap_wire_ps_per_um tap_max_distance
     lassign [$iterm getAvgXY] found x y
     update_arrivals
@@ -86,7 +61,7 @@ proc hang_on_tree {iterm root_net clock target_ps {extra_ps 0}} {
         }
         lassign [$driver getAvgXY] found dx dy
         set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
-        if {$distance > $tap_max_distance || [string match *_regs [$net getName]] || $net eq $root_net} {
+        if {$distance > $tap_max_distance || [string match *_regs [$net getName]] || ($net eq $root_net && !$allow_root)} {
             continue
         }
         set latency [clock_latency [get_pins [iterm_name $driver]] $clock ss]
@@ -103,7 +78,7 @@ proc hang_on_tree {iterm root_net clock target_ps {extra_ps 0}} {
         # Nothing near enough: the nearest tap of any reach
         set cap $tap_max_distance
         set tap_max_distance 1e9
-        set line [hang_on_tree $iterm $root_net $clock $target_ps $extra_ps]
+        set line [hang_on_tree $iterm $root_net $clock $target_ps $extra_ps $allow_root]
         set tap_max_distance $cap
         return $line
     }
@@ -125,6 +100,110 @@ proc nominal_latency {clock corner} {
         }
     }
     return [mean $values]
+}
+
+# Branches of dfi_clk: the gates on the root tree and the free-register
+# buffer beside them. Built without the tree builder's own balancing, whose
+# delay buffers sat above the gates and kept switching in idle, each branch
+# is padded up to the latest one by delay buffers behind its gate, where
+# they stop with it. The SRAM group gates and the decode slot gate follow,
+# at their scheduled offsets.
+set dfi_root [lindex [dict get $root_clocks dfi_clock] 1]
+set sram_gates {}
+set branch_gates {}
+foreach gate [root_gates $dfi_root] {
+    set registers [branch_registers [[$gate findITerm GCLK] getNet]]
+    set masters [lsort -unique [lmap iterm $registers {[[$iterm getInst] getMaster] getName}]]
+    if {$masters eq $sram_master} {
+        lappend sram_gates $gate
+    } elseif {[llength $registers] >= $branch_min_registers} {
+        dict set branch_gates $gate $registers
+    }
+}
+if {[llength $sram_gates] == 0} {
+    error "cts: no gate drives only SRAM clock pins"
+}
+set free_buffer [$block findInst free_branch_buffer]
+dict set branch_gates $free_buffer [branch_registers [[$free_buffer findITerm Y] getNet]]
+set decode_clock [[$block findInst $decode_gate] findITerm CLK]
+set decode_pins [branch_registers [[[$block findInst $decode_gate] findITerm GCLK] getNet]]
+puts "cts: [dict size $branch_gates] branches on the dfi_clk root, SRAM group gates [lmap gate $sram_gates {$gate getName}]"
+
+proc output_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+}
+
+proc nominal_mean {} {
+    set groups [clock_groups ss]
+    return [lindex [dict get $groups nominal ss] 1]
+}
+
+proc balance_branches {round} {
+    global branch_gates decode_pins branch_tolerance_ps delay_step_ps
+    estimate_parasitics -placement
+    update_arrivals
+    set means {}
+    dict for {gate registers} $branch_gates {
+        set registers [lmap iterm $registers {expr {$iterm in $decode_pins ? [continue] : $iterm}}]
+        dict set means $gate [pins_mean_latency $registers dfi_clk ss]
+    }
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+    set moved 0
+    dict for {gate mean} $means {
+        set miss [expr {$target - $mean}]
+        if {$miss <= $branch_tolerance_ps} {
+            continue
+        }
+        set count [expr {max(1, int(round($miss / $delay_step_ps)))}]
+        delay_output [output_pin $gate] $count branch_delay
+        puts [format "cts: round %d, %s %.1f ps early against %.1f ps, %d delay buffers behind it" \
+            $round [$gate getName] $miss $target $count]
+        incr moved
+    }
+    return $moved
+}
+
+# Move a gate so that the pins below it reach a target, by delay buffers
+# when they are early and by an earlier tap when they are late
+proc place_group {gate pins root_net target label} {
+    global delay_step_ps
+    update_arrivals
+    set clock [$gate findITerm CLK]
+    set mean [pins_mean_latency $pins dfi_clk ss]
+    set miss [expr {$mean - $target}]
+    if {abs($miss) <= 5} {
+        return
+    }
+    if {$miss < 0} {
+        set count [expr {max(1, int(round(-$miss / $delay_step_ps)))}]
+        delay_output [$gate findITerm GCLK] $count ${label}_delay
+        puts [format "cts: %s %.1f ps early against %.1f ps, %d delay buffers behind its gate" $label [expr {-$miss}] $target $count]
+    } else {
+        set arrival [clock_latency [get_pins [iterm_name $clock]] dfi_clk ss]
+        $clock disconnect
+        puts [format "cts: %s %.1f ps late against %.1f ps, %s" $label $miss $target \
+            [hang_on_tree $clock $root_net dfi_clk [expr {$arrival - $miss}] 0 1]]
+    }
+}
+
+for {set round 0} {$round < $balance_rounds} {incr round} {
+    set moved [balance_branches $round]
+    estimate_parasitics -placement
+    set nominal [nominal_mean]
+    # The tree builder may have cloned the SRAM group gate: each copy is
+    # placed on its own, which also evens out the macros
+    foreach gate $sram_gates {
+        place_group $gate [branch_registers [[$gate findITerm GCLK] getNet]] $dfi_root \
+            [expr {$nominal + $sram_offset_ps}] sram
+    }
+    place_group [$block findInst $decode_gate] $decode_pins [branch_root_net $decode_clock] \
+        [expr {$nominal + $decode_offset_ps}] decode
+    estimate_parasitics -placement
+    puts "cts: round $round\n[format_clock_groups [clock_groups ss]]"
 }
 
 # Delay chains behind the hclk and trc_clk root muxes, sized in two steps:
@@ -195,116 +274,13 @@ foreach {clock mux_name} $balanced_roots {
         $clock $count $before [mean_latency $clock] $target]
 }
 
-# Macro clock pins: the SRAMs lead the flops by their scheduled offset, the
-# FIFO's clocks come at the mean latency of their own domain
-set root_clocks {}
-foreach {port mux_name} $clock_roots {
-    set mux [$block findInst $mux_name]
-    foreach iterm [$mux getITerms] {
-        if {[$iterm isOutputSignal]} {
-            dict set root_clocks [[$iterm getNet] getName] [list $port [$iterm getNet]]
-        }
-    }
-}
-
-# Each SRAM gets a branch buffer of its own beside its clock pin, so that
-# the long wire to an early tap loads no leaf of the flops
-set sram_buffer_master [[ord::get_db] findMaster $sram_branch_buffer]
-set clock_hangs {}
-set hang_targets {}
-set index 0
+# The FIFO's clock pins hang on their own branch at its mean
 foreach {iterm net_name} $held_pins {
-    lassign [dict get $root_clocks $net_name] clock root_net
-    if {![dict exists $clock_hangs $clock]} {
-        dict set clock_hangs $clock [nominal_latency $clock ss]
-    }
-    set target [dict get $clock_hangs $clock]
-    set sink $iterm
-    set extra 0
-    if {[[[$iterm getInst] getMaster] getName] eq $sram_master} {
-        set target [expr {$target + $sram_offset_ps}]
-        set extra $sram_branch_delay_ps
-        set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$index]
-        set branch [odb::dbNet_create $block sram_clock_$index]
-        $branch setSigType CLOCK
-        lassign [$iterm getAvgXY] found x y
-        set row [expr {round($row_height * $dbu)}]
-        $buffer setLocation [expr {$x - round($sram_buffer_offset * $dbu)}] [expr {($y / $row) * $row}]
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm Y] connect $branch
-        $iterm connect $branch
-        set sink [$buffer findITerm A]
-        incr index
-    }
-    puts "cts: [hang_on_tree $sink $root_net $clock $target $extra]"
-    dict set hang_targets $sink [list $iterm $root_net $clock $target $extra]
-}
-estimate_parasitics -placement
-
-# The tap's wire and the branch buffer make the pin later than the tap's
-# driver, so each pin that misses its target by more than 5 ps is hung
-# again with the target moved by its miss
-update_arrivals
-dict for {sink hang} $hang_targets {
-    lassign $hang iterm root_net clock target extra
-    set miss [expr {[clock_latency [get_pins [iterm_name $iterm]] $clock ss] - $target}]
-    if {abs($miss) > 5} {
-        $sink disconnect
-        puts "cts: [hang_on_tree $sink $root_net $clock [expr {$target - $miss}] $extra], missed by [format %.1f $miss] ps"
-    }
-}
-estimate_parasitics -placement
-
-# Decode slot registers: their gate moves to an earlier tap, so that the
-# whole branch below it leads the flops by the scheduled offset
-set groups [clock_groups ss]
-set decode_shift [expr {[dict get $clock_hangs dfi_clk] + $decode_offset_ps - [lindex [dict get $groups decode ss] 1]}]
-set gate_clock [[$block findInst $decode_gate] findITerm CLK]
-set gate_net [$gate_clock getNet]
-update_arrivals
-set gate_latency [clock_latency [get_pins [iterm_name $gate_clock]] dfi_clk ss]
-$gate_clock disconnect
-set decode_target [expr {$gate_latency + $decode_shift}]
-puts "cts: [hang_on_tree $gate_clock [lindex [dict get $root_clocks dfi_clock] 1] dfi_clk $decode_target]"
-if {[llength [$gate_net getITerms]] == 1} {
-    # The leaf that fed only the gate is left without loads
-    set orphan [[$gate_net getFirstOutput] getInst]
-    puts "cts: removed [$orphan getName], which drove only the decode gate"
-    odb::dbInst_destroy $orphan
-    odb::dbNet_destroy $gate_net
-}
-
-# Hung pins load the taps they hang on and slow the flops below them, which
-# moved the nominal mean by 14 ps in run r09. Both groups, and the FIFO's
-# clocks, are trimmed against the means measured afterwards.
-for {set round 0} {$round < 2} {incr round} {
-    estimate_parasitics -placement
-    set groups [clock_groups ss]
-    set means [dict create dfi_clk [lindex [dict get $groups nominal ss] 1]]
-    foreach {clock mux_name} $balanced_roots {
-        dict set means $clock [mean_latency $clock]
-    }
-    update_arrivals
-    dict for {sink hang} $hang_targets {
-        lassign $hang iterm root_net clock target extra
-        set goal [dict get $means $clock]
-        if {$extra != 0} {
-            set goal [expr {$goal + $sram_offset_ps}]
-        }
-        set miss [expr {[clock_latency [get_pins [iterm_name $iterm]] $clock ss] - $goal}]
-        if {abs($miss) > 5} {
-            $sink disconnect
-            set target [expr {$target - $miss}]
-            dict set hang_targets $sink [list $iterm $root_net $clock $target $extra]
-            puts "cts: trim [hang_on_tree $sink $root_net $clock $target $extra], missed by [format %.1f $miss] ps"
-        }
-    }
-    set miss [expr {[lindex [dict get $groups decode ss] 1] - [dict get $means dfi_clk] - $decode_offset_ps}]
-    if {abs($miss) > 5} {
-        $gate_clock disconnect
-        set decode_target [expr {$decode_target - $miss}]
-        puts "cts: trim [hang_on_tree $gate_clock [lindex [dict get $root_clocks dfi_clock] 1] dfi_clk $decode_target], missed by [format %.1f $miss] ps"
-    }
+    set net [$block findNet $net_name]
+    set registers [branch_registers $net]
+    set domain [expr {[string match *trace* $net_name] ? "trc_clk" : "dfi_clk"}]
+    set target [pins_mean_latency $registers $domain ss]
+    puts "cts: [hang_on_tree $iterm $net $domain $target 0 1]"
 }
 estimate_parasitics -placement
 

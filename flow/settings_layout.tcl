@@ -9,9 +9,11 @@ set layout_thread_count 8
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_wire_layer M5
-set clock_sink_cluster_size 30
-set clock_sink_cluster_diameter 30
+set clock_sink_cluster_size 40
+set clock_sink_cluster_diameter 40
 set clock_roots {dfi_clk u_dfi_clock_mux.u_cell hclk u_ahb_clock_mux.u_cell trc_clk u_trace_clock_mux.u_cell}
+# Gates on the dfi_clk root stand in four columns at the middle of the registers
+set root_gate_pitch 1.62
 
 # Scheduled offsets at SS, in ps from the mean latency of the flops without
 # an offset. The macro clock pins are left off the tree builder's net and
@@ -20,16 +22,21 @@ set sram_master fakeram_256x64
 set sram_offset_ps -70
 set decode_gate u_decode.u_slot_gate.u_cell
 set decode_offset_ps -60
-# A hung pin lands later than its tap's driver by the wire to it and, for an
-# SRAM, its branch buffer: about 0.6 ps/um and 25 ps at SS (run r08).
+# A hung pin lands later than its tap's driver by the wire to it, about
+# 0.6 ps/um at SS (run r08)
 set tap_wire_ps_per_um 0.6
 set tap_distance_weight 0.2
 # Taps within 60 um only, and never a root net: a long wire on a trunk
 # slowed every flop below it by up to 40 ps (run r11, first tree)
 set tap_max_distance 60
-set sram_branch_buffer BUFx4f_ASAP7_75t_SL
-set sram_branch_delay_ps 25
-set sram_buffer_offset 2.0
+
+# Gated branches on the dfi_clk root with at least this many registers are
+# balanced against the nominal mean after the tree is built. A delay buffer
+# gives about 15 ps at SS.
+set branch_min_registers 16
+set branch_tolerance_ps 8
+set delay_step_ps 15
+set balance_rounds 3
 
 # In shift mode scan_clk drives all three trees, so hclk and trc_clk, whose
 # trees are small, get a delay chain behind their root mux that brings them

@@ -1,0 +1,171 @@
+# Clock tree of ddr5_einj, built by the tree builder
+source flow/load.tcl
+source flow/settings_layout.tcl
+source flow/clock_tree.tcl
+set_thread_count $layout_thread_count
+load_stage $build_dir/3_place.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set progress [open $build_dir/progress.txt a]
+puts $progress "\n4_0_tree [clock format [clock seconds] -format %H:%M:%S]"
+
+proc report_value {command} {
+    sta::redirect_string_begin
+    {*}$command
+    return [lindex [sta::redirect_string_end] end]
+}
+
+proc log_figures {stage} {
+    global progress
+    set line [format "%s: setup wns %s ps tns %s ps, hold wns %s ps" $stage \
+        [report_value {report_wns -max}] [report_value {report_tns -max}] [report_value {report_wns -min}]]
+    puts $line
+    puts $progress $line
+    flush $progress
+}
+
+# Setup repair on placement wires, while the clocks are still ideal
+estimate_parasitics -placement
+log_figures "placed"
+repair_timing -setup -setup_margin $setup_margin_ps
+log_figures "placed, after setup repair"
+
+# Each root mux sits beside its clock pin and is held FIRM, because the
+# tree builder otherwise moves clock cells to the middle of their sinks.
+# The clock port then drives only the mux, and the mux only a root buffer.
+set core [$block getCoreArea]
+foreach {port mux_name} $clock_roots {
+    set pin_box [[$block findBTerm $port] getBBox]
+    set mux [$block findInst $mux_name]
+    set width [[$mux getMaster] getWidth]
+    set row [expr {round($row_height * $dbu)}]
+    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - $row)}]
+    set y [expr {[$core yMin] + (($y - [$core yMin]) / $row) * $row}]
+    $mux setLocation $x $y
+    $mux setPlacementStatus FIRM
+}
+
+# Every clock gate on the dfi_clk root net stands in a cluster at the middle
+# of the dfi_clk registers, and the free registers hang on one buffer
+# there, so that the root net is a trunk to that one spot and each branch
+# has exactly one gate between it and the root. Gates spread over the core
+# each added trunk levels above them, and free registers on the root net
+# pulled the gates down to their own depth (190 ps at SS in a trial).
+set dfi_mux [$block findInst [dict get $clock_roots dfi_clk]]
+set dfi_root_net ""
+foreach iterm [$dfi_mux getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set dfi_root_net [$iterm getNet]
+    }
+}
+
+# The mux drives one root buffer beside it, and that buffer the trunk to
+# the hub: driving the trunk itself, the mux took 53 ps at SS
+set trunk_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] dfi_trunk_buffer]
+set trunk_net [odb::dbNet_create $block dfi_trunk_clock]
+$trunk_net setSigType CLOCK
+foreach iterm [$dfi_root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $trunk_net
+    }
+}
+[$trunk_buffer findITerm A] connect $dfi_root_net
+[$trunk_buffer findITerm Y] connect $trunk_net
+lassign [$dfi_mux getLocation] mux_x mux_y
+$trunk_buffer setLocation [expr {$mux_x - [[$trunk_buffer getMaster] getWidth]}] $mux_y
+$trunk_buffer setPlacementStatus FIRM
+set dfi_root_net $trunk_net
+set sum_x 0
+set sum_y 0
+set count 0
+foreach pin [sta::all_registers -clock_pins -clock dfi_clk] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+}
+set row [expr {round($row_height * $dbu)}]
+set hub_x [expr {$sum_x / $count}]
+set hub_y [expr {[$core yMin] + (($sum_y / $count - [$core yMin]) / $row) * $row}]
+
+set root_gates {}
+set free_sinks {}
+foreach iterm [$dfi_root_net getITerms] {
+    if {![$iterm isInputSignal]} {
+        continue
+    }
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend root_gates [$iterm getInst]
+    } else {
+        lappend free_sinks $iterm
+    }
+}
+set free_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] free_branch_buffer]
+set free_net [odb::dbNet_create $block free_branch_clock]
+$free_net setSigType CLOCK
+foreach iterm $free_sinks {
+    $iterm disconnect
+    $iterm connect $free_net
+}
+[$free_buffer findITerm A] connect $dfi_root_net
+[$free_buffer findITerm Y] connect $free_net
+lappend root_gates $free_buffer
+
+set columns 4
+set pitch [expr {round($root_gate_pitch * $dbu)}]
+set index 0
+foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $root_gates] {
+    set column [expr {$index % $columns}]
+    set level [expr {$index / $columns}]
+    set x [expr {$hub_x + ($column % 2 ? 1 : -1) * (($column / 2) + 1) * $pitch}]
+    set y [expr {$hub_y + (($level + 1) / 2) * ($level % 2 ? 1 : -1) * $row}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus FIRM
+    incr index
+}
+puts [format "cts: %d gates and the free-register buffer (%d sinks) at %.1f %.1f um" \
+    [expr {[llength $root_gates] - 1}] [llength $free_sinks] [expr {$hub_x / double($dbu)}] [expr {$hub_y / double($dbu)}]]
+detailed_placement
+
+# The event FIFO's clock pins come off their nets, so that the tree builder
+# gives them no macro tree of their own. They are hung on their branch in
+# the next stage. The SRAM clock pins stay: they are the only sinks of the
+# SRAM group gate, and the tree builder balances that branch among the seven
+# macros. It is told to ignore the macros' insertion delay, which padded
+# every register branch to 427 ps at SS in a trial.
+set held_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $sram_master} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isClocked] && $net ne "NULL"} {
+            lappend held_pins $iterm [$net getName]
+            $iterm disconnect
+        }
+    }
+}
+puts "cts: [expr {[llength $held_pins] / 2}] macro clock pins held off the tree"
+
+# The list goes to the next stage, which hangs the pins
+set held_file [open $build_dir/4_0_held_pins.txt w]
+foreach {iterm net_name} $held_pins {
+    puts $held_file [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $net_name]
+}
+close $held_file
+
+# Tree
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_enable -sink_clustering_size $clock_sink_cluster_size \
+    -sink_clustering_max_diameter $clock_sink_cluster_diameter \
+    -repair_clock_nets -apply_ndr none -no_insertion_delay
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+log_figures "tree built"
+close $progress
+write_stage $build_dir/4_0_tree.odb
