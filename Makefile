@@ -89,12 +89,18 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def flow/stream_gds.py flow/setti
 # The project's own layout reports on the final database, and the
 # bad-input test of every layout check
 
-.PHONY: cell-report clock-report check-scripts layout-scripts
+.PHONY: cell-report clock-report path-report check-scripts layout-scripts
 
 $(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/6_final.odb
 
-cell-report: $(BUILD_DIR)/6_final.odb scripts/cell_report.tcl $(FLOW_COMMON)
+# Hold buffers are split by the pins they delay, with FF timing on the final extraction
+cell-report: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef scripts/cell_report.tcl $(OPENROAD_COMMON) flow/clock_tree.tcl
 	$(call run_stage,cell_report,$(openroad) scripts/cell_report.tcl)
+
+# Worst path of each class in full, at SS and FF, one openroad session a
+# corner, into $(BUILD_DIR)/paths_ss.rpt and paths_ff.rpt
+path-report: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef scripts/path_report.tcl $(OPENROAD_COMMON)
+	$(call run_stage,path_report,$(openroad) scripts/path_report.tcl)
 
 # One openroad session a corner (ss, tt, ff), started by the script itself
 clock-report: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef scripts/clock_report.tcl $(LAYOUT_COMMON)
@@ -102,8 +108,9 @@ clock-report: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef scripts/clock_r
 
 # Each layout check fails on a doctored copy in $(BUILD_DIR)/bad_inputs
 check-scripts: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef \
-		scripts/bad_inputs scripts/check_floorplan.tcl scripts/cell_report.tcl scripts/clock_report.tcl \
-		$(wildcard tests/cases/floorplan_turned_macro.tcl tests/cases/cells_hold_slvt.tcl tests/cases/clock_slow_branches.tcl)
+		scripts/bad_inputs scripts/check_floorplan.tcl scripts/cell_report.tcl scripts/clock_report.tcl scripts/path_report.tcl \
+		$(wildcard tests/cases/floorplan_turned_macro.tcl tests/cases/cells_hold_slvt.tcl tests/cases/clock_slow_branches.tcl \
+		tests/cases/paths_cut_classes.tcl)
 	$(call run_stage,bad_inputs,scripts/bad_inputs)
 
 layout-scripts: check-floorplan cell-report clock-report check-scripts

@@ -204,6 +204,26 @@ Data flows from west to east, so the floorplan follows it. P1 sits at the west
 edge and P5 at the east edge, and the units that work on commands lie between
 them in pipeline order.
 
+The outline was derived at RTL freeze from the frozen netlist and is now
+fixed. That netlist has 8,260.4 um2 of standard cells, which grow by 929.0 um2
+when its 12,744 flops become scan flops, and 5,196.6 um2 of macros. At 54%
+starting utilization these need a core of 26,641 um2. With the die at 1.5:1,
+the long edges west and east, and a 2.16 um margin from die to core, we
+rounded the core width to whole sites (0.054 um) and its height to whole
+groups of eight rows (2.16 um). That gives the outline below, and the
+floorplan script now takes it as it stands.
+
+=============  ====================  ==========
+Outline        Size (um)             Area (um2)
+=============  ====================  ==========
+Die            136.89 x 205.20       28,090
+Core           132.57 x 200.88       26,631
+=============  ====================  ==========
+
+Utilization is a result from here on. The floorplan check reports it for
+each netlist (54.0% of the core for the frozen netlist, 54.6% with the taps)
+and fails when it lies more than three points from 54%.
+
 ====================================  ==================================================================
 Region                                Place
 ====================================  ==================================================================

@@ -17,74 +17,25 @@ proc snap {value pitch} {
     return [expr {ceil($value / $pitch - 1e-6) * $pitch}]
 }
 
-# Areas from the netlist. The scan swap comes after sizing and makes every
-# flop larger, so its growth is counted here.
+# Outline, fixed at RTL freeze
+initialize_floorplan -site $site -die_area $die_box -core_area $core_box
+source $platform_dir/openRoad/make_tracks.tcl
+lassign $die_box - - die_width die_height
+lassign $core_box core_lx core_ly core_ux core_uy
+set core_width [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
+
+# The write store row must fit: five macros, each with its pin channel, and
+# the keep-out east of the last one
 set db [ord::get_db]
-set plain_flop [$db findMaster $plain_flop_master]
-set scan_flop [$db findMaster $scan_flop_master]
-set scan_growth [expr {([microns [$scan_flop getWidth]] - [microns [$plain_flop getWidth]]) * $row_height}]
-set cell_area 0.0
-set macro_area 0.0
-set flop_count 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-        if {[string match $flop_pattern [$master getName]]} {
-            incr flop_count
-        }
-    }
-}
-set scan_area [expr {$flop_count * $scan_growth}]
-
-# Outline: the die is 1.5:1 with the long edges west and east, and the core
-# sits a margin inside it. The core height is a multiple of 2.16 um (eight
-# rows, 45 M4 tracks), so macros flush with either core edge sit on the M4
-# track grid.
-proc nearest {value pitch} {
-    return [expr {round($value / $pitch) * $pitch}]
-}
-proc core_size {core_area} {
-    global aspect_ratio core_margin site_width row_height
-    set linear [expr {2 * $core_margin * ($aspect_ratio - 1)}]
-    set width [expr {(-$linear + sqrt($linear ** 2 + 4 * $aspect_ratio * $core_area)) / (2 * $aspect_ratio)}]
-    set height [expr {$aspect_ratio * ($width + 2 * $core_margin) - 2 * $core_margin}]
-    return [list [nearest $width $site_width] [nearest $height [expr {8 * $row_height}]]]
-}
-set core_target [expr {($cell_area + $scan_area + $macro_area) / $target_utilization}]
-lassign [core_size $core_target] core_width core_height
-
-# The write store row sets the least width: five macros, each with its pin
-# channel, and the keep-out east of the last one
 set ram [$db findMaster fakeram_256x64]
 set ram_width [microns [$ram getWidth]]
 set ram_height [microns [$ram getHeight]]
 set store_row_width [expr {5 * ($pin_channel + $ram_width) + $row_halo}]
 if {$core_width < $store_row_width} {
-    utl::warn FLW 10 [format "core width %.2f um is below the write store row, %.2f um" $core_width $store_row_width]
-    set core_width [snap $store_row_width $site_width]
-    set core_height [nearest [expr {$aspect_ratio * ($core_width + 2 * $core_margin) - 2 * $core_margin}] [expr {8 * $row_height}]]
+    utl::error FLW 10 [format "core width %.2f um is below the write store row, %.2f um" $core_width $store_row_width]
 }
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-set core_lx $core_margin
-set core_ly $core_margin
-set core_ux [expr {$core_margin + $core_width}]
-set core_uy [expr {$core_margin + $core_height}]
-
-initialize_floorplan -site $site \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_lx $core_ly $core_ux $core_uy]
-source $platform_dir/openRoad/make_tracks.tcl
-
-puts [format "floorplan: standard cells %.1f um2 (%d flops, %.1f um2 more after scan swap), macros %.1f um2" \
-    $cell_area $flop_count $scan_area $macro_area]
-puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
-    $core_width $core_height $die_width $die_height \
-    [expr {100.0 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
 
 # Macros by master and hierarchy
 set history {}
@@ -273,5 +224,20 @@ if {[llength $unplaced] > 0} {
 # Scan flops replace plain flops before the grid and placement
 source $scan_swap_script
 
+# Utilization that the fixed outline gives, with the scan flops and without
+# taps, as the outline was derived
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {![regexp {^(CORE_WELLTAP|ENDCAP.*)$} [$master getType]]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+puts [format "floorplan: standard cells %.1f um2, macros %.1f um2, utilization %.1f%% of the core" \
+    $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 report_design_area
 write_stage $build_dir/2_floorplan.odb

@@ -40,13 +40,13 @@ set buffer_cell BUFx2_ASAP7_75t_R
 set abc_driver_cell BUFx2_ASAP7_75t_R
 set abc_load_ff 3.898
 set flop_pattern DFFHQN*
-set scan_flop_master SDFHx1_ASAP7_75t_R
-set plain_flop_master DFFHQNx1_ASAP7_75t_R
 
-# Floorplan
-set target_utilization 0.54
-set aspect_ratio 1.5
-set core_margin 2.16
+# Floorplan. The outline was derived at RTL freeze from the frozen netlist
+# and stays fixed from then on. The core height is a multiple of 2.16 um
+# (eight rows, 45 M4 tracks), so macros flush with either core edge sit on
+# the M4 track grid.
+set die_box {0 0 136.89 205.20}
+set core_box {2.16 2.16 134.73 203.04}
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set row_halo 1.08

@@ -51,9 +51,12 @@ foreach file [list $floorplan_odb $placed_odb] {
 }
 
 # Settings
-check settings:utilization [expr {abs(100 * $target_utilization - $target_utilization_pct) < 0.01}] \
-    "target_utilization $target_utilization"
-check settings:aspect [expr {$aspect_ratio == $target_aspect}] "aspect_ratio $aspect_ratio"
+lassign $die_box die_lx die_ly die_ux die_uy
+lassign $core_box core_lx core_ly core_ux core_uy
+set settings_aspect [expr {($die_uy - $die_ly) / ($die_ux - $die_lx)}]
+check settings:outline [expr {abs($settings_aspect - $target_aspect) <= $target_aspect * $target_aspect_tolerance \
+    && $core_lx > $die_lx && $core_ly > $die_ly && $core_ux < $die_ux && $core_uy < $die_uy}] \
+    [format "die {%s}, core {%s} um, height over width %.4f" $die_box $core_box $settings_aspect]
 check settings:signal_layers [expr {[layer_number [lindex $signal_layers 1]] <= [layer_number $target_signal_top]}] \
     "signal $signal_layers, clock $clock_layers"
 check settings:clock_layers [expr {[layer_number [lindex $clock_layers 1]] <= [layer_number $target_signal_top]}] \
@@ -67,20 +70,34 @@ check settings:keep_out [expr {$row_halo >= $target_keep_out && $macro_halo >= $
     "row keep-out $row_halo um, macro halo $macro_halo um"
 check settings:scan_chains [expr {$scan_chain_count == $target_chains}] "scan_chain_count $scan_chain_count"
 
-# Utilization at the floorplan: standard cells, taps and macros over the core
+# Utilization that the fixed outline gives at the floorplan: standard cells,
+# scan flops swapped in, and macros over the core. Taps are counted apart,
+# because the outline was derived without them.
 set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db $floorplan_odb
 set floorplan_block [[$floorplan_db getChip] getBlock]
 set dbu [$floorplan_block getDbUnitsPerMicron]
-set used 0.0
+set cell_area 0.0
+set tap_area 0.0
+set macro_area 0.0
 foreach inst [$floorplan_block getInsts] {
     set master [$inst getMaster]
-    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[regexp {^(CORE_WELLTAP|ENDCAP.*)$} [$master getType]]} {
+        set tap_area [expr {$tap_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
 }
 set core [$floorplan_block getCoreArea]
-set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
-check floorplan:utilization [expr {abs($utilization - $target_utilization_pct) <= $target_utilization_band}] \
-    [format "%.1f%% at the floorplan, target %.0f%% +- %.0f" $utilization $target_utilization_pct $target_utilization_band]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+check floorplan:utilization [expr {$cell_area > 0 && abs($utilization - $target_utilization_pct) <= $target_utilization_band}] \
+    [format "%.1f%% (%.1f%% with %.1f um2 of taps): %.1f um2 of standard cells and %.1f um2 of macros in %.1f um2 of core, target %.0f%% +- %.0f" \
+    $utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}] $tap_area \
+    $cell_area $macro_area $core_area $target_utilization_pct $target_utilization_band]
 
 # The placed design
 read_db $placed_odb
@@ -93,6 +110,16 @@ set die_height [expr {double([$die dy]) / $dbu}]
 set aspect [expr {$die_height / $die_width}]
 check outline:aspect [expr {abs($aspect - $target_aspect) <= $target_aspect * $target_aspect_tolerance}] \
     [format "die %.3f x %.3f um, height over width %.4f" $die_width $die_height $aspect]
+
+# The outline is fixed, so the placed die and core are exactly those of the settings
+proc box_microns {box} {
+    global dbu
+    return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %.3f [expr {double($value) / $dbu}]}]
+}
+set placed_outline [list [box_microns $die] [box_microns $core]]
+set fixed_outline [list [lmap value $die_box {format %.3f $value}] [lmap value $core_box {format %.3f $value}]]
+check outline:fixed [expr {$placed_outline eq $fixed_outline}] \
+    "die {[lindex $placed_outline 0]}, core {[lindex $placed_outline 1]} um, settings die {[lindex $fixed_outline 0]}, core {[lindex $fixed_outline 1]}"
 
 # Macros
 set macros {}

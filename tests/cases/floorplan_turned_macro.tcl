@@ -1,5 +1,5 @@
 # Floorplan fault for scripts/check_floorplan.tcl: the FIFO macro turned to
-# R90 and one PHY data pin moved to the north edge
+# R90, one PHY data pin moved to the north edge and the core one site narrower
 # SOURCE_ODB (default build/ddr5_einj/3_place.odb) is read, BAD_ODB written
 source flow/settings.tcl
 
@@ -29,5 +29,12 @@ set y [expr {double([$die yMax]) / $dbu - $pin_depth / 2}]
 place_pin -pin_name $pin_name -layer $vertical_pin_layer -location [list $x $y] \
     -pin_size [list $pin_width $pin_depth] -force_to_die_boundary
 puts [format "floorplan_turned_macro: %s moved to x %.3f um on the north edge" $pin_name $x]
+
+# The core loses its east column of sites
+set core [$block getCoreArea]
+set narrow [odb::Rect]
+$narrow init [$core xMin] [$core yMin] [expr {[$core xMax] - round($site_width * $dbu)}] [$core yMax]
+$block setCoreArea $narrow
+puts [format "floorplan_turned_macro: core east edge moved to %.3f um" [expr {double([$narrow xMax]) / $dbu}]]
 
 write_db $::env(BAD_ODB)

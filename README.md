@@ -118,6 +118,7 @@ command, which is the project's sign-off.
 | `make gds` | clock tree, routing, fill and GDS (about 50 minutes on 8 threads in run r12, with other runs beside it) |
 | `make views` | LEF, netlist, SPEF, SDC per mode and Liberty per corner into `build/ddr5_einj/views/`; the LEF and Liberty are kept in `views/` |
 | `make own-scripts` | the project's own scripts on the final database: floorplan, cell and clock reports and their bad-input runs, four-state runs, scan shift, idle power |
+| `make path-report` | the worst path of each class in full (shadow loop, write store read and compare, clock gate enables at SS, hold at FF) into `build/ddr5_einj/paths_ss.rpt` and `paths_ff.rpt` |
 | `make signoff` | rebuilds the block to GDS and views, runs `signoff run`, then `make own-scripts` |
 | `make model` | the Murphi models |
 
@@ -132,7 +133,7 @@ Test command: `make ci`
 | `tests/cases/` | test inputs written by the project |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | synthesis, floorplan, power grid, placement, scan, clock, routing and finishing scripts |
-| `scripts/` | the project's own checks (floorplan, cell and clock reports, four-state run, scan shift, idle power, bad inputs, pictures) |
+| `scripts/` | the project's own checks (floorplan, cell and clock reports, four-state run, scan shift, idle power, bad inputs, pictures) and the path report |
 | `signoff/` | sign-off configuration, limits and pending list |
 | `model/` | Murphi models |
 | `doc/` | specification, interface, integration notes, review table |
