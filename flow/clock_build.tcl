@@ -46,6 +46,19 @@ foreach {port mux_name} $clock_roots {
     $mux setPlacementStatus FIRM
 }
 
+# Leaf gates drive their own subtree's first buffer over a long wire: the
+# x2 cell of the wrapper took 47 ps with a 56 ps slew at SS in a trial, so
+# each takes the x4 of the same flavour
+set leaf_gate_master [[ord::get_db] findMaster $leaf_gate_cell]
+set resized 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $leaf_gate_wrapper_cell} {
+        $inst swapMaster $leaf_gate_master
+        incr resized
+    }
+}
+puts "cts: $resized leaf gates to $leaf_gate_cell"
+
 # Every clock gate on the dfi_clk root net stands in a cluster at the middle
 # of the dfi_clk registers, and the free registers hang on one buffer
 # there, so that the root net is a trunk to that one spot and each branch

@@ -250,3 +250,71 @@ proc delay_output {iterm count prefix} {
     }
     $driver connect $net
 }
+
+# Nets that a net's buffers, inverters and gates drive
+proc child_nets {net} {
+    set children {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|CKINV|ICG)} $master] && ![[$inst getMaster] isBlock]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend children [$output getNet]
+                }
+            }
+        }
+    }
+    return $children
+}
+
+# Latest SS latency of the registers below a net, skipping the nets in skip
+proc latest_below {net latencies skip} {
+    set latest ""
+    foreach iterm [$net getITerms] {
+        set name [iterm_name $iterm]
+        if {[dict exists $latencies $name]} {
+            set value [dict get $latencies $name]
+            if {$latest eq "" || $value > $latest} {
+                set latest $value
+            }
+        }
+    }
+    foreach child [child_nets $net] {
+        if {$child in $skip} {
+            continue
+        }
+        set value [latest_below $child $latencies $skip]
+        if {$value ne "" && ($latest eq "" || $value > $latest)} {
+            set latest $value
+        }
+    }
+    return $latest
+}
+
+# Pads a tree to a target latency from the top down: each net gets as many
+# delay buffers behind its driver as the latest register below it can take,
+# so that a subtree that is early as a whole is padded once, at its top
+proc pad_below {net latencies skip target added step prefix} {
+    set latest [latest_below $net $latencies $skip]
+    if {$latest eq ""} {
+        return 0
+    }
+    set count [expr {int(floor(($target - $latest - $added) / $step))}]
+    set inserted 0
+    if {$count > 0} {
+        delay_output [$net getFirstOutput] $count $prefix
+        set added [expr {$added + $count * $step}]
+        set inserted $count
+    }
+    foreach child [child_nets $net] {
+        if {$child in $skip || [string match ${prefix}_net_* [$child getName]]} {
+            continue
+        }
+        incr inserted [pad_below $child $latencies $skip $target $added $step $prefix]
+    }
+    return $inserted
+}

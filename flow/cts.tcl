@@ -25,6 +25,7 @@ proc log_figures {stage} {
 }
 
 set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 # Root nets of the three clocks
@@ -116,7 +117,7 @@ foreach gate [root_gates $dfi_root] {
     set masters [lsort -unique [lmap iterm $registers {[[$iterm getInst] getMaster] getName}]]
     if {$masters eq $sram_master} {
         lappend sram_gates $gate
-    } elseif {[llength $registers] >= $branch_min_registers} {
+    } else {
         dict set branch_gates $gate $registers
     }
 }
@@ -142,31 +143,6 @@ proc nominal_mean {} {
     return [lindex [dict get $groups nominal ss] 1]
 }
 
-proc balance_branches {round} {
-    global branch_gates decode_pins branch_tolerance_ps delay_step_ps
-    estimate_parasitics -placement
-    update_arrivals
-    set means {}
-    dict for {gate registers} $branch_gates {
-        set registers [lmap iterm $registers {expr {$iterm in $decode_pins ? [continue] : $iterm}}]
-        dict set means $gate [pins_mean_latency $registers dfi_clk ss]
-    }
-    set target [tcl::mathfunc::max {*}[dict values $means]]
-    set moved 0
-    dict for {gate mean} $means {
-        set miss [expr {$target - $mean}]
-        if {$miss <= $branch_tolerance_ps} {
-            continue
-        }
-        set count [expr {max(1, int(round($miss / $delay_step_ps)))}]
-        delay_output [output_pin $gate] $count branch_delay
-        puts [format "cts: round %d, %s %.1f ps early against %.1f ps, %d delay buffers behind it" \
-            $round [$gate getName] $miss $target $count]
-        incr moved
-    }
-    return $moved
-}
-
 # Move a gate so that the pins below it reach a target, by delay buffers
 # when they are early and by an earlier tap when they are late
 proc place_group {gate pins root_net target label} {
@@ -190,8 +166,47 @@ proc place_group {gate pins root_net target label} {
     }
 }
 
+# Register latencies at SS, by pin name, of the flops without an offset
+proc nominal_latencies {decode_pins} {
+    update_arrivals
+    set latencies {}
+    foreach pin [sta::all_registers -clock_pins -clock dfi_clk] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock] || $iterm in $decode_pins} {
+            continue
+        }
+        set latency [clock_latency $pin dfi_clk ss]
+        if {$latency ne ""} {
+            dict set latencies [iterm_name $iterm] $latency
+        }
+    }
+    return $latencies
+}
+
+# Every branch is padded to the latest register of all, less the spread
+# that the target percentile leaves out, from the top of each branch down.
+# The second round takes up what loading by the first left.
+set branch_tops [lmap gate [dict keys $branch_gates] {[output_pin $gate] getNet}]
+set skip [list [[[$block findInst $decode_gate] findITerm GCLK] getNet]]
+foreach gate $sram_gates {
+    lappend skip [[$gate findITerm GCLK] getNet]
+}
 for {set round 0} {$round < $balance_rounds} {incr round} {
-    set moved [balance_branches $round]
+    estimate_parasitics -placement
+    set latencies [nominal_latencies $decode_pins]
+    if {$round == 0} {
+        set values [lsort -real [dict values $latencies]]
+        set pad_target [lindex $values [expr {int(floor([llength $values] * $pad_percentile / 100.0)) - 1}]]
+    }
+    set inserted 0
+    foreach top $branch_tops {
+        incr inserted [pad_below $top $latencies $skip $pad_target 0 $delay_step_ps branch_delay]
+    }
+    puts [format "cts: round %d, %d delay buffers for a target of %.1f ps" $round $inserted $pad_target]
+}
+
+# Offset groups against the nominal mean
+for {set round 0} {$round < $balance_rounds} {incr round} {
     estimate_parasitics -placement
     set nominal [nominal_mean]
     # The tree builder may have cloned the SRAM group gate: each copy is
@@ -203,7 +218,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     place_group [$block findInst $decode_gate] $decode_pins [branch_root_net $decode_clock] \
         [expr {$nominal + $decode_offset_ps}] decode
     estimate_parasitics -placement
-    puts "cts: round $round\n[format_clock_groups [clock_groups ss]]"
+    puts "cts: offset round $round\n[format_clock_groups [clock_groups ss]]"
 }
 
 # Delay chains behind the hclk and trc_clk root muxes, sized in two steps:

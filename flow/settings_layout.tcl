@@ -12,6 +12,8 @@ set clock_wire_layer M5
 set clock_sink_cluster_size 40
 set clock_sink_cluster_diameter 40
 set clock_roots {dfi_clk u_dfi_clock_mux.u_cell hclk u_ahb_clock_mux.u_cell trc_clk u_trace_clock_mux.u_cell}
+set leaf_gate_wrapper_cell ICGx2_ASAP7_75t_L
+set leaf_gate_cell ICGx4_ASAP7_75t_L
 # Gates on the dfi_clk root stand in four columns at the middle of the registers
 set root_gate_pitch 1.62
 
@@ -30,13 +32,12 @@ set tap_distance_weight 0.2
 # slowed every flop below it by up to 40 ps (run r11, first tree)
 set tap_max_distance 60
 
-# Gated branches on the dfi_clk root with at least this many registers are
-# balanced against the nominal mean after the tree is built. A delay buffer
-# gives about 15 ps at SS.
-set branch_min_registers 16
-set branch_tolerance_ps 8
+# After the tree every branch is padded to the latency that this share of
+# the registers reaches, by delay buffers of about 15 ps at SS behind the
+# gate or buffer that heads each early subtree
+set pad_percentile 99.5
 set delay_step_ps 15
-set balance_rounds 3
+set balance_rounds 2
 
 # In shift mode scan_clk drives all three trees, so hclk and trc_clk, whose
 # trees are small, get a delay chain behind their root mux that brings them
