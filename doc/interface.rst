@@ -237,10 +237,13 @@ it until the end of the original stream (see retry).
 A CA injection that the RCD lets through changes the command that the DRAM
 sees. The block does not decode the corrupted command. It applies the original
 one and gives a ``CA_ALIAS`` event. That happens when the applied mask[13:0]
-is not zero and the command is not dropped, which on a command with correct
-parity means a mask of even weight. A mask of odd weight makes a parity error,
-so the command is dropped and gives ``PARITY`` instead, and a zero mask
-changes nothing and gives no ``CA_ALIAS``.
+is not zero and the command is not dropped. On a UI that the controller sent
+with correct parity this means a mask of even weight, and a mask of odd weight
+makes a parity error, so the command is dropped and gives ``PARITY`` instead.
+On a UI sent with wrong parity it is the other way round. An odd mask repairs
+the parity, so the command reaches the DRAM changed and gives ``CA_ALIAS`` and
+no ``PARITY``, and an even mask leaves the error in place. A zero mask changes
+nothing and gives no ``CA_ALIAS``.
 
 Trigger entries
 ---------------
