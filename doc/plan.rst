@@ -162,7 +162,7 @@ Retry
 -----
 
 The retry rules were settled with two Murphi models before the tracker's RTL
-was written, and they stand here as their writer left them.
+was written.
 
 .. include:: retry.rst
 

@@ -150,6 +150,16 @@ the block injects a parity error into the reissued 42. The RCD drops it, the
 alert overlaps the check, and the new check expects 42 and 43 again from their
 original records.
 
+The two kinds of failure move the compare position differently. A wrong
+command stops the compare at its entry, so the new check starts from that
+entry. A replayed write whose data differs does not stop it, because the DRAM
+has carried out that write and every reissue after it that the RCD did not
+drop. Those reissues are still matched, and the new check starts behind the
+last of them. For example, with the list 41 (a WR), 42, 43, 44, an alert
+arrives after the reissued 41, its replayed data then fails, and 42 is
+reissued before the new stream end. The old check closes with RETRY_DATA, and
+the new check expects 43 and 44.
+
 An error predicted during the compare (a dropped reissue, or a CRC error on
 any burst) keeps the check from passing, because its alert will overlap the
 check. If that alert never comes, the check ends through the timeout. The
