@@ -540,7 +540,9 @@ plain valid/ready port: a record offered with ``trc_valid`` stays unchanged unti
 ``trc_ready`` takes it, and only ``trc_rst_n`` withdraws it. A reset of the
 DFI domain alone flushes the records that the FIFO holds, but not the one
 already offered. Records that a flush discards are not counted as dropped.
-Events found while a flush is under way are dropped and counted. If
+Events found while a flush is under way are dropped and counted, even when
+their holders are free. A record that already waits in its holder when the
+flush starts is kept and written once the flush is over. If
 dfi_clk is stopped when ``trc_rst_n`` is applied, ``trc_valid`` stays 0 after
 the reset ends, and the flush that the reset started completes once dfi_clk
 runs.

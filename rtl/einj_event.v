@@ -134,11 +134,11 @@ always @(*) begin
     end
 end
 
-// Accept or drop. While a flush runs the FIFO reads as empty, so new
-// events wait in free holders.
+// Accept or drop. An event found while a flush runs is dropped and counted,
+// even with its holder free, because the flush discards what it would join.
 always @(*) begin
     for (i = 0; i < SOURCES; i = i + 1) begin
-        load[i] = source_valid[i] && (!holder_valid_q[i] || grant[i]) && !(full_q && !stopped);
+        load[i] = source_valid[i] && (!holder_valid_q[i] || grant[i]) && can_write;
         drop[i] = source_valid[i] && !load[i];
     end
 end
