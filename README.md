@@ -89,21 +89,33 @@ Open (each also in `signoff/pending`):
 - The block is 16% over the planned 50,000 placed cells at the smallest
   allowed entry count; nothing is cut to close the gap.
 
-Weaknesses found by reading and not yet covered by a test: the reference
-model and the RTL differ, with no bench case to show it, on unslotted one-UI
-parity (the model predicts it, the RTL does not), on an odd CA mask that
-repairs an original parity error (the RTL gives CA_ALIAS), on
-`mc_dfi_alert_n` in the first reset cycle (the RTL forces it one cycle
-earlier than the bench expects), and on events found during a trace-side
-flush (the RTL keeps them in free holders where the plan says dropped). The
-bench accepts ERROR for 17.8 ns after a DFI reset edge where the RTL can
-give it for 19.3 ns, and checks neither the two extra wait states after
-hresetn nor ALERTS counting with ALERT_EN clear. Mutant 96 (alert slot 0
-close counter bit 9 stuck at 0) survives; by reading, the bit is only set in
-the cycle the window ends and every use is masked then, but the tool did not
-prove it. After a DFI-domain data failure that an alert overlaps, the RTL
-carries the check from its compare position, which the model does not
-follow; no bench case covers it.
+Weaknesses found by reading now each have a bench case. The reference model
+follows the interface on unslotted one-UI parity (not predicted), on an odd CA
+mask that repairs a parity error sent by the controller (`CA_ALIAS`), on
+`mc_dfi_alert_n` at both edges of a DFI reset (checked in every cycle), and on
+the compare position after a data failure that an alert overlaps (the compare
+goes on, as in the Murphi message model). The RTL now drops and counts events
+found during a trace-side flush (`einj_event`). The bench takes an AHB ERROR
+after `dfi_rst_n` rises only for an address phase within the interface's
+3 dfi_clk plus 4 hclk cycles (19.3 ns), and measures at most 10.7 ns in RTL
+simulation, which has no metastability. It also checks the two and one extra
+wait states of an access held over the end of `hresetn`, and ALERTS with
+ALERT_EN clear.
+
+Mutant 96 (bit 9 of the close counter of alert slot 0, stuck at 0) survives,
+and no port can see it. A slot loads its close count at allocation as the
+reference phase plus PAR_WINDOW.MAX or CRC_WINDOW.MAX, at most 4 + 255 = 259
+phases, so bit 9 is loaded as 0. While the slot is active its cycle field
+(bits 9 to 2) steps down by one a cycle, and the cycle in which that field is
+0 is the window's last (`ending`), after which `slot_ended_q` makes the slot
+inactive. The field therefore never steps below 0 while the slot is active,
+and bit 9 is 0 in every active cycle. It becomes 1 only on the step after the
+window's last cycle, when the slot is inactive and its count clock stops, and
+both readers of the bit (`in_window` and `ending`) are gated by `active`. The
+next allocation reloads it, and after reset no slot is busy, whatever the
+power-up value. The mutants check does not try such a proof on a design of
+this size ("survivors were not tried for differences that no output uses"),
+so the mutant stays a survivor, which the control bar of 14 of 20 allows for.
 
 ## Use
 
