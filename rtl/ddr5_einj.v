@@ -124,6 +124,15 @@ wire [3:0]   p4_parity;
 wire [319:0] p4_wrdata;
 wire [3:0]   p4_wrdata_en;
 
+// Change flags and coarse gate enables of the front end
+wire         p1_command_change;
+wire         p2_command_change;
+wire         p3_slot_load;
+wire         p4_slot_load;
+wire         decode_open;
+wire         shadow_open;
+wire         trigger_open;
+
 // Masks into P5
 wire [55:0]  p4_ca_mask;
 wire         p4_ca_mask_valid;
@@ -279,6 +288,7 @@ wire [11:0]  host_address;
 wire [31:0]  host_write_data;
 wire [31:0]  host_read_data;
 wire         host_error;
+wire         host_access_next;
 wire         register_write;
 wire         register_read;
 wire [11:0]  register_address;
@@ -406,7 +416,9 @@ einj_pipe u_pipe (
     .phy_dfi_cs_n      (phy_dfi_cs_n),
     .phy_dfi_parity    (phy_dfi_parity),
     .phy_dfi_wrdata    (phy_dfi_wrdata),
-    .phy_dfi_wrdata_en (phy_dfi_wrdata_en)
+    .phy_dfi_wrdata_en (phy_dfi_wrdata_en),
+    .p1_command_change (p1_command_change),
+    .p2_command_change (p2_command_change)
 );
 
 // Command framing and decode
@@ -419,6 +431,8 @@ einj_decode u_decode (
     .p1_parity                       (p1_parity),
     .p2_address                      (p2_address),
     .p2_cs_n                         (p2_cs_n),
+    .p1_command_change               (p1_command_change),
+    .p2_command_change               (p2_command_change),
     .p3_slot_a_valid                 (p3_slot_a_valid),
     .p3_slot_a_code                  (p3_slot_a_code),
     .p3_slot_a_two_ui                (p3_slot_a_two_ui),
@@ -487,7 +501,10 @@ einj_decode u_decode (
     .event_unslotted_b_valid         (event_unslotted_b_valid),
     .event_unslotted_b_payload       (event_unslotted_b_payload),
     .event_framing_valid             (event_framing_valid),
-    .event_framing_payload           (event_framing_payload)
+    .event_framing_payload           (event_framing_payload),
+    .decode_open                     (decode_open),
+    .p3_slot_load                    (p3_slot_load),
+    .p4_slot_load                    (p4_slot_load)
 );
 
 // Bank-state shadow
@@ -544,6 +561,8 @@ einj_shadow u_shadow (
     .p4_unslotted_error_before_b     (p4_unslotted_error_before_b),
     .p4_unslotted_error              (p4_unslotted_error),
     .retry_stream_end                (retry_stream_end),
+    .p3_slot_load                    (p3_slot_load),
+    .p4_slot_load                    (p4_slot_load),
     .p4_slot_a_row                   (p4_slot_a_row),
     .p4_slot_a_legal                 (p4_slot_a_legal),
     .p4_slot_a_dropped               (p4_slot_a_dropped),
@@ -555,7 +574,8 @@ einj_shadow u_shadow (
     .event_illegal_a_valid           (event_illegal_a_valid),
     .event_illegal_a_payload         (event_illegal_a_payload),
     .event_illegal_b_valid           (event_illegal_b_valid),
-    .event_illegal_b_payload         (event_illegal_b_payload)
+    .event_illegal_b_payload         (event_illegal_b_payload),
+    .shadow_open                     (shadow_open)
 );
 
 // Trigger table
@@ -569,6 +589,7 @@ einj_trigger #(
     .register_read             (register_read),
     .register_address          (register_address),
     .register_write_data       (register_write_data),
+    .register_access_next      (host_access_next),
     .trigger_read_data         (trigger_read_data),
     .trigger_address_hit       (trigger_address_hit),
     .p3_slot_a_valid           (p3_slot_a_valid),
@@ -583,6 +604,7 @@ einj_trigger #(
     .p3_slot_b_activate_row    (p3_slot_b_activate_row),
     .p3_slot_b_read_row        (p3_slot_b_read_row),
     .p3_slot_b_read_open       (p3_slot_b_read_open),
+    .p3_slot_load              (p3_slot_load),
     .p4_slot_a_two_ui          (p4_slot_a_two_ui),
     .p4_slot_a_phase           (p4_slot_a_phase),
     .p4_slot_a_sequence        (p4_slot_a_sequence),
@@ -616,7 +638,8 @@ einj_trigger #(
     .event_ca_alias_a_valid    (event_ca_alias_a_valid),
     .event_ca_alias_a_payload  (event_ca_alias_a_payload),
     .event_ca_alias_b_valid    (event_ca_alias_b_valid),
-    .event_ca_alias_b_payload  (event_ca_alias_b_payload)
+    .event_ca_alias_b_payload  (event_ca_alias_b_payload),
+    .trigger_open              (trigger_open)
 );
 
 // Write command queue
@@ -1008,7 +1031,8 @@ einj_ahb u_ahb (
     .host_address    (host_address),
     .host_write_data (host_write_data),
     .host_read_data  (host_read_data),
-    .host_error      (host_error)
+    .host_error      (host_error),
+    .host_access_next (host_access_next)
 );
 
 // Every counter has exactly one source unit, so the fields are merged by OR

@@ -33,7 +33,10 @@ module einj_ahb (
     output wire [11:0] host_address,
     output wire [31:0] host_write_data,
     input  wire [31:0] host_read_data,
-    input  wire        host_error
+    input  wire        host_error,
+
+    // A strobe follows at the next edge, for the units' coarse gates
+    output wire        host_access_next
 );
 
 localparam STATE_IDLE   = 3'd0;
@@ -311,5 +314,6 @@ assign host_write = strobe_q & strobe_write_q;
 assign host_read = strobe_q & !strobe_write_q;
 assign host_address = access_address_q;
 assign host_write_data = access_data_q;
+assign host_access_next = access_q;
 
 endmodule

@@ -20,6 +20,8 @@ module einj_decode (
     input  wire [3:0]   p1_parity,
     input  wire [55:0]  p2_address,
     input  wire [7:0]   p2_cs_n,
+    input  wire         p1_command_change,
+    input  wire         p2_command_change,
 
     // Slot registers, valid while the command is at P3
     output wire         p3_slot_a_valid,
@@ -100,7 +102,12 @@ module einj_decode (
     output wire         event_unslotted_b_valid,
     output wire [42:0]  event_unslotted_b_payload,
     output wire         event_framing_valid,
-    output wire [42:0]  event_framing_payload
+    output wire [42:0]  event_framing_payload,
+
+    // Coarse gate, and the slot loads that the later units gate on
+    output wire         decode_open,
+    output wire         p3_slot_load,
+    output wire         p4_slot_load
 );
 
 localparam [3:0] CODE_ACT   = 4'd0;
@@ -118,6 +125,8 @@ function integer pair;
         pair = earlier_phase * (7 - earlier_phase) / 2 + later_phase - earlier_phase - 1;
     end
 endfunction
+
+wire branch_clock;
 
 // Opcodes on P1
 wire [15:0] p1_code;
@@ -331,7 +340,7 @@ reg  [5:0]  frame_closes_q;
 
 // After reset both ranks are held until their CS_n is seen high, because
 // either may be in self-refresh
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (reset) begin
         held_q <= 2'b11;
         seen_low_q <= 2'b11;
@@ -351,7 +360,7 @@ always @(posedge clock) begin
     end
 end
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     frame_rank_q <= start_rank;
     frame_cancelled_q <= cancelled;
     frame_low_3_q <= low[7:6];
@@ -640,7 +649,7 @@ wire [15:0] slot_a_sequence = slot_a_two_ui ? sequence_q : 16'd0;
 wire [15:0] slot_b_sequence = slot_b_two_ui ? (slot_a_two_ui ? sequence_next_q : sequence_q) : 16'd0;
 wire [15:0] sequence_advanced = sequence_q + {13'd0, two_ui_count};
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (reset) begin
         sequence_q <= 16'd0;
         sequence_next_q <= 16'd1;
@@ -702,9 +711,11 @@ reg         slot_unslotted_error_q;
 // The slot registers load while a start is decoded and once more to clear
 wire slot_clock;
 
+assign p3_slot_load = slot_a_found | slot_a_valid_q | reset;
+
 einj_clock_gate u_slot_gate (
-    .clock       (clock),
-    .enable      (slot_a_found | slot_a_valid_q | reset),
+    .clock       (branch_clock),
+    .enable      (p3_slot_load),
     .test_enable (scan_enable),
     .gated_clock (slot_clock)
 );
@@ -830,7 +841,7 @@ reg  [9:0]  framing_payload_q;
 
 wire [1:0] first_framing = framing_p2[0] ? 2'd0 : framing_p2[1] ? 2'd1 : framing_p2[2] ? 2'd2 : 2'd3;
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (reset) begin
         count_q <= 12'd0;
         unslotted_a_event_q <= 1'b0;
@@ -844,7 +855,7 @@ always @(posedge clock) begin
     end
 end
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     unslotted_a_payload_q <= {unslotted_a_ui, unslotted_a_rank, unslotted_a_phase};
     unslotted_b_payload_q <= {unslotted_b_ui, unslotted_b_rank, unslotted_b_phase};
     framing_payload_q <= {p2_cs_n, first_framing};
@@ -884,9 +895,11 @@ reg         p4_unslotted_error_q;
 
 wire p4_clock;
 
+assign p4_slot_load = slot_a_valid_q | p4_slot_a_valid_q | reset;
+
 einj_clock_gate u_p4_gate (
-    .clock       (clock),
-    .enable      (slot_a_valid_q | p4_slot_a_valid_q | reset),
+    .clock       (branch_clock),
+    .enable      (p4_slot_load),
     .test_enable (scan_enable),
     .gated_clock (p4_clock)
 );
@@ -951,5 +964,40 @@ assign p4_slot_b_parity_error = p4_slot_b_parity_error_q;
 assign p4_unslotted_error_before_a = p4_unslotted_error_before_a_q;
 assign p4_unslotted_error_before_b = p4_unslotted_error_before_b_q;
 assign p4_unslotted_error = p4_unslotted_error_q;
+
+// Coarse gate. The decode's flops and inputs can only move at the coming
+// edge through the terms below (P1 and P2 from the pipe, the framing state,
+// the sequence count, the slot and P4 loads), and the frame and stage
+// registers follow up to two cycles after their inputs. With every term low
+// nothing moves at the coming edge, so the decode sits at a fixed point and
+// the edge after it can be skipped.
+reg  branch_open_q;
+reg  frame_inputs_changed_q;
+reg  stage_inputs_changed_q;
+
+wire framing_change = {frame_3[2:0], frame_2[1:0] & ~p1_cs_n[7:6]} != {second_ui_q, held_q, seen_low_q};
+wire frame_inputs_change = p1_command_change | framing_change | reset;
+wire stage_inputs_change = frame_inputs_change | frame_inputs_changed_q | p2_command_change;
+
+wire branch_open_d = stage_inputs_change
+    | stage_inputs_changed_q
+    | (|two_ui_p2)
+    | p3_slot_load
+    | p4_slot_load;
+
+always @(posedge clock) begin
+    frame_inputs_changed_q <= frame_inputs_change;
+    stage_inputs_changed_q <= stage_inputs_change;
+    branch_open_q <= branch_open_d;
+end
+
+einj_clock_gate u_branch_gate (
+    .clock       (clock),
+    .enable      (branch_open_q),
+    .test_enable (scan_enable),
+    .gated_clock (branch_clock)
+);
+
+assign decode_open = branch_open_q;
 
 endmodule

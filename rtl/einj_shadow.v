@@ -67,6 +67,10 @@ module einj_shadow (
     input  wire         p4_unslotted_error,
     input  wire         retry_stream_end,
 
+    // Slot register and P4 copy gate enables from decode
+    input  wire         p3_slot_load,
+    input  wire         p4_slot_load,
+
     // Slot bundle at P4, shadow fields
     output wire [17:0]  p4_slot_a_row,
     output wire         p4_slot_a_legal,
@@ -82,7 +86,9 @@ module einj_shadow (
     output wire         event_illegal_a_valid,
     output wire [42:0]  event_illegal_a_payload,
     output wire         event_illegal_b_valid,
-    output wire [42:0]  event_illegal_b_payload
+    output wire [42:0]  event_illegal_b_payload,
+
+    output wire         shadow_open
 );
 
 
@@ -106,6 +112,8 @@ reg  [5:0]  commit_bank_a_q;
 reg  [5:0]  commit_bank_b_q;
 reg  [17:0] commit_row_a_q;
 reg  [17:0] commit_row_b_q;
+
+wire branch_clock;
 
 wire [64*ROW_BITS-1:0] row_flat;
 
@@ -255,7 +263,7 @@ wire restore = error_any & ~blocking_q;
 wire restore_from_a = ~p4_unslotted_error_before_a & error_a;
 wire restore_from_b = ~p4_unslotted_error_before_b & ~error_a & error_b;
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (reset) begin
         restore_q <= 1'b0;
         blocking_q <= 1'b0;
@@ -270,7 +278,7 @@ wire open_clock;
 wire restore_value_clock;
 
 einj_clock_gate u_open_gate (
-    .clock       (clock),
+    .clock       (branch_clock),
     .enable      (p3_slot_a_valid | restore_q | reset),
     .test_enable (scan_enable),
     .gated_clock (open_clock)
@@ -284,7 +292,7 @@ always @(posedge open_clock) begin
 end
 
 einj_clock_gate u_restore_value_gate (
-    .clock       (clock),
+    .clock       (branch_clock),
     .enable      (p4_slot_a_valid | reset),
     .test_enable (scan_enable),
     .gated_clock (restore_value_clock)
@@ -303,7 +311,7 @@ end
 wire snapshot_clock;
 
 einj_clock_gate u_snapshot_gate (
-    .clock       (clock),
+    .clock       (branch_clock),
     .enable      (p3_slot_a_valid | reset),
     .test_enable (scan_enable),
     .gated_clock (snapshot_clock)
@@ -315,7 +323,7 @@ always @(posedge snapshot_clock) begin
 end
 
 // ACTs wait at P4 for the fire decision and are written a cycle later
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (reset) begin
         activate_applied_a_q <= 1'b0;
         activate_applied_b_q <= 1'b0;
@@ -329,7 +337,7 @@ always @(posedge clock) begin
     end
 end
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     commit_bank_a_q <= p4_slot_a_bank;
     commit_bank_b_q <= p4_slot_b_bank;
     commit_row_a_q <= p4_slot_a_activate_row & {ROW_BITS{~reset}};
@@ -349,7 +357,7 @@ generate
         reg  [17:0] row_q;
 
         einj_clock_gate u_gate (
-            .clock       (clock),
+            .clock       (branch_clock),
             .enable      (write_a | write_b | reset),
             .test_enable (scan_enable),
             .gated_clock (row_clock)
@@ -363,7 +371,7 @@ generate
 endgenerate
 
 // P4 registers
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     read_row_a_q <= p3_slot_a_read_row;
     read_row_b_q <= p3_slot_b_read_row;
     legal_a_q <= legal_a;
@@ -392,5 +400,38 @@ assign event_illegal_b_valid = illegal_b;
 assign event_illegal_b_payload = {21'd0, p4_slot_b_bank, p4_slot_b_sequence};
 
 assign count_add = {1'b0, illegal_a & illegal_b, illegal_a ^ illegal_b, 45'd0};
+
+// Coarse gate. The shadow's flops move only with a slot at P2, P3 or P4, a
+// pending ACT, a repair or an RCD block, and the P4 and commit copies one
+// cycle later, while the trigger's parity flips and the stream end from the
+// retry tracker only act with a slot at P4 or during a block. With every
+// term low nothing moves at the coming edge, so the shadow sits at a fixed
+// point and the edge after it can be skipped.
+reg  branch_open_q;
+reg  activity_q;
+
+wire activity = reset
+    | p3_slot_load
+    | p4_slot_load
+    | restore_q
+    | blocking_q
+    | activate_applied_a_q
+    | activate_applied_b_q
+    | commit_a_q
+    | commit_b_q;
+
+always @(posedge clock) begin
+    activity_q <= activity;
+    branch_open_q <= activity | activity_q;
+end
+
+einj_clock_gate u_branch_gate (
+    .clock       (clock),
+    .enable      (branch_open_q),
+    .test_enable (scan_enable),
+    .gated_clock (branch_clock)
+);
+
+assign shadow_open = branch_open_q;
 
 endmodule

@@ -17,6 +17,7 @@ module einj_trigger #(
     input  wire         register_read,
     input  wire [11:0]  register_address,
     input  wire [31:0]  register_write_data,
+    input  wire         register_access_next,
     output wire [31:0]  trigger_read_data,
     output wire         trigger_address_hit,
 
@@ -33,6 +34,7 @@ module einj_trigger #(
     input  wire [17:0]  p3_slot_b_activate_row,
     input  wire [17:0]  p3_slot_b_read_row,
     input  wire         p3_slot_b_read_open,
+    input  wire         p3_slot_load,
 
     // Slot fields at P4
     input  wire         p4_slot_a_two_ui,
@@ -75,7 +77,9 @@ module einj_trigger #(
     output wire         event_ca_alias_a_valid,
     output wire [42:0]  event_ca_alias_a_payload,
     output wire         event_ca_alias_b_valid,
-    output wire [42:0]  event_ca_alias_b_payload
+    output wire [42:0]  event_ca_alias_b_payload,
+
+    output wire         trigger_open
 );
 
 
@@ -87,6 +91,8 @@ localparam [1:0] KIND_PARITY = 2'd1;
 localparam [3:0] CODE_ACT    = 4'd0;
 localparam [3:0] CODE_WR     = 4'd1;
 localparam [3:0] CODE_RD     = 4'd2;
+
+wire branch_clock;
 
 // Register decode
 wire [31:0] write_value = register_write_data & {32{~reset}};
@@ -161,6 +167,7 @@ generate
         wire        row_care_clock;
         wire        occurrence_clock;
         wire        mask_clock;
+        wire        action_clock;
         wire        state_clock;
         reg  [16:0] match_q;
         reg  [17:0] row_q;
@@ -176,35 +183,35 @@ generate
 
         // Configuration, written straight from the bus and zero during reset
         einj_clock_gate u_match_gate (
-            .clock       (clock),
+            .clock       (branch_clock),
             .enable      (write_match | reset),
             .test_enable (scan_enable),
             .gated_clock (match_clock)
         );
 
         einj_clock_gate u_row_gate (
-            .clock       (clock),
+            .clock       (branch_clock),
             .enable      (write_row | reset),
             .test_enable (scan_enable),
             .gated_clock (row_clock)
         );
 
         einj_clock_gate u_row_care_gate (
-            .clock       (clock),
+            .clock       (branch_clock),
             .enable      (write_row_care | reset),
             .test_enable (scan_enable),
             .gated_clock (row_care_clock)
         );
 
         einj_clock_gate u_occurrence_gate (
-            .clock       (clock),
+            .clock       (branch_clock),
             .enable      (write_occurrence | reset),
             .test_enable (scan_enable),
             .gated_clock (occurrence_clock)
         );
 
         einj_clock_gate u_mask_gate (
-            .clock       (clock),
+            .clock       (branch_clock),
             .enable      (write_mask_low | reset),
             .test_enable (scan_enable),
             .gated_clock (mask_clock)
@@ -225,7 +232,16 @@ generate
         always @(posedge mask_clock)
             mask_low_q <= write_value;
 
-        always @(posedge clock) begin
+        // Action and the high mask bits share a gate, and each keeps its
+        // own load enable
+        einj_clock_gate u_action_gate (
+            .clock       (branch_clock),
+            .enable      (write_action | write_mask_high | reset),
+            .test_enable (scan_enable),
+            .gated_clock (action_clock)
+        );
+
+        always @(posedge action_clock) begin
             if (write_action | reset)
                 action_q <= {write_value[8:4], write_value[1:0]};
             if (write_mask_high | reset)
@@ -267,7 +283,7 @@ generate
         assign fire_b[entry] = match_b[entry] & armed_next & ~fire_a[entry] & (match_a[entry] ? two_to_go_next : one_to_go_next);
 
         einj_clock_gate u_state_gate (
-            .clock       (clock),
+            .clock       (branch_clock),
             .enable      (count_a | count_b | write_action | reset),
             .test_enable (scan_enable),
             .gated_clock (state_clock)
@@ -301,7 +317,7 @@ generate
     end
 endgenerate
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (reset) begin
         match_a_q <= {ENTRIES{1'b0}};
         match_b_q <= {ENTRIES{1'b0}};
@@ -440,7 +456,7 @@ always @* begin
     end
 end
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (reset) begin
         carry_ca_q <= 14'd0;
         carry_parity_q <= 1'b0;
@@ -485,11 +501,37 @@ always @* begin
         read_words = read_words | ({256{entry_index == read_index[4:0]}} & entry_words[read_index*256 +: 256]);
 end
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (register_read)
         read_data_q <= read_words[entry_word*32 +: 32];
 end
 
 assign trigger_read_data = read_data_q;
+
+// Coarse gate. The table's flops move only on a register access, a slot at
+// P3, a match or fire register clearing, or a mask carried into the next
+// cycle, and the shadow's rows and the P4 fields are only used while one of
+// these holds. With every term low nothing moves at the coming edge, so the
+// trigger sits at a fixed point and the edge after it can be skipped.
+reg  branch_open_q;
+
+always @(posedge clock)
+    branch_open_q <= reset
+        | register_access_next
+        | register_write
+        | register_read
+        | p3_slot_load
+        | (|match_a_q)
+        | (|match_b_q)
+        | carry_valid_q;
+
+einj_clock_gate u_branch_gate (
+    .clock       (clock),
+    .enable      (branch_open_q),
+    .test_enable (scan_enable),
+    .gated_clock (branch_clock)
+);
+
+assign trigger_open = branch_open_q;
 
 endmodule
