@@ -126,7 +126,6 @@ wire [3:0]   p4_wrdata_en;
 
 // Change flags and coarse gate enables of the front end
 wire         p1_command_change;
-wire         p2_command_change;
 wire         p3_slot_load;
 wire         p4_slot_load;
 wire         decode_open;
@@ -288,7 +287,7 @@ wire [11:0]  host_address;
 wire [31:0]  host_write_data;
 wire [31:0]  host_read_data;
 wire         host_error;
-wire         host_access_next;
+wire         host_strobe_next;
 wire         register_write;
 wire         register_read;
 wire [11:0]  register_address;
@@ -417,8 +416,7 @@ einj_pipe u_pipe (
     .phy_dfi_parity    (phy_dfi_parity),
     .phy_dfi_wrdata    (phy_dfi_wrdata),
     .phy_dfi_wrdata_en (phy_dfi_wrdata_en),
-    .p1_command_change (p1_command_change),
-    .p2_command_change (p2_command_change)
+    .p1_command_change (p1_command_change)
 );
 
 // Command framing and decode
@@ -432,7 +430,6 @@ einj_decode u_decode (
     .p2_address                      (p2_address),
     .p2_cs_n                         (p2_cs_n),
     .p1_command_change               (p1_command_change),
-    .p2_command_change               (p2_command_change),
     .p3_slot_a_valid                 (p3_slot_a_valid),
     .p3_slot_a_code                  (p3_slot_a_code),
     .p3_slot_a_two_ui                (p3_slot_a_two_ui),
@@ -589,7 +586,7 @@ einj_trigger #(
     .register_read             (register_read),
     .register_address          (register_address),
     .register_write_data       (register_write_data),
-    .register_access_next      (host_access_next),
+    .register_strobe_next      (host_strobe_next),
     .trigger_read_data         (trigger_read_data),
     .trigger_address_hit       (trigger_address_hit),
     .p3_slot_a_valid           (p3_slot_a_valid),
@@ -1026,13 +1023,13 @@ einj_ahb u_ahb (
     .ahb_hresp       (ahb_hresp),
     .clock           (dfi_clock),
     .reset           (dfi_reset),
+    .host_strobe_next (host_strobe_next),
     .host_write      (host_write),
     .host_read       (host_read),
     .host_address    (host_address),
     .host_write_data (host_write_data),
     .host_read_data  (host_read_data),
-    .host_error      (host_error),
-    .host_access_next (host_access_next)
+    .host_error      (host_error)
 );
 
 // Every counter has exactly one source unit, so the fields are merged by OR

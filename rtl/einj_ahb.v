@@ -28,15 +28,13 @@ module einj_ahb (
     // Register access, dfi_clk domain
     input  wire        clock,
     input  wire        reset,
+    output wire        host_strobe_next,
     output wire        host_write,
     output wire        host_read,
     output wire [11:0] host_address,
     output wire [31:0] host_write_data,
     input  wire [31:0] host_read_data,
-    input  wire        host_error,
-
-    // A strobe follows at the next edge, for the units' coarse gates
-    output wire        host_access_next
+    input  wire        host_error
 );
 
 localparam STATE_IDLE   = 3'd0;
@@ -310,10 +308,11 @@ always @(posedge clock) begin
     end
 end
 
+assign host_strobe_next = access_q;
+
 assign host_write = strobe_q & strobe_write_q;
 assign host_read = strobe_q & !strobe_write_q;
 assign host_address = access_address_q;
 assign host_write_data = access_data_q;
-assign host_access_next = access_q;
 
 endmodule

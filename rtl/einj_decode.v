@@ -21,7 +21,6 @@ module einj_decode (
     input  wire [55:0]  p2_address,
     input  wire [7:0]   p2_cs_n,
     input  wire         p1_command_change,
-    input  wire         p2_command_change,
 
     // Slot registers, valid while the command is at P3
     output wire         p3_slot_a_valid,
@@ -966,29 +965,21 @@ assign p4_unslotted_error_before_b = p4_unslotted_error_before_b_q;
 assign p4_unslotted_error = p4_unslotted_error_q;
 
 // Coarse gate. The decode's flops and inputs can only move at the coming
-// edge through the terms below (P1 and P2 from the pipe, the framing state,
-// the sequence count, the slot and P4 loads), and the frame and stage
-// registers follow up to two cycles after their inputs. With every term low
-// nothing moves at the coming edge, so the decode sits at a fixed point and
-// the edge after it can be skipped.
+// edge through P1, the framing state or the slot registers, and the frame
+// registers, which load every cycle, follow one cycle after P1 or the
+// framing state. That cycle is also when P2 moves. The count, event and
+// payload registers feed nothing inside the decode, so they need no term
+// of their own. With every term low nothing moves at the coming edge, so
+// the decode sits at a fixed point and the edge after it can be skipped.
 reg  branch_open_q;
 reg  frame_inputs_changed_q;
-reg  stage_inputs_changed_q;
 
 wire framing_change = {frame_3[2:0], frame_2[1:0] & ~p1_cs_n[7:6]} != {second_ui_q, held_q, seen_low_q};
-wire frame_inputs_change = p1_command_change | framing_change | reset;
-wire stage_inputs_change = frame_inputs_change | frame_inputs_changed_q | p2_command_change;
-
-wire branch_open_d = stage_inputs_change
-    | stage_inputs_changed_q
-    | (|two_ui_p2)
-    | p3_slot_load
-    | p4_slot_load;
+wire frame_inputs_change = reset | p1_command_change | framing_change;
 
 always @(posedge clock) begin
     frame_inputs_changed_q <= frame_inputs_change;
-    stage_inputs_changed_q <= stage_inputs_change;
-    branch_open_q <= branch_open_d;
+    branch_open_q <= frame_inputs_change | frame_inputs_changed_q | p3_slot_load;
 end
 
 einj_clock_gate u_branch_gate (

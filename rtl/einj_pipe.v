@@ -52,9 +52,8 @@ module einj_pipe (
     output wire [319:0] phy_dfi_wrdata,
     output wire [3:0]   phy_dfi_wrdata_en,
 
-    // CA, parity or CS_n at P1 and P2 loads a new value at the coming edge
-    output wire         p1_command_change,
-    output wire         p2_command_change
+    // CA, parity or CS_n at P1 loads a new value at the coming edge
+    output wire         p1_command_change
 );
 
 
@@ -114,7 +113,6 @@ wire [319:0] wrdata_p5;
 
 wire [59:0]  command_mask = {p4_parity_mask, p4_ca_mask};
 wire [GROUPS-1:0] group_load_p1;
-wire [GROUPS-1:0] group_load_p2;
 
 genvar group;
 
@@ -177,7 +175,6 @@ generate
         end
 
         assign group_load_p1[group] = load_p1;
-        assign group_load_p2[group] = load_p2;
 
         // P1 has no earlier stage to take a registered flag from, so its
         // enable compares the port with P1. The gate hangs on the trunk,
@@ -262,9 +259,8 @@ assign phy_dfi_cs_n = cs_n_p5_q;
 assign phy_dfi_wrdata = wrdata_p5;
 assign phy_dfi_wrdata_en = wrdata_en_p5_q;
 
-// Change flags for the decode's coarse gate. CS_n runs free, so its own
+// Change flag for the decode's coarse gate. CS_n runs free, so its own
 // compare stands in for a group enable.
 assign p1_command_change = group_load_p1[0] | (mc_dfi_cs_n != cs_n_p1_q);
-assign p2_command_change = group_load_p2[0] | (cs_n_p1_q != cs_n_p2_q);
 
 endmodule

@@ -402,28 +402,24 @@ assign event_illegal_b_payload = {21'd0, p4_slot_b_bank, p4_slot_b_sequence};
 assign count_add = {1'b0, illegal_a & illegal_b, illegal_a ^ illegal_b, 45'd0};
 
 // Coarse gate. The shadow's flops move only with a slot at P2, P3 or P4, a
-// pending ACT, a repair or an RCD block, and the P4 and commit copies one
-// cycle later, while the trigger's parity flips and the stream end from the
-// retry tracker only act with a slot at P4 or during a block. With every
-// term low nothing moves at the coming edge, so the shadow sits at a fixed
-// point and the edge after it can be skipped.
+// pending ACT, a repair or an RCD block, while the trigger's parity flips
+// and the stream end from the retry tracker only act with a slot at P4 or
+// during a block. The P4 registers, the commit copies and the rows after a
+// commit feed nothing but those flops and the outputs. With every term low
+// nothing moves at the coming edge, so the shadow sits at a fixed point and
+// the edge after it can be skipped.
 reg  branch_open_q;
-reg  activity_q;
 
-wire activity = reset
-    | p3_slot_load
-    | p4_slot_load
-    | restore_q
-    | blocking_q
-    | activate_applied_a_q
-    | activate_applied_b_q
-    | commit_a_q
-    | commit_b_q;
-
-always @(posedge clock) begin
-    activity_q <= activity;
-    branch_open_q <= activity | activity_q;
-end
+always @(posedge clock)
+    branch_open_q <= reset
+        | p3_slot_load
+        | p4_slot_load
+        | restore_q
+        | blocking_q
+        | activate_applied_a_q
+        | activate_applied_b_q
+        | commit_a_q
+        | commit_b_q;
 
 einj_clock_gate u_branch_gate (
     .clock       (clock),

@@ -17,7 +17,7 @@ module einj_trigger #(
     input  wire         register_read,
     input  wire [11:0]  register_address,
     input  wire [31:0]  register_write_data,
-    input  wire         register_access_next,
+    input  wire         register_strobe_next,
     output wire [31:0]  trigger_read_data,
     output wire         trigger_address_hit,
 
@@ -508,22 +508,20 @@ end
 
 assign trigger_read_data = read_data_q;
 
-// Coarse gate. The table's flops move only on a register access, a slot at
-// P3, a match or fire register clearing, or a mask carried into the next
-// cycle, and the shadow's rows and the P4 fields are only used while one of
-// these holds. With every term low nothing moves at the coming edge, so the
-// trigger sits at a fixed point and the edge after it can be skipped.
+// Coarse gate. The table moves only on a register strobe, which the
+// lookahead flags a cycle ahead, on a slot at P3, and on a fire that sets
+// a carried mask and clears a cycle later. The entry registers, the
+// counters and the P4 fields act on other flops only through a slot, so
+// with every term low nothing moves at the coming edge, the trigger sits
+// at a fixed point and the edge after it can be skipped.
 reg  branch_open_q;
 
 always @(posedge clock)
     branch_open_q <= reset
-        | register_access_next
-        | register_write
-        | register_read
+        | register_strobe_next
         | p3_slot_load
         | (|match_a_q)
-        | (|match_b_q)
-        | carry_valid_q;
+        | (|match_b_q);
 
 einj_clock_gate u_branch_gate (
     .clock       (clock),
