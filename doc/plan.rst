@@ -406,9 +406,16 @@ Pipe, CS_n and enables     always (free)                                        
 Pipe, CA and parity        the input at P1 differs from what P1 holds, and the  one a stage (60 flops)
                            change travels down stage by stage
 Pipe, write data           as CA, per phase group of two beats                  four a stage (80 flops)
-Decode                     a CS_n low on an unheld rank, or any CS_n change     slot registers (own branch)
-Shadow                     a slot or an unslotted bank effect at P2 or P3       per bank group (76 flops)
-Trigger                    a slot at P2 to P4, or an entry register access      per entry configuration
+Decode                     a change of CS_n, CA or parity entering P1, a        slot registers (own branch),
+                           framing state change, a slot filled or cleared, and  P4 copies
+                           the cycle after a P1 or framing change (the frame
+                           registers take opcode fields in every cycle)
+Shadow                     a slot at P2, P3 or P4, a pending ACT, a repair or   per bank (18 flops), open
+                           an RCD block (an unslotted bank effect always comes  flags, snapshots
+                           with a slot)
+Trigger                    a register strobe in the next cycle, a slot at P2    per entry: configuration
+                           or P3, or a match at P4                              words, action and high mask,
+                                                                                counters
 Write queue and burst      queue not empty, a WR at P3 or P4, or write data     queue entries
 Alert                      always for capture, forward, windows and compare     CRC datapath, per burst
 Retry                      recording or a check open                            read-ahead buffer
@@ -421,7 +428,25 @@ Trace (trc_clk)            FIFO not empty, or a flush                           
 
 The CA and write data stages are gated by change rather than by command,
 because the pass-through must stay exact. When the controller holds CA and
-data still, as it does in idle, those 1,960 flops see no clock at all.
+data still, as it does in idle, those 1,900 flops see no clock at all. No
+earlier stage can flag a change at P1, so P1's gates compare the port with
+what P1 holds and hang on the trunk, as the later stages' gates do.
+
+A coarse gate's enable is a register loaded in the cycle before, because the
+gate sits near the root and sees its clock well ahead of the flops. A unit
+can only change at an edge if one of its flops or one of its inputs changed
+at the edge before, so we load the register with every way that can happen
+at the coming edge: the unit's leaf gate enables and load conditions, and
+each input's own gate enable or lookahead. Registers that load in every
+cycle get a flag one cycle later instead (the decode's frame registers), and
+registers that feed nothing inside their unit (counts, events, payloads,
+carried masks) need no term. Each gate is open from the second cycle of a
+reset, which the reset lengths above allow for. With the front end gated
+this way, the idle run clocks 80 of the pipe's 1,980 flops (the CS_n and
+enable pipe and the change flags) and only the enable registers of the
+decode (2), the shadow (1) and the trigger (1). The shadow keeps a gate per
+bank rather than per bank group, because a bank group gate would need an
+enable mux on each of its 72 row flops.
 
 In idle only the CS_n and enable pipe (60 flops), the alert capture, forward
 and windows (about 70), the synchronizers and reset synchronizers (about 40),

@@ -96,6 +96,26 @@ Register bus (``einj_regs`` to ``einj_trigger``, dfi_clk): ``register_write``
 and ``trigger_address_hit`` (1) says that the address is an entry register
 (combinational on ``register_address``).
 
+Gate enables (front end to the units that gate on its changes). Each is
+high in every cycle at whose end the registers named may load a new value,
+and while it is low they keep their value.
+
+=====================  ================  =========================================================
+Signal                 From              Registers that may load at the edge ending the cycle
+=====================  ================  =========================================================
+``p1_command_change``  ``einj_pipe``     CA, parity or CS_n at P1 (combinational from the ports)
+``p3_slot_load``       ``einj_decode``   the slot registers at P3
+``p4_slot_load``       ``einj_decode``   the P4 copies of the slot registers
+``decode_open``        ``einj_decode``   any decode register (the coarse gate's enable register)
+``shadow_open``        ``einj_shadow``   any shadow register
+``trigger_open``       ``einj_trigger``  any trigger register
+``host_strobe_next``   ``einj_ahb``      ``host_write`` or ``host_read``, which rises at that edge
+=====================  ================  =========================================================
+
+The slot bundle at P4 and the front end's events and counts mix registers of
+decode, shadow and trigger, so a unit that gates on them takes
+``decode_open | shadow_open | trigger_open``.
+
 Memories and wrappers
 ---------------------
 
