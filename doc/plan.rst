@@ -413,9 +413,9 @@ Decode                     a change of CS_n, CA or parity entering P1, a        
 Shadow                     a slot at P2, P3 or P4, a pending ACT, a repair or   per bank (18 flops), open
                            an RCD block (an unslotted bank effect always comes  flags, snapshots
                            with a slot)
-Trigger                    a register strobe in the next cycle, a slot at P2    per entry: configuration
-                           or P3, or a match at P4                              words, action and high mask,
-                                                                                counters
+Trigger                    a register strobe in the next cycle, a slot at P2    per entry configuration
+                           or P3, or a match at P4                              word (not action and high
+                                                                                mask, 15 flops), counters
 Write queue and burst      queue not empty, a WR at P3 or P4, or write data     queue entries
 Alert                      always for capture, forward, windows and compare     CRC datapath, per burst
 Retry                      recording or a check open                            read-ahead buffer

@@ -167,7 +167,6 @@ generate
         wire        row_care_clock;
         wire        occurrence_clock;
         wire        mask_clock;
-        wire        action_clock;
         wire        state_clock;
         reg  [16:0] match_q;
         reg  [17:0] row_q;
@@ -232,16 +231,7 @@ generate
         always @(posedge mask_clock)
             mask_low_q <= write_value;
 
-        // Action and the high mask bits share a gate, and each keeps its
-        // own load enable
-        einj_clock_gate u_action_gate (
-            .clock       (branch_clock),
-            .enable      (write_action | write_mask_high | reset),
-            .test_enable (scan_enable),
-            .gated_clock (action_clock)
-        );
-
-        always @(posedge action_clock) begin
+        always @(posedge branch_clock) begin
             if (write_action | reset)
                 action_q <= {write_value[8:4], write_value[1:0]};
             if (write_mask_high | reset)
