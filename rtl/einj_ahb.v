@@ -28,6 +28,7 @@ module einj_ahb (
     // Register access, dfi_clk domain
     input  wire        clock,
     input  wire        reset,
+    output wire        host_strobe_next,
     output wire        host_write,
     output wire        host_read,
     output wire [11:0] host_address,
@@ -306,6 +307,8 @@ always @(posedge clock) begin
         answer_data_q <= host_read_data;
     end
 end
+
+assign host_strobe_next = access_q;
 
 assign host_write = strobe_q & strobe_write_q;
 assign host_read = strobe_q & !strobe_write_q;
