@@ -354,7 +354,18 @@ wire [42:0]  event_ca_alias_a_payload;
 wire         event_ca_alias_b_valid;
 wire [42:0]  event_ca_alias_b_payload;
 
+// Branch gates seen by other units
+wire         wrinj_open;
+wire         burst_open;
+wire         alert_open;
+wire         event_open;
+wire         free_units_open;
+wire         event_source_open;
+wire         count_source_open;
+wire         host_strobe_next;
+
 // Event FIFO crossing
+wire         fifo_write_clock;
 wire         fifo_write_enable;
 wire [6:0]   fifo_write_address;
 wire [63:0]  fifo_write_data;
@@ -626,6 +637,10 @@ einj_wrinj u_wrinj (
     .scan_enable            (scan_en),
     .config_crc_enable      (config_crc_enable),
     .config_write_latency   (config_write_latency),
+    .p3_slot_a_valid        (p3_slot_a_valid),
+    .p3_slot_a_code         (p3_slot_a_code),
+    .p3_slot_b_valid        (p3_slot_b_valid),
+    .p3_slot_b_code         (p3_slot_b_code),
     .p4_slot_a_valid        (p4_slot_a_valid),
     .p4_slot_a_code         (p4_slot_a_code),
     .p4_slot_a_phase        (p4_slot_a_phase),
@@ -668,7 +683,8 @@ einj_wrinj u_wrinj (
     .event_no_crc_a_valid   (event_no_crc_a_valid),
     .event_no_crc_a_payload (event_no_crc_a_payload),
     .event_no_crc_b_valid   (event_no_crc_b_valid),
-    .event_no_crc_b_payload (event_no_crc_b_payload)
+    .event_no_crc_b_payload (event_no_crc_b_payload),
+    .wrinj_open             (wrinj_open)
 );
 
 // Burst framing and data masks
@@ -677,6 +693,7 @@ einj_burst u_burst (
     .reset                (dfi_reset),
     .scan_enable          (scan_en),
     .config_write_latency (config_write_latency),
+    .wrinj_open           (wrinj_open),
     .queue_pop            (queue_pop),
     .head_valid           (head_valid),
     .head_offset          (head_offset),
@@ -694,6 +711,7 @@ einj_burst u_burst (
     .next_inject_beat     (next_inject_beat),
     .next_mask            (next_mask),
     .next_sequence        (next_sequence),
+    .p2_wrdata_en         (p2_wrdata_en),
     .p3_wrdata            (p3_wrdata),
     .p3_wrdata_en         (p3_wrdata_en),
     .p4_wrdata            (p4_wrdata),
@@ -708,7 +726,8 @@ einj_burst u_burst (
     .p4_burst_sequence    (p4_burst_sequence),
     .event_wren_valid     (event_wren_valid),
     .event_wren_payload   (event_wren_payload),
-    .count_add            (burst_count_add)
+    .count_add            (burst_count_add),
+    .burst_open           (burst_open)
 );
 
 // Alert prediction, check and forward. P5 is what leaves for the PHY.
@@ -721,6 +740,8 @@ einj_alert u_alert (
     .config_parity_window_max       (config_parity_window_max),
     .config_crc_window_min          (config_crc_window_min),
     .config_crc_window_max          (config_crc_window_max),
+    .p3_slot_a_valid                (p3_slot_a_valid),
+    .p3_slot_b_valid                (p3_slot_b_valid),
     .p4_slot_a_valid                (p4_slot_a_valid),
     .p4_slot_a_two_ui               (p4_slot_a_two_ui),
     .p4_slot_a_phase                (p4_slot_a_phase),
@@ -730,6 +751,7 @@ einj_alert u_alert (
     .p4_slot_b_phase                (p4_slot_b_phase),
     .p4_slot_b_sequence             (p4_slot_b_sequence),
     .p4_rcd_blocking                (p4_rcd_blocking),
+    .burst_open                     (burst_open),
     .p4_burst_data                  (p4_burst_data),
     .p4_burst_first                 (p4_burst_first),
     .p4_burst_crc                   (p4_burst_crc),
@@ -756,7 +778,8 @@ einj_alert u_alert (
     .event_alert_missing_payload    (event_alert_missing_payload),
     .event_alert_unexpected_valid   (event_alert_unexpected_valid),
     .event_alert_unexpected_payload (event_alert_unexpected_payload),
-    .count_add                      (alert_count_add)
+    .count_add                      (alert_count_add),
+    .alert_open                     (alert_open)
 );
 
 // Retry tracker with the history and the write store
@@ -934,6 +957,12 @@ localparam [6*EVENT_SOURCES-1:0] EVENT_WIDTHS = {
     6'd24
 };
 
+// Decode, shadow, trigger and retry run on the free clock, so their events
+// and counts may change at any edge
+assign free_units_open   = 1'b1;
+assign event_source_open = free_units_open | wrinj_open | burst_open | alert_open;
+assign count_source_open = free_units_open | burst_open | alert_open | event_open;
+
 // Event records, FIFO and trace port
 einj_event #(
     .SOURCES       (EVENT_SOURCES),
@@ -942,10 +971,12 @@ einj_event #(
     .clock                  (dfi_clock),
     .reset                  (dfi_reset),
     .scan_enable            (scan_en),
+    .source_open            (event_source_open),
     .source_valid           (source_valid),
     .source_code            (source_code),
     .source_payload         (source_payload),
     .count_add              (event_count_add),
+    .fifo_write_clock       (fifo_write_clock),
     .fifo_write_enable      (fifo_write_enable),
     .fifo_write_address     (fifo_write_address),
     .fifo_write_data        (fifo_write_data),
@@ -954,11 +985,12 @@ einj_event #(
     .flush_request          (event_flush_request),
     .flush_acknowledge      (event_flush_acknowledge),
     .peer_flush_request     (trace_flush_request),
-    .peer_flush_acknowledge (trace_flush_acknowledge)
+    .peer_flush_acknowledge (trace_flush_acknowledge),
+    .event_open             (event_open)
 );
 
 einj_rf_128x64 u_fifo (
-    .write_clock   (dfi_clock),
+    .write_clock   (fifo_write_clock),
     .write_enable  (fifo_write_enable),
     .write_address (fifo_write_address),
     .write_data    (fifo_write_data),
@@ -1003,6 +1035,7 @@ einj_ahb u_ahb (
     .ahb_hresp       (ahb_hresp),
     .clock           (dfi_clock),
     .reset           (dfi_reset),
+    .host_strobe_next (host_strobe_next),
     .host_write      (host_write),
     .host_read       (host_read),
     .host_address    (host_address),
@@ -1026,12 +1059,14 @@ einj_regs #(
     .clock                    (dfi_clock),
     .reset                    (dfi_reset),
     .scan_enable              (scan_en),
+    .host_strobe_next         (host_strobe_next),
     .host_write               (host_write),
     .host_read                (host_read),
     .host_address             (host_address),
     .host_write_data          (host_write_data),
     .host_read_data           (host_read_data),
     .host_error               (host_error),
+    .count_open               (count_source_open),
     .count_add                (count_add),
     .rank_held                (status_rank_held),
     .rcd_blocking             (p4_rcd_blocking),

@@ -28,6 +28,7 @@ module einj_ahb (
     // Register access, dfi_clk domain
     input  wire        clock,
     input  wire        reset,
+    output wire        host_strobe_next,
     output wire        host_write,
     output wire        host_read,
     output wire [11:0] host_address,
@@ -48,6 +49,7 @@ localparam STATE_HELD   = 3'd6;
 wire        acknowledge_seen;
 wire        dfi_ready_seen;
 wire        request_clock;
+wire        read_data_clock;
 
 reg         dfi_up_q;
 
@@ -72,6 +74,8 @@ reg  [31:0] read_data_q;
 // dfi_clk side
 wire        request_seen;
 wire        ahb_reset_seen;
+wire        capture_clock;
+wire        answer_clock;
 
 reg         acknowledge_q;
 reg         dfi_ready_q;
@@ -234,10 +238,21 @@ always @(posedge ahb_clock) begin
 end
 
 // Read data is taken from the DFI side's held answer
-always @(posedge ahb_clock) begin
+wire read_data_load;
+
+assign read_data_load = state_q == STATE_WAIT && answered && !answer_error_q;
+
+einj_clock_gate u_read_data_gate (
+    .clock       (ahb_clock),
+    .enable      (ahb_reset | read_data_load),
+    .test_enable (scan_enable),
+    .gated_clock (read_data_clock)
+);
+
+always @(posedge read_data_clock) begin
     if (ahb_reset) begin
         read_data_q <= 32'd0;
-    end else if (state_q == STATE_WAIT && answered && !answer_error_q) begin
+    end else if (read_data_load) begin
         read_data_q <= write_q ? 32'd0 : answer_data_q;
     end
 end
@@ -292,20 +307,43 @@ always @(posedge clock) begin
     end
 end
 
-// Address and data are held by the hclk side while the request is open
-always @(posedge clock) begin
-    if (pending && !access_q && !strobe_q && !answer_q) begin
+// Address and data are held by the hclk side while the request is open.
+// The two groups below have gates of their own on the free clock, because
+// a request is seen only through its synchronizer, in the cycle in which
+// it is captured.
+wire capture;
+
+assign capture = pending && !access_q && !strobe_q && !answer_q;
+
+einj_clock_gate u_capture_gate (
+    .clock       (clock),
+    .enable      (reset | capture),
+    .test_enable (scan_enable),
+    .gated_clock (capture_clock)
+);
+
+always @(posedge capture_clock) begin
+    if (capture) begin
         strobe_write_q <= write_q;
         access_address_q <= address_q;
         access_data_q <= write_data_q;
     end
 end
 
-always @(posedge clock) begin
+einj_clock_gate u_answer_gate (
+    .clock       (clock),
+    .enable      (reset | answer_q),
+    .test_enable (scan_enable),
+    .gated_clock (answer_clock)
+);
+
+always @(posedge answer_clock) begin
     if (answer_q) begin
         answer_data_q <= host_read_data;
     end
 end
+
+assign host_strobe_next = access_q;
 
 assign host_write = strobe_q & strobe_write_q;
 assign host_read = strobe_q & !strobe_write_q;

@@ -20,6 +20,8 @@ module einj_alert #(
     input  wire [7:0]   config_crc_window_max,
 
     // Command UIs, from the slot bundle at P4
+    input  wire         p3_slot_a_valid,
+    input  wire         p3_slot_b_valid,
     input  wire         p4_slot_a_valid,
     input  wire         p4_slot_a_two_ui,
     input  wire [1:0]   p4_slot_a_phase,
@@ -31,6 +33,7 @@ module einj_alert #(
     input  wire         p4_rcd_blocking,
 
     // Burst tags, from einj_burst
+    input  wire         burst_open,
     input  wire [3:0]   p4_burst_data,
     input  wire [3:0]   p4_burst_first,
     input  wire [3:0]   p4_burst_crc,
@@ -66,7 +69,9 @@ module einj_alert #(
     output wire         event_alert_unexpected_valid,
     output wire [42:0]  event_alert_unexpected_payload,
 
-    output wire [47:0]  count_add
+    output wire [47:0]  count_add,
+
+    output wire         alert_open
 );
 
 localparam KIND_PARITY = 1'b0;
@@ -97,6 +102,8 @@ reg          alert_fall_q;
 
 wire [3:0]   low_before;
 wire [3:0]   fall;
+
+wire         branch_clock;
 
 always @(posedge clock) begin
     if (reset) begin
@@ -159,7 +166,9 @@ generate
     end
 endgenerate
 
-always @(posedge clock) begin
+// The blocking flag and the UI parities are taken only for a command, so
+// they do not follow the shadow and P5 between commands
+always @(posedge branch_clock) begin
     if (reset) begin
         slot_valid_q     <= 2'd0;
         check_valid_q    <= 2'd0;
@@ -168,19 +177,23 @@ always @(posedge clock) begin
     end else begin
         slot_valid_q     <= {p4_slot_b_valid, p4_slot_a_valid};
         check_valid_q    <= slot_valid_q;
-        slot_blocking_q  <= p4_rcd_blocking;
+        if (p4_slot_a_valid | p4_slot_b_valid) begin
+            slot_blocking_q <= p4_rcd_blocking;
+        end
         check_blocking_q <= slot_blocking_q;
     end
 end
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     slot_two_ui_q    <= {p4_slot_b_two_ui, p4_slot_a_two_ui};
     slot_phase_q     <= {p4_slot_b_phase, p4_slot_a_phase};
     slot_sequence_q  <= {p4_slot_b_sequence, p4_slot_a_sequence};
     check_two_ui_q   <= slot_two_ui_q;
     check_phase_q    <= slot_phase_q;
     check_sequence_q <= slot_sequence_q;
-    bad_q            <= bad;
+    if (|slot_valid_q) begin
+        bad_q <= bad;
+    end
 end
 
 genvar slot;
@@ -204,7 +217,7 @@ endgenerate
 // slot A, so such an error is counted and reported but opens no window
 assign parity_window = parity_error & {~parity_error[0], 1'b1} & {2{~check_blocking_q}};
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (reset) begin
         parity_error_q  <= 2'd0;
         parity_window_q <= 2'd0;
@@ -214,7 +227,7 @@ always @(posedge clock) begin
     end
 end
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     parity_sequence_q  <= check_sequence_q;
     parity_reference_q <= parity_reference;
 end
@@ -248,7 +261,7 @@ wire [1:0]   crc_phase;
 wire         remainder_clock;
 wire         result_clock;
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (reset) begin
         tag_next_q  <= 4'd0;
         tag_last_q  <= 4'd0;
@@ -266,7 +279,7 @@ always @(posedge clock) begin
     end
 end
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     tag_sequence_q <= p4_burst_sequence;
 end
 
@@ -304,7 +317,7 @@ generate
 endgenerate
 
 einj_clock_gate u_remainder_gate (
-    .clock       (clock),
+    .clock       (branch_clock),
     .enable      ((|tag_next_q) | reset),
     .test_enable (scan_enable),
     .gated_clock (remainder_clock)
@@ -315,7 +328,7 @@ always @(posedge remainder_clock) begin
 end
 
 einj_clock_gate u_result_gate (
-    .clock       (clock),
+    .clock       (branch_clock),
     .enable      ((|tag_crc_q) | reset),
     .test_enable (scan_enable),
     .gated_clock (result_clock)
@@ -329,7 +342,7 @@ always @(posedge result_clock) begin
     crc_phase_q          <= crc_phase;
 end
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     crc_failing_q   <= failing_q;
     crc_sequence_q  <= crc_check_sequence_q;
     crc_reference_q <= crc_phase_q;
@@ -423,14 +436,14 @@ generate
         reg [9:0]  close_q;
 
         einj_clock_gate u_field_gate (
-            .clock       (clock),
+            .clock       (branch_clock),
             .enable      (allocate[window] | reset),
             .test_enable (scan_enable),
             .gated_clock (field_clock)
         );
 
         einj_clock_gate u_count_gate (
-            .clock       (clock),
+            .clock       (branch_clock),
             .enable      (allocate[window] | active[window] | reset),
             .test_enable (scan_enable),
             .gated_clock (count_clock)
@@ -570,7 +583,7 @@ always @(*) begin
     end
 end
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (reset) begin
         ok_valid_q         <= 1'b0;
         missing_valid_q    <= 1'b0;
@@ -588,7 +601,7 @@ always @(posedge clock) begin
     end
 end
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     ok_payload_q       <= {ok_sequence, ok_kind};
     missing_payload_q  <= {missing_sequence, missing_kind};
     unexpected_phase_q <= unexpected[0] ? 2'd0 : (unexpected[1] ? 2'd1 : (unexpected[2] ? 2'd2 : 2'd3));
@@ -604,5 +617,52 @@ assign event_alert_unexpected_payload = {41'd0, unexpected_phase_q};
 // COUNT[5] to COUNT[9]
 assign count_parity = {2'd0, parity_error_q[1]} + {2'd0, parity_error_q[0]};
 assign count_add    = {18'd0, count_unexpected_q, count_missing_q, count_alerts_q, {2'd0, crc_error_q}, count_parity, 15'd0};
+
+// Coarse gate over the parity and CRC pipelines, the window fields and the
+// reports, while capture, forward, compare and the window flags stay free
+//
+// The branch reads the slot bundle, the burst tags, the alert samples and
+// the window flags, and each activity term below shows one of them about to
+// move or a stage or leaf group about to load. Every flop without an enable
+// of its own is at most four stages behind such a term, so after three
+// cycles of hangover the branch would load only the values it holds.
+reg  [2:0]   hangover_q;
+reg          branch_open_q;
+wire         activity;
+
+assign activity = reset
+    | p3_slot_a_valid
+    | p3_slot_b_valid
+    | p4_slot_a_valid
+    | p4_slot_b_valid
+    | (|slot_valid_q)
+    | (|check_valid_q)
+    | (|parity_error_q)
+    | burst_open
+    | (|tag_next_q)
+    | (|tag_crc_q)
+    | crc_check_q
+    | crc_error_q
+    | (|low_q)
+    | (|low_sample_q)
+    | low_last_q
+    | (|slot_busy_q)
+    | ok_valid_q
+    | missing_valid_q
+    | unexpected_valid_q;
+
+always @(posedge clock) begin
+    hangover_q    <= {hangover_q[1:0], activity};
+    branch_open_q <= activity | (|hangover_q);
+end
+
+einj_clock_gate u_branch_gate (
+    .clock       (clock),
+    .enable      (branch_open_q),
+    .test_enable (scan_enable),
+    .gated_clock (branch_clock)
+);
+
+assign alert_open = branch_open_q;
 
 endmodule

@@ -14,6 +14,7 @@ module einj_burst (
     input  wire [7:0]   config_write_latency,
 
     // Oldest two queued writes, from einj_wrinj
+    input  wire         wrinj_open,
     output wire         queue_pop,
     input  wire         head_valid,
     input  wire [9:0]   head_offset,
@@ -33,6 +34,7 @@ module einj_burst (
     input  wire [15:0]  next_sequence,
 
     // Pipe stages
+    input  wire [3:0]   p2_wrdata_en,
     input  wire [319:0] p3_wrdata,
     input  wire [3:0]   p3_wrdata_en,
     // Phase 0 of P4 never belongs to a half that ends in P3
@@ -57,7 +59,9 @@ module einj_burst (
 
     output wire         event_wren_valid,
     output wire [42:0]  event_wren_payload,
-    output wire [47:0]  count_add
+    output wire [47:0]  count_add,
+
+    output wire         burst_open
 );
 
 wire [3:0]   head_last;
@@ -106,6 +110,42 @@ reg          wren_valid_q;
 reg  [8:0]   wren_payload_q;
 reg  [2:0]   wren_count_q;
 
+wire         branch_open_d;
+reg          branch_open_q;
+wire         branch_clock;
+
+// Coarse gate
+//
+// Every flop here follows the queue's head and next entries, the write
+// enables at P3 and the settle count, so with those still and the pulses
+// below cleared an edge would load the values already held. The queue's own
+// gate shows a cycle ahead when its entries move, and P2 shows the enables.
+assign branch_open_d = reset
+    | wrinj_open
+    | (|p2_wrdata_en)
+    | (|p3_wrdata_en)
+    | ~&settle_q
+    | (|hit_head_q)
+    | (|hit_next_q)
+    | wren_valid_q
+    | (|wren_count_q)
+    | store_valid_q
+    | (|burst_data_q)
+    | (|burst_crc_q);
+
+always @(posedge clock) begin
+    branch_open_q <= branch_open_d;
+end
+
+einj_clock_gate u_branch_gate (
+    .clock       (clock),
+    .enable      (branch_open_q),
+    .test_enable (scan_enable),
+    .gated_clock (branch_clock)
+);
+
+assign burst_open = branch_open_q;
+
 // Phase ownership at P3. The first phase that a newer burst takes from an
 // older one flags the overlap in the WREN payload. The older burst's CRC
 // phase is never reached, so its CRC is not checked.
@@ -152,7 +192,7 @@ assign queue_pop         = head_valid & (head_done | next_started);
 // write's mask, and the two masks, because the queue may move on before
 // the beats reach P4.
 einj_clock_gate u_mask_gate (
-    .clock       (clock),
+    .clock       (branch_clock),
     .enable      ((|hit_head) | (|hit_next) | reset),
     .test_enable (scan_enable),
     .gated_clock (mask_clock)
@@ -163,7 +203,7 @@ always @(posedge mask_clock) begin
     next_mask_q <= next_mask;
 end
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (reset) begin
         hit_head_q <= 8'd0;
         hit_next_q <= 8'd0;
@@ -185,7 +225,7 @@ assign check_enable  = (settle_q > {1'b0, config_write_latency[7:2]} + 7'd3) & (
 assign wren_mismatch = (owned ^ p3_wrdata_en) & {4{check_enable}};
 assign wren_count    = {2'd0, wren_mismatch[0]} + {2'd0, wren_mismatch[1]} + {2'd0, wren_mismatch[2]} + {2'd0, wren_mismatch[3]};
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (reset) begin
         settle_q     <= 7'd0;
         wren_valid_q <= 1'b0;
@@ -197,7 +237,7 @@ always @(posedge clock) begin
     end
 end
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     wren_payload_q <= {|overlap_start, p3_wrdata_en, owned};
 end
 
@@ -223,7 +263,7 @@ always @(*) begin
 end
 
 einj_clock_gate u_store_gate (
-    .clock       (clock),
+    .clock       (branch_clock),
     .enable      ((|half_end) | reset),
     .test_enable (scan_enable),
     .gated_clock (store_clock)
@@ -235,7 +275,7 @@ always @(posedge store_clock) begin
     store_sequence_q <= half_end_next ? next_sequence : head_sequence;
 end
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (reset)
         store_valid_q <= 1'b0;
     else
@@ -250,7 +290,7 @@ assign p3_store_data     = store_data_q;
 // Tags for the CRC predictor, at most one CRC phase a cycle
 assign crc_sequence = (|(crc_phase & take_next)) ? next_sequence : head_sequence;
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (reset) begin
         burst_data_q  <= 4'd0;
         burst_first_q <= 4'd0;
@@ -262,7 +302,7 @@ always @(posedge clock) begin
     end
 end
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     burst_sequence_q <= crc_sequence;
 end
 

@@ -14,7 +14,9 @@ module einj_event #(
     input  wire                  reset,
     input  wire                  scan_enable,
 
-    // Event sources, lower index first
+    // Event sources, lower index first. source_open is set in a cycle at
+    // whose end a source may change.
+    input  wire                  source_open,
     input  wire [SOURCES-1:0]    source_valid,
     input  wire [5*SOURCES-1:0]  source_code,
     input  wire [43*SOURCES-1:0] source_payload,
@@ -22,6 +24,7 @@ module einj_event #(
     output wire [47:0]           count_add,
 
     // FIFO write port
+    output wire                  fifo_write_clock,
     output wire                  fifo_write_enable,
     output wire [6:0]            fifo_write_address,
     output wire [63:0]           fifo_write_data,
@@ -32,7 +35,9 @@ module einj_event #(
     output wire                  flush_request,
     output wire                  flush_acknowledge,
     input  wire                  peer_flush_request,
-    input  wire                  peer_flush_acknowledge
+    input  wire                  peer_flush_acknowledge,
+
+    output wire                  event_open
 );
 
 localparam DROP_BITS = 10;
@@ -42,6 +47,8 @@ wire               stopped;
 wire [7:0]         read_gray_seen;
 wire               age_clock;
 wire               record_clock;
+wire               branch_clock;
+wire               pointer_clock;
 
 reg  [15:0]        timestamp_q;
 reg  [SOURCES-1:0] holder_valid_q;
@@ -152,13 +159,13 @@ end
 
 // Holders
 einj_clock_gate u_age_gate (
-    .clock       (clock),
+    .clock       (branch_clock),
     .enable      (reset | (|source_valid)),
     .test_enable (scan_enable),
     .gated_clock (age_clock)
 );
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (reset) begin
         holder_valid_q <= {SOURCES{1'b0}};
     end else begin
@@ -182,7 +189,7 @@ generate
         wire [42:0]      payload_full;
 
         einj_clock_gate u_gate (
-            .clock       (clock),
+            .clock       (branch_clock),
             .enable      (reset | load[source]),
             .test_enable (scan_enable),
             .gated_clock (load_clock)
@@ -233,7 +240,7 @@ endgenerate
 // and the Gray pointer seen by the read side follow on the next edge, so the
 // read side never sees a word before it is written.
 einj_clock_gate u_record_gate (
-    .clock       (clock),
+    .clock       (branch_clock),
     .enable      (reset | grant_any),
     .test_enable (scan_enable),
     .gated_clock (record_clock)
@@ -246,12 +253,12 @@ always @(posedge record_clock) begin
     end
 end
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     record_valid_q <= grant_any;
 end
 
 // The pointers are never reset directly: the flush clears them
-always @(posedge clock) begin
+always @(posedge pointer_clock) begin
     if (clear_pointer) begin
         write_pointer_q <= 8'd0;
         write_gray_q <= 8'd0;
@@ -277,7 +284,7 @@ end
 
 assign used = write_pointer_q - read_pointer_q;
 
-always @(posedge clock) begin
+always @(posedge pointer_clock) begin
     read_pointer_q <= read_pointer_seen;
     if (clear_pointer) begin
         full_q <= 1'b0;
@@ -296,7 +303,7 @@ wire [DROP_BITS-1:0] drop_total;
 assign drop_add = (drop_pending_q > 7) ? 3'd7 : drop_pending_q[2:0];
 assign drop_total = drop_pending_q - {{(DROP_BITS-3){1'b0}}, drop_add} + {{(DROP_BITS-6){1'b0}}, drop_count_q};
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (reset) begin
         drop_q <= {SOURCES{1'b0}};
         drop_count_q <= 6'd0;
@@ -309,6 +316,61 @@ always @(posedge clock) begin
 end
 
 assign count_add = {3'd0, drop_add, 42'd0};
+
+// Coarse gate over the holders, the FIFO write and its clock, and the drop
+// count
+//
+// Nothing here loads without a source valid, a holder full, a write or a
+// drop on its way. A source can turn valid only at an edge at which its own
+// unit is clocked, which source_open shows a cycle ahead.
+reg  branch_open_q;
+wire branch_open_d;
+
+assign branch_open_d = reset
+    | source_open
+    | (|source_valid)
+    | (|holder_valid_q)
+    | record_valid_q
+    | (|drop_q)
+    | (|drop_count_q)
+    | (|drop_pending_q);
+
+always @(posedge clock) begin
+    branch_open_q <= branch_open_d;
+end
+
+einj_clock_gate u_branch_gate (
+    .clock       (clock),
+    .enable      (branch_open_q),
+    .test_enable (scan_enable),
+    .gated_clock (branch_clock)
+);
+
+// Pointer gate. Its enable is combinational and the gate hangs on the free
+// clock, because a flush from the trace side clears the pointers in the
+// cycle in which its synchronized request first shows, with no warning a
+// cycle ahead. The Gray pointer and the full flag follow a pointer move one
+// cycle later, which pointer_moved_q covers.
+reg  pointer_moved_q;
+wire read_pointer_moves;
+wire pointer_load;
+
+assign read_pointer_moves = read_pointer_seen != read_pointer_q;
+assign pointer_load       = clear_pointer | grant_any | read_pointer_moves;
+
+always @(posedge clock) begin
+    pointer_moved_q <= pointer_load;
+end
+
+einj_clock_gate u_pointer_gate (
+    .clock       (clock),
+    .enable      (reset | pointer_load | pointer_moved_q),
+    .test_enable (scan_enable),
+    .gated_clock (pointer_clock)
+);
+
+assign fifo_write_clock = branch_clock;
+assign event_open = branch_open_q;
 
 assign fifo_write_enable = record_valid_q;
 assign fifo_write_address = record_address_q;

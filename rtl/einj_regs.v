@@ -11,7 +11,9 @@ module einj_regs #(
     input  wire        reset,
     input  wire        scan_enable,
 
-    // Access from the AHB bridge; read data and error the cycle after
+    // Access from the AHB bridge; read data and error the cycle after.
+    // host_strobe_next is set in the cycle before a strobe.
+    input  wire        host_strobe_next,
     input  wire        host_write,
     input  wire        host_read,
     input  wire [11:0] host_address,
@@ -19,7 +21,9 @@ module einj_regs #(
     output wire [31:0] host_read_data,
     output wire        host_error,
 
-    // Counters and status
+    // Counters and status. count_open is set in a cycle at whose end
+    // count_add may change.
+    input  wire        count_open,
     input  wire [47:0] count_add,
     input  wire [1:0]  rank_held,
     input  wire        rcd_blocking,
@@ -57,7 +61,7 @@ localparam [11:0] ADDRESS_COUNT_CLEAR = 12'h020;
 localparam [31:0] ID_VALUE            = 32'h45494E4A;
 
 wire config_clock;
-wire counter_clock;
+wire branch_clock;
 
 reg  [2:0]   control_q;
 reg  [7:0]   write_latency_q;
@@ -65,7 +69,7 @@ reg  [15:0]  parity_window_q;
 reg  [15:0]  crc_window_q;
 reg  [7:0]   retry_gap_q;
 reg  [47:0]  count_add_q;
-reg  [511:0] counter_q;
+wire [511:0] counter_q;
 reg  [31:0]  read_data_q;
 reg          error_q;
 reg          trigger_selected_q;
@@ -100,9 +104,34 @@ assign read_only = counter_space
 assign write_config = host_write && !reset;
 assign clear_counters = host_write && host_address == ADDRESS_COUNT_CLEAR;
 
+// Coarse gate
+//
+// Configuration, read data and error load only on a strobe, which the
+// bridge shows a cycle ahead, and count_add_q follows count_add, which can
+// move only at an edge that count_open marks a cycle ahead. The counters
+// add only while count_add_q is not zero, which is a term of its own or, in
+// the cycle after it was loaded, the delayed count_open.
+reg  branch_open_q;
+reg  count_open_q;
+wire branch_open_d;
+
+assign branch_open_d = reset | host_strobe_next | count_open | count_open_q | (|count_add_q);
+
+always @(posedge clock) begin
+    count_open_q  <= count_open;
+    branch_open_q <= branch_open_d;
+end
+
+einj_clock_gate u_branch_gate (
+    .clock       (clock),
+    .enable      (branch_open_q),
+    .test_enable (scan_enable),
+    .gated_clock (branch_clock)
+);
+
 // Configuration registers
 einj_clock_gate u_config_gate (
-    .clock       (clock),
+    .clock       (branch_clock),
     .enable      (reset | host_write),
     .test_enable (scan_enable),
     .gated_clock (config_clock)
@@ -134,16 +163,9 @@ always @(posedge config_clock) begin
     end
 end
 
-// Counters. A clear drops the counts already registered, and counts that
-// arrive in the cycle of the clear are kept.
-einj_clock_gate u_counter_gate (
-    .clock       (clock),
-    .enable      (reset | clear_counters | (|count_add_q)),
-    .test_enable (scan_enable),
-    .gated_clock (counter_clock)
-);
-
-always @(posedge clock) begin
+// Counters, each behind its own gate. A clear drops the counts already
+// registered, and counts that arrive in the cycle of the clear are kept.
+always @(posedge branch_clock) begin
     if (reset) begin
         count_add_q <= 48'd0;
     end else begin
@@ -151,17 +173,31 @@ always @(posedge clock) begin
     end
 end
 
-integer n;
+genvar counter;
 
-always @(posedge counter_clock) begin
-    for (n = 0; n < 16; n = n + 1) begin
-        if (reset || clear_counters) begin
-            counter_q[32*n +: 32] <= 32'd0;
-        end else begin
-            counter_q[32*n +: 32] <= counter_q[32*n +: 32] + {29'd0, count_add_q[3*n +: 3]};
+generate
+    for (counter = 0; counter < 16; counter = counter + 1) begin : counters
+        wire        counter_clock;
+        reg  [31:0] value_q;
+
+        einj_clock_gate u_gate (
+            .clock       (branch_clock),
+            .enable      (reset | clear_counters | (|count_add_q[3*counter +: 3])),
+            .test_enable (scan_enable),
+            .gated_clock (counter_clock)
+        );
+
+        always @(posedge counter_clock) begin
+            if (reset || clear_counters) begin
+                value_q <= 32'd0;
+            end else begin
+                value_q <= value_q + {29'd0, count_add_q[3*counter +: 3]};
+            end
         end
+
+        assign counter_q[32*counter +: 32] = value_q;
     end
-end
+endgenerate
 
 // Read data and error, one cycle after the strobe
 reg [31:0] own_read_data;
@@ -180,7 +216,7 @@ always @(*) begin
     endcase
 end
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (reset) begin
         read_data_q <= 32'd0;
         error_q <= 1'b0;

@@ -34,6 +34,7 @@ wire       clear_pointer;
 wire       stopped;
 wire [7:0] write_gray_seen;
 wire       data_clock;
+wire       branch_clock;
 
 reg  [7:0]  read_pointer_q;
 reg  [7:0]  taken_pointer_q;
@@ -81,9 +82,28 @@ assign move = fetched_q && !clear_pointer && (!valid_q || trc_ready);
 assign fetch = !stopped && !empty && (!fetched_q || move);
 assign take = valid_q && trc_ready;
 
+// Branch gate over the pointers, the read stage and the output register.
+// Its enable is combinational from this domain's flops, unlike the dfi_clk
+// branches, because a new record and a flush request both arrive through
+// synchronizers and must act in the cycle in which they show. Each term is
+// a load condition of the flops below, so the gate is open at every edge
+// that changes one of them, and trc_clk's period leaves room for the path.
+wire [7:0] taken_gray;
+wire       branch_enable;
+
+assign taken_gray = taken_pointer_q ^ {1'b0, taken_pointer_q[7:1]};
+assign branch_enable = reset | clear_pointer | fetch | fetched_q | valid_q | (read_gray_q != taken_gray);
+
+einj_clock_gate u_branch_gate (
+    .clock       (clock),
+    .enable      (branch_enable),
+    .test_enable (scan_enable),
+    .gated_clock (branch_clock)
+);
+
 // The pointers are never reset directly: the flush clears them. A record
 // still on offer after a flush no longer counts against the FIFO.
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (clear_pointer) begin
         read_pointer_q <= 8'd0;
         taken_pointer_q <= 8'd0;
@@ -91,11 +111,11 @@ always @(posedge clock) begin
     end else begin
         read_pointer_q <= read_pointer_q + {7'd0, fetch};
         taken_pointer_q <= taken_pointer_q + {7'd0, take && counted_q};
-        read_gray_q <= taken_pointer_q ^ {1'b0, taken_pointer_q[7:1]};
+        read_gray_q <= taken_gray;
     end
 end
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (reset || clear_pointer) begin
         fetched_q <= 1'b0;
     end else if (fetch) begin
@@ -105,7 +125,7 @@ always @(posedge clock) begin
     end
 end
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (reset || clear_pointer) begin
         counted_q <= 1'b0;
     end else if (move) begin
@@ -116,7 +136,7 @@ always @(posedge clock) begin
 end
 
 // Output register
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (reset) begin
         valid_q <= 1'b0;
     end else if (move) begin
@@ -127,7 +147,7 @@ always @(posedge clock) begin
 end
 
 einj_clock_gate u_data_gate (
-    .clock       (clock),
+    .clock       (branch_clock),
     .enable      (reset | move),
     .test_enable (scan_enable),
     .gated_clock (data_clock)

@@ -15,6 +15,12 @@ module einj_wrinj (
     input  wire        config_crc_enable,
     input  wire [7:0]  config_write_latency,
 
+    // Slot kinds at P3, a cycle ahead of the bundle
+    input  wire        p3_slot_a_valid,
+    input  wire [3:0]  p3_slot_a_code,
+    input  wire        p3_slot_b_valid,
+    input  wire [3:0]  p3_slot_b_code,
+
     // Slot bundle at P4
     input  wire        p4_slot_a_valid,
     input  wire [3:0]  p4_slot_a_code,
@@ -66,7 +72,9 @@ module einj_wrinj (
     output wire        event_no_crc_a_valid,
     output wire [42:0] event_no_crc_a_payload,
     output wire        event_no_crc_b_valid,
-    output wire [42:0] event_no_crc_b_payload
+    output wire [42:0] event_no_crc_b_payload,
+
+    output wire        wrinj_open
 );
 
 // Head, next and 16 entries hold one WR every eight phases up to WL 141
@@ -135,6 +143,33 @@ reg                   no_crc_b_q;
 reg  [15:0]           sequence_a_q;
 reg  [15:0]           sequence_b_q;
 
+wire                  write_at_p3;
+wire                  branch_open_d;
+reg                   branch_open_q;
+wire                  branch_clock;
+
+// Coarse gate
+//
+// With no WR at P4 and the queue empty, only the time base and the head and
+// next offsets would move, and nothing reads them before a WR reloads the
+// head from its own latency. The enable register sees the WR at P3, so the
+// branch is open at every edge at which a WR is taken or an entry is queued.
+assign write_at_p3   = (p3_slot_a_valid & (p3_slot_a_code == 4'd1)) | (p3_slot_b_valid & (p3_slot_b_code == 4'd1));
+assign branch_open_d = reset | write_at_p3 | candidate | head_valid_q | next_valid_q;
+
+always @(posedge clock) begin
+    branch_open_q <= branch_open_d;
+end
+
+einj_clock_gate u_branch_gate (
+    .clock       (clock),
+    .enable      (branch_open_q),
+    .test_enable (scan_enable),
+    .gated_clock (branch_clock)
+);
+
+assign wrinj_open = branch_open_q;
+
 // Time base in phases of P3
 assign time_now  = {cycle_q, 2'b00};
 assign time_next = time_now + 10'd4;
@@ -202,7 +237,7 @@ assign head_d = next_valid_q           ? {next_q, next_offset_q + 10'd4} :
 assign next_d = (fifo_count_q != 5'd0) ? {fifo_head[ENTRY_BITS-1:10], offset_fifo} :
                                          {entry_in[ENTRY_BITS-1:10], offset_in};
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (reset) begin
         cycle_q         <= 8'd0;
         head_valid_q    <= 1'b0;
@@ -221,20 +256,20 @@ always @(posedge clock) begin
 end
 
 // Offsets advance by a cycle of phases unless loaded
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     head_offset_q <= head_load ? head_d[9:0] : head_offset_q + 10'd4;
     next_offset_q <= next_load ? next_d[9:0] : next_offset_q + 10'd4;
 end
 
 einj_clock_gate u_head_gate (
-    .clock       (clock),
+    .clock       (branch_clock),
     .enable      (head_load | reset),
     .test_enable (scan_enable),
     .gated_clock (head_clock)
 );
 
 einj_clock_gate u_next_gate (
-    .clock       (clock),
+    .clock       (branch_clock),
     .enable      (next_load | reset),
     .test_enable (scan_enable),
     .gated_clock (next_clock)
@@ -259,7 +294,7 @@ generate
         assign take = fifo_write & (write_pointer_q == index);
 
         einj_clock_gate u_gate (
-            .clock       (clock),
+            .clock       (branch_clock),
             .enable      (take | reset),
             .test_enable (scan_enable),
             .gated_clock (entry_clock)
@@ -274,7 +309,7 @@ generate
 endgenerate
 
 // LATE and NO_CRC
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (reset) begin
         late_a_q   <= 1'b0;
         late_b_q   <= 1'b0;
@@ -288,7 +323,7 @@ always @(posedge clock) begin
     end
 end
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     sequence_a_q <= p4_slot_a_sequence;
     sequence_b_q <= p4_slot_b_sequence;
 end
