@@ -358,11 +358,11 @@ For ``dfi_rst_n``, counted in dfi_clk cycles (1111 ps):
 Step                                                                  Cycles
 ====================================================================  ======
 Reset synchronizer                                                    2
-Clock gates open (the forced enable passes the ICG latch)             1
+Clock gates open (the enable register, then the ICG latch)            2
 FIFO flush: request into trc_clk, at most 3 x 2500 = 7,500 ps, and    10
 acknowledge back, at most 3 x 1111 = 3,333 ps, together 10,833 ps
 Both pointers clear together                                          1
-Total                                                                 14
+Total                                                                 15
 Pipe drain, NOP through P1 to P5, within the flush                    5
 Interface minimum                                                     16
 ====================================================================  ======
@@ -410,14 +410,46 @@ Decode                     a CS_n low on an unheld rank, or any CS_n change     
 Shadow                     a slot or an unslotted bank effect at P2 or P3       per bank group (76 flops)
 Trigger                    a slot at P2 to P4, or an entry register access      per entry configuration
 Write queue and burst      queue not empty, a WR at P3 or P4, or write data     queue entries
-Alert                      always for capture, forward, windows and compare     CRC datapath, per burst
+Alert                      always for capture, forward, compare and the window  CRC remainder and result,
+                           flags, and for the rest a slot at P3 or P4, a burst  window fields
+                           tag, a low alert sample or a busy window, held for
+                           three cycles
 Retry                      recording or a check open                            read-ahead buffer
-Event                      an event source valid or a holder full               none (small holders)
-Registers and counters     a register access or a counter adding                per counter (32 flops)
+Event                      a source about to change or valid, a holder full,    per holder, age order,
+                           or a record or drop under way                        record
+Event FIFO pointers        a pointer about to move or a flush clearing them     none
+                           (combinational)
+Registers and counters     a strobe in the next cycle, or count_add about to    per counter (32 flops)
+                           change or not zero
+Bridge, DFI side           always for the handshake flags                       captured request, answer
 Timestamp, synchronizers   always (free)                                        none
 SRAM group                 the macro group's chip enable                        none (macro clock pins)
-Trace (trc_clk)            FIFO not empty, or a flush                           output register
+AHB slave (hclk)           always for the state machine                         accepted request, read data
+Trace (trc_clk)            a read or a record in the read stage or on offer, a  output register
+                           flush, or the taken pointer's Gray copy catching up
+                           (combinational)
 =========================  ===================================================  =============================
+
+A coarse gate's enable is a register loaded in the cycle before, because
+the gate sees its clock 150 to 200 ps ahead of the flops. The register is set
+when the branch may change at the coming edge, that is when one of its flops
+loads or one of its inputs is about to move, and by the reset. The units that
+drive a branch show their own coming edges through their enable registers
+(``wrinj_open``, ``burst_open``, ``alert_open``, ``event_open``), and the
+event and register branches take the OR of their sources' registers as
+``source_open`` and ``count_open``. A branch whose flops sit a few register
+stages behind such a term stays open for that many cycles more. So a gate is
+closed only at an edge that would load the values its flops already hold, or
+values that nothing reads before they are loaded again (the write queue's
+time base while the queue is empty). The bench run against the same RTL with
+these gates held open must give the same ports in every cycle. The gate opens
+one cycle into a reset, which the minimum reset lengths allow for.
+
+The trace side, the event FIFO's pointers and the bridge's request and answer
+registers take a combinational enable instead and hang on the free clock.
+Their input arrives through a synchronizer and must be taken in the cycle in
+which it shows, so no register could see it a cycle ahead. Their enables
+start at flops of their own domain and have most of the cycle.
 
 The CA and write data stages are gated by change rather than by command,
 because the pass-through must stay exact. When the controller holds CA and
