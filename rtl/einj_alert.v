@@ -623,9 +623,9 @@ assign count_add    = {18'd0, count_unexpected_q, count_missing_q, count_alerts_
 //
 // The branch reads the slot bundle, the burst tags, the alert samples and
 // the window flags, and each activity term below shows one of them about to
-// move or a stage or leaf group about to load. Every flop without an enable
-// of its own is at most four stages behind such a term, so after three
-// cycles of hangover the branch would load only the values it holds.
+// move or a leaf group about to load. Every other flop is at most four
+// register stages behind such a term, so after three cycles of hangover an
+// edge would load only the values the branch holds.
 reg  [2:0]   hangover_q;
 reg          branch_open_q;
 wire         activity;
@@ -635,21 +635,14 @@ assign activity = reset
     | p3_slot_b_valid
     | p4_slot_a_valid
     | p4_slot_b_valid
-    | (|slot_valid_q)
-    | (|check_valid_q)
-    | (|parity_error_q)
     | burst_open
     | (|tag_next_q)
     | (|tag_crc_q)
-    | crc_check_q
-    | crc_error_q
+    | (|allocate)
     | (|low_q)
     | (|low_sample_q)
     | low_last_q
-    | (|slot_busy_q)
-    | ok_valid_q
-    | missing_valid_q
-    | unexpected_valid_q;
+    | (|slot_busy_q);
 
 always @(posedge clock) begin
     hangover_q    <= {hangover_q[1:0], activity};

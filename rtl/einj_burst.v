@@ -117,21 +117,11 @@ wire         branch_clock;
 // Coarse gate
 //
 // Every flop here follows the queue's head and next entries, the write
-// enables at P3 and the settle count, so with those still and the pulses
-// below cleared an edge would load the values already held. The queue's own
-// gate shows a cycle ahead when its entries move, and P2 shows the enables.
-assign branch_open_d = reset
-    | wrinj_open
-    | (|p2_wrdata_en)
-    | (|p3_wrdata_en)
-    | ~&settle_q
-    | (|hit_head_q)
-    | (|hit_next_q)
-    | wren_valid_q
-    | (|wren_count_q)
-    | store_valid_q
-    | (|burst_data_q)
-    | (|burst_crc_q);
+// enables at P3 and the settle count, so with those still an edge would load
+// the values already held. The queue's own gate is open a cycle ahead of any
+// move of its entries and in every cycle in which one is queued, and P2
+// shows the enables.
+assign branch_open_d = reset | wrinj_open | (|p2_wrdata_en) | (|p3_wrdata_en) | ~&settle_q;
 
 always @(posedge clock) begin
     branch_open_q <= branch_open_d;

@@ -155,7 +155,7 @@ wire                  branch_clock;
 // head from its own latency. The enable register sees the WR at P3, so the
 // branch is open at every edge at which a WR is taken or an entry is queued.
 assign write_at_p3   = (p3_slot_a_valid & (p3_slot_a_code == 4'd1)) | (p3_slot_b_valid & (p3_slot_b_code == 4'd1));
-assign branch_open_d = reset | write_at_p3 | candidate | head_valid_q | next_valid_q;
+assign branch_open_d = reset | write_at_p3 | candidate | head_valid_q;
 
 always @(posedge clock) begin
     branch_open_q <= branch_open_d;
