@@ -358,11 +358,12 @@ For ``dfi_rst_n``, counted in dfi_clk cycles (1111 ps):
 Step                                                                  Cycles
 ====================================================================  ======
 Reset synchronizer                                                    2
-Clock gates open (the forced enable passes the ICG latch)             1
+Clock gates open (the forced enable is registered for a unit gate,    2
+then passes the ICG latch)
 FIFO flush: request into trc_clk, at most 3 x 2500 = 7,500 ps, and    10
 acknowledge back, at most 3 x 1111 = 3,333 ps, together 10,833 ps
 Both pointers clear together                                          1
-Total                                                                 14
+Total                                                                 15
 Pipe drain, NOP through P1 to P5, within the flush                    5
 Interface minimum                                                     16
 ====================================================================  ======
@@ -411,17 +412,34 @@ Shadow                     a slot or an unslotted bank effect at P2 or P3       
 Trigger                    a slot at P2 to P4, or an entry register access      per entry configuration
 Write queue and burst      queue not empty, a WR at P3 or P4, or write data     queue entries
 Alert                      always for capture, forward, windows and compare     CRC datapath, per burst
-Retry                      recording or a check open                            read-ahead buffer
+Retry                      a slot at P3 to P7, a half burst due or at P3, a     slot fields at P5 to P7,
+                           CRC result due, ALERT_n low, a host write, the       history record, per lane
+                           stream-end run or an open check, and three cycles    incoming half and read copy
+                           after. Every slot counts, not only recorded ones,
+                           because sequence and write numbers run without
+                           RETRY_EN.
 Event                      an event source valid or a holder full               none (small holders)
 Registers and counters     a register access or a counter adding                per counter (32 flops)
 Timestamp, synchronizers   always (free)                                        none
-SRAM group                 the macro group's chip enable                        none (macro clock pins)
+SRAM group                 a chip enable of any of the seven macros in the      none (macro clock pins)
+                           next cycle
 Trace (trc_clk)            FIFO not empty, or a flush                           output register
 =========================  ===================================================  =============================
 
 The CA and write data stages are gated by change rather than by command,
 because the pass-through must stay exact. When the controller holds CA and
 data still, as it does in idle, those 1,960 flops see no clock at all.
+
+The retry branch must see its inputs a cycle ahead, because its gate takes a
+registered enable. It watches the slot valids at P3, the write queue (a half
+burst can only end at P3 while a write is queued), host writes (RETRY_EN and
+RETRY_GAP change only then) and its own sample of ``phy_dfi_alert_n``, taken
+as the alert capture takes it. A CRC error comes three or four cycles after
+the last half of its burst, inside the four cycles that the tracker already
+waits before a pass. The registers that load every cycle sit at most three
+stages behind one of these, so the branch stays open for three cycles after
+the last activity. The SRAM group gate is open exactly at the edges where a
+chip enable is set, because its register takes the next value of all seven.
 
 In idle only the CS_n and enable pipe (60 flops), the alert capture, forward
 and windows (about 70), the synchronizers and reset synchronizers (about 40),

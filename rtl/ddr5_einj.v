@@ -259,6 +259,7 @@ wire [15:0]  alert_crc_sequence;
 // Retry
 wire         retry_stream_end;
 wire         retry_check_open;
+wire         retry_open;
 
 // Configuration and status
 wire         config_crc_enable;
@@ -789,6 +790,13 @@ einj_retry u_retry (
     .alert_crc_sequence               (alert_crc_sequence),
     .config_retry_enable              (config_retry_enable),
     .config_retry_gap                 (config_retry_gap),
+    .p3_slot_a_valid                  (p3_slot_a_valid),
+    .p3_slot_b_valid                  (p3_slot_b_valid),
+    .queue_head_valid                 (head_valid),
+    .queue_next_valid                 (next_valid),
+    .host_write                       (host_write),
+    .phy_dfi_alert_n                  (phy_dfi_alert_n),
+    .retry_open                       (retry_open),
     .retry_stream_end                 (retry_stream_end),
     .retry_check_open                 (retry_check_open),
     .event_retry_pass_valid           (event_retry_pass_valid),

@@ -42,6 +42,15 @@ module einj_retry (
     input  wire         config_retry_enable,
     input  wire [7:0]   config_retry_gap,
 
+    // one cycle ahead of the inputs above, for the branch gate
+    input  wire         p3_slot_a_valid,
+    input  wire         p3_slot_b_valid,
+    input  wire         queue_head_valid,
+    input  wire         queue_next_valid,
+    input  wire         host_write,
+    input  wire [3:0]   phy_dfi_alert_n,
+    output wire         retry_open,
+
     // to the command path and the registers
     output wire         retry_stream_end,
     output wire         retry_check_open,
@@ -80,6 +89,11 @@ localparam CRC_SETTLE     = 3'd4;
 
 integer index;
 
+// Everything below runs on the branch clock, except the gate enables at the
+// end of the module. The macros have a gate of their own.
+wire         branch_clock;
+wire         sram_clock;
+
 // ---------------------------------------------------------------------------
 // Slot stages P5 to P7. Recording and the pending errors use P5, the compare
 // uses P7, which leaves the history three cycles to read ahead after the
@@ -110,7 +124,7 @@ reg  [31:0]  p7_sequence_q;
 reg  [1:0]   p7_dropped_q;
 reg  [1:0]   p7_legal_q;
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (reset) begin
         p5_valid_q <= 2'b00;
         p6_valid_q <= 2'b00;
@@ -122,7 +136,18 @@ always @(posedge clock) begin
     end
 end
 
-always @(posedge clock) begin
+// The slot fields are read only with their valid bits, so they load only
+// while P4, P5 or P6 holds a slot.
+wire         slot_clock;
+
+einj_clock_gate u_slot_gate (
+    .clock       (branch_clock),
+    .enable      (p4_slot_a_valid | p4_slot_b_valid | (|p5_valid_q) | (|p6_valid_q) | reset),
+    .test_enable (scan_enable),
+    .gated_clock (slot_clock)
+);
+
+always @(posedge slot_clock) begin
     p5_two_ui_q   <= {p4_slot_b_two_ui, p4_slot_a_two_ui};
     p5_write_q    <= {p4_slot_b_code == CODE_WR, p4_slot_a_code == CODE_WR};
     p5_rank_q     <= {p4_slot_b_rank, p4_slot_a_rank};
@@ -166,7 +191,7 @@ assign next_sequence = p5_record[1] ? p5_sequence_q[31:16] + 16'd1
                      : (p5_record[0] ? p5_sequence_q[15:0] + 16'd1 : next_sequence_q);
 assign write_count   = write_count_q + {9'd0, p5_new_write[0]} + {9'd0, p5_new_write[1]};
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (reset) begin
         next_sequence_q <= 16'd0;
         write_count_q   <= 10'd0;
@@ -209,15 +234,20 @@ always @(*) begin
     end
 end
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (reset) begin
         gap_armed_q   <= 1'b0;
         idle_count_q  <= 8'd0;
         gap_reached_q <= 1'b0;
     end else begin
-        gap_armed_q   <= (gap_armed_q & ~stream_end) | alert_fall;
-        idle_count_q  <= idle_count;
-        gap_reached_q <= idle_count >= gap - 8'd1;
+        gap_armed_q <= (gap_armed_q & ~stream_end) | alert_fall;
+
+        // The run only counts while armed, and the arming alert restarts it,
+        // so the counter holds otherwise instead of running to its limit.
+        if (gap_armed_q | alert_fall) begin
+            idle_count_q  <= idle_count;
+            gap_reached_q <= idle_count >= gap - 8'd1;
+        end
     end
 end
 
@@ -271,7 +301,7 @@ assign window_next = window_count_q + {9'd0, p5_record[0]} + {9'd0, p5_record[1]
 reg  [1:0]   read_access;
 reg  [15:0]  read_address;
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (reset) begin
         history_access_q <= 2'b00;
         history_write_q  <= 2'b00;
@@ -283,7 +313,7 @@ always @(posedge clock) begin
     end
 end
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (|record_even) begin
         history_address_q[7:0] <= record_even[1] ? p5_sequence_q[24:17] : p5_sequence_q[8:1];
     end else if (read_access[0]) begin
@@ -300,7 +330,7 @@ end
 wire         record_clock;
 
 einj_clock_gate u_record_gate (
-    .clock       (clock),
+    .clock       (branch_clock),
     .enable      ((|record_even) | (|record_odd) | reset),
     .test_enable (scan_enable),
     .gated_clock (record_clock)
@@ -316,7 +346,7 @@ always @(posedge record_clock) begin
 end
 
 einj_sram_256x64 u_history0 (
-    .clock        (clock),
+    .clock        (sram_clock),
     .chip_enable  (history_access_q[0]),
     .write_enable (history_write_q[0]),
     .address      (history_address_q[7:0]),
@@ -325,7 +355,7 @@ einj_sram_256x64 u_history0 (
 );
 
 einj_sram_256x64 u_history1 (
-    .clock        (clock),
+    .clock        (sram_clock),
     .chip_enable  (history_access_q[1]),
     .write_enable (history_write_q[1]),
     .address      (history_address_q[15:8]),
@@ -338,7 +368,7 @@ einj_sram_256x64 u_history1 (
 // starts again with the first record after the check.
 reg          window_restart_q;
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (reset | ~config_retry_enable) begin
         window_count_q   <= 10'd0;
         window_restart_q <= 1'b0;
@@ -416,7 +446,7 @@ always @(*) begin
     end
 end
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (reset | stream_end) begin
         pending_drop_q             <= 1'b0;
         pending_crc_count_q        <= 3'd0;
@@ -434,7 +464,7 @@ always @(posedge clock) begin
     end
 end
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     pending_crc_sequence_q <= pending_crc_sequence;
     pending_crc_number_q   <= pending_crc_number;
 end
@@ -820,7 +850,7 @@ assign overlap_end = stream_end & comparing;
 assign carry       = overlap_end;
 assign build       = stream_end & ((state_q == STATE_COLLECT) | (comparing & overlapped_q));
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (reset) begin
         state_q      <= STATE_IDLE;
         overlapped_q <= 1'b0;
@@ -854,7 +884,7 @@ always @(posedge clock) begin
     end
 end
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (build) begin
         crc_known_q         <= build_known;
         crc_total_q         <= build_total;
@@ -942,7 +972,7 @@ always @(*) begin
     end
 end
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (reset | build | ~comparing) begin
         stage1_valid_q  <= 2'b00;
         stage2_valid_q  <= 2'b00;
@@ -959,7 +989,7 @@ wire [CURSOR_WIDTH-1:0] build_cursor;
 assign build_cursor = {3'd0, build_tail_start, build_tail_count, build_range_start, build_range_count,
                        build_total, build_known};
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (build) begin
         read_cursor_q <= build_cursor;
     end else if (take_second) begin
@@ -971,7 +1001,7 @@ always @(posedge clock) begin
     end
 end
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     stage1_marker_q   <= {~second_record, ~first_record};
     stage1_macro_q    <= {second_sequence[0], first_sequence[0]};
     stage1_sequence_q <= {second_sequence, first_sequence};
@@ -999,7 +1029,7 @@ always @(*) begin
     end
 end
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (stage2_valid_q[0]) begin
         fifo_q[fifo_write_q] <= returned[0];
     end
@@ -1008,7 +1038,7 @@ always @(posedge clock) begin
     end
 end
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (reset | build | ~comparing) begin
         fifo_read_q  <= 3'd0;
         fifo_write_q <= 3'd0;
@@ -1043,7 +1073,7 @@ generate
     end
 endgenerate
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     head_q   <= consumed[1] ? fifo_ahead[60 +: 30] : (consumed[0] ? fifo_ahead[30 +: 30] : fifo_ahead[0 +: 30]);
     second_q <= consumed[1] ? fifo_ahead[90 +: 30] : (consumed[0] ? fifo_ahead[60 +: 30] : fifo_ahead[30 +: 30]);
 end
@@ -1208,7 +1238,7 @@ assign matched_writes_next = advance_count(write_entry_count, matched_writes_q, 
 assign checked_next        = advance_count(consumed, checked_q, checked_one, checked_two);
 assign compare_next        = consumed[1] ? compare_two : (consumed[0] ? compare_one : compare_cursor_q);
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (reset) begin
         settle_q <= 1'b0;
     end else begin
@@ -1216,7 +1246,7 @@ always @(posedge clock) begin
     end
 end
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (settle_q) begin
         first_sequence_q <= list_first_sequence;
     end
@@ -1227,7 +1257,7 @@ always @(posedge clock) begin
     end
 end
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (reset | build | ~comparing) begin
         range_writes_q   <= 10'd0;
         matched_writes_q <= 10'd0;
@@ -1293,11 +1323,11 @@ assign beyond_from_b    = beyond_distance_q[31:16];
 assign beyond_from_held = next_sequence_q - beyond_sequence_q;
 
 // distances of the P7 slots from the next sequence, formed at P6
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     beyond_distance_q <= {next_sequence - p6_sequence_q[31:16], next_sequence - p6_sequence_q[15:0]};
 end
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (~(beyond_q | beyond_capture)) begin
         beyond_count_q <= 16'd0;
     end else if (beyond_capture) begin
@@ -1309,7 +1339,7 @@ end
 
 // Unrecorded entries, and replayed data that could not be compared. A check
 // with nothing predicted has nothing recorded to compare.
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (reset) begin
         unrecorded_q <= 1'b0;
     end else if (build) begin
@@ -1325,7 +1355,7 @@ end
 // later than its data compare. A pass waits until the error would be seen.
 reg  [2:0]   crc_settle_q;
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (reset) begin
         crc_settle_q <= 3'd0;
     end else if (p3_store_valid & p3_store_half) begin
@@ -1336,7 +1366,7 @@ always @(posedge clock) begin
 end
 
 // no matched command and no burst for 4095 cycles ends the check
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (reset | build | ~comparing | (|consumed) | p3_store_valid) begin
         timeout_q <= 12'd0;
     end else if (timeout_q != TIMEOUT_LIMIT) begin
@@ -1347,8 +1377,11 @@ end
 // ---------------------------------------------------------------------------
 // Write store
 
+wire         store_access;
+
 einj_retry_store u_store (
-    .clock              (clock),
+    .clock              (branch_clock),
+    .sram_clock         (sram_clock),
     .reset              (reset),
     .scan_enable        (scan_enable),
     .p3_store_valid     (p3_store_valid),
@@ -1372,7 +1405,8 @@ einj_retry_store u_store (
     .data_fail_index    (data_fail_index),
     .data_fail_devices  (data_fail_devices),
     .data_fail_sequence (data_fail_sequence),
-    .data_skipped       (data_skipped)
+    .data_skipped       (data_skipped),
+    .macro_access       (store_access)
 );
 
 // ---------------------------------------------------------------------------
@@ -1400,7 +1434,7 @@ assign outcome = data_decides ? OUTCOME_DATA
 reg  [4:0]   event_q;
 reg  [42:0]  payload_q;
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (reset) begin
         event_q <= 5'd0;
     end else begin
@@ -1411,7 +1445,7 @@ always @(posedge clock) begin
     end
 end
 
-always @(posedge clock) begin
+always @(posedge branch_clock) begin
     if (close) begin
         case (outcome)
             OUTCOME_PASS:  payload_q <= {17'd0, checked_q, list_first_sequence};
@@ -1437,5 +1471,67 @@ assign event_retry_overlap_payload      = payload_q;
 assign count_add_retry_pass  = {2'd0, event_q[OUTCOME_PASS]};
 assign count_add_retry_fail  = {2'd0, event_q[OUTCOME_WRONG] | event_q[OUTCOME_DATA]};
 assign count_add_retry_other = {2'd0, event_q[OUTCOME_NOT] | event_q[OUTCOME_OVER]};
+
+// ---------------------------------------------------------------------------
+// Branch and SRAM gates, both on the free clock. Each enable is a register,
+// because the gates sit near the root and see the clock well before the flops.
+//
+// The branch opens at an edge whenever the unit's state or one of its inputs
+// changed at the edge before. When neither changed, every flop already holds
+// what it would load, so a closed edge loses nothing. The activity term holds
+// the load conditions of the flops that have one, and the inputs a cycle ahead
+// (the slot valids from P3, the write queue for the half bursts, ALERT_n as
+// captured, host writes for the configuration). The slot fields, the store
+// bundle and the CRC sequence are read only with their valids. A CRC error
+// comes three or four cycles after its burst's second half, inside the CRC
+// settle count. Flops that load every cycle lie at most three registers behind
+// a covered flop or input, so three hangover stages cover them.
+reg          alert_low_q;
+reg  [2:0]   activity_q;
+reg          branch_open_q;
+reg          sram_open_q;
+
+wire         load_now;
+wire         upstream;
+wire         activity;
+
+// ALERT_n sampled as the alert capture samples it, a cycle ahead of its fall
+always @(posedge clock) begin
+    alert_low_q <= ~&phy_dfi_alert_n;
+end
+
+assign load_now = p4_slot_a_valid | p4_slot_b_valid | (|p5_valid_q) | (|p6_valid_q) | (|p7_valid_q)
+                | p3_store_valid | (crc_settle_q != 3'd0) | alert_fall | alert_crc_error
+                | gap_armed_q | (state_q != STATE_IDLE);
+assign upstream = p3_slot_a_valid | p3_slot_b_valid | queue_head_valid | queue_next_valid
+                | alert_low_q | host_write;
+assign activity = reset | load_now | upstream;
+
+always @(posedge clock) begin
+    activity_q    <= {activity_q[1:0], activity};
+    branch_open_q <= activity | (|activity_q);
+end
+
+einj_clock_gate u_branch_gate (
+    .clock       (clock),
+    .enable      (branch_open_q),
+    .test_enable (scan_enable),
+    .gated_clock (branch_clock)
+);
+
+assign retry_open = branch_open_q;
+
+// The macros only need an edge when a chip enable is set, so the SRAM gate
+// takes the next value of all seven.
+always @(posedge clock) begin
+    sram_open_q <= reset | (|record_even) | (|record_odd) | (|read_access) | store_access;
+end
+
+einj_clock_gate u_sram_gate (
+    .clock       (clock),
+    .enable      (sram_open_q),
+    .test_enable (scan_enable),
+    .gated_clock (sram_clock)
+);
 
 endmodule

@@ -1,6 +1,7 @@
 // Write-store lane of one x8 device, placed in the pin channel of its macro
 module einj_retry_lane (
     input  wire        clock,
+    input  wire        sram_clock,
     input  wire        reset,
     input  wire        scan_enable,
 
@@ -60,7 +61,7 @@ always @(posedge clock) begin
 end
 
 einj_sram_256x64 u_sram (
-    .clock        (clock),
+    .clock        (sram_clock),
     .chip_enable  (access_q),
     .write_enable (write_q),
     .address      (address_q),

@@ -5,6 +5,7 @@
 // compared lane by lane in the macros' pin channels before the lanes are reduced.
 module einj_retry_store (
     input  wire         clock,
+    input  wire         sram_clock,
     input  wire         reset,
     input  wire         scan_enable,
 
@@ -36,7 +37,10 @@ module einj_retry_store (
     output wire [9:0]   data_fail_index,
     output wire [4:0]   data_fail_devices,
     output wire [15:0]  data_fail_sequence,
-    output wire         data_skipped
+    output wire         data_skipped,
+
+    // the macros' chip enable in the next cycle, for the SRAM gate
+    output wire         macro_access
 );
 
 localparam STORE_DEPTH = 10'd128;
@@ -265,6 +269,7 @@ wire [7:0]   store_address;
 
 assign read_slot     = read_number[6:0];
 assign store_address = read_issue ? {read_slot, read_half_q} : {burst_count_q[6:0], p3_store_half};
+assign macro_access  = original | read_issue;
 
 genvar device;
 genvar beat;
@@ -276,11 +281,12 @@ generate
         end
         einj_retry_lane u_lane (
             .clock       (clock),
+            .sram_clock  (sram_clock),
             .reset       (reset),
             .scan_enable (scan_enable),
             .load     (p3_store_valid),
             .data_in  (lane_data),
-            .access   (original | read_issue),
+            .access   (macro_access),
             .write    (original),
             .address  (store_address),
             .capture  (capture),
