@@ -441,7 +441,12 @@ Alert                      always for capture, forward, compare and the window  
                            flags, and for the rest a slot at P3 or P4, a burst  window fields
                            tag, a low alert sample or a busy window, held for
                            three cycles
-Retry                      recording or a check open                            read-ahead buffer
+Retry                      a slot at P3 to P7, a half burst due or at P3, a     slot fields at P5 to P7,
+                           CRC result due, ALERT_n low, a host write, the       history record, per lane
+                           stream-end run or an open check, and three cycles    incoming half and read copy
+                           after. Every slot counts, not only recorded ones,
+                           because sequence and write numbers run without
+                           RETRY_EN.
 Event                      a source about to change or valid, a holder full,    per holder, age order,
                            or a record or drop under way                        record
 Event FIFO pointers        a pointer about to move or a flush clearing them     none
@@ -450,7 +455,8 @@ Registers and counters     a strobe in the next cycle, or count_add about to    
                            change or not zero
 Bridge, DFI side           always for the handshake flags                       captured request, answer
 Timestamp, synchronizers   always (free)                                        none
-SRAM group                 the macro group's chip enable                        none (macro clock pins)
+SRAM group                 a chip enable of any of the seven macros in the      none (macro clock pins)
+                           next cycle
 AHB slave (hclk)           always for the state machine                         accepted request, read data
 Trace (trc_clk)            a read or a record in the read stage or on offer, a  output register
                            flush, or the taken pointer's Gray copy catching up
@@ -499,6 +505,17 @@ enable pipe and the change flags) and only the enable registers of the
 decode (2), the shadow (1) and the trigger (1). The shadow keeps a gate per
 bank rather than per bank group, because a bank group gate would need an
 enable mux on each of its 72 row flops.
+
+The retry branch must see its inputs a cycle ahead, because its gate takes a
+registered enable. It watches the slot valids at P3, the write queue (a half
+burst can only end at P3 while a write is queued), host writes (RETRY_EN and
+RETRY_GAP change only then) and its own sample of ``phy_dfi_alert_n``, taken
+as the alert capture takes it. A CRC error comes three or four cycles after
+the last half of its burst, inside the four cycles that the tracker already
+waits before a pass. The registers that load every cycle sit at most three
+stages behind one of these, so the branch stays open for three cycles after
+the last activity. The SRAM group gate is open exactly at the edges where a
+chip enable is set, because its register takes the next value of all seven.
 
 In idle only the CS_n and enable pipe (60 flops), the alert capture, forward
 and windows (about 70), the synchronizers and reset synchronizers (about 40),
