@@ -982,7 +982,7 @@ always @(posedge clock) begin
     branch_open_q <= frame_inputs_change | frame_inputs_changed_q | p3_slot_load;
 end
 
-einj_clock_gate u_branch_gate (
+einj_branch_gate u_branch_gate (
     .clock       (clock),
     .enable      (branch_open_q),
     .test_enable (scan_enable),

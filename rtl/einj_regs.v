@@ -122,7 +122,7 @@ always @(posedge clock) begin
     branch_open_q <= branch_open_d;
 end
 
-einj_clock_gate u_branch_gate (
+einj_branch_gate u_branch_gate (
     .clock       (clock),
     .enable      (branch_open_q),
     .test_enable (scan_enable),

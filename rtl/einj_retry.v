@@ -1512,7 +1512,7 @@ always @(posedge clock) begin
     branch_open_q <= activity | (|activity_q);
 end
 
-einj_clock_gate u_branch_gate (
+einj_branch_gate u_branch_gate (
     .clock       (clock),
     .enable      (branch_open_q),
     .test_enable (scan_enable),
@@ -1527,7 +1527,7 @@ always @(posedge clock) begin
     sram_open_q <= reset | (|record_even) | (|record_odd) | (|read_access) | store_access;
 end
 
-einj_clock_gate u_sram_gate (
+einj_branch_gate u_sram_gate (
     .clock       (clock),
     .enable      (sram_open_q),
     .test_enable (scan_enable),

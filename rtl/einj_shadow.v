@@ -421,7 +421,7 @@ always @(posedge clock)
         | commit_a_q
         | commit_b_q;
 
-einj_clock_gate u_branch_gate (
+einj_branch_gate u_branch_gate (
     .clock       (clock),
     .enable      (branch_open_q),
     .test_enable (scan_enable),

@@ -94,7 +94,7 @@ wire       branch_enable;
 assign taken_gray = taken_pointer_q ^ {1'b0, taken_pointer_q[7:1]};
 assign branch_enable = reset | clear_pointer | fetch | fetched_q | valid_q | (read_gray_q != taken_gray);
 
-einj_clock_gate u_branch_gate (
+einj_branch_gate u_branch_gate (
     .clock       (clock),
     .enable      (branch_enable),
     .test_enable (scan_enable),
