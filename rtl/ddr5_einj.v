@@ -372,7 +372,6 @@ wire         event_open;
 wire         free_units_open;
 wire         event_source_open;
 wire         count_source_open;
-wire         host_strobe_next;
 
 // Event FIFO crossing
 wire         fifo_write_clock;
@@ -985,9 +984,9 @@ localparam [6*EVENT_SOURCES-1:0] EVENT_WIDTHS = {
     6'd24
 };
 
-// Decode, shadow, trigger and retry run on the free clock, so their events
-// and counts may change at any edge
-assign free_units_open   = 1'b1;
+// Decode, shadow, trigger and retry events and counts change only at an
+// edge that their own coarse gates pass
+assign free_units_open   = decode_open | shadow_open | trigger_open | retry_open;
 assign event_source_open = free_units_open | wrinj_open | burst_open | alert_open;
 assign count_source_open = free_units_open | burst_open | alert_open | event_open;
 
