@@ -108,9 +108,9 @@ assign clear_counters = host_write && host_address == ADDRESS_COUNT_CLEAR;
 //
 // Configuration, read data and error load only on a strobe, which the
 // bridge shows a cycle ahead, and count_add_q follows count_add, which can
-// move only at an edge that count_open marks a cycle ahead. The counters
-// add only while count_add_q is not zero, which is a term of its own or, in
-// the cycle after it was loaded, the delayed count_open.
+// move only at an edge that count_open marks a cycle ahead. The counters add
+// only while count_add_q is not zero, which keeps the branch open by itself
+// once it shows, and count_open_q covers the edge at which it first shows.
 reg  branch_open_q;
 reg  count_open_q;
 wire branch_open_d;
