@@ -413,11 +413,12 @@ Trigger                    a slot at P2 to P4, or an entry register access      
 Write queue and burst      queue not empty, a WR at P3 or P4, or write data     queue entries
 Alert                      always for capture, forward, windows and compare     CRC datapath, per burst
 Retry                      a slot at P3 to P7, a half burst due or at P3, a     slot fields at P5 to P7,
-                           CRC result due, ALERT_n low, a host write, the       history record, per lane
-                           stream-end run or an open check, and three cycles    incoming half and read copy
+                           CRC result due, ALERT_n low, a host write, the idle  history record, per lane
+                           count running (up to 255 cycles after a slot), an    incoming half and read copy
+                           armed stream end or an open check, and three cycles
                            after. Every slot counts, not only recorded ones,
-                           because sequence and write numbers run without
-                           RETRY_EN.
+                           because sequence and write numbers and the stream
+                           end run without RETRY_EN.
 Event                      an event source valid or a holder full               none (small holders)
 Registers and counters     a register access or a counter adding                per counter (32 flops)
 Timestamp, synchronizers   always (free)                                        none

@@ -240,14 +240,9 @@ always @(posedge branch_clock) begin
         idle_count_q  <= 8'd0;
         gap_reached_q <= 1'b0;
     end else begin
-        gap_armed_q <= (gap_armed_q & ~stream_end) | alert_fall;
-
-        // The run only counts while armed, and the arming alert restarts it,
-        // so the counter holds otherwise instead of running to its limit.
-        if (gap_armed_q | alert_fall) begin
-            idle_count_q  <= idle_count;
-            gap_reached_q <= idle_count >= gap - 8'd1;
-        end
+        gap_armed_q   <= (gap_armed_q & ~stream_end) | alert_fall;
+        idle_count_q  <= idle_count;
+        gap_reached_q <= idle_count >= gap - 8'd1;
     end
 end
 
@@ -1485,7 +1480,7 @@ assign count_add_retry_other = {2'd0, event_q[OUTCOME_NOT] | event_q[OUTCOME_OVE
 // bundle and the CRC sequence are read only with their valids. A CRC error
 // comes three or four cycles after its burst's second half, inside the CRC
 // settle count. Flops that load every cycle lie at most three registers behind
-// a covered flop or input, so three hangover stages cover them.
+// a covered flop or input, and each hangover stage covers one of them.
 reg          alert_low_q;
 reg  [2:0]   activity_q;
 reg          branch_open_q;
@@ -1502,7 +1497,7 @@ end
 
 assign load_now = p4_slot_a_valid | p4_slot_b_valid | (|p5_valid_q) | (|p6_valid_q) | (|p7_valid_q)
                 | p3_store_valid | (crc_settle_q != 3'd0) | alert_fall | alert_crc_error
-                | gap_armed_q | (state_q != STATE_IDLE);
+                | (idle_count_q != 8'hFF) | gap_armed_q | (state_q != STATE_IDLE);
 assign upstream = p3_slot_a_valid | p3_slot_b_valid | queue_head_valid | queue_next_valid
                 | alert_low_q | host_write;
 assign activity = reset | load_now | upstream;
