@@ -442,11 +442,12 @@ Alert                      always for capture, forward, compare and the window  
                            tag, a low alert sample or a busy window, held for
                            three cycles
 Retry                      a slot at P3 to P7, a half burst due or at P3, a     slot fields at P5 to P7,
-                           CRC result due, ALERT_n low, a host write, the       history record, per lane
-                           stream-end run or an open check, and three cycles    incoming half and read copy
+                           CRC result due, ALERT_n low, a host write, the idle  history record, per lane
+                           count running (up to 255 cycles after a slot), an    incoming half and read copy
+                           armed stream end or an open check, and three cycles
                            after. Every slot counts, not only recorded ones,
-                           because sequence and write numbers run without
-                           RETRY_EN.
+                           because sequence and write numbers and the stream
+                           end run without RETRY_EN.
 Event                      a source about to change or valid, a holder full,    per holder, age order,
                            or a record or drop under way                        record
 Event FIFO pointers        a pointer about to move or a flush clearing them     none
