@@ -6,6 +6,28 @@ set_thread_count $layout_thread_count
 load_stage $build_dir/3_place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# FIRM cells must stand on the site grid, because the legalizer leaves them
+# where they are
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+proc snap_x {x} {
+    global block site_width
+    set origin [[$block getCoreArea] xMin]
+    return [expr {$origin + round(($x - $origin) / double($site_width)) * $site_width}]
+}
+
+# A FIRM cell on the site grid, in its row's orientation
+proc place_firm {inst x y} {
+    global block
+    foreach row [$block getRows] {
+        if {[lindex [$row getOrigin] 1] == $y} {
+            $inst setOrient [$row getOrient]
+            break
+        }
+    }
+    $inst setLocation [snap_x $x] $y
+    $inst setPlacementStatus FIRM
+}
 set progress [open $build_dir/progress.txt a]
 puts $progress "\n4_0_tree [clock format [clock seconds] -format %H:%M:%S]"
 
@@ -39,11 +61,11 @@ foreach {port mux_name} $clock_roots {
     set mux [$block findInst $mux_name]
     set width [[$mux getMaster] getWidth]
     set row [expr {round($row_height * $dbu)}]
-    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - $width)}]
-    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - $row)}]
+    set inset [expr {round($root_mux_inset * $dbu)}]
+    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $width - $inset)}]
+    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $row - $inset)}]
     set y [expr {[$core yMin] + (($y - [$core yMin]) / $row) * $row}]
-    $mux setLocation $x $y
-    $mux setPlacementStatus FIRM
+    place_firm $mux $x $y
 }
 
 # Leaf gates drive their own subtree's first buffer over a long wire: the
@@ -58,6 +80,51 @@ foreach inst [$block getInsts] {
     }
 }
 puts "cts: $resized leaf gates to $leaf_gate_cell"
+
+# The SRAM group gate gets a copy for each macro, on the same enable, so
+# that each macro's clock is one wire from the hub and can be padded on its
+# own. Built as one branch, the seven macros spread over 107 ps at SS.
+set sram_copies 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set output [$inst findITerm GCLK]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set macro_pins {}
+    set other 0
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $output} {
+            continue
+        }
+        if {[[[$iterm getInst] getMaster] getName] eq $sram_master} {
+            lappend macro_pins $iterm
+        } else {
+            incr other
+        }
+    }
+    if {$other > 0 || [llength $macro_pins] < 2} {
+        continue
+    }
+    foreach iterm [lrange $macro_pins 1 end] {
+        set copy [odb::dbInst_create $block [$inst getMaster] sram_gate_copy_$sram_copies]
+        foreach pin {CLK ENA SE} {
+            [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set copy_net [odb::dbNet_create $block sram_gate_copy_clock_$sram_copies]
+        $copy_net setSigType CLOCK
+        [$copy findITerm GCLK] connect $copy_net
+        $iterm disconnect
+        $iterm connect $copy_net
+        $copy setLocation {*}[$inst getLocation]
+        $copy setPlacementStatus PLACED
+        incr sram_copies
+    }
+}
+puts "cts: $sram_copies copies of the SRAM group gate"
 
 # Every clock gate on the dfi_clk root net stands in a cluster at the middle
 # of the dfi_clk registers, and the free registers hang on one buffer
@@ -87,8 +154,7 @@ foreach iterm [$dfi_root_net getITerms] {
 [$trunk_buffer findITerm A] connect $dfi_root_net
 [$trunk_buffer findITerm Y] connect $trunk_net
 lassign [$dfi_mux getLocation] mux_x mux_y
-$trunk_buffer setLocation [expr {$mux_x - [[$trunk_buffer getMaster] getWidth]}] $mux_y
-$trunk_buffer setPlacementStatus FIRM
+place_firm $trunk_buffer [expr {$mux_x - [[$trunk_buffer getMaster] getWidth]}] $mux_y
 set dfi_root_net $trunk_net
 set sum_x 0
 set sum_y 0
@@ -127,15 +193,14 @@ foreach iterm $free_sinks {
 lappend root_gates $free_buffer
 
 set columns 4
-set pitch [expr {round($root_gate_pitch * $dbu)}]
+set pitch [expr {round($root_gate_pitch * $dbu / $site_width) * $site_width}]
 set index 0
 foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $root_gates] {
     set column [expr {$index % $columns}]
     set level [expr {$index / $columns}]
     set x [expr {$hub_x + ($column % 2 ? 1 : -1) * (($column / 2) + 1) * $pitch}]
     set y [expr {$hub_y + (($level + 1) / 2) * ($level % 2 ? 1 : -1) * $row}]
-    $gate setLocation $x $y
-    $gate setPlacementStatus FIRM
+    place_firm $gate $x $y
     incr index
 }
 puts [format "cts: %d gates and the free-register buffer (%d sinks) at %.1f %.1f um" \

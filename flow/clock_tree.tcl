@@ -229,8 +229,8 @@ proc branch_root_net {iterm} {
 # A chain of delay buffers behind a driver's output pin, so that a gated
 # branch carries its own delay and that delay stops with the gate
 proc delay_output {iterm count prefix} {
-    global block root_delay_buffer
-    set master [[ord::get_db] findMaster $root_delay_buffer]
+    global block pad_buffer
+    set master [[ord::get_db] findMaster $pad_buffer]
     set net [$iterm getNet]
     lassign [$iterm getAvgXY] found x y
     set row [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -316,5 +316,60 @@ proc pad_below {net latencies skip target added step prefix} {
         }
         incr inserted [pad_below $child $latencies $skip $target $added $step $prefix]
     }
+
+    # Registers beside a later gate on the same net move behind a chain of
+    # their own
+    set direct {}
+    set latest_direct ""
+    foreach iterm [$net getITerms] {
+        set name [iterm_name $iterm]
+        if {[dict exists $latencies $name]} {
+            lappend direct $iterm
+            set value [dict get $latencies $name]
+            if {$latest_direct eq "" || $value > $latest_direct} {
+                set latest_direct $value
+            }
+        }
+    }
+    if {[llength $direct] > 0} {
+        set count [expr {int(floor(($target - $latest_direct - $added) / $step))}]
+        if {$count > 0} {
+            delay_group $net $direct $count $prefix
+            incr inserted $count
+        }
+    }
     return $inserted
+}
+
+# A chain of delay buffers from a net to some of its sinks, which move to
+# the chain's end
+proc delay_group {net iterms count prefix} {
+    global block pad_buffer
+    set master [[ord::get_db] findMaster $pad_buffer]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $iterms]}]
+    set y [expr {$sum_y / [llength $iterms]}]
+    set row [[[lindex [$block getRows] 0] getSite] getHeight]
+    set index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] ${prefix}_*]]
+    set tail $net
+    for {set step 0} {$step < $count} {incr step} {
+        set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+        $buffer setLocation $x [expr {($y / $row) * $row}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $tail
+        set tail [odb::dbNet_create $block ${prefix}_net_$index]
+        $tail setSigType CLOCK
+        [$buffer findITerm Y] connect $tail
+        incr index
+    }
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $tail
+    }
 }

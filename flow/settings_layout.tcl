@@ -12,6 +12,8 @@ set clock_wire_layer M5
 set clock_sink_cluster_size 40
 set clock_sink_cluster_diameter 40
 set clock_roots {dfi_clk u_dfi_clock_mux.u_cell hclk u_ahb_clock_mux.u_cell trc_clk u_trace_clock_mux.u_cell}
+# Root muxes stand this far inside the core, clear of the row-end taps
+set root_mux_inset 2.0
 set leaf_gate_wrapper_cell ICGx2_ASAP7_75t_L
 set leaf_gate_cell ICGx4_ASAP7_75t_L
 # Gates on the dfi_clk root stand in four columns at the middle of the registers
@@ -33,10 +35,13 @@ set tap_distance_weight 0.2
 set tap_max_distance 60
 
 # After the tree every branch is padded to the latency that this share of
-# the registers reaches, by delay buffers of about 15 ps at SS behind the
-# gate or buffer that heads each early subtree
+# the registers reaches, by delay buffers behind the gate or buffer that
+# heads each early subtree. The pad buffer is the tree's own, because the
+# last one drives the subtree's wire: BUFx4f there overshot by 30 ps. It
+# gives about 17 ps at SS.
 set pad_percentile 99.5
-set delay_step_ps 15
+set pad_buffer BUFx16f_ASAP7_75t_SL
+set delay_step_ps 17
 set balance_rounds 2
 
 # In shift mode scan_clk drives all three trees, so hclk and trc_clk, whose
