@@ -1,6 +1,6 @@
 # Clock fault for scripts/clock_report.tcl: the dfi_clk leaf buffers of the
-# east half, the decode slot leaves and the SRAM branch buffers become
-# HB1xp67, so that nets and parasitics stay as they are
+# east half, the decode slot leaves and the last buffer before each SRAM
+# clock pin become HB1xp67, so that nets and parasitics stay as they are
 # SOURCE_ODB (default build/ddr5_einj/6_final.odb) is read, BAD_ODB written
 source flow/settings.tcl
 source flow/settings_layout.tcl
@@ -80,11 +80,18 @@ foreach inst [leaf_buffers [root_net [dict get $clock_roots dfi_clk]]] {
 puts "clock_slow_branches: [slow_down $east] leaf buffers in the east half"
 puts "clock_slow_branches: [slow_down $decode_leaves] decode leaves"
 
+# The last buffer before each SRAM clock pin
 set branches {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $sram_master} {
-        lappend branches [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+        set driver [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+        if {[string match BUF* [[$driver getMaster] getName]]} {
+            lappend branches $driver
+        }
     }
+}
+if {[llength $branches] == 0} {
+    error "clock_slow_branches: no buffer drives an SRAM clock pin"
 }
 puts "clock_slow_branches: [slow_down $branches] SRAM branch buffers"
 
