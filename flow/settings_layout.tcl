@@ -62,6 +62,10 @@ set cap_margin_pct 15
 set hold_margin_ps 10
 set hold_buffer_percent 15
 
+# Shift-mode hold repair. The functional timing after it may fall short of
+# the timing before it only by the detailed placer's small moves.
+set func_check_tolerance_ps 1.0
+
 # Global routing. Lower layers lose more capacity because M1 pins and the
 # M2 rails crowd them.
 set layer_adjustments {M2 0.50 M3 0.30 M4 0.20 M5 0.15 M6 0.15 M7 0.15}
