@@ -534,36 +534,40 @@ Clock tree and offset schedule
 ------------------------------
 
 The dfi_clk tree reaches about 10,000 flops, seven SRAM clock pins and the
-FIFO's write clock. Its root is at the middle of the east edge, and the far
-corner of the core is 122 + 92 = 214 um away. Flops without a scheduled offset
-must see at most 350 ps insertion and 80 ps skew at every corner. The plan
-below was first built with LVT BUFx4 to BUFx12 and came out at 412 ps at the
-slowest flop (run r06), because the tree builder adds delay buffers to
-balance the gated branches against the register tree. The built tree uses
-the fast SLVT buffers (BUFx4f to BUFx16f) with leaf clusters of 30 sinks,
-which gives about 300 ps mean and 335 ps maximum at SS. The clock gates and
-root muxes stay LVT.
+FIFO's write clock. Its port is at the middle of the east edge. The root mux
+stands beside the port and drives one root buffer, and that buffer drives
+the trunk to a hub at the middle of the dfi_clk registers (about 71 x 113
+um). Every clock gate on the root net stands at the hub: the coarse gate of
+each unit, the pipe's stage gates, the SRAM group gate with a copy for each
+macro, and one buffer that carries the free registers. So each branch starts
+at the hub with exactly one gate between it and the root, and the tree
+builder builds every branch from there. Flops without a scheduled offset
+must see at most 350 ps insertion and 80 ps skew at every corner. Clock
+buffers are the fast SLVT kind (BUFx16f) with leaf clusters of 40 sinks,
+coarse gates are ICGx5 and leaf gates ICGx4, both LVT.
 
-The planned stack from the root to a flop, with delays read from the ASAP7 LVT
-Liberty tables at about 20 ps input slew and the loads shown:
+The tree builder's own latency balancing is turned off. It padded every
+branch to the deepest one with delay buffers above the gates, which kept
+switching while the gates were closed, and with the macros on the tree it
+padded to their insertion delay as well. Instead each branch is padded once
+the tree is built, from the top down. The gate or buffer that heads a subtree
+whose latest register is early gets delay buffers behind it, so a subtree
+that is early as a whole is padded once at its top, and the padding stops
+with its gate. Registers that share a net with a later gate move behind a
+short chain of their own. The target is the latency that 99.5% of the
+registers reach, and the pad is the tree's own BUFx16f at about 17 ps a
+stage at SS.
 
-==================================  ===========================  ======  ======
-Stage                               Cell and load                SS ps   FF ps
-==================================  ===========================  ======  ======
-Root mux                            ``einj_clock_mux``           35      20
-Root buffer                         BUFx12, about 46 fF          48      28
-Trunk buffer                        BUFx12, about 46 fF          48      28
-Trunk wire                          M5, up to 214 um             25      20
-Unit gate (coarse)                  ICGx4, about 12 fF           37      21
-Branch buffer                       BUFx12, about 23 fF          37      23
-Leaf gate (or held-open gate)       ICGx4, about 4 fF            27      16
-Leaf buffer                         BUFx4, 16 to 32 flops        45      26
-Flops without offset                                             302     182
-==================================  ===========================  ======  ======
+Trials on the frozen netlist with a coarse gate added to each unit showed
+why. With the gates where placement put them, each at the middle of its unit,
+every gate added trunk levels above it and the builder padded all branches
+to the deepest: 396 ps mean insertion at SS on placement wires, against 291
+ps for the r12 tree without coarse gates. With the hub and the padding the
+same netlist gave 332 ps mean, 355 ps maximum and 39 ps skew, and r12 lost
+about 11 ps from the clock-tree stage to the extracted layout.
 
-That leaves 48 ps under the 350 ps limit at SS. An offset made by leaving
-cells out of a branch shrinks with those cells at FF, here to about 0.6 of
-its SS value.
+An offset made by leaving cells out of a branch, or by hanging a gate on an
+earlier tap, shrinks at FF to about 0.6 of its SS value.
 
 Offsets follow the capture-clock delay and time borrowing of V. Betz's lecture
 on registered routing and clocking (ECE1756, lecture 12, part 1). Delaying a
