@@ -183,6 +183,31 @@ proc nominal_latencies {decode_pins} {
     return $latencies
 }
 
+# A gate inside a branch whose registers come later than nearly all others
+# hangs on an earlier tap of its own branch, so that it does not set the
+# target for the whole tree: the tracker's slot-field gate, with about 290
+# registers spread over its unit, came 30 ps after the rest (run r13 tree)
+estimate_parasitics -placement
+set latencies [nominal_latencies $decode_pins]
+set values [lsort -real [dict values $latencies]]
+set body_target [lindex $values [expr {int(floor([llength $values] * $late_gate_percentile / 100.0)) - 1}]]
+set hub_gates [dict keys $branch_gates]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || $inst in $hub_gates || $inst in $sram_gates
+            || [$inst getName] eq $decode_gate} {
+        continue
+    }
+    set pins [branch_registers [[$inst findITerm GCLK] getNet]]
+    set pins [lmap iterm $pins {expr {[dict exists $latencies [iterm_name $iterm]] ? $iterm : [continue]}}]
+    if {[llength $pins] == 0} {
+        continue
+    }
+    set mean [pins_mean_latency $pins dfi_clk ss]
+    if {$mean > $body_target + $late_gate_tolerance_ps} {
+        place_group $inst $pins [branch_root_net [$inst findITerm CLK]] $body_target late_gate
+    }
+}
+
 # Every branch is padded to the latest register of all, less the spread
 # that the target percentile leaves out, from the top of each branch down.
 # The second round takes up what loading by the first left.
