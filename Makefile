@@ -169,13 +169,15 @@ model:
 	$(MAKE) -C model
 
 # Hand-off views from the final database. The timing models are written
-# one corner a session, from the functional SDC without port drivers.
+# one corner a session, from the functional SDC without port drivers or
+# output load.
 VIEWS_DIR := $(BUILD_DIR)/views
 VIEW_MODES := func shift
-VIEW_CORNERS := ss ff
+VIEW_CORNERS := ss tt ff
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v .spef) \
 	$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
+	$(VIEWS_DIR)/$(DESIGN)_offsets.txt
 
 .PHONY: views
 
@@ -189,6 +191,10 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/$(DESIGN).spef flow/views_sdc.tcl con
 
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN).spef flow/views_liberty.tcl constraints/$(DESIGN)_views.sdc $(OPENROAD_COMMON)
 	$(call run_stage,7_views_$*,env VIEW_CORNER=$* $(openroad) flow/views_liberty.tcl)
+
+# One openroad session a corner, started by the script itself
+$(VIEWS_DIR)/$(DESIGN)_offsets.txt: $(VIEWS_DIR)/$(DESIGN).spef flow/views_offsets.tcl constraints/$(DESIGN)_views.sdc $(LAYOUT_COMMON)
+	$(call run_stage,7_views_offsets,$(openroad) flow/views_offsets.tcl)
 
 # Full sign-off: rebuild to GDS and views, then the command and the
 # project's own scripts. Every part runs, and any failure fails the target.

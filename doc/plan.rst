@@ -493,6 +493,12 @@ decode     slot registers at P2  P2 into the shadow loop and   242 (-60)    147 
 Latencies are in ps from the clock root, with the offset from nominal in
 parentheses. The built figures are group means on the extracted final
 database of run r12; single SRAM clock pins lie up to 24.5 ps from plan.
+
+The hand-off schedule also gives TT. Read again from the TT tables at the
+same slews and loads, the stages above sum to 227 ps, which lies 0.375 of the
+way from FF (182 ps) to SS (302 ps). Each offset is placed at the same
+fraction of its own FF to SS span, so the TT plan is 227 ps nominal, -51 ps
+for the SRAM group (176 ps) and -44 ps for decode (183 ps).
 Flops without an offset must also stay within 80 ps of each other (skew) at
 every corner.
 

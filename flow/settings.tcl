@@ -111,3 +111,11 @@ set scan_chain_count 16
 set test_port_names {scan_mode scan_en}
 set scan_swap_script flow/scan_swap.tcl
 set scan_stitch_script flow/scan_stitch.tcl
+
+# Hand-off views. The timing models and the offset schedule also cover TT,
+# whose libraries carry the SS names with TT in their place.
+set view_corners {ss tt ff}
+set view_corner_libs [dict create \
+    ss [dict get $corner_libs ss] \
+    tt [string map {_SS_ _TT_} [dict get $corner_libs ss]] \
+    ff [dict get $corner_libs ff]]

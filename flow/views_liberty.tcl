@@ -1,13 +1,13 @@
 # Timing model of ddr5_einj for chip integration, one corner a session
 source flow/load.tcl
 set corner $::env(VIEW_CORNER)
-if {![dict exists $corner_libs $corner]} {
-    utl::error FLW 40 "no corner $corner among [dict keys $corner_libs]"
+if {![dict exists $view_corner_libs $corner]} {
+    utl::error FLW 40 "no corner $corner among [dict keys $view_corner_libs]"
 }
 
 # Only this corner is loaded. With both, the fast model takes the slow
 # corner's clock-to-output, which hides hold misses at the chip level.
-set corner_libs [dict filter $corner_libs key $corner]
+set corner_libs [dict filter $view_corner_libs key $corner]
 set ::clock_tree_built 1
 set ::env(SDC_FILE) constraints/${design}_views.sdc
 read_libraries

@@ -107,3 +107,7 @@ built = "$build/views/ddr5_einj.lef"
 [[rebuilt]]
 committed = "views/ddr5_einj_*.lib"
 built = "$build/views/ddr5_einj_*.lib"
+
+[[rebuilt]]
+committed = "views/ddr5_einj_offsets.txt"
+built = "$build/views/ddr5_einj_offsets.txt"
