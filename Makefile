@@ -89,7 +89,7 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def flow/stream_gds.py flow/setti
 # The project's own layout reports on the final database, and the
 # bad-input test of every layout check
 
-.PHONY: cell-report clock-report check-scripts layout-scripts
+.PHONY: cell-report clock-report view-check abstract-check check-scripts layout-scripts
 
 $(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/6_final.odb
 
@@ -100,13 +100,16 @@ cell-report: $(BUILD_DIR)/6_final.odb scripts/cell_report.tcl $(FLOW_COMMON)
 clock-report: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef scripts/clock_report.tcl $(LAYOUT_COMMON)
 	$(call run_stage,clock_report,$(openroad) scripts/clock_report.tcl)
 
-# Each layout check fails on a doctored copy in $(BUILD_DIR)/bad_inputs
+# Each layout and view check fails on a doctored copy in $(BUILD_DIR)/bad_inputs
 check-scripts: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef \
+		$(BUILD_DIR)/views/$(DESIGN).lef $(BUILD_DIR)/views/$(DESIGN).spef $(BUILD_DIR)/6_final.gds \
 		scripts/bad_inputs scripts/check_floorplan.tcl scripts/cell_report.tcl scripts/clock_report.tcl \
-		$(wildcard tests/cases/floorplan_turned_macro.tcl tests/cases/cells_hold_slvt.tcl tests/cases/clock_slow_branches.tcl)
-	$(call run_stage,bad_inputs,scripts/bad_inputs)
+		scripts/view_check.tcl scripts/abstract_check.py \
+		$(wildcard tests/cases/floorplan_turned_macro.tcl tests/cases/cells_hold_slvt.tcl tests/cases/clock_slow_branches.tcl) \
+		tests/cases/abstract_doctored.tcl tests/cases/liberty_with_drivers.tcl
+	$(call run_stage,bad_inputs,env PYTHON_EXE=$(PYTHON_EXE) scripts/bad_inputs)
 
-layout-scripts: check-floorplan cell-report clock-report check-scripts
+layout-scripts: check-floorplan cell-report clock-report view-check abstract-check check-scripts
 
 # Own simulation checks: the four-state run and the idle power ratio.
 # Each has a bad input that must make it fail.
@@ -195,6 +198,15 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN).spef flow/views_liberty.tcl
 # One openroad session a corner, started by the script itself
 $(VIEWS_DIR)/$(DESIGN)_offsets.txt: $(VIEWS_DIR)/$(DESIGN).spef flow/views_offsets.tcl constraints/$(DESIGN)_views.sdc $(LAYOUT_COMMON)
 	$(call run_stage,7_views_offsets,$(openroad) flow/views_offsets.tcl)
+
+# The timing models against the block's own timing, one openroad session a
+# corner, and the abstract against the GDS
+view-check: $(VIEWS_DIR)/$(DESIGN).spef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
+		scripts/view_check.tcl constraints/$(DESIGN)_views.sdc $(OPENROAD_COMMON)
+	$(call run_stage,view_check,$(openroad) scripts/view_check.tcl)
+
+abstract-check: $(VIEWS_DIR)/$(DESIGN).lef $(BUILD_DIR)/6_final.gds scripts/abstract_check.py
+	$(call run_stage,abstract_check,$(PYTHON_EXE) scripts/abstract_check.py $(VIEWS_DIR)/$(DESIGN).lef $(BUILD_DIR)/6_final.gds)
 
 # Full sign-off: rebuild to GDS and views, then the command and the
 # project's own scripts. Every part runs, and any failure fails the target.

@@ -116,8 +116,8 @@ command, which is the project's sign-off.
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement with its floorplan check, then `signoff run --early` on the placed database (16.8 minutes on a clean clone of commit 5939230) |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/ddr5_einj/` |
 | `make gds` | clock tree, routing, fill and GDS (about 50 minutes on 8 threads in run r12, with other runs beside it) |
-| `make views` | LEF, netlist, SPEF, SDC per mode and Liberty per corner into `build/ddr5_einj/views/`; the LEF and Liberty are kept in `views/` |
-| `make own-scripts` | the project's own scripts on the final database: floorplan, cell and clock reports and their bad-input runs, four-state runs, scan shift, idle power |
+| `make views` | LEF, netlist, SPEF, SDC per mode, Liberty at SS, TT and FF, and the offset schedule into `build/ddr5_einj/views/`; the LEF, Liberty and schedule are kept in `views/` |
+| `make own-scripts` | the project's own scripts on the final database: floorplan, cell and clock reports, the Liberty against the block's timing and the LEF against the GDS, and their bad-input runs, four-state runs, scan shift, idle power |
 | `make signoff` | rebuilds the block to GDS and views, runs `signoff run`, then `make own-scripts` |
 | `make model` | the Murphi models |
 
@@ -137,4 +137,4 @@ Test command: `make ci`
 | `model/` | Murphi models |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | the runs table, a record of each run that decided something, and `signoff.csv` (figures of the last recorded run) |
-| `views/` | hand-off abstract and timing models, written by `make views` |
+| `views/` | hand-off abstract, timing models and offset schedule, written by `make views` |
