@@ -81,8 +81,8 @@ if {![info exists ::env(VIEW_CORNER)]} {
 
     puts $schedule "Latency"
     puts $schedule ""
-    puts $schedule [format "%-8s %-6s %6s %7s %7s %7s %7s %7s %8s %8s" \
-        group corner plan offset mean min max offset "min off" "max off"]
+    puts $schedule [format "%-8s %-6s %6s %8s %7s %7s %7s %8s %8s %8s" \
+        group corner plan "plan off" mean min max "mean off" "min off" "max off"]
     foreach group $group_order {
         foreach corner $view_corners {
             set values [dict values [dict get $measured $corner $group]]
@@ -92,15 +92,15 @@ if {![info exists ::env(VIEW_CORNER)]} {
             set mean_value [mean $values]
             set low [tcl::mathfunc::min {*}$values]
             set high [tcl::mathfunc::max {*}$values]
-            puts $schedule [format "%-8s %-6s %6.1f %7.1f %7.1f %7.1f %7.1f %7.1f %8.1f %8.1f" \
+            puts $schedule [format "%-8s %-6s %6.1f %8.1f %7.1f %7.1f %7.1f %8.1f %8.1f %8.1f" \
                 $group $corner $plan [expr {$group eq "nominal" ? 0 : $plan_offset}] \
                 $mean_value $low $high [expr {$mean_value - $nominal_mean}] \
                 [expr {$low - $nominal_mean}] [expr {$high - $nominal_mean}]]
         }
     }
     puts $schedule ""
-    puts $schedule "The plan columns give the planned latency and offset, the rest the built mean, minimum"
-    puts $schedule "and maximum latency and the offset of the mean and of the earliest and latest member."
+    puts $schedule "Plan and plan off give the planned latency and offset. Mean, min and max give the built"
+    puts $schedule "latency over the members, and the last three columns their offsets from the nominal mean."
     puts $schedule ""
 
     # Members: every pin of the small groups, the nominal group by unit
