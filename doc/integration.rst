@@ -5,18 +5,157 @@ Skua-EINJ integration notes
 controller's DFI on its west edge and the PHY's on its east edge. It passes
 commands and write data with a fixed latency of five dfi_clk cycles, and the
 alert from the PHY back with a fixed latency of two. The validation chip
-carries four, one per subchannel, and they share nothing.
+places four copies, one per subchannel, and they share nothing: each copy has
+its own clocks, resets, AHB slave, trace port and scan chains.
 
-Latency in the DFI path
------------------------
+Every figure below comes from the routed database of run r12 unless another
+run is named. The views of that run were written and checked as described at
+the end of this document.
+
+Placement
+---------
+
+The block is a hard macro of 136.89 x 205.20 um with its long edges west and
+east. It must face the controller with its west edge and the PHY with its
+east edge, so it is placed in R0. A copy mirrored north to south (MX) would
+keep those edges, but its AHB, trace and scan pins would then face south, and
+that orientation has not been checked. The abstract declares no symmetry.
+
+===============  ======================  =============================================
+Edge             Layer, pitch            Pins
+===============  ======================  =============================================
+West             M4, 0.192 um            controller DFI (``mc_dfi_``), y 64.3 to 141.0 um
+East             M4, 0.192 um            PHY DFI (``phy_dfi_``), ``dfi_clk`` and ``dfi_rst_n``,
+                                         y 64.3 to 141.0 um
+North            M5, 0.336 um            AHB, trace and scan ports, ``hclk``, ``hresetn``,
+                                         ``trc_clk``, ``trc_rst_n``, x 66.0 to 129.9 um
+South            none                    no pins
+===============  ======================  =============================================
+
+The DFI pins lie in the same order on both edges, so bit ``i`` of
+``mc_dfi_wrdata`` enters at the same height as bit ``i`` of ``phy_dfi_wrdata``
+leaves. The controller's DFI drivers and the PHY's DFI receivers should be
+placed level with the pin bands, so that each bit runs straight.
+
+Every layer from M1 to M9 is one obstruction over the outline above
+y = 2.005 um, so no chip wire may cross the block on any layer. The bottom
+2 um strip is free of block shapes and left open. Routes to the pins leave
+each edge on the pin layer. Other macros and standard cells should keep at
+least the pin channel that the chip's router needs beside the west, east and
+north edges, because 396 pins leave the west edge and 398 the east edge within
+77 um. The block has no pins on its south edge, so another block can abut it
+there.
+
+Clocks
+------
+
+===============  ========  ===============================  =====================
+Port             Period    Source                           Pin
+===============  ========  ===============================  =====================
+``dfi_clk``      1111 ps   memory PLL through the PHY       east, y 102.72 um
+``hclk``         4000 ps   chip fabric, asynchronous        north, x 88.90 um
+``trc_clk``      2500 ps   chip trace fabric, asynchronous  north, x 66.05 um
+``scan_clk``     10 ns     tester, shift mode only          north, x 118.46 um
+===============  ========  ===============================  =====================
+
+dfi_clk, hclk and trc_clk are asynchronous to each other, and every crossing
+between them is inside the block. Each clock enters a clock mux at its root,
+which selects ``scan_clk`` while ``scan_mode`` is high.
+
+The Liberty view carries each clock's insertion as its shortest and longest
+tree path over the registers, from an ideal edge at the block's pin. The chip
+adds the delay of its own driver into the pin (12.0 fF at ``dfi_clk`` at SS).
+
+===========  ==========  ==========  ==========
+Clock        SS (ps)     TT (ps)     FF (ps)
+===========  ==========  ==========  ==========
+``dfi_clk``  171 to 306  132 to 238  111 to 202
+``hclk``     289 to 311  220 to 235  184 to 194
+``trc_clk``  243 to 306  187 to 232  157 to 194
+===========  ==========  ==========  ==========
+
+The spread of dfi_clk includes the early SRAM and decode groups below. The
+registers without an offset see 265 ps on average at SS (207 ps at TT, 177 ps
+at FF), and the registers on port paths lie among them. The chip must feed
+``dfi_clk`` to the block early by that latency, so that the block's port
+registers are clocked together with the controller and PHY flops they
+exchange data with. hclk and trc_clk each have a delay chain behind their
+root mux that brings them close to the dfi_clk mean, which keeps the
+crossings' hold in shift mode, and the chip matches them to its AHB and trace
+logic in the same way.
+
+Offset schedule
+---------------
+
+Inside the block two groups of dfi_clk sinks are clocked early on purpose.
+The SRAM clock pins lead so that an SRAM read has more of the cycle to reach
+its capture registers, and the decode slot registers lead so that the shadow
+loop and the trigger compare start earlier. Both are internal to the block.
+No port register is in an early group, and the Liberty's port arcs already
+include every offset, so the chip needs no action for them. They matter to
+the chip only when it times the block flat, and then the clock tree of the
+netlist and SPEF carries them as built.
+
+``views/ddr5_einj_offsets.txt`` is the schedule as handed off, written by
+``make views`` from the final database. It lists each group's members, the
+paths it serves, and its planned and built latency at SS, TT and FF. Its
+latencies count from an ideal edge at the block's pin, as the Liberty does.
+The clock report among our own checks counts from behind the BUFx4 port
+driver of the functional constraints instead, so its latencies are higher by
+that driver's delay (25.6 ps at SS, 13.9 ps at TT, 8.7 ps at FF), while the
+offsets are the same.
+
+=========  =======  ===============  ===============  ===============
+Group      Members  SS plan / built  TT plan / built  FF plan / built
+=========  =======  ===============  ===============  ===============
+nominal    12,219   302 / 265.4      227 / 207.5      182 / 177.3
+SRAM       7        -70 / -68.0      -51 / -54.1      -40 / -47.9
+decode     305      -60 / -61.8      -44 / -50.0      -35 / -44.2
+FIFO       1        0 / -33.5        0 / -23.3        0 / -18.0
+=========  =======  ===============  ===============  ===============
+
+The nominal row gives the mean latency in ps, and the other rows the offset of
+the group's mean from it. Single SRAM clock pins lie from -88.3 to -45.5 ps at
+SS, up to 24.5 ps from plan, and this stands open against the 20 ps limit of
+the specification. The FIFO's write clock has no planned offset and lands
+33.5 ps before the nominal mean at SS, inside the spread of the nominal
+group (-43.1 to +31.6 ps).
+
+Resets
+------
+
+The resets are active low and each is synchronized inside the block, so they
+may be asserted and released at any time, in any order and each alone. A reset
+must be held for its minimum length while every clock of the block runs. A
+shorter pulse leaves the block in an undefined state.
+
+=============  ==================  ==============
+Reset          Minimum length      At the period
+=============  ==================  ==============
+``dfi_rst_n``  16 dfi_clk cycles   17.8 ns
+``hresetn``    8 hclk cycles       32 ns
+``trc_rst_n``  16 trc_clk cycles   40 ns
+=============  ==================  ==============
+
+At power-up all three can be released together once every clock has run for
+the longest of these lengths. A reset of one domain alone leaves the others
+working. While the DFI domain is in reset, CS_n keeps passing to the PHY with
+CA held at NOP, so ranks in self-refresh stay there, and AHB accesses end with
+ERROR. An access while dfi_clk is stopped ends with ERROR after 64 hclk
+cycles. An access whose address phase falls on the first hclk edge after
+``hresetn`` ends takes two more wait states than usual.
+
+The DFI path
+------------
 
 Only CA, CS_n, parity, write data, write enables and ALERT_n go through the
-block. Every other controller-to-PHY signal (update, low power,
-initialization, DRAM clock disable, and ``dfi_rddata_en``) must be delayed by
-five dfi_clk cycles outside the block, so that it keeps its DFI timing against
-the commands and write data. Every PHY-to-controller signal that is timed
-against ALERT_n must be delayed by two cycles. Without the delay, an update or
-a low-power request overtakes the commands ahead of it by five cycles.
+block. Chip integration must delay every other controller-to-PHY DFI signal
+(update, low power, initialization, DRAM clock disable and
+``dfi_rddata_en``) by five dfi_clk cycles outside the block, so that it keeps
+its DFI timing against the commands and write data. Every PHY-to-controller
+signal that is timed against ALERT_n must be delayed by two cycles. Without
+the delay an update or a low-power request overtakes the commands ahead of it
+by five cycles. Read data does not pass through the block.
 
 Commands and their write data keep their timing to each other, so the
 controller's DFI write latency is what the PHY needs. The controller must
@@ -34,40 +173,93 @@ The controller's retry logic must accept the longer alert latency. The block
 supports 1N mode and BL16 only, and it needs a write latency of at least
 8 phases (WRLAT), below which write bursts are neither injected nor checked.
 
-Clocks and resets
------------------
+Port timing
+-----------
 
-=============  ========  ======================================  =================
-Port           Period    Source                                  Pins
-=============  ========  ======================================  =================
-``dfi_clk``    1111 ps   memory PLL through the PHY              east, middle
-``hclk``       4000 ps   chip fabric, asynchronous               north
-``trc_clk``    2500 ps   chip trace fabric, asynchronous         north
-``scan_clk``   10 ns     tester, shift mode only                 north
-=============  ========  ======================================  =================
+The block was closed against the outside delays of the specification, counted
+from the mean clock arrival at its registers at SS with 5% OCV. The chip must
+keep its part of every port path within them.
 
-dfi_clk reaches flops without a scheduled offset with at most 350 ps insertion
-and 80 ps skew, to match the controller and PHY flops that the block exchanges
-data with. The planned insertion is about 300 ps at SS and 180 ps at FF, and
-the Liberty view carries the built values. The offset schedule lists the two
-early groups (SRAM and decode), which are internal to the block.
+==================================  ==========================  ==========================
+Ports                               Outside delay, max          Outside delay, min
+==================================  ==========================  ==========================
+Controller inputs (``mc_dfi_``)     450 ps                      0 ps
+``mc_dfi_alert_n``                  450 ps                      0 ps
+PHY outputs (``phy_dfi_``)          600 ps                      0 ps
+``phy_dfi_alert_n``                 550 ps                      0 ps
+AHB (``ahb_``), each way            1800 ps                     0 ps
+Trace (``trc_``), each way          1200 ps                     0 ps
+==================================  ==========================  ==========================
 
-The resets are active low. Each is synchronized inside the block, so it may be
-asserted and released at any time, in any order, and alone. It must be held
-for its minimum length while every clock runs:
+The Liberty view states what the block needs at its pins. Its figures are
+from an ideal clock edge at the block's clock pin, with no derate and no
+uncertainty, and the worst port of each group is (setup and hold a port needs,
+clock-to-output it gives):
 
-=============  ==================  ==============
-Reset          Minimum length      Duration
-=============  ==================  ==============
-``dfi_rst_n``  16 dfi_clk cycles   17.8 ns
-``hresetn``    8 hclk cycles       32 ns
-``trc_rst_n``  16 trc_clk cycles   40 ns
-=============  ==================  ==============
+=======================  ==============  ==============  ==============
+Figure (ps)              SS              TT              FF
+=======================  ==============  ==============  ==============
+``mc_dfi_`` setup        -41.8           -62.5           -72.2
+``mc_dfi_`` hold         145.6           126.9           120.8
+``phy_dfi_alert_n``      -67.6 / 134.1   -80.5 / 124.6   -83.1 / 121.0
+setup / hold
+``ahb_`` setup / hold    101.7 / 213.6   45.1 / 170.4    15.1 / 147.1
+``trc_ready``            186.0 / 212.0   116.2 / 168.5   74.1 / 144.2
+setup / hold
+``phy_dfi_`` clock to    590.9 (397.0)   424.3 (289.6)   331.8 (230.0)
+output
+``mc_dfi_alert_n``       755.6 (454.2)   567.2 (339.0)   460.1 (275.9)
+clock to output
+``ahb_`` clock to        479.9 (430.7)   345.9 (314.7)   273.4 (251.7)
+output
+``trc_`` clock to        528.7 (425.8)   376.3 (309.8)   294.7 (246.7)
+output
+=======================  ==============  ==============  ==============
 
-A reset of one domain alone leaves the others working. While the DFI domain
-is in reset, CS_n keeps passing to the PHY, with CA held at NOP, so ranks in
-self-refresh stay there. AHB accesses then end with ERROR, and an access while
-dfi_clk is stopped ends with ERROR after 64 hclk cycles.
+Clock-to-output is at a 4 fF load. The figure in parentheses is the block's
+shortest clock-to-output, which the Liberty does not carry, because the model
+writer gives each output one arc from its longest path. The chip's hold
+checks at the PHY and the controller against the model are therefore
+optimistic by up to 22 ps at the PHY outputs at FF, and by up to 184 ps at
+``mc_dfi_alert_n``. That arc comes from the reset mask behind the DFI reset
+synchronizer, while the alert itself leaves the forward register
+(``u_alert.forward_q``) 184 ps sooner. Hold at these outputs must be checked
+flat, with the netlist, the SPEF and ``ddr5_einj_func.sdc``, or with the
+figures in parentheses.
+
+As an example, a controller input may reach the block's pin up to
+1111 + 41.8 = 1152.8 ps after the dfi_clk edge at the pin at SS, before
+uncertainty and derates. The specification's budget counts from the mean
+register clock, 264 ps after the pin at SS, and lets the input arrive by
+264 + 450 = 714 ps. The block needs less than its budget at the controller
+side, but the chip must still meet the budget.
+
+The timing model carries no port delays, no OCV derate and no clock
+uncertainty, and the chip applies its own. It carries no shift-mode arcs, so
+the chip times scan shift flat with ``ddr5_einj_shift.sdc``. Inputs should be
+driven at least as sharply as by the BUFx4_ASAP7_75t_R that the block was
+closed with, because the input arcs are single values taken with an ideal
+edge at the pin. A 20 ps edge at every input moved them by 2 to 5 ps at SS.
+
+Power
+-----
+
+The supply pins are the block's M9 straps, six for VDD and six for VSS, each
+1.2 um wide and running the height of the core (y 2.15 to 203.05 um). VSS
+straps sit at x = 6.56 + 21.6 k um and VDD straps at x = 8.76 + 21.6 k um
+(k = 0 to 5, left edges). M8 carries the block's own horizontal straps and
+M1 to M7 its rails and signals. Because the abstract blocks M9 everywhere but
+on these pins, the chip's M9 grid connects by landing its own straps on them
+at the same x positions and widths. The chip must not run other M9 metal over
+the block.
+
+The specification allows 3% static drop per rail, shared between the block
+and the chip because their drops add. The block's own grid, measured from its
+M9 pins at the workload's power (66.3 mW at TT, with 4 mW for each 256x64
+macro and 3 mW for the FIFO), drops 2.64% on VDD and 2.16% on VSS. That
+leaves the chip's grid 0.36% on VDD and 0.84% on VSS up to the block's pins
+for each of the four copies. The power figure rests on the typical-only SRAM
+views and is an estimate.
 
 Scan and modes
 --------------
@@ -77,114 +269,83 @@ The block has two modes. In ``func`` ``scan_mode`` and ``scan_en`` are 0. In
 static and must be tied low in functional use. There are 16 chains,
 ``scan_in[i]`` to ``scan_out[i]``, none of which crosses a clock domain. The
 scan flops (SDFH) have only an inverted output, so a chain's data can come
-out inverted, and the chain report gives each chain's length and inversion. Scan ports are timed at a quarter of
-the scan_clk period each way.
+out inverted, and the chain report gives each chain's length and inversion.
+Scan ports are timed at a quarter of the scan_clk period each way.
 
-Power
------
+SRAM models
+-----------
 
-The supply pins are the block's M9 straps, and the chip grid lands on them.
-Signal routing stays on M2 to M7, and M8 and M9 carry power only. The block
-keeps its own static drop under 3% per rail, measured from its M9 pins at
-the workload's power with 4 mW for each 256x64 macro and 3 mW for the FIFO.
-The chip grid's drop adds to it, and the chip must budget its share above the
-block's pins.
+The seven ``fakeram_256x64`` macros and the ``fakeregfile_128x64`` FIFO come
+from the kit with a LEF and a typical-only Liberty view and no layout. The
+block times them at every corner with that one view and a 10% derate in place
+of the 5% OCV, so every figure that rests on them (SRAM read and write paths,
+the SRAM group's hold, the macros' share of power and IR drop) is an estimate.
+The GDS contains them as empty cells, so the chip must merge the real
+memories' layouts before DRC and LVS, and the real memories' timing must be
+checked against the same paths. The Liberty view of the block has no
+register-to-register arcs, so the memories' timing does not reach the chip
+through it.
 
-Hand-off
---------
-
-``make`` builds the views that chip integration takes:
-
-==================  ==========================================================
-View                Contents
-==================  ==========================================================
-GDS                 the routed block with its macros as abstracts
-LEF                 outline, pins on their edges, obstructions, M9 supply pins
-Liberty             timing model at the slow and the fast corner
-Netlist             the final Verilog netlist, scan included
-SPEF                extracted parasitics for flat timing at the chip level
-SDC                 constraints for ``func`` and ``shift``
-Offset schedule     each early group with planned and built latency
-==================  ==========================================================
-
-The 256x64 and 128x64 macro views carry only a typical timing view, so timing
-through them is derated by 10% and the figures that rest on them are
-estimates.
-
-Making and using the views
---------------------------
+Hand-off views
+--------------
 
 ``make views`` writes the views from the final database into
 ``build/ddr5_einj/views/`` and streams the GDS to
 ``build/ddr5_einj/6_final.gds``. Every view comes from the same database and
-the same extraction. The LEF and both Liberty files are also kept in
-``views/`` of the repository, and sign-off checks that they equal the ones
-just built.
+the same extraction. The LEF, the three Liberty files and the offset schedule
+are also kept in ``views/`` of the repository, and sign-off checks that they
+equal the ones just built.
 
-========================  =========  ==========================================================
-File                      Corner     Made by
-========================  =========  ==========================================================
-``ddr5_einj.lef``         none       ``write_abstract_lef -bloat_occupied_layers``
-``ddr5_einj.v``           none       ``write_verilog``, scan chains and clock tree included
-``ddr5_einj.spef``        SS and FF  ``extract_parasitics``. The kit has one set of extraction
-                                     rules, so one file serves both corners.
-``ddr5_einj_func.sdc``,   SS and FF  ``write_sdc``, after the mode's constraints are read on the
-``ddr5_einj_shift.sdc``              extracted parasitics, as sign-off reads them
-``ddr5_einj_ss.lib``      SS         ``write_timing_model`` in a session with only SS loaded
-``ddr5_einj_ff.lib``      FF         the same, with only FF loaded
-========================  =========  ==========================================================
-
-The abstract makes every layer that the block uses (M1 to M9) one
-obstruction over the block's shapes, so the chip routes nothing across the
-block. The pins are the signals on M4 (west and east edges) and M5 (north
-edge), and the VDD and VSS straps on M9. The block has no shapes in the
-lowest 2 um of its outline, and the abstract leaves that strip open.
+===========================  =========  ==========================================================
+File                         Corner     Made by
+===========================  =========  ==========================================================
+``ddr5_einj.lef``            none       ``write_abstract_lef -bloat_occupied_layers``
+``ddr5_einj.v``              none       ``write_verilog``, scan chains and clock tree included
+``ddr5_einj.spef``           all        ``extract_parasitics``. The kit has one set of extraction
+                                        rules, so one file serves every corner.
+``ddr5_einj_func.sdc``,      all        ``write_sdc``, after the mode's constraints are read on the
+``ddr5_einj_shift.sdc``                 extracted parasitics, as sign-off reads them
+``ddr5_einj_ss.lib``,        each       ``write_timing_model`` in a session with only that
+``ddr5_einj_tt.lib``,                   corner's libraries loaded
+``ddr5_einj_ff.lib``
+``ddr5_einj_offsets.txt``    each       ``flow/views_offsets.tcl``, one session a corner
+===========================  =========  ==========================================================
 
 The written SDC files need nothing outside the views. Each port budget is
 tied to one register whose clock arrives at the mean of its domain
 (``-reference_pin``), whereas the SDC in ``constraints/`` measures that mean
 each time it is read.
 
-The timing model describes the ``func`` mode with ``scan_mode`` and
-``scan_en`` low. Its arcs run from each input to the registers that capture
-it and from the registers that launch each output, with the block's clock
-tree inside them, and each clock pin carries its shortest and longest clock
-tree path. Register-to-register paths are signed off in the block and are not
-in the model, and the scan ports have no arcs. Two details of how the model
-is written matter at the chip level:
+The timing models describe the ``func`` mode with ``scan_mode`` and
+``scan_en`` low. Three details of how they are written matter at the chip:
 
-- Each corner is written in a session of its own. With both corners loaded,
+- Each corner is written in a session of its own. With two corners loaded,
   the fast model took the slow clock-to-output (515 ps in place of 291 ps at
   ``phy_dfi_address[0]`` on the routed database of run r06), which would hide
   hold misses at the chip.
 - The models are written from ``constraints/ddr5_einj_views.sdc``, which is
-  the ``func`` SDC without port drivers, because the model writer counts a
-  port's driving cell into every arc. With the BUFx4 on ``dfi_clk``, the
-  insertion and every dfi_clk clock-to-output grew by 27 ps at SS.
+  the ``func`` SDC without port drivers and without the output load. The
+  model writer counts a port's driving cell into every arc (27 ps at
+  ``dfi_clk`` at SS), and it kept the 4 fF load inside every clock-to-output
+  arc and then added the chip's load through the output table on top. The
+  Liberty files of run r12 as first handed off carried that load twice, 8.5 ps
+  too slow at SS and 4.0 ps at FF on ``phy_dfi_address[0]``, and the files now
+  in ``views/`` do not.
+- Clock-to-output is the longest path only (see Port timing).
 
-What the chip adds
-~~~~~~~~~~~~~~~~~~
-
-The model carries no port delays, no OCV derate and no clock uncertainty, so
-the chip's own constraints supply them.
-
-==================  ======================================================================
-Item                What the chip must do
-==================  ======================================================================
-Clock latency       Feed ``dfi_clk`` to the block's pin early enough that the block's
-                    registers, after the block's own insertion, are clocked with the
-                    controller and PHY flops that they exchange data with. The port
-                    budgets count from the mean insertion, which the reference register
-                    of the written SDC has. hclk and trc_clk are matched to the AHB and
-                    trace logic in the same way.
-Port timing         Keep the outside part of every port path within the input and output
-                    delays that the block was closed with (the plan, Timing budgets).
-Drivers and loads   Time the chip's own drivers into the model's pin capacitances. Output
-                    arcs are tables over 0.72 to 46 fF. Input arcs are single values taken
-                    with an ideal edge at the pin. A 20 ps edge at every input moved them
-                    by 2 to 5 ps at SS, so inputs should be driven at least as sharply as
-                    by the BUFx4_ASAP7_75t_R that the block was closed with.
-Derates             Apply the chip's 5% OCV and its clock uncertainty to the model's arcs.
-Scan                Time the shift mode flat, from the netlist, the SPEF and
-                    ``ddr5_einj_shift.sdc``, because the model has no shift arcs.
-==================  ======================================================================
+Two checks of our own hold the views to the block. ``make view-check``
+(``scripts/view_check.tcl``) times the block on the extracted database at each
+corner, in the model's conditions, and the model alone under a wrapper in
+OpenSTA, and compares setup, hold and clock-to-output port by port for the
+controller, PHY, alert, AHB, trace and scan groups, and the clock tree paths.
+It fails on a difference over 1 ps or on an arc that only one side has. On the
+r12 views the largest difference was 0.56 ps (``phy_dfi_wrdata[272]`` at FF,
+from interpolating the output table), and the scan ports have no arcs in
+either. ``make abstract-check`` (``scripts/abstract_check.py``) compares the
+LEF with the GDS: outline, every signal pin's name, layer and rectangle,
+labels, the VDD and VSS straps on M9, no other metal on M8 and M9 than the
+supply, and every metal shape of M1 to M9 under the obstruction, with M1 to M7
+closed over the core. All of these pass on r12. Each check fails on a
+doctored input in ``scripts/bad_inputs``: a model written with the port
+drivers and the load, and an abstract with a moved pin, a pin on another
+layer, a missing VDD strap and half of the M3 obstruction gone.
