@@ -42,7 +42,7 @@ set tap_max_distance 60
 set pad_percentile 99.5
 # A gate inside a branch whose registers average later than this share of
 # all registers, by more than the tolerance, moves to an earlier tap first
-set late_gate_percentile 99.0
+set late_gate_percentile 95.0
 set late_gate_tolerance_ps 10
 set pad_buffer BUFx16f_ASAP7_75t_SL
 set delay_step_ps 17
