@@ -63,8 +63,8 @@ LAYOUT_COMMON := $(OPENROAD_COMMON) flow/settings_layout.tcl flow/clock_tree.tcl
 
 .PHONY: cts grt route finish gds
 
-cts: $(BUILD_DIR)/4_cts.odb
-grt: $(BUILD_DIR)/5_1_grt.odb
+cts: $(BUILD_DIR)/4_cts_shift.odb
+grt: $(BUILD_DIR)/5_1_grt_shift.odb
 route: $(BUILD_DIR)/5_2_route.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
@@ -75,10 +75,30 @@ $(BUILD_DIR)/4_0_tree.odb: $(BUILD_DIR)/3_place.odb flow/clock_build.tcl $(LAYOU
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_0_tree.odb flow/cts.tcl $(LAYOUT_COMMON)
 	$(call run_stage,4_cts,$(openroad) flow/cts.tcl)
 
-$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb flow/global_route.tcl $(LAYOUT_COMMON)
+# Shift-mode hold repair after the clock tree and again after global
+# routing. Functional timing is measured before it and checked after it.
+# Each of the three steps is a session of its own, because OpenROAD can't
+# swap constraints within one. Arguments: stage in, stage out, parasitics.
+SHIFT_HOLD_COMMON := flow/shift_hold.tcl flow/func_check.tcl constraints/$(DESIGN)_shift.sdc $(LAYOUT_COMMON)
+define shift_hold_stage
+	$(call run_stage,$(2)_func_before,env CHECK_ODB=$(BUILD_DIR)/$(1).odb CHECK_PARASITICS=$(3) \
+		CHECK_FIGURES=$(BUILD_DIR)/$(2)_func_before.txt $(openroad) flow/func_check.tcl)
+	$(call run_stage,$(2),env HOLD_INPUT=$(BUILD_DIR)/$(1).odb HOLD_OUTPUT=$@ HOLD_PARASITICS=$(3) $(openroad) flow/shift_hold.tcl)
+	$(call run_stage,$(2)_func_check,env CHECK_ODB=$@ CHECK_PARASITICS=$(3) \
+		CHECK_FIGURES=$(BUILD_DIR)/$(2)_func_after.txt CHECK_REFERENCE=$(BUILD_DIR)/$(2)_func_before.txt \
+		$(openroad) flow/func_check.tcl)
+endef
+
+$(BUILD_DIR)/4_cts_shift.odb: $(BUILD_DIR)/4_cts.odb $(SHIFT_HOLD_COMMON)
+	$(call shift_hold_stage,4_cts,4_cts_shift,placement)
+
+$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts_shift.odb flow/global_route.tcl $(LAYOUT_COMMON)
 	$(call run_stage,5_1_grt,$(openroad) flow/global_route.tcl)
 
-$(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb flow/route.tcl $(LAYOUT_COMMON)
+$(BUILD_DIR)/5_1_grt_shift.odb: $(BUILD_DIR)/5_1_grt.odb $(SHIFT_HOLD_COMMON)
+	$(call shift_hold_stage,5_1_grt,5_1_grt_shift,global_routing)
+
+$(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt_shift.odb flow/route.tcl $(LAYOUT_COMMON)
 	$(call run_stage,5_2_route,$(openroad) flow/route.tcl)
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_2_route.odb flow/finish.tcl $(LAYOUT_COMMON)
@@ -110,12 +130,13 @@ clock-report: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef scripts/clock_r
 	$(call run_stage,clock_report,$(openroad) scripts/clock_report.tcl)
 
 # Each layout and view check fails on a doctored copy in $(BUILD_DIR)/bad_inputs
-check-scripts: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef \
+check-scripts: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/4_cts_shift.odb $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef \
 		$(BUILD_DIR)/views/$(DESIGN).lef $(BUILD_DIR)/views/$(DESIGN).spef $(BUILD_DIR)/6_final.gds \
 		scripts/bad_inputs scripts/check_floorplan.tcl scripts/cell_report.tcl scripts/clock_report.tcl scripts/path_report.tcl \
-		scripts/view_check.tcl scripts/abstract_check.py \
+		scripts/view_check.tcl scripts/abstract_check.py flow/func_check.tcl \
 		$(wildcard tests/cases/floorplan_turned_macro.tcl tests/cases/cells_hold_slvt.tcl tests/cases/clock_slow_branches.tcl \
-		tests/cases/paths_cut_classes.tcl) tests/cases/abstract_doctored.tcl tests/cases/liberty_with_drivers.tcl
+		tests/cases/paths_cut_classes.tcl tests/cases/func_check_slowed.tcl) tests/cases/abstract_doctored.tcl \
+		tests/cases/liberty_with_drivers.tcl
 	$(call run_stage,bad_inputs,env PYTHON_EXE=$(PYTHON_EXE) scripts/bad_inputs)
 
 layout-scripts: check-floorplan cell-report clock-report view-check abstract-check check-scripts

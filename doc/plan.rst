@@ -295,6 +295,16 @@ The crossings are the dfi_clk and hclk bridge, the event FIFO's Gray pointers
 between dfi_clk and trc_clk, and the reset flags that each side of a crossing
 keeps of the other.
 
+Shift mode needs hold work of its own. There all three trees hang on
+``scan_clk``, so the paths between them are timed like any other, and every
+port counts from the mean ``scan_clk`` arrival over all registers. A port
+whose register sits on a late branch then needs more hold than in functional
+mode. In run r12, ``trc_ready`` into ``trc_valid`` missed by 17.5 ps at TT,
+because the trace registers, behind their root delay chain, see ``scan_clk``
+about 50 ps after the mean. The Gray pointers into the trace side missed by
+up to 8.9 ps for the same reason. The flow therefore repairs hold in shift mode too, at SS, TT and
+FF, once after the clock tree and again after global routing.
+
 ASAP7 has no scan flop with an asynchronous reset, so every reset is
 synchronous. Each reset pin goes only to its own ``einj_reset_sync``, which
 asserts two cycles after the pin is sampled low and releases two cycles after
@@ -729,7 +739,11 @@ The flow is our own Tcl library driven by make, in these steps:
    script from the regions above, and the DFFHQN to SDFH swap.
 #. Power grid, then placement with the chains stitched in placement order.
 #. The main clock tree in LVT, then the offset branches hung on it.
-#. Setup and hold repair at SS and FF, routing, fill and extraction.
+#. Setup and hold repair at SS and FF in functional mode, and hold repair
+   in shift mode at SS, TT and FF, each after the tree and again after
+   global routing. A functional check after each shift-mode repair fails
+   the step if functional setup or hold got worse.
+#. Routing, fill and extraction.
 #. Hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC by mode) and the
    offset schedule, then sign-off.
 

@@ -4,7 +4,7 @@ source flow/settings_layout.tcl
 source flow/clock_tree.tcl
 set_thread_count $layout_thread_count
 set ::clock_tree_built 1
-load_stage $build_dir/4_cts.odb
+load_stage $build_dir/4_cts_shift.odb
 set_propagated_clock [all_clocks]
 set progress [open $build_dir/progress.txt a]
 puts $progress "\n5_1_grt [clock format [clock seconds] -format %H:%M:%S]"

@@ -3,7 +3,7 @@ source flow/load.tcl
 source flow/settings_layout.tcl
 set_thread_count $layout_thread_count
 set ::clock_tree_built 1
-load_stage $build_dir/5_1_grt.odb
+load_stage $build_dir/5_1_grt_shift.odb
 set block [ord::get_db_block]
 set progress [open $build_dir/progress.txt a]
 puts $progress "\n5_2_route [clock format [clock seconds] -format %H:%M:%S]"
