@@ -175,8 +175,10 @@ foreach iterm [$dfi_root_net getITerms] {
     if {![$iterm isInputSignal]} {
         continue
     }
-    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-        lappend root_gates [$iterm getInst]
+    set inst [$iterm getInst]
+    set off_hub [expr {[lsearch -glob $off_hub_gates [$inst getName]] >= 0}]
+    if {[string match ICG* [[$inst getMaster] getName]] && !$off_hub} {
+        lappend root_gates $inst
     } else {
         lappend free_sinks $iterm
     }

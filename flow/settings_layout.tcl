@@ -14,6 +14,11 @@ set clock_sink_cluster_diameter 40
 set clock_roots {dfi_clk u_dfi_clock_mux.u_cell hclk u_ahb_clock_mux.u_cell trc_clk u_trace_clock_mux.u_cell}
 # Root muxes stand this far inside the core, clear of the row-end taps
 set root_mux_inset 2.0
+# The P1 gates take their enable straight from the controller ports, so
+# they hang on the free-register branch near P1 rather than at the hub,
+# where their clock came 210 ps earlier and the enable missed setup by
+# 227 ps at SS (run r13 tree)
+set off_hub_gates {u_pipe.gated_group*.u_gate_p1.u_cell}
 set leaf_gate_wrapper_cell ICGx2_ASAP7_75t_L
 set leaf_gate_cell ICGx4_ASAP7_75t_L
 # Gates on the dfi_clk root stand in four columns at the middle of the registers
