@@ -551,7 +551,10 @@ um). Every clock gate on the root net stands at the hub: the coarse gate of
 each unit, the pipe's stage gates, the SRAM group gate with a copy for each
 macro, and one buffer that carries the free registers. So each branch starts
 at the hub with exactly one gate between it and the root, and the tree
-builder builds every branch from there. Flops without a scheduled offset
+builder builds every branch from there. The P1 gates are the exception. Their
+enables come straight from the controller ports, so they hang on the
+free-register branch near P1, where their clock arrives about 200 ps later
+than at the hub. At the hub their enables missed setup by 227 ps at SS. Flops without a scheduled offset
 must see at most 350 ps insertion and 80 ps skew at every corner. Clock
 buffers are the fast SLVT kind (BUFx16f) with leaf clusters of 40 sinks,
 coarse gates are ICGx5 and leaf gates ICGx4, both LVT.
