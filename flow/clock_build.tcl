@@ -176,7 +176,12 @@ foreach iterm [$dfi_root_net getITerms] {
         continue
     }
     set inst [$iterm getInst]
-    set off_hub [expr {[lsearch -glob $off_hub_gates [$inst getName]] >= 0}]
+    set off_hub 0
+    foreach pattern $off_hub_gates {
+        if {[string match $pattern [$inst getName]]} {
+            set off_hub 1
+        }
+    }
     if {[string match ICG* [[$inst getMaster] getName]] && !$off_hub} {
         lappend root_gates $inst
     } else {
