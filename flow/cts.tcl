@@ -186,15 +186,22 @@ proc nominal_latencies {decode_pins} {
 # A gate inside a branch whose registers come later than nearly all others
 # hangs on an earlier tap of its own branch, so that it does not set the
 # target for the whole tree: the tracker's slot-field gate, with about 290
-# registers spread over its unit, came 30 ps after the rest (run r13 tree)
+# registers spread over its unit, came 30 ps after the rest, and so did the
+# P1 gates below the free-register buffer (run r13 tree)
 estimate_parasitics -placement
 set latencies [nominal_latencies $decode_pins]
 set values [lsort -real [dict values $latencies]]
 set body_target [lindex $values [expr {int(floor([llength $values] * $late_gate_percentile / 100.0)) - 1}]]
 set hub_gates [dict keys $branch_gates]
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]] || $inst in $hub_gates || $inst in $sram_gates
-            || [$inst getName] eq $decode_gate} {
+    set off_hub 0
+    foreach pattern $off_hub_gates {
+        if {[string match $pattern [$inst getName]]} {
+            set off_hub 1
+        }
+    }
+    if {![string match ICG* [[$inst getMaster] getName]] || ($inst in $hub_gates && !$off_hub)
+            || $inst in $sram_gates || [$inst getName] eq $decode_gate} {
         continue
     }
     set pins [branch_registers [[$inst findITerm GCLK] getNet]]
