@@ -606,18 +606,20 @@ Latencies are in ps from the clock root, with the offset from nominal in
 parentheses. The built figures are group means on the extracted final
 database of run r12; single SRAM clock pins lie up to 24.5 ps from plan.
 
-The hand-off schedule also gives TT. Read again from the TT tables at the
-same slews and loads, the stages above sum to 227 ps, which lies 0.375 of the
-way from FF (182 ps) to SS (302 ps). Each offset is placed at the same
-fraction of its own FF to SS span, so the TT plan is 227 ps nominal, -51 ps
-for the SRAM group (176 ps) and -44 ps for decode (183 ps).
-Flops without an offset must also stay within 80 ps of each other (skew) at
-every corner.
+The hand-off schedule also gives TT. The first planned stack, a root mux,
+two trunk buffers, a unit gate, a branch buffer, a leaf gate and a leaf
+buffer, summed to 302 ps at SS, 227 ps at TT and 182 ps at FF from the
+Liberty tables, so TT lies 0.375 of the way from FF to SS. Each offset is
+placed at the same fraction of its own FF to SS span, so the TT plan is -51
+ps for the SRAM group and -44 ps for decode. Flops without an offset must
+also stay within 80 ps of each other (skew) at every corner.
 
-The SRAM branch is the flop branch without its leaf gate and leaf buffer, so
-its lead is their delay, 27 + 45 = 72 ps at SS and 16 + 26 = 42 ps at FF.
-Depending on the leaf load that lead lies between 60 and 80 ps at SS. The
-macros then see 302 - 70 = 232 ps at SS and 182 - 40 = 142 ps at FF.
+Each SRAM macro has its own copy of the SRAM group gate at the hub, on the
+same enable, so its clock is one wire from the hub. After the branches are
+padded, each copy is moved on its own until its macro lies at the nominal
+mean less 70 ps at SS: an early macro gets delay buffers behind its copy, a
+late one hangs its copy on an earlier tap of the trunk. The FF offset
+follows from the same cells, at about 0.6 of the SS figure.
 
 The early clock matters most for SRAM input hold. At FF a launch flop's data
 arrives at about 182 + 33 (clock to Q) + 3 (wire) = 218 ps, and the macro
@@ -630,13 +632,11 @@ derate, starts 70 ps early and reaches its capture register in the channel
 well within the cycle. The replay compare and the reduce in the middle of the
 row then get the rest.
 
-The decode group skips the branch buffer. Its gate hangs on the unit gate,
-and its slot registers are split over two leaves of about 10 fF, each driven
-by a BUFx12 (31 ps in place of the 45 to 55 ps of a BUFx4 leaf). It leads by
-the branch buffer and the faster leaf, about 37 + 24 = 61 ps at SS and 23 + 12
-= 35 ps at FF. The slots then start the shadow read and the trigger compare 60
-ps earlier, and the decode logic between P1 and P2 gives up the same 60 ps of
-its slack.
+The decode slot gate sits inside the decode branch, below its coarse gate.
+After the padding it hangs on the tap of that branch whose latency puts the
+slot registers 60 ps ahead of the nominal mean at SS. The slots then start
+the shadow read and the trigger compare 60 ps earlier, and the decode logic
+between P1 and P2 gives up the same 60 ps of its slack.
 
 Each group lies within 120 ps of the nominal latency at every corner. Its
 built latency must lie within 20 ps of plan at each corner, and hold is

@@ -39,10 +39,11 @@ set plan_tolerance 20.0
 set clock_slew_limit 60.0
 set slew_corner tt
 
-# Offset schedule from the nominal mean: SS as the tree is built, FF as planned
+# Offset schedule from the nominal mean: SS as the tree is built, TT and FF
+# as planned
 set planned_offsets [dict create \
-    sram [dict create ss $sram_offset_ps ff -40.0] \
-    decode [dict create ss $decode_offset_ps ff -35.0]]
+    sram [dict create ss $sram_offset_ps tt -51.0 ff -40.0] \
+    decode [dict create ss $decode_offset_ps tt -44.0 ff -35.0]]
 
 set failures 0
 proc check {item ok detail} {
