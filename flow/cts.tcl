@@ -218,7 +218,20 @@ foreach inst [$block getInsts] {
 # Every branch is padded to the latest register of all, less the spread
 # that the target percentile leaves out, from the top of each branch down.
 # The second round takes up what loading by the first left.
-set branch_tops [lmap gate [dict keys $branch_gates] {[output_pin $gate] getNet}]
+# Gates below the free-register buffer are reached from its top, so they
+# are no tops of their own: padded from both they took the delay twice
+set branch_tops {}
+foreach gate [dict keys $branch_gates] {
+    set below_free 0
+    foreach pattern $off_hub_gates {
+        if {[string match $pattern [$gate getName]]} {
+            set below_free 1
+        }
+    }
+    if {!$below_free} {
+        lappend branch_tops [[output_pin $gate] getNet]
+    }
+}
 set skip [list [[[$block findInst $decode_gate] findITerm GCLK] getNet]]
 foreach gate $sram_gates {
     lappend skip [[$gate findITerm GCLK] getNet]
