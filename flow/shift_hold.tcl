@@ -53,12 +53,14 @@ proc hold_figures {stage} {
         if {$worst eq ""} {
             utl::error FLW 51 "no hold path timed at $corner in shift mode"
         }
+        # The next search frees this path end, so its slack is read now
+        set worst_slack [expr {[$worst slack] * 1e12}]
         set slacks {}
         foreach end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000000 -slack_max 0] {
             dict set slacks [get_full_name [$end pin]] [expr {[$end slack] * 1e12}]
         }
         set line [format "%s, shift hold at %s: wns %.1f ps tns %.1f ps, %d endpoints miss" $stage $corner \
-            [expr {[$worst slack] * 1e12}] [tcl::mathop::+ 0.0 {*}[dict values $slacks]] [dict size $slacks]]
+            $worst_slack [tcl::mathop::+ 0.0 {*}[dict values $slacks]] [dict size $slacks]]
         puts $line
         puts $progress $line
     }

@@ -1,0 +1,88 @@
+r13: coarse clock gates, a clock tree from a hub, shift-mode hold repair
+=======================================================================
+
+Run r12 failed three targets: idle power (30.3% of full load against 15%),
+shift-mode hold at the input ports (-17.5 ps at TT), and single SRAM clock
+pins against their planned offset (24.5 ps off, limit 20). This record
+covers the changes made for them and the trials that decided the clock tree.
+The figures of the run itself are in the tables at the end.
+
+Idle power of r12, by unit
+--------------------------
+
+``scripts/idle_power`` now breaks its figure down by unit and cell class
+(``scripts/power_breakdown.tcl``). On r12's extracted database, standard
+cells at TT, idle run::
+
+    class                     cells    idle mW   workload mW
+    clock buffers, no gate      294      4.009       4.008
+    above them (trunk)
+    clock buffers below a      1172      0.119       4.831
+    gate
+    flops (clock pins and     12744      3.901      11.102
+    data)
+    clock gates                 219      0.075       0.148
+    logic                     52251      0.217       7.418
+
+    flops and gates by unit   idle mW
+    u_retry                    2.007    (2,498 flops)
+    pipe stage registers       0.953    (top-level names, P1 to P5)
+    u_trigger                  0.191
+    u_event                    0.190
+    u_alert                    0.166
+    u_decode                   0.106
+    u_regs                     0.077
+    u_wrinj                    0.057
+    u_ahb                      0.054
+
+So the trunk, 294 BUFx16f with no gate above them, drew half of the idle
+figure, and the retry tracker's flops a quarter. Leaf gates below the trunk
+cannot help with the first, which is why every unit's branch now starts
+with a coarse gate near the root.
+
+RTL changes after freeze
+------------------------
+
+Every unit's branch starts with a coarse gate (``einj_branch_gate``) whose
+enable is a register loaded in the cycle before. The rule that makes a closed
+edge safe is stated in the specification (section "Clock gating and idle").
+The retry tracker and the SRAM group follow the tracker's recording and an
+open check, the trigger entries their register writes, the P1 CA and write
+data stages a change at the ports. The gating table in the specification
+lists every branch. Synthesis went from 57,197 to 58,309 cells and 12,744 to
+12,938 flops (8,260.4 to 8,435.6 um2); most of the new flops are copies that
+Yosys had merged across units and cannot merge across different gated
+clocks.
+
+``scripts/gating_check`` runs every bench test twice, once with the coarse
+gates working and once with them held open, and compares every output at
+every clock edge. All ten tests give the same ports; with the enables taken
+one cycle late (``make gating-check-late``) all ten differ. The reference
+build also carries the bench's gate probes, which assert that every coarse
+enable is 0 through the 600-cycle idle window and opens in the cycle the
+first command after it needs.
+
+Clock tree trials
+-----------------
+
+The trials ran on r12's placed database with one coarse gate added by script
+to each unit, before the new RTL existed. Figures are SS on placement wires.
+
+===========================================================  ==============================
+Tree                                                         Latency at SS (ps)
+===========================================================  ==============================
+r12 tree, no coarse gates (for reference)                    302.8 mean, 333.3 max, skew 70.5
+gates where placement put them, the builder's balancing      about 396 mean, up to 500
+gates beside the mux, free registers on the root net         gates at 190, branches 280 to
+                                                             423, free registers 393
+gates and a free-register buffer at a hub, no balancing      gates at 128, branch means 244
+                                                             to 346
+as above, a root buffer at the mux and x5 coarse gates       gates at 111, branch means up
+                                                             to 322
+as above, padded from the top of each branch                 332.2 mean, 354.8 max, skew 38.9
+===========================================================  ==============================
+
+The tree builder pads every branch to its deepest with delay buffers above
+the gates. With the gates spread out those buffers gave 396 ps and kept
+switching in idle. At the hub, with the builder's balancing off and the
+project's own padding behind each gate, the mean came back to 332 ps.
