@@ -197,6 +197,40 @@ the height 1.5 x 122 = 183 um, so we start from a core of about 122 x 184 um
 (680 rows of 0.27 um). The macros and their pin channels take about 7,200 um2
 of it, which leaves the standard cells about 45% of the free area.
 
+Planned size
+------------
+
+The estimate above, about 50,000 placed cells, was made before the RTL. The
+complete block at ``TRIGGER_ENTRIES`` = 8, the smallest allowed, places
+58,789 cells before the clock tree in run r13, so the corrected plan is
+59,000 placed cells, 18% over the first estimate. The table gives them by
+unit. Yosys flattens the block, so a logic cell is counted with the unit of
+the first named register or net that it drives (``scripts/unit_cells.tcl``);
+2,228 cells reach no named one within eight levels.
+
+==============================  ============  =========
+Unit                            Placed cells  Share
+==============================  ============  =========
+``einj_retry``                  14,562        24.8%
+``einj_pipe`` (P1 to P5)        9,496         16.2%
+``einj_alert``                  6,407         10.9%
+``einj_shadow``                 6,175         10.5%
+``einj_trigger``                4,778         8.1%
+``einj_event``                  4,635         7.9%
+``einj_regs``                   3,758         6.4%
+``einj_wrinj``                  3,085         5.2%
+``einj_burst``                  1,397         2.4%
+``einj_decode``                 1,138         1.9%
+``einj_ahb``, trace, FIFO       1,016         1.7%
+wrappers (muxes, resets)        114           0.2%
+not assigned                    2,228         3.8%
+Total                           58,789        100%
+==============================  ============  =========
+
+The clock tree, its padding, hold buffers and repair then take the block to
+the final count given in the README. Nothing is padded or cut to meet
+either figure.
+
 Floorplan
 ---------
 
