@@ -32,28 +32,35 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Each round routes its pads before the next one measures, because a net
+# that lost its global route times as if it had no wire
 for {set round 0} {$round < $balance_rounds} {incr round} {
     estimate_parasitics -global_routing
     set groups [clock_groups ss]
     set target [expr {[lindex [dict get $groups nominal ss] 1] + $sram_offset_ps}]
     update_arrivals
+    set pads {}
     foreach gate $sram_gates {
         set pins [branch_registers [[$gate findITerm GCLK] getNet]]
         set miss [expr {[pins_mean_latency $pins dfi_clk ss] - $target}]
         set count [expr {int(round(-$miss / $delay_step_ps))}]
-        if {$count > 0} {
-            delay_output [$gate findITerm GCLK] $count sram_route_delay
-        }
+        dict set pads $gate $count
         set line [format "offsets: round %d, %s %.1f ps from %.1f ps, %d pads" $round [$gate getName] $miss $target $count]
         puts $line
         puts $progress $line
     }
+    if {[tcl::mathfunc::max {*}[dict values $pads]] <= 0} {
+        break
+    }
+    global_route -start_incremental
+    dict for {gate count} $pads {
+        if {$count > 0} {
+            delay_output [$gate findITerm GCLK] $count sram_route_delay
+        }
+    }
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_offsets.rpt
 }
-
-# The pads are placed and routed like any repair
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_offsets.rpt
 check_placement -verbose
 
 estimate_parasitics -global_routing
