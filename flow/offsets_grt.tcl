@@ -64,10 +64,10 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
 
 # The macros' clocks moved, so setup and hold are repaired again on the
 # same wires, as in the global-route stage
+global_route -start_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_offsets_repair.rpt
 check_placement -verbose
