@@ -63,11 +63,18 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
 }
 
 # The macros' clocks moved, so setup and hold are repaired again on the
-# same wires, as in the global-route stage
-global_route -start_incremental
+# same wires, as in the global-route stage. The resizer stops on the
+# parasitics that an incremental route leaves (EST-0104), so the whole
+# block is routed again first.
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations $congestion_iterations \
+    -congestion_report_file $build_dir/5_1_congestion_offsets.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_offsets_repair.rpt
 check_placement -verbose
