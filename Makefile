@@ -95,12 +95,8 @@ $(BUILD_DIR)/4_cts_shift.odb: $(BUILD_DIR)/4_cts.odb $(SHIFT_HOLD_COMMON)
 $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts_shift.odb flow/global_route.tcl $(LAYOUT_COMMON)
 	$(call run_stage,5_1_grt,$(openroad) flow/global_route.tcl)
 
-# The SRAM group's offset again on global-route wires
-$(BUILD_DIR)/5_1_grt_offsets.odb: $(BUILD_DIR)/5_1_grt.odb flow/offsets_grt.tcl $(LAYOUT_COMMON)
-	$(call run_stage,5_1_grt_offsets,$(openroad) flow/offsets_grt.tcl)
-
-$(BUILD_DIR)/5_1_grt_shift.odb: $(BUILD_DIR)/5_1_grt_offsets.odb $(SHIFT_HOLD_COMMON)
-	$(call shift_hold_stage,5_1_grt_offsets,5_1_grt_shift,global_routing)
+$(BUILD_DIR)/5_1_grt_shift.odb: $(BUILD_DIR)/5_1_grt.odb $(SHIFT_HOLD_COMMON)
+	$(call shift_hold_stage,5_1_grt,5_1_grt_shift,global_routing)
 
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt_shift.odb flow/route.tcl $(LAYOUT_COMMON)
 	$(call run_stage,5_2_route,$(openroad) flow/route.tcl)
