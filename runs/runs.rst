@@ -7,19 +7,20 @@ and corner from r06 (shift mode in r06, r10 and r12). DRC counts the deck's
 errors for runs that signoff judged. Area is standard-cell area in um2
 without taps and fill. Each run has its record beside this table.
 
-===  ======================================  ==========  ======  ========  =====  ========  =====  ======  ===========================
-Run  Netlist                                 Stage       WNS     TNS       Hold   Overflow  DRC    Area    Cells placed
-===  ======================================  ==========  ======  ========  =====  ========  =====  ======  ===========================
-r01  interim (retry tracker mostly absent)   placement   -47.2   -909      n/a    n/a       n/a    8366    48,870
-r02  complete, 16 entries                    placement   -471.6  -130,709  n/a    n/a       n/a    10243   63,055
-r03  complete, 8 entries, retry pass 1       placement   -287.2  -63,124   n/a    n/a       n/a    9248    56,873
-r04  complete, 8 entries, retry pass 2       placement   -71.4   -5,952    n/a    n/a       n/a    9291    56,873
-r05  interim (r01's database)                GDS         -16.7   -65       0      0         0      9360    48,870 before the tree
-r06  complete, r04 RTL, LVT tree             signoff     +1.6    0         -163   0         109    10154   65,162 final
-r07  complete, LVT BUFx*f tree               tree        -3.5    -6        0      n/a       n/a    n/a     56,739
-r08  complete, SLVT BUFx*f, 30-sink leaves   tree        -4.0    -5        0      n/a       n/a    n/a     56,739
-r09  r08 with root chains                    tree        -1.2    -2        0      n/a       n/a    n/a     57,701
-r10  complete, r06 fixes, M8 0.544 um        signoff     -10.3   -70       -80    0         0      10351   57,733
-r11  fixed RTL (stopped at the tree)         tree        n/a     n/a       n/a    n/a       n/a    n/a     n/a
-r12  frozen RTL aa79016                      signoff     +3.6    0         -17.5  0         0      10419   58,159; 66,680 final
-===  ======================================  ==========  ======  ========  =====  ========  =====  ======  ===========================
+====  ======================================  ==========  ======  ========  =====  ========  =====  ======  ===========================
+Run   Netlist                                 Stage       WNS     TNS       Hold   Overflow  DRC    Area    Cells placed
+====  ======================================  ==========  ======  ========  =====  ========  =====  ======  ===========================
+r01   interim (retry tracker mostly absent)   placement   -47.2   -909      n/a    n/a       n/a    8366    48,870
+r02   complete, 16 entries                    placement   -471.6  -130,709  n/a    n/a       n/a    10243   63,055
+r03   complete, 8 entries, retry pass 1       placement   -287.2  -63,124   n/a    n/a       n/a    9248    56,873
+r04   complete, 8 entries, retry pass 2       placement   -71.4   -5,952    n/a    n/a       n/a    9291    56,873
+r05   interim (r01's database)                GDS         -16.7   -65       0      0         0      9360    48,870 before the tree
+r06   complete, r04 RTL, LVT tree             signoff     +1.6    0         -163   0         109    10154   65,162 final
+r07   complete, LVT BUFx*f tree               tree        -3.5    -6        0      n/a       n/a    n/a     56,739
+r08   complete, SLVT BUFx*f, 30-sink leaves   tree        -4.0    -5        0      n/a       n/a    n/a     56,739
+r09   r08 with root chains                    tree        -1.2    -2        0      n/a       n/a    n/a     57,701
+r10   complete, r06 fixes, M8 0.544 um        signoff     -10.3   -70       -80    0         0      10351   57,733
+r11   fixed RTL (stopped at the tree)         tree        n/a     n/a       n/a    n/a       n/a    n/a     n/a
+r12   frozen RTL aa79016                      signoff     +3.6    0         -17.5  0         0      10419   58,159; 66,680 final
+r12s  r12 from the tree, shift-mode hold      slack       +10.6   0         +4.3   0         n/a    10433   58,159; 66,880 final
+====  ======================================  ==========  ======  ========  =====  ========  =====  ======  ===========================
