@@ -86,3 +86,44 @@ The tree builder pads every branch to its deepest with delay buffers above
 the gates. With the gates spread out those buffers gave 396 ps and kept
 switching in idle. At the hub, with the builder's balancing off and the
 project's own padding behind each gate, the mean came back to 332 ps.
+
+The netlist of r13 itself then needed three more changes to the tree
+stage. The P1 gates take their enables from the controller ports and missed
+setup by 227 ps at the hub, so they hang on the free-register branch. The
+retry tracker's slot-field gate (294 registers) and, once there, the P1
+gates came 30 ps after all other registers, so a gate inside a branch whose
+registers average later than the 95th percentile by more than 10 ps moves
+to an earlier tap of its own branch before the padding. Gates below the
+free-register buffer are padded from its top only, since padded from both
+they took the delay twice.
+
+SRAM offsets per pin: three attempts
+------------------------------------
+
+The specification wants every SRAM clock pin within 20 ps of its planned
+offset (-70 ps at SS, -40 ps at FF) at each corner.
+
+#. Run r12: each pin hung on the tap of the built tree nearest its target.
+   The group mean met the plan (-68.0 / -47.9 ps), single pins lay up to
+   24.5 ps (SS) and 23.0 ps (FF) off.
+#. Run r13, clock-tree stage: one copy of the SRAM group gate per macro at
+   the hub, each padded or hung on an earlier trunk tap until its macro met
+   the target. At the tree the group read -69.4 ps at SS with every pin
+   within 16 ps, but only -20.9 ps at FF, because the lead is made of the
+   copies' long wires, which shrink far less than cells at FF. On
+   global-route wires the same copies came -114.4 ps at SS: the routed long
+   wires are faster than the tree stage's clock-wire estimate.
+#. Run r13, a stage after global routing (``flow/offsets_grt.tcl``, taken
+   out again): pads behind each copy on global-route wires. Padded once, a
+   net that had lost its global route timed as if it had no wire, so the
+   second round overshot (spread 94 ps). Routed between rounds, the group
+   read -51.4 ps at SS with pins from -68.3 to -31.5 ps, and the repair of
+   setup and hold that must follow a clock move stopped on EST-0104
+   ("inconsistent parasitics state") after an incremental and after a full
+   global route. The final run therefore carries the tree stage's copies.
+
+What limits it: the lead is built from wire, so its FF figure cannot follow
+a plan made for a lead built from cells, and the tree stage's wire estimate
+does not hold on routed long wires. The next attempt would build each copy's
+lead from cells (buffers at the macro end) and tune it on extracted wires as
+an ECO.
