@@ -8,7 +8,7 @@ alert from the PHY back with a fixed latency of two. The validation chip
 places four copies, one per subchannel, and they share nothing: each copy has
 its own clocks, resets, AHB slave, trace port and scan chains.
 
-Every figure below comes from the routed database of run r12 unless another
+Every figure below comes from the routed database of run r13 unless another
 run is named. The views of that run were written and checked as described at
 the end of this document.
 
@@ -108,18 +108,20 @@ offsets are the same.
 =========  =======  ===============  ===============  ===============
 Group      Members  SS plan / built  TT plan / built  FF plan / built
 =========  =======  ===============  ===============  ===============
-nominal    12,219   302 / 265.4      227 / 207.5      182 / 177.3
-SRAM       7        -70 / -68.0      -51 / -54.1      -40 / -47.9
-decode     305      -60 / -61.8      -44 / -50.0      -35 / -44.2
-FIFO       1        0 / -33.5        0 / -23.3        0 / -18.0
+nominal    12,413   302 / 326.7      227 / 255.7      182 / 218.7
+SRAM       7        -70 / -114.6     -51 / -82.1      -40 / -65.6
+decode     305      -60 / -57.1      -44 / -45.8      -35 / -40.7
+FIFO       1        0 / -7.0         0 / 0.4          0 / 4.3
 =========  =======  ===============  ===============  ===============
 
 The nominal row gives the mean latency in ps, and the other rows the offset of
-the group's mean from it. Single SRAM clock pins lie from -88.3 to -45.5 ps at
-SS, up to 24.5 ps from plan, and this stands open against the 20 ps limit of
-the specification. The FIFO's write clock has no planned offset and lands
-33.5 ps before the nominal mean at SS, inside the spread of the nominal
-group (-43.1 to +31.6 ps).
+the group's mean from it. The SRAM clock pins lie from -152.1 to -90.5 ps at
+SS, so the group misses its plan and the 120 ps limit, and this stands open
+(the run record of r13 gives the three attempts). The macros' clocks are
+therefore earlier than planned. Their input hold is repaired in the block, and
+their read paths gain the time, so the chip is not affected when it times the
+block through the Liberty. The FIFO's write clock has no planned offset and
+lands within 7 ps of the nominal mean at every corner.
 
 Resets
 ------
@@ -193,8 +195,8 @@ Trace (``trc_``), each way          1200 ps                     0 ps
 
 The Liberty view states what the block needs at its pins. Its figures are
 from an ideal clock edge at the block's clock pin, with no derate and no
-uncertainty, and the worst port of each group is (setup and hold a port needs,
-clock-to-output it gives):
+uncertainty. In run r12's views the worst port of each group was (setup and
+hold a port needs, clock-to-output it gives; r13's files are in ``views/``):
 
 =======================  ==============  ==============  ==============
 Figure (ps)              SS              TT              FF
@@ -230,7 +232,7 @@ figures in parentheses.
 As an example, a controller input may reach the block's pin up to
 1111 + 41.8 = 1152.8 ps after the dfi_clk edge at the pin at SS, before
 uncertainty and derates. The specification's budget counts from the mean
-register clock, 264 ps after the pin at SS, and lets the input arrive by
+register clock, 264 ps after the pin at SS in r12, and lets the input arrive by
 264 + 450 = 714 ps. The block needs less than its budget at the controller
 side, but the chip must still meet the budget.
 
@@ -255,9 +257,9 @@ the block.
 
 The specification allows 3% static drop per rail, shared between the block
 and the chip because their drops add. The block's own grid, measured from its
-M9 pins at the workload's power (66.3 mW at TT, with 4 mW for each 256x64
-macro and 3 mW for the FIFO), drops 2.64% on VDD and 2.16% on VSS. That
-leaves the chip's grid 0.36% on VDD and 0.84% on VSS up to the block's pins
+M9 pins at the workload's power (TT, with 4 mW for each 256x64
+macro and 3 mW for the FIFO), drops 2.20% on VDD and 1.80% on VSS. That
+leaves the chip's grid 0.80% on VDD and 1.20% on VSS up to the block's pins
 for each of the four copies. The power figure rests on the typical-only SRAM
 views and is an estimate.
 

@@ -626,19 +626,20 @@ long and whose incoming path has slack.
 =========  ====================  ============================  ===========  ===========  ========  ========
 Group      Members               Paths served                  Plan SS      Plan FF      Built SS  Built FF
 =========  ====================  ============================  ===========  ===========  ========  ========
-nominal    every flop without    all others                    302          182          291.0     186.0
+nominal    every flop without    all others                    302          182          331.6     220.7
            an offset
-SRAM       clock pins of the     SRAM read into the channel    232 (-70)    142 (-40)    223.0     138.1
-           seven 256x64 macros   capture registers and the                               (-68.0)   (-47.9)
+SRAM       clock pins of the     SRAM read into the channel    232 (-70)    142 (-40)    217.0     155.1
+           seven 256x64 macros   capture registers and the                               (-114.6)  (-65.6)
                                  replay compare, hold on the
                                  SRAM inputs
-decode     slot registers at P2  P2 into the shadow loop and   242 (-60)    147 (-35)    229.2     141.8
-                                 the trigger field matches                               (-61.8)   (-44.2)
+decode     slot registers at P2  P2 into the shadow loop and   242 (-60)    147 (-35)    274.5     180.0
+                                 the trigger field matches                               (-57.1)   (-40.7)
 =========  ====================  ============================  ===========  ===========  ========  ========
 
 Latencies are in ps from the clock root, with the offset from nominal in
 parentheses. The built figures are group means on the extracted final
-database of run r12; single SRAM clock pins lie up to 24.5 ps from plan.
+database of run r13. The SRAM group misses its plan, and its pins lie
+from -152.1 to -90.5 ps at SS (the run record gives three attempts).
 
 The hand-off schedule also gives TT. The first planned stack, a root mux,
 two trunk buffers, a unit gate, a branch buffer, a leaf gate and a leaf

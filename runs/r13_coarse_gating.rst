@@ -127,3 +127,65 @@ a plan made for a lead built from cells, and the tree stage's wire estimate
 does not hold on routed long wires. The next attempt would build each copy's
 lead from cells (buffers at the macro end) and tune it on extracted wires as
 an ECO.
+
+The run
+-------
+
+RTL of the coarse gating (merged at 5b65cfb) from synthesis to GDS and
+views, then ``signoff run -j 8 --record`` and the project's own scripts. The
+tree and later stages ran on the flow of commit c352851; the stages before
+the tree ran on an earlier commit whose flow files differ from it only in the
+views' library list. Times are on 8 threads with other runs beside them.
+
+=====================  ===========================================  =========
+Stage                  Figures                                      Time
+=====================  ===========================================  =========
+Synthesis              58,309 cells, 12,938 flops, 8,435.6 um2      1.4 min
+Floorplan, grid        fixed die 136.89 x 205.20 um, 54.7%          1.5 min
+Placement              58,789 cells, 56.0%; WNS -6.1 ps             13.5 min
+Clock tree             39 gates and the free-register buffer at     12.8 min
+                       the hub; 818 + 91 pads; at SS 329.9 mean,
+                       346.1 max, skew 39.3; 5,286 hold buffers;
+                       WNS -72.1 ps (hold buffers on decode slot
+                       outputs)
+Shift-mode hold        -55.6 / -64.3 / -70.7 ps at SS / TT / FF     5.8 min
+after the tree         to +18.3 / +12.5 / +9.8; 679 buffers
+Global route           overflow 0; WNS -103.0 ps before repair,     8.2 min
+                       -7.3 after; hold 0
+Shift-mode hold        +23.7 / +16.4 / +9.9 ps after it; func       5.0 min
+after global route     setup WNS -7.3 to -11.3 ps
+Detailed route         0 violations reported; 14.0 GB               25.9 min
+Final, extracted       flow: WNS -20.7 ps, hold -2.9 ps; 6,416      3.1 min
+                       hold buffers, 4.3% of cell area
+Views                  LEF, netlist, SPEF, SDC by mode, Liberty     7.5 min
+                       at SS, TT and FF, offset schedule
+=====================  ===========================================  =========
+
+Clock groups on the extracted database (``scripts/clock_report.tcl``)::
+
+    corner  insertion max / mean  skew   SRAM offset (range)          decode offset
+    ss      349.8 / 331.6         40.0   -114.6 (-152.1 to -90.5)     -57.1
+    tt      276.3 / 258.7         36.6   -82.1 (-112.2 to -63.5)      -45.8
+    ff      237.9 / 220.7         36.4   -65.6 (-92.0 to -48.2)       -40.7
+    clock pin slew at TT: 192.9 ps at the write-store macro 0 clock pin
+
+Idle power on the tree stage's netlist without parasitics (TT)::
+
+    idle       1.455 mW   trunk 0.802, flops 0.301, gated tree 0.236,
+                          logic 0.101, gates 0.016
+    workload  31.577 mW   ratio 4.6%, limit 15%
+
+Sign-off verdicts (``signoff run -j 8 --record``)::
+
+    OPEN  slack    33 of 36 items; setup/func/SS -0.0207 ns, 9 endpoints;
+                   hold/func/FF and hold/shift/FF -0.0029 ns, 11 endpoints
+    FAIL  routing  5 of 6 items; 1 M3 Corner_Spacing violation
+    PASS  every other check (lock, rebuilt, placement, size, grid, structure,
+          design, parasitics, electrical, crossings, corners, lvs, macros,
+          coverage, equiv, bench, power, gatesim, exceptions, clocks,
+          constrained, sdc, ir 2.20% / 1.80%, drc, rtl, mutants, goals, faults)
+
+What failed or went unchecked: setup and hold at the extracted database
+need an ECO that was not run; the SRAM offsets and one SRAM clock pin's slew
+miss (see above); the idle power script on the final netlist with SPEF
+gives 1.548 mW idle against 35.819 mW, 4.3%, and passes.

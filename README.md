@@ -12,13 +12,38 @@ placed standard cells (the first estimate was 50,000) and eight macros.
 
 ![Final database of run r13, cells coloured by unit: pipe red, decode yellow, shadow green, trigger blue, write queue orange, burst purple, alert cyan, retry magenta, event light green, trace pink, AHB teal, registers lavender, cells without a unit name dark grey, macros light grey](runs/r13_final.png)
 
-__VERDICT__
+The design is **not signed off**. Run r13 took the RTL with coarse clock
+gating through scan, a clock tree from a hub, shift-mode hold repair,
+routing, fill, GDS and hand-off views, built from commit c352851 (flow and
+RTL; later commits change only views, records and documents). A whole
+`signoff run -j 8 --record` on that database passes every check but two:
+slack (func setup -20.7 ps at SS on 9 endpoints, hold -2.9 ps at FF on 11)
+and routing (one M3 corner-spacing violation). The figures below come from
+run r13 unless a row names another run; each run's record is in `runs/`.
+Release 1.0 has not been made, because it needs SIGNOFF PASS.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-__TARGETS__
+| Placed standard cells | about 50,000 (first estimate); corrected plan 59,000 | 58,789 at TRIGGER_ENTRIES = 8 before the tree; 68,620 final, with tree, pads, hold buffers and repair | r13 |
+| Synthesized cells (ceiling) | at most 100,000 | 58,309, 12,938 flops, 8,435.6 um2 | r13 |
+| Outline | fixed at freeze: 28,050 to 28,130 um2, 1.49 to 1.51 | die 136.89 x 205.20 um (28,090 um2), 1.499; 54.7% at the floorplan, 56.0% placed | r13 |
+| Setup at SS | no negative slack | **-20.7 ps** (func, signoff, extracted; 9 endpoints, shadow commit into trigger fire) | r13 |
+| Hold at every corner | no negative slack | **-2.9 ps** at FF in func and shift (11 endpoints, P2 to P3 write data); shift-mode input hold passes (r12: -17.5 ps) | r13 |
+| Throughput | 288 Gb/s, 2 commands a cycle | 288.03 Gb/s, 2.0 commands a cycle (bench workload run, RTL and both netlists) | r13 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 10 of 10 runs; 99.78% of lines, 98.02% of branches; 93.3% of mutants, control 85% | r13 (CI of c352851) |
+| Clock gating transparent | same ports with the coarse gates held open | 10 of 10 tests equal at every clock edge; enables one cycle late differ in 10 of 10 | r13 RTL |
+| dfi_clk insertion at flops without offset | at most 350 ps | 349.8 ps maximum, 331.6 mean at SS; 276.3 at TT; 237.9 at FF | r13 |
+| Skew among flops without offset | at most 80 ps | 40.0 ps at SS, 36.6 at TT, 36.4 at FF | r13 |
+| Scheduled offsets | within 120 ps of nominal and 20 ps of plan, each member | decode -57.1 / -45.8 / -40.7 ps at SS / TT / FF (plan -60 / -44 / -35), every member within 16 ps; **SRAM -114.6 / -82.1 / -65.6 ps** (plan -70 / -51 / -40), pins down to -152.1 ps at SS | r13 |
+| Clock-pin slew at TT | at most 60 ps | flops pass; **192.9 ps at one SRAM clock pin** (own script); signoff's clocks check passes 16 of 16 | r13 |
+| Hold buffers | under 8% of cell area | 4.28% (6,416 buffers, 467.7 um2); 4,251 on scan shift-in, 2,038 on data, 127 on SRAM inputs | r13 |
+| SLVT share | at most 35% of cells | 8.4% of 68,620 cells | r13 |
+| Idle power | at most 15% of full load | 4.6% (1.455 mW idle, 31.58 mW workload, standard cells at TT) on the tree stage's netlist without parasitics; 4.3% on the final netlist with extracted parasitics (1.548 mW idle, 35.82 mW workload) | r13 |
+| Static IR drop | at most 3% per rail | 2.20% on VDD, 1.80% on VSS | r13 |
+| DRC, LVS, routing | clean | DRC clean, LVS traced with no short or open; **routing: 1 M3 corner-spacing violation** | r13 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, faults 2 of 2; routing fails, slack open | r13 |
 
 ## RTL freeze
 
@@ -32,7 +57,80 @@ fixed: die 136.89 x 205.20 um (28,090 um2), core 132.57 x 200.88 um
 
 ## Status
 
-__STATUS__
+Closed:
+- Specification (`doc/plan.rst`, `doc/interface.rst`, `doc/retry.rst`,
+  `doc/integration.rst`, `doc/units.rst`) and the review table
+  (`doc/design_review.rst`). The plan gives the gating table, the clock tree
+  from a hub, the offset schedule and the planned size by unit.
+- Full-size RTL of every unit, hand-written, with the macros, clock gates,
+  clock muxes and synchronizers behind wrappers. TRIGGER_ENTRIES is 8. Every
+  unit's clock branch starts with a coarse gate whose enable is a register
+  of the cycle before.
+- Murphi models of the retry messages and of the shadow pipeline
+  (`make model`, outside CI).
+- The self-checking testbench and reference model: all ten runs pass, and
+  coverage and mutants pass their bars, in CI. The functional cases listed as
+  weaknesses after r12 each have a bench case, and the model, the interface
+  or the RTL was fixed at the cause.
+- Clock gating: `make gating-check` gives the same ports in every cycle of
+  every test with the coarse gates working and held open, and its bad input
+  (enables one cycle late) is caught in all ten tests. Its working build
+  carries the gate probes, which find every coarse enable at 0 through the
+  600-cycle idle window and open in the cycle the first command needs it.
+- The flow from RTL to GDS and views: synthesis, fixed outline, power grid to
+  M9, scan swap and stitching (16 chains), placement, clock tree from a hub
+  with padding and offset groups, shift-mode hold repair after the tree and
+  after global routing, routing, fill, GDS, LEF, Liberty at SS, TT and FF,
+  SDC per mode, SPEF and the offset schedule.
+- Shift-mode hold: a repair with the shift constraints after the tree and
+  after global routing, each with a functional check before and after.
+  Every input port's shift hold passes at SS, TT and FF in r13.
+- Idle power: the idle figure is broken down by unit and cell class, and the
+  coarse gates take it from 30.3% (r12) to 4.6% on r13's tree.
+- Insertion and skew at every corner, the decode offset group, hold buffers,
+  SLVT share, and the hand-off views with their checks (Liberty against the
+  block's own timing within 1 ps at SS, TT and FF, LEF against the GDS).
+- The project's own scripts, each seen to fail on a bad input: floorplan
+  check, cell report, clock report, path report, view and abstract checks,
+  four-state run, gating check, functional check after shift repair, scan
+  shift simulation, idle power.
+
+Open:
+- Slack: func setup -20.7 ps at SS on 9 endpoints and hold -2.9 ps at FF on
+  11. The setup paths run from the shadow's commit registers into the
+  trigger's fire registers through hold buffers that the tree stage put on
+  the decode slot outputs; the next step is an ECO on the routed database
+  (setup and hold repair on the extracted parasitics, incremental route).
+- Routing: one M3 corner-spacing violation after a detailed route that
+  reported none; it needs the same ECO route.
+- SRAM offsets: the group is 114.6 ps early at SS against 70 planned, and
+  one SRAM clock pin has a 192.9 ps slew. Three attempts are recorded in
+  `runs/r13_coarse_gating.rst`; the next is to build each macro's lead from
+  buffers at the macro end and tune it on extracted wires.
+- One clean-checkout `make signoff`: r13 was built stage by stage while the
+  tree stage was written. Its stages before the tree ran on an earlier commit
+  whose flow files differ from c352851 only in the views' library list.
+- Release 1.0, which needs SIGNOFF PASS.
+
+Mutants that survive the sign-off run, each listed with what we know:
+- Bit 9 of the close counter of alert slot 0 stuck at 0. No port can see it:
+  a slot loads its close count as at most 4 + 255 = 259 phases, so bit 9 is
+  loaded as 0; while the slot is active its cycle field steps down to 0, the
+  window's last cycle, after which the slot is inactive, and both readers of
+  the bit (`in_window` and `ending`) are gated by `active`. This is an
+  argument by reading, not a proof run by a tool.
+- `u_retry.sram_open_q` stuck at 1 and `u_regs.count_open_q` stuck at 1: a
+  coarse gate held open does not change what the block does, so no port can
+  see it; the gate probes of `make gating-check` assert these enables at 0 in
+  the idle window, but the probe build was not run against these two
+  mutants.
+- `|activity_q` stuck at 0 in the retry tracker's enable (the three-cycle
+  hangover) and the front-end term of `count_source_open` stuck at 0: the
+  bench does not reach a case where the missing term closes a gate that
+  should be open. The retry tracker's register comparison against a held-open
+  copy (run while the gate was written) showed the hangover matters to
+  internal state only; for the counter term no test exists yet.
+
 
 ## Use
 
@@ -44,7 +142,7 @@ command, which is the project's sign-off.
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement with its floorplan check, then `signoff run --early` on the placed database (17.1 minutes on a clean clone of commit 6ccd761) |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/ddr5_einj/` |
-| `make gds` | clock tree, shift-mode hold repair, routing, fill and GDS (about __GDSMIN__ minutes on 8 threads in run r13, with other runs beside it) |
+| `make gds` | clock tree, shift-mode hold repair, routing, fill and GDS (about 75 minutes on 8 threads in run r13, with other runs beside it) |
 | `make views` | LEF, netlist, SPEF, SDC per mode, Liberty at SS, TT and FF, and the offset schedule into `build/ddr5_einj/views/`; the LEF, Liberty and schedule are kept in `views/` |
 | `make own-scripts` | the project's own scripts: floorplan, cell and clock reports, the Liberty against the block's timing and the LEF against the GDS, and their bad-input runs, four-state runs, the clock gating check and its bad input, scan shift, idle power |
 | `make gating-check` | every bench test with the coarse clock gates working and held open, ports compared at every clock edge, with the gate probes in the working build |
