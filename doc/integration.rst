@@ -257,7 +257,7 @@ the block.
 
 The specification allows 3% static drop per rail, shared between the block
 and the chip because their drops add. The block's own grid, measured from its
-M9 pins at the workload's power (TT, with 4 mW for each 256x64
+M9 pins at the workload's power (52.0 mW at TT, with 4 mW for each 256x64
 macro and 3 mW for the FIFO), drops 2.20% on VDD and 1.80% on VSS. That
 leaves the chip's grid 0.80% on VDD and 1.20% on VSS up to the block's pins
 for each of the four copies. The power figure rests on the typical-only SRAM
