@@ -61,11 +61,12 @@ clean-flow:
 PYTHON_EXE ?= python3
 LAYOUT_COMMON := $(OPENROAD_COMMON) flow/settings_layout.tcl flow/clock_tree.tcl
 
-.PHONY: cts grt route finish gds
+.PHONY: cts grt route eco finish gds
 
 cts: $(BUILD_DIR)/4_cts_shift.odb
 grt: $(BUILD_DIR)/5_1_grt_shift.odb
 route: $(BUILD_DIR)/5_2_route.odb
+eco: $(BUILD_DIR)/5_4_eco.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
@@ -101,7 +102,28 @@ $(BUILD_DIR)/5_1_grt_shift.odb: $(BUILD_DIR)/5_1_grt.odb $(SHIFT_HOLD_COMMON)
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt_shift.odb flow/route.tcl $(LAYOUT_COMMON)
 	$(call run_stage,5_2_route,$(openroad) flow/route.tcl)
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_2_route.odb flow/finish.tcl $(LAYOUT_COMMON)
+# ECO on the routed database: the SRAM clock leads, then setup and hold
+# repair on extracted wires, each followed by an incremental route. Each
+# extraction is a session of its own.
+ECO_COMMON := flow/settings_eco.tcl flow/eco_route.tcl $(LAYOUT_COMMON)
+
+$(BUILD_DIR)/5_2_route.spef: $(BUILD_DIR)/5_2_route.odb flow/extract.tcl $(OPENROAD_COMMON)
+	$(call run_stage,5_2_extract,env EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(openroad) flow/extract.tcl)
+
+$(BUILD_DIR)/5_3_sram_leads.spef: $(BUILD_DIR)/5_3_sram_leads.odb flow/extract.tcl $(OPENROAD_COMMON)
+	$(call run_stage,5_3_extract,env EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(openroad) flow/extract.tcl)
+
+$(BUILD_DIR)/5_3_sram_leads.odb: $(BUILD_DIR)/5_2_route.odb $(BUILD_DIR)/5_2_route.spef flow/sram_leads.tcl $(ECO_COMMON)
+	$(call run_stage,5_3_sram_leads,$(openroad) flow/sram_leads.tcl)
+	$(call run_stage,5_3_route,env ECO_INPUT=$(BUILD_DIR)/5_3_sram_leads_placed.odb ECO_OUTPUT=$@ \
+		$(openroad) flow/eco_route.tcl)
+
+$(BUILD_DIR)/5_4_eco.odb: $(BUILD_DIR)/5_3_sram_leads.odb $(BUILD_DIR)/5_3_sram_leads.spef flow/eco.tcl $(ECO_COMMON)
+	$(call run_stage,5_4_eco,$(openroad) flow/eco.tcl)
+	$(call run_stage,5_4_route,env ECO_INPUT=$(BUILD_DIR)/5_4_eco_placed.odb ECO_OUTPUT=$@ \
+		$(openroad) flow/eco_route.tcl)
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_4_eco.odb flow/finish.tcl $(LAYOUT_COMMON)
 	$(call run_stage,6_finish,$(openroad) flow/finish.tcl)
 
 $(BUILD_DIR)/6_final.def: $(BUILD_DIR)/6_final.odb

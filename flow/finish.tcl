@@ -4,7 +4,7 @@ source flow/settings_layout.tcl
 source flow/clock_tree.tcl
 set_thread_count $layout_thread_count
 set ::clock_tree_built 1
-load_stage $build_dir/5_2_route.odb
+load_stage $build_dir/5_4_eco.odb
 set block [ord::get_db_block]
 set progress [open $build_dir/progress.txt a]
 puts $progress "\n6_final [clock format [clock seconds] -format %H:%M:%S]"
