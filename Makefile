@@ -123,7 +123,7 @@ $(BUILD_DIR)/5_4_eco.odb: $(BUILD_DIR)/5_3_sram_leads.odb $(BUILD_DIR)/5_3_sram_
 	$(call run_stage,5_4_route,env ECO_INPUT=$(BUILD_DIR)/5_4_eco_placed.odb ECO_OUTPUT=$@ \
 		$(openroad) flow/eco_route.tcl)
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_4_eco.odb flow/finish.tcl $(LAYOUT_COMMON)
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_4_eco.odb flow/finish.tcl flow/settings_eco.tcl $(LAYOUT_COMMON)
 	$(call run_stage,6_finish,$(openroad) flow/finish.tcl)
 
 $(BUILD_DIR)/6_final.def: $(BUILD_DIR)/6_final.odb
@@ -215,7 +215,7 @@ scan-shift: $(BUILD_DIR)/6_final.odb
 .PHONY: own-scripts scan-shift
 own-scripts:
 	status=0; \
-	for target in layout-scripts four-state four-state-gates four-state-lost-reset gating-check gating-check-late scan-shift idle-power idle-power-doctored; do \
+	for target in check-floorplan cell-report clock-report view-check abstract-check check-scripts four-state four-state-gates four-state-lost-reset gating-check gating-check-late scan-shift idle-power idle-power-doctored; do \
 		$(MAKE) $$target || { echo "own-scripts: $$target failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -20,3 +20,11 @@ set eco_reroute_nets {net8021 _34367_}
 # Detailed-route attempts of an ECO, each after the wires of one more
 # untouched net that lacked pin access were destroyed
 set eco_route_attempts 6
+
+# Threshold swaps on the routed database, instance and master. Sign-off
+# timed the port path from mc_dfi_address[29] into decode_open_reg at
+# -0.84 ps at SS on the clean build of commit 1d2f059, where the flow's own
+# timing read +5.7 ps, because sign-off counts the input delay from a later
+# register of the tree. SLVT for the last gate gives 22.9 ps, and the
+# path's hold slack at FF goes from 52.7 to 47.4 ps.
+set eco_vt_swaps {_96179_ OR3x1_ASAP7_75t_SL}
