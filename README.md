@@ -32,7 +32,7 @@ Release 1.0 has not been made, because it needs SIGNOFF PASS.
 | Setup at SS | no negative slack | **-20.7 ps** (func, signoff, extracted; 9 endpoints, shadow commit into trigger fire) | r13 |
 | Hold at every corner | no negative slack | **-2.9 ps** at FF in func and shift (11 endpoints, P2 to P3 write data); shift-mode input hold passes (r12: -17.5 ps) | r13 |
 | Throughput | 288 Gb/s, 2 commands a cycle | 288.03 Gb/s, 2.0 commands a cycle (bench workload run, RTL and both netlists) | r13 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 10 of 10 runs; 99.78% of lines, 98.02% of branches; 93.3% of mutants, control 85% | r13 (CI of c352851) |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 10 of 10 runs; 99.78% of lines, 98.02% of branches; 96.7% of mutants (29 of 30), control 85% (17 of 20) | function check of 72a3017 |
 | Clock gating transparent | same ports with the coarse gates held open | 10 of 10 tests equal at every clock edge; enables one cycle late differ in 10 of 10 | r13 RTL |
 | dfi_clk insertion at flops without offset | at most 350 ps | 349.8 ps maximum, 331.6 mean at SS; 276.3 at TT; 237.9 at FF | r13 |
 | Skew among flops without offset | at most 80 ps | 40.0 ps at SS, 36.6 at TT, 36.4 at FF | r13 |
@@ -76,7 +76,8 @@ Closed:
   every test with the coarse gates working and held open, and its bad input
   (enables one cycle late) is caught in all ten tests. Its working build
   carries the gate probes, which find every coarse enable at 0 through the
-  600-cycle idle window and open in the cycle the first command needs it.
+  600-cycle idle window and open in the cycle the first command needs it,
+  and the SRAM group gate closed at every edge without a chip enable.
 - The flow from RTL to GDS and views: synthesis, fixed outline, power grid to
   M9, scan swap and stitching (16 chains), placement, clock tree from a hub
   with padding and offset groups, shift-mode hold repair after the tree and
@@ -112,24 +113,46 @@ Open:
   whose flow files differ from c352851 only in the views' library list.
 - Release 1.0, which needs SIGNOFF PASS.
 
-Mutants that survive the sign-off run, each listed with what we know:
+Mutants that survive the sign-off run, each listed with what we know. The
+function check of commit 72a3017 (`signoff run --only
+lock,design,bench,coverage,mutants -j 4`) catches 29 of 30 mutants and 17 of
+20 in control logic. The front-end term of `count_source_open` stuck at 0 is
+now caught by the idle test, whose stray write enables after a quiet stretch
+wake only the burst unit (COUNT[10] reads 0 against 5 expected). Four
+survive:
 - Bit 9 of the close counter of alert slot 0 stuck at 0. No port can see it:
   a slot loads its close count as at most 4 + 255 = 259 phases, so bit 9 is
   loaded as 0; while the slot is active its cycle field steps down to 0, the
   window's last cycle, after which the slot is inactive, and both readers of
   the bit (`in_window` and `ending`) are gated by `active`. This is an
   argument by reading, not a proof run by a tool.
-- `u_retry.sram_open_q` stuck at 1 and `u_regs.count_open_q` stuck at 1: a
-  coarse gate held open does not change what the block does, so no port can
-  see it; the gate probes of `make gating-check` assert these enables at 0 in
-  the idle window, but the probe build was not run against these two
-  mutants.
+- `u_retry.sram_open_q` stuck at 1 at the ENA pin of the SRAM group gate,
+  and `u_regs.count_open_q` stuck at 1. A coarse gate held open does not
+  change what the block does, so no port can see either, and the sign-off
+  run has no gate probes. We ran the probe build of `make gating-check` on
+  copies of the RTL with each fault. `count_open_q` stuck at 1 fails the idle
+  test (the register branch's gate open in all 600 idle cycles) and passes
+  the other nine. The SRAM fault leaves the enable register itself alone, and the
+  probes then read that register, so they passed it. They now read each
+  coarse enable at its gate and also require the SRAM group gate to be
+  closed at every edge without a chip enable outside reset, as the gating
+  table states. With that, the ENA pin held at 1 and the register held at 1
+  each fail all ten tests, and `make gating-check` still passes on the RTL.
 - `|activity_q` stuck at 0 in the retry tracker's enable (the three-cycle
-  hangover) and the front-end term of `count_source_open` stuck at 0: the
-  bench does not reach a case where the missing term closes a gate that
-  should be open. The retry tracker's register comparison against a held-open
-  copy (run while the gate was written) showed the hangover matters to
-  internal state only; for the counter term no test exists yet.
+  hangover). We found no port-visible case and believe there is none. Every
+  slot at P4 and every alert fall restart the idle count, which keeps the
+  branch open for 255 cycles, so the hangover alone decides an edge only when
+  a check closes with no slot at P4 in the 255 cycles before (a timeout, for
+  example). The registers then left stale are the compare's read-ahead words
+  (`head_q`, `second_q`) and the write store's entry numbers
+  (`compare_entry_q`, `check_entry_q`, `result_entry_q`). Each is read only
+  with a FIFO count or a valid bit that the close has cleared, and each is
+  loaded again in the first open cycles of the next check, long before that
+  check compares. We dumped every signal of `u_retry` in all ten tests with
+  and without the fault. Clocks and gate enables aside, only these registers
+  and the match terms formed from them differ, in the retry test alone and
+  after the two checks that close in this way. This is an argument by
+  reading and one simulation, not a proof.
 
 
 ## Use
