@@ -276,6 +276,6 @@ abstract-check: $(VIEWS_DIR)/$(DESIGN).lef $(BUILD_DIR)/6_final.gds scripts/abst
 # project's own scripts. Every part runs, and any failure fails the target.
 signoff: $(BUILD_DIR)/6_final.gds views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record || status=1; \
 	$(MAKE) own-scripts || status=1; \
 	exit $$status
