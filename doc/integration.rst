@@ -8,7 +8,7 @@ alert from the PHY back with a fixed latency of two. The validation chip
 places four copies, one per subchannel, and they share nothing: each copy has
 its own clocks, resets, AHB slave, trace port and scan chains.
 
-Every figure below comes from the routed database of run r13 unless another
+Every figure below comes from the routed database of run r14 unless another
 run is named. The views of that run were written and checked as described at
 the end of this document.
 
@@ -108,19 +108,18 @@ offsets are the same.
 =========  =======  ===============  ===============  ===============
 Group      Members  SS plan / built  TT plan / built  FF plan / built
 =========  =======  ===============  ===============  ===============
-nominal    12,413   302 / 326.7      227 / 255.7      182 / 218.7
-SRAM       7        -70 / -114.6     -51 / -82.1      -40 / -65.6
+nominal    12,413   302 / 326.7      227 / 255.6      182 / 218.7
+SRAM       7        -70 / -68.6      -51 / -57.0      -40 / -52.2
 decode     305      -60 / -57.1      -44 / -45.8      -35 / -40.7
 FIFO       1        0 / -7.0         0 / 0.4          0 / 4.3
 =========  =======  ===============  ===============  ===============
 
 The nominal row gives the mean latency in ps, and the other rows the offset of
-the group's mean from it. The SRAM clock pins lie from -152.1 to -90.5 ps at
-SS, so the group misses its plan and the 120 ps limit, and this stands open
-(the run record of r13 gives the three attempts). The macros' clocks are
-therefore earlier than planned. Their input hold is repaired in the block, and
-their read paths gain the time, so the chip is not affected when it times the
-block through the Liberty. The FIFO's write clock has no planned offset and
+the group's mean from it. The SRAM clock pins lie from -78.7 to -60.8 ps at SS
+and from -60.2 to -44.9 ps at FF, so one macro (write store 1) is 20.2 ps
+early of its FF plan and this stands open. Its input hold is repaired in the
+block, and its read paths gain the time, so the chip is not affected when it
+times the block through the Liberty. The FIFO's write clock has no planned offset and
 lands within 7 ps of the nominal mean at every corner.
 
 Resets
@@ -196,7 +195,7 @@ Trace (``trc_``), each way          1200 ps                     0 ps
 The Liberty view states what the block needs at its pins. Its figures are
 from an ideal clock edge at the block's clock pin, with no derate and no
 uncertainty. In run r12's views the worst port of each group was (setup and
-hold a port needs, clock-to-output it gives; r13's files are in ``views/``):
+hold a port needs, clock-to-output it gives; r14's files are in ``views/``):
 
 =======================  ==============  ==============  ==============
 Figure (ps)              SS              TT              FF
@@ -257,7 +256,7 @@ the block.
 
 The specification allows 3% static drop per rail, shared between the block
 and the chip because their drops add. The block's own grid, measured from its
-M9 pins at the workload's power (52.0 mW at TT, with 4 mW for each 256x64
+M9 pins at the workload's power (52.1 mW at TT, with 4 mW for each 256x64
 macro and 3 mW for the FIFO), drops 2.20% on VDD and 1.80% on VSS. That
 leaves the chip's grid 0.80% on VDD and 1.20% on VSS up to the block's pins
 for each of the four copies. The power figure rests on the typical-only SRAM

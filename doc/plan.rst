@@ -626,20 +626,22 @@ long and whose incoming path has slack.
 =========  ====================  ============================  ===========  ===========  ========  ========
 Group      Members               Paths served                  Plan SS      Plan FF      Built SS  Built FF
 =========  ====================  ============================  ===========  ===========  ========  ========
-nominal    every flop without    all others                    302          182          331.6     220.7
+nominal    every flop without    all others                    302          182          331.5     220.7
            an offset
-SRAM       clock pins of the     SRAM read into the channel    232 (-70)    142 (-40)    217.0     155.1
-           seven 256x64 macros   capture registers and the                               (-114.6)  (-65.6)
+SRAM       clock pins of the     SRAM read into the channel    232 (-70)    142 (-40)    263.0     168.5
+           seven 256x64 macros   capture registers and the                               (-68.6)   (-52.2)
                                  replay compare, hold on the
                                  SRAM inputs
-decode     slot registers at P2  P2 into the shadow loop and   242 (-60)    147 (-35)    274.5     180.0
+decode     slot registers at P2  P2 into the shadow loop and   242 (-60)    147 (-35)    274.4     180.0
                                  the trigger field matches                               (-57.1)   (-40.7)
 =========  ====================  ============================  ===========  ===========  ========  ========
 
 Latencies are in ps from the clock root, with the offset from nominal in
 parentheses. The built figures are group means on the extracted final
-database of run r13. The SRAM group misses its plan, and its pins lie
-from -152.1 to -90.5 ps at SS (the run record gives three attempts).
+database of run r14, as the clock report counts them. Every SRAM pin lies
+within 20 ps of plan at SS (-78.7 to -60.8 ps) and TT, and at FF all but
+one: write-store macro 1 reads -60.2 ps, 20.2 ps off (the run record gives
+four attempts).
 
 The hand-off schedule also gives TT. The first planned stack, a root mux,
 two trunk buffers, a unit gate, a branch buffer, a leaf gate and a leaf
@@ -650,11 +652,13 @@ ps for the SRAM group and -44 ps for decode. Flops without an offset must
 also stay within 80 ps of each other (skew) at every corner.
 
 Each SRAM macro has its own copy of the SRAM group gate at the hub, on the
-same enable, so its clock is one wire from the hub. After the branches are
-padded, each copy is moved on its own until its macro lies at the nominal
-mean less 70 ps at SS: an early macro gets delay buffers behind its copy, a
-late one hangs its copy on an earlier tap of the trunk. The FF offset
-follows from the same cells, at about 0.6 of the SS figure.
+same enable. After the branches are padded, each copy is moved on its own
+toward the nominal mean less 70 ps at SS. A wire of 130 to 150 um from the
+hub to a macro's clock pin is too slow to set on placement estimates (r13
+ended 45 ps early, with 190 ps slews at the pins), so the lead is rebuilt on
+the routed database. A repeater halfway and a lead buffer beside the pin
+shorten each wire, delay buffers behind the lead buffer set the pin, and a
+trim on extracted wires adds buffers where a pin is still early.
 
 The early clock matters most for SRAM input hold. At FF a launch flop's data
 arrives at about 182 + 33 (clock to Q) + 3 (wire) = 218 ps, and the macro

@@ -5,17 +5,17 @@ ddr5_einj,bench_idle_start_ns,1592.3
 ddr5_einj,bench_workload_end_ns,1177.7
 ddr5_einj,bench_workload_start_ns,768.8
 ddr5_einj,bench_write_gbps,288.03
-ddr5_einj,cell_area_um2,10917.9
+ddr5_einj,cell_area_um2,10926.7
 ddr5_einj,core_area_um2,26630.7
 ddr5_einj,die_area_um2,28089.8
 ddr5_einj,die_aspect_ratio,1.49901
 ddr5_einj,excepted_endpoints,226
 ddr5_einj,exceptions,12
-ddr5_einj,hold_slack_ns,-0.002935
+ddr5_einj,hold_slack_ns,0.004041
 ddr5_einj,max_delays_ns,7.611
 ddr5_einj,period_ns,1.111
-ddr5_einj,power_mw,52.0462
-ddr5_einj,setup_slack_ns,-0.020696
+ddr5_einj,power_mw,52.0846
+ddr5_einj,setup_slack_ns,0.006727
 ddr5_einj,synth_cells,58309
 ddr5_einj,timed_endpoints,54357
-ddr5_einj,wire_length_um,486527
+ddr5_einj,wire_length_um,486637
