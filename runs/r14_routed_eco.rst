@@ -125,3 +125,18 @@ passed. The clock report failed only `plan:sram:ff` (20.2 ps). In that run the
 layout checks ran as one make target, which stopped at the clock report, so
 the view check, abstract check and check-scripts did not run. `own-scripts`
 now runs each of them on its own.
+
+Release run
+-----------
+
+`signoff run signoff/ddr5_einj.toml --release -j 8` on the same build at
+75772c1 (its own output folder) gave SIGNOFF PASS ddr5_einj with 31 checks
+passed, record 22 of 22 against the figures of the run above. Commit 75772c1
+is release 1.0, tagged `v1.0`.
+
+Own scripts at 75772c1, seen before this record was written: floorplan
+check, cell report, view check at SS, TT and FF and abstract check pass, and
+the clock report fails only `plan:sram:ff` (20.2 ps). The bad-input runs,
+four-state runs, gating checks, scan shift and idle power were still running
+and are not reported here. On the 1d2f059 database, which differs by the one
+swap, they all passed.

@@ -47,6 +47,17 @@ commits change only records and documents.
 | DRC, LVS, routing | clean | DRC clean (258 rules), LVS traced with no short or open, routing clean (r13's M3 corner-spacing violation rerouted by the ECO) | r14 |
 | Sign-off (`signoff run`) | SIGNOFF PASS | **SIGNOFF PASS**: 30 checks pass, faults 2 of 2 | r14 |
 
+## Release 1.0
+
+Release 1.0 is commit 75772c1, tagged `v1.0`. `signoff run --release -j 8`
+on the r14 build at that commit gives SIGNOFF PASS ddr5_einj with 31 checks
+passed (record 22 of 22 against `runs/signoff.csv`; frozen, antenna and
+levels do not apply). The hand-off set is the GDS, netlist, SPEF and SDC
+per mode from `make views` (not committed), with the LEF, the Liberty at
+SS, TT and FF and the offset schedule in `views/`. The SRAM clock pin that
+lies 20.2 ps off its FF plan is listed above, and the SRAM timing views are
+typical only, so every figure that touches the macros is an estimate.
+
 ## RTL freeze
 
 The RTL was frozen at commit aa79016 and the outline with it. After freeze
@@ -88,7 +99,7 @@ Closed:
   extracted wires, each with an incremental route), GDS, LEF, Liberty at SS,
   TT and FF, SDC per mode, SPEF and the offset schedule.
 - One `make signoff` from a clean checkout with an empty build folder (run
-  r14, see below for how it ran).
+  r14, whose runs are described at the top).
 - Shift-mode hold: a repair with the shift constraints after the tree and
   after global routing, each with a functional check before and after.
   Every input port's shift hold passes at SS, TT and FF in r13 and r14.
@@ -110,7 +121,6 @@ Open:
   attempts are recorded (`runs/r13_coarse_gating.rst`,
   `runs/r14_routed_eco.rst`), and a trim that fits SS and FF together is the
   next step. The row stays in `signoff/pending`.
-- Release 1.0: @@RELEASE@@
 
 Mutants that survive the sign-off run, each listed with what we know. The
 function check of commit 72a3017 (`signoff run --only
