@@ -15,6 +15,10 @@ LOG_DIR := $(BUILD_DIR)/logs
 FLOW_COMMON := flow/settings.tcl
 OPENROAD_COMMON := $(FLOW_COMMON) flow/load.tcl $(SDC_FILE) $(wildcard constraints/$(DESIGN)_common.tcl)
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+# Release 1.1: the clock ECO on the final database of release 1.0
+ECO_DIR := build/$(DESIGN)_eco1
+ECO_START_DIR := build/$(DESIGN)
+ECO_CONFIG := signoff/$(DESIGN)_eco1.toml
 
 # Each stage keeps its log, wall time and peak memory
 run_stage = mkdir -p $(LOG_DIR) && /usr/bin/time -f "$(1): %e s, %M kB" -o $(LOG_DIR)/$(1).time $(2) 2>&1 | tee $(LOG_DIR)/$(1).log && cat $(LOG_DIR)/$(1).time
@@ -27,6 +31,9 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/2_pdn.odb
 place: $(BUILD_DIR)/3_place.odb
 
+# The stages of release 1.0 build its final database in build/ddr5_einj.
+# The release 1.1 ECO (below) has its own folder and its own rules there.
+ifneq ($(BUILD_DIR),$(ECO_DIR))
 $(BUILD_DIR)/1_synth.v: $(RTL_FILES) flow/synth.tcl $(FLOW_COMMON)
 	$(call run_stage,1_synth,yosys -c flow/synth.tcl)
 
@@ -42,7 +49,9 @@ $(BUILD_DIR)/3_1_global.odb: $(BUILD_DIR)/2_pdn.odb flow/global_place.tcl $(OPEN
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_1_global.odb flow/place.tcl $(OPENROAD_COMMON)
 	$(call run_stage,3_place,$(openroad) flow/place.tcl)
 
-check-floorplan: $(BUILD_DIR)/3_place.odb scripts/check_floorplan.tcl
+endif
+
+check-floorplan: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/3_place.odb scripts/check_floorplan.tcl
 	$(call run_stage,check_floorplan,$(openroad) scripts/check_floorplan.tcl)
 
 early: $(BUILD_DIR)/3_place.odb
@@ -70,6 +79,7 @@ eco: $(BUILD_DIR)/5_4_eco.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
+ifneq ($(BUILD_DIR),$(ECO_DIR))
 $(BUILD_DIR)/4_0_tree.odb: $(BUILD_DIR)/3_place.odb flow/clock_build.tcl $(LAYOUT_COMMON)
 	$(call run_stage,4_0_tree,$(openroad) flow/clock_build.tcl)
 
@@ -130,6 +140,58 @@ $(BUILD_DIR)/6_final.def: $(BUILD_DIR)/6_final.odb
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def flow/stream_gds.py flow/settings_layout.tcl
 	$(call run_stage,6_gds,$(PYTHON_EXE) flow/stream_gds.py $(BUILD_DIR)/6_final.def $@)
+endif
+
+# Release 1.1: the clock ECO on the final database of release 1.0, in a
+# folder of its own (make eco1, or make BUILD_DIR=build/ddr5_einj_eco1 with a
+# target of the final database, the views or an own script). The start is
+# release 1.0's 6_final.odb and .spef as make builds them in build/ddr5_einj.
+# Measure the start at SS, TT and FF, choose the SRAM trim for the three
+# corners together and edit, route what changed, finish and extract, then
+# measure again.
+.PHONY: eco1
+eco1:
+	$(MAKE) gds
+	$(MAKE) BUILD_DIR=$(ECO_DIR) gds
+
+ifeq ($(BUILD_DIR),$(ECO_DIR))
+ECO1_COMMON := eco/settings.tcl eco/common.tcl $(LAYOUT_COMMON)
+ECO1_START := $(ECO_START_DIR)/6_final.odb $(ECO_START_DIR)/6_final.spef
+
+$(ECO1_START) $(addprefix $(ECO_START_DIR)/,2_floorplan.odb 3_place.odb 4_cts_shift.odb 4_cts_shift_func_after.txt scan_chains.txt 1_synth.v):
+	@echo "eco1: $@ is missing; make gds builds release 1.0's stages first"; exit 1
+
+$(BUILD_DIR)/eco1_before.txt: $(ECO1_START) eco/measure.tcl $(ECO1_COMMON)
+	$(call run_stage,eco1_measure_before,env MEASURE_ODB=$(ECO_START_DIR)/6_final.odb \
+		MEASURE_SPEF=$(ECO_START_DIR)/6_final.spef MEASURE_OUT=$@ $(openroad) eco/measure.tcl)
+
+$(BUILD_DIR)/eco1_placed.odb: $(BUILD_DIR)/eco1_before.txt $(ECO1_START) eco/edit.tcl $(ECO1_COMMON)
+	$(call run_stage,eco1_edit,env ECO_MEASURE=$< ECO_START_DIR=$(ECO_START_DIR) $(openroad) eco/edit.tcl)
+
+$(BUILD_DIR)/eco1_routed.odb: $(BUILD_DIR)/eco1_placed.odb flow/eco_route.tcl flow/settings_eco.tcl $(ECO1_COMMON)
+	$(call run_stage,eco1_route,env ECO_INPUT=$< ECO_OUTPUT=$@ $(openroad) flow/eco_route.tcl)
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/eco1_routed.odb $(BUILD_DIR)/eco1_before.txt eco/finish.tcl eco/summary.tcl $(ECO1_COMMON)
+	$(call run_stage,eco1_finish,$(openroad) eco/finish.tcl)
+	$(call run_stage,eco1_measure_after,env MEASURE_ODB=$@ MEASURE_SPEF=$(BUILD_DIR)/6_final.spef \
+		MEASURE_OUT=$(BUILD_DIR)/eco1_after.txt $(openroad) eco/measure.tcl)
+	tclsh eco/summary.tcl $(BUILD_DIR)/eco1_before.txt $(BUILD_DIR)/eco1_after.txt $(BUILD_DIR)/eco1_changes.txt \
+		| tee $(BUILD_DIR)/eco1_summary.txt
+
+$(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v: $(BUILD_DIR)/6_final.odb
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def flow/stream_gds.py flow/settings_layout.tcl
+	$(call run_stage,6_gds,$(PYTHON_EXE) flow/stream_gds.py $(BUILD_DIR)/6_final.def $@)
+
+# Stages of release 1.0 that the own scripts read beside the final database,
+# linked; the scan chain list is copied, because sign-off's scan fault copies
+# the folder
+$(addprefix $(BUILD_DIR)/,2_floorplan.odb 3_place.odb 4_cts_shift.odb 4_cts_shift_func_after.txt): $(BUILD_DIR)/%: $(ECO_START_DIR)/%
+	mkdir -p $(BUILD_DIR) && ln -sfn ../$(notdir $(ECO_START_DIR))/$* $@
+
+$(BUILD_DIR)/scan_chains.txt: $(ECO_START_DIR)/scan_chains.txt
+	mkdir -p $(BUILD_DIR) && cp $< $@
+endif
 
 # The project's own layout reports on the final database, and the
 # bad-input test of every layout check
@@ -152,7 +214,7 @@ clock-report: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef scripts/clock_r
 	$(call run_stage,clock_report,$(openroad) scripts/clock_report.tcl)
 
 # Each layout and view check fails on a doctored copy in $(BUILD_DIR)/bad_inputs
-check-scripts: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/4_cts_shift.odb $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef \
+check-scripts: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/4_cts_shift.odb $(BUILD_DIR)/4_cts_shift_func_after.txt $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef \
 		$(BUILD_DIR)/views/$(DESIGN).lef $(BUILD_DIR)/views/$(DESIGN).spef $(BUILD_DIR)/6_final.gds \
 		scripts/bad_inputs scripts/check_floorplan.tcl scripts/cell_report.tcl scripts/clock_report.tcl scripts/path_report.tcl \
 		scripts/view_check.tcl scripts/abstract_check.py flow/func_check.tcl \
@@ -208,7 +270,7 @@ gating-check-late:
 	@echo "gating-check-late: caught"
 
 # Scan shift through every chain of the routed netlist
-scan-shift: $(BUILD_DIR)/6_final.odb
+scan-shift: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/scan_chains.txt
 	$(call run_stage,scan_shift,scripts/scan_shift_sim $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/scan_chains.txt)
 
 # The project's own scripts, each run whatever the others give
@@ -272,10 +334,22 @@ view-check: $(VIEWS_DIR)/$(DESIGN).spef $(foreach corner,$(VIEW_CORNERS),$(VIEWS
 abstract-check: $(VIEWS_DIR)/$(DESIGN).lef $(BUILD_DIR)/6_final.gds scripts/abstract_check.py
 	$(call run_stage,abstract_check,$(PYTHON_EXE) scripts/abstract_check.py $(VIEWS_DIR)/$(DESIGN).lef $(BUILD_DIR)/6_final.gds)
 
-# Full sign-off: rebuild to GDS and views, then the command and the
-# project's own scripts. Every part runs, and any failure fails the target.
-signoff: $(BUILD_DIR)/6_final.gds views
+# Full sign-off: rebuild release 1.0's database and the ECO's with their
+# GDS, then the command on each configuration and the project's own scripts
+# on the ECO's database. Release 1.0 is signed off while the ECO runs, and the
+# own scripts run beside the ECO's sign-off; each part's log is in the build
+# folders. Every part runs, and any failure fails the target.
+signoff:
+	$(MAKE) gds
+	mkdir -p $(ECO_DIR)/logs
 	status=0; \
+	$(MAKE) BUILD_DIR=$(ECO_DIR) gds views > $(ECO_DIR)/logs/make_eco1.log 2>&1 & eco=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record || status=1; \
-	$(MAKE) own-scripts || status=1; \
+	wait $$eco || { echo "signoff: the ECO build failed, see $(ECO_DIR)/logs/make_eco1.log"; status=1; }; \
+	tail -40 $(ECO_DIR)/logs/make_eco1.log; \
+	$(MAKE) BUILD_DIR=$(ECO_DIR) own-scripts > $(ECO_DIR)/logs/own_scripts.log 2>&1 & own=$$!; \
+	signoff run $(ECO_CONFIG) -j 8 --record || status=1; \
+	wait $$own || { echo "signoff: own scripts failed on the ECO's database"; status=1; }; \
+	grep -E '^(PASS|FAIL|own-scripts:|clock_report|path_report|view_check|bad_inputs|SCAN|FOUR-STATE|IDLE|GATING|.*caught)' \
+		$(ECO_DIR)/logs/own_scripts.log; \
 	exit $$status

@@ -67,12 +67,15 @@ if {$spef ne "placement" && ![file exists $spef]} {
 read_libraries
 read_db $database
 set ::clock_tree_built 1
-setup_design
 
-# A warning while the SPEF is read means a net or pin that the database
-# does not have, so the parasitics are from another layout
+# The extracted parasitics are read before the constraints, as sign-off
+# reads them, so that each port budget takes its reference register from
+# the extracted clock arrivals. A warning while the SPEF is read means a
+# net or pin that the database does not have, so the parasitics are from
+# another layout.
 if {$spef eq "placement"} {
     set parasitics "placement estimates"
+    setup_design
     estimate_parasitics -placement
 } else {
     set parasitics [file tail $spef]
@@ -83,6 +86,7 @@ if {$spef eq "placement"} {
     if {$warnings > 0} {
         fail parasitics:$corner "[file tail $spef], $warnings warnings while reading"
     }
+    setup_design
 }
 
 # The clocks are asynchronous to each other and their crossings are
@@ -137,6 +141,30 @@ set classes(ff) [list \
     hold_data min * $data_pins \
         "hold at the D pins of the flops" \
 ]
+
+# The worst port path of each group: setup at SS, hold at FF
+set port_groups [list \
+    controller_inputs [get_ports {mc_dfi_address* mc_dfi_cs_n* mc_dfi_parity* mc_dfi_wrdata*}] * \
+        "controller inputs into the block" \
+    phy_outputs * [get_ports {phy_dfi_address* phy_dfi_cs_n* phy_dfi_parity* phy_dfi_wrdata*}] \
+        "PHY outputs out of the block" \
+    mc_alert * [get_ports mc_dfi_alert_n*] \
+        "ALERT_n to the controller" \
+    phy_alert [get_ports phy_dfi_alert_n*] * \
+        "ALERT_n from the PHY" \
+    ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}] * \
+        "AHB inputs" \
+    ahb_outputs * [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}] \
+        "AHB outputs" \
+    trace_input [get_ports trc_ready] * \
+        "trace ready input" \
+    trace_outputs * [get_ports {trc_valid trc_data*}] \
+        "trace outputs" \
+]
+foreach {group from to title} $port_groups {
+    lappend classes(ss) port_$group max $from $to "setup of the $title"
+    lappend classes(ff) port_$group min $from $to "hold of the $title"
+}
 
 # The worst path of a class over every path group, reported on its own
 set report_file [file dirname $database]/paths_$corner.rpt

@@ -1,0 +1,327 @@
+# Release 1.1 clock ECO of ddr5_einj: the edit on the release 1.0 database
+#
+# Reason: in release 1.0 the trim of the SRAM clock leads chose its delay
+# count at SS alone, and the clock pin of write-store macro 1 landed 20.2 ps
+# off its FF plan. This session chooses the count at each macro for SS, TT
+# and FF together, from the figures that eco/measure.tcl took on the
+# extracted wires of the start, and adds or takes out delay buffers in front
+# of the pins. It then mends what that leaves: a port group whose worst
+# setup path has less than its margin gets faster gates along that path,
+# found by query, and timing repair runs only where a slack went negative.
+# Only the new and resized cells move, and only the nets that they touch
+# lose their wires.
+#
+# Inputs: ECO_MEASURE (figures of the start), ECO_START_DIR; output
+# $build_dir/eco1_placed.odb and $build_dir/eco1_changes.txt.
+source flow/load.tcl
+source flow/settings_layout.tcl
+source flow/clock_tree.tcl
+source eco/settings.tcl
+source eco/common.tcl
+set_thread_count $eco_thread_count
+set progress [open $build_dir/progress.txt a]
+puts $progress "\neco1_edit [clock format [clock seconds] -format %H:%M:%S]"
+
+proc note {line} {
+    global progress
+    puts $line
+    puts $progress $line
+    flush $progress
+}
+
+proc report_value {command} {
+    sta::redirect_string_begin
+    {*}$command
+    return [lindex [sta::redirect_string_end] end]
+}
+
+# The flow's two corners; the parasitics before the constraints, as
+# sign-off reads them
+read_libraries
+read_db $eco_start_dir/6_final.odb
+foreach corner [dict keys $corner_libs] {
+    read_spef -corner $corner $eco_start_dir/6_final.spef
+}
+set ::clock_tree_built 1
+setup_design
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+suppress_message STA 1010
+
+set file [open $::env(ECO_MEASURE)]
+set measured [read $file]
+close $file
+
+proc log_figures {stage} {
+    note [format "%s: setup wns %s ps tns %s ps, hold wns %s ps tns %s ps" $stage \
+        [report_value {report_wns -max}] [report_value {report_tns -max}] \
+        [report_value {report_wns -min}] [report_value {report_tns -min}]]
+}
+log_figures "start, extracted"
+
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
+# Delay count at each macro. A count k adds k delay buffers in front of the
+# pin, or takes out -k of the lead's own. Each corner's miss moves by the
+# delay of its buffers there; the count with the smallest worst miss over the
+# three corners wins, and the smaller change among equals.
+proc median {values} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+set all_steps {}
+foreach corner $eco_corners {
+    set values {}
+    dict for {name sram} [dict get $measured $corner sram] {
+        lappend values {*}[dict get $sram steps]
+    }
+    if {[llength $values] == 0} {
+        utl::error ECO 10 "no delay buffer in any SRAM lead to take the step from at $corner"
+    }
+    dict set all_steps $corner [median $values]
+}
+
+set removed_nets {}
+set created {}
+set plan {}
+foreach inst [sram_macros] {
+    set name [$inst getName]
+    set clock [$inst findITerm clk]
+    set chain [lead_delay_buffers $clock]
+    set best ""
+    for {set count [expr {-[llength $chain]}]} {$count <= $eco_sram_max_added} {incr count} {
+        set worst 0.0
+        set binding ""
+        set predicted {}
+        foreach corner $eco_corners {
+            set sram [dict get $measured $corner sram $name]
+            set miss [dict get $sram miss]
+            set steps [dict get $sram steps]
+            if {$count < 0} {
+                foreach step [lrange $steps 0 [expr {-$count - 1}]] {
+                    set miss [expr {$miss - $step}]
+                }
+            } else {
+                set step [expr {[llength $steps] > 0 ? [tcl::mathop::+ {*}$steps] / [llength $steps] : [dict get $all_steps $corner]}]
+                set miss [expr {$miss + $count * $step}]
+            }
+            lappend predicted $corner [format %.1f $miss]
+            if {abs($miss) > $worst} {
+                set worst [expr {abs($miss)}]
+                set binding $corner
+            }
+        }
+        if {$best eq "" || $worst < [lindex $best 1] - 0.05
+                || (abs($worst - [lindex $best 1]) <= 0.05 && abs($count) < abs([lindex $best 0]))} {
+            set best [list $count $worst $binding $predicted]
+        }
+    }
+    lassign $best count worst binding predicted
+    set before [lmap corner $eco_corners {format "%s %.1f" $corner [dict get $measured $corner sram $name miss]}]
+    note [format "%s: off plan before [join $before {, }] ps; count %+d, predicted %s ps, worst %.1f ps at %s" \
+        $name $count [join $predicted " "] $worst $binding]
+    if {$worst > $eco_sram_target_ps} {
+        utl::error ECO 11 "$name: no delay count puts the pin within $eco_sram_target_ps ps of plan at every corner; $binding binds at [format %.1f $worst] ps"
+    }
+    dict set plan $name $count
+    if {$count > 0} {
+        # delay_pin drops the buffers on the macro pin, so they start at the
+        # lead's last cell, which stands clear of the macro
+        set previous [[[$clock getNet] getFirstOutput] getInst]
+        set before_insts [$block getInsts]
+        delay_pin $clock $count $eco_trim_prefix
+        foreach new [$block getInsts] {
+            if {$new ni $before_insts} {
+                $new setLocation {*}[$previous getLocation]
+                lappend created $new
+            }
+        }
+    } elseif {$count < 0} {
+        # The delay buffer nearest the pin goes first
+        for {set step 0} {$step < -$count} {incr step} {
+            set last [[[$clock getNet] getFirstOutput] getInst]
+            set input_net [[$last findITerm A] getNet]
+            set output_net [[$last findITerm Y] getNet]
+            $clock disconnect
+            odb::dbInst_destroy $last
+            if {[$output_net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$output_net getWire]
+            }
+            odb::dbNet_destroy $output_net
+            $clock connect $input_net
+            lappend removed_nets $input_net
+        }
+    }
+}
+# New buffers of delay_pin are placed at the pin; legalization below puts them
+# beside it
+estimate_parasitics -placement
+log_figures "after the trim, new nets estimated"
+
+# Port groups: where sign-off's timing at SS (the measured figures, one
+# corner loaded, parasitics before constraints) leaves less than the margin,
+# the gates of the worst path of that group take the SLVT flavour, from the
+# endpoint back, until this session's slack has gained the shortfall
+proc slvt_master {master_name} {
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master_name -> stem flavour] || $flavour eq "SL"} {
+        return ""
+    }
+    return [[ord::get_db] findMaster ${stem}SL]
+}
+set swapped {}
+foreach {group selection} $eco_port_groups {
+    set slack [dict get $measured ss ports $group max slack]
+    if {$slack >= $eco_port_margin_ps} {
+        continue
+    }
+    set ports [get_ports {*}[lindex $selection 1]]
+    set end [lindex [find_timing_paths -path_delay max [lindex $selection 0] $ports -group_path_count 1 -sort_by_slack] 0]
+    set start_slack [expr {[$end slack] * 1e12}]
+    set goal [expr {$start_slack + $eco_port_margin_ps - $slack}]
+    set cells {}
+    foreach pin [[$end path] pins] {
+        if {[$pin instance] eq "NULL"} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst in $cells} {
+            continue
+        }
+        if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        lappend cells $inst
+    }
+    set now $start_slack
+    foreach inst $cells {
+        set master [slvt_master [[$inst getMaster] getName]]
+        if {$master eq "" || $master eq "NULL"} {
+            continue
+        }
+        $inst swapMaster $master
+        lappend swapped [$inst getName]
+        set end [lindex [find_timing_paths -path_delay max [lindex $selection 0] $ports -group_path_count 1 -sort_by_slack] 0]
+        set now [expr {[$end slack] * 1e12}]
+        if {$now >= $goal} {
+            break
+        }
+    }
+    note [format "port group %s: %.2f ps at SS in sign-off's reading, %.2f ps here; %d gates to SLVT, %.2f ps here now" \
+        $group $slack $start_slack [llength $swapped] $now]
+}
+
+# Repair only where the trim left a negative slack
+set setup_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold_wns [expr {[sta::worst_slack_cmd min] * 1e12}]
+if {$setup_wns < 0} {
+    repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffering -skip_gate_cloning -skip_buffer_removal
+}
+if {$hold_wns < 0} {
+    repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $hold_buffer_percent
+}
+log_figures "after repair, new nets estimated"
+
+# New and resized cells. A threshold swap keeps the footprint and the pins,
+# so such a cell neither moves nor needs new wires.
+set added {}
+set resized {}
+set swapped_only {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+        lappend added $inst
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+        set old [[ord::get_db] findMaster [dict get $masters $name]]
+        if {[$old getWidth] == [[$inst getMaster] getWidth]} {
+            lappend swapped_only $inst
+        } else {
+            lappend resized $inst
+        }
+    }
+}
+set moving [concat $added $resized]
+
+# Fill beside the moving cells makes room for them
+lassign $eco_fill_clear_um clear_x clear_y
+set clear_x [expr {int($clear_x * $dbu)}]
+set clear_y [expr {int($clear_y * $dbu)}]
+set fill_removed 0
+foreach inst $moving {
+    lassign [$inst getLocation] x y
+    foreach other [$block getInsts] {
+        if {[[$other getMaster] getName] ni $fill_masters} {
+            continue
+        }
+        set box [$other getBBox]
+        if {[$box xMax] > $x - $clear_x && [$box xMin] < $x + $clear_x + [[$inst getMaster] getWidth]
+                && [$box yMax] > $y - $clear_y && [$box yMin] < $y + $clear_y + [[$inst getMaster] getHeight]} {
+            odb::dbInst_destroy $other
+            incr fill_removed
+        }
+    }
+}
+
+set statuses {}
+foreach inst [$block getInsts] {
+    if {$inst ni $moving} {
+        dict set statuses $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+dict for {inst status} $statuses {
+    $inst setPlacementStatus $status
+}
+
+set touched $removed_nets
+foreach inst $moving {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            lappend touched $net
+        }
+    }
+}
+set touched [lsort -unique $touched]
+foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -congestion_report_file $build_dir/eco1_congestion.rpt
+
+set fill_before [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^(DECAP|FILLER)}]]
+filler_placement -prefix ECO1_FILL_ $fill_masters
+set fill_after [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^(DECAP|FILLER)}]]
+global_connect
+check_placement -verbose
+
+# The change list, for the record and the frozen check's exceptions
+set file [open $build_dir/eco1_changes.txt w]
+puts $file "# Changes of the release 1.1 clock ECO, written by eco/edit.tcl"
+dict for {name count} $plan {
+    puts $file "trim $name $count"
+}
+foreach inst $added {
+    puts $file "added [$inst getName] [[$inst getMaster] getName]"
+}
+foreach inst $resized {
+    puts $file "resized [$inst getName] [dict get $masters [$inst getName]] [[$inst getMaster] getName]"
+}
+foreach inst $swapped_only {
+    puts $file "swapped [$inst getName] [dict get $masters [$inst getName]] [[$inst getMaster] getName]"
+}
+foreach net $touched {
+    puts $file "rerouted [$net getName]"
+}
+puts $file "fill removed $fill_removed, placed [expr {$fill_after - $fill_before}]"
+close $file
+note "eco1: [llength $added] cells added, [llength $resized] resized, [llength $swapped_only] threshold swaps,\
+    [llength $touched] nets to route again, $fill_removed fill cells cleared and [expr {$fill_after - $fill_before}] placed"
+close $progress
+write_db $build_dir/eco1_placed.odb

@@ -1,0 +1,42 @@
+# Settings of the release 1.1 clock ECO of ddr5_einj
+
+# The ECO edits the final database of release 1.0, as make builds it
+set eco_start_dir [expr {[info exists ::env(ECO_START_DIR)] ? $::env(ECO_START_DIR) : "build/ddr5_einj"}]
+set eco_thread_count 4
+
+# Corners at which the SRAM group is judged, each timed in a session of its
+# own, and the planned offset of the group at each, in ps from the mean
+# latency of the flops without an offset (specification, offset schedule)
+set eco_corners {ss tt ff}
+set eco_sram_plan {ss -70.0 tt -51.0 ff -40.0}
+# Every member must lie within the limit of plan at each corner; the trim
+# aims within the target, because the incremental route moves the figure
+set eco_sram_limit_ps 20.0
+set eco_sram_target_ps 15.0
+# Delay buffers that the trim may add at one pin
+set eco_sram_max_added 4
+# Name prefix of the ECO's delay buffers
+set eco_trim_prefix eco1_sram_trim
+
+# Port groups: the worst path of each is timed and compared with sign-off's
+set eco_port_groups {
+    controller_inputs {-from {mc_dfi_address* mc_dfi_cs_n* mc_dfi_parity* mc_dfi_wrdata*}}
+    phy_outputs       {-to {phy_dfi_address* phy_dfi_cs_n* phy_dfi_parity* phy_dfi_wrdata*}}
+    mc_alert          {-to {mc_dfi_alert_n*}}
+    phy_alert         {-from {phy_dfi_alert_n*}}
+    ahb_inputs        {-from {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}}
+    ahb_outputs       {-to {ahb_hrdata* ahb_hreadyout ahb_hresp}}
+    trace_input       {-from {trc_ready}}
+    trace_outputs     {-to {trc_valid trc_data*}}
+}
+# A port group whose worst setup path at SS has less slack than this gets
+# faster gates along that path, found by query
+set eco_port_margin_ps 2.0
+
+# Repair after the trim, only where the trim left a negative slack
+set eco_setup_margin_ps 0.0
+set eco_hold_margin_ps 2.0
+
+# Fill cells within this box around a new cell are taken out before the
+# new cells are legalized, and the gaps are filled again after
+set eco_fill_clear_um {4.0 0.54}
