@@ -6,17 +6,29 @@ plan alone. Each finding below was shown with a concrete failing case, and the
 fix is now part of the specification (the plan and the interface). No finding
 eases a requirement. Bench runs are named by their ``+test=`` argument.
 
-The last column names the test or run that each finding needs. Not every case
-named there is in the bench yet, and the checks that run only on a routed
-database (clock report, gate-level runs, sign-off timing at FF) have not run on
-the complete netlist; the README and the pending list say what stands open.
+The last column names the bench case or check that covers each finding and the
+run in which it passed. Run r14 ran the whole ``make signoff`` on the complete
+routed netlist. Its sign-off run gave SIGNOFF PASS with 30 checks, among them
+the bench on the RTL (``bench``), the same runs on the synthesized and the
+final netlist from random and all-ones starts (``gatesim``), setup and hold at
+SS and FF, equivalence, crossings, DRC and LVS. Every one of our own scripts
+that ran on r14 passed except the clock report, which failed only on the SRAM
+offset group at FF, where the clock pin of write-store macro 1 lies 20.2 ps off
+its plan. The release 1.1 ECO, run r15, is meant to close that pin, and its
+result is pending. The bad-input runs of the layout checks gave no result in
+r14, and the four-state, gating, scan shift and idle power runs were read on
+its database before the finish-stage threshold swap of one gate.
+
+The Murphi models are run by ``make model``, outside the numbered runs, and
+the retry section of the specification gives how many states each explored. A
+finding that no run of this block covers yet is marked open, with the reason.
 
 First reading
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 9 34 30 20
+   :widths: 6 8 32 28 26
 
    * - ID
      - Severity
@@ -33,7 +45,8 @@ First reading
      - Two-UI commands take the slots first (at most two start in a cycle).
        A one-UI start without a slot is counted and still applies its bank
        effect to the shadow.
-     - ``framing``: three and four starts in every slot order
+     - ``framing`` (three and four starts in every slot order),
+       run r14 (``bench``, ``gatesim``)
    * - DR-2
      - serious
      - Parity injected on an ACT. The shadow opens the bank at P3, the entry
@@ -42,8 +55,9 @@ First reading
      - The shadow holds the DRAM's state. A corrupted command is applied as
        the DRAM sees it, and each slot's prior state is kept until the fire
        decision, as settled in the pipeline model.
-     - Murphi pipeline model (``make model``), ``alerts`` and ``retry``:
-       corrupted ACT, PRE and SRE followed by right and wrong retries
+     - Murphi pipeline model (``make model``). ``alerts`` (corrupted ACT,
+       PRE and SRE followed by right and wrong retries) and ``retry``,
+       run r14 (``bench``, ``gatesim``)
    * - DR-3
      - serious
      - At a CAS write latency of about 56 clocks, writes issued 10 to 14
@@ -52,8 +66,8 @@ First reading
      - The write store keeps recording until every recorded write's burst has
        arrived. The history records until the original stream ends (second
        reading, case 1).
-     - ``retry`` at the largest write latency with writes in flight at the
-       alert
+     - ``retry`` (writes in flight at the alert at the largest write
+       latency), run r14 (``bench``, ``gatesim``)
    * - DR-4
      - serious
      - The shipped ``fakeram_256x64`` model ORs each write into the old word
@@ -61,7 +75,8 @@ First reading
        mismatch.
      - Our own models of both macros with the LEF's pin names. A write
        replaces the word, a read holds its data, and nothing reads X.
-     - every bench run on RTL and netlists, sign-off ``macros`` check
+     - every bench case on the RTL and both netlists with our macro models,
+       run r14 (``bench``, ``gatesim``, ``macros``)
    * - DR-5
      - moderate
      - Parity injected on an SRE. Both ranks then read as in self-refresh,
@@ -69,7 +84,8 @@ First reading
        never reaches the controller.
      - Alert capture, forward and compare sit on a branch that is never
        gated.
-     - ``idle``: an alert during idle is forwarded two cycles later
+     - ``idle`` (an alert during idle is forwarded two cycles later),
+       run r14 (``bench``, ``gatesim``)
    * - DR-6
      - serious
      - Power-up with a coarse gate closed. The synchronous reset never reaches
@@ -77,8 +93,9 @@ First reading
        burst gets a mask nobody programmed, seen as X on ``phy_dfi_wrdata``.
      - Every gate is forced open while its domain is in reset, and the
        minimum reset lengths include the gate's latch.
-     - four-state Icarus run, ``resets`` from a random start, gate-level runs
-       from random and all-ones starts
+     - four-state Icarus run on the RTL and the final netlist, run r14 (own
+       scripts). ``resets`` and every other bench case on both netlists from
+       three random starts and from all ones, run r14 (``gatesim``)
    * - DR-7
      - serious
      - A sustained write stream holds ``wrdata_en`` high. After ``dfi_rst_n``
@@ -86,8 +103,8 @@ First reading
        and never recovers, so masks, stored words and CRC all straddle bursts.
      - Bursts are framed from the queued command and the programmed write
        latency. ``wrdata_en`` is only checked against that schedule.
-     - ``reset_stream``: ``dfi_rst_n`` alone in mid-traffic under the
-       workload stream
+     - ``reset_stream`` (``dfi_rst_n`` alone in mid-traffic under the
+       workload stream), run r14 (``bench``, ``gatesim``)
    * - DR-8
      - serious
      - ``dfi_rst_n`` alone clears write pointer 37 (Gray 00110111) on one
@@ -96,8 +113,8 @@ First reading
      - A flush handshake. The side in reset holds its pointer and requests,
        the other side stops and acknowledges, then both clear together. The
        minimum reset lengths include the round trip.
-     - ``resets``: each side alone in each cycle of a pointer transfer,
-       sign-off ``crossings``
+     - ``resets`` (each side alone in each cycle of a pointer transfer), run
+       r14 (``bench``, ``gatesim``, ``crossings``)
    * - DR-9
      - moderate
      - A second alert during a retry check, for a command that was never
@@ -106,7 +123,8 @@ First reading
      - Records carry sequence numbers. A retry that reaches unrecorded history
        is reported as not recorded, and a second alert closes the open check
        as overlapped and opens a new one.
-     - Murphi message model, ``retry``: two overlapping alerts
+     - Murphi message model (``make model``). ``retry`` (overlapping alerts,
+       retries that reach unrecorded history), run r14 (``bench``, ``gatesim``)
    * - DR-10
      - moderate
      - The locked ceiling of 100,000 synthesized cells lets 150,000 pass the
@@ -115,7 +133,8 @@ First reading
        the estimate, because synthesis settings alone move the count by half.
        The size itself is held by setting ``TRIGGER_ENTRIES`` at the first
        synthesis and by the placed count in the README.
-     - sign-off ``size``, placed count in the runs table
+     - run r14 (``size``, 58,309 synthesized cells) and its placed count in
+       the runs table (58,789)
    * - DR-11
      - serious
      - The far SRAM sits about 205 um from the clock root. In RVT its branch
@@ -123,7 +142,8 @@ First reading
        insertion to 340 ps or more against the 350 ps limit.
      - Clock buffers and gates are LVT, and the SRAM offset is derived from
        the tree's stack (leaf gate and leaf buffer) instead of being fixed.
-     - clock report script on the routed database
+     - clock report on the routed database of run r14 (insertion 349.7 ps
+       at most, SRAM group within plan at SS and TT)
    * - DR-12
      - moderate
      - An offset built from buffers shrinks at FF to about 0.53 of its SS
@@ -131,7 +151,10 @@ First reading
        input hold at FF keeps only a few ps.
      - Offsets are planned for SS and FF separately, and hold is checked with
        the FF figure.
-     - clock report script at every corner, sign-off ``slack`` (hold at FF)
+     - Hold at FF passes in run r14 (``slack``). The offset plan at FF is
+       open, because the clock report of run r14 finds write-store macro 1
+       at -60.2 ps against -40 ps planned. The release 1.1 ECO, run r15, is
+       meant to cover it, and its result is pending.
    * - DR-13
      - moderate
      - The shadow loop budget of 950 ps left out the 5% derate. With about
@@ -139,7 +162,7 @@ First reading
        budgets also used 33 ps where the limit is 33.3 ps.
      - An 880 ps budget with the derated arithmetic, and the SDC writes
        33.3 ps.
-     - placed timing at SS on the first netlist, sign-off ``sdc``
+     - run r14 (``slack`` with setup at SS +6.7 ps, and ``sdc``)
    * - DR-14
      - moderate
      - Gating every enable gives over 150 leaf gates, and the stock tree
@@ -147,14 +170,15 @@ First reading
        free branches, against a limit of 80 ps.
      - Gates only on groups of 16 flops or more, all at one depth of the
        tree. Smaller groups use enable muxes.
-     - clock report script (skew among flops without an offset)
+     - clock report of run r14 (skew among flops without an offset,
+       40.0 ps at most over SS, TT and FF)
    * - DR-15
      - moderate
      - The stage table fed the predictor the original beats at P3, but the
        DRAM checks CRC on the injected data, whose mask exists only at P4.
      - The predictor works on what leaves for the PHY.
-     - ``alerts`` and ``triggers``: CRC injection on every device, nibble and
-       CRC beat
+     - ``alerts`` and ``triggers`` (CRC injection on every device, nibble
+       and CRC beat), run r14 (``bench``, ``gatesim``)
 
 Second reading
 --------------
@@ -166,7 +190,7 @@ rule below now stands in the specification.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 9 30 36 20
+   :widths: 5 8 29 32 26
 
    * - Case
      - Severity
@@ -182,8 +206,8 @@ rule below now stands in the specification.
      - The history keeps recording until the original stream ends, which is
        the first run of ``RETRY_GAP`` cycles without a command start after the
        alert. The check starts only there (retry section).
-     - Murphi message model, ``retry``: a controller that omits the last late
-       command
+     - Murphi message model (``make model``). ``retry`` (a controller that
+       omits the last late command), run r14 (``bench``, ``gatesim``)
    * - 2
      - serious
      - One CRC-8 per x8 device does not match the DRAM, which computes two,
@@ -193,8 +217,9 @@ rule below now stands in the specification.
        in beat ``i / 4``, bit 63 is shifted in first (bit ``i`` is the
        coefficient of x^i), and CRC bit ``j`` is on DQ ``j mod 4`` in beat
        ``16 + j / 4`` (interface, alert prediction).
-     - ``alerts``: the interface's vectors and an independent bit-serial
-       computation in the bench
+     - ``alerts`` (CRC on every device and nibble) and the CRC self-test
+       that starts every bench run (the interface's vectors and an
+       independent bit-serial computation), run r14 (``bench``, ``gatesim``)
    * - 3
      - serious
      - CS_n stays low through self-refresh, so every phase would decode as a
@@ -203,8 +228,8 @@ rule below now stands in the specification.
      - A rank is held from its SRE until CS_n rises after having been low,
        and after a DFI reset until CS_n is seen high. During ``dfi_rst_n``
        CS_n keeps passing, with CA forced to NOP and parity 0.
-     - ``idle`` idles with CS_n low after SRE and SREF, ``resets`` with
-       ``dfi_rst_n`` during self-refresh
+     - ``idle`` (CS_n low after SRE and SREF) and ``resets`` (``dfi_rst_n``
+       during self-refresh), run r14 (``bench``, ``gatesim``)
    * - 4
      - serious
      - DFI update and low-power requests bypass the block and would overtake
@@ -212,21 +237,24 @@ rule below now stands in the specification.
      - Chip integration delays every bypassed controller-to-PHY group,
        ``dfi_rddata_en`` included, by five cycles, and every PHY-to-controller
        signal timed against ALERT_n by two (integration notes).
-     - not testable in the block's bench, a chip integration check
+     - Open. The delayed groups never pass through the block, so its bench
+       and runs cannot see them, and only chip integration can check them.
    * - 5
      - moderate
      - An AHB access while dfi_clk is stopped would wait for ever.
      - The bridge times out after 64 hclk cycles with ERROR and discards a
        late answer. The hclk side's copy of the DFI reset state reads "in
        reset" until the DFI side has reported.
-     - ``ahb``: dfi_clk stopped before its first edge and in mid-access
+     - ``ahb`` (dfi_clk stopped before its first edge and in mid-access),
+       run r14 (``bench``, ``gatesim``)
    * - 6
      - moderate
      - A reset of the DFI domain alone would withdraw a trace record that is
        already offered, which breaks the valid/ready rule.
      - The offered record sits in a trc_clk output register that only
        ``trc_rst_n`` clears.
-     - ``trace``: ``dfi_rst_n`` alone while a record waits
+     - ``trace`` (``dfi_rst_n`` alone while a record waits),
+       run r14 (``bench``, ``gatesim``)
    * - 7
      - serious
      - SRE and PDE were told apart by CA9, but the standard uses CA10, and
@@ -234,15 +262,17 @@ rule below now stands in the specification.
        PDE, its rank was not held, and its self-refresh read as a stream of
        starts.
      - SRE and SREF have CA10 low and hold the rank, and PDE has CA10 high.
-     - ``idle`` with SRE and SREF, ``framing`` with SRE (PDE is not in the
-       bench yet)
+     - ``idle`` with SRE and SREF and ``framing`` with SRE,
+       run r14 (``bench``, ``gatesim``). PDE is open, because no bench case
+       sends one.
    * - 8
      - moderate
      - Other two-UI commands were given as CA[1:0]=10, which the standard
        reserves, so WRP (CA[1:0]=01) matched no row.
      - CA1 low marks a two-UI command (CA[1:0]=00 or 01), and the reserved
        CA[1:0]=10 decodes as a one-UI command.
-     - ``framing`` with WRP and reserved codes
+     - ``framing`` (WRP and a reserved one-UI code),
+       run r14 (``bench``, ``gatesim``)
    * - 9
      - serious
      - Non-target termination puts both ranks' CS_n low in the first UI of a
@@ -251,7 +281,8 @@ rule below now stands in the specification.
      - The rank whose CS_n is high in the second UI is the target and starts
        the command. A rank low in both UIs of a WR, RD or MRR only gets
        non-target termination.
-     - ``framing`` with non-target and cancelled commands
+     - ``framing`` (non-target and cancelled commands),
+       run r14 (``bench``, ``gatesim``)
    * - 10
      - moderate
      - CRC errors in back-to-back writes open overlapping windows, and the
@@ -259,7 +290,8 @@ rule below now stands in the specification.
        low answers both.
      - Every window with at least one low phase gives ALERT_OK, and only a
        falling edge outside every window is unexpected.
-     - ``alerts`` with overlapping windows
+     - ``alerts`` (one alert over a parity and a CRC window, nine CRC
+       windows at once), run r14 (``bench``, ``gatesim``)
    * - 11
      - moderate
      - A controller that starts a burst before the previous one ends leaves
@@ -269,4 +301,5 @@ rule below now stands in the specification.
        ends there, its CRC is not checked, and a WREN event flags the overlap.
        The retry tracker is not told in this version (interface, write
        bursts).
-     - ``framing`` with overlapping bursts
+     - ``framing`` (a burst framed inside the previous one),
+       run r14 (``bench``, ``gatesim``)
