@@ -13,6 +13,9 @@
 #
 # Inputs: ECO_MEASURE (figures of the start), ECO_START_DIR; output
 # $build_dir/eco1_placed.odb and $build_dir/eco1_changes.txt.
+if {![info exists ::env(SDC_FILE)]} {
+    set ::env(SDC_FILE) constraints/ddr5_einj_func.sdc
+}
 source flow/load.tcl
 source flow/settings_layout.tcl
 source flow/clock_tree.tcl
@@ -133,13 +136,12 @@ foreach inst [sram_macros] {
         # delay_pin drops the buffers on the macro pin, so they start at the
         # lead's last cell, which stands clear of the macro
         set previous [[[$clock getNet] getFirstOutput] getInst]
-        set before_insts [$block getInsts]
+        set first [llength $created]
         delay_pin $clock $count $eco_trim_prefix
-        foreach new [$block getInsts] {
-            if {$new ni $before_insts} {
-                $new setLocation {*}[$previous getLocation]
-                lappend created $new
-            }
+        for {set index $first} {$index < $first + $count} {incr index} {
+            set new [$block findInst ${eco_trim_prefix}_$index]
+            $new setLocation {*}[$previous getLocation]
+            lappend created $new
         }
     } elseif {$count < 0} {
         # The delay buffer nearest the pin goes first
@@ -158,10 +160,8 @@ foreach inst [sram_macros] {
         }
     }
 }
-# New buffers of delay_pin are placed at the pin; legalization below puts them
-# beside it
-estimate_parasitics -placement
-log_figures "after the trim, new nets estimated"
+# The new nets carry no parasitics until the final extraction
+log_figures "after the trim, new nets without wires"
 
 # Port groups: where sign-off's timing at SS (the measured figures, one
 # corner loaded, parasitics before constraints) leaves less than the margin,
@@ -179,17 +179,14 @@ foreach {group selection} $eco_port_groups {
     if {$slack >= $eco_port_margin_ps} {
         continue
     }
-    set ports [get_ports {*}[lindex $selection 1]]
+    set ports [get_ports [lindex $selection 1]]
     set end [lindex [find_timing_paths -path_delay max [lindex $selection 0] $ports -group_path_count 1 -sort_by_slack] 0]
     set start_slack [expr {[$end slack] * 1e12}]
     set goal [expr {$start_slack + $eco_port_margin_ps - $slack}]
     set cells {}
     foreach pin [[$end path] pins] {
-        if {[$pin instance] eq "NULL"} {
-            continue
-        }
         set inst [sta::sta_to_db_inst [$pin instance]]
-        if {$inst in $cells} {
+        if {$inst eq "NULL" || $inst in $cells} {
             continue
         }
         if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
@@ -224,7 +221,7 @@ if {$setup_wns < 0} {
 if {$hold_wns < 0} {
     repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $hold_buffer_percent
 }
-log_figures "after repair, new nets estimated"
+log_figures "after repair, new nets without wires"
 
 # New and resized cells. A threshold swap keeps the footprint and the pins,
 # so such a cell neither moves nor needs new wires.

@@ -2,6 +2,9 @@
 # Reads $build_dir/eco1_routed.odb and writes 6_final.odb, .def, .v and
 # .spef beside it. The database and the DEF are written ahead of the
 # extraction, which drops the router's patches.
+if {![info exists ::env(SDC_FILE)]} {
+    set ::env(SDC_FILE) constraints/ddr5_einj_func.sdc
+}
 source flow/load.tcl
 source flow/settings_layout.tcl
 source flow/clock_tree.tcl

@@ -66,18 +66,28 @@ set plan [dict get $eco_sram_plan $corner]
 dict set figures sram_plan $plan
 
 # Each SRAM clock pin: its latency, its offset from the nominal mean, its
-# miss against plan, its lead from the pin back to the repeater, and the
-# delay of one delay buffer of the lead at this corner
+# miss against plan, and its lead's delay buffers, nearest the pin first.
+# A step is one buffer-to-buffer stage of the lead (from one buffer's input
+# to the next one's), which is what a buffer added in front of the pin or
+# taken out adds or takes away. The stage into the macro pin is left out,
+# because the pin's load makes it slower.
 foreach inst [sram_macros] {
     set clock [$inst findITerm clk]
     set latency [clock_latency [get_pins [iterm_name $clock]] dfi_clk $corner]
     set offset [expr {$latency - $nominal}]
     set chain [lead_delay_buffers $clock]
+    set stages $chain
+    if {[llength $chain] > 0} {
+        set lead [[[[lindex $chain end] findITerm A] getNet] getFirstOutput]
+        if {$lead ne "NULL" && [[[$lead getInst] getMaster] getName] eq $root_delay_buffer} {
+            lappend stages [$lead getInst]
+        }
+    }
     set steps {}
-    foreach buffer $chain {
-        set in [clock_latency [get_pins [$buffer getName]/A] dfi_clk $corner]
-        set out [clock_latency [get_pins [$buffer getName]/Y] dfi_clk $corner]
-        lappend steps [expr {$out - $in}]
+    for {set index 1} {$index < [llength $stages]} {incr index} {
+        set from [clock_latency [get_pins [[lindex $stages $index] getName]/A] dfi_clk $corner]
+        set to [clock_latency [get_pins [[lindex $stages [expr {$index - 1}]] getName]/A] dfi_clk $corner]
+        lappend steps [expr {$to - $from}]
     }
     dict set figures sram [$inst getName] [dict create latency $latency offset $offset \
         miss [expr {$offset - $plan}] delay_buffers [lmap buffer $chain {$buffer getName}] steps $steps]
@@ -86,7 +96,7 @@ foreach inst [sram_macros] {
 # Worst setup and hold path of each port group
 foreach {group selection} $eco_port_groups {
     foreach delay {max min} {
-        set ports [get_ports {*}[lindex $selection 1]]
+        set ports [get_ports [lindex $selection 1]]
         if {[catch {find_timing_paths -path_delay $delay [lindex $selection 0] $ports -group_path_count 1 -sort_by_slack} ends]
                 || [llength $ends] == 0} {
             utl::error ECO 2 "port group $group: no $delay path"

@@ -39,4 +39,4 @@ set eco_hold_margin_ps 2.0
 
 # Fill cells within this box around a new cell are taken out before the
 # new cells are legalized, and the gaps are filled again after
-set eco_fill_clear_um {4.0 0.54}
+set eco_fill_clear_um {8.0 1.08}

@@ -31,7 +31,7 @@ foreach name [dict keys [dict get $before [lindex $corners 0] sram]] {
     foreach corner $corners {
         lappend cells [format "%7.1f %7.1f" [dict get $before $corner sram $name miss] [dict get $after $corner sram $name miss]]
     }
-    puts [format "%-52s %+6d  %s" $name [dict get $trims $name] [join $cells " "]]
+    puts [format "%-52s %+6d  %s" [string map {\\ ""} $name] [dict get $trims $name] [join $cells " "]]
 }
 puts "\nFlops without an offset, ps"
 foreach corner $corners {
