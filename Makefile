@@ -196,7 +196,7 @@ endif
 # The project's own layout reports on the final database, and the
 # bad-input test of every layout check
 
-.PHONY: cell-report clock-report path-report view-check abstract-check check-scripts layout-scripts
+.PHONY: cell-report clock-report path-report port-arcs view-check abstract-check check-scripts layout-scripts
 
 $(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/6_final.odb
 
@@ -217,7 +217,7 @@ clock-report: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef scripts/clock_r
 check-scripts: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/4_cts_shift.odb $(BUILD_DIR)/4_cts_shift_func_after.txt $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef \
 		$(BUILD_DIR)/views/$(DESIGN).lef $(BUILD_DIR)/views/$(DESIGN).spef $(BUILD_DIR)/6_final.gds \
 		scripts/bad_inputs scripts/check_floorplan.tcl scripts/cell_report.tcl scripts/clock_report.tcl scripts/path_report.tcl \
-		scripts/view_check.tcl scripts/abstract_check.py flow/func_check.tcl \
+		scripts/view_check.tcl scripts/abstract_check.py scripts/port_arcs.tcl flow/func_check.tcl \
 		$(wildcard tests/cases/floorplan_turned_macro.tcl tests/cases/cells_hold_slvt.tcl tests/cases/clock_slow_branches.tcl \
 		tests/cases/paths_cut_classes.tcl tests/cases/func_check_slowed.tcl) tests/cases/abstract_doctored.tcl \
 		tests/cases/liberty_with_drivers.tcl
@@ -277,7 +277,7 @@ scan-shift: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/scan_chains.txt
 .PHONY: own-scripts scan-shift
 own-scripts:
 	status=0; \
-	for target in check-floorplan cell-report clock-report view-check abstract-check check-scripts four-state four-state-gates four-state-lost-reset gating-check gating-check-late scan-shift idle-power idle-power-doctored; do \
+	for target in check-floorplan cell-report clock-report path-report port-arcs view-check abstract-check check-scripts four-state four-state-gates four-state-lost-reset gating-check gating-check-late scan-shift idle-power idle-power-doctored; do \
 		$(MAKE) $$target || { echo "own-scripts: $$target failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -331,8 +331,29 @@ view-check: $(VIEWS_DIR)/$(DESIGN).spef $(foreach corner,$(VIEW_CORNERS),$(VIEWS
 		scripts/view_check.tcl constraints/$(DESIGN)_views.sdc $(OPENROAD_COMMON)
 	$(call run_stage,view_check,$(openroad) scripts/view_check.tcl)
 
+# Port arcs of the timing models beside the block's shortest and longest
+# clock to output, one openroad session a corner, into $(BUILD_DIR)/port_arcs.rst
+port-arcs: $(BUILD_DIR)/6_final.odb $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
+		$(VIEWS_DIR)/$(DESIGN).spef scripts/port_arcs.tcl constraints/$(DESIGN)_views.sdc $(OPENROAD_COMMON)
+	$(call run_stage,port_arcs,env PORT_ARCS_OUT=$(BUILD_DIR)/port_arcs.rst $(openroad) scripts/port_arcs.tcl)
+
 abstract-check: $(VIEWS_DIR)/$(DESIGN).lef $(BUILD_DIR)/6_final.gds scripts/abstract_check.py
 	$(call run_stage,abstract_check,$(PYTHON_EXE) scripts/abstract_check.py $(VIEWS_DIR)/$(DESIGN).lef $(BUILD_DIR)/6_final.gds)
+
+# The ECO's worst port path of each group against sign-off's, at SS, TT and
+# FF, after sign-off has timed the ECO's database; and the same with one
+# figure shifted by 2 ps, which must fail
+ECO_SIGNOFF_TIMING := build/signoff/ddr5_einj-eco1/timing/func
+.PHONY: port-compare port-compare-shifted
+port-compare:
+	tclsh eco/port_compare.tcl $(ECO_DIR)/eco1_after.txt $(ECO_SIGNOFF_TIMING) | tee $(ECO_DIR)/port_compare.txt
+
+port-compare-shifted:
+	tclsh tests/cases/port_compare_shifted.tcl $(ECO_DIR)/eco1_after.txt $(ECO_DIR)/eco1_after_shifted.txt
+	! tclsh eco/port_compare.tcl $(ECO_DIR)/eco1_after_shifted.txt $(ECO_SIGNOFF_TIMING) > $(ECO_DIR)/port_compare_shifted.txt
+	grep -q '^FAIL controller_inputs:ss:setup:' $(ECO_DIR)/port_compare_shifted.txt
+	grep -q '^PORT COMPARE FAIL$$' $(ECO_DIR)/port_compare_shifted.txt
+	@echo "port-compare-shifted: caught"
 
 # Full sign-off: rebuild release 1.0's database and the ECO's with their
 # GDS, then the command on each configuration and the project's own scripts
@@ -349,6 +370,8 @@ signoff:
 	tail -40 $(ECO_DIR)/logs/make_eco1.log; \
 	$(MAKE) BUILD_DIR=$(ECO_DIR) own-scripts > $(ECO_DIR)/logs/own_scripts.log 2>&1 & own=$$!; \
 	signoff run $(ECO_CONFIG) -j 8 --record || status=1; \
+	$(MAKE) port-compare || status=1; \
+	$(MAKE) port-compare-shifted || status=1; \
 	wait $$own || { echo "signoff: own scripts failed on the ECO's database"; status=1; }; \
 	grep -E '^(PASS|FAIL|own-scripts:|clock_report|path_report|view_check|bad_inputs|SCAN|FOUR-STATE|IDLE|GATING|.*caught)' \
 		$(ECO_DIR)/logs/own_scripts.log; \

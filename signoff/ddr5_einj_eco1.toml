@@ -15,27 +15,27 @@ synth = "$start/1_synth.v"
 odb = "$build/6_final.odb"
 gds = "$build/6_final.gds"
 
-# The ECO changes the clock leads of the SRAM macros and nothing else of the
-# logic: delay buffers only, so the frozen logic allows them
+# The ECO adds delay buffers in front of three SRAM clock pins and changes
+# nothing else. The new cells are additions, which the frozen placement
+# does not count as moves, so no exception is listed.
 [frozen]
 start = "$start/6_final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "placement"]
-except = ["eco1_sram_trim_*"]
-reason = "eco1_sram_trim_*: the ECO's delay buffers in front of the SRAM clock pins, which it places beside each pin"
+reason = "release 1.1 is a clock ECO on the released database of 1.0, whose views chip integration already holds"
 
-# The ECO's size, bounded to what the trim needs: the delay buffers that
-# eco/edit.tcl chose, each with its input and output net routed again
+# The ECO's size, bounded to what the trim needs: one delay buffer at each
+# of three SRAM clock pins, and the nets at those pins (eco/edit.tcl lists them)
 [[goal]]
 figure = "cells_added"
-max = 8
+max = 3
 
 [[goal]]
 figure = "cells_removed"
-max = 8
+max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 8
+max = 0
 
 [[goal]]
 figure = "cells_moved"
@@ -43,7 +43,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 16
+max = 6
 
 # Scan shift simulation of the ECO's database catches a chain that skips a flop
 [[fault]]
@@ -53,7 +53,7 @@ command = "scripts/scan_shift_sim $build/6_final.odb $build/scan_chains.txt"
 needs = ["$build/6_final.odb", "$build/scan_chains.txt"]
 says = "SCAN FAIL"
 
-# Hand-off views kept in the repository, copied from the ECO's build after make views
+# Hand-off views kept in the repository, copied from the ECO build after make views
 [[rebuilt]]
 committed = "views/ddr5_einj.lef"
 built = "$build/views/ddr5_einj.lef"
