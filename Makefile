@@ -356,23 +356,21 @@ port-compare-shifted:
 	@echo "port-compare-shifted: caught"
 
 # Full sign-off: rebuild release 1.0's database and the ECO's with their
-# GDS, then the command on each configuration and the project's own scripts
-# on the ECO's database. Release 1.0 is signed off while the ECO runs, and the
-# own scripts run beside the ECO's sign-off; each part's log is in the build
-# folders. Every part runs, and any failure fails the target.
+# GDS and views, then the command on each configuration and the project's own
+# scripts on the ECO's database. The own scripts run beside the two sign-off
+# runs, which follow each other because each records its figures in the same
+# file; their log is build/ddr5_einj_eco1/logs/own_scripts.log. Every part
+# runs, and any failure fails the target.
 signoff:
 	$(MAKE) gds
-	mkdir -p $(ECO_DIR)/logs
+	$(MAKE) BUILD_DIR=$(ECO_DIR) gds views
 	status=0; \
-	$(MAKE) BUILD_DIR=$(ECO_DIR) gds views > $(ECO_DIR)/logs/make_eco1.log 2>&1 & eco=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --record || status=1; \
-	wait $$eco || { echo "signoff: the ECO build failed, see $(ECO_DIR)/logs/make_eco1.log"; status=1; }; \
-	tail -40 $(ECO_DIR)/logs/make_eco1.log; \
 	$(MAKE) BUILD_DIR=$(ECO_DIR) own-scripts > $(ECO_DIR)/logs/own_scripts.log 2>&1 & own=$$!; \
-	signoff run $(ECO_CONFIG) -j 8 --record || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 6 --record || status=1; \
+	signoff run $(ECO_CONFIG) -j 6 --record || status=1; \
 	$(MAKE) port-compare || status=1; \
 	$(MAKE) port-compare-shifted || status=1; \
 	wait $$own || { echo "signoff: own scripts failed on the ECO's database"; status=1; }; \
-	grep -E '^(PASS|FAIL|own-scripts:|clock_report|path_report|view_check|bad_inputs|SCAN|FOUR-STATE|IDLE|GATING|.*caught)' \
+	grep -E '^(PASS|FAIL|own-scripts:|clock_report|path_report|view_check|bad_inputs|SCAN|FOUR-STATE|IDLE|GATING|PORT|.*caught)' \
 		$(ECO_DIR)/logs/own_scripts.log; \
 	exit $$status
