@@ -8,16 +8,28 @@ if {[info exists ::env(SCAN_FAULT_DB)]} {
 read_db $database
 set block [ord::get_db_block]
 
+# The flop whose scan input a net reaches, through the hold buffers that a
+# routed database has on scan hops
+proc scan_flop {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            return [$iterm getInst]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            return [scan_flop [[$inst findITerm Y] getNet]]
+        }
+    }
+    return ""
+}
+
 # Walk chain 3 from its input gate to the tenth flop
 set link [[[$block findInst scan_in_gate_3] findITerm Y] getNet]
 set links {}
 for {set position 0} {$position < 10} {incr position} {
-    set flop ""
-    foreach iterm [$link getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-            set flop [$iterm getInst]
-        }
-    }
+    set flop [scan_flop $link]
     if {$flop eq ""} {
         error "scan_broken_link: chain 3 ends before flop $position"
     }
