@@ -249,6 +249,12 @@ four-state-lost-reset:
 idle-power: $(BUILD_DIR)/6_final.odb
 	scripts/idle_power --netlist $(BUILD_DIR)/6_final.v --spef $(BUILD_DIR)/6_final.spef --work $(BUILD_DIR)/idle_power
 
+# Standard-cell and macro power over the whole workload run beside the
+# stream window, for the integration notes; it judges nothing
+.PHONY: power-windows
+power-windows: idle-power
+	scripts/power_windows $(BUILD_DIR)/idle_power | tee $(BUILD_DIR)/power_windows.txt
+
 # The workload's own activity given as the idle run's must fail on the ratio
 idle-power-doctored: idle-power
 	! scripts/idle_power --netlist $(BUILD_DIR)/6_final.v --spef $(BUILD_DIR)/6_final.spef --work $(BUILD_DIR)/idle_power_doctored \

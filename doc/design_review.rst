@@ -14,10 +14,10 @@ final netlist from random and all-ones starts (``gatesim``), setup and hold at
 SS and FF, equivalence, crossings, DRC and LVS. Every one of our own scripts
 that ran on r14 passed except the clock report, which failed only on the SRAM
 offset group at FF, where the clock pin of write-store macro 1 lies 20.2 ps off
-its plan. The release 1.1 ECO, run r15, is meant to close that pin, and its
-result is pending. The bad-input runs of the layout checks gave no result in
-r14, and the four-state, gating, scan shift and idle power runs were read on
-its database before the finish-stage threshold swap of one gate.
+its plan. Run r15 (release 1.1, the clock ECO on the r14 database) ran the
+whole ``make signoff`` again from a clean checkout. Both configurations gave
+SIGNOFF PASS, and every own script passed on the ECO's database, the clock
+report at SS, TT and FF and each bad-input run among them.
 
 The Murphi models are run by ``make model``, outside the numbered runs, and
 the retry section of the specification gives how many states each explored. A
@@ -151,10 +151,11 @@ First reading
        input hold at FF keeps only a few ps.
      - Offsets are planned for SS and FF separately, and hold is checked with
        the FF figure.
-     - Hold at FF passes in run r14 (``slack``). The offset plan at FF is
-       open, because the clock report of run r14 finds write-store macro 1
-       at -60.2 ps against -40 ps planned. The release 1.1 ECO, run r15, is
-       meant to cover it, and its result is pending.
+     - Hold at FF passes in runs r14 and r15 (``slack``). The clock report
+       of run r14 found write-store macro 1 at -60.2 ps against -40 ps
+       planned at FF. The release 1.1 ECO chose the trim for SS, TT and FF
+       together, and the clock report of run r15 puts every SRAM pin within
+       14.2 ps of plan at every corner.
    * - DR-13
      - moderate
      - The shadow loop budget of 950 ps left out the 5% derate. With about

@@ -19,3 +19,23 @@ ddr5_einj,setup_slack_ns,0.006727
 ddr5_einj,synth_cells,58309
 ddr5_einj,timed_endpoints,54357
 ddr5_einj,wire_length_um,486637
+ddr5_einj-eco1,bench_commands_per_cycle,2
+ddr5_einj-eco1,bench_idle_end_ns,2258.7
+ddr5_einj-eco1,bench_idle_start_ns,1592.3
+ddr5_einj-eco1,bench_workload_end_ns,1177.7
+ddr5_einj-eco1,bench_workload_start_ns,768.8
+ddr5_einj-eco1,bench_write_gbps,288.03
+ddr5_einj-eco1,cell_area_um2,10927
+ddr5_einj-eco1,core_area_um2,26630.7
+ddr5_einj-eco1,die_area_um2,28089.8
+ddr5_einj-eco1,die_aspect_ratio,1.49901
+ddr5_einj-eco1,excepted_endpoints,226
+ddr5_einj-eco1,exceptions,12
+ddr5_einj-eco1,hold_slack_ns,0.004041
+ddr5_einj-eco1,max_delays_ns,7.611
+ddr5_einj-eco1,period_ns,1.111
+ddr5_einj-eco1,power_mw,52.0866
+ddr5_einj-eco1,setup_slack_ns,0.006727
+ddr5_einj-eco1,synth_cells,58309
+ddr5_einj-eco1,timed_endpoints,54357
+ddr5_einj-eco1,wire_length_um,486639
