@@ -10,7 +10,8 @@ own sign-off configuration (``signoff/ddr5_einj_eco1.toml``), and the 1.0
 database, flow and configuration stay as they were.
 
 Run r15 is ``make signoff`` in a clean clone with the build folder empty at
-the start, on eight of the machine's cores beside other work. The folder
+the start, with four threads a flow stage and six for each sign-off run,
+beside other work. The folder
 started at commit 9a1864a, where the release 1.0 stages were rebuilt from
 the RTL in 125 minutes (20:29 to 22:34). Those stages' inputs are the same
 at every later commit. The ECO stages ran at b9bd8e3 (22:41 to 23:03) and
@@ -18,7 +19,7 @@ the views at 0738c80 (23:03 to 23:13), and their inputs are the same at
 every later commit too. ``make signoff`` then found every stage up to date
 and ran the two sign-off runs, the port comparison and the own scripts,
 first at 726624d and again at dc107ce after the scan fault was mended
-(below).
+(below). The second ``make signoff`` took 64 minutes (00:24 to 01:28).
 
 The ECO
 -------
@@ -169,6 +170,23 @@ The frozen check counts an added cell as no change to placement, and an
 exception that matches no change fails (``frozen.except names that match no
 change``, seen on the first trial of the configuration), so the table has
 no exceptions.
+
+Release run
+-----------
+
+``signoff run signoff/ddr5_einj_eco1.toml --release -j 6`` on the same build
+at commit 8d04691, which adds the ECO's rows to ``runs/signoff.csv``
+(01:25 to 02:00, its own output folder):
+
+::
+
+    PASS  rebuilt      5 of 5 items passed, 1 s
+    PASS  faults       2 of 2 items passed, 380 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS ddr5_einj-eco1: 32 passed; not applicable: antenna, levels
+
+``make ci`` on a clean clone of 8d04691 with an empty HOME passed in 17.2
+minutes.
 
 Own scripts on the ECO's database
 ---------------------------------

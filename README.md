@@ -14,17 +14,19 @@ placed standard cells (the first estimate was 50,000) and eight macros.
 
 Release 1.1 is signed off. `make signoff` in a clean clone rebuilds the
 release 1.0 database from the RTL, runs the release 1.1 clock ECO on it, and
-gives **SIGNOFF PASS** on both sign-off configurations, ddr5_einj (release
-1.0, 29 checks pass; frozen, antenna, rebuilt, levels and record do not apply) and ddr5_einj-eco1 (release 1.1, 31 checks pass; antenna, levels and record do not apply). Every one of
-the project's own scripts passes on the ECO's database, the clock report
-among them at SS, TT and FF, and `signoff/pending` is empty. That is run r15
-at commit dc107ce (record: `runs/r15_release_1_1.rst`). Its build folder
-started empty at 9a1864a, whose release 1.0 stages have the same inputs as
-dc107ce's. The ECO stages ran at b9bd8e3 and the views at 0738c80, whose
-ECO inputs equal dc107ce's, and `make signoff` found every stage up to date,
-first at 726624d, where the ECO configuration's scan fault failed in its own
-build, and again at dc107ce, which mends the fault. The figures below come from run r15, and later commits change
-only records and documents.
+gives **SIGNOFF PASS** on both sign-off configurations: ddr5_einj (release
+1.0, 29 checks pass; frozen, antenna, rebuilt, levels and record do not
+apply) and ddr5_einj-eco1 (release 1.1, 31 checks pass; antenna, levels and
+record do not apply). Every one of the project's own scripts passes on the
+ECO's database, the clock report among them at SS, TT and FF, and
+`signoff/pending` is empty. That is run r15 at commit dc107ce (record:
+`runs/r15_release_1_1.rst`). Its build folder started empty at 9a1864a,
+whose release 1.0 stages have the same inputs as dc107ce's. The ECO stages
+ran at b9bd8e3 and the views at 0738c80, whose ECO inputs equal dc107ce's.
+`make signoff` found every stage up to date, first at 726624d, where the ECO
+configuration's scan fault failed in its own build, and again at dc107ce,
+which mends the fault. The figures below come from run r15, and later
+commits change only records and documents.
 
 ## Targets
 
@@ -72,7 +74,13 @@ added, none removed, resized or moved, 6 nets routed again). The frozen
 check counts an added cell as no placement change, and an exception that
 matches no change fails, so the table lists none. The worst port path of
 each group at SS, TT and FF in the ECO's own timing equals sign-off's within
-0.01 ps (`make port-compare`, 48 items). ECO_RELEASE
+0.01 ps (`make port-compare`, 48 items).
+
+`signoff run signoff/ddr5_einj_eco1.toml --release -j 6` on the r15 build at
+commit 8d04691 gives SIGNOFF PASS ddr5_einj-eco1 with 32 checks passed
+(record 22 of 22 against the figures of r15; antenna and levels do not
+apply). The tag `v1.1` is on the commit that adds this paragraph, which
+differs from 8d04691 only in the README and the r15 record.
 
 The hand-off views in `views/` are the ECO's. The LEF is unchanged. The
 Liberty files differ from 1.0 in the shortest dfi_clk tree path (an SRAM pin
@@ -238,7 +246,7 @@ command, which is the project's sign-off.
 | `make port-arcs` | the timing models' port arcs beside the block's shortest and longest clock to output, one session a corner, into `port_arcs.rst` beside the database |
 | `make power-windows` | after `idle-power`, the standard-cell and macro power over the whole workload run beside the stream window (it judges nothing) |
 | `make port-compare` | the ECO's worst port path of each group against sign-off's at SS, TT and FF, after sign-off has run on the ECO's configuration |
-| `make signoff` | rebuilds release 1.0 and the ECO to GDS and views, runs `signoff run --record` on both configurations, the port comparison and `make own-scripts` on the ECO's database (in run r15 the 1.0 build took 125 minutes, the ECO with its views 33, and the sign-off runs beside the own scripts 61) |
+| `make signoff` | rebuilds release 1.0 and the ECO to GDS and views, runs `signoff run --record` on both configurations, the port comparison and `make own-scripts` on the ECO's database (in run r15 the 1.0 build took 125 minutes, the ECO with its views 33, and the sign-off runs beside the own scripts 64) |
 | `make model` | the Murphi models |
 
 Test command: `make ci`
