@@ -19,6 +19,11 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 ECO_DIR := build/$(DESIGN)_eco1
 ECO_START_DIR := build/$(DESIGN)
 ECO_CONFIG := signoff/$(DESIGN)_eco1.toml
+# Release 1.2: the grid ECO on the final database of release 1.1
+ECO2_DIR := build/$(DESIGN)_eco2
+ECO2_CONFIG := signoff/$(DESIGN)_eco2.toml
+ECO_DIRS := $(ECO_DIR) $(ECO2_DIR)
+supply_net_names := VDD VSS
 
 # Each stage keeps its log, wall time and peak memory
 run_stage = mkdir -p $(LOG_DIR) && /usr/bin/time -f "$(1): %e s, %M kB" -o $(LOG_DIR)/$(1).time $(2) 2>&1 | tee $(LOG_DIR)/$(1).log && cat $(LOG_DIR)/$(1).time
@@ -33,7 +38,7 @@ place: $(BUILD_DIR)/3_place.odb
 
 # The stages of release 1.0 build its final database in build/ddr5_einj.
 # The release 1.1 ECO (below) has its own folder and its own rules there.
-ifneq ($(BUILD_DIR),$(ECO_DIR))
+ifeq ($(filter $(BUILD_DIR),$(ECO_DIRS)),)
 $(BUILD_DIR)/1_synth.v: $(RTL_FILES) flow/synth.tcl $(FLOW_COMMON)
 	$(call run_stage,1_synth,yosys -c flow/synth.tcl)
 
@@ -79,7 +84,7 @@ eco: $(BUILD_DIR)/5_4_eco.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
-ifneq ($(BUILD_DIR),$(ECO_DIR))
+ifeq ($(filter $(BUILD_DIR),$(ECO_DIRS)),)
 $(BUILD_DIR)/4_0_tree.odb: $(BUILD_DIR)/3_place.odb flow/clock_build.tcl $(LAYOUT_COMMON)
 	$(call run_stage,4_0_tree,$(openroad) flow/clock_build.tcl)
 
@@ -178,6 +183,32 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/eco1_routed.odb $(BUILD_DIR)/eco1_before.
 	tclsh eco/summary.tcl $(BUILD_DIR)/eco1_before.txt $(BUILD_DIR)/eco1_after.txt $(BUILD_DIR)/eco1_changes.txt \
 		| tee $(BUILD_DIR)/eco1_summary.txt
 
+endif
+
+# Release 1.2: the grid ECO on the final database of release 1.1 (make
+# eco2, or make BUILD_DIR=build/ddr5_einj_eco2 with a target of the final
+# database, the views or an own script). Copy each M8 strap with its stacks
+# and M9 vias halfway to the next, route again the signal nets that the new
+# stacks' pads meet, finish and extract.
+.PHONY: eco2
+eco2: eco1
+	$(MAKE) BUILD_DIR=$(ECO2_DIR) gds
+
+ifeq ($(BUILD_DIR),$(ECO2_DIR))
+$(ECO_DIR)/6_final.odb:
+	@echo "eco2: $@ is missing; make eco1 builds release 1.1 first"; exit 1
+
+$(BUILD_DIR)/eco2_placed.odb: $(ECO_DIR)/6_final.odb eco/grid.tcl $(LAYOUT_COMMON)
+	$(call run_stage,eco2_grid,env GRID_START=$(ECO_DIR)/6_final.odb $(openroad) eco/grid.tcl)
+
+$(BUILD_DIR)/eco2_routed.odb: $(BUILD_DIR)/eco2_placed.odb flow/eco_route.tcl flow/settings_eco.tcl $(LAYOUT_COMMON)
+	$(call run_stage,eco2_route,env ECO_INPUT=$< ECO_OUTPUT=$@ $(openroad) flow/eco_route.tcl)
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/eco2_routed.odb eco/grid_finish.tcl $(LAYOUT_COMMON)
+	$(call run_stage,eco2_finish,$(openroad) eco/grid_finish.tcl)
+endif
+
+ifneq ($(filter $(BUILD_DIR),$(ECO_DIRS)),)
 $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v: $(BUILD_DIR)/6_final.odb
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def flow/stream_gds.py flow/settings_layout.tcl
@@ -361,22 +392,51 @@ port-compare-shifted:
 	grep -q '^PORT COMPARE FAIL$$' $(ECO_DIR)/port_compare_shifted.txt
 	@echo "port-compare-shifted: caught"
 
-# Full sign-off: rebuild release 1.0's database and the ECO's with their
-# GDS and views, then the command on each configuration and the project's own
-# scripts on the ECO's database. The own scripts run beside the two sign-off
-# runs, which follow each other because each records its figures in the same
-# file; their log is build/ddr5_einj_eco1/logs/own_scripts.log. Every part
-# runs, and any failure fails the target.
+# Static drop of each supply split by layer and via level, from the
+# network of the final database with the resistances and instance power of
+# sign-off's run on this build's configuration (IR_SIGNOFF names its output
+# folder). It judges nothing beyond its solution meeting sign-off's
+# voltage at every terminal. With the ground run's files given for the
+# supply's network that agreement must fail.
+IR_SIGNOFF ?= build/signoff/$(DESIGN)-eco2
+IR_SPLIT_DIR := $(BUILD_DIR)/ir_split
+.PHONY: ir-split ir-split-crossed
+ir-split: $(BUILD_DIR)/6_final.odb scripts/ir_network.tcl scripts/ir_split.py
+	for net in $(supply_net_names); do \
+		env IR_ODB=$(BUILD_DIR)/6_final.odb IR_SIGNOFF_DIR=$(IR_SIGNOFF) IR_NET=$$net IR_OUT=$(IR_SPLIT_DIR) \
+			openroad -no_init -no_splash -exit -threads 1 scripts/ir_network.tcl || exit 1; \
+		OMP_NUM_THREADS=4 OPENBLAS_NUM_THREADS=4 python3 scripts/ir_split.py $(IR_SPLIT_DIR)/$$net.sp $(IR_SIGNOFF)/ir $$net \
+			$(IR_SPLIT_DIR)/$${net}_split || exit 1; \
+	done
+
+ir-split-crossed: ir-split
+	mkdir -p $(IR_SPLIT_DIR)/crossed
+	! OMP_NUM_THREADS=4 OPENBLAS_NUM_THREADS=4 python3 scripts/ir_split.py $(IR_SPLIT_DIR)/VDD.sp $(IR_SIGNOFF)/ir VSS \
+		$(IR_SPLIT_DIR)/crossed/VSS_split > $(IR_SPLIT_DIR)/crossed/result.txt
+	grep -q '^IR SPLIT FAIL$$' $(IR_SPLIT_DIR)/crossed/result.txt
+	@echo "ir-split-crossed: caught"
+
+# Full sign-off: rebuild release 1.0's database and the two ECOs' with
+# their GDS, and the views of release 1.2, then the command on each
+# configuration and the project's own scripts on the database of release
+# 1.2. The own scripts run beside the sign-off runs, which follow each other
+# because each records its figures in the same file; their log is
+# build/ddr5_einj_eco2/logs/own_scripts.log. The drop of release 1.2 is
+# split by layer from its sign-off run. Every part runs, and any failure
+# fails the target.
 signoff:
 	$(MAKE) gds
-	$(MAKE) BUILD_DIR=$(ECO_DIR) gds views
+	$(MAKE) BUILD_DIR=$(ECO_DIR) gds
+	$(MAKE) BUILD_DIR=$(ECO2_DIR) gds views
 	status=0; \
-	$(MAKE) BUILD_DIR=$(ECO_DIR) own-scripts > $(ECO_DIR)/logs/own_scripts.log 2>&1 & own=$$!; \
+	$(MAKE) BUILD_DIR=$(ECO2_DIR) own-scripts > $(ECO2_DIR)/logs/own_scripts.log 2>&1 & own=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j 6 --record || status=1; \
 	signoff run $(ECO_CONFIG) -j 6 --record || status=1; \
+	signoff run $(ECO2_CONFIG) -j 6 --record || status=1; \
 	$(MAKE) port-compare || status=1; \
 	$(MAKE) port-compare-shifted || status=1; \
-	wait $$own || { echo "signoff: own scripts failed on the ECO's database"; status=1; }; \
+	$(MAKE) BUILD_DIR=$(ECO2_DIR) ir-split ir-split-crossed || status=1; \
+	wait $$own || { echo "signoff: own scripts failed on the database of release 1.2"; status=1; }; \
 	grep -E '^(PASS|FAIL|own-scripts:|clock_report|path_report|view_check|bad_inputs|SCAN|FOUR-STATE|IDLE|GATING|PORT|.*caught)' \
-		$(ECO_DIR)/logs/own_scripts.log; \
+		$(ECO2_DIR)/logs/own_scripts.log; \
 	exit $$status
