@@ -305,13 +305,16 @@ model:
 
 # Hand-off views from the final database. The timing models are written
 # one corner a session, from the functional SDC without port drivers or
-# output load.
+# output load. Each corner has a max model and a min model, which is the max
+# model with the shortest clock to output of every output.
 VIEWS_DIR := $(BUILD_DIR)/views
 VIEW_MODES := func shift
 VIEW_CORNERS := ss tt ff
+MIN_LIBERTY_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner)_min.lib)
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v .spef) \
 	$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
+	$(MIN_LIBERTY_FILES) \
 	$(VIEWS_DIR)/$(DESIGN)_offsets.txt
 
 .PHONY: views
@@ -326,6 +329,11 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/$(DESIGN).spef flow/views_sdc.tcl con
 
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN).spef flow/views_liberty.tcl constraints/$(DESIGN)_views.sdc $(OPENROAD_COMMON)
 	$(call run_stage,7_views_$*,env VIEW_CORNER=$* $(openroad) flow/views_liberty.tcl)
+
+# A static pattern, because the min models also match the max models' pattern
+$(MIN_LIBERTY_FILES): $(VIEWS_DIR)/$(DESIGN)_%_min.lib: $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN).spef \
+		flow/views_liberty_min.tcl constraints/$(DESIGN)_views.sdc $(OPENROAD_COMMON)
+	$(call run_stage,7_views_$*_min,env VIEW_CORNER=$* $(openroad) flow/views_liberty_min.tcl)
 
 # One openroad session a corner, started by the script itself
 $(VIEWS_DIR)/$(DESIGN)_offsets.txt: $(VIEWS_DIR)/$(DESIGN).spef flow/views_offsets.tcl constraints/$(DESIGN)_views.sdc $(LAYOUT_COMMON)
