@@ -342,7 +342,7 @@ $(VIEWS_DIR)/$(DESIGN)_offsets.txt: $(VIEWS_DIR)/$(DESIGN).spef flow/views_offse
 # The timing models against the block's own timing, one openroad session a
 # corner, and the abstract against the GDS
 view-check: $(VIEWS_DIR)/$(DESIGN).spef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
-		scripts/view_check.tcl constraints/$(DESIGN)_views.sdc $(OPENROAD_COMMON)
+		$(MIN_LIBERTY_FILES) scripts/view_check.tcl constraints/$(DESIGN)_views.sdc $(OPENROAD_COMMON)
 	$(call run_stage,view_check,$(openroad) scripts/view_check.tcl)
 
 # Port arcs of the timing models beside the block's shortest and longest

@@ -1,5 +1,5 @@
 # Timing models of ddr5_einj against the block's own timing, port group by port group
-# openroad -no_init -exit scripts/view_check.tcl (CORNER runs one corner, LIBERTY_FILE gives its model)
+# openroad -no_init -exit scripts/view_check.tcl (CORNER runs one corner, LIBERTY_FILE and MIN_LIBERTY_FILE give its max and min models)
 source flow/settings.tcl
 
 set views_dir $build_dir/views
@@ -44,6 +44,7 @@ if {![info exists ::env(CORNER)]} {
 }
 set corner $::env(CORNER)
 set liberty [expr {[info exists ::env(LIBERTY_FILE)] ? $::env(LIBERTY_FILE) : "$views_dir/${design}_$corner.lib"}]
+set min_liberty [expr {[info exists ::env(MIN_LIBERTY_FILE)] ? $::env(MIN_LIBERTY_FILE) : "$views_dir/${design}_${corner}_min.lib"}]
 set side [expr {[info exists ::env(VIEW_SIDE)] ? $::env(VIEW_SIDE) : "block"}]
 set wrapper_file $work_dir/wrapper_$corner.v
 set clocks_file $work_dir/clocks_$corner.tcl
@@ -128,9 +129,12 @@ proc write_figures {file_name figures} {
     close $stream
 }
 
-# Model side, in OpenSTA: the model alone under a wrapper of the block's ports
+# Model side, in OpenSTA: the model alone under a wrapper of the block's
+# ports, the max library for setup and the longest clock to output, the min
+# library for hold and the shortest
 if {$side eq "model"} {
-    read_liberty $liberty
+    read_liberty -max $liberty
+    read_liberty -min $min_liberty
     read_verilog $wrapper_file
     link_design ${design}_wrapper
     source $clocks_file
@@ -150,9 +154,11 @@ if {[dict size $corner_libs] != 1} {
     puts "FAIL input:$corner: no libraries for corner $corner"
     exit 1
 }
-if {![file exists $liberty]} {
-    puts "FAIL input:$corner: model $liberty not found"
-    exit 1
+foreach model [list $liberty $min_liberty] {
+    if {![file exists $model]} {
+        puts "FAIL input:$corner: model $model not found"
+        exit 1
+    }
 }
 set ::clock_tree_built 1
 set ::env(SDC_FILE) constraints/${design}_views.sdc
@@ -164,7 +170,7 @@ setup_design
 # after read_spef is not timed with them until the SPEF is read again
 set_check_constraints
 read_spef $views_dir/$design.spef
-puts "view_check $corner: [file tail $liberty] against 6_final.odb with $design.spef"
+puts "view_check $corner: [file tail $liberty] and [file tail $min_liberty] against 6_final.odb with $design.spef"
 
 # Wrapper and clocks for the model side
 set buses {}
@@ -278,7 +284,8 @@ puts [format "%-10s %-8s %6s %9s %9s %8s  %s" group figure ports model block "ma
 dict for {group settings} $port_groups {
     set names [lmap port [group_ports $group] {get_full_name $port}]
     set without_arcs [expr {$group in $groups_without_arcs}]
-    foreach kind {setup hold cto_max} {
+    foreach kind {setup hold cto_max cto_min} {
+        set pick [expr {$kind eq "cto_min" ? "min" : "max"}]
         set count 0
         set missing {}
         set worst_model ""
@@ -298,14 +305,14 @@ dict for {group settings} $port_groups {
             incr count
             set model_value [dict get $model_figures $name $kind]
             set block_value [dict get $block_figures $name $kind]
-            set worst_model [expr {$worst_model eq "" ? $model_value : max($worst_model, $model_value)}]
-            set worst_block [expr {$worst_block eq "" ? $block_value : max($worst_block, $block_value)}]
+            set worst_model [expr {$worst_model eq "" ? $model_value : [tcl::mathfunc::$pick $worst_model $model_value]}]
+            set worst_block [expr {$worst_block eq "" ? $block_value : [tcl::mathfunc::$pick $worst_block $block_value]}]
             if {abs($model_value - $block_value) >= $widest} {
                 set widest [expr {abs($model_value - $block_value)}]
                 set widest_port $name
             }
         }
-        set directions [expr {$kind eq "cto_max" ? "outputs" : "inputs"}]
+        set directions [expr {$kind in {cto_max cto_min} ? "outputs" : "inputs"}]
         if {[llength [dict get $settings $directions]] == 0} {
             continue
         }
@@ -323,27 +330,6 @@ dict for {group settings} $port_groups {
                 $count $widest $widest_port $tolerance [llength $missing] \
                 [expr {[llength $missing] ? " [lrange $missing 0 3]" : ""}]]
         }
-    }
-}
-
-# Clock to output at the shortest path, which the model does not carry
-dict for {group settings} $port_groups {
-    set earliest ""
-    set widest 0.0
-    foreach name [lmap port [group_ports $group] {get_full_name $port}] {
-        if {![dict exists $block_figures $name cto_min] || ![dict exists $model_figures $name cto_max]} {
-            continue
-        }
-        set shortest [dict get $block_figures $name cto_min]
-        set earliest [expr {$earliest eq "" ? $shortest : min($earliest, $shortest)}]
-        if {[dict get $model_figures $name cto_max] - $shortest > $widest} {
-            set widest [expr {[dict get $model_figures $name cto_max] - $shortest}]
-            set widest_port $name
-        }
-    }
-    if {$earliest ne ""} {
-        puts [format "INFO %s:cto_min:%s: shortest clock to output %.2f ps, up to %.2f ps under the model's arc (%s)" \
-            $group $corner $earliest $widest $widest_port]
     }
 }
 
