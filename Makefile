@@ -216,6 +216,7 @@ clock-report: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef scripts/clock_r
 # Each layout and view check fails on a doctored copy in $(BUILD_DIR)/bad_inputs
 check-scripts: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/4_cts_shift.odb $(BUILD_DIR)/4_cts_shift_func_after.txt $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef \
 		$(BUILD_DIR)/views/$(DESIGN).lef $(BUILD_DIR)/views/$(DESIGN).spef $(BUILD_DIR)/6_final.gds \
+		$(foreach corner,ss tt ff,$(BUILD_DIR)/views/$(DESIGN)_$(corner).lib $(BUILD_DIR)/views/$(DESIGN)_$(corner)_min.lib) \
 		scripts/bad_inputs scripts/check_floorplan.tcl scripts/cell_report.tcl scripts/clock_report.tcl scripts/path_report.tcl \
 		scripts/view_check.tcl scripts/abstract_check.py scripts/port_arcs.tcl flow/func_check.tcl \
 		$(wildcard tests/cases/floorplan_turned_macro.tcl tests/cases/cells_hold_slvt.tcl tests/cases/clock_slow_branches.tcl \
