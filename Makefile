@@ -348,7 +348,7 @@ view-check: $(VIEWS_DIR)/$(DESIGN).spef $(foreach corner,$(VIEW_CORNERS),$(VIEWS
 
 # Port arcs of the timing models beside the block's shortest and longest
 # clock to output, one openroad session a corner, into $(BUILD_DIR)/port_arcs.rst
-port-arcs: $(BUILD_DIR)/6_final.odb $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
+port-arcs: $(BUILD_DIR)/6_final.odb $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) $(MIN_LIBERTY_FILES) \
 		$(VIEWS_DIR)/$(DESIGN).spef scripts/port_arcs.tcl constraints/$(DESIGN)_views.sdc $(OPENROAD_COMMON)
 	$(call run_stage,port_arcs,env PORT_ARCS_OUT=$(BUILD_DIR)/port_arcs.rst $(openroad) scripts/port_arcs.tcl)
 
