@@ -193,60 +193,73 @@ AHB (``ahb_``), each way            1800 ps                     0 ps
 Trace (``trc_``), each way          1200 ps                     0 ps
 ==================================  ==========================  ==========================
 
-The Liberty view states what the block needs at its pins. Its figures are
-from an ideal clock edge at the block's clock pin, with no derate and no
-uncertainty. The first table gives the worst port of each group in the views
-of release 1.1 (run r15): the setup and hold that an input needs, and the
-clock-to-output that an output gives. Setup and hold are the larger of the
-rise and fall constraints. Clock-to-output is the larger of rise and fall,
-read from the model's table at a 4 fF load plus the pin's own capacitance,
-which is the load that the timer gives a model pin with 4 fF on it. The
-release 1.1 ECO changed no port path, and the same script gives the same
-figures on the release 1.0 database.
+The Liberty views state what the block needs at its pins. Each corner has a
+max model (``ddr5_einj_ss.lib``) and a min model (``ddr5_einj_ss_min.lib``),
+which the chip reads as that corner's pair (``read_liberty -max`` and
+``read_liberty -min`` in OpenSTA). The min model is the max model with every
+output's clock-to-output tables taken from the block's shortest path, so the
+chip's hold checks at the outputs see the earliest data. Inputs, clock tree
+paths and capacitances are the same in both. Their figures are from an ideal
+clock edge at the block's clock pin, with no derate and no uncertainty.
 
-====================================  ==============  ==============  ==============
-Figure (ps)                           SS              TT              FF
-====================================  ==============  ==============  ==============
-``mc_dfi_`` inputs setup / hold       208.9 / 225.4   116.6 / 184.2   68.2 / 164.4
-``phy_dfi_alert_n`` setup / hold      -105.6 / 202.8  -109.8 / 175.7  -110.2 / 163.2
-``ahb_`` inputs setup / hold          97.7 / 232.7    49.7 / 181.6    20.2 / 155.0
-``trc_ready`` setup / hold            183.4 / 212.4   96.9 / 170.3    46.0 / 146.7
-``phy_dfi_`` outputs clock to output  726.5 (435.4)   522.3 (327.6)   407.6 (269.9)
-``mc_dfi_alert_n`` clock to output    783.3 (502.6)   599.7 (378.3)   498.1 (311.0)
-``ahb_`` outputs clock to output      525.1 (415.2)   378.5 (301.1)   298.8 (238.1)
-``trc_`` outputs clock to output      582.4 (508.7)   420.3 (371.2)   333.0 (292.3)
-====================================  ==============  ==============  ==============
+The first table gives the worst port of each group in the views of release
+1.1: the setup and hold that an input needs, and the clock-to-output that an
+output gives in the max and in the min model. Setup and hold are the larger
+of the rise and fall constraints. Clock-to-output is the larger of rise and
+fall in the max model and the smaller in the min model, read from the
+model's table at a 4 fF load plus the pin's own capacitance, which is the
+load that the timer gives a model pin with 4 fF on it. The second table gives
+the block's own longest and shortest clock-to-output for each output group,
+timed on the final database with the views' parasitics and constraints, one
+corner a session, with no derate and 4 fF on every output. Each is a data
+arrival at the port, counted from the clock edge at the block's clock pin,
+so no output delay is in it.
 
-====================  =============  =============  =============
-Longest / gap (ps)    SS             TT             FF
-====================  =============  =============  =============
-``phy_dfi_`` outputs  726.7 / 45.6   522.5 / 29.5   407.9 / 21.2
-``mc_dfi_alert_n``    783.6 / 267.0  600.0 / 208.9  498.4 / 176.0
-``ahb_`` outputs      525.4 / 25.6   378.7 / 16.6   299.1 / 11.8
-``trc_`` outputs      582.6 / 37.2   420.6 / 21.4   333.3 / 15.3
-====================  =============  =============  =============
+===============================================  ==============  ==============  ==============
+Figure (ps)                                      SS              TT              FF
+===============================================  ==============  ==============  ==============
+``mc_dfi_`` inputs setup / hold                  208.9 / 225.4   116.6 / 184.2   68.2 / 164.4
+``phy_dfi_alert_n`` setup / hold                 -105.6 / 202.8  -109.8 / 175.7  -110.2 / 163.2
+``ahb_`` inputs setup / hold                     97.7 / 232.7    49.7 / 181.6    20.2 / 155.0
+``trc_ready`` setup / hold                       183.4 / 212.4   96.9 / 170.3    46.0 / 146.7
+``phy_dfi_`` outputs clock to output, max / min  726.5 / 435.4   522.3 / 327.6   407.6 / 269.9
+``mc_dfi_alert_n`` clock to output, max / min    783.3 / 502.6   599.7 / 378.3   498.1 / 311.0
+``ahb_`` outputs clock to output, max / min      525.1 / 415.2   378.5 / 301.1   298.8 / 238.1
+``trc_`` outputs clock to output, max / min      582.4 / 508.7   420.3 / 371.2   333.0 / 292.3
+===============================================  ==============  ==============  ==============
 
-Generated by ``scripts/port_arcs.tcl`` (``make port-arcs``) from the release 1.1 database of run r15, ``6_final.odb`` with MD5 b73bb04492d18c0073501d14158ec414, and the views beside it. The longest clock to output agrees with the model's arc within 0.62 ps at every output and corner.
+=======================  =============  =============  =============
+Longest / shortest (ps)  SS             TT             FF
+=======================  =============  =============  =============
+``phy_dfi_`` outputs     726.7 / 435.4  522.5 / 327.6  407.9 / 269.9
+``mc_dfi_alert_n``       783.6 / 502.6  600.0 / 378.3  498.4 / 311.0
+``ahb_`` outputs         525.4 / 415.2  378.7 / 301.1  299.1 / 238.1
+``trc_`` outputs         582.6 / 508.7  420.6 / 371.2  333.3 / 292.3
+=======================  =============  =============  =============
 
-The figure in parentheses is the block's shortest clock-to-output, which the
-Liberty does not carry, because the model writer gives each output one arc,
-from its longest path. We time it on the final database with the views'
-parasitics and constraints, one corner a session, with no derate and 4 fF on
-every output. It is the earliest data arrival at the port in a min-delay
-search, counted from the clock edge at the block's clock pin, so no output
-delay is in it. The second table gives, for each output group, the longest
-arrival found in the same way and the gap, which is the largest difference
-at one port between its arc in the model and its own shortest path. The
-longest arrival agrees with the model, as it should, because the model was
-written from the same constraints and parasitics.
+Generated by ``scripts/port_arcs.tcl`` (``make port-arcs``) from the release 1.1 database of run r15, ``6_final.odb`` with MD5 b73bb04492d18c0073501d14158ec414, its max models and the min models written from it by ``flow/views_liberty_min.tcl``. At every output and corner the longest clock to output agrees with the max model's arc within 0.62 ps, and the shortest with the min model's arc within 0.01 ps.
 
-The chip's hold checks at the PHY and the controller against the model are
-therefore optimistic by up to 21.2 ps at the PHY outputs at FF, and by up to
-176.0 ps at ``mc_dfi_alert_n``. That arc comes from the reset mask behind the
-DFI reset synchronizer (``u_dfi_reset_sync``), while the alert itself
-leaves the forward register (``u_alert.forward_q``) sooner. Hold at these
-outputs must be checked flat, with the netlist, the SPEF and
-``ddr5_einj_func.sdc``, or with the figures in parentheses.
+The max model alone gives each output one arc, from its longest path, so a
+chip that reads only the max model checks hold at the outputs up to 21.2 ps
+too optimistically at the PHY outputs at FF, and up to 176.0 ps at
+``mc_dfi_alert_n``. That arc comes from the reset mask behind the DFI reset
+synchronizer (``u_dfi_reset_sync``), while the alert itself leaves the
+forward register (``u_alert.forward_q``) sooner. The chip must therefore read
+the min model of each corner for hold.
+
+The min model's tables are timed with the external load on the port set to
+each table index less the pin's own capacitance, and with the SPEF read
+again after each load, because OpenSTA times a load set after the parasitics
+only once they are read again. The max model's writer instead adds the
+output driver's own table to the block's arrival, without the resistance of
+the net to the pin. Both agree at light load, but they part as the load
+grows. Timed in the same way as the min model, the longest path of release
+1.1 lies within 0.46 ps of the max model at 2.88 fF, 1.37 ps at 11.52 fF and
+38.6 ps at 184.3 fF (``phy_dfi_wrdata[163]`` at SS), and its slew 123 ps off
+at 184.3 fF. At 184.3 fF the min model's arc then lies up to 11.0 ps over the
+max model's at SS and 21.9 ps at FF. The chip's outputs carry about 4 fF, where
+both models hold, but a chip that loads an output far beyond the first two
+table indices must time that output flat.
 
 As an example, a controller input may reach the block's pin up to
 1111 - 208.9 = 902.1 ps after the dfi_clk edge at the pin at SS, before
@@ -386,7 +399,7 @@ The views of release 1.1 come from the ECO's final database.
 ``build/ddr5_einj_eco1/views/``, and the GDS is
 ``build/ddr5_einj_eco1/6_final.gds`` (``make views`` alone writes release
 1.0's into ``build/ddr5_einj/``). Every view comes from the same database and
-the same extraction. The LEF, the three Liberty files and the offset schedule
+the same extraction. The LEF, the Liberty files and the offset schedule
 are also kept in ``views/`` of the repository, and sign-off checks that they
 equal the ones just built.
 
@@ -402,6 +415,9 @@ File                         Corner     Made by
 ``ddr5_einj_ss.lib``,        each       ``write_timing_model`` in a session with only that
 ``ddr5_einj_tt.lib``,                   corner's libraries loaded
 ``ddr5_einj_ff.lib``
+``ddr5_einj_ss_min.lib``,    each       ``flow/views_liberty_min.tcl``, the corner's max model with
+``ddr5_einj_tt_min.lib``,               the shortest clock-to-output of every output, one session
+``ddr5_einj_ff_min.lib``                a corner
 ``ddr5_einj_offsets.txt``    each       ``flow/views_offsets.tcl``, one session a corner
 ===========================  =========  ==========================================================
 
@@ -425,21 +441,25 @@ The timing models describe the ``func`` mode with ``scan_mode`` and
   Liberty files of run r12 as first handed off carried that load twice, 8.5 ps
   too slow at SS and 4.0 ps at FF on ``phy_dfi_address[0]``, and the files now
   in ``views/`` do not.
-- Clock-to-output is the longest path only (see Port timing).
+- ``write_timing_model`` gives each output its longest path only, so the
+  min models carry the shortest (see Port timing).
 
 Two checks of our own hold the views to the block. ``make view-check``
 (``scripts/view_check.tcl``) times the block on the extracted database at each
 corner, in the model's conditions, and the model alone under a wrapper in
-OpenSTA, and compares setup, hold and clock-to-output port by port for the
-controller, PHY, alert, AHB, trace and scan groups, and the clock tree paths.
-It fails on a difference over 1 ps or on an arc that only one side has. On the
-r12 views the largest difference was 0.56 ps (``phy_dfi_wrdata[272]`` at FF,
-from interpolating the output table), and the scan ports have no arcs in
-either. ``make abstract-check`` (``scripts/abstract_check.py``) compares the
-LEF with the GDS: outline, every signal pin's name, layer and rectangle,
-labels, the VDD and VSS straps on M9, no other metal on M8 and M9 than the
-supply, and every metal shape of M1 to M9 under the obstruction, with M1 to M7
-closed over the core. All of these pass on r12. Each check fails on a
-doctored input in ``scripts/bad_inputs``: a model written with the port
-drivers and the load, and an abstract with a moved pin, a pin on another
-layer, a missing VDD strap and half of the M3 obstruction gone.
+OpenSTA with the max and the min model, and compares setup, hold and the
+longest and shortest clock-to-output port by port for the controller, PHY,
+alert, AHB, trace and scan groups, and the clock tree paths. It fails on a
+difference over 1 ps or on an arc that only one side has. On the r12 views the
+largest difference was 0.56 ps (``phy_dfi_wrdata[272]`` at FF, from
+interpolating the output table), and the scan ports have no arcs in either.
+With the min models of release 1.1 every item passes at SS, TT and FF, the
+shortest clock-to-output within 0.01 ps. ``make abstract-check``
+(``scripts/abstract_check.py``) compares the LEF with the GDS: outline, every
+signal pin's name, layer and rectangle, labels, the VDD and VSS straps on M9,
+no other metal on M8 and M9 than the supply, and every metal shape of M1 to M9
+under the obstruction, with M1 to M7 closed over the core. All of these pass
+on r12. Each check fails on a doctored input in ``scripts/bad_inputs``: a
+model written with the port drivers and the load, the max model read as the
+min one, and an abstract with a moved pin, a pin on another layer, a missing
+VDD strap and half of the M3 obstruction gone.

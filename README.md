@@ -238,12 +238,12 @@ command, which is the project's sign-off.
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement with its floorplan check, then `signoff run --early` on the placed database (16.5 minutes on a clean clone of commit 726624d with an empty HOME) |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/ddr5_einj/` |
 | `make gds` | clock tree, shift-mode hold repair, routing, fill, the ECO on the routed database and GDS of release 1.0 (the whole 1.0 build from the RTL took 125 minutes at four threads a stage in run r15, the two routed-database ECO stages 50 of them) |
-| `make views` | LEF, netlist, SPEF, SDC per mode, Liberty at SS, TT and FF, and the offset schedule into `build/ddr5_einj/views/` (release 1.0) |
+| `make views` | LEF, netlist, SPEF, SDC per mode, max and min Liberty at SS, TT and FF, and the offset schedule into `build/ddr5_einj/views/` (release 1.0) |
 | `make eco1` | release 1.0 to GDS, then the release 1.1 clock ECO into `build/ddr5_einj_eco1/` (22 minutes in run r15); `make BUILD_DIR=build/ddr5_einj_eco1 views` writes its views, which are kept in `views/` |
 | `make own-scripts` | the project's own scripts: floorplan, cell and clock reports, path report, port arcs, the Liberty against the block's timing and the LEF against the GDS, and their bad-input runs, four-state runs, the clock gating check and its bad input, scan shift, idle power; with `BUILD_DIR=build/ddr5_einj_eco1` on the ECO's database |
 | `make gating-check` | every bench test with the coarse clock gates working and held open, ports compared at every clock edge, with the gate probes in the working build |
 | `make path-report` | the worst path of each class in full (shadow loop, write store read and compare, clock gate enables, each port group at SS; hold and each port group at FF) into `paths_ss.rpt` and `paths_ff.rpt` beside the database |
-| `make port-arcs` | the timing models' port arcs beside the block's shortest and longest clock to output, one session a corner, into `port_arcs.rst` beside the database |
+| `make port-arcs` | the max and min timing models' port arcs beside the block's longest and shortest clock to output, one session a corner, into `port_arcs.rst` beside the database |
 | `make power-windows` | after `idle-power`, the standard-cell and macro power over the whole workload run beside the stream window (it judges nothing) |
 | `make port-compare` | the ECO's worst port path of each group against sign-off's at SS, TT and FF, after sign-off has run on the ECO's configuration |
 | `make signoff` | rebuilds release 1.0 and the ECO to GDS and views, runs `signoff run --record` on both configurations, the port comparison and `make own-scripts` on the ECO's database (in run r15 the 1.0 build took 125 minutes, the ECO with its views 33, and the sign-off runs beside the own scripts 64) |
