@@ -454,7 +454,8 @@ difference over 1 ps or on an arc that only one side has. On the r12 views the
 largest difference was 0.56 ps (``phy_dfi_wrdata[272]`` at FF, from
 interpolating the output table), and the scan ports have no arcs in either.
 With the min models of release 1.1 every item passes at SS, TT and FF, the
-shortest clock-to-output within 0.01 ps. ``make abstract-check``
+shortest clock-to-output within 0.01 ps, and the min model is the max model
+line for line outside the clock-to-output tables. ``make abstract-check``
 (``scripts/abstract_check.py``) compares the LEF with the GDS: outline, every
 signal pin's name, layer and rectangle, labels, the VDD and VSS straps on M9,
 no other metal on M8 and M9 than the supply, and every metal shape of M1 to M9

@@ -333,6 +333,31 @@ dict for {group settings} $port_groups {
     }
 }
 
+# The model side takes setup from the max model and hold from the min model,
+# so the other arcs of each meet the block only through this. The min model
+# must be the max model line for line outside the clock-to-output tables.
+set stream [open $min_liberty]
+set min_lines [split [read $stream] \n]
+close $stream
+set max_lines [split $model_text \n]
+set differences {}
+set timing_type ""
+set number 0
+foreach max_line $max_lines min_line $min_lines {
+    incr number
+    regexp {^\s*timing_type\s*:\s*(\S+);} $max_line -> timing_type
+    if {$max_line eq $min_line || $number <= 2} {
+        continue
+    }
+    if {$timing_type ne "rising_edge" || ![regexp {^\s*values\(} $max_line] || ![regexp {^\s*values\(} $min_line]} {
+        lappend differences $number
+    }
+}
+check liberty:min_model:$corner [expr {[llength $max_lines] == [llength $min_lines] && [llength $differences] == 0}] \
+    [format "%d lines in the min model, %d in the max, %d differ outside the clock-to-output tables%s" \
+    [llength $min_lines] [llength $max_lines] [llength $differences] \
+    [expr {[llength $differences] ? " (lines [lrange $differences 0 3])" : ""}]]
+
 # Clock tree paths
 foreach clock $model_clocks {
     foreach kind {min max} {
