@@ -247,6 +247,7 @@ clock-report: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef scripts/clock_r
 # Each layout and view check fails on a doctored copy in $(BUILD_DIR)/bad_inputs
 check-scripts: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/4_cts_shift.odb $(BUILD_DIR)/4_cts_shift_func_after.txt $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef \
 		$(BUILD_DIR)/views/$(DESIGN).lef $(BUILD_DIR)/views/$(DESIGN).spef $(BUILD_DIR)/6_final.gds \
+		$(foreach corner,ss tt ff,$(BUILD_DIR)/views/$(DESIGN)_$(corner).lib $(BUILD_DIR)/views/$(DESIGN)_$(corner)_min.lib) \
 		scripts/bad_inputs scripts/check_floorplan.tcl scripts/cell_report.tcl scripts/clock_report.tcl scripts/path_report.tcl \
 		scripts/view_check.tcl scripts/abstract_check.py scripts/port_arcs.tcl flow/func_check.tcl \
 		$(wildcard tests/cases/floorplan_turned_macro.tcl tests/cases/cells_hold_slvt.tcl tests/cases/clock_slow_branches.tcl \
@@ -336,13 +337,16 @@ model:
 
 # Hand-off views from the final database. The timing models are written
 # one corner a session, from the functional SDC without port drivers or
-# output load.
+# output load. Each corner has a max model and a min model, which is the max
+# model with the shortest clock to output of every output.
 VIEWS_DIR := $(BUILD_DIR)/views
 VIEW_MODES := func shift
 VIEW_CORNERS := ss tt ff
+MIN_LIBERTY_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner)_min.lib)
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v .spef) \
 	$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
+	$(MIN_LIBERTY_FILES) \
 	$(VIEWS_DIR)/$(DESIGN)_offsets.txt
 
 .PHONY: views
@@ -358,6 +362,11 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/$(DESIGN).spef flow/views_sdc.tcl con
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN).spef flow/views_liberty.tcl constraints/$(DESIGN)_views.sdc $(OPENROAD_COMMON)
 	$(call run_stage,7_views_$*,env VIEW_CORNER=$* $(openroad) flow/views_liberty.tcl)
 
+# A static pattern, because the min models also match the max models' pattern
+$(MIN_LIBERTY_FILES): $(VIEWS_DIR)/$(DESIGN)_%_min.lib: $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN).spef \
+		flow/views_liberty_min.tcl constraints/$(DESIGN)_views.sdc $(OPENROAD_COMMON)
+	$(call run_stage,7_views_$*_min,env VIEW_CORNER=$* $(openroad) flow/views_liberty_min.tcl)
+
 # One openroad session a corner, started by the script itself
 $(VIEWS_DIR)/$(DESIGN)_offsets.txt: $(VIEWS_DIR)/$(DESIGN).spef flow/views_offsets.tcl constraints/$(DESIGN)_views.sdc $(LAYOUT_COMMON)
 	$(call run_stage,7_views_offsets,$(openroad) flow/views_offsets.tcl)
@@ -365,12 +374,12 @@ $(VIEWS_DIR)/$(DESIGN)_offsets.txt: $(VIEWS_DIR)/$(DESIGN).spef flow/views_offse
 # The timing models against the block's own timing, one openroad session a
 # corner, and the abstract against the GDS
 view-check: $(VIEWS_DIR)/$(DESIGN).spef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
-		scripts/view_check.tcl constraints/$(DESIGN)_views.sdc $(OPENROAD_COMMON)
+		$(MIN_LIBERTY_FILES) scripts/view_check.tcl constraints/$(DESIGN)_views.sdc $(OPENROAD_COMMON)
 	$(call run_stage,view_check,$(openroad) scripts/view_check.tcl)
 
 # Port arcs of the timing models beside the block's shortest and longest
 # clock to output, one openroad session a corner, into $(BUILD_DIR)/port_arcs.rst
-port-arcs: $(BUILD_DIR)/6_final.odb $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
+port-arcs: $(BUILD_DIR)/6_final.odb $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) $(MIN_LIBERTY_FILES) \
 		$(VIEWS_DIR)/$(DESIGN).spef scripts/port_arcs.tcl constraints/$(DESIGN)_views.sdc $(OPENROAD_COMMON)
 	$(call run_stage,port_arcs,env PORT_ARCS_OUT=$(BUILD_DIR)/port_arcs.rst $(openroad) scripts/port_arcs.tcl)
 
