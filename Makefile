@@ -435,8 +435,8 @@ ir-split-crossed: ir-split
 # fails the target.
 signoff:
 	$(MAKE) gds
-	$(MAKE) BUILD_DIR=$(ECO_DIR) gds
-	$(MAKE) BUILD_DIR=$(ECO2_DIR) gds views
+	$(MAKE) BUILD_DIR=$(ECO_DIR) gds $(ECO_DIR)/scan_chains.txt
+	$(MAKE) BUILD_DIR=$(ECO2_DIR) gds views $(ECO2_DIR)/scan_chains.txt
 	status=0; \
 	$(MAKE) BUILD_DIR=$(ECO2_DIR) own-scripts > $(ECO2_DIR)/logs/own_scripts.log 2>&1 & own=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j 6 --record || status=1; \

@@ -8,9 +8,12 @@ alert from the PHY back with a fixed latency of two. The validation chip
 places four copies, one per subchannel, and they share nothing: each copy has
 its own clocks, resets, AHB slave, trace port and scan chains.
 
-Every figure below comes from the routed database of run r14 unless another
-run is named. The views of that run were written and checked as described at
-the end of this document.
+Release 1.2 is the one to integrate. It is release 1.0's routed database
+(run r14) with two ECOs on it, the SRAM clock trim of release 1.1 (three
+delay buffers, run r15) and the M8 straps of release 1.2 (run r16), and
+neither changes a port. Every figure below comes from the routed database of run r14 unless
+another run is named. The views of release 1.2 were written and checked as
+described at the end of this document.
 
 Placement
 ---------
@@ -287,15 +290,30 @@ on these pins, the chip's M9 grid connects by landing its own straps on them
 at the same x positions and widths. The chip must not run other M9 metal over
 the block.
 
+In release 1.2 M8 carries a VDD and a VSS strap every 10.8 um, each with a
+row of stacks down to the M5 straps, where releases 1.0 and 1.1 had one every
+21.6 um. The M9 pins are the same in every release.
+
 The specification allows 3% static drop per rail, shared between the block
-and the chip because their drops add. The block's own grid, measured by
-sign-off from its M9 pins at its power figure (52.1 mW at TT, the average
-over the whole workload run described below, with 4 mW for each 256x64
-macro and 3 mW for the FIFO), drops 2.20% on VDD and 1.80% on VSS. That
-leaves the chip's grid 0.80% on VDD and 1.20% on VSS up to the block's pins
-for each of the four copies. The power figure rests on the typical-only SRAM
-views and is an estimate. The drop at full load, where the standard cells
-draw 2.7 times that average, has not been computed.
+and the chip because their drops add. Release 1.2 is judged at full load:
+sign-off takes its power over the stream window of the workload run (89.2 mW
+at TT, 36.7 mW of it in standard cells) and feeds the block's grid from its
+M9 pins. The block then drops 1.87% on VDD and 1.64% on VSS (run r16). That
+leaves the chip's grid 1.13% on VDD and 1.36% on VSS, from its supply up to
+the block's pins, for each of the four copies.
+
+Sign-off's power counts each macro at its Liberty power plus the
+specification's allowance, so a 256x64 macro counts 6.55 mW and the FIFO
+3.63 mW, above the specification's 4 mW and 3 mW. The drop is therefore
+taken with more macro current than the specification asks, and we leave
+the locked allowance as it is. The macro figures rest on the typical-only
+SRAM views and are estimates.
+
+The configurations of releases 1.0 and 1.1 take their drop at the average
+over the whole workload run (52.1 mW), where it is 2.20% on VDD and 1.80%
+on VSS. Taken at full load, the 1.1 grid drops 2.90% on VDD and 2.94% on
+VSS (run r16), which leaves the chip almost nothing. Chip integration
+should use the 1.2 figures and the 1.2 GDS.
 
 Power figures
 ~~~~~~~~~~~~~

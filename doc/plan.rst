@@ -306,6 +306,13 @@ the rails and the M5/M6 straps next to the macro rows, so the straps are
 densest there. The 3% is this block's share, measured from its own M9 pins,
 and the chip grid's drop comes on top of it.
 
+Measured at full load (89 mW, run r16), the first grid with one M8 strap a
+net every 21.6 um dropped 2.90% on VDD and 2.94% on VSS. More than half of
+it lay in the M5 and M6 straps, which carried the current up to 10.8 um from
+the stacks under the M8 straps to a cluster of clock pad buffers near the
+hub. Release 1.2 puts an M8 strap with its row of stacks every 10.8 um, and
+the drop falls to 1.87% on VDD and 1.64% on VSS.
+
 Clocks, modes and resets
 ------------------------
 

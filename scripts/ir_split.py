@@ -1,5 +1,6 @@
 # Static drop of one supply net split by layer and via level, from sign-off's IR run
 # Run as: python3 scripts/ir_split.py NETWORK.sp SIGNOFF_IR_DIR NET OUT_STEM
+import os
 import re
 import struct
 import sys
@@ -217,14 +218,17 @@ with open(f"{out_stem}.txt", "w") as stream:
     stream.write("\n".join(lines) + "\n")
 print("\n".join(lines))
 
-# Drop map of the M1 and M2 rails: black at no drop, red at the worst
+# Drop map of the M1 and M2 rails: black at no drop, red at half the
+# scale, yellow at the scale, which is the worst drop unless
+# IR_SPLIT_SCALE_MV gives one, so that two maps can share it
+scale = float(os.environ.get("IR_SPLIT_SCALE_MV", total * 1e3)) / 1e3
 width = int(x_nm.max() / 1000 * 4) + 1
 height = int(y_nm.max() / 1000 * 4) + 1
 image = numpy.zeros((height, width, 3), dtype=numpy.uint8)
 rails = layer <= 2
 columns = (x_nm[rails] / 1000 * 4).astype(int)
 rows = height - 1 - (y_nm[rails] / 1000 * 4).astype(int)
-level = numpy.clip(drop[rails] / total, 0.0, 1.0)
+level = numpy.clip(drop[rails] / scale, 0.0, 1.0)
 grid = numpy.zeros((height, width))
 numpy.maximum.at(grid, (rows, columns), level)
 image[..., 0] = (255 * numpy.clip(grid * 2, 0, 1)).astype(numpy.uint8)

@@ -45,9 +45,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The 81 signal nets that the new pads meet, and the neighbours that the
+# router moved (86 in all in its first build)
 [[goal]]
 figure = "nets_rerouted"
-max = 100
+max = 86
 
 # Scan shift simulation of the ECO's database catches a chain that skips a flop
 [[fault]]
