@@ -112,19 +112,22 @@ offsets are the same.
 =========  =======  ===============  ===============  ===============
 Group      Members  SS plan / built  TT plan / built  FF plan / built
 =========  =======  ===============  ===============  ===============
-nominal    12,413   302 / 326.7      227 / 255.6      182 / 218.7
-SRAM       7        -70 / -68.6      -51 / -57.0      -40 / -52.2
-decode     305      -60 / -57.1      -44 / -45.8      -35 / -40.7
-FIFO       1        0 / -7.0         0 / 0.4          0 / 4.3
+nominal    12,413   302 / 326.7      227 / 255.7      182 / 218.7
+SRAM       7        -70 / -62.5      -51 / -52.4      -40 / -48.4
+decode     305      -60 / -57.0      -44 / -45.7      -35 / -40.6
+FIFO       1        0 / -7.0         0 / 0.3          0 / 4.3
 =========  =======  ===============  ===============  ===============
 
-The nominal row gives the mean latency in ps, and the other rows the offset of
-the group's mean from it. The SRAM clock pins lie from -78.7 to -60.8 ps at SS
-and from -60.2 to -44.9 ps at FF, so one macro (write store 1) is 20.2 ps
-early of its FF plan and this stands open. Its input hold is repaired in the
-block, and its read paths gain the time, so the chip is not affected when it
-times the block through the Liberty. The FIFO's write clock has no planned offset and
-lands within 7 ps of the nominal mean at every corner.
+The figures are those of the release 1.2 views (run r16). The nominal row
+gives the mean latency in ps, and the other rows the offset of the group's
+mean from it. The SRAM clock pins lie from -68.1 to -55.7 ps at SS, from -55.9
+to -48.9 ps at TT and from -51.3 to -44.9 ps at FF, so every macro is within
+14.3 ps of its plan at every corner, against the 20 ps that the specification
+allows. Release 1.0 had write-store macro 1 20.2 ps early of its FF plan, and
+the SRAM trim of release 1.1 closed that. The grid ECO of release 1.2 moved
+the group's earliest and latest pin by at most 0.6 ps. The FIFO's write clock
+has no planned offset and lands within 7 ps of the nominal mean at every
+corner.
 
 Resets
 ------
@@ -206,7 +209,7 @@ paths and capacitances are the same in both. Their figures are from an ideal
 clock edge at the block's clock pin, with no derate and no uncertainty.
 
 The first table gives the worst port of each group in the views of release
-1.1: the setup and hold that an input needs, and the clock-to-output that an
+1.2: the setup and hold that an input needs, and the clock-to-output that an
 output gives in the max and in the min model. Setup and hold are the larger
 of the rise and fall constraints. Clock-to-output is the larger of rise and
 fall in the max model and the smaller in the min model, read from the
@@ -221,12 +224,12 @@ so no output delay is in it.
 ===============================================  ==============  ==============  ==============
 Figure (ps)                                      SS              TT              FF
 ===============================================  ==============  ==============  ==============
-``mc_dfi_`` inputs setup / hold                  208.9 / 225.4   116.6 / 184.2   68.2 / 164.4
-``phy_dfi_alert_n`` setup / hold                 -105.6 / 202.8  -109.8 / 175.7  -110.2 / 163.2
+``mc_dfi_`` inputs setup / hold                  208.6 / 225.7   116.4 / 184.4   68.0 / 164.6
+``phy_dfi_alert_n`` setup / hold                 -105.8 / 203.1  -110.1 / 176.0  -110.5 / 163.4
 ``ahb_`` inputs setup / hold                     97.7 / 232.7    49.7 / 181.6    20.2 / 155.0
-``trc_ready`` setup / hold                       183.4 / 212.4   96.9 / 170.3    46.0 / 146.7
+``trc_ready`` setup / hold                       183.3 / 212.4   96.8 / 170.3    45.9 / 146.7
 ``phy_dfi_`` outputs clock to output, max / min  726.5 / 435.4   522.3 / 327.6   407.6 / 269.9
-``mc_dfi_alert_n`` clock to output, max / min    783.3 / 502.6   599.7 / 378.3   498.1 / 311.0
+``mc_dfi_alert_n`` clock to output, max / min    783.7 / 502.9   600.1 / 378.5   498.4 / 311.3
 ``ahb_`` outputs clock to output, max / min      525.1 / 415.2   378.5 / 301.1   298.8 / 238.1
 ``trc_`` outputs clock to output, max / min      582.4 / 508.7   420.3 / 371.2   333.0 / 292.3
 ===============================================  ==============  ==============  ==============
@@ -234,18 +237,18 @@ Figure (ps)                                      SS              TT             
 =======================  =============  =============  =============
 Longest / shortest (ps)  SS             TT             FF
 =======================  =============  =============  =============
-``phy_dfi_`` outputs     726.7 / 435.4  522.5 / 327.6  407.9 / 269.9
-``mc_dfi_alert_n``       783.6 / 502.6  600.0 / 378.3  498.4 / 311.0
+``phy_dfi_`` outputs     726.8 / 435.4  522.5 / 327.6  407.9 / 269.9
+``mc_dfi_alert_n``       784.0 / 502.9  600.4 / 378.5  498.7 / 311.3
 ``ahb_`` outputs         525.4 / 415.2  378.7 / 301.1  299.1 / 238.1
-``trc_`` outputs         582.6 / 508.7  420.6 / 371.2  333.3 / 292.3
+``trc_`` outputs         582.6 / 508.7  420.6 / 371.2  333.2 / 292.3
 =======================  =============  =============  =============
 
-Generated by ``scripts/port_arcs.tcl`` (``make port-arcs``) from the release 1.1 database of run r15, ``6_final.odb`` with MD5 b73bb04492d18c0073501d14158ec414, its max models and the min models written from it by ``flow/views_liberty_min.tcl``. At every output and corner the longest clock to output agrees with the max model's arc within 0.62 ps, and the shortest with the min model's arc within 0.01 ps.
+Generated by ``scripts/port_arcs.tcl`` (``make port-arcs``) from the release 1.2 database of run r16, ``6_final.odb`` (MD5 bbf4dc6302603c88a068b433c5c47ac4) with the views/ddr5_einj.spef, views/ddr5_einj_*.lib and views/ddr5_einj_*_min.lib beside it. At every output and corner the longest clock to output agrees with the max model's arc within 0.62 ps, and the shortest with the min model's arc within 0.01 ps.
 
 The max model alone gives each output one arc, from its longest path, so a
 chip that reads only the max model checks hold at the outputs up to 21.2 ps
 too optimistically at the PHY outputs at FF, and up to 176.0 ps at
-``mc_dfi_alert_n``. That arc comes from the reset mask behind the DFI reset
+``mc_dfi_alert_n`` (release 1.1, run r15). That arc comes from the reset mask behind the DFI reset
 synchronizer (``u_dfi_reset_sync``), while the alert itself leaves the
 forward register (``u_alert.forward_q``) sooner. The chip must therefore read
 the min model of each corner for hold.
@@ -265,7 +268,7 @@ both models hold, but a chip that loads an output far beyond the first two
 table indices must time that output flat.
 
 As an example, a controller input may reach the block's pin up to
-1111 - 208.9 = 902.1 ps after the dfi_clk edge at the pin at SS, before
+1111 - 208.6 = 902.4 ps after the dfi_clk edge at the pin at SS, before
 uncertainty and derates. The specification's budget counts from the mean
 register clock, 326.7 ps after the pin at SS in the offset schedule, and
 lets the input arrive by 326.7 + 450 = 776.7 ps. The block needs less than
@@ -412,11 +415,13 @@ through it.
 Hand-off views
 --------------
 
-The views of release 1.1 come from the ECO's final database.
-``make BUILD_DIR=build/ddr5_einj_eco1 views`` writes them into
-``build/ddr5_einj_eco1/views/``, and the GDS is
-``build/ddr5_einj_eco1/6_final.gds`` (``make views`` alone writes release
-1.0's into ``build/ddr5_einj/``). Every view comes from the same database and
+The views of release 1.2 come from the grid ECO's final database.
+``make BUILD_DIR=build/ddr5_einj_eco2 views`` writes them into
+``build/ddr5_einj_eco2/views/``, and the GDS is
+``build/ddr5_einj_eco2/6_final.gds`` (``make views`` alone writes release
+1.0's into ``build/ddr5_einj/``, and ``BUILD_DIR=build/ddr5_einj_eco1``
+release 1.1's). The LEF is the same in all three releases, because the
+abstract blocks M1 to M9 over the block and the supply pins did not move. Every view comes from the same database and
 the same extraction. The LEF, the Liberty files and the offset schedule
 are also kept in ``views/`` of the repository, and sign-off checks that they
 equal the ones just built.
@@ -471,8 +476,9 @@ alert, AHB, trace and scan groups, and the clock tree paths. It fails on a
 difference over 1 ps or on an arc that only one side has. On the r12 views the
 largest difference was 0.56 ps (``phy_dfi_wrdata[272]`` at FF, from
 interpolating the output table), and the scan ports have no arcs in either.
-With the min models of release 1.1 every item passes at SS, TT and FF, the
-shortest clock-to-output within 0.01 ps, and the min model is the max model
+With the views of release 1.2 (run r16) every item passes at SS, TT and
+FF, the longest clock-to-output within 0.62 ps and the shortest within
+0.01 ps, and the min model is the max model
 line for line outside the clock-to-output tables. ``make abstract-check``
 (``scripts/abstract_check.py``) compares the LEF with the GDS: outline, every
 signal pin's name, layer and rectangle, labels, the VDD and VSS straps on M9,
