@@ -39,3 +39,23 @@ ddr5_einj-eco1,setup_slack_ns,0.006727
 ddr5_einj-eco1,synth_cells,58309
 ddr5_einj-eco1,timed_endpoints,54357
 ddr5_einj-eco1,wire_length_um,486639
+ddr5_einj-eco2,bench_commands_per_cycle,2
+ddr5_einj-eco2,bench_idle_end_ns,2258.7
+ddr5_einj-eco2,bench_idle_start_ns,1592.3
+ddr5_einj-eco2,bench_workload_end_ns,1177.7
+ddr5_einj-eco2,bench_workload_start_ns,768.8
+ddr5_einj-eco2,bench_write_gbps,288.03
+ddr5_einj-eco2,cell_area_um2,10927
+ddr5_einj-eco2,core_area_um2,26630.7
+ddr5_einj-eco2,die_area_um2,28089.8
+ddr5_einj-eco2,die_aspect_ratio,1.49901
+ddr5_einj-eco2,excepted_endpoints,226
+ddr5_einj-eco2,exceptions,12
+ddr5_einj-eco2,hold_slack_ns,0.004038
+ddr5_einj-eco2,max_delays_ns,7.611
+ddr5_einj-eco2,period_ns,1.111
+ddr5_einj-eco2,power_mw,89.2244
+ddr5_einj-eco2,setup_slack_ns,0.006799
+ddr5_einj-eco2,synth_cells,58309
+ddr5_einj-eco2,timed_endpoints,54357
+ddr5_einj-eco2,wire_length_um,486671
