@@ -168,6 +168,52 @@ clock-to-output too, passed every item at SS, TT and FF, the shortest
 clock-to-output within 0.01 ps. With the max model read as the min one it
 fails at ``mc_dfi_alert_n[0]`` by 262.0 ps at SS.
 
+The run
+-------
+
+Run r16 is ``make signoff`` in a clean clone with the build folder empty at
+the start, with four threads a flow stage (eight in detailed routing) and
+six for each sign-off run, beside other work. The folder started at commit
+ff4cf11, where the release 1.0 stages were built from the RTL in 127
+minutes (03:12 to 05:19). Those stages' inputs are the same at every later
+commit. ``make signoff`` at e12c6b2 then found them up to date, built the
+1.1 ECO (22 minutes), the 1.2 ECO (17 minutes) and the 1.2 views (23
+minutes), and ran the three sign-off runs one after the other beside the
+own scripts. The whole ``make signoff`` took 154 minutes (05:19 to 07:53). The two ECOs' final DEF files equal those of
+the first builds above byte for byte, and so do the 1.2 views.
+
+::
+
+    SIGNOFF PASS ddr5_einj: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS ddr5_einj-eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS ddr5_einj-eco2: 31 passed; not applicable: antenna, levels, record
+    PORT COMPARE PASS
+    port-compare-shifted: caught
+    ir-split-crossed: caught
+
+Every own script passed on the 1.2 database: floorplan check, cell report
+(hold buffers 4.32%, SLVT 8.5%), clock report at SS, TT and FF (insertion
+349.7 / 276.3 / 237.9 ps, skew 40.0 / 36.5 / 36.4 ps, every SRAM pin within
+14.3 ps of plan and every decode sink within 15.0 ps, clock slew 54.7 ps),
+path report, port arcs, view check, abstract check, the bad inputs (every
+check failed on its bad copy), four-state runs and the lost reset, the
+gating check and its late enables, scan shift through all 16 chains, and
+idle power (4.3%) with its doctored input. The release 1.1 configuration no
+longer holds the views, so its ``rebuilt`` check does not apply. The
+drop split of the 1.2 sign-off run equals the one above.
+
+``signoff run signoff/ddr5_einj_eco2.toml --release -j 6`` on the first
+build at commit 7224f51, whose database, views and configuration equal
+run r16's, gave:
+
+::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS ddr5_einj-eco2: 32 passed; not applicable: antenna, levels
+
+CI (``.ci/run`` on a clean clone of 7224f51 with an empty HOME) passed in
+20.6 minutes, on a machine loaded by the runs above.
+
 Open
 ----
 

@@ -25,5 +25,6 @@ r12   frozen RTL aa79016                      signoff     +3.6    0         -17.
 r12s  r12 from the tree, shift-mode hold      slack       +10.6   0         +4.3   0         n/a    10433   58,159; 66,880 final
 r13   coarse gates, hub tree, shift repair    signoff     -20.7   -51       -2.9   0         0      10918   58,789; 68,620 final
 r14   r13 from a clean checkout, routed ECO   signoff     +6.7    0         +4.0   0         0      10927   58,789; 68,707 final
-r15   r14 rebuilt, release 1.1 clock ECO    signoff     +6.7    0         +4.0   0         0      10927   58,789; 68,710 final
+r15   r14 rebuilt, release 1.1 clock ECO      signoff     +6.7    0         +4.0   0         0      10927   58,789; 68,710 final
+r16   r15 rebuilt, release 1.2 grid ECO       signoff     +6.8    0         +4.0   0         0      10927   58,789; 68,710 final
 ====  ======================================  ==========  ======  ========  =====  ========  =====  ======  ===========================

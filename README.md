@@ -10,46 +10,97 @@ against a command history and a write store in seven SRAM macros, and reports
 AHB-Lite. The block is built in ASAP7 as one flat level of about 59,000
 placed standard cells (the first estimate was 50,000) and eight macros.
 
-![Final database of release 1.1 (run r15), cells coloured by unit: pipe red, decode yellow, shadow green, trigger blue, write queue orange, burst purple, alert cyan, retry magenta, event light green, trace pink, AHB teal, registers lavender, cells without a unit name dark grey, macros light grey](runs/r15_final.png)
+![Final database of release 1.1 (run r15), whose cells and fill release 1.2 keeps in place, cells coloured by unit: pipe red, decode yellow, shadow green, trigger blue, write queue orange, burst purple, alert cyan, retry magenta, event light green, trace pink, AHB teal, registers lavender, cells without a unit name dark grey, macros light grey](runs/r15_final.png)
 
-Release 1.1 is signed off. `make signoff` in a clean clone rebuilds the
-release 1.0 database from the RTL, runs the release 1.1 clock ECO on it, and
-gives **SIGNOFF PASS** on both sign-off configurations: ddr5_einj (release
-1.0, 29 checks pass; frozen, antenna, rebuilt, levels and record do not
-apply) and ddr5_einj-eco1 (release 1.1, 31 checks pass; antenna, levels and
-record do not apply). Every one of the project's own scripts passes on the
-ECO's database, the clock report among them at SS, TT and FF, and
-`signoff/pending` is empty. That is run r15 at commit dc107ce (record:
-`runs/r15_release_1_1.rst`). Its build folder started empty at 9a1864a,
-whose release 1.0 stages have the same inputs as dc107ce's. The ECO stages
-ran at b9bd8e3 and the views at 0738c80, whose ECO inputs equal dc107ce's.
-`make signoff` found every stage up to date, first at 726624d, where the ECO
-configuration's scan fault failed in its own build, and again at dc107ce,
-which mends the fault. The figures below come from run r15, and later
+Release 1.2 is the current release: release 1.1 with an M8 strap of each
+supply every 10.8 um in place of 21.6 um, so that the static drop at full
+load stays within 3%, and with min-delay timing models beside the max ones,
+so that the chip can check hold at the outputs against the model. It is
+signed off. `make signoff` in a clean clone rebuilds the release 1.0
+database from the RTL, runs the release 1.1 clock ECO and the release 1.2
+grid ECO on it, and gives **SIGNOFF PASS** on all three sign-off
+configurations: ddr5_einj (release 1.0), ddr5_einj-eco1 (release 1.1) and
+ddr5_einj-eco2 (release 1.2, power and drop at full load). Every one of the
+project's own scripts passes on the release 1.2 database, and
+`signoff/pending` is empty. That is run r16 (record:
+`runs/r16_release_1_2.rst`). Its build folder started empty at ff4cf11,
+where the release 1.0 stages were built from the RTL in 127 minutes. Those
+stages' inputs are the same at every later commit. `make signoff` at e12c6b2 then
+built both ECOs and the views of release 1.2 from that and ran the sign-off
+runs and the own scripts. The
+figures below come from run r16 unless another run is named, and later
 commits change only records and documents.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Placed standard cells | about 50,000 (first estimate); corrected plan 59,000 | 58,789 at TRIGGER_ENTRIES = 8 before the tree; 68,710 final, with tree, pads, hold buffers, repair and both ECOs | r15 |
-| Synthesized cells (ceiling) | at most 100,000 | 58,309, 12,938 flops, 8,435.6 um2 | r15 |
-| Outline | fixed at freeze: 28,050 to 28,130 um2, 1.49 to 1.51 | die 136.89 x 205.20 um (28,090 um2), 1.499; 51.0% of the free core in standard cells at the end | r15 |
-| Setup at SS | no negative slack | +6.7 ps (func, sign-off, extracted), as in release 1.0 | r15 |
-| Hold at every corner | no negative slack | +4.0 ps (shift mode at FF, the worst of func and shift at every corner; func +4.9 ps at FF); shift-mode input hold passes | r15 |
-| Throughput | 288 Gb/s, 2 commands a cycle | 288.03 Gb/s, 2.0 commands a cycle (bench workload run, RTL and both netlists) | r15 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 10 of 10 runs; 99.78% of lines, 98.02% of branches; 96.7% of mutants (29 of 30), control 85% (17 of 20) | r15 |
-| Clock gating transparent | same ports with the coarse gates held open | 10 of 10 tests equal at every clock edge; enables one cycle late differ in 10 of 10 | r15 |
-| dfi_clk insertion at flops without offset | at most 350 ps | 349.7 ps maximum, 331.5 mean at SS; 276.2 at TT; 237.9 at FF | r15 |
-| Skew among flops without offset | at most 80 ps | 40.0 ps at SS, 36.5 at TT, 36.4 at FF | r15 |
-| Scheduled offsets | within 120 ps of nominal and 20 ps of plan, each member | SRAM -62.6 / -52.5 / -48.4 ps at SS / TT / FF (plan -70 / -51 / -40), every member within 14.2 ps of plan (history macro 0 at SS); decode -57.1 / -45.8 / -40.7 ps (plan -60 / -44 / -35), every member within 14.8 ps | r15 |
-| Clock-pin slew at TT | at most 60 ps | 54.7 ps worst over 12,946 clock pins | r15 |
-| Hold buffers | under 8% of cell area | 4.32% (6,476 buffers, 472.1 um2); 4,265 on scan shift-in, 2,038 on data, 173 on SRAM inputs | r15 |
-| SLVT share | at most 35% of cells | 8.5% of 68,710 cells | r15 |
-| Idle power | at most 15% of full load | 4.3% on the final netlist with extracted parasitics (1.550 mW idle, 35.96 mW in the stream window, standard cells at TT) | r15 |
-| Static IR drop | at most 3% per rail | 2.20% on VDD, 1.80% on VSS at sign-off's power figure (52.09 mW, the whole workload run); at full load not computed, see Open | r15 |
-| DRC, LVS, routing | clean | DRC clean (258 rules), LVS traced with no short or open, routing clean (0 of 68,866 nets open, 0 violations) | r15 |
-| Sign-off (`signoff run`) | SIGNOFF PASS | **SIGNOFF PASS** on both configurations; the ECO's frozen check keeps logic, ports, pins, pin order, outline and placement, with 3 cells added and 6 nets routed again; faults 2 of 2 in each | r15 |
+| Placed standard cells | about 50,000 (first estimate); corrected plan 59,000 | 58,789 at TRIGGER_ENTRIES = 8 before the tree; 68,710 final, with tree, pads, hold buffers, repair and the 1.1 ECO (the 1.2 ECO adds no cell) | r16 |
+| Synthesized cells (ceiling) | at most 100,000 | 58,309, 12,938 flops, 8,435.6 um2 | r16 |
+| Outline | fixed at freeze: 28,050 to 28,130 um2, 1.49 to 1.51 | die 136.89 x 205.20 um (28,090 um2), 1.499; 51.0% of the free core in standard cells at the end | r16 |
+| Setup at SS | no negative slack | +6.8 ps (func, sign-off, extracted) | r16 |
+| Hold at every corner | no negative slack | +4.0 ps (the worst of func and shift at every corner); shift-mode input hold passes | r16 |
+| Throughput | 288 Gb/s, 2 commands a cycle | 288.03 Gb/s, 2.0 commands a cycle (bench workload run, RTL and both netlists) | r16 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 10 of 10 runs; 99.78% of lines, 98.02% of branches; 96.7% of mutants (29 of 30), control 85% (17 of 20) | r16 |
+| Clock gating transparent | same ports with the coarse gates held open | 10 of 10 tests equal at every clock edge; enables one cycle late differ in 10 of 10 | r16 |
+| dfi_clk insertion at flops without offset | at most 350 ps | 349.7 ps maximum, 331.6 mean at SS; 276.3 at TT; 237.9 at FF | r16 |
+| Skew among flops without offset | at most 80 ps | 40.0 ps at SS, 36.5 at TT, 36.4 at FF | r16 |
+| Scheduled offsets | within 120 ps of nominal and 20 ps of plan, each member | SRAM -62.5 / -52.4 / -48.4 ps at SS / TT / FF (plan -70 / -51 / -40), every member within 14.3 ps of plan (history macro 0 at SS); decode -57.0 / -45.7 / -40.6 ps (plan -60 / -44 / -35), every member within 15.0 ps | r16 |
+| Clock-pin slew at TT | at most 60 ps | 54.7 ps worst over 12,946 clock pins | r16 |
+| Hold buffers | under 8% of cell area | 4.32% (6,476 buffers, 472.1 um2); 4,265 on scan shift-in, 2,038 on data, 173 on SRAM inputs | r16 |
+| SLVT share | at most 35% of cells | 8.5% of 68,710 cells | r16 |
+| Idle power | at most 15% of full load | 4.3% on the final netlist with extracted parasitics (1.550 mW idle, 35.97 mW in the stream window, standard cells at TT) | r16 |
+| Static IR drop | at most 3% per rail | 1.87% on VDD, 1.64% on VSS at full load (89.22 mW at TT over the stream window, release 1.2); release 1.1 gave 2.90% and 2.94% there, and 2.20% and 1.80% at the whole-run average of its configuration | r16 |
+| DRC, LVS, routing | clean | DRC clean (258 rules), LVS traced with no short or open, routing clean (0 of 68,866 nets open, 0 violations) | r16 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | **SIGNOFF PASS** on all three configurations; the 1.2 frozen check keeps logic, netlist, clock tree, ports, pins, pin order, outline, placement and base layers, with no cell changed and 86 nets routed again; faults 2 of 2 in each ECO configuration | r16 |
+
+## Release 1.2
+
+Release 1.2 is a metal-only ECO on the release 1.1 database (`eco/grid.tcl`,
+run by make into `build/ddr5_einj_eco2/`). Releases 1.0 and 1.1 took their
+static drop at sign-off's power figure, the average over the whole workload
+run, while the stream fills only 21.7% of that run. Taken over the stream
+window, where the block draws 89.2 mW at TT, the 1.1 grid dropped 2.90% on
+VDD and 2.94% on VSS, within the 3% limit but leaving the chip almost
+nothing. Split by layer from sign-off's own IR files (`scripts/ir_split.py`),
+more than half of that drop lay in the M5 and M6 straps, which carried the
+current up to 10.8 um from the stacks under the M8 straps (one row every
+21.6 um) to a cluster of clock pad buffers near the hub. The ECO copies each
+M8 strap 10.8 um up with its stacks down to the M5 straps and its vias to
+the M9 pins, and routes again the 81 signal nets whose wires the new M6 and
+M7 pads meet. Cells, fill, ports, pins and the M9 pins do not move. The
+drop at full load falls to 1.87% on VDD and 1.64% on VSS. The record is
+`runs/r16_release_1_2.rst`.
+
+Its sign-off configuration, `signoff/ddr5_einj_eco2.toml`, has the same
+locked limits and takes power and drop over the stream window
+(`from_ns = "workload_start_ns"`, `to_ns = "workload_end_ns"`). Its
+`[frozen]` table starts at the 1.1 final database and keeps logic, netlist,
+clock tree, ports, pins, pin order, outline, placement and the base layers,
+and its goals allow no cell change and 86 rerouted nets. The configurations
+of releases 1.0 and 1.1 are unchanged and still take the whole-run average.
+
+The views of release 1.2 add a min-delay Liberty beside each max one
+(`views/ddr5_einj_<corner>_min.lib`, written by
+`flow/views_liberty_min.tcl`), whose clock-to-output tables are the block's
+shortest paths, so the chip can read each corner's pair as its min and max
+libraries and check hold at the outputs against the model. The view check
+reads the pair in a chip-level session and holds setup, hold and the
+longest and shortest clock-to-output of every port to the block's own
+timing within 1 ps, one corner a session.
+
+`signoff run signoff/ddr5_einj_eco2.toml --release -j 6` gives SIGNOFF PASS
+ddr5_einj-eco2 with 32 checks passed (record 22 of 22, antenna and levels
+do not apply). It ran on the first build of the grid ECO at commit 7224f51,
+whose database, views and configuration equal those of run r16 (the same
+DEF and the same view files). The tag `v1.2` is on the commit that adds
+this paragraph.
+
+The hand-off views in `views/` are those of release 1.2. The LEF is the same
+as in releases 1.0 and 1.1. The max Liberty files differ from 1.1 by the
+rerouted nets (up to 0.4 ps at a port group's worst arc), and the min Liberty files and the
+offset schedule are written from the 1.2 database. Chip integration should
+take the 1.2 views, GDS, netlist and SPEF together.
 
 ## Release 1.1
 
@@ -82,11 +133,10 @@ commit 8d04691 gives SIGNOFF PASS ddr5_einj-eco1 with 32 checks passed
 apply). The tag `v1.1` is on the commit that adds this paragraph, which
 differs from 8d04691 only in the README and the r15 record.
 
-The hand-off views in `views/` are the ECO's. The LEF is unchanged. The
-Liberty files differ from 1.0 in the shortest dfi_clk tree path (an SRAM pin
-is now the earliest sink, 251.1 ps at SS against 240.7) and in the area. The
-offset schedule is written from the ECO's database. Chip integration should
-take the 1.1 views, GDS, netlist and SPEF together.
+The hand-off views of release 1.1 were the ECO's (tag `v1.1`). The LEF was
+unchanged. The Liberty files differed from 1.0 in the shortest dfi_clk tree path (an SRAM pin
+was the earliest sink, 251.1 ps at SS against 240.7) and in the area. The
+offset schedule was written from the ECO's database.
 
 ## Release 1.0
 
@@ -154,9 +204,12 @@ Closed:
 - The release 1.1 clock ECO on the release 1.0 database (`eco/`), with its
   own sign-off configuration, frozen table and goals, and the hand-off views
   written from its database.
+- The release 1.2 grid ECO on the release 1.1 database, with its own
+  configuration that takes power and drop at full load, and the min-delay
+  timing models with their chip-level check.
 - One `make signoff` from a clean checkout with an empty build folder (run
-  r15, described at the top), which rebuilds release 1.0, runs the ECO and
-  signs off both.
+  r16, described at the top), which rebuilds release 1.0, runs both ECOs and
+  signs off all three.
 - Shift-mode hold: a repair with the shift constraints after the tree and
   after global routing, each with a functional check before and after.
   Every input port's shift hold passes at SS, TT and FF in r13, r14 and r15.
@@ -166,19 +219,26 @@ Closed:
   SS, TT and FF, clock-pin slew, hold buffers, SLVT share, and the hand-off
   views with their checks (Liberty against the block's own timing within
   1 ps at SS, TT and FF, LEF against the GDS).
-- The project's own scripts, each seen to fail on a bad input in run r15:
+- The project's own scripts, each seen to fail on a bad input in run r16:
   floorplan check, cell report, clock report, path report, port arcs, view
-  and abstract checks, four-state run, gating check, functional check after
-  shift repair, scan shift simulation, idle power, and the ECO's port
-  comparison with sign-off.
+  check (now with the max model read as the min one) and abstract check,
+  four-state run, gating check, functional check after shift repair, scan
+  shift simulation, idle power, the port comparison of release 1.1 with
+  sign-off, and the drop split (the ground run's files on the supply's
+  network). The min model generator failed, with no file written, on
+  copies of the max model with an unread line, a missing table, an arc of
+  another kind and an output without its arc, each run once by hand.
 
 Open, or known weaknesses:
-- Static IR drop at full load has not been computed. Sign-off's drop
-  (2.20% on VDD) is taken at its power figure, the average over the whole
-  workload run, while the standard cells draw about 2.7 times that in the
-  stream window. Scaled by current, the drop at full load could come to
-  about 3.7%, over the specification's 3%. This is an estimate by reasoning,
-  not a run (integration notes, Power).
+- The timing models' output tables are read from one driver table. The
+  max model's writer adds the output driver's table without the resistance
+  of the net to the pin, so at heavy load its tables part from the extracted
+  timing (38.6 ps at 184 fF at SS, 2.5 ps at 23 fF). The min model's tables
+  are timed on the block at every index, so at 184 fF the min arc lies up to
+  21.9 ps over the max one at FF. Both agree with the block within 1 ps at
+  the 4 fF that the chip puts on the outputs; the generator checks the
+  lightest index only, and an output loaded beyond about 23 fF must be timed
+  flat (integration notes, Port timing).
 - No bench case sends a power-down entry (PDE), so its decode is not covered
   (design review, second reading).
 - The SRAM timing views are typical only, so every figure that touches the
@@ -239,14 +299,16 @@ command, which is the project's sign-off.
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/ddr5_einj/` |
 | `make gds` | clock tree, shift-mode hold repair, routing, fill, the ECO on the routed database and GDS of release 1.0 (the whole 1.0 build from the RTL took 125 minutes at four threads a stage in run r15, the two routed-database ECO stages 50 of them) |
 | `make views` | LEF, netlist, SPEF, SDC per mode, max and min Liberty at SS, TT and FF, and the offset schedule into `build/ddr5_einj/views/` (release 1.0) |
-| `make eco1` | release 1.0 to GDS, then the release 1.1 clock ECO into `build/ddr5_einj_eco1/` (22 minutes in run r15); `make BUILD_DIR=build/ddr5_einj_eco1 views` writes its views, which are kept in `views/` |
-| `make own-scripts` | the project's own scripts: floorplan, cell and clock reports, path report, port arcs, the Liberty against the block's timing and the LEF against the GDS, and their bad-input runs, four-state runs, the clock gating check and its bad input, scan shift, idle power; with `BUILD_DIR=build/ddr5_einj_eco1` on the ECO's database |
+| `make eco1` | release 1.0 to GDS, then the release 1.1 clock ECO into `build/ddr5_einj_eco1/` (22 minutes in run r15); `make BUILD_DIR=build/ddr5_einj_eco1 views` writes its views, which were kept in `views/` until release 1.2 |
+| `make eco2` | release 1.1, then the release 1.2 grid ECO into `build/ddr5_einj_eco2/` (17 minutes in run r16); `make BUILD_DIR=build/ddr5_einj_eco2 views` writes the views kept in `views/` (26 minutes) |
+| `make ir-split` | with `BUILD_DIR` and `IR_SIGNOFF` (a sign-off output folder of that build), the static drop of each supply split by layer and via level, with a drop map, after sign-off has run (it judges nothing beyond meeting sign-off's voltage at every terminal); `ir-split-crossed` is its bad input |
+| `make own-scripts` | the project's own scripts: floorplan, cell and clock reports, path report, port arcs, the Liberty against the block's timing and the LEF against the GDS, and their bad-input runs, four-state runs, the clock gating check and its bad input, scan shift, idle power; with `BUILD_DIR=build/ddr5_einj_eco2` on the database of release 1.2 |
 | `make gating-check` | every bench test with the coarse clock gates working and held open, ports compared at every clock edge, with the gate probes in the working build |
 | `make path-report` | the worst path of each class in full (shadow loop, write store read and compare, clock gate enables, each port group at SS; hold and each port group at FF) into `paths_ss.rpt` and `paths_ff.rpt` beside the database |
 | `make port-arcs` | the max and min timing models' port arcs beside the block's longest and shortest clock to output, one session a corner, into `port_arcs.rst` beside the database |
 | `make power-windows` | after `idle-power`, the standard-cell and macro power over the whole workload run beside the stream window (it judges nothing) |
 | `make port-compare` | the ECO's worst port path of each group against sign-off's at SS, TT and FF, after sign-off has run on the ECO's configuration |
-| `make signoff` | rebuilds release 1.0 and the ECO to GDS and views, runs `signoff run --record` on both configurations, the port comparison and `make own-scripts` on the ECO's database (in run r15 the 1.0 build took 125 minutes, the ECO with its views 33, and the sign-off runs beside the own scripts 64) |
+| `make signoff` | rebuilds release 1.0 and both ECOs to GDS, with the views of release 1.2, runs `signoff run --record` on the three configurations, the port comparison of release 1.1, the drop split of release 1.2 and `make own-scripts` on the database of release 1.2 (in run r16, with release 1.0 already built, 154 minutes: the ECOs 39, the views 23, and the sign-off runs beside the own scripts the rest) |
 | `make model` | the Murphi models |
 
 Test command: `make ci`
