@@ -1,0 +1,130 @@
+# Skua-EINJ release notes
+
+Every release of `ddr5_einj` is built from the same frozen RTL and outline.
+Release 1.0 takes the RTL to GDS, and each later release so far is an ECO on
+the routed database before it that keeps every port and pin in place. A
+release is named by its commit.
+
+| Release | Commit | What it is | Sign-off configuration | Build folder | Run |
+|---|---|---|---|---|---|
+| 2.0 | in progress | A new implementation of the frozen netlist with a clock network built for power | `signoff/ddr5_einj_v2.toml` | `build/ddr5_einj_v2/` | in progress |
+| 1.2 | 622e362 | The grid ECO on 1.1, with an M8 strap of each supply every 10.8 um for the drop at full load, and min-delay timing models beside the max ones | `signoff/ddr5_einj_eco2.toml` | `build/ddr5_einj_eco2/` | r16 |
+| 1.1 | ff4cf11 | The clock ECO on 1.0, with a delay buffer in front of three SRAM clock pins so that every SRAM pin meets its plan at SS, TT and FF | `signoff/ddr5_einj_eco1.toml` | `build/ddr5_einj_eco1/` | r15 |
+| 1.0 | 75772c1 | The frozen RTL to GDS, with an ECO on the routed database | `signoff/ddr5_einj.toml` | `build/ddr5_einj/` | r14 |
+
+## Release 1.2
+
+Release 1.2 is a metal-only ECO on the release 1.1 database (`eco/grid.tcl`,
+run by make into `build/ddr5_einj_eco2/`). Releases 1.0 and 1.1 took their
+static drop at sign-off's power figure, the average over the whole workload
+run, while the stream fills only 21.7% of that run. Taken over the stream
+window, where the block draws 89.2 mW at TT, the 1.1 grid dropped 2.90% on
+VDD and 2.94% on VSS, within the 3% limit but leaving the chip almost
+nothing. Split by layer from sign-off's own IR files (`scripts/ir_split.py`),
+more than half of that drop lay in the M5 and M6 straps, which carried the
+current up to 10.8 um from the stacks under the M8 straps (one row every
+21.6 um) to a cluster of clock pad buffers near the hub. The ECO copies each
+M8 strap 10.8 um up with its stacks down to the M5 straps and its vias to
+the M9 pins, and routes again the 81 signal nets whose wires the new M6 and
+M7 pads meet. Cells, fill, ports, pins and the M9 pins do not move. The
+drop at full load falls to 1.87% on VDD and 1.64% on VSS. The record is
+`runs/r16_release_1_2.rst`.
+
+Its sign-off configuration, `signoff/ddr5_einj_eco2.toml`, has the same
+locked limits and takes power and drop over the stream window
+(`from_ns = "workload_start_ns"`, `to_ns = "workload_end_ns"`). Its
+`[frozen]` table starts at the 1.1 final database and keeps logic, netlist,
+clock tree, ports, pins, pin order, outline, placement and the base layers,
+and its goals allow no cell change and 86 rerouted nets. The configurations
+of releases 1.0 and 1.1 are unchanged and still take the whole-run average.
+
+The views of release 1.2 add a min-delay Liberty beside each max one
+(`views/ddr5_einj_<corner>_min.lib`, written by
+`flow/views_liberty_min.tcl`), whose clock-to-output tables are the block's
+shortest paths, so the chip can read each corner's pair as its min and max
+libraries and check hold at the outputs against the model. The view check
+reads the pair in a chip-level session and holds setup, hold and the
+longest and shortest clock-to-output of every port to the block's own
+timing within 1 ps, one corner a session.
+
+`signoff run signoff/ddr5_einj_eco2.toml --release -j 6` gives SIGNOFF PASS
+ddr5_einj-eco2 with 32 checks passed (record 22 of 22, antenna and levels
+do not apply). It ran on the first build of the grid ECO at commit 7224f51,
+whose database, views and configuration equal those of run r16 (the same
+DEF and the same view files). The tag `v1.2` is on the commit that adds
+this paragraph.
+
+The hand-off views in `views/` are those of release 1.2. The LEF is the same
+as in releases 1.0 and 1.1. The max Liberty files differ from 1.1 by the
+rerouted nets (up to 0.4 ps at a port group's worst arc), and the min Liberty files and the
+offset schedule are written from the 1.2 database. Chip integration should
+take the 1.2 views, GDS, netlist and SPEF together.
+
+## Release 1.1
+
+Release 1.1 is the clock ECO on the release 1.0 database, tagged `v1.1`. In
+release 1.0 the clock pin of write-store macro 1 lay 20.2 ps early of its
+FF plan, because the routed-database ECO chose each SRAM lead's delay count
+at SS alone. The 1.1 ECO (`eco/`, run by make into `build/ddr5_einj_eco1/`)
+measures the released database at SS, TT and FF, each corner in a session of
+its own with the extracted parasitics read before the SDC, as sign-off reads
+them. It chooses the count at each macro for the three corners together,
+adds one delay buffer in front of three SRAM clock pins (history macro 0 and
+write-store macros 0 and 1), and routes again only the six nets at those
+pins. No slack went negative and no port group came within 2 ps, so no
+repair or threshold swap was needed. Every SRAM pin now lies within 14.2 ps
+of plan at every corner (before: 20.2 ps at FF).
+
+The ECO has its own sign-off configuration, `signoff/ddr5_einj_eco1.toml`,
+with the same locked limits. Its `[frozen]` table starts at the 1.0 final
+database and keeps logic, ports, pins, pin order, outline and placement, and
+its goals bound the frozen check's figures to what the ECO did (3 cells
+added, none removed, resized or moved, 6 nets routed again). The frozen
+check counts an added cell as no placement change, and an exception that
+matches no change fails, so the table lists none. The worst port path of
+each group at SS, TT and FF in the ECO's own timing equals sign-off's within
+0.01 ps (`make port-compare`, 48 items).
+
+`signoff run signoff/ddr5_einj_eco1.toml --release -j 6` on the r15 build at
+commit 8d04691 gives SIGNOFF PASS ddr5_einj-eco1 with 32 checks passed
+(record 22 of 22 against the figures of r15; antenna and levels do not
+apply). The tag `v1.1` is on the commit that adds this paragraph, which
+differs from 8d04691 only in the README and the r15 record.
+
+The hand-off views of release 1.1 were the ECO's (tag `v1.1`). The LEF was
+unchanged. The Liberty files differed from 1.0 in the shortest dfi_clk tree path (an SRAM pin
+was the earliest sink, 251.1 ps at SS against 240.7) and in the area. The
+offset schedule was written from the ECO's database.
+
+## Release 1.0
+
+Release 1.0 is commit 75772c1, tagged `v1.0`, signed off in run r14 (record:
+`runs/r14_routed_eco.rst`). That run's build folder started empty at commit
+1d2f059, whose stages equal 75772c1's up to the ECO. Its first sign-off
+there ended in SIGNOFF FAIL with 28 checks passed (routing, rebuilt and
+slack failed). Commit a5f9044 then added one threshold swap in the finish
+stage, `make views` rebuilt from the finish stage on, and `make signoff` at
+75772c1 found every stage up to date and gave SIGNOFF PASS on ddr5_einj (30
+checks pass; frozen, antenna, levels and record do not apply).
+`signoff run --release -j 8` on that build gave SIGNOFF PASS with 31 checks
+passed (record 22 of 22 against `runs/signoff.csv`). The bad-input runs of
+the layout checks gave no result in r14.
+
+One target of the project's own scripts was missed by 0.2 ps: the clock pin
+of write-store macro 1 lay 20.2 ps off its FF plan (-60.2 ps against -40 ps),
+so release 1.0 was not signed off in full. Release 1.1 closes it. Run r15
+rebuilt the 1.0 database from the RTL in a clean clone, and the 1.0
+configuration gave SIGNOFF PASS on it with the figures of r14 (record 22 of
+22 against r14's). The 1.0 hand-off set was the GDS, netlist, SPEF and SDC
+per mode from `make views`, with the LEF, the Liberty at SS, TT and FF and
+the offset schedule of tag `v1.0`.
+
+## RTL freeze
+
+The RTL was frozen at commit aa79016 and the outline with it. After freeze
+an RTL change needs a reason from a report, a review or a failing test, named
+in its commit. The coarse clock gating of run r13 is such a change, with run
+r12's idle power report as its reason, and so are the event drop during a
+trace-side flush (bench case `events_during_trace_flush`). The outline stays
+fixed: die 136.89 x 205.20 um (28,090 um2), core 132.57 x 200.88 um
+(26,631 um2), derived in the specification from the frozen netlist.
