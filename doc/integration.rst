@@ -371,7 +371,7 @@ Total                       51.89         57.43        3.66
 The whole run is 0 to 1888.3 ns of the workload run, full load is its
 window, and idle is the window of the idle run (1592.3 to 2258.7 ns,
 600 cycles). The figures are from the release 1.0 database, run r14 rebuild
-(v1.0 at commit 75772c1), with ``6_final.v`` and ``6_final.spef``. The
+(commit 75772c1), with ``6_final.v`` and ``6_final.spef``. The
 macro figures rest on the typical-only SRAM views and are estimates.
 
 On the release 1.1 database (run r15) sign-off gives 52.087 mW, and

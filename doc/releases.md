@@ -51,8 +51,8 @@ timing within 1 ps, one corner a session.
 ddr5_einj-eco2 with 32 checks passed (record 22 of 22, antenna and levels
 do not apply). It ran on the first build of the grid ECO at commit 7224f51,
 whose database, views and configuration equal those of run r16 (the same
-DEF and the same view files). The tag `v1.2` is on the commit that adds
-this paragraph.
+DEF and the same view files). Release 1.2 is commit 622e362, which differs
+from 7224f51 only in the README, the runs table and the r16 record.
 
 The hand-off views in `views/` are those of release 1.2. The LEF is the same
 as in releases 1.0 and 1.1. The max Liberty files differ from 1.1 by the
@@ -62,7 +62,7 @@ take the 1.2 views, GDS, netlist and SPEF together.
 
 ## Release 1.1
 
-Release 1.1 is the clock ECO on the release 1.0 database, tagged `v1.1`. In
+Release 1.1 is the clock ECO on the release 1.0 database, commit ff4cf11. In
 release 1.0 the clock pin of write-store macro 1 lay 20.2 ps early of its
 FF plan, because the routed-database ECO chose each SRAM lead's delay count
 at SS alone. The 1.1 ECO (`eco/`, run by make into `build/ddr5_einj_eco1/`)
@@ -88,17 +88,17 @@ each group at SS, TT and FF in the ECO's own timing equals sign-off's within
 `signoff run signoff/ddr5_einj_eco1.toml --release -j 6` on the r15 build at
 commit 8d04691 gives SIGNOFF PASS ddr5_einj-eco1 with 32 checks passed
 (record 22 of 22 against the figures of r15; antenna and levels do not
-apply). The tag `v1.1` is on the commit that adds this paragraph, which
-differs from 8d04691 only in the README and the r15 record.
+apply). Commit ff4cf11 differs from 8d04691 only in the README and the
+r15 record.
 
-The hand-off views of release 1.1 were the ECO's (tag `v1.1`). The LEF was
+The hand-off views of release 1.1 were the ECO's (commit ff4cf11). The LEF was
 unchanged. The Liberty files differed from 1.0 in the shortest dfi_clk tree path (an SRAM pin
 was the earliest sink, 251.1 ps at SS against 240.7) and in the area. The
 offset schedule was written from the ECO's database.
 
 ## Release 1.0
 
-Release 1.0 is commit 75772c1, tagged `v1.0`, signed off in run r14 (record:
+Release 1.0 is commit 75772c1, signed off in run r14 (record:
 `runs/r14_routed_eco.rst`). That run's build folder started empty at commit
 1d2f059, whose stages equal 75772c1's up to the ECO. Its first sign-off
 there ended in SIGNOFF FAIL with 28 checks passed (routing, rebuilt and
@@ -117,7 +117,7 @@ rebuilt the 1.0 database from the RTL in a clean clone, and the 1.0
 configuration gave SIGNOFF PASS on it with the figures of r14 (record 22 of
 22 against r14's). The 1.0 hand-off set was the GDS, netlist, SPEF and SDC
 per mode from `make views`, with the LEF, the Liberty at SS, TT and FF and
-the offset schedule of tag `v1.0`.
+the offset schedule of commit 75772c1.
 
 ## RTL freeze
 
