@@ -60,6 +60,24 @@ rerouted nets (up to 0.4 ps at a port group's worst arc), and the min Liberty fi
 offset schedule are written from the 1.2 database. Chip integration should
 take the 1.2 views, GDS, netlist and SPEF together.
 
+Run r16 was one `make signoff` from a clean checkout with an empty build
+folder, which rebuilt release 1.0, ran both ECOs and signed off all three
+configurations. Its build folder started empty at ff4cf11, where the
+release 1.0 stages were built from the RTL in 127 minutes. Those stages'
+inputs are the same at every later commit. `make signoff` at e12c6b2 then
+built both ECOs and the views of release 1.2 from that and ran the sign-off
+runs and the own scripts.
+
+Each of the project's own scripts was seen to fail on a bad input in run
+r16: floorplan check, cell report, clock report, path report, port arcs,
+view check (with the max model read as the min one) and abstract check,
+four-state run, gating check, functional check after shift repair, scan
+shift simulation, idle power, the port comparison of release 1.1 with
+sign-off, and the drop split (the ground run's files on the supply's
+network). The min model generator failed, with no file written, on copies
+of the max model with an unread line, a missing table, an arc of another
+kind and an output without its arc, each run once by hand.
+
 ## Release 1.1
 
 Release 1.1 is the clock ECO on the release 1.0 database, commit ff4cf11. In
@@ -118,6 +136,89 @@ configuration gave SIGNOFF PASS on it with the figures of r14 (record 22 of
 22 against r14's). The 1.0 hand-off set was the GDS, netlist, SPEF and SDC
 per mode from `make views`, with the LEF, the Liberty at SS, TT and FF and
 the offset schedule of commit 75772c1.
+
+The following was done for release 1.0, and every later release keeps it.
+The SRAM offset group met its plan at FF only from release 1.1 on.
+
+- Specification (the plan, the interface, the retry section, the unit
+  interfaces and the integration notes) and the design review. The plan
+  gives the gating table, the clock tree from a hub, the offset schedule
+  and the planned size by unit.
+- Full-size RTL of every unit, hand-written, with the macros, clock gates,
+  clock muxes and synchronizers behind wrappers. TRIGGER_ENTRIES is 8. Every
+  unit's clock branch starts with a coarse gate whose enable is a register
+  of the cycle before.
+- Murphi models of the retry messages and of the shadow pipeline
+  (`make model`, outside CI).
+- The self-checking testbench and reference model: all ten runs pass, and
+  coverage and mutants pass their bars, in CI. The functional cases listed as
+  weaknesses after r12 each have a bench case, and the model, the interface
+  or the RTL was fixed at the cause.
+- Clock gating: `make gating-check` gives the same ports in every cycle of
+  every test with the coarse gates working and held open, and its bad input
+  (enables one cycle late) is caught in all ten tests. Its working build
+  carries the gate probes, which find every coarse enable at 0 through the
+  600-cycle idle window and open in the cycle the first command needs it,
+  and the SRAM group gate closed at every edge without a chip enable.
+- The flow from RTL to GDS and views: synthesis, fixed outline, power grid to
+  M9, scan swap and stitching (16 chains), placement, clock tree from a hub
+  with padding and offset groups, shift-mode hold repair after the tree and
+  after global routing, routing, fill, an ECO on the routed database (SRAM
+  clock leads built from buffers at each macro, then setup and hold repair on
+  extracted wires, each with an incremental route), GDS, LEF, Liberty at SS,
+  TT and FF, SDC per mode, SPEF and the offset schedule.
+- Shift-mode hold: a repair with the shift constraints after the tree and
+  after global routing, each with a functional check before and after.
+  Every input port's shift hold passes at SS, TT and FF in r13, r14 and r15.
+- Idle power: the idle figure is broken down by unit and cell class, and the
+  coarse gates take it from 30.3% (r12) to 4.6% on r13's tree.
+- Insertion and skew at every corner, the decode and SRAM offset groups at
+  SS, TT and FF, clock-pin slew, hold buffers, SLVT share, and the hand-off
+  views with their checks (Liberty against the block's own timing within
+  1 ps at SS, TT and FF, LEF against the GDS).
+
+### Surviving mutants
+
+Mutants that survive the sign-off run, each listed with what we know. The
+function check of commit 72a3017 (`signoff run --only
+lock,design,bench,coverage,mutants -j 4`) catches 29 of 30 mutants and 17 of
+20 in control logic. The front-end term of `count_source_open` stuck at 0 is
+now caught by the idle test, whose stray write enables after a quiet stretch
+wake only the burst unit (COUNT[10] reads 0 against 5 expected). Four
+survive:
+- Bit 9 of the close counter of alert slot 0 stuck at 0. No port can see it:
+  a slot loads its close count as at most 4 + 255 = 259 phases, so bit 9 is
+  loaded as 0; while the slot is active its cycle field steps down to 0, the
+  window's last cycle, after which the slot is inactive, and both readers of
+  the bit (`in_window` and `ending`) are gated by `active`. This is an
+  argument by reading, not a proof run by a tool.
+- `u_retry.sram_open_q` stuck at 1 at the ENA pin of the SRAM group gate,
+  and `u_regs.count_open_q` stuck at 1. A coarse gate held open does not
+  change what the block does, so no port can see either, and the sign-off
+  run has no gate probes. We ran the probe build of `make gating-check` on
+  copies of the RTL with each fault. `count_open_q` stuck at 1 fails the idle
+  test (the register branch's gate open in all 600 idle cycles) and passes
+  the other nine. The SRAM fault leaves the enable register itself alone, and the
+  probes then read that register, so they passed it. They now read each
+  coarse enable at its gate and also require the SRAM group gate to be
+  closed at every edge without a chip enable outside reset, as the gating
+  table states. With that, the ENA pin held at 1 and the register held at 1
+  each fail all ten tests, and `make gating-check` still passes on the RTL.
+- `|activity_q` stuck at 0 in the retry tracker's enable (the three-cycle
+  hangover). We found no port-visible case and believe there is none. Every
+  slot at P4 and every alert fall restart the idle count, which keeps the
+  branch open for 255 cycles, so the hangover alone decides an edge only when
+  a check closes with no slot at P4 in the 255 cycles before (a timeout, for
+  example). The registers then left stale are the compare's read-ahead words
+  (`head_q`, `second_q`) and the write store's entry numbers
+  (`compare_entry_q`, `check_entry_q`, `result_entry_q`). Each is read only
+  with a FIFO count or a valid bit that the close has cleared, and each is
+  loaded again in the first open cycles of the next check, long before that
+  check compares. We dumped every signal of `u_retry` in all ten tests with
+  and without the fault. Clocks and gate enables aside, only these registers
+  and the match terms formed from them differ, in the retry test alone and
+  after the two checks that close in this way. This is an argument by
+  reading and one simulation, not a proof.
 
 ## RTL freeze
 
