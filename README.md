@@ -58,11 +58,11 @@ command is `make ci`.
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/ddr5_einj/` |
 | `make gds` | clock tree, shift-mode hold repair, routing, fill, the ECO on the routed database and GDS of release 1.0 (125 minutes in run r15, 50 of them in the two routed-database ECO stages) |
 | `make views` | LEF, netlist, SPEF, SDC per mode, max and min Liberty at SS, TT and FF and the offset schedule into `views/` of `BUILD_DIR` (of `build/ddr5_einj_eco2` for the committed `views/`) |
-| `make eco1`, `make eco2` | the 1.1 clock ECO into `build/ddr5_einj_eco1/`, the 1.2 grid ECO into `build/ddr5_einj_eco2/` |
+| `make eco1`, `make eco2` | the 1.1 clock ECO on release 1.0 into `build/ddr5_einj_eco1/`, the 1.2 grid ECO on release 1.1 into `build/ddr5_einj_eco2/` |
 | `make signoff` | all three releases with the 1.2 views, `signoff run --record` on their configurations, the 1.1 port comparison, the 1.2 drop split and the own scripts on the 1.2 database (154 minutes in run r16 after release 1.0 was built) |
 | `make own-scripts` | the own checks and their bad inputs on `BUILD_DIR`: floorplan, cell and clock reports, path report, port arcs, view and abstract checks, four-state runs, gating check, scan shift, idle power |
 | `make gating-check` | every bench test with the coarse gates working and held open, ports compared at every edge, gate probes in the working build |
-| `make path-report` | the worst path of each class in full into `paths_ss.rpt` and `paths_ff.rpt` beside the database |
+| `make path-report` | the worst path in full of the shadow loop, the write store read and compare, the clock gate enables and each port group at SS, and of hold and each port group at FF, into `paths_ss.rpt` and `paths_ff.rpt` |
 | `make port-arcs` | the max and min models' port arcs beside the block's longest and shortest clock to output into `port_arcs.rst` |
 | `make port-compare` | the ECO's worst port path of each group against sign-off's, after sign-off on the ECO's configuration |
 | `make ir-split` | with `BUILD_DIR` and `IR_SIGNOFF` (a sign-off output folder), each supply's static drop by layer and via level with a drop map (`ir-split-crossed` is its bad input) |
@@ -89,14 +89,13 @@ command is `make ci`.
 - The SRAM timing views are typical only, so every figure that touches the
   macros (SRAM paths, the SRAM group's hold, the macros' power and drop) is
   an estimate.
-- Four mutants survive sign-off's function check, which catches 29 of 30
-  mutants and 17 of 20 in control logic. Two hold a coarse gate open
-  (`u_retry.sram_open_q` at the SRAM group gate, `u_regs.count_open_q`),
-  which no port can see, and the gate probes of `make gating-check` catch
-  both. For bit 9 of the close counter of alert slot 0 and the retry
-  tracker's three-cycle hangover (`|activity_q`) we found no case that a
-  port can see, by reading and, for the hangover, one simulation, but this
-  is no proof (release notes, Surviving mutants).
+- Four mutants survive sign-off's function check (29 of 30 caught, 17 of 20
+  in control logic). The two that hold a coarse gate open
+  (`u_retry.sram_open_q`, `u_regs.count_open_q`) change no port, and the
+  gate probes of `make gating-check` catch them. For the other two (bit 9 of
+  the close counter of alert slot 0, the retry tracker's hangover
+  `|activity_q`) we found no case that a port can see, by reading and, for
+  the hangover, one simulation, not by proof (release notes, Surviving mutants).
 
 ## Layout of the repository
 
@@ -107,5 +106,5 @@ command is `make ci`.
 | `scripts/`, `model/` | own checks, reports and bad inputs, Murphi models |
 | `signoff/` | sign-off configurations, limits and pending list |
 | `doc/` | specification, integration notes, design review, release notes |
-| `runs/` | runs table, run records, `signoff.csv` |
+| `runs/` | runs table, run records, `signoff.csv` (figures of the last recorded run) |
 | `views/` | hand-off abstract, timing models, offset schedule |
