@@ -13,7 +13,6 @@ export QT_QPA_PLATFORM := offscreen
 
 LOG_DIR := $(BUILD_DIR)/logs
 FLOW_COMMON := flow/settings.tcl
-OPENROAD_COMMON := $(FLOW_COMMON) flow/load.tcl $(SDC_FILE) $(wildcard constraints/$(DESIGN)_common.tcl)
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 # Release 1.1: the clock ECO on the final database of release 1.0
 ECO_DIR := build/$(DESIGN)_eco1
@@ -22,8 +21,22 @@ ECO_CONFIG := signoff/$(DESIGN)_eco1.toml
 # Release 1.2: the grid ECO on the final database of release 1.1
 ECO2_DIR := build/$(DESIGN)_eco2
 ECO2_CONFIG := signoff/$(DESIGN)_eco2.toml
-ECO_DIRS := $(ECO_DIR) $(ECO2_DIR)
+# Release 2.0: the flow again from release 1.0's floorplan with the grid
+# and the clock network of flow/settings_2_0.tcl (build/ddr5_einj_v2_flow),
+# then release 1.1's SRAM trim on its routed database (build/ddr5_einj_v2)
+V2_FLOW_DIR := build/$(DESIGN)_v2_flow
+V2_DIR := build/$(DESIGN)_v2
+V2_CONFIG := signoff/$(DESIGN)_v2.toml
+ECO_DIRS := $(ECO_DIR) $(ECO2_DIR) $(V2_DIR)
 supply_net_names := VDD VSS
+ifneq ($(filter $(BUILD_DIR),$(V2_FLOW_DIR) $(V2_DIR)),)
+export RELEASE_SETTINGS := flow/settings_2_0.tcl
+FLOW_COMMON += $(RELEASE_SETTINGS)
+endif
+ifeq ($(BUILD_DIR),$(V2_DIR))
+ECO_START_DIR := $(V2_FLOW_DIR)
+endif
+OPENROAD_COMMON := $(FLOW_COMMON) flow/load.tcl $(SDC_FILE) $(wildcard constraints/$(DESIGN)_common.tcl)
 
 # Each stage keeps its log, wall time and peak memory
 run_stage = mkdir -p $(LOG_DIR) && /usr/bin/time -f "$(1): %e s, %M kB" -o $(LOG_DIR)/$(1).time $(2) 2>&1 | tee $(LOG_DIR)/$(1).log && cat $(LOG_DIR)/$(1).time
@@ -39,11 +52,17 @@ place: $(BUILD_DIR)/3_place.odb
 # The stages of release 1.0 build its final database in build/ddr5_einj.
 # The release 1.1 ECO (below) has its own folder and its own rules there.
 ifeq ($(filter $(BUILD_DIR),$(ECO_DIRS)),)
+ifeq ($(BUILD_DIR),$(V2_FLOW_DIR))
+# Release 2.0 keeps release 1.0's netlist and floorplan
+$(BUILD_DIR)/1_synth.v $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/%: build/$(DESIGN)/%
+	mkdir -p $(BUILD_DIR) && ln -sfn ../$(DESIGN)/$* $@
+else
 $(BUILD_DIR)/1_synth.v: $(RTL_FILES) flow/synth.tcl $(FLOW_COMMON)
 	$(call run_stage,1_synth,yosys -c flow/synth.tcl)
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v flow/floorplan.tcl $(OPENROAD_COMMON) $(wildcard flow/scan_swap.tcl)
 	$(call run_stage,2_floorplan,$(openroad) flow/floorplan.tcl)
+endif
 
 $(BUILD_DIR)/2_pdn.odb: $(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl $(OPENROAD_COMMON)
 	$(call run_stage,2_pdn,$(openroad) flow/pdn.tcl)
@@ -159,12 +178,12 @@ eco1:
 	$(MAKE) gds
 	$(MAKE) BUILD_DIR=$(ECO_DIR) gds
 
-ifeq ($(BUILD_DIR),$(ECO_DIR))
+ifneq ($(filter $(BUILD_DIR),$(ECO_DIR) $(V2_DIR)),)
 ECO1_COMMON := eco/settings.tcl eco/common.tcl $(LAYOUT_COMMON)
 ECO1_START := $(ECO_START_DIR)/6_final.odb $(ECO_START_DIR)/6_final.spef
 
 $(ECO1_START) $(addprefix $(ECO_START_DIR)/,2_floorplan.odb 3_place.odb 4_cts_shift.odb 4_cts_shift_func_after.txt scan_chains.txt 1_synth.v):
-	@echo "eco1: $@ is missing; make gds builds release 1.0's stages first"; exit 1
+	@echo "eco1: $@ is missing; make gds (or make BUILD_DIR=$(V2_FLOW_DIR) gds) builds the start first"; exit 1
 
 $(BUILD_DIR)/eco1_before.txt: $(ECO1_START) eco/measure.tcl $(ECO1_COMMON)
 	$(call run_stage,eco1_measure_before,env MEASURE_ODB=$(ECO_START_DIR)/6_final.odb \
@@ -184,6 +203,16 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/eco1_routed.odb $(BUILD_DIR)/eco1_before.
 		| tee $(BUILD_DIR)/eco1_summary.txt
 
 endif
+
+# Release 2.0 (make v2): release 1.0's netlist and floorplan through the flow
+# with the settings of flow/settings_2_0.tcl in $(V2_FLOW_DIR), then release
+# 1.1's SRAM trim on that routed database in $(V2_DIR), which holds the
+# release's final database and views
+.PHONY: v2
+v2:
+	$(MAKE) build/$(DESIGN)/2_floorplan.odb
+	$(MAKE) BUILD_DIR=$(V2_FLOW_DIR) gds
+	$(MAKE) BUILD_DIR=$(V2_DIR) gds views $(V2_DIR)/scan_chains.txt
 
 # Release 1.2: the grid ECO on the final database of release 1.1 (make
 # eco2, or make BUILD_DIR=build/ddr5_einj_eco2 with a target of the final
@@ -315,7 +344,7 @@ scan-shift: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/scan_chains.txt
 .PHONY: own-scripts scan-shift
 own-scripts:
 	status=0; \
-	for target in check-floorplan cell-report clock-report path-report port-arcs view-check abstract-check check-scripts four-state four-state-gates four-state-lost-reset gating-check gating-check-late scan-shift idle-power idle-power-doctored; do \
+	for target in check-floorplan cell-report clock-report path-report port-arcs view-check abstract-check lef-compare lef-compare-moved check-scripts four-state four-state-gates four-state-lost-reset gating-check gating-check-late scan-shift idle-power idle-power-doctored; do \
 		$(MAKE) $$target || { echo "own-scripts: $$target failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -386,19 +415,34 @@ port-arcs: $(BUILD_DIR)/6_final.odb $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR
 abstract-check: $(VIEWS_DIR)/$(DESIGN).lef $(BUILD_DIR)/6_final.gds scripts/abstract_check.py
 	$(call run_stage,abstract_check,$(PYTHON_EXE) scripts/abstract_check.py $(VIEWS_DIR)/$(DESIGN).lef $(BUILD_DIR)/6_final.gds)
 
+# The abstract's pins and outline against release 1.2's committed abstract,
+# which the chip already holds; and the same with one pin shape moved,
+# which must fail
+.PHONY: lef-compare lef-compare-moved
+lef-compare: $(VIEWS_DIR)/$(DESIGN).lef scripts/lef_compare.py
+	$(PYTHON_EXE) scripts/lef_compare.py views/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).lef | tee $(BUILD_DIR)/lef_compare.txt
+
+lef-compare-moved: $(VIEWS_DIR)/$(DESIGN).lef scripts/lef_compare.py
+	sed '0,/RECT  /s//RECT  1/' $(VIEWS_DIR)/$(DESIGN).lef > $(BUILD_DIR)/lef_moved.lef
+	! $(PYTHON_EXE) scripts/lef_compare.py views/$(DESIGN).lef $(BUILD_DIR)/lef_moved.lef > $(BUILD_DIR)/lef_compare_moved.txt
+	grep -q 'differs$$' $(BUILD_DIR)/lef_compare_moved.txt
+	grep -q '^LEF COMPARE FAIL$$' $(BUILD_DIR)/lef_compare_moved.txt
+	@echo "lef-compare-moved: caught"
+
 # The ECO's worst port path of each group against sign-off's, at SS, TT and
 # FF, after sign-off has timed the ECO's database; and the same with one
 # figure shifted by 2 ps, which must fail
-ECO_SIGNOFF_TIMING := build/signoff/ddr5_einj-eco1/timing/func
+ECO_SIGNOFF_TIMING ?= build/signoff/ddr5_einj-eco1/timing/func
+PORT_COMPARE_DIR ?= $(ECO_DIR)
 .PHONY: port-compare port-compare-shifted
 port-compare:
-	tclsh eco/port_compare.tcl $(ECO_DIR)/eco1_after.txt $(ECO_SIGNOFF_TIMING) | tee $(ECO_DIR)/port_compare.txt
+	tclsh eco/port_compare.tcl $(PORT_COMPARE_DIR)/eco1_after.txt $(ECO_SIGNOFF_TIMING) | tee $(PORT_COMPARE_DIR)/port_compare.txt
 
 port-compare-shifted:
-	tclsh tests/cases/port_compare_shifted.tcl $(ECO_DIR)/eco1_after.txt $(ECO_DIR)/eco1_after_shifted.txt
-	! tclsh eco/port_compare.tcl $(ECO_DIR)/eco1_after_shifted.txt $(ECO_SIGNOFF_TIMING) > $(ECO_DIR)/port_compare_shifted.txt
-	grep -q '^FAIL controller_inputs:ss:setup:' $(ECO_DIR)/port_compare_shifted.txt
-	grep -q '^PORT COMPARE FAIL$$' $(ECO_DIR)/port_compare_shifted.txt
+	tclsh tests/cases/port_compare_shifted.tcl $(PORT_COMPARE_DIR)/eco1_after.txt $(PORT_COMPARE_DIR)/eco1_after_shifted.txt
+	! tclsh eco/port_compare.tcl $(PORT_COMPARE_DIR)/eco1_after_shifted.txt $(ECO_SIGNOFF_TIMING) > $(PORT_COMPARE_DIR)/port_compare_shifted.txt
+	grep -q '^FAIL controller_inputs:ss:setup:' $(PORT_COMPARE_DIR)/port_compare_shifted.txt
+	grep -q '^PORT COMPARE FAIL$$' $(PORT_COMPARE_DIR)/port_compare_shifted.txt
 	@echo "port-compare-shifted: caught"
 
 # Static drop of each supply split by layer and via level, from the
@@ -426,26 +470,34 @@ ir-split-crossed: ir-split
 	@echo "ir-split-crossed: caught"
 
 # Full sign-off: rebuild release 1.0's database and the two ECOs' with
-# their GDS, and the views of release 1.2, then the command on each
-# configuration and the project's own scripts on the database of release
-# 1.2. The own scripts run beside the sign-off runs, which follow each other
-# because each records its figures in the same file; their log is
-# build/ddr5_einj_eco2/logs/own_scripts.log. The drop of release 1.2 is
+# their GDS and the views of release 1.2, and beside them release 2.0 from
+# release 1.0's floorplan with its GDS and views; then the command on each
+# of the four configurations and the project's own scripts on the database
+# of release 2.0. The own scripts run beside the sign-off runs, which follow
+# each other because each records its figures in the same file; their log
+# is build/ddr5_einj_v2/logs/own_scripts.log. The ECO port comparison runs
+# on both releases that carry the SRAM trim, and the drop of release 2.0 is
 # split by layer from its sign-off run. Every part runs, and any failure
 # fails the target.
 signoff:
-	$(MAKE) gds
-	$(MAKE) BUILD_DIR=$(ECO_DIR) gds $(ECO_DIR)/scan_chains.txt
-	$(MAKE) BUILD_DIR=$(ECO2_DIR) gds views $(ECO2_DIR)/scan_chains.txt
+	$(MAKE) build/$(DESIGN)/2_floorplan.odb
+	mkdir -p $(V2_FLOW_DIR)/logs
 	status=0; \
-	$(MAKE) BUILD_DIR=$(ECO2_DIR) own-scripts > $(ECO2_DIR)/logs/own_scripts.log 2>&1 & own=$$!; \
+	$(MAKE) v2 > $(V2_FLOW_DIR)/logs/make_v2.log 2>&1 & v2=$$!; \
+	{ $(MAKE) gds && $(MAKE) BUILD_DIR=$(ECO_DIR) gds $(ECO_DIR)/scan_chains.txt && \
+		$(MAKE) BUILD_DIR=$(ECO2_DIR) gds views $(ECO2_DIR)/scan_chains.txt; } || status=1; \
+	wait $$v2 || { echo "signoff: release 2.0 did not build, see $(V2_FLOW_DIR)/logs/make_v2.log"; status=1; }; \
+	if [ $$status -ne 0 ]; then exit 1; fi; \
+	$(MAKE) BUILD_DIR=$(V2_DIR) own-scripts > $(V2_DIR)/logs/own_scripts.log 2>&1 & own=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j 6 --record || status=1; \
 	signoff run $(ECO_CONFIG) -j 6 --record || status=1; \
 	signoff run $(ECO2_CONFIG) -j 6 --record || status=1; \
-	$(MAKE) port-compare || status=1; \
-	$(MAKE) port-compare-shifted || status=1; \
-	$(MAKE) BUILD_DIR=$(ECO2_DIR) ir-split ir-split-crossed || status=1; \
-	wait $$own || { echo "signoff: own scripts failed on the database of release 1.2"; status=1; }; \
-	grep -E '^(PASS|FAIL|own-scripts:|clock_report|path_report|view_check|bad_inputs|SCAN|FOUR-STATE|IDLE|GATING|PORT|.*caught)' \
-		$(ECO2_DIR)/logs/own_scripts.log; \
+	signoff run $(V2_CONFIG) -j 6 --record || status=1; \
+	$(MAKE) port-compare port-compare-shifted || status=1; \
+	$(MAKE) PORT_COMPARE_DIR=$(V2_DIR) ECO_SIGNOFF_TIMING=build/signoff/$(DESIGN)-v2/timing/func \
+		port-compare port-compare-shifted || status=1; \
+	$(MAKE) BUILD_DIR=$(V2_DIR) IR_SIGNOFF=build/signoff/$(DESIGN)-v2 ir-split ir-split-crossed || status=1; \
+	wait $$own || { echo "signoff: own scripts failed on the database of release 2.0"; status=1; }; \
+	grep -E '^(PASS|FAIL|own-scripts:|clock_report|path_report|view_check|bad_inputs|SCAN|FOUR-STATE|IDLE|GATING|PORT|LEF|.*caught)' \
+		$(V2_DIR)/logs/own_scripts.log; \
 	exit $$status

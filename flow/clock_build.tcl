@@ -247,7 +247,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_enable -sink_clustering_size $clock_sink_cluster_size \
     -sink_clustering_max_diameter $clock_sink_cluster_diameter \
-    -repair_clock_nets -apply_ndr none -no_insertion_delay
+    -repair_clock_nets -apply_ndr none -no_insertion_delay {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -229,8 +229,9 @@ proc branch_root_net {iterm} {
 # A chain of delay buffers behind a driver's output pin, so that a gated
 # branch carries its own delay and that delay stops with the gate
 proc delay_output {iterm count prefix} {
-    global block pad_buffer
+    global block pad_buffer pad_chain_buffer
     set master [[ord::get_db] findMaster $pad_buffer]
+    set chain_master [[ord::get_db] findMaster $pad_chain_buffer]
     set net [$iterm getNet]
     lassign [$iterm getAvgXY] found x y
     set row [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -238,7 +239,7 @@ proc delay_output {iterm count prefix} {
     $iterm disconnect
     set driver $iterm
     for {set step 0} {$step < $count} {incr step} {
-        set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+        set buffer [odb::dbInst_create $block [expr {$step < $count - 1 ? $chain_master : $master}] ${prefix}_$index]
         $buffer setLocation $x [expr {($y / $row) * $row}]
         $buffer setPlacementStatus PLACED
         set link [odb::dbNet_create $block ${prefix}_net_$index]
@@ -344,8 +345,9 @@ proc pad_below {net latencies skip target added step prefix} {
 # A chain of delay buffers from a net to some of its sinks, which move to
 # the chain's end
 proc delay_group {net iterms count prefix} {
-    global block pad_buffer
+    global block pad_buffer pad_chain_buffer
     set master [[ord::get_db] findMaster $pad_buffer]
+    set chain_master [[ord::get_db] findMaster $pad_chain_buffer]
     set sum_x 0
     set sum_y 0
     foreach iterm $iterms {
@@ -359,7 +361,7 @@ proc delay_group {net iterms count prefix} {
     set index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] ${prefix}_*]]
     set tail $net
     for {set step 0} {$step < $count} {incr step} {
-        set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+        set buffer [odb::dbInst_create $block [expr {$step < $count - 1 ? $chain_master : $master}] ${prefix}_$index]
         $buffer setLocation $x [expr {($y / $row) * $row}]
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $tail

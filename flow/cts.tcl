@@ -51,13 +51,19 @@ close $held_file
 # Hang a pin on the tap of a tree whose driver latency at SS lies nearest
 # the target, with distance weighed against the latency error
 proc hang_on_tree {iterm root_net clock target_ps {extra_ps 0} {allow_root 0}} {
-    global block dbu tap_distance_weight tap_wire_ps_per_um tap_max_distance
+    global block dbu tap_distance_weight tap_wire_ps_per_um tap_max_distance pad_buffer pad_chain_buffer
     lassign [$iterm getAvgXY] found x y
     update_arrivals
     set best ""
     foreach net [tree_nets $root_net] {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || [string match sram_clock_* [$net getName]]} {
+            continue
+        }
+
+        # A net inside a pad chain has a small driver, which a long wire to
+        # a macro pin would slow for every register below it
+        if {$pad_chain_buffer ne $pad_buffer && [[[$driver getInst] getMaster] getName] eq $pad_chain_buffer} {
             continue
         }
         lassign [$driver getAvgXY] found dx dy
@@ -241,7 +247,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     set latencies [nominal_latencies $decode_pins]
     if {$round == 0} {
         set values [lsort -real [dict values $latencies]]
-        set pad_target [lindex $values [expr {int(floor([llength $values] * $pad_percentile / 100.0)) - 1}]]
+        set pad_target [expr {[lindex $values [expr {int(floor([llength $values] * $pad_percentile / 100.0)) - 1}]] - $pad_below_ps}]
     }
     set inserted 0
     foreach top $branch_tops {

@@ -119,3 +119,8 @@ set view_corner_libs [dict create \
     ss [dict get $corner_libs ss] \
     tt [string map {_SS_ _TT_} [dict get $corner_libs ss]] \
     ff [dict get $corner_libs ff]]
+
+# A release's own settings, for a build that names them
+if {[info exists ::env(RELEASE_SETTINGS)]} {
+    source $::env(RELEASE_SETTINGS)
+}

@@ -11,6 +11,7 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_wire_layer M5
 set clock_sink_cluster_size 40
 set clock_sink_cluster_diameter 40
+set clock_tree_options {}
 set clock_roots {dfi_clk u_dfi_clock_mux.u_cell hclk u_ahb_clock_mux.u_cell trc_clk u_trace_clock_mux.u_cell}
 # Root muxes stand this far inside the core, clear of the row-end taps
 set root_mux_inset 2.0
@@ -50,6 +51,8 @@ set pad_percentile 99.5
 set late_gate_percentile 95.0
 set late_gate_tolerance_ps 10
 set pad_buffer BUFx16f_ASAP7_75t_SL
+set pad_chain_buffer $pad_buffer
+set pad_below_ps 0
 set delay_step_ps 17
 set balance_rounds 2
 
@@ -99,3 +102,8 @@ foreach vt $vt_list {
 set cell_gds_files [lmap vt $vt_list {string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds}]
 set klayout_tech $platform_dir/KLayout/asap7.lyt
 set empty_cell_pattern {^fake(ram|regfile)_}
+
+# A release's own settings, for a build that names them
+if {[info exists ::env(RELEASE_SETTINGS)]} {
+    source $::env(RELEASE_SETTINGS)
+}

@@ -1,0 +1,26 @@
+# Release 2.0 of ddr5_einj: the settings that differ from release 1.0, by stage
+
+# Power grid. An M8 strap of each supply every 10.8 um, as release 1.2 has
+# it, because at full load the drop with a 21.6 um pitch came within 0.2% of
+# the 3% limit (run r16). The M9 straps, and so the supply pins, stay.
+set m8_strap {width 0.544 spacing 1.0 pitch 10.8 offset 2.300}
+
+# Clock tree. The tree builder picks the strongest buffer that meets the
+# load unless its cap limit is derated, and it hangs dummy loads on light
+# clusters to even them out. Both cost power at every edge.
+set clock_tree_options {-dont_use_dummy_load}
+
+# Padding. A chain of small LVT buffers sets the delay, about 25 ps a stage
+# at SS, and only the last, which drives the subtree, is the tree's own
+# BUFx16f. A BUFx16f stage took 10 uW at TT against 1.2 uW for a BUFx2.
+set pad_chain_buffer BUFx2_ASAP7_75t_L
+set delay_step_ps 25
+
+# Late gates aim at the 85th percentile rather than the 95th, and the pad
+# target lies 5 ps lower than release 1.0's, because hold repair and routing
+# moved the latest registers by 8 to 12 ps and 10 ps of the specification's
+# 350 ps must stay for a later ECO. Lower targets take the nominal mean too
+# far down for the decode group, whose slot registers reach no less than
+# about 262 ps at SS and must lie 40 to 80 ps ahead of the mean.
+set late_gate_percentile 85.0
+set pad_below_ps 5
