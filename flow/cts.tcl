@@ -249,11 +249,25 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
         set values [lsort -real [dict values $latencies]]
         set pad_target [expr {[lindex $values [expr {int(floor([llength $values] * $pad_percentile / 100.0)) - 1}]] - $pad_below_ps}]
     }
+
+    # Rounds after the first take up the rest with the tree's own buffer
+    set step [expr {$round == 0 ? $delay_step_ps : $fine_delay_step_ps}]
+    set chain_buffer $pad_chain_buffer
+    if {$round > 0} {
+        set pad_chain_buffer $pad_buffer
+    }
     set inserted 0
     foreach top $branch_tops {
-        incr inserted [pad_below $top $latencies $skip $pad_target 0 $delay_step_ps branch_delay]
+        incr inserted [pad_below $top $latencies $skip $pad_target 0 $step branch_delay]
     }
+    set pad_chain_buffer $chain_buffer
     puts [format "cts: round %d, %d delay buffers for a target of %.1f ps" $round $inserted $pad_target]
+
+    # Pads legalized before the next measurement, so that later rounds see
+    # them where hold repair leaves them
+    if {$legalize_padding} {
+        detailed_placement
+    }
 }
 
 # Offset groups against the nominal mean

@@ -16,11 +16,19 @@ set clock_tree_options {-dont_use_dummy_load}
 set pad_chain_buffer BUFx2_ASAP7_75t_L
 set delay_step_ps 25
 
+# The second round pads with single BUFx16f at 17 ps, so that the nominal
+# mean lies near the target, and each round's pads are legalized before
+# the next measurement. With 25 ps steps alone the mean fell 21 ps below
+# the target, and legalizing only after hold repair moved the latest
+# registers by 8 ps (CTS-stage trials of run r18).
+set fine_delay_step_ps 17
+set legalize_padding 1
+
 # Late gates aim at the 85th percentile rather than the 95th, and the pad
-# target lies 5 ps lower than release 1.0's, because hold repair and routing
-# moved the latest registers by 8 to 12 ps and 10 ps of the specification's
-# 350 ps must stay for a later ECO. Lower targets take the nominal mean too
-# far down for the decode group, whose slot registers reach no less than
-# about 262 ps at SS and must lie 40 to 80 ps ahead of the mean.
+# target lies 3 ps below release 1.0's, so that 10 ps of the
+# specification's 350 ps stay for a later ECO. A lower target takes the
+# nominal mean too far down for the decode group, whose slot registers
+# reach no less than about 262 ps at SS and must each lie 40 to 80 ps
+# ahead of the mean.
 set late_gate_percentile 85.0
-set pad_below_ps 5
+set pad_below_ps 3

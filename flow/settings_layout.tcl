@@ -54,6 +54,8 @@ set pad_buffer BUFx16f_ASAP7_75t_SL
 set pad_chain_buffer $pad_buffer
 set pad_below_ps 0
 set delay_step_ps 17
+set fine_delay_step_ps $delay_step_ps
+set legalize_padding 0
 set balance_rounds 2
 
 # In shift mode scan_clk drives all three trees, so hclk and trc_clk, whose
