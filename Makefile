@@ -48,7 +48,7 @@ $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v flow/floorplan.tcl $(OPENRO
 $(BUILD_DIR)/2_pdn.odb: $(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl $(OPENROAD_COMMON)
 	$(call run_stage,2_pdn,$(openroad) flow/pdn.tcl)
 
-$(BUILD_DIR)/3_1_global.odb: $(BUILD_DIR)/2_pdn.odb flow/global_place.tcl $(OPENROAD_COMMON) $(wildcard flow/scan_stitch.tcl)
+$(BUILD_DIR)/3_1_global.odb: $(BUILD_DIR)/2_pdn.odb flow/global_place.tcl $(OPENROAD_COMMON) $(wildcard flow/scan_stitch.tcl flow/scan_rules.tcl)
 	$(call run_stage,3_1_global,$(openroad) flow/global_place.tcl)
 
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_1_global.odb flow/place.tcl $(OPENROAD_COMMON)

@@ -29,241 +29,16 @@ if {[info exists ::scan_chain_report] && ![info exists scan_chain_report]} {
     set scan_chain_report [file join $build_dir scan_chains.txt]
 }
 
-# The flow may source this inside a proc, so its procedures share their state
-# through their own namespace
-namespace eval scan_stitch {}
+source flow/scan_rules.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
-set ::scan_stitch::block $block
-set ::scan_stitch::clock_ports $scan_clock_ports
-set ::scan_stitch::reset_ports $scan_reset_ports
-set ::scan_stitch::domain_of_net {}
-set ::scan_stitch::sources_of_net {}
-set ::scan_stitch::flop_domain {}
+scan_stitch::start $block $scan_clock_ports $scan_reset_ports
 
-# Ports by plain name, since the database escapes bus brackets
-set ::scan_stitch::ports {}
-foreach term [$block getBTerms] {
-    dict set ::scan_stitch::ports [string map {\\ {}} [$term getName]] $term
-}
-
-proc scan_stitch::port_net {name} {
-    set term [dict get $::scan_stitch::ports $name]
-    set net [$term getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::scan_stitch::block "${name}_net"]
-        $term connect $net
-    }
-    return $net
-}
-
-proc scan_stitch::net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-proc scan_stitch::input_port {net} {
-    foreach term [$net getBTerms] {
-        if {[$term getIoType] eq "INPUT"} {
-            return [string map {\\ {}} [$term getName]]
-        }
-    }
-    return ""
-}
-
-proc scan_stitch::is_scan_flop {inst} {
-    regexp {^SDF[HL]x} [[$inst getMaster] getName]
-}
-
-# Clock domain: walk back from a clock net through buffers, the root mux
-# and the clock gates' CLK pins to a functional clock port
-proc scan_stitch::clock_domain {net} {
-    if {[dict exists $::scan_stitch::domain_of_net $net]} {
-        return [dict get $::scan_stitch::domain_of_net $net]
-    }
-    dict set ::scan_stitch::domain_of_net $net ""
-    set port [input_port $net]
-    set domain ""
-    if {$port in $::scan_stitch::clock_ports} {
-        set domain $port
-    } elseif {$port eq ""} {
-        set driver [net_driver $net]
-        if {$driver ne "NULL"} {
-            set inst [$driver getInst]
-            if {[regexp {^ICG} [[$inst getMaster] getName]]} {
-                set inputs [list [$inst findITerm CLK]]
-            } else {
-                set inputs [lsearch -all -inline -not [$inst getITerms] $driver]
-            }
-            foreach iterm $inputs {
-                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-                    continue
-                }
-                set found [clock_domain [$iterm getNet]]
-                if {$found ne ""} {
-                    set domain $found
-                    break
-                }
-            }
-        }
-    }
-    dict set ::scan_stitch::domain_of_net $net $domain
-    return $domain
-}
-
-# Domains of the flops whose outputs reach a net through logic alone
-proc scan_stitch::source_domains {net} {
-    if {[dict exists $::scan_stitch::sources_of_net $net]} {
-        return [dict get $::scan_stitch::sources_of_net $net]
-    }
-    dict set ::scan_stitch::sources_of_net $net {}
-    set domains {}
-    set driver [net_driver $net]
-    if {$driver ne "NULL"} {
-        set inst [$driver getInst]
-        if {[is_scan_flop $inst]} {
-            set domains [list [dict get $::scan_stitch::flop_domain $inst]]
-        } elseif {![[$inst getMaster] isBlock] && ![regexp {^ICG} [[$inst getMaster] getName]]} {
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                    set domains [lsort -unique [concat $domains [source_domains [$iterm getNet]]]]
-                }
-            }
-        }
-    }
-    dict set ::scan_stitch::sources_of_net $net $domains
-    return $domains
-}
-
-# A reset pin through buffers and inverters only
-proc scan_stitch::reset_pin_source {net depth} {
-    if {[input_port $net] in $::scan_stitch::reset_ports} {
-        return 1
-    }
-    set driver [net_driver $net]
-    if {$depth == 0 || $driver eq "NULL"} {
-        return 0
-    }
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-        return 0
-    }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            return [reset_pin_source [$iterm getNet] [expr {$depth - 1}]]
-        }
-    }
-    return 0
-}
-
-# Flops that a net reaches through up to depth cells of logic, and whether
-# anything else (a port, a macro, a clock gate) is reached as well
-proc scan_stitch::reached_flops {net depth} {
-    set flops {}
-    set other 0
-    if {[llength [$net getBTerms]]} {
-        set other 1
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[is_scan_flop $inst]} {
-            if {[[$iterm getMTerm] getName] eq "D"} {
-                lappend flops $inst
-            }
-        } elseif {$depth == 0 || [[$inst getMaster] isBlock] || [regexp {^ICG} [[$inst getMaster] getName]]} {
-            set other 1
-        } else {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lassign [reached_flops [$output getNet] [expr {$depth - 1}]] more more_other
-                    set flops [concat $flops $more]
-                    set other [expr {$other || $more_other}]
-                }
-            }
-        }
-    }
-    return [list [lsort -unique $flops] $other]
-}
-
-# Scan flops and their domains
-set flops_in {}
-foreach inst [$block getInsts] {
-    set master_name [[$inst getMaster] getName]
-    if {[regexp {^DFF} $master_name]} {
-        error "scan_stitch: [$inst getName] is $master_name, so the scan swap has not run"
-    }
-    if {![scan_stitch::is_scan_flop $inst]} {
-        continue
-    }
-    if {[[$inst findITerm SI] getNet] ne "NULL"} {
-        error "scan_stitch: [$inst getName] already has its SI connected"
-    }
-    set domain [scan_stitch::clock_domain [[$inst findITerm CLK] getNet]]
-    if {$domain eq ""} {
-        error "scan_stitch: no functional clock port found behind [$inst getName]"
-    }
-    dict set ::scan_stitch::flop_domain $inst $domain
-    dict lappend flops_in $domain $inst
-}
-
-# Crossing captures: synchronizer first stages, and registers that take
-# data from another domain under a synchronized qualifier. A chain must
-# never end on one, and a first stage is followed by its own second stage.
-set capture {}
-set follower {}
-dict for {inst domain} $::scan_stitch::flop_domain {
-    set data [[$inst findITerm D] getNet]
-    if {$data eq "NULL"} {
-        continue
-    }
-    set foreign [lsearch -all -inline -not [scan_stitch::source_domains $data] $domain]
-    if {[llength $foreign] || [scan_stitch::reset_pin_source $data 6]} {
-        dict set capture $inst 1
-        set output [[$inst findITerm QN] getNet]
-        if {$output ne "NULL"} {
-            lassign [scan_stitch::reached_flops $output 3] reached other
-            if {[llength $reached] == 1 && !$other && [dict get $::scan_stitch::flop_domain [lindex $reached 0]] eq $domain} {
-                dict set follower $inst [lindex $reached 0]
-            }
-        }
-    }
-}
-puts "scan_stitch: [dict size $capture] crossing captures, [dict size $follower] of them with a second stage"
-
-# Chains per domain in proportion to the flop counts, at least one each
+set flops_in [scan_stitch::collect_flops]
+lassign [scan_stitch::crossing_captures] capture follower
 set total [dict size $::scan_stitch::flop_domain]
 set domains [dict keys $flops_in]
-if {[llength $domains] > $scan_chain_count} {
-    error "scan_stitch: [llength $domains] domains for $scan_chain_count chains"
-}
-set chains_in {}
-foreach domain $domains {
-    set quota [expr {double($scan_chain_count) * [llength [dict get $flops_in $domain]] / $total}]
-    dict set chains_in $domain [expr {max(1, int($quota))}]
-}
-while {[tcl::mathop::+ {*}[dict values $chains_in]] != $scan_chain_count} {
-    set under [expr {[tcl::mathop::+ {*}[dict values $chains_in]] < $scan_chain_count}]
-    set best ""
-    foreach domain $domains {
-        set count [llength [dict get $flops_in $domain]]
-        set length [expr {double($count) / [dict get $chains_in $domain]}]
-        if {!$under && [dict get $chains_in $domain] == 1} {
-            continue
-        }
-        if {$best eq "" || ($under && $length > $best_length) || (!$under && $length < $best_length)} {
-            set best $domain
-            set best_length $length
-        }
-    }
-    dict incr chains_in $best [expr {$under ? 1 : -1}]
-}
+set chains_in [scan_stitch::chain_counts $flops_in $scan_chain_count]
 
 # Order each domain as one serpentine through bands of rows, keeping each
 # first stage and its second stage together, then cut it into chains of
@@ -294,97 +69,17 @@ foreach domain [lsort $domains] {
     set segments [lmap item $sorted {lindex $item 2}]
 
     set count [llength [dict get $flops_in $domain]]
-    set pieces [dict get $chains_in $domain]
-    set chain {}
-    set done 0
-    set piece 0
-    foreach segment $segments {
-        set chain [concat $chain $segment]
-        set target [expr {($piece + 1) * $count / $pieces}]
-        if {$done + [llength $chain] >= $target && $piece < $pieces - 1} {
-            lappend chains [list $domain $chain]
-            incr done [llength $chain]
-            incr piece
-            set chain {}
-        }
-    }
-    lappend chains [list $domain $chain]
+    lappend chains {*}[scan_stitch::cut_chains $domain $segments $count [dict get $chains_in $domain]]
 }
 
-# Never end a chain on a crossing capture: move the nearest plain flop
-# from inside the chain to its end
-set fixed {}
-foreach item $chains {
-    lassign $item domain chain
-    if {[dict exists $capture [lindex $chain end]]} {
-        for {set k [expr {[llength $chain] - 2}]} {$k >= 0} {incr k -1} {
-            set inst [lindex $chain $k]
-            set previous [expr {$k > 0 ? [lindex $chain [expr {$k - 1}]] : ""}]
-            set split [expr {$previous ne "" && [dict exists $follower $previous] && [dict get $follower $previous] eq $inst}]
-            if {![dict exists $capture $inst] && !$split} {
-                set chain [concat [lreplace $chain $k $k] [list $inst]]
-                break
-            }
-        }
-        if {[dict exists $capture [lindex $chain end]]} {
-            error "scan_stitch: a $domain chain holds only crossing captures"
-        }
-    }
-    lappend fixed [list $domain $chain]
-}
-set chains $fixed
+set chains [scan_stitch::fix_chain_ends $chains $capture $follower]
 
-# Gate cells, placed at the flop they serve. scan_mode gates both ends, so
-# the functional mode has no path between scan_clk and the domain clocks.
+# Gate cells at both chain ends
 set ::scan_stitch::gate_master [$db findMaster $scan_gate_master]
 if {$::scan_stitch::gate_master eq "NULL"} {
     error "scan_stitch: $scan_gate_master is not in the database"
 }
 set ::scan_stitch::mode_net [scan_stitch::port_net scan_mode]
-
-proc scan_stitch::add_gate {name input flop} {
-    set gate [odb::dbInst_create $::scan_stitch::block $::scan_stitch::gate_master $name]
-    lassign [$flop getLocation] x y
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
-    [$gate findITerm A] connect $input
-    [$gate findITerm B] connect $::scan_stitch::mode_net
-    set output [odb::dbNet_create $::scan_stitch::block "${name}_out"]
-    [$gate findITerm Y] connect $output
-    return $output
-}
-
-# A net left without loads loses its tie or buffer driver, and so on back
-proc scan_stitch::sweep {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            return
-        }
-    }
-    if {[llength [$net getBTerms]]} {
-        return
-    }
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} {
-        odb::dbNet_destroy $net
-        return
-    }
-    set inst [$driver getInst]
-    if {![regexp {^(TIE|BUF|HB)} [[$inst getMaster] getName]]} {
-        return
-    }
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend inputs [$iterm getNet]
-        }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    foreach input $inputs {
-        sweep $input
-    }
-}
 
 # Stitch
 set enable_net [scan_stitch::port_net scan_en]
@@ -416,9 +111,7 @@ foreach item $chains {
     }
     $out_term connect [scan_stitch::add_gate scan_out_gate_$index $link $last]
 
-    set first_name [string map {\\ {}} [$first getName]]
-    set last_name [string map {\\ {}} [$last getName]]
-    lappend report_lines [format "%-6d %-9s %6d  %s  %s" $index $domain [llength $chain] $first_name $last_name]
+    lappend report_lines [scan_stitch::report_line $index $domain $chain]
     incr index
 }
 
@@ -454,15 +147,7 @@ foreach name {scan_en scan_mode} {
 }
 
 # Report
-file mkdir [file dirname $scan_chain_report]
-set file [open $scan_chain_report w]
-puts $file "# Scan chains of ddr5_einj, written by flow/scan_stitch.tcl"
-puts $file "# Every SDFH inverts (QN), so a chain of odd length returns its input inverted."
-puts $file "# chain  domain    length  first  last"
-foreach line $report_lines {
-    puts $file $line
-}
-close $file
+scan_stitch::write_report $scan_chain_report flow/scan_stitch.tcl $report_lines
 
 foreach domain [lsort $domains] {
     set lengths {}
@@ -473,13 +158,7 @@ foreach domain [lsort $domains] {
             continue
         }
         lappend lengths [llength $chain]
-        lassign [[lindex $chain 0] getLocation] x0 y0
-        foreach inst [lrange $chain 1 end] {
-            lassign [$inst getLocation] x y
-            set wire [expr {$wire + abs($x - $x0) + abs($y - $y0)}]
-            set x0 $x
-            set y0 $y
-        }
+        incr wire [scan_stitch::link_length $chain]
     }
     set wire_um [format %.0f [ord::dbu_to_microns $wire]]
     puts "scan_stitch: $domain [llength [dict get $flops_in $domain]] flops in [llength $lengths] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $wire_um um of links"
