@@ -36,6 +36,19 @@ estimate_parasitics -placement
 read_constraints
 set_propagated_clock [all_clocks]
 
+proc report_value {command} {
+    sta::redirect_string_begin
+    {*}$command
+    return [lindex [sta::redirect_string_end] end]
+}
+
+proc setup_figures {stage} {
+    puts [format "scan_restitch: %s, setup wns %s ps tns %s ps" $stage \
+        [report_value {report_wns -max}] [report_value {report_tns -max}]]
+}
+
+setup_figures "before"
+
 set block [ord::get_db_block]
 scan_stitch::start $block $scan_clock_ports $scan_reset_ports
 set chain_count [llength [lsearch -all -glob [lmap term [$block getBTerms] {$term getName}] scan_in*]]
@@ -385,6 +398,14 @@ proc link_figures {chains} {
 }
 puts "scan_restitch: before, [link_figures $old_chains]"
 puts "scan_restitch: after, [link_figures $new_chains]"
-puts "scan_restitch: [dict size $arrival] flops in $index chains, report $::env(SCAN_CHAIN_REPORT), [expr {[clock seconds] - $start_time}] s"
 
+# The new links load other QN nets, and a long one slowed a functional
+# path by 128 ps in a first trial (run on release 1.0's tree), so setup is
+# repaired again as after the tree
+estimate_parasitics -placement
+setup_figures "restitched"
+repair_timing -setup -setup_margin $setup_margin_ps
+setup_figures "after setup repair"
+
+puts "scan_restitch: [dict size $arrival] flops in $index chains, report $::env(SCAN_CHAIN_REPORT), [expr {[clock seconds] - $start_time}] s"
 write_stage $::env(SCAN_OUTPUT)

@@ -193,7 +193,7 @@ proc scan_stitch::collect_flops {} {
 # data from another domain under a synchronized qualifier. A chain must
 # never end on one, and a first stage is followed by its own second stage.
 # Returns the captures and the second stage of each first stage.
-proc scan_stitch::crossing_captures {} {
+proc scan_stitch::crossing_captures {{reset_depth 6}} {
     set capture {}
     set follower {}
     dict for {inst domain} $::scan_stitch::flop_domain {
@@ -202,7 +202,7 @@ proc scan_stitch::crossing_captures {} {
             continue
         }
         set foreign [lsearch -all -inline -not [source_domains $data] $domain]
-        if {[llength $foreign] || [reset_pin_source $data 6]} {
+        if {[llength $foreign] || [reset_pin_source $data $reset_depth]} {
             dict set capture $inst 1
             set output [[$inst findITerm QN] getNet]
             if {$output ne "NULL"} {
