@@ -6,6 +6,8 @@ source flow/settings_layout.tcl
 source flow/clock_tree.tcl
 source flow/scan_rules.tcl
 
+# Arrivals are binned at FF, where the hold repair after the tree inserts
+# nearly all of its buffers
 foreach {name value} {
     scan_clock_ports {dfi_clk hclk trc_clk}
     scan_reset_ports {dfi_rst_n hresetn trc_rst_n}
@@ -159,15 +161,15 @@ for {set index 0} {$index < $chain_count} {incr index} {
     dict set opened [[$iterm getNet] getName] 1
     $iterm disconnect
 }
-set cells_before [llength [$block getInsts]]
+set cells_before [lmap inst [$block getInsts] {$inst getName}]
 foreach name [dict keys $opened] {
     set net [$block findNet $name]
     if {$net ne "NULL"} {
         scan_stitch::sweep $net
     }
 }
-set swept [expr {$cells_before - [llength [$block getInsts]]}]
-puts "scan_restitch: [dict size $arrival] shift-in pins opened, $swept buffers that drove only them removed"
+set swept [lmap name $cells_before {expr {[$block findInst $name] eq "NULL" ? $name : [continue]}}]
+puts "scan_restitch: [dict size $arrival] shift-in pins opened, [llength $swept] buffers that drove only them removed: $swept"
 
 # Domains, crossing captures and chain counts by the stitch's own rules
 set flops_in [scan_stitch::collect_flops]
@@ -330,7 +332,9 @@ if {[lsort [concat {*}$new_chains]] ne [lsort [dict keys $arrival]]} {
 }
 puts "scan_restitch: every first stage is followed by its second stage, against [pairs_apart $old_chains $follower] of [dict size $follower] pairs apart before"
 
-# Stitch into the present gates, which move to the flops they now serve
+# Stitch into the present gates, which move to the flops they now serve.
+# They overlap other cells until the detailed placement that follows the
+# hold repair, as the setup repair's buffers do.
 set enable_net [scan_stitch::port_net scan_en]
 set report_lines {}
 set index 0
@@ -368,15 +372,14 @@ if {$index != $chain_count} {
 scan_stitch::write_report $::env(SCAN_CHAIN_REPORT) flow/scan_restitch.tcl $report_lines
 
 # Links before and after: length from QN to SI, and the hops whose capture
-# clock comes later than the launch clock at the hold corner
+# clock comes later than the launch clock
 proc link_figures {chains} {
-    global arrival scan_arrival_corner
+    global arrival
     set total 0
     set longest 0
     set long_20 0
     set long_40 0
-    set later 0
-    set later_5 0
+    set later {ss 0 ff 0}
     set leaf_changes 0
     foreach chain $chains {
         foreach launch [lrange $chain 0 end-1] capture [lrange $chain 1 end] {
@@ -387,21 +390,23 @@ proc link_figures {chains} {
             set longest [expr {max($longest, $length)}]
             incr long_20 [expr {$length > [ord::microns_to_dbu 20]}]
             incr long_40 [expr {$length > [ord::microns_to_dbu 40]}]
-            set skew [expr {[dict get $arrival $capture $scan_arrival_corner] - [dict get $arrival $launch $scan_arrival_corner]}]
-            incr later [expr {$skew > 0}]
-            incr later_5 [expr {$skew > 5}]
+            foreach corner {ss ff} {
+                set skew [expr {[dict get $arrival $capture $corner] - [dict get $arrival $launch $corner]}]
+                dict incr later $corner [expr {$skew > 5}]
+            }
             incr leaf_changes [expr {[[$launch findITerm CLK] getNet] ne [[$capture findITerm CLK] getNet]}]
         }
     }
-    return [format "%.0f um of links, the longest %.1f um, %d over 20 um, %d over 40 um, %d hops between leaf nets, %d hops capture later than launch at %s, %d of them by over 5 ps" \
-        [ord::dbu_to_microns $total] [ord::dbu_to_microns $longest] $long_20 $long_40 $leaf_changes $later $scan_arrival_corner $later_5]
+    return [format "%.0f um of links, the longest %.1f um, %d over 20 um, %d over 40 um, %d hops between leaf nets, capture over 5 ps later than launch in %d hops at SS and %d at FF" \
+        [ord::dbu_to_microns $total] [ord::dbu_to_microns $longest] $long_20 $long_40 $leaf_changes \
+        [dict get $later ss] [dict get $later ff]]
 }
 puts "scan_restitch: before, [link_figures $old_chains]"
 puts "scan_restitch: after, [link_figures $new_chains]"
 
-# The new links load other QN nets, and a long one slowed a functional
-# path by 128 ps in a first trial (run on release 1.0's tree), so setup is
-# repaired again as after the tree
+# The new links load other QN nets. On release 1.0's tree (run r16) a few
+# long ones left setup 13 ps short, so setup is repaired again as after
+# the tree.
 estimate_parasitics -placement
 setup_figures "restitched"
 repair_timing -setup -setup_margin $setup_margin_ps
