@@ -250,6 +250,7 @@ check-scripts: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/3_place.odb $(BUILD_DIR
 		$(foreach corner,ss tt ff,$(BUILD_DIR)/views/$(DESIGN)_$(corner).lib $(BUILD_DIR)/views/$(DESIGN)_$(corner)_min.lib) \
 		scripts/bad_inputs scripts/check_floorplan.tcl scripts/cell_report.tcl scripts/clock_report.tcl scripts/path_report.tcl \
 		scripts/view_check.tcl scripts/abstract_check.py scripts/port_arcs.tcl flow/func_check.tcl \
+		flow/scan_restitch.tcl flow/scan_rules.tcl tests/cases/scan_broken_link.tcl \
 		$(wildcard tests/cases/floorplan_turned_macro.tcl tests/cases/cells_hold_slvt.tcl tests/cases/clock_slow_branches.tcl \
 		tests/cases/paths_cut_classes.tcl tests/cases/func_check_slowed.tcl) tests/cases/abstract_doctored.tcl \
 		tests/cases/liberty_with_drivers.tcl
