@@ -34,6 +34,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 scan_stitch::start $block $scan_clock_ports $scan_reset_ports
 
+# Scan flops by domain, crossing captures, chains per domain
 set flops_in [scan_stitch::collect_flops]
 lassign [scan_stitch::crossing_captures] capture follower
 set total [dict size $::scan_stitch::flop_domain]

@@ -26,7 +26,9 @@ each group a short path from where the last group ended towards the next
 group's centre.
 
 The stitch's rules are kept, and its code is shared through
-``flow/scan_rules.tcl``. Each domain keeps its chain count and is cut into
+``flow/scan_rules.tcl``. The stitch itself is unchanged by that: on a global
+placement of r16's ``2_pdn.odb`` it writes a database byte-identical to r16's
+``3_1_global.odb``. Each domain keeps its chain count and is cut into
 chains of equal length. A synchronizer's first stage is followed by its own
 second stage, and no chain ends on a crossing capture. The scan-in and
 scan-out gates stay, moved to the new chain ends, and the setup repair of
@@ -73,7 +75,9 @@ Shift hold at FF before shift repair       -70.7, -355.8, 17           -66.4, -3
 =========================================  ==========================  ==========================
 
 After the functional repair, hold was +33.5 ps at SS and +10.0 ps at FF
-in both columns, with setup still at 0. The buffer classes follow each new buffer's output through buffers
+in both columns, with setup still at 0. In shift mode every miss in both
+columns is on a D pin (the synchronizer first stages of ``u_event`` and
+``u_ahb``, and AHB registers by less than 1.1 ps), none on a shift-in pin. The buffer classes follow each new buffer's output through buffers
 and inverters only, so they are not the classes of ``scripts/cell_report.tcl``,
 which follows three levels of logic and counts a mixed buffer where its least
 slack lies. ``scripts/scan_shift_sim`` passed on the restitched database and
