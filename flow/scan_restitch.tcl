@@ -6,8 +6,8 @@ source flow/settings_layout.tcl
 source flow/clock_tree.tcl
 source flow/scan_rules.tcl
 
-# Arrivals are binned at FF, where the hold repair after the tree inserts
-# nearly all of its buffers
+# Arrivals are binned at FF, where hold misses most: on the tree of run r16,
+# 3,504 endpoints were under the hold margin at FF and 621 at SS
 foreach {name value} {
     scan_clock_ports {dfi_clk hclk trc_clk}
     scan_reset_ports {dfi_rst_n hresetn trc_rst_n}
@@ -20,7 +20,7 @@ foreach {name value} {
 }
 foreach name {SCAN_INPUT SCAN_OUTPUT SCAN_CHAIN_REPORT} {
     if {![info exists ::env($name)]} {
-        utl::error FLW 60 "$name is not set"
+        utl::error FLW 80 "$name is not set"
     }
 }
 set_thread_count $layout_thread_count
@@ -92,7 +92,7 @@ proc present_chain {index} {
     set in_gate [$block findInst scan_in_gate_$index]
     set out_gate [$block findInst scan_out_gate_$index]
     if {$in_gate eq "NULL" || $out_gate eq "NULL"} {
-        utl::error FLW 61 "chain $index has no scan-in or scan-out gate"
+        utl::error FLW 81 "chain $index has no scan-in or scan-out gate"
     }
     set chain {}
     set seen {}
@@ -106,13 +106,13 @@ proc present_chain {index} {
             }
         }
         if {[llength $next] != 1} {
-            utl::error FLW 62 "chain $index: [$net getName] reaches [llength $next] shift-in pins"
+            utl::error FLW 82 "chain $index: [$net getName] reaches [llength $next] shift-in pins"
         }
         if {$next eq $out_gate} {
             return $chain
         }
         if {[dict exists $seen $next]} {
-            utl::error FLW 63 "chain $index runs into a loop at [$next getName]"
+            utl::error FLW 83 "chain $index runs into a loop at [$next getName]"
         }
         dict set seen $next 1
         lappend chain $next
@@ -135,12 +135,12 @@ foreach pin [all_registers -clock_pins] {
     }
     set clocks [get_property $pin clocks]
     if {[llength $clocks] != 1} {
-        utl::error FLW 64 "[$inst getName] has [llength $clocks] clocks"
+        utl::error FLW 84 "[$inst getName] has [llength $clocks] clocks"
     }
     foreach corner {ss ff} {
         set latency [clock_latency $pin [get_full_name [lindex $clocks 0]] $corner]
         if {$latency eq ""} {
-            utl::error FLW 65 "no $corner clock arrival at [$inst getName]"
+            utl::error FLW 85 "no $corner clock arrival at [$inst getName]"
         }
         dict set arrival $inst $corner $latency
     }
@@ -174,7 +174,7 @@ puts "scan_restitch: [dict size $arrival] shift-in pins opened, [llength $swept]
 # Domains, crossing captures and chain counts by the stitch's own rules
 set flops_in [scan_stitch::collect_flops]
 if {[dict size $::scan_stitch::flop_domain] != [dict size $arrival]} {
-    utl::error FLW 66 "[dict size $::scan_stitch::flop_domain] scan flops, [dict size $arrival] with clock arrivals"
+    utl::error FLW 86 "[dict size $::scan_stitch::flop_domain] scan flops, [dict size $arrival] with clock arrivals"
 }
 # The placed design has a delay chain and a port buffer on each reset
 # input, which the stitch did not see yet, so reset pins are followed
@@ -325,10 +325,10 @@ proc pairs_apart {chains follower} {
 set new_chains [lmap item $chains {lindex $item 1}]
 set apart [pairs_apart $new_chains $follower]
 if {$apart > 0} {
-    utl::error FLW 69 "$apart first stages are not followed by their second stage"
+    utl::error FLW 89 "$apart first stages are not followed by their second stage"
 }
 if {[lsort [concat {*}$new_chains]] ne [lsort [dict keys $arrival]]} {
-    utl::error FLW 70 "the chains do not hold every scan flop once"
+    utl::error FLW 90 "the chains do not hold every scan flop once"
 }
 puts "scan_restitch: every first stage is followed by its second stage, against [pairs_apart $old_chains $follower] of [dict size $follower] pairs apart before"
 
@@ -348,7 +348,7 @@ foreach item $chains {
     foreach inst $chain {
         [$inst findITerm SI] connect $link
         if {[buffered_source [[$inst findITerm SE] getNet]] ne $enable_net} {
-            utl::error FLW 67 "SE of [$inst getName] is not on scan_en"
+            utl::error FLW 87 "SE of [$inst getName] is not on scan_en"
         }
         set link [[$inst findITerm QN] getNet]
         if {$link eq "NULL"} {
@@ -367,7 +367,7 @@ foreach item $chains {
     incr index
 }
 if {$index != $chain_count} {
-    utl::error FLW 68 "$index chains for $chain_count scan ports"
+    utl::error FLW 88 "$index chains for $chain_count scan ports"
 }
 scan_stitch::write_report $::env(SCAN_CHAIN_REPORT) flow/scan_restitch.tcl $report_lines
 
