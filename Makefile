@@ -107,8 +107,22 @@ ifeq ($(filter $(BUILD_DIR),$(ECO_DIRS)),)
 $(BUILD_DIR)/4_0_tree.odb: $(BUILD_DIR)/3_place.odb flow/clock_build.tcl $(LAYOUT_COMMON)
 	$(call run_stage,4_0_tree,$(openroad) flow/clock_build.tcl)
 
-$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_0_tree.odb flow/cts.tcl $(LAYOUT_COMMON)
+ifeq ($(BUILD_DIR),$(V2_FLOW_DIR))
+# Release 2.0 orders the scan chains again by clock arrival between the
+# tree and the hold repair, each a stage of its own
+$(BUILD_DIR)/4_1_tree.odb: $(BUILD_DIR)/4_0_tree.odb flow/cts.tcl $(LAYOUT_COMMON)
+	$(call run_stage,4_1_tree,$(openroad) flow/cts.tcl)
+
+$(BUILD_DIR)/4_1_restitch.odb: $(BUILD_DIR)/4_1_tree.odb flow/scan_restitch.tcl flow/scan_rules.tcl $(LAYOUT_COMMON)
+	$(call run_stage,4_1_restitch,env SCAN_INPUT=$< SCAN_OUTPUT=$@ SCAN_CHAIN_REPORT=$(BUILD_DIR)/scan_chains.txt \
+		$(openroad) flow/scan_restitch.tcl)
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_1_restitch.odb flow/cts_hold_stage.tcl flow/cts_hold.tcl $(LAYOUT_COMMON)
+	$(call run_stage,4_cts,$(openroad) flow/cts_hold_stage.tcl)
+else
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_0_tree.odb flow/cts.tcl flow/cts_hold.tcl $(LAYOUT_COMMON)
 	$(call run_stage,4_cts,$(openroad) flow/cts.tcl)
+endif
 
 # Shift-mode hold repair after the clock tree and again after global
 # routing. Functional timing is measured before it and checked after it.

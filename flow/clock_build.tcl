@@ -31,21 +31,6 @@ proc place_firm {inst x y} {
 set progress [open $build_dir/progress.txt a]
 puts $progress "\n4_0_tree [clock format [clock seconds] -format %H:%M:%S]"
 
-proc report_value {command} {
-    sta::redirect_string_begin
-    {*}$command
-    return [lindex [sta::redirect_string_end] end]
-}
-
-proc log_figures {stage} {
-    global progress
-    set line [format "%s: setup wns %s ps tns %s ps, hold wns %s ps" $stage \
-        [report_value {report_wns -max}] [report_value {report_tns -max}] [report_value {report_wns -min}]]
-    puts $line
-    puts $progress $line
-    flush $progress
-}
-
 # Setup repair on placement wires, while the clocks are still ideal
 estimate_parasitics -placement
 log_figures "placed"

@@ -1,5 +1,21 @@
 # Clock tree queries shared by the clock, routing and finishing stages
 
+# Slack figures of a stage, on the screen and in the progress file
+proc report_value {command} {
+    sta::redirect_string_begin
+    {*}$command
+    return [lindex [sta::redirect_string_end] end]
+}
+
+proc log_figures {stage} {
+    global progress
+    set line [format "%s: setup wns %s ps tns %s ps, hold wns %s ps" $stage \
+        [report_value {report_wns -max}] [report_value {report_tns -max}] [report_value {report_wns -min}]]
+    puts $line
+    puts $progress $line
+    flush $progress
+}
+
 # Sinks below a clock net: every pin that is not the input of a buffer or
 # inverter, which are followed down to their own sinks
 proc tree_sinks {net} {

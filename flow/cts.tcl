@@ -9,21 +9,6 @@ set dbu [$block getDbUnitsPerMicron]
 set progress [open $build_dir/progress.txt a]
 puts $progress "\n4_cts [clock format [clock seconds] -format %H:%M:%S]"
 
-proc report_value {command} {
-    sta::redirect_string_begin
-    {*}$command
-    return [lindex [sta::redirect_string_end] end]
-}
-
-proc log_figures {stage} {
-    global progress
-    set line [format "%s: setup wns %s ps tns %s ps, hold wns %s ps" $stage \
-        [report_value {report_wns -max}] [report_value {report_tns -max}] [report_value {report_wns -min}]]
-    puts $line
-    puts $progress $line
-    flush $progress
-}
-
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
@@ -378,23 +363,12 @@ log_figures "tree built"
 repair_timing -setup -setup_margin $setup_margin_ps
 log_figures "after setup repair"
 write_stage $build_dir/4_1_tree.odb
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
-log_figures "after hold repair"
-detailed_placement
-check_placement -verbose
-
-# Reports
-estimate_parasitics -placement
-set report $build_dir/4_cts.rpt
 report_cts -out_file $build_dir/4_cts_tree.rpt
-report_clock_skew > $report
-report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} >> $report
-report_checks -path_delay min -group_path_count 5 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-set groups [clock_groups {ss ff}]
-puts [format_clock_groups $groups]
-puts $progress "clock groups after repair (ps):\n[format_clock_groups $groups]"
-log_figures "4_cts"
-close $progress
 
-write_stage $build_dir/4_cts.odb
+# With the scan chains ordered again by clock arrival, hold repair waits
+# for the next stage
+if {$scan_restitch} {
+    close $progress
+    return
+}
+source flow/cts_hold.tcl

@@ -24,11 +24,16 @@ set delay_step_ps 25
 set fine_delay_step_ps 17
 set legalize_padding 1
 
-# Late gates aim at the 85th percentile rather than the 95th, and the pad
-# target lies 3 ps below release 1.0's, so that 10 ps of the
-# specification's 350 ps stay for a later ECO. A lower target takes the
-# nominal mean too far down for the decode group, whose slot registers
-# reach no less than about 262 ps at SS and must each lie 40 to 80 ps
-# ahead of the mean.
+# Late gates aim at the 85th percentile rather than the 95th, so that
+# fewer registers come after the pad target. The target stays at release
+# 1.0's percentile, because a lower one takes the nominal mean too far
+# down for the decode group, whose slot registers reach no less than about
+# 262 ps at SS and must each lie 40 to 80 ps ahead of the mean (3 ps lower
+# left the latest of them 41.0 ps ahead on placement wires).
 set late_gate_percentile 85.0
-set pad_below_ps 3
+
+# Scan chains ordered again by clock arrival once the tree is built, before
+# the hold repair (flow/scan_restitch.tcl). On release 1.0's tree the repair
+# then placed 2,141 hold buffers in place of 5,286, 231 of them on shift-in
+# hops in place of 3,132 (run r16c).
+set scan_restitch 1

@@ -56,6 +56,9 @@ set pad_below_ps 0
 set delay_step_ps 17
 set fine_delay_step_ps $delay_step_ps
 set legalize_padding 0
+
+# Scan chains stay in the stitch's order through the tree
+set scan_restitch 0
 set balance_rounds 2
 
 # In shift mode scan_clk drives all three trees, so hclk and trc_clk, whose
