@@ -369,6 +369,6 @@ report_cts -out_file $build_dir/4_cts_tree.rpt
 # for the next stage
 if {$scan_restitch} {
     close $progress
-    return
+} else {
+    source flow/cts_hold.tcl
 }
-source flow/cts_hold.tcl
