@@ -295,6 +295,41 @@ idle-power-doctored: idle-power
 	grep -q '^IDLE POWER FAIL$$' $(BUILD_DIR)/idle_power_doctored.txt
 	@echo "idle-power-doctored: caught"
 
+# Standard-cell power at full load by part of the clock network, flops
+# (clock pin and data), hold buffers and logic, at TT on the final
+# database with the workload dump of idle_power. The total must lie within
+# POWER_TOLERANCE_PCT of sign-off's standard cells in POWER_REFERENCE, the
+# report.json of a sign-off run on the same database whose power window is
+# the stream window.
+POWER_REFERENCE ?= build/signoff/$(DESIGN)-eco2/report.json
+POWER_TOLERANCE_PCT ?= 2.0
+power_session = env POWER_NETLIST=$(BUILD_DIR)/6_final.v POWER_SPEF=$(BUILD_DIR)/6_final.spef POWER_VCD=$(1) \
+	POWER_REFERENCE=$(POWER_REFERENCE) POWER_TOLERANCE_PCT=$(POWER_TOLERANCE_PCT) \
+	sta -no_init -no_splash -threads 4 -exit scripts/power_session.tcl
+.PHONY: power-parts power-parts-bad stage-power
+power-parts: $(BUILD_DIR)/6_final.odb scripts/power_parts.tcl scripts/power_session.tcl
+	test -f $(BUILD_DIR)/idle_power/workload.vcd || $(MAKE) idle-power
+	$(call power_session,$(BUILD_DIR)/idle_power/workload.vcd) > $(BUILD_DIR)/power_parts.log 2>&1; status=$$?; \
+		sed -n 's/^power parts: //p' $(BUILD_DIR)/power_parts.log > $(BUILD_DIR)/power_parts.txt; \
+		cat $(BUILD_DIR)/power_parts.txt; \
+		test $$status -eq 0 && grep -q '^POWER PARTS PASS$$' $(BUILD_DIR)/power_parts.txt
+
+# The idle run's dump given as the workload's must fail on sign-off's figure
+power-parts-bad: $(BUILD_DIR)/6_final.odb scripts/power_parts.tcl scripts/power_session.tcl
+	test -f $(BUILD_DIR)/idle_power/idle.vcd || $(MAKE) idle-power
+	! $(call power_session,$(BUILD_DIR)/idle_power/idle.vcd) > $(BUILD_DIR)/power_parts_bad.log 2>&1
+	grep -q "^power parts: FAIL this session's .* mW lies .* from sign-off's" $(BUILD_DIR)/power_parts_bad.log
+	grep -q '^power parts: POWER PARTS FAIL$$' $(BUILD_DIR)/power_parts_bad.log
+	@echo "power-parts-bad: caught"
+
+# The same parts on a database with its clock tree built but not routed
+# (STAGE_ODB), on placement wires and a workload dump of its own netlist,
+# into $(STAGE_OUT)/stage_power_<stage>.txt
+STAGE_OUT ?= $(BUILD_DIR)
+stage-power:
+	@test -n "$(STAGE_ODB)" || { echo "stage-power: STAGE_ODB names no database"; exit 1; }
+	scripts/stage_power $(STAGE_ODB) $(STAGE_OUT)
+
 # Coarse clock gates against held-open gates over every bench test, and the
 # same with the enables taken one cycle late, which must fail
 .PHONY: gating-check gating-check-late
