@@ -27,4 +27,5 @@ r13   coarse gates, hub tree, shift repair    signoff     -20.7   -51       -2.9
 r14   r13 from a clean checkout, routed ECO   signoff     +6.7    0         +4.0   0         0      10927   58,789; 68,707 final
 r15   r14 rebuilt, release 1.1 clock ECO      signoff     +6.7    0         +4.0   0         0      10927   58,789; 68,710 final
 r16   r15 rebuilt, release 1.2 grid ECO       signoff     +6.8    0         +4.0   0         0      10927   58,789; 68,710 final
+r17   r16's release 1.2, power by part        power       n/a     n/a       n/a    n/a       n/a    10927   68,710 final
 ====  ======================================  ==========  ======  ========  =====  ========  =====  ======  ===========================

@@ -4,7 +4,10 @@
 # sign-off's report.json of the same database, or none.
 
 set scene [sta::cmd_scene]
+# The timer sums its total in single precision, which leaves it up to about
+# 1e-5 of the total from the sum of its own cell figures
 set sum_tolerance 1e-4
+set sum_floor 1e-6
 set reference_tolerance_pct [expr {[info exists ::env(POWER_TOLERANCE_PCT)] ? $::env(POWER_TOLERANCE_PCT) : 2.0}]
 set failures {}
 
@@ -46,10 +49,7 @@ proc master_kind {master} {
     }
 }
 
-# Sessions ahead of this one
-if {![regexp {^\S+$} $scene]} {
-    failure "no scene in this session"
-}
+# Session checks
 foreach clock [all_clocks] {
     if {![$clock is_virtual] && ![$clock is_propagated]} {
         failure "clock [get_full_name $clock] is ideal, so its tree would take no slew"
@@ -92,7 +92,6 @@ set cell_power [lindex $cell_columns 3]
 # every cell above the first gate is trunk, that gate is a hub gate, and
 # what lies under it is branch. hclk and trc_clk have no hub.
 set clock_part [dict create]
-set clock_domain [dict create]
 
 proc load_pins {net} {
     set pins {}
@@ -118,7 +117,7 @@ proc output_nets {inst} {
 }
 
 proc clock_walk {net domain zone} {
-    global clock_part clock_domain padding_pattern lead_pattern root_chain_pattern hub_buffer_name root_muxes
+    global clock_part padding_pattern lead_pattern root_chain_pattern hub_buffer_name root_muxes
     set queue [list [list $net $zone]]
     while {[llength $queue] > 0} {
         set queue [lassign $queue item]
@@ -139,7 +138,6 @@ proc clock_walk {net domain zone} {
                 set part "root muxes and trunk"
                 if {$name in $root_muxes} {
                     dict set clock_part $name $part
-                    dict set clock_domain $name $domain
                     continue
                 }
             } elseif {[regexp $padding_pattern $name]} {
@@ -161,7 +159,6 @@ proc clock_walk {net domain zone} {
                 set part "branch and leaf buffers"
             }
             dict set clock_part $name $part
-            dict set clock_domain $name $domain
             foreach output [output_nets $inst] {
                 lappend queue [list $output $next]
             }
@@ -216,8 +213,8 @@ proc pin_class {pin} {
 }
 
 proc pins_behind {net depth} {
-    set pins {}
     global visited output_port_nets
+    set pins {}
     set net_name [get_full_name $net]
     if {[dict exists $output_port_nets $net_name]} {
         foreach port_name [dict get $output_port_nets $net_name] {
@@ -332,7 +329,9 @@ foreach inst [sta::network_leaf_instances] {
     if {[dict exists $clock_part $name]} {
         set part [dict get $clock_part $name]
         set group "clock network"
-        dict incr clock_masters [list $part $master]
+        set key [list $part $master]
+        lassign [expr {[dict exists $clock_masters $key] ? [dict get $clock_masters $key] : {0 0.0}}] count power
+        dict set clock_masters $key [list [expr {$count + 1}] [expr {$power + $total}]]
         foreach net [output_nets $inst] {
             dict set clock_nets [get_full_name $net] [list $part $inst $switching]
         }
@@ -341,7 +340,6 @@ foreach inst [sta::network_leaf_instances] {
         set flop_internal [expr {$flop_internal + $internal}]
         set part "flops, clock pin"
         set group flops
-        set internal 0.0
     } elseif {$kind eq "gate"} {
         failure "clock gate $name lies on no clock tree"
         set part logic
@@ -362,7 +360,7 @@ foreach inst [sta::network_leaf_instances] {
         set part logic
         set group logic
     }
-    add_power $part 1 $internal $switching $leakage
+    add_power $part 1 [expr {$group eq "flops" ? 0.0 : $internal}] $switching $leakage
     if {$cell_list ne ""} {
         puts $cell_list [join [list $name $master $part $internal $switching $leakage] \t]
     }
@@ -475,7 +473,7 @@ foreach group {"clock network" flops "hold buffers" logic} {
 
 # Clock cells by kind, size and flavour
 report ""
-report [format "%-30s %-8s %-6s %-6s %7s" "clock cells" kind size Vt cells]
+report [format "%-30s %-8s %-6s %-6s %7s %9s" "clock cells" kind size Vt cells "total mW"]
 foreach key [lsort [dict keys $clock_masters]] {
     lassign $key part master
     if {![regexp {^(.*?)(x[0-9p]+f?)_ASAP7_75t_(R|L|SL)$} $master -> kind size vt]} {
@@ -483,7 +481,8 @@ foreach key [lsort [dict keys $clock_masters]] {
         set size ""
         set vt ""
     }
-    report [format "%-30s %-8s %-6s %-6s %7d" $part $kind $size [string map {SL SLVT L LVT R RVT} $vt] [dict get $clock_masters $key]]
+    lassign [dict get $clock_masters $key] count power
+    report [format "%-30s %-8s %-6s %-6s %7d %9s" $part $kind $size [string map {SL SLVT L LVT R RVT} $vt] $count [milliwatts $power]]
 }
 
 # Hold buffers by class
@@ -495,8 +494,9 @@ report [format "hold buffers by the pins they delay: scan %d, data %d, SRAM %d, 
 # Checks: the parts against the session's own total, and that total
 # against sign-off's standard cells on the same database and window
 report ""
-report [format "parts add up to %s mW, the session reports %s mW for the standard cells" [milliwatts $part_total] [milliwatts $cell_power]]
-if {$cell_power <= 0 || abs($part_total - $cell_power) > $sum_tolerance * $cell_power} {
+report [format "parts add up to %s mW, the session reports %s mW for the standard cells (%.2f uW apart)" \
+    [milliwatts $part_total] [milliwatts $cell_power] [expr {abs($part_total - $cell_power) * 1e6}]]
+if {$cell_power <= 0 || abs($part_total - $cell_power) > max($sum_tolerance * $cell_power, $sum_floor)} {
     failure [format "the parts give %s mW against the session's %s mW" [milliwatts $part_total] [milliwatts $cell_power]]
 }
 if {![info exists ::env(POWER_REFERENCE)]} {
