@@ -345,7 +345,7 @@ idle-power-doctored: idle-power
 # POWER_TOLERANCE_PCT of sign-off's standard cells in POWER_REFERENCE, the
 # report.json of a sign-off run on the same database whose power window is
 # the stream window.
-POWER_REFERENCE ?= build/signoff/$(DESIGN)-eco2/report.json
+POWER_REFERENCE ?= build/signoff/$(DESIGN)-$(if $(filter $(BUILD_DIR),$(V2_DIR)),v2,eco2)/report.json
 POWER_TOLERANCE_PCT ?= 2.0
 power_session = env POWER_NETLIST=$(BUILD_DIR)/6_final.v POWER_SPEF=$(BUILD_DIR)/6_final.spef POWER_VCD=$(1) \
 	POWER_REFERENCE=$(POWER_REFERENCE) POWER_TOLERANCE_PCT=$(POWER_TOLERANCE_PCT) \
@@ -526,8 +526,8 @@ ir-split-crossed: ir-split
 # of release 2.0. The own scripts run beside the sign-off runs, which follow
 # each other because each records its figures in the same file; their log
 # is build/ddr5_einj_v2/logs/own_scripts.log. The ECO port comparison runs
-# on both releases that carry the SRAM trim, and the drop of release 2.0 is
-# split by layer from its sign-off run. Every part runs, and any failure
+# on both releases that carry the SRAM trim, and the drop and the power of
+# release 2.0 are split by layer and by part against its sign-off run. Every part runs, and any failure
 # fails the target.
 signoff:
 	$(MAKE) build/$(DESIGN)/2_floorplan.odb
@@ -547,6 +547,7 @@ signoff:
 	$(MAKE) PORT_COMPARE_DIR=$(V2_DIR) ECO_SIGNOFF_TIMING=build/signoff/$(DESIGN)-v2/timing/func \
 		port-compare port-compare-shifted || status=1; \
 	$(MAKE) BUILD_DIR=$(V2_DIR) IR_SIGNOFF=build/signoff/$(DESIGN)-v2 ir-split ir-split-crossed || status=1; \
+	$(MAKE) BUILD_DIR=$(V2_DIR) power-parts power-parts-bad || status=1; \
 	wait $$own || { echo "signoff: own scripts failed on the database of release 2.0"; status=1; }; \
 	grep -E '^(PASS|FAIL|own-scripts:|clock_report|path_report|view_check|bad_inputs|SCAN|FOUR-STATE|IDLE|GATING|PORT|LEF|.*caught)' \
 		$(V2_DIR)/logs/own_scripts.log; \
