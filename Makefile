@@ -324,11 +324,12 @@ power-parts-bad: $(BUILD_DIR)/6_final.odb scripts/power_parts.tcl scripts/power_
 
 # The same parts on a database with its clock tree built but not routed
 # (STAGE_ODB), on placement wires and a workload dump of its own netlist,
-# into $(STAGE_OUT)/stage_power_<stage>.txt
+# into $(STAGE_OUT)/stage_power_<stage>.txt. STAGE_VCD, the workload dump of
+# another database of the same netlist, saves the bench build.
 STAGE_OUT ?= $(BUILD_DIR)
 stage-power:
 	@test -n "$(STAGE_ODB)" || { echo "stage-power: STAGE_ODB names no database"; exit 1; }
-	scripts/stage_power $(STAGE_ODB) $(STAGE_OUT)
+	scripts/stage_power $(STAGE_ODB) $(STAGE_OUT) $(if $(STAGE_VCD),--vcd $(STAGE_VCD))
 
 # Coarse clock gates against held-open gates over every bench test, and the
 # same with the enables taken one cycle late, which must fail

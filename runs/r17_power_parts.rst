@@ -135,14 +135,47 @@ The estimate lies 0.64% under the routed figure. The SRAM leads, the hold
 buffers of the global-route stage and the routed repairs come after the
 tree stage and account for 0.40 mW. The clock parts that exist at both
 stages read 0.15 mW (0.8%) high on placement wires, mostly on the nets
-from the hub gates and in the padding chains. The run took 653 s: 1 s for
-the netlist, 565 s for the Verilator build and the two workload runs, and
-87 s for the power session at four threads.
+from the hub gates and in the padding chains. One call of ``make
+stage-power`` took 657 s: 1 s for the netlist, 555 s for the Verilator
+build (two jobs) and the two workload runs, and 101 s for the power session
+at four threads.
+
+A dump from another database
+-----------------------------
+
+With ``--vcd FILE`` (``STAGE_VCD``) the estimate takes the workload dump of
+another database of the same netlist, which saves the Verilator build and
+brings a call down to about 100 s. A new tree or repair reuses names such
+as ``clkbuf_*``, ``clkload*`` and ``hold*`` for other nets, so the session
+then takes every buffer's and inverter's activity from its driver
+(``scripts/buffer_activity.tcl``). Logic, flops, gates and ports keep the
+dump's activity, which is exact for them because the netlist is frozen.
+
+We tried this on a tree of its own. Release 1.0's placed database (r16) was
+given leaf clusters of 20 sinks instead of 40 and built with copies of
+``flow/clock_build.tcl`` and ``flow/cts.tcl`` in a scratch folder, up to
+``4_cts.odb`` (before shift-mode hold repair):
+
+=============================================  ========  ======
+Activity                                       Total mW  Time
+=============================================  ========  ======
+Its own workload dump                          37.857    729 s
+Dump of release 1.0's final database           37.857    111 s
+The same dump without the buffers taken again  37.704    115 s
+=============================================  ========  ======
+
+Every part agreed to the last digit between the first two rows. In the
+third, the tree builder's dummy loads took the activity of other cells of
+the same name. On release 1.0's ``4_cts_shift.odb`` the dump of the 1.2
+final database gives the same 36.451 mW as its own dump, in 98 s. The
+20-sink trial also shows that the smaller clusters cost power here: its
+clock network reads 19.839 mW against 18.386 mW for the 40-sink tree, with
+1,086 padding buffers against 919.
 
 What was not run
 ----------------
 
-The estimate has been tried on release 1.0's tree alone. Sign-off has no
-stream-window figure for release 1.0, so its final database was compared
-with the estimate only. Both figures come from a zero-delay simulation and
-count no glitches, as sign-off's do.
+The estimate has been held to a routed figure on release 1.0's tree alone.
+Sign-off has no stream-window figure for release 1.0, so its final
+database was compared with the estimate only. Every figure here comes from
+a zero-delay simulation and counts no glitches, as sign-off's do.

@@ -16,4 +16,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 read_vcd -scope TOP/ddr5_einj_tb/dut $::env(STAGE_VCD)
+if {$::env(STAGE_VCD_SOURCE) eq "other"} {
+    source scripts/buffer_activity.tcl
+}
 source scripts/power_parts.tcl

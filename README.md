@@ -308,7 +308,7 @@ command, which is the project's sign-off.
 | `make port-arcs` | the max and min timing models' port arcs beside the block's longest and shortest clock to output, one session a corner, into `port_arcs.rst` beside the database |
 | `make power-windows` | after `idle-power`, the standard-cell and macro power over the whole workload run beside the stream window (it judges nothing) |
 | `make power-parts` | with `BUILD_DIR` and `POWER_REFERENCE` (sign-off's `report.json` of that build, with the stream window as its power window), the standard cells' power at full load by part of the clock network, flops, hold buffers and logic, at TT, into `power_parts.txt` beside the database; it fails more than 2% from sign-off's standard cells (36.695 against 36.723 mW on release 1.2 in run r17); `power-parts-bad` gives it the idle dump |
-| `make stage-power` | with `STAGE_ODB` (a database whose clock tree is built, not routed) and `STAGE_OUT`, the same parts on placement wires from a workload dump of that database's own netlist, into `stage_power_<stage>.txt` (11 minutes at four threads; 0.64% under the routed figure on release 1.0 in run r17) |
+| `make stage-power` | with `STAGE_ODB` (a database whose clock tree is built, not routed) and `STAGE_OUT`, the same parts on placement wires from a workload dump of that database's own netlist, into `stage_power_<stage>.txt` (11 minutes at four threads; 0.64% under the routed figure on release 1.0 in run r17); `STAGE_VCD`, the workload dump of another database of the same netlist, takes the place of the bench run (under 2 minutes) |
 | `make port-compare` | the ECO's worst port path of each group against sign-off's at SS, TT and FF, after sign-off has run on the ECO's configuration |
 | `make signoff` | rebuilds release 1.0 and both ECOs to GDS, with the views of release 1.2, runs `signoff run --record` on the three configurations, the port comparison of release 1.1, the drop split of release 1.2 and `make own-scripts` on the database of release 1.2 (in run r16, with release 1.0 already built, 154 minutes: the ECOs 39, the views 23, and the sign-off runs beside the own scripts the rest) |
 | `make model` | the Murphi models |
