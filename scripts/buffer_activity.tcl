@@ -1,8 +1,4 @@
-# Activity of every buffer and inverter taken again from its driver, for a
-# power session whose dump comes from another database of the same netlist.
-# A new clock tree or repair reuses names such as clkbuf_* and hold* for
-# other connections, so their pins in the dump would belong to other nets.
-# Logic, flops, gates and ports keep the dump's activity.
+# Buffer and inverter activity from their drivers, for a dump of another database
 
 proc buffer_kind {master} {
     if {[regexp {^(BUF|HB)} $master]} {

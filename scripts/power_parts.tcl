@@ -1,7 +1,4 @@
-# Standard-cell power of ddr5_einj by part of the clock network, flops,
-# hold buffers and logic, sourced into a timing session that holds the
-# netlist, its parasitics and the workload's activity. POWER_REFERENCE is
-# sign-off's report.json of the same database, or none.
+# Standard-cell power of ddr5_einj by part, in a session with activity read
 
 set scene [sta::cmd_scene]
 # The timer sums its total in single precision, which leaves it up to about
@@ -500,7 +497,8 @@ report [format "hold buffers by the pins they delay: scan %d, data %d, SRAM %d, 
     [dict get $hold_classes untraced] [dict get $hold_classes mixed]]
 
 # Checks: the parts against the session's own total, and that total
-# against sign-off's standard cells on the same database and window
+# against sign-off's standard cells on the same database and window.
+# POWER_REFERENCE is that sign-off run's report.json, or none.
 report ""
 report [format "parts add up to %s mW, the session reports %s mW for the standard cells (%.2f uW apart)" \
     [milliwatts $part_total] [milliwatts $cell_power] [expr {abs($part_total - $cell_power) * 1e6}]]

@@ -1,5 +1,4 @@
-# Power parts of a routed ddr5_einj netlist at TT, with its extracted
-# parasitics and a workload dump (POWER_NETLIST, POWER_SPEF, POWER_VCD)
+# Power parts of a routed ddr5_einj netlist at TT
 source flow/settings.tcl
 foreach vt $vt_list {
     foreach name [dict get $view_corner_libs tt] {

@@ -1,5 +1,4 @@
-# Power session of scripts/stage_power: a pre-route database with the
-# flow's set-up at TT, placement wires and the workload's activity
+# Power parts of a pre-route ddr5_einj database at TT
 source flow/load.tcl
 source flow/settings_layout.tcl
 set corner_libs [dict filter $view_corner_libs key tt]
