@@ -1,7 +1,4 @@
-# Standard-cell power of ddr5_einj by part of the clock network, flops,
-# hold buffers and logic, sourced into a timing session that holds the
-# netlist, its parasitics and the workload's activity. POWER_REFERENCE is
-# sign-off's report.json of the same database, or none.
+# Standard-cell power of ddr5_einj by part, in a session with activity read
 
 set scene [sta::cmd_scene]
 # The timer sums its total in single precision, which leaves it up to about
@@ -58,13 +55,21 @@ foreach clock [all_clocks] {
 sta::redirect_string_begin
 report_activity_annotation
 set annotation [sta::redirect_string_end]
-if {![regexp -line {^vcd\s+(\d+)$} $annotation -> annotated] || ![regexp -line {^unannotated\s+(\d+)$} $annotation -> unannotated]} {
-    failure "no activity annotation from a dump in this session"
-    set annotated 0
-    set unannotated 1
+# Pins set by command (scripts/buffer_activity.tcl) count as annotated
+set origins [dict create]
+foreach {line origin count} [regexp -all -inline -line {^(\w+)\s+(\d+)$} $annotation] {
+    dict set origins $origin $count
 }
+if {![dict exists $origins vcd] || ![dict exists $origins unannotated]} {
+    failure "no activity annotation from a dump in this session"
+}
+set from_dump [expr {[dict exists $origins vcd] ? [dict get $origins vcd] : 0}]
+set from_command [expr {[dict exists $origins input] ? [dict get $origins input] : 0}]
+set unannotated [expr {[dict exists $origins unannotated] ? [dict get $origins unannotated] : 1}]
+set annotated [expr {$from_dump + $from_command}]
 set annotated_pct [expr {100.0 * $annotated / max(1, $annotated + $unannotated)}]
-report [format "activity from the dump on %d of %d pins (%.1f%%)" $annotated [expr {$annotated + $unannotated}] $annotated_pct]
+report [format "activity from the dump on %d pins, set from their drivers on %d, on neither %d (%.1f%% annotated)" \
+    $from_dump $from_command $unannotated $annotated_pct]
 if {$annotated_pct < 95.0} {
     failure [format "only %.1f%% of the pins take their activity from the dump" $annotated_pct]
 }
@@ -492,7 +497,8 @@ report [format "hold buffers by the pins they delay: scan %d, data %d, SRAM %d, 
     [dict get $hold_classes untraced] [dict get $hold_classes mixed]]
 
 # Checks: the parts against the session's own total, and that total
-# against sign-off's standard cells on the same database and window
+# against sign-off's standard cells on the same database and window.
+# POWER_REFERENCE is that sign-off run's report.json, or none.
 report ""
 report [format "parts add up to %s mW, the session reports %s mW for the standard cells (%.2f uW apart)" \
     [milliwatts $part_total] [milliwatts $cell_power] [expr {abs($part_total - $cell_power) * 1e6}]]

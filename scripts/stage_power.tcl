@@ -1,5 +1,4 @@
-# Power session of scripts/stage_power: a pre-route database with the
-# flow's set-up at TT, placement wires and the workload's activity
+# Power parts of a pre-route ddr5_einj database at TT
 source flow/load.tcl
 source flow/settings_layout.tcl
 set corner_libs [dict filter $view_corner_libs key tt]
@@ -16,4 +15,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 read_vcd -scope TOP/ddr5_einj_tb/dut $::env(STAGE_VCD)
+if {$::env(STAGE_VCD_SOURCE) eq "other"} {
+    source scripts/buffer_activity.tcl
+}
 source scripts/power_parts.tcl
