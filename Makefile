@@ -22,6 +22,8 @@ ECO_CONFIG := signoff/$(DESIGN)_eco1.toml
 # Release 1.2: the grid ECO on the final database of release 1.1
 ECO2_DIR := build/$(DESIGN)_eco2
 ECO2_CONFIG := signoff/$(DESIGN)_eco2.toml
+# Release 2.0: a new implementation of the frozen netlist
+V2_DIR := build/$(DESIGN)_v2
 ECO_DIRS := $(ECO_DIR) $(ECO2_DIR)
 supply_net_names := VDD VSS
 
@@ -359,6 +361,24 @@ $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v .spef) &: $(BUILD_DIR)/6_final.odb fl
 $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/$(DESIGN).spef flow/views_sdc.tcl constraints/$(DESIGN)_%.sdc $(OPENROAD_COMMON)
 	$(call run_stage,7_views_$*,env SDC_FILE=constraints/$(DESIGN)_$*.sdc $(openroad) flow/views_sdc.tcl)
 
+# Release 2.0: one session a corner writes both models, with the block's
+# longest and shortest path at every load index in their output tables, and
+# keeps the model writer's own text in liberty_writer/ for the view check's
+# bad input. The view check then holds both models to the block at every
+# index.
+ifeq ($(BUILD_DIR),$(V2_DIR))
+export VIEW_MAX_TABLES := block
+WRITER_LIBERTY_DIR := $(BUILD_DIR)/liberty_writer
+
+define liberty_tables_rule
+$(VIEWS_DIR)/$(DESIGN)_$(1).lib $(VIEWS_DIR)/$(DESIGN)_$(1)_min.lib $(WRITER_LIBERTY_DIR)/$(DESIGN)_$(1).lib &: \
+		$(VIEWS_DIR)/$(DESIGN).spef flow/views_liberty_min.tcl constraints/$(DESIGN)_views.sdc $(OPENROAD_COMMON)
+	$$(call run_stage,7_views_$(1),env VIEW_CORNER=$(1) $$(openroad) flow/views_liberty_min.tcl)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call liberty_tables_rule,$(corner))))
+
+check-scripts: $(WRITER_LIBERTY_DIR)/$(DESIGN)_ss.lib
+else
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN).spef flow/views_liberty.tcl constraints/$(DESIGN)_views.sdc $(OPENROAD_COMMON)
 	$(call run_stage,7_views_$*,env VIEW_CORNER=$* $(openroad) flow/views_liberty.tcl)
 
@@ -366,6 +386,7 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN).spef flow/views_liberty.tcl
 $(MIN_LIBERTY_FILES): $(VIEWS_DIR)/$(DESIGN)_%_min.lib: $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN).spef \
 		flow/views_liberty_min.tcl constraints/$(DESIGN)_views.sdc $(OPENROAD_COMMON)
 	$(call run_stage,7_views_$*_min,env VIEW_CORNER=$* $(openroad) flow/views_liberty_min.tcl)
+endif
 
 # One openroad session a corner, started by the script itself
 $(VIEWS_DIR)/$(DESIGN)_offsets.txt: $(VIEWS_DIR)/$(DESIGN).spef flow/views_offsets.tcl constraints/$(DESIGN)_views.sdc $(LAYOUT_COMMON)
