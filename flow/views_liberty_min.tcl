@@ -1,4 +1,4 @@
-# Min-delay timing model of ddr5_einj for chip integration, and the max model with VIEW_MAX_TABLES=block, one corner a session
+# Min-delay timing model of ddr5_einj, and with VIEW_MAX_TABLES=block the max model too, one corner a session
 source flow/load.tcl
 set corner $::env(VIEW_CORNER)
 if {![dict exists $view_corner_libs $corner]} {

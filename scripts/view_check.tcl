@@ -1,5 +1,6 @@
 # Timing models of ddr5_einj against the block's own timing, port group by port group
-# openroad -no_init -exit scripts/view_check.tcl (CORNER runs one corner, LIBERTY_FILE and MIN_LIBERTY_FILE give its max and min models)
+# openroad -no_init -exit scripts/view_check.tcl (CORNER runs one corner, LIBERTY_FILE and MIN_LIBERTY_FILE give its max and min models,
+# VIEW_MAX_TABLES=block also checks every load index of the output tables)
 source flow/settings.tcl
 
 set views_dir $build_dir/views
@@ -11,6 +12,17 @@ file mkdir $work_dir
 # plus the pin's own capacitance, which gave up to 0.6 ps at SS.
 set tolerance 1.0
 set output_load 4
+
+# Where the build's max models were timed on the block at every load index
+# (flow/views_liberty_min.tcl with VIEW_MAX_TABLES=block), both models'
+# output tables are also held to the block at each index. The writer's own
+# max tables hold at light load only, so with writer the check stays at the
+# one load above.
+set max_tables [expr {[info exists ::env(VIEW_MAX_TABLES)] ? $::env(VIEW_MAX_TABLES) : "writer"}]
+if {$max_tables ni {writer block}} {
+    puts "FAIL input: VIEW_MAX_TABLES is $max_tables, not writer or block"
+    exit 1
+}
 
 # Port groups with the clock that times them. Resets are bounded by
 # set_max_delay and not by a register check, so they are left out.
@@ -123,6 +135,36 @@ proc port_figures {} {
     return $figures
 }
 
+# Clock to output and slew of each output at each edge, in ps, where the
+# output has a path at that edge
+proc output_figures {} {
+    global port_groups
+    set figures {}
+    dict for {group settings} $port_groups {
+        foreach pattern [dict get $settings outputs] {
+            foreach port [get_ports -quiet $pattern] {
+                if {[get_property $port direction] ne "output"} {
+                    continue
+                }
+                set name [get_full_name $port]
+                foreach edge {rise fall} {
+                    foreach {kind delay pick} {cto_max max max cto_min min min} {
+                        set arrivals {}
+                        foreach end [find_timing_paths -${edge}_to $port -path_delay $delay] {
+                            lappend arrivals [expr {[$end data_arrival_time] * 1e12}]
+                        }
+                        if {[llength $arrivals] > 0} {
+                            dict set figures $name $edge $kind [tcl::mathfunc::$pick {*}$arrivals]
+                            dict set figures $name $edge slew_$delay [get_property $port slew_${delay}_$edge]
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return $figures
+}
+
 proc write_figures {file_name figures} {
     set stream [open $file_name w]
     puts $stream $figures
@@ -141,6 +183,25 @@ if {$side eq "model"} {
     set_propagated_clock [all_clocks]
     set_check_constraints
     write_figures $work_dir/model_$corner.txt [port_figures]
+
+    # The same loads as the block at each index: the pin's own capacitance
+    # and the port's load add up to the index, so the tables are read at
+    # their own points
+    if {$max_tables eq "block"} {
+        source $work_dir/loads_$corner.tcl
+        set ports {}
+        foreach port [get_ports *] {
+            dict set ports [get_full_name $port] $port
+        }
+        set by_index {}
+        dict for {index loads} $index_loads {
+            dict for {name load} $loads {
+                set_load $load [dict get $ports $name]
+            }
+            dict set by_index $index [output_figures]
+        }
+        write_figures $work_dir/model_loads_$corner.txt $by_index
+    }
     exit 0
 }
 
@@ -234,12 +295,60 @@ foreach clock $model_clocks {
     }
 }
 set block_figures [port_figures]
+set stream [open $liberty]
+set model_text [read $stream]
+close $stream
+
+# Block at every load index of the output tables. The indices and each
+# output's own capacitance come from the max model's text, which must give
+# every output of the block one capacitance and every table the same
+# indices.
+if {$max_tables eq "block"} {
+    set index_lists [lsort -unique [regexp -all -inline {index_1\("[^"]*"\)} $model_text]]
+    if {[llength $index_lists] != 1} {
+        puts "FAIL input:$corner: [llength $index_lists] different table indices in [file tail $liberty], one expected"
+        exit 1
+    }
+    regexp {"([^"]*)"} [lindex $index_lists 0] -> index_text
+    set indices [split [string map {" " ""} $index_text] ,]
+    set capacitances {}
+    foreach {match name capacitance} [regexp -all -inline \
+            {pin\("([^"]+)"\)\s*\{\s*direction\s*:\s*output;\s*capacitance\s*:\s*([-0-9.eE+]+);} $model_text] {
+        dict set capacitances $name $capacitance
+    }
+    set index_loads {}
+    foreach port [all_outputs] {
+        set name [get_full_name $port]
+        if {![dict exists $capacitances $name]} {
+            puts "FAIL input:$corner: no capacitance of output $name in [file tail $liberty]"
+            exit 1
+        }
+        foreach index $indices {
+            dict set index_loads $index $name [expr {$index - [dict get $capacitances $name]}]
+        }
+    }
+    set stream [open $work_dir/loads_$corner.tcl w]
+    puts $stream [list set index_loads $index_loads]
+    close $stream
+
+    # A load set after the parasitics is only timed once they are read again
+    set block_loads {}
+    dict for {index loads} $index_loads {
+        foreach port [all_outputs] {
+            set_load [dict get $loads [get_full_name $port]] $port
+        }
+        read_spef $views_dir/$design.spef
+        dict set block_loads $index [output_figures]
+    }
+    write_figures $work_dir/block_loads_$corner.txt $block_loads
+}
 
 # Model side in its own OpenSTA session
 set ::env(VIEW_SIDE) model
-file delete $work_dir/model_$corner.txt
+file delete $work_dir/model_$corner.txt $work_dir/model_loads_$corner.txt
 if {[catch {exec sta -no_init -no_splash -exit [info script] > $work_dir/model_$corner.log 2>@1}] \
-        || ![file exists $work_dir/model_$corner.txt]} {
+        || ![file exists $work_dir/model_$corner.txt]
+        || ($max_tables eq "block" && ![file exists $work_dir/model_loads_$corner.txt])} {
     puts "FAIL model:$corner: the model session failed, see $work_dir/model_$corner.log"
     exit 1
 }
@@ -249,9 +358,6 @@ close $stream
 
 # Clock tree paths of the model, rising edge, read from its text because
 # the timer gives no access to them
-set stream [open $liberty]
-set model_text [read $stream]
-close $stream
 set model_tree {}
 set tree_pattern {timing_type : KIND_clock_tree_path;\s+cell_rise\(scalar\) \{\s+values\("([-0-9.e]+)"\)}
 foreach clock $model_clocks {
@@ -329,6 +435,125 @@ dict for {group settings} $port_groups {
                 [format "%d ports, largest difference %.2f ps at %s, limit %.1f ps, %d in one only%s" \
                 $count $widest $widest_port $tolerance [llength $missing] \
                 [expr {[llength $missing] ? " [lrange $missing 0 3]" : ""}]]
+        }
+    }
+}
+
+# Every load index: each output's clock to output and slew at each edge, the
+# max model against the block's longest path and the min model against its
+# shortest, and the max model's clock to output nowhere under the min one's
+if {$max_tables eq "block"} {
+    set stream [open $work_dir/model_loads_$corner.txt]
+    set model_loads [read $stream]
+    close $stream
+    set kinds {cto_max cto_min slew_max slew_min}
+    set outputs {}
+    dict for {group settings} $port_groups {
+        set names {}
+        foreach port [group_ports $group] {
+            if {[get_property $port direction] eq "output"} {
+                lappend names [get_full_name $port]
+            }
+        }
+        dict set outputs $group $names
+    }
+
+    # Largest difference at each index over every output, and the least
+    # margin of the max model over the min one
+    puts [format "%-9s %8s %8s %8s %8s %8s" "load fF" {*}$kinds "max-min"]
+    foreach index [dict keys $block_loads] {
+        set row {}
+        foreach kind $kinds {
+            set widest 0.0
+            dict for {group names} $outputs {
+                foreach name $names {
+                    foreach edge {rise fall} {
+                        if {[dict exists $model_loads $index $name $edge $kind] && [dict exists $block_loads $index $name $edge $kind]} {
+                            set widest [expr {max($widest, abs([dict get $model_loads $index $name $edge $kind] - [dict get $block_loads $index $name $edge $kind]))}]
+                        }
+                    }
+                }
+            }
+            lappend row [format %.2f $widest]
+        }
+        set least ""
+        dict for {group names} $outputs {
+            foreach name $names {
+                foreach edge {rise fall} {
+                    if {[dict exists $model_loads $index $name $edge cto_max] && [dict exists $model_loads $index $name $edge cto_min]} {
+                        set gap [expr {[dict get $model_loads $index $name $edge cto_max] - [dict get $model_loads $index $name $edge cto_min]}]
+                        set least [expr {$least eq "" ? $gap : min($least, $gap)}]
+                    }
+                }
+            }
+        }
+        puts [format "%-9.2f %8s %8s %8s %8s %8s" $index {*}$row [expr {$least eq "" ? "-" : [format %.2f $least]}]]
+    }
+
+    # Each group over every index
+    dict for {group names} $outputs {
+        if {[llength [dict get $port_groups $group outputs]] == 0} {
+            continue
+        }
+        set without_arcs [expr {$group in $groups_without_arcs}]
+        foreach kind [concat $kinds cto_order] {
+            set count 0
+            set counted {}
+            set missing {}
+            set widest 0.0
+            set least ""
+            set where ""
+            foreach index [dict keys $block_loads] {
+                foreach name $names {
+                    foreach edge {rise fall} {
+                        set place [format "%s %s at %.2f fF" $name $edge $index]
+                        if {$kind eq "cto_order"} {
+                            if {![dict exists $model_loads $index $name $edge cto_max] || ![dict exists $model_loads $index $name $edge cto_min]} {
+                                continue
+                            }
+                            incr count
+                            dict set counted $name 1
+                            set gap [expr {[dict get $model_loads $index $name $edge cto_max] - [dict get $model_loads $index $name $edge cto_min]}]
+                            if {$least eq "" || $gap < $least} {
+                                set least $gap
+                                set where $place
+                            }
+                            continue
+                        }
+                        set in_model [dict exists $model_loads $index $name $edge $kind]
+                        set in_block [dict exists $block_loads $index $name $edge $kind]
+                        if {$in_model != $in_block} {
+                            lappend missing "$place ([expr {$in_model ? {model only} : {block only}}])"
+                            continue
+                        }
+                        if {!$in_model} {
+                            continue
+                        }
+                        incr count
+                        dict set counted $name 1
+                        set difference [expr {abs([dict get $model_loads $index $name $edge $kind] - [dict get $block_loads $index $name $edge $kind])}]
+                        if {$difference >= $widest} {
+                            set widest $difference
+                            set where $place
+                        }
+                    }
+                }
+            }
+            set item $group:${kind}_loads:$corner
+            if {$without_arcs} {
+                check $item [expr {$count == 0 && [llength $missing] == 0}] "$count figures at [dict size $block_loads] load indices, none expected"
+            } elseif {$count == 0} {
+                check $item 0 "no figure in either at [dict size $block_loads] load indices, [llength $missing] in one only"
+            } elseif {$kind eq "cto_order"} {
+                check $item [expr {$least >= 0}] \
+                    [format "%d figures of %d outputs at %d load indices, max model over the min model by at least %.2f ps at %s" \
+                    $count [dict size $counted] [dict size $block_loads] $least $where]
+            } else {
+                check $item [expr {[llength $missing] == 0 && $widest <= $tolerance}] \
+                    [format "%d figures of %d outputs at %d load indices, largest difference %.2f ps at %s, limit %.1f ps, %d in one only%s" \
+                    $count [dict size $counted] [dict size $block_loads] $widest $where $tolerance [llength $missing] \
+                    [expr {[llength $missing] ? " [lrange $missing 0 3]" : ""}]]
+            }
         }
     }
 }
