@@ -377,7 +377,7 @@ $(VIEWS_DIR)/$(DESIGN)_$(1).lib $(VIEWS_DIR)/$(DESIGN)_$(1)_min.lib $(WRITER_LIB
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call liberty_tables_rule,$(corner))))
 
-check-scripts: $(WRITER_LIBERTY_DIR)/$(DESIGN)_ss.lib
+check-scripts: $(WRITER_LIBERTY_DIR)/$(DESIGN)_ss.lib tests/cases/liberty_tables_writer.tcl
 else
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN).spef flow/views_liberty.tcl constraints/$(DESIGN)_views.sdc $(OPENROAD_COMMON)
 	$(call run_stage,7_views_$*,env VIEW_CORNER=$* $(openroad) flow/views_liberty.tcl)

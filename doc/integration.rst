@@ -267,6 +267,37 @@ max model's at SS and 21.9 ps at FF. The chip's outputs carry about 4 fF, where
 both models hold, but a chip that loads an output far beyond the first two
 table indices must time that output flat.
 
+From release 2.0 the max model's output tables are timed on the block in the
+same way. One session a corner (``flow/views_liberty_min.tcl`` with
+``VIEW_MAX_TABLES=block``) writes the model with ``write_timing_model``, times
+the longest and the shortest path at every index, and writes both models from
+the writer's text, so they differ from it only in the clock-to-output and
+transition tables. The session reads both files back and stops, leaving
+neither, if a table value is more than 1 ps from the block's timing or a max
+clock-to-output lies under the min one. The writer's own text stays in the
+build folder under ``liberty_writer/``. In ``scripts/bad_inputs`` that text,
+put over the timed max model just before the read-back, stops the session at
+``phy_dfi_wrdata[163]`` (its fall transition 123.11 ps off at 184.3 fF at SS)
+with no model left. Written this way on the release 1.2
+database of run r16, the max tables rose over the writer's as follows, and
+the min models came out the same as those of release 1.2. The
+``phy_dfi_wrdata[163]`` row gives the writer's arc and then the timed one.
+
+=============================================  =============  =============  =============
+Max model                                      SS             TT             FF
+=============================================  =============  =============  =============
+Over the writer's at 2.88 fF (ps)              0.17 to 0.46   0.17 to 0.45   0.17 to 0.45
+Over the writer's at 184.3 fF (ps)             9.56 to 38.62  8.63 to 37.90  8.37 to 37.43
+``phy_dfi_wrdata[163]`` rise at 184.3 fF (ps)  853.0 / 891.6  598.7 / 636.6  460.8 / 498.2
+Least max over min, writer's tables (ps)       -10.97         -18.10         -21.86
+Least max over min, timed tables (ps)          18.82          12.42          8.95
+=============================================  =============  =============  =============
+
+The least margin of the timed pair is at ``ahb_hresp`` falling at every
+corner. The port's slew on the shortest path can exceed the longest path's by
+up to 0.69 ps at heavy load (``phy_dfi_wrdata[296]`` at 92.16 fF at SS), so
+the min transition tables are not held under the max ones.
+
 As an example, a controller input may reach the block's pin up to
 1111 - 208.6 = 902.4 ps after the dfi_clk edge at the pin at SS, before
 uncertainty and derates. The specification's budget counts from the mean
@@ -479,12 +510,21 @@ interpolating the output table), and the scan ports have no arcs in either.
 With the views of release 1.2 (run r16) every item passes at SS, TT and
 FF, the longest clock-to-output within 0.62 ps and the shortest within
 0.01 ps, and the min model is the max model
-line for line outside the clock-to-output tables. ``make abstract-check``
+line for line outside the clock-to-output tables. Where the max models are
+timed on the block (``VIEW_MAX_TABLES=block``, which make sets for release
+2.0), the view check also loads every output with each table index less the
+pin's own capacitance, on the block with the SPEF read again and under the
+wrapper, and holds the clock-to-output and slew of every output at each edge
+to the block within 1 ps in both models. It also fails where the max
+clock-to-output lies under the min one. With the models written in this way
+on the release 1.2 database, every item passed at SS, TT and FF, each within
+0.005 ps at every index. ``make abstract-check``
 (``scripts/abstract_check.py``) compares the LEF with the GDS: outline, every
 signal pin's name, layer and rectangle, labels, the VDD and VSS straps on M9,
 no other metal on M8 and M9 than the supply, and every metal shape of M1 to M9
 under the obstruction, with M1 to M7 closed over the core. All of these pass
 on r12. Each check fails on a doctored input in ``scripts/bad_inputs``: a
 model written with the port drivers and the load, the max model read as the
-min one, and an abstract with a moved pin, a pin on another layer, a missing
+min one, the writer's own max model where the build's are timed on the block,
+and an abstract with a moved pin, a pin on another layer, a missing
 VDD strap and half of the M3 obstruction gone.
