@@ -518,7 +518,8 @@ wrapper, and holds the clock-to-output and slew of every output at each edge
 to the block within 1 ps in both models. It also fails where the max
 clock-to-output lies under the min one. With the models written in this way
 on the release 1.2 database, every item passed at SS, TT and FF, each within
-0.005 ps at every index. ``make abstract-check``
+0.0001 ps at every index, and the longest clock-to-output at 4 fF came
+within 0.01 ps of the max model's arc. ``make abstract-check``
 (``scripts/abstract_check.py``) compares the LEF with the GDS: outline, every
 signal pin's name, layer and rectangle, labels, the VDD and VSS straps on M9,
 no other metal on M8 and M9 than the supply, and every metal shape of M1 to M9
