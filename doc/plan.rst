@@ -698,6 +698,60 @@ Hold buffers must stay under 8% of standard-cell area, which is 8% x 6,895 =
 552 um2. Two HB1xp67 cells (0.058 um2) on each of the 518 SRAM inputs would
 take 60 um2.
 
+The tree of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 keeps the hub, the gates, the offset groups and the SRAM leads,
+and builds the network again for power at full load. The breakdown of
+release 1.2 (run r17) set the order of the work. Of its 36.7 mW of standard
+cells at full load the clock network took 18.5 mW. The 919 pads took 9.5 mW,
+because each is a BUFx16f right below an open hub gate (10.4 uW each). The
+branch and leaf buffers took 8.2 mW, of which 0.44 mW were the tree
+builder's dummy loads, and the flops' clock pins 5.8 mW. Hold buffers took
+only 1.0 mW, 0.36 mW of it on scan shift-in.
+
+==============================  ==========================  ======================================
+Item                            Release 1.x                 Release 2.0
+==============================  ==========================  ======================================
+Pad stage                       BUFx16f SLVT, 17 ps at SS   BUFx2 LVT, 25 ps at SS, 1.2 uW at TT
+                                10 uW at TT                 against 10 uW; the last stage of each
+                                                            chain stays BUFx16f to drive the
+                                                            subtree
+Pad target                      99.5% of registers          the same, with a second round of
+                                                            single BUFx16f and legal places
+                                                            between rounds
+Late gates                      above the 95th percentile   above the 85th percentile
+Dummy loads                     735 cells                   none
+Leaf buffers                    BUFx16f SLVT, 40 sinks      the same
+Scan order                      placement bands             clock arrival at FF, then placement
+M8 strap pitch                  21.6 um (10.8 um from 1.2)  10.8 um, in the flow's grid stage
+==============================  ==========================  ======================================
+
+The leaf size is set by insertion, not by the slew limit. A leaf BUFx16f
+drives 40 clock pins of about 0.6 fF and some 15 fF of wire, and its slew
+stays far below the 60 ps limit at TT, so a smaller leaf would pass the
+slew limit. But the leaf stage then takes longer at every register: with
+the tree builder told to favour smaller buffers, the pad target rose by 7 ps
+(derate 0.1) and by 48 ps (derate 0.3) on placement wires, and the second
+already broke the 350 ps limit. Leaf clusters of 20 sinks drew more power
+than 40 (19.8 against 18.4 mW for the clock network on release 1.0's
+placement, run r17).
+
+A lower pad target would take out more pads, but the decode group sets a
+floor. Its slot registers reach no less than about 262 ps at SS through
+their own gate and subtree, and each must lie at least 40 ps ahead of the
+nominal mean. So the mean must stay above about 311 ps. With 25 ps pad
+stages the mean falls about 21 ps below the pad target, and single BUFx16f
+pads in a second round bring it back to about 11 ps below. The target 10
+ps lower left the latest decode register 37 ps ahead (run r18, trial E),
+and 3 ps lower left 41.0 ps.
+
+The scan chains are ordered again once the tree is built. Flops are grouped
+by their leaf net and the groups taken by clock arrival at FF in 10 ps
+bins, latest first, so that each shift-in hop goes to a capture clock no
+later than its launch clock. On release 1.0's tree the hold repair then
+needed 2,141 buffers in place of 5,286 (run r16c).
+
 Timing budgets
 --------------
 

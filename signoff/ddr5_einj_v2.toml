@@ -25,10 +25,15 @@ gds = "$build/6_final.gds"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
-# A drop-in replacement for release 1.2 at the chip
+# A drop-in replacement for release 1.2 at the chip. The scan chains are
+# ordered again after the tree, so the shift-in pin of nearly every
+# register changes its driver, which the frozen logic item counts (12,184
+# registers on the tree-stage database). Logic is left to the equivalence
+# check against release 1.0's netlist, which compares functional mode with
+# scan_en held at 0.
 [frozen]
 start = "$previous/6_final.odb"
-keep = ["logic", "ports", "pins", "pin_order", "outline"]
+keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 2.0 replaces release 1.2 at the chip, whose views chip integration holds"
 
 # Full load at most release 1.2's 89.22 mW less a tenth of its 36.72 mW of
