@@ -1,5 +1,6 @@
 # Placement picture of a database: each cell drawn in the colour of its unit, macros in grey.
 # Run as: openroad -python -no_splash -exit scripts/layout_picture.py DATABASE PICTURE
+import os
 import struct
 import sys
 import zlib
@@ -15,7 +16,7 @@ design.readDb(database)
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 die = block.getDieArea()
-scale = 6.0
+scale = float(os.environ.get("PICTURE_SCALE", "6.0"))
 width = int(die.dx() / dbu * scale) + 1
 height = int(die.dy() / dbu * scale) + 1
 image = numpy.full((height, width, 3), 16, dtype=numpy.uint8)

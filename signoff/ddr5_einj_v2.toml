@@ -54,3 +54,16 @@ build = "env SCAN_FAULT_DB=$build/6_final.odb openroad -no_init -exit tests/case
 command = "scripts/scan_shift_sim $build/6_final.odb $build/scan_chains.txt"
 needs = ["$build/6_final.odb", "$build/scan_chains.txt"]
 says = "SCAN FAIL"
+
+# Hand-off views of release 2.0, copied from its build after make views
+[[rebuilt]]
+committed = "views/2.0/ddr5_einj.lef"
+built = "$build/views/ddr5_einj.lef"
+
+[[rebuilt]]
+committed = "views/2.0/ddr5_einj_*.lib"
+built = "$build/views/ddr5_einj_*.lib"
+
+[[rebuilt]]
+committed = "views/2.0/ddr5_einj_offsets.txt"
+built = "$build/views/ddr5_einj_offsets.txt"

@@ -1,9 +1,10 @@
 # Skua-EINJ release notes
 
-Every release of `ddr5_einj` is built from the same frozen RTL and outline.
-Release 1.0 takes the RTL to GDS, and each later release so far is an ECO on
-the routed database before it that keeps every port and pin in place. A
-release is named by its commit.
+Every release of `ddr5_einj` is built from the same frozen RTL and outline,
+and every release keeps every port and pin in place. Release 1.0 takes the
+RTL to GDS, releases 1.1 and 1.2 are ECOs on the routed database before
+them, and release 2.0 builds release 1.0's netlist and floorplan again with
+a clock network designed for power. A release is named by its commit.
 
 | Release | Commit | What it is | Sign-off configuration | Build folder | Run |
 |---|---|---|---|---|---|
