@@ -8,12 +8,79 @@ alert from the PHY back with a fixed latency of two. The validation chip
 places four copies, one per subchannel, and they share nothing: each copy has
 its own clocks, resets, AHB slave, trace port and scan chains.
 
-Release 1.2 is the one to integrate. It is release 1.0's routed database
-(run r14) with two ECOs on it, the SRAM clock trim of release 1.1 (three
-delay buffers, run r15) and the M8 straps of release 1.2 (run r16), and
-neither changes a port. Every figure below comes from the routed database of run r14 unless
-another run is named. The views of release 1.2 were written and checked as
-described at the end of this document.
+Release 2.0 is the one to integrate. It builds release 1.0's netlist and
+floorplan again with a clock network designed for power (run r18), and it
+replaces release 1.2 without a change at the chip's floorplan: the ports,
+pins, pin order, outline and M9 supply pins are the same, and its abstract,
+``views/2.0/ddr5_einj.lef``, is byte-identical to release 1.2's. What the
+chip sees differently is its power, its clock latencies and its port arcs,
+given in the next section. The sections after it describe release 1.2 and
+give its figures, from the routed database of run r14 unless another run is
+named, and they hold for release 2.0 wherever the next section gives no
+figure of its own.
+
+Release 2.0 against release 1.2
+-------------------------------
+
+The views of release 2.0 are in ``views/2.0/``: the abstract, max and min
+Liberty at SS, TT and FF and the offset schedule. ``make v2`` followed by
+``make BUILD_DIR=build/ddr5_einj_v2 views`` writes them with the netlist,
+SPEF and SDC per mode. Both timing models of release 2.0 are timed on the
+block at every load index, so the max and min output tables agree with the
+block's extracted timing at any load (0.01 ps at 4 fF on the final
+database, every index within 1 ps in ``make view-check``), and no output
+needs to be timed flat for its load.
+
+===============================  ==============  ==============
+Per copy at TT                   Release 1.2     Release 2.0
+===============================  ==============  ==============
+Full load, sign-off (mW)         89.22           82.72
+Standard cells at full load      36.72           30.22
+Macros at full load              52.50           52.50
+Idle, standard cells             1.550           1.166
+Idle, macros (Liberty)           2.11            2.11
+Drop at full load, VDD           1.87%           1.86%
+Drop at full load, VSS           1.64%           1.50%
+Left to the chip, VDD / VSS      1.13% / 1.36%   1.14% / 1.50%
+===============================  ==============  ==============
+
+Full load is sign-off's figure over the stream window of the workload run
+(run r16 for release 1.2, run r18 for release 2.0), with the macros counted
+at their Liberty power plus the specification's allowance. The idle figures
+come from ``scripts/idle_power``, which times its session with ideal clocks
+and so reads the clock tree about 1 mW low at full load (29.66 mW of
+standard cells against sign-off's 30.22 mW on release 2.0). The four copies
+draw 26 mW less than with release 1.2 at full load.
+
+The dfi_clk registers without an offset see 312.1 ps on average at SS from
+an ideal edge at the pin (243.1 ps at TT, 206.7 ps at FF), against 326.7,
+255.7 and 218.7 ps in release 1.2. The chip must feed ``dfi_clk`` early by
+the new latency. The spread is wider (280.8 to 342.5 ps at SS), within the
+specification's skew of 80 ps, and the offset groups stay within 20 ps of
+plan at every corner.
+
+The port arcs at 4 fF, in ps, with release 1.2's figure first:
+
+===============================================  ==============  ==============  ==============
+Figure                                           SS              TT              FF
+===============================================  ==============  ==============  ==============
+``mc_dfi_`` inputs setup                         208.6 / 226.6   116.4 / 129.6   68.0 / 79.5
+``mc_dfi_`` inputs hold                          225.7 / 198.6   184.4 / 166.8   164.6 / 151.6
+``phy_dfi_alert_n`` setup                        -105.8 / -76.8  -110.1 / -89.1  -110.5 / -94.0
+``phy_dfi_alert_n`` hold                         203.1 / 179.4   176.0 / 158.2   163.4 / 148.7
+``phy_dfi_`` outputs, max clock to output        726.5 / 679.2   522.3 / 483.8   407.6 / 376.1
+``phy_dfi_`` outputs, min clock to output        435.4 / 430.0   327.6 / 321.5   269.9 / 263.2
+``mc_dfi_alert_n``, max clock to output          783.7 / 752.4   600.1 / 544.8   498.4 / 429.7
+``mc_dfi_alert_n``, min clock to output          502.9 / 493.3   378.5 / 368.7   311.3 / 300.9
+===============================================  ==============  ==============  ==============
+
+Outputs come 5 to 11 ps earlier at their shortest and 31 to 69 ps earlier at
+their longest. The DFI inputs need 13 to 27 ps less hold and 11 to 29 ps
+more setup. So a chip closed against release 1.2 loses up to 11 ps of hold
+where it captures the block's outputs and up to 29 ps of setup where it
+drives the block's inputs, and gains the rest. The AHB and trace ports move
+by at most 26 ps. The full tables are in ``build/ddr5_einj_v2/port_arcs.rst``
+after ``make port-arcs``.
 
 Placement
 ---------

@@ -742,9 +742,10 @@ floor. Its slot registers reach no less than about 262 ps at SS through
 their own gate and subtree, and each must lie at least 40 ps ahead of the
 nominal mean. So the mean must stay above about 311 ps. With 25 ps pad
 stages the mean falls about 21 ps below the pad target, and single BUFx16f
-pads in a second round bring it back to about 11 ps below. The target 10
-ps lower left the latest decode register 37 ps ahead (run r18, trial E),
-and 3 ps lower left 41.0 ps.
+pads in a second round bring it back to about 14 ps below. The target 10
+ps lower left the latest decode register 26.7 ps ahead (run r18, trial E),
+and 3 ps lower left 41.0 ps on placement wires, of which routing takes
+about 2 ps.
 
 The scan chains are ordered again once the tree is built. Flops are grouped
 by their leaf net and the groups taken by clock arrival at FF in 10 ps

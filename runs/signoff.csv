@@ -59,3 +59,24 @@ ddr5_einj-eco2,setup_slack_ns,0.006799
 ddr5_einj-eco2,synth_cells,58309
 ddr5_einj-eco2,timed_endpoints,54357
 ddr5_einj-eco2,wire_length_um,486671
+ddr5_einj-v2,bench_commands_per_cycle,2
+ddr5_einj-v2,bench_idle_end_ns,2258.7
+ddr5_einj-v2,bench_idle_start_ns,1592.3
+ddr5_einj-v2,bench_workload_end_ns,1177.7
+ddr5_einj-v2,bench_workload_start_ns,768.8
+ddr5_einj-v2,bench_write_gbps,288.03
+ddr5_einj-v2,cell_area_um2,10409.7
+ddr5_einj-v2,core_area_um2,26630.7
+ddr5_einj-v2,die_area_um2,28089.8
+ddr5_einj-v2,die_aspect_ratio,1.49901
+ddr5_einj-v2,excepted_endpoints,226
+ddr5_einj-v2,exceptions,12
+ddr5_einj-v2,hold_slack_ns,0.005003
+ddr5_einj-v2,max_delays_ns,7.611
+ddr5_einj-v2,period_ns,1.111
+ddr5_einj-v2,power_mw,82.7228
+ddr5_einj-v2,setup_slack_ns,0.011345
+ddr5_einj-v2,standard_cell_power_mw,30.2214
+ddr5_einj-v2,synth_cells,58309
+ddr5_einj-v2,timed_endpoints,54357
+ddr5_einj-v2,wire_length_um,489851

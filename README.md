@@ -10,40 +10,46 @@ against a command history and a write store in seven SRAM macros, and reports
 AHB-Lite. The block is built in ASAP7 as one flat level of about 59,000
 placed standard cells (the first estimate was 50,000) and eight macros.
 
-![Final database of release 1.1 (run r15), whose cells and fill release 1.2 keeps in place, cells coloured by unit: pipe red, decode yellow, shadow green, trigger blue, write queue orange, burst purple, alert cyan, retry magenta, event light green, trace pink, AHB teal, registers lavender, cells without a unit name dark grey, macros light grey](runs/r15_final.png)
+![Final database of release 2.0 (run r18), cells coloured by unit: pipe red, decode yellow, shadow green, trigger blue, write queue orange, burst purple, alert cyan, retry magenta, event light green, trace pink, AHB teal, registers lavender, cells without a unit name dark grey, macros light grey](runs/r18_final.png)
 
-Release 1.2 is the current release, and it is signed off. It is the
-release 1.0 database with the SRAM clock trim of release 1.1 and the M8
-straps of release 1.2, and it adds min-delay timing models. The release
-notes name every release by its commit and give its history.
+Release 2.0 is the current release, and it is signed off at its goals but
+one. It is release 1.0's netlist and floorplan built again with a clock
+network designed for power at full load, the M8 straps of release 1.2 and
+the SRAM clock trim of release 1.1, with max and min timing models timed on
+the block at every load. It replaces release 1.2 at the chip with the same
+ports, pins, outline and supply pins. The release notes name every release
+by its commit and give its history.
 
 ## Targets
 
-Every figure comes from run r16 (record `runs/r16_release_1_2.rst`), one
-`make signoff` from an empty build folder, with the release 1.0 stages built
-at ff4cf11 and the rest at e12c6b2. Release 1.2 is commit 622e362, which
-differs from e12c6b2 only in records and documents.
+Every figure comes from run r18 (record `runs/r18_release_2_0.rst`): the
+release 2.0 stages built by make in an existing build folder, whose release
+1.0 to 1.2 stages come from run r16, and `signoff run --record` on the 2.0
+configuration at commit 0b584f6. Later commits change only records and
+documents. The targets of releases 1.0 to 1.2 stand in the release notes.
 
-| Target | Specification | Measured |
+| Target | Specification or release goal | Measured |
 |---|---|---|
-| Placed standard cells | about 50,000 (first estimate), corrected plan 59,000 | 58,789 at TRIGGER_ENTRIES = 8 before the tree, 68,710 final with tree, pads, hold buffers, repair and the 1.1 ECO |
+| Placed standard cells | about 50,000 (first estimate), corrected plan 59,000 | 58,792 before the tree, 64,160 final with tree, pads, hold buffers, repair and the SRAM trim |
 | Synthesized cells (ceiling) | at most 100,000 | 58,309, 12,938 flops, 8,435.6 um2 |
-| Outline | fixed at freeze: 28,050 to 28,130 um2, 1.49 to 1.51 | die 136.89 x 205.20 um (28,090 um2), 1.499, with 51.0% of the free core in standard cells |
-| Setup at SS | no negative slack | +6.8 ps (func, extracted) |
-| Hold at every corner | no negative slack | +4.0 ps, the worst of func and shift, with shift-mode input hold passing |
+| Outline | fixed at freeze: 28,050 to 28,130 um2, 1.49 to 1.51 | die 136.89 x 205.20 um (28,090 um2), 1.499, with 48.6% of the free core in standard cells |
+| Setup at SS | no negative slack | +11.3 ps (func, extracted) |
+| Hold at every corner | no negative slack | +5.0 ps, the worst of func and shift |
 | Throughput | 288 Gb/s, 2 commands a cycle | 288.03 Gb/s, 2.0 commands a cycle (RTL and both netlists) |
-| Bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | 10 of 10 runs, 99.78% of lines, 98.02% of branches, 96.7% of mutants (29 of 30), control 85% (17 of 20) |
-| Clock gating transparent | same ports with the coarse gates held open | 10 of 10 tests equal at every clock edge, and enables one cycle late caught in 10 of 10 |
-| dfi_clk insertion at flops without offset | at most 350 ps | 349.7 ps at SS (331.6 mean), 276.3 at TT, 237.9 at FF |
-| Skew among flops without offset | at most 80 ps | 40.0 ps at SS, 36.5 at TT, 36.4 at FF |
-| Scheduled offsets | within 120 ps of nominal and 20 ps of plan, each member | SRAM -62.5 / -52.4 / -48.4 ps at SS / TT / FF, every member within 14.3 ps of plan. Decode -57.0 / -45.7 / -40.6 ps, every member within 15.0 ps |
-| Clock-pin slew at TT | at most 60 ps | 54.7 ps over 12,946 clock pins |
-| Hold buffers | under 8% of cell area | 4.32% (6,476 buffers, 472.1 um2), of which 4,265 on scan shift-in, 2,038 on data and 173 on SRAM inputs |
-| SLVT share | at most 35% of cells | 8.5% |
-| Idle power | at most 15% of full load | 4.3% (1.550 mW idle against 35.97 mW in the stream window, standard cells at TT, extracted) |
-| Static IR drop | at most 3% per rail | 1.87% on VDD, 1.64% on VSS at full load (89.22 mW at TT over the stream window) |
-| DRC, LVS, routing | clean | DRC clean (258 rules), LVS with no short or open, 0 of 68,866 nets open |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** on the configurations of releases 1.0, 1.1 and 1.2, faults 2 of 2 in each ECO configuration, every own script passing on the 1.2 database, `signoff/pending` empty |
+| Bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | every run passes, 99.78% of lines and 98.02% of branches (the RTL of run r16), 96.7% of mutants, control 85% |
+| Clock gating transparent | same ports with the coarse gates held open | 10 of 10 tests equal at every clock edge, and enables one cycle late caught |
+| Power at full load (release goal) | at most 85.5 mW, standard cells at most 33.0 mW | 82.72 mW, standard cells 30.22 mW (release 1.2: 89.22 and 36.72) |
+| dfi_clk insertion at flops without offset | at most 350 ps; release goal 340 ps at SS | 347.2 ps at SS (316.8 mean), 269.5 at TT, 229.1 at FF; the 340 ps goal is open |
+| Skew among flops without offset | at most 80 ps | 61.7 ps at SS, 50.7 at TT, 46.1 at FF |
+| Scheduled offsets | within 120 ps of nominal and 20 ps of plan, each member | SRAM -65.3 / -53.1 / -47.5 ps at SS / TT / FF, every member within 12.7 ps of plan. Decode -51.0 / -41.4 / -36.7 ps, every member within 18.3 ps |
+| Clock-pin slew at TT | at most 60 ps | 49.2 ps over 12,946 clock pins |
+| Hold buffers | under 8% of cell area | 2.08% (2,972 buffers, 216.7 um2), of which 224 on scan shift-in, 2,417 on data and 331 on SRAM inputs |
+| SLVT share | at most 35% of cells | 7.7% |
+| Idle power | at most 15% of full load | 3.9% (1.166 mW idle against 29.66 mW in the stream window, standard cells at TT, extracted) |
+| Static IR drop | at most 3% per rail | 1.86% on VDD, 1.50% on VSS at full load |
+| DRC, LVS, routing | clean | DRC clean, LVS with no short or open, 0 routing violations |
+| Pins and outline | those of release 1.2 | abstract byte-identical to release 1.2's (`make lef-compare`) |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** on ddr5_einj-v2 (31 checks), faults 2 of 2, every own script passing on the 2.0 database; one item in `signoff/pending` (the 340 ps goal) |
 
 ## Use
 
@@ -57,9 +63,10 @@ command is `make ci`.
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement and its floorplan check, then `signoff run --early` on the placed database (16.5 minutes on a clean clone of 726624d with an empty HOME) |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/ddr5_einj/` |
 | `make gds` | clock tree, shift-mode hold repair, routing, fill, the ECO on the routed database and GDS of release 1.0 (125 minutes in run r15, 50 of them in the two routed-database ECO stages) |
-| `make views` | LEF, netlist, SPEF, SDC per mode, max and min Liberty at SS, TT and FF and the offset schedule into `views/` of `BUILD_DIR` (of `build/ddr5_einj_eco2` for the committed `views/`) |
+| `make views` | LEF, netlist, SPEF, SDC per mode, max and min Liberty at SS, TT and FF and the offset schedule into `views/` of `BUILD_DIR` (of `build/ddr5_einj_v2` for the committed `views/2.0/`, of `build/ddr5_einj_eco2` for release 1.2's `views/`) |
 | `make eco1`, `make eco2` | the 1.1 clock ECO on release 1.0 into `build/ddr5_einj_eco1/`, the 1.2 grid ECO on release 1.1 into `build/ddr5_einj_eco2/` |
-| `make signoff` | all three releases with the 1.2 views, `signoff run --record` on their configurations, the 1.1 port comparison, the 1.2 drop split and the own scripts on the 1.2 database (154 minutes in run r16 after release 1.0 was built) |
+| `make v2` | release 2.0: the flow from release 1.0's floorplan with `flow/settings_2_0.tcl` into `build/ddr5_einj_v2_flow/` (about 115 minutes in run r18), then the SRAM trim, GDS and views into `build/ddr5_einj_v2/` (about 35 minutes) |
+| `make signoff` | all four releases, 2.0 beside the 1.x chain, `signoff run --record` on their configurations, the port comparison of 1.1 and 2.0, and the drop split, power by part and own scripts on the 2.0 database (not yet run from a clean checkout; one 2.0 sign-off run took 32 minutes in run r18) |
 | `make own-scripts` | the own checks and their bad inputs on `BUILD_DIR`: floorplan, cell and clock reports, path report, port arcs, view and abstract checks, four-state runs, gating check, scan shift, idle power |
 | `make gating-check` | every bench test with the coarse gates working and held open, ports compared at every edge, gate probes in the working build |
 | `make path-report` | the worst path in full of the shadow loop, the write store read and compare, the clock gate enables and each port group at SS, and of hold and each port group at FF, into `paths_ss.rpt` and `paths_ff.rpt` |
@@ -73,19 +80,24 @@ command is `make ci`.
 
 ## Open items
 
-- Release 2.0, a new implementation of the frozen netlist with a clock
-  network built for power, is being built. No figure in this README comes
-  from it.
-- The max timing model's output tables leave out the resistance of the net
-  to the pin, so at heavy load they lie under the block's extracted timing
-  (38.6 ps at 184 fF at SS, 2.5 ps at 23 fF), and there the min arc lies up
-  to 21.9 ps over the max one at FF. Both models agree with the block within
-  1 ps at the 4 fF that the chip puts on the outputs. The generator checks
-  the lightest index only, so an output loaded beyond about 23 fF must be
-  timed flat (integration notes, Port timing).
-- The min model generator's bad inputs (an unread line, a missing table, an
-  arc of another kind, an output without its arc) were each run once by
-  hand. No make target runs them.
+- The release goal of 340 ps insertion at SS is missed (347.2 ps, the
+  specification's 350 ps is met), and stands in `signoff/pending`. The
+  trees that brought the latest register under 340 ps on placement wires
+  left a decode slot register 26.7 and 41.0 ps ahead of the nominal mean,
+  where its offset plan needs 40 ps after routing, and the built tree lost
+  8 ps in global routing (run r18, three attempts).
+- `make signoff` now builds release 2.0 beside the 1.x chain and signs off
+  all four configurations, but it has not yet run from a clean checkout.
+  Release 2.0 was built by make stage by stage in an existing build folder
+  whose 1.x stages come from run r16.
+- The min model generator's bad inputs for the 1.x views (an unread line,
+  a missing table, an arc of another kind, an output without its arc) were
+  each run once by hand. The 2.0 generator's bad input runs in
+  `scripts/bad_inputs`.
+- The max timing model of releases 1.0 to 1.2 leaves out the net's
+  resistance at heavy load (38.6 ps at 184 fF at SS), so their outputs
+  loaded beyond about 23 fF must be timed flat. Release 2.0's models are
+  timed on the block at every load.
 - No bench case sends a power-down entry (PDE), so its decode is not covered
   (design review, second reading).
 - The SRAM timing views are typical only, so every figure that touches the

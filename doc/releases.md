@@ -8,10 +8,55 @@ a clock network designed for power. A release is named by its commit.
 
 | Release | Commit | What it is | Sign-off configuration | Build folder | Run |
 |---|---|---|---|---|---|
-| 2.0 | in progress | A new implementation of the frozen netlist with a clock network built for power | `signoff/ddr5_einj_v2.toml` | `build/ddr5_einj_v2/` | in progress |
+| 2.0 | 0b584f6 | The frozen netlist built again from release 1.0's floorplan with a clock network designed for power, the grid of 1.2 and the SRAM trim of 1.1, with max and min timing models timed on the block at every load | `signoff/ddr5_einj_v2.toml` | `build/ddr5_einj_v2_flow/`, `build/ddr5_einj_v2/` | r18 |
 | 1.2 | 622e362 | The grid ECO on 1.1, with an M8 strap of each supply every 10.8 um for the drop at full load, and min-delay timing models beside the max ones | `signoff/ddr5_einj_eco2.toml` | `build/ddr5_einj_eco2/` | r16 |
 | 1.1 | ff4cf11 | The clock ECO on 1.0, with a delay buffer in front of three SRAM clock pins so that every SRAM pin meets its plan at SS, TT and FF | `signoff/ddr5_einj_eco1.toml` | `build/ddr5_einj_eco1/` | r15 |
 | 1.0 | 75772c1 | The frozen RTL to GDS, with an ECO on the routed database | `signoff/ddr5_einj.toml` | `build/ddr5_einj/` | r14 |
+
+## Release 2.0
+
+Release 2.0 builds release 1.0's netlist and floorplan again with a clock
+network designed for power at full load. It replaces release 1.2 at the
+chip with the same logic, ports, pins, pin order, outline and M9 supply
+pins, and its abstract is byte-identical to release 1.2's. The flow runs in
+`build/ddr5_einj_v2_flow/` with the settings of `flow/settings_2_0.tcl`,
+and release 1.1's SRAM trim then runs on its routed database in
+`build/ddr5_einj_v2/`, which holds the final database and the views (`make
+v2`). The record is `runs/r18_release_2_0.rst`.
+
+The power breakdown of release 1.2 (run r17) showed half of the standard
+cells' 36.7 mW at full load in the clock network, with the pads, 919
+BUFx16f right below the open hub gates, as its largest part (9.5 mW). In
+2.0 each pad chain is built of BUFx2 LVT cells and ends in one BUFx16f, the
+tree builder hangs no dummy loads, late gates are moved to an earlier tap
+from the 85th percentile, and the pads are legalized after each round. The
+scan chains are ordered again by clock arrival once the tree is built,
+which takes the hold buffers after the tree from 5,286 to 2,198. The grid
+has an M8 strap of each supply every 10.8 um from the flow's own grid stage,
+as release 1.2 has it. The leaf buffers stay BUFx16f, because smaller ones
+raised the insertion by 7 to 48 ps.
+
+Sign-off over the stream window counts 82.72 mW against 89.22 mW in
+release 1.2, of which 30.22 mW are standard cells against 36.72 mW, so the
+goals of at most 85.5 and 33.0 mW are met. Setup is +11.3 ps and hold +5.0
+ps after extraction, and sign-off passes all 31 checks (run r18). The static drop at full load is
+1.86% on VDD and 1.50% on VSS. The worst insertion at flops without
+an offset is 347.2 ps at SS, within the specification's 350 ps but not the
+release's target of 340 ps, which would leave 10 ps for a later ECO. The
+tree trials that lowered the pad target left a decode slot register too
+little ahead of the nominal mean, and the built tree lost 8 ps in global
+routing (run r18), so that target stays open in `signoff/pending` with its
+figure.
+
+Its sign-off configuration, `signoff/ddr5_einj_v2.toml`, has the same locked
+limits, takes power and drop over the stream window, and bounds the power
+and the standard cells' share by goals. Its `[frozen]` table starts at the
+release 1.2 final database and keeps ports, pins, pin order and outline.
+Logic is left to the equivalence check against release 1.0's netlist,
+because the new scan order gives the shift-in pin of nearly every register
+another driver. The max and min timing models are both timed on the block
+at every load index, so their output tables are true at every load and the
+max arc never lies under the min one.
 
 ## Release 1.2
 
