@@ -170,6 +170,14 @@ Standard cells                 36.695       30.201       68,710  64,160
 The pads give 5.4 mW, the tree without dummy loads 0.7 mW and the scan
 order 0.3 mW. The flops and the logic are unchanged.
 
+The drop at full load sits where release 1.2 had it: the worst VDD
+terminal is the FIFO macro's (13.04 mV), whose share lies in the M5 and M6
+straps (38%), the M5 to M8 stacks (19%), the M8 straps (17%) and the
+macro's own M4 pins and vias (23%), by ``make ir-split`` on this run's IR
+files. ``make port-compare`` holds the SRAM trim's port figures to
+sign-off's within its tolerance on the 2.0 database, and its shifted input
+is caught.
+
 What stays open
 ---------------
 
