@@ -178,6 +178,11 @@ files. ``make port-compare`` holds the SRAM trim's port figures to
 sign-off's within its tolerance on the 2.0 database, and its shifted input
 is caught.
 
+``signoff run signoff/ddr5_einj_v2.toml --release -j 6`` (own output
+folder, same database, views and configuration, the pending row of the
+insertion goal present) then gave ``SIGNOFF PASS ddr5_einj-v2: 32 passed``,
+the record check 23 of 23.
+
 What stays open
 ---------------
 

@@ -49,7 +49,7 @@ documents. The targets of releases 1.0 to 1.2 stand in the release notes.
 | Static IR drop | at most 3% per rail | 1.86% on VDD, 1.50% on VSS at full load |
 | DRC, LVS, routing | clean | DRC clean, LVS with no short or open, 0 routing violations |
 | Pins and outline | those of release 1.2 | abstract byte-identical to release 1.2's (`make lef-compare`) |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** on ddr5_einj-v2 (31 checks), faults 2 of 2, every own script passing on the 2.0 database; one item in `signoff/pending` (the 340 ps goal) |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** on ddr5_einj-v2 (31 checks), and with `--release` (32 checks, record 23 of 23); faults 2 of 2, every own script passing on the 2.0 database; one item in `signoff/pending` (the 340 ps goal) |
 
 ## Use
 

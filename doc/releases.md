@@ -39,7 +39,8 @@ raised the insertion by 7 to 48 ps.
 Sign-off over the stream window counts 82.72 mW against 89.22 mW in
 release 1.2, of which 30.22 mW are standard cells against 36.72 mW, so the
 goals of at most 85.5 and 33.0 mW are met. Setup is +11.3 ps and hold +5.0
-ps after extraction, and sign-off passes all 31 checks (run r18). The static drop at full load is
+ps after extraction, and sign-off passes all 31 checks, and 32 with
+`--release` (run r18). The static drop at full load is
 1.86% on VDD and 1.50% on VSS. The worst insertion at flops without
 an offset is 347.2 ps at SS, within the specification's 350 ps but not the
 release's target of 340 ps, which would leave 10 ps for a later ECO. The
