@@ -542,33 +542,11 @@ ir-split-crossed: ir-split
 # Full sign-off: rebuild release 1.0's database and the two ECOs' with
 # their GDS and the views of release 1.2, and beside them release 2.0 from
 # release 1.0's floorplan with its GDS and views; then the command on each
-# of the four configurations and the project's own scripts on the database
-# of release 2.0. The own scripts run beside the sign-off runs, which follow
-# each other because each records its figures in the same file; their log
-# is build/ddr5_einj_v2/logs/own_scripts.log. The ECO port comparison runs
-# on both releases that carry the SRAM trim, and the drop and the power of
-# release 2.0 are split by layer and by part against its sign-off run. Every part runs, and any failure
-# fails the target.
+# of the four configurations, each as soon as its release is built, and the
+# project's own scripts on the database of release 2.0, with the ECO port
+# comparison of both releases that carry the SRAM trim and the drop and
+# power split of release 2.0 (scripts/release_signoff, which says how the
+# parts overlap). Every part runs, and any failure fails the target. Logs
+# and elapsed times are in build/release_signoff.
 signoff:
-	$(MAKE) build/$(DESIGN)/2_floorplan.odb
-	mkdir -p $(V2_FLOW_DIR)/logs
-	status=0; \
-	$(MAKE) v2 > $(V2_FLOW_DIR)/logs/make_v2.log 2>&1 & v2=$$!; \
-	{ $(MAKE) gds && $(MAKE) BUILD_DIR=$(ECO_DIR) gds $(ECO_DIR)/scan_chains.txt && \
-		$(MAKE) BUILD_DIR=$(ECO2_DIR) gds views $(ECO2_DIR)/scan_chains.txt; } || status=1; \
-	wait $$v2 || { echo "signoff: release 2.0 did not build, see $(V2_FLOW_DIR)/logs/make_v2.log"; status=1; }; \
-	if [ $$status -ne 0 ]; then exit 1; fi; \
-	$(MAKE) BUILD_DIR=$(V2_DIR) own-scripts > $(V2_DIR)/logs/own_scripts.log 2>&1 & own=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -j 6 --record || status=1; \
-	signoff run $(ECO_CONFIG) -j 6 --record || status=1; \
-	signoff run $(ECO2_CONFIG) -j 6 --record || status=1; \
-	signoff run $(V2_CONFIG) -j 6 --record || status=1; \
-	$(MAKE) port-compare port-compare-shifted || status=1; \
-	$(MAKE) PORT_COMPARE_DIR=$(V2_DIR) ECO_SIGNOFF_TIMING=build/signoff/$(DESIGN)-v2/timing/func \
-		port-compare port-compare-shifted || status=1; \
-	$(MAKE) BUILD_DIR=$(V2_DIR) IR_SIGNOFF=build/signoff/$(DESIGN)-v2 ir-split ir-split-crossed || status=1; \
-	$(MAKE) BUILD_DIR=$(V2_DIR) power-parts power-parts-bad || status=1; \
-	wait $$own || { echo "signoff: own scripts failed on the database of release 2.0"; status=1; }; \
-	grep -E '^(PASS|FAIL|own-scripts:|clock_report|path_report|view_check|bad_inputs|SCAN|FOUR-STATE|IDLE|GATING|PORT|LEF|.*caught)' \
-		$(V2_DIR)/logs/own_scripts.log; \
-	exit $$status
+	MAKE="$(MAKE)" scripts/release_signoff
