@@ -59,6 +59,14 @@ the new latency. The spread is wider (280.8 to 342.5 ps at SS), within the
 specification's skew of 80 ps, and the offset groups stay within 20 ps of
 plan at every corner.
 
+Hold inside the block is +5.0 ps at its worst (FF, in both ``func`` and
+``shift``, run r18), timed on the block alone with its own extraction. The
+block has not been timed flat inside a chip. The sign-off command's notes on
+closing (topic closing, the ASAP7 part) report hold inside a block 4 to 6 ps
+worse in flat chip timing than alone, on another ASAP7 design. So the chip
+should time the block's inner hold paths in its own flat run, with the
+block's netlist and SPEF, rather than take the 5.0 ps as kept.
+
 The port arcs at 4 fF, in ps, with release 1.2's figure first:
 
 ===============================================  ==============  ==============  ==============
