@@ -25,8 +25,11 @@ by its commit and give its history.
 Every figure comes from run r18 (record `runs/r18_release_2_0.rst`): the
 release 2.0 stages built by make in an existing build folder, whose release
 1.0 to 1.2 stages come from run r16, and `signoff run --record` on the 2.0
-configuration at commit 0b584f6. Later commits change only records and
-documents. The targets of releases 1.0 to 1.2 stand in the release notes.
+configuration at commit 0b584f6. Run r19 (record
+`runs/r19_clean_signoff.rst`) rebuilt all four releases from a clean
+checkout of commit ebfc9bf with `make signoff`, and every figure that
+sign-off records, for each release, came out equal to runs r16 and r18.
+The targets of releases 1.0 to 1.2 stand in the release notes.
 
 | Target | Specification or release goal | Measured |
 |---|---|---|
@@ -66,7 +69,7 @@ command is `make ci`.
 | `make views` | LEF, netlist, SPEF, SDC per mode, max and min Liberty at SS, TT and FF and the offset schedule into `views/` of `BUILD_DIR` (of `build/ddr5_einj_v2` for the committed `views/2.0/`, of `build/ddr5_einj_eco2` for release 1.2's `views/`) |
 | `make eco1`, `make eco2` | the 1.1 clock ECO on release 1.0 into `build/ddr5_einj_eco1/`, the 1.2 grid ECO on release 1.1 into `build/ddr5_einj_eco2/` |
 | `make v2` | release 2.0: the flow from release 1.0's floorplan with `flow/settings_2_0.tcl` into `build/ddr5_einj_v2_flow/` (about 115 minutes in run r18), then the SRAM trim, GDS and views into `build/ddr5_einj_v2/` (about 35 minutes) |
-| `make signoff` | all four releases, 2.0 beside the 1.x chain, `signoff run --record` on their configurations, the port comparison of 1.1 and 2.0, and the drop split, power by part and own scripts on the 2.0 database (not yet run from a clean checkout; one 2.0 sign-off run took 32 minutes in run r18) |
+| `make signoff` | all four releases, 2.0 beside the 1.x chain, `signoff run --record` on their configurations one at a time as each release is built, the port comparison of 1.1 and 2.0, and the drop split, power by part and own scripts on the 2.0 database (`scripts/release_signoff`; 223.9 minutes from a clean checkout of ebfc9bf in run r19, where 2.0's sign-off ran before release 1.2 was built and failed its frozen item; the order that waits for 1.2, from dd872a5, has not yet run from a clean checkout) |
 | `make own-scripts` | the own checks and their bad inputs on `BUILD_DIR`: floorplan, cell and clock reports, path report, port arcs, view and abstract checks, four-state runs, gating check, scan shift, idle power |
 | `make gating-check` | every bench test with the coarse gates working and held open, ports compared at every edge, gate probes in the working build |
 | `make path-report` | the worst path in full of the shadow loop, the write store read and compare, the clock gate enables and each port group at SS, and of hold and each port group at FF, into `paths_ss.rpt` and `paths_ff.rpt` |
@@ -86,10 +89,13 @@ command is `make ci`.
   left a decode slot register 26.7 and 41.0 ps ahead of the nominal mean,
   where its offset plan needs 40 ps after routing, and the built tree lost
   8 ps in global routing (run r18, three attempts).
-- `make signoff` now builds release 2.0 beside the 1.x chain and signs off
-  all four configurations, but it has not yet run from a clean checkout.
-  Release 2.0 was built by make stage by stage in an existing build folder
-  whose 1.x stages come from run r16.
+- `make signoff` from a clean checkout (run r19, ebfc9bf, 223.9 minutes)
+  rebuilt every release and gave SIGNOFF PASS on 1.0, 1.1 and 1.2, but ran
+  2.0's sign-off before release 1.2's final database, which 2.0's frozen
+  item reads, was built, so that run failed there and the whole ended
+  RELEASE SIGNOFF FAIL. In the same build, once 1.2 was built, 2.0's
+  sign-off passed (31 checks) and so did `--release`. Commit dd872a5 makes
+  2.0's run wait for 1.2; that order has not yet run from a clean checkout.
 - The min model generator's bad inputs for the 1.x views (an unread line,
   a missing table, an arc of another kind, an output without its arc) were
   each run once by hand. The 2.0 generator's bad input runs in

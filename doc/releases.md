@@ -22,7 +22,12 @@ pins, and its abstract is byte-identical to release 1.2's. The flow runs in
 `build/ddr5_einj_v2_flow/` with the settings of `flow/settings_2_0.tcl`,
 and release 1.1's SRAM trim then runs on its routed database in
 `build/ddr5_einj_v2/`, which holds the final database and the views (`make
-v2`). The record is `runs/r18_release_2_0.rst`.
+v2`). The record is `runs/r18_release_2_0.rst`. Run r19 rebuilt it with
+the three 1.x releases by `make signoff` from a clean checkout of ebfc9bf,
+and every figure that sign-off records came out equal
+(`runs/r19_clean_signoff.rst`); that run's own 2.0 sign-off failed only
+because it started before release 1.2's final database was built, and the
+2.0 sign-off run in the same build after it passed.
 
 The power breakdown of release 1.2 (run r17) showed half of the standard
 cells' 36.7 mW at full load in the clock network, with the pads, 919
