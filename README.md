@@ -63,7 +63,7 @@ command is `make ci`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement and its floorplan check, then `signoff run --early` on the placed database (18.6 minutes by `.ci/run` on a clean clone of 2fc541d with an empty HOME) |
+| `make ci` | `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement and its floorplan check, then `signoff run --early` on the placed database (15.3 minutes by `.ci/run` on a clean clone of de3e472 with an empty HOME) |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/ddr5_einj/` |
 | `make gds` | clock tree, shift-mode hold repair, routing, fill, the ECO on the routed database and GDS of release 1.0 (125 minutes in run r15, 50 of them in the two routed-database ECO stages) |
 | `make views` | LEF, netlist, SPEF, SDC per mode, max and min Liberty at SS, TT and FF and the offset schedule into `views/` of `BUILD_DIR` (of `build/ddr5_einj_v2` for the committed `views/2.0/`, of `build/ddr5_einj_eco2` for release 1.2's `views/`) |
