@@ -11,7 +11,7 @@ run in which it passed. Run r14 ran the whole ``make signoff`` on the complete
 routed netlist. Its sign-off run gave SIGNOFF PASS with 30 checks, among them
 the bench on the RTL (``bench``), the same runs on the synthesized and the
 final netlist from random and all-ones starts (``gatesim``), setup and hold at
-SS and FF, equivalence, crossings, DRC and LVS. Every one of our own scripts
+SS and FF, equivalence, crossings, DRC and LVS. Every one of the project's own scripts
 that ran on r14 passed except the clock report, which failed only on the SRAM
 offset group at FF, where the clock pin of write-store macro 1 lies 20.2 ps off
 its plan. Run r15 (release 1.1, the clock ECO on the r14 database) ran the
@@ -73,9 +73,9 @@ First reading
      - The shipped ``fakeram_256x64`` model ORs each write into the old word
        and reads X while idle, so every replay compare gives X or a false
        mismatch.
-     - Our own models of both macros with the LEF's pin names. A write
+     - The project's own models of both macros with the LEF's pin names. A write
        replaces the word, a read holds its data, and nothing reads X.
-     - every bench case on the RTL and both netlists with our macro models,
+     - every bench case on the RTL and both netlists with the project's macro models,
        run r14 (``bench``, ``gatesim``, ``macros``)
    * - DR-5
      - moderate

@@ -179,7 +179,7 @@ netlist and SPEF carries them as built.
 ``make views`` from the final database. It lists each group's members, the
 paths it serves, and its planned and built latency at SS, TT and FF. Its
 latencies count from an ideal edge at the block's pin, as the Liberty does.
-The clock report among our own checks counts from behind the BUFx4 port
+The clock report among the project's own checks counts from behind the BUFx4 port
 driver of the functional constraints instead, so its latencies are higher by
 that driver's delay (25.6 ps at SS, 13.9 ps at TT, 8.7 ps at FF), while the
 offsets are the same.
@@ -414,8 +414,8 @@ the block's pins, for each of the four copies.
 Sign-off's power counts each macro at its Liberty power plus the
 specification's allowance, so a 256x64 macro counts 6.55 mW and the FIFO
 3.63 mW, above the specification's 4 mW and 3 mW. The drop is therefore
-taken with more macro current than the specification asks, and we leave
-the locked allowance as it is. The macro figures rest on the typical-only
+taken with more macro current than the specification asks, and the
+locked allowance is left as it is. The macro figures rest on the typical-only
 SRAM views and are estimates.
 
 The configurations of releases 1.0 and 1.1 take their drop at the average
@@ -451,12 +451,12 @@ window alone. Sign-off also adds the specification's macro allowance of
 4 mW for each 256x64 macro and 3 mW for the FIFO (31 mW in all) to the
 macros' own Liberty power, and ``idle_power`` leaves the macros out.
 
-We checked this with ``make power-windows`` (``scripts/power_windows``),
+This was checked with ``make power-windows`` (``scripts/power_windows``),
 which dumps the whole workload run from the simulation that ``idle_power``
 builds and times it in the same way as the window, on the release 1.0
 database of the r14 rebuild. The whole run gives 13.17 mW of standard cells
 against sign-off's 13.4 mW, and 7.72 mW of Liberty macro power, which with
-the 31 mW allowance comes to 38.72 mW against sign-off's 38.69 mW. The 0.2 mW between our 51.89 mW and
+the 31 mW allowance comes to 38.72 mW against sign-off's 38.69 mW. The 0.2 mW between this check's 51.89 mW and
 sign-off's 52.08 mW was not traced further. Outside the window the standard
 cells draw 6.87 mW on average, 4.25 mW of it in the clock tree. At full load
 the standard cells' 35.96 mW are 24.77 mW of internal power, 10.96 mW of
@@ -573,7 +573,7 @@ The timing models describe the ``func`` mode with ``scan_mode`` and
 - ``write_timing_model`` gives each output its longest path only, so the
   min models carry the shortest (see Port timing).
 
-Two checks of our own hold the views to the block. ``make view-check``
+Two of the project's own checks hold the views to the block. ``make view-check``
 (``scripts/view_check.tcl``) times the block on the extracted database at each
 corner, in the model's conditions, and the model alone under a wrapper in
 OpenSTA with the max and the min model, and compares setup, hold and the

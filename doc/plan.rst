@@ -121,7 +121,7 @@ A data or CRC injection needs the write's fire decision at P4 one cycle before
 the first beat of its burst reaches P3, where the beats are aligned. Take the
 worst phase, ``p = 0``. The WR is at P4 in cycle ``t + 4``. Its first beat is
 in controller cycle ``t + floor(WL / 4)`` and reaches P3 three cycles later,
-so we need
+so the condition is
 
     t + 4 <= t + floor(WL / 4) + 3 - 1, that is floor(WL / 4) >= 2, or WL >= 8.
 
@@ -193,7 +193,7 @@ alert checks, retry control, event holders, registers and counters the rest.
 
 At 54% starting utilization the core is 12,092 / 0.54 = 22,393 um2. With the
 long edges west and east at 1.5:1, the width is sqrt(22,393 / 1.5) = 122 um and
-the height 1.5 x 122 = 183 um, so we start from a core of about 122 x 184 um
+the height 1.5 x 122 = 183 um, so the starting core is about 122 x 184 um
 (680 rows of 0.27 um). The macros and their pin channels take about 7,200 um2
 of it, which leaves the standard cells about 45% of the free area.
 
@@ -242,8 +242,8 @@ The outline was derived at RTL freeze from the frozen netlist and is now
 fixed. That netlist has 8,260.4 um2 of standard cells, which grow by 929.0 um2
 when its 12,744 flops become scan flops, and 5,196.6 um2 of macros. At 54%
 starting utilization these need a core of 26,641 um2. With the die at 1.5:1,
-the long edges west and east, and a 2.16 um margin from die to core, we
-rounded the core width to whole sites (0.054 um) and its height to whole
+the long edges west and east, and a 2.16 um margin from die to core, the
+core width is rounded to whole sites (0.054 um) and its height to whole
 groups of eight rows (2.16 um). That gives the outline below, and the
 floorplan script now takes it as it stands.
 
@@ -299,7 +299,7 @@ that need it, at most 35% of cells.
 
 The static drop must stay under 3% per rail at the workload's power. At the
 typical supply of 0.7 V that is 21 mV. The macros take 7 x 4 + 3 = 31 mW, and
-we estimate 50 mW for the standard cells at full load, so about 81 mW or
+the standard cells are estimated at 50 mW at full load, so about 81 mW or
 116 mA flows in each rail. The grid from the M9 pins down to the farthest cell
 must therefore stay under 21 mV / 116 mA = 0.18 ohm. Most of the drop is in
 the rails and the M5/M6 straps next to the macro rows, so the straps are
@@ -545,7 +545,7 @@ what P1 holds and hang on the trunk, as the later stages' gates do.
 A coarse gate's enable is a register loaded in the cycle before, because the
 gate sits near the root and sees its clock well ahead of the flops. A unit
 can only change at an edge if one of its flops or one of its inputs changed
-at the edge before, so we load the register with every way that can happen
+at the edge before, so the register is loaded with every way that can happen
 at the coming edge: the unit's leaf gate enables and load conditions, and
 each input's own gate enable or lookahead. Registers that load in every
 cycle get a flag one cycle later instead (the decode's frame registers), and
@@ -572,7 +572,7 @@ chip enable is set, because its register takes the next value of all seven.
 In idle only the CS_n and enable pipe (60 flops), the alert capture, forward
 and windows (about 70), the synchronizers and reset synchronizers (about 40),
 the timestamp (16) and the gate enables (about 30) keep their clocks, about
-220 of 10,000 flops. We estimate full load as 45% clock network, 15% flop data,
+220 of 10,000 flops. Full load is estimated as 45% clock network, 15% flop data,
 35% logic and 5% leakage at the typical corner. In idle the trunk above the
 coarse gates keeps switching, which is about a tenth of the clock network, and
 the free branches add 2% of the sinks, so the clock network keeps about 4.5 of
@@ -627,7 +627,7 @@ Offsets follow the capture-clock delay and time borrowing of V. Betz's lecture
 on registered routing and clocking (ECE1756, lecture 12, part 1). Delaying a
 register's clock gives its incoming path more time and takes the same time
 from its outgoing path, so it only helps where the other side has slack. Here
-we use the mirror image: an early clock on a register whose outgoing path is
+the plan uses the mirror image: an early clock on a register whose outgoing path is
 long and whose incoming path has slack.
 
 =========  ====================  ============================  ===========  ===========  ========  ========
@@ -823,7 +823,7 @@ the retry section, and each counterexample is a bench case.
 
 Sign-off (``signoff``) runs the bench on the RTL and on the synthesized and
 final netlists from random and all-ones starts, with coverage and mutants, and
-the timing, crossing, layout and deck checks. Our own scripts cover the rest:
+the timing, crossing, layout and deck checks. The project's own scripts cover the rest:
 a scan shift simulation through every chain on the final netlist, a short
 four-state Icarus run in which no control output is unknown after reset, a
 clock report (insertion, skew and each offset group against this plan at SS
@@ -834,7 +834,7 @@ and scan settings.
 Flow
 ----
 
-The flow is our own Tcl library driven by make, in these steps:
+The flow is the project's own Tcl library driven by make, in these steps:
 
 #. Synthesis with Yosys on the ASAP7 libraries, clock gates only from the
    ``einj_clock_gate`` wrappers, DFFHQx4 barred so that every flop has a scan

@@ -22,7 +22,7 @@ pass P4 and bursts in the order they arrive, so the burst of write ``n`` is
 burst ``n`` and goes to slot ``n mod 128``.
 
 Recording needs RETRY_EN. The history is not written while a check compares,
-because the macros are single-port and the check reads them. We keep a window
+because the macros are single-port and the check reads them. The block keeps a window
 of the sequences recorded since recording last started, and a sequence outside
 it counts as not recorded even when an old record with that number is still
 in the macro.
@@ -208,7 +208,7 @@ What the other units must provide
 Models
 ~~~~~~
 
-We checked the rules with two Murphi models in ``model/`` before the RTL was
+The rules were checked with two Murphi models in ``model/`` before the RTL was
 written (``make model``, rumur with two threads).
 
 The message model (``retry.m``) has a controller, the injector with the

@@ -3,7 +3,7 @@ r12 views: timing models at three corners, checked against the block
 
 The hand-off views were written again from the final database of run r12
 (``6_final.odb`` and its extraction, unchanged), now with a TT model and the
-offset schedule, and then held to the block by two new checks of our own.
+offset schedule, and then held to the block by two new checks of the project's own.
 The layout, the netlist and the SPEF are those of r12.
 
 The timing check (``scripts/view_check.tcl``) times the block flat on the

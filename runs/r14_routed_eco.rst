@@ -15,7 +15,7 @@ Two ECO stages now follow the detailed route, each an edit session and a
 detailed-route session, with the extraction before each edit in a session
 of its own. The extractor reorders the wires in memory and drops the
 router's patches, so a session that extracts and then routes gets broken
-nets: our first trial did exactly that, and the router met 2.4 million
+nets: the first trial did exactly that, and the router met 2.4 million
 violations in its first pass and crashed in `checkConnectivity`.
 
 `5_3_sram_leads` rebuilds the seven SRAM clock leads. In r13 each macro hung
@@ -80,10 +80,10 @@ checks passed:
   one endpoint, the port path from `mc_dfi_address[29]` into
   `decode_open_reg`. Hold passed with +4.0 ps.
 
-Sign-off counts that input delay from a later register of the tree than our
-SDC does, so the flow's own timing read +5.7 ps on the same path. Commit
+Sign-off counts that input delay from a later register of the tree than the
+project's SDC does, so the flow's own timing read +5.7 ps on the same path. Commit
 a5f9044 swaps the path's last gate (`_96179_`, OR3x1) from RVT to SLVT in the
-finish stage. Footprints match, so no wire moves. Our timing gives +22.9 ps
+finish stage. Footprints match, so no wire moves. The flow's timing gives +22.9 ps
 of setup on the path after the swap, and its hold slack at FF falls from
 52.7 to 47.4 ps.
 
@@ -93,7 +93,7 @@ Commit a5f9044 and the run at 75772c1
 In the same build folder, `make views` at a5f9044 rebuilt the finish stage,
 GDS and views, and 75772c1 commits those views. The pull of a5f9044 also
 gave `flow/settings_eco.tcl`, where the swap list lives, a new date, and make
-started the lead stage again. We stopped it after its edit session, which
+started the lead stage again. It was stopped after its edit session, which
 make answered by deleting `5_3_sram_leads.odb`. The database was routed
 again from the edit session's output in a session of its own. It came out
 bit-identical to the one from r13's routed database (same MD5), so it was put

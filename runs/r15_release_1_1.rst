@@ -1,7 +1,7 @@
 Run r15: release 1.1, the clock ECO on the release 1.0 database
 ===============================================================
 
-Release 1.0 left one target of our own scripts missed. The clock pin of
+Release 1.0 left one target of the project's own scripts missed. The clock pin of
 write-store macro 1 (``u_retry.u_store.g_lane[1]``) lay 20.2 ps early of its
 FF plan (-60.2 ps against -40 ps, limit 20 ps), because the ECO stage of the
 flow chose each SRAM lead's delay count at SS alone. Chip integration

@@ -29,7 +29,7 @@ Both rails pass, but within 0.2% of the limit. The 89.22 mW are 36.72 mW of
 standard cells and 52.50 mW of macros. Sign-off counts each macro at its
 Liberty power plus the specification's allowance (4 mW for each 256x64
 macro, 3 mW for the FIFO), so a 256x64 macro counts 6.55 mW against the
-specification's 4 mW. We keep the locked allowance as it is.
+specification's 4 mW. The locked allowance is kept as it is.
 
 Where the drop sits
 -------------------

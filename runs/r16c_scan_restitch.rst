@@ -91,7 +91,7 @@ Trials and findings
 The bin width was tried at 5, 10 and 20 ps. At 5 ps the repair inserted
 2,111 buffers (195 on shift-in pins only), but a sparse late bin gave a link
 of 149.8 um and setup fell to -174.7 ps before the stage's own setup repair.
-At 20 ps it inserted 2,180 (247). We keep 10 ps.
+At 20 ps it inserted 2,180 (247). The flow keeps 10 ps.
 
 The first order walked the groups of a bin by nearest neighbour only. Its
 stragglers gave a longest link of 137.6 um, and one of them left the

@@ -1,7 +1,7 @@
 Run r17: standard-cell power at full load by part, and a clock tree stage estimate
 ==================================================================================
 
-Before the clock network is built again for power, we split the standard
+Before the clock network is built again for power, this run splits the standard
 cells' full-load power of release 1.2 into the parts that a new tree can
 change. The database is the final one of run r16 (``build/ddr5_einj_eco2``:
 ``6_final.v``, ``6_final.spef``), with the workload dump that r16's
@@ -36,7 +36,7 @@ a buffer that reaches more than one class goes by its least hold slack at
 TT, while the cell report uses FF. That gives 4,245 buffers on scan
 shift-in against the cell report's 4,265.
 
-We found that ``idle_power`` reads 35.965 mW at full load because its
+This run found that ``idle_power`` reads 35.965 mW at full load because its
 session keeps the clocks ideal, so the tree takes zero slews. With the
 clocks propagated from the start, as sign-off has them, the clock cells
 draw 0.98 mW more and the flops 0.23 mW less. A figure once taken with
@@ -151,7 +151,7 @@ then takes every buffer's and inverter's activity from its driver
 (``scripts/buffer_activity.tcl``). Logic, flops, gates and ports keep the
 dump's activity, which is exact for them because the netlist is frozen.
 
-We tried this on a tree of its own. Release 1.0's placed database (r16) was
+This was tried on a tree of its own. Release 1.0's placed database (r16) was
 given leaf clusters of 20 sinks instead of 40 and built with copies of
 ``flow/clock_build.tcl`` and ``flow/cts.tcl`` in a scratch folder, up to
 ``4_cts.odb`` (before shift-mode hold repair):

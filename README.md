@@ -114,7 +114,7 @@ command is `make ci`.
   (`u_retry.sram_open_q`, `u_regs.count_open_q`) change no port, and the
   gate probes of `make gating-check` catch them. For the other two (bit 9 of
   the close counter of alert slot 0, the retry tracker's hangover
-  `|activity_q`) we found no case that a port can see, by reading and, for
+  `|activity_q`) no case that a port can see was found, by reading and, for
   the hangover, one simulation, not by proof (release notes, Surviving mutants).
 
 ## Layout of the repository

@@ -231,7 +231,7 @@ The SRAM offset group met its plan at FF only from release 1.1 on.
 
 ### Surviving mutants
 
-Mutants that survive the sign-off run, each listed with what we know. The
+Mutants that survive the sign-off run, each listed with what is known of it. The
 function check of commit 72a3017 (`signoff run --only
 lock,design,bench,coverage,mutants -j 4`) catches 29 of 30 mutants and 17 of
 20 in control logic. The front-end term of `count_source_open` stuck at 0 is
@@ -247,7 +247,7 @@ survive:
 - `u_retry.sram_open_q` stuck at 1 at the ENA pin of the SRAM group gate,
   and `u_regs.count_open_q` stuck at 1. A coarse gate held open does not
   change what the block does, so no port can see either, and the sign-off
-  run has no gate probes. We ran the probe build of `make gating-check` on
+  run has no gate probes. The probe build of `make gating-check` ran on
   copies of the RTL with each fault. `count_open_q` stuck at 1 fails the idle
   test (the register branch's gate open in all 600 idle cycles) and passes
   the other nine. The SRAM fault leaves the enable register itself alone, and the
@@ -257,7 +257,7 @@ survive:
   table states. With that, the ENA pin held at 1 and the register held at 1
   each fail all ten tests, and `make gating-check` still passes on the RTL.
 - `|activity_q` stuck at 0 in the retry tracker's enable (the three-cycle
-  hangover). We found no port-visible case and believe there is none. Every
+  hangover). No port-visible case was found, and none is expected. Every
   slot at P4 and every alert fall restart the idle count, which keeps the
   branch open for 255 cycles, so the hangover alone decides an edge only when
   a check closes with no slot at P4 in the 255 cycles before (a timeout, for
@@ -266,7 +266,7 @@ survive:
   (`compare_entry_q`, `check_entry_q`, `result_entry_q`). Each is read only
   with a FIFO count or a valid bit that the close has cleared, and each is
   loaded again in the first open cycles of the next check, long before that
-  check compares. We dumped every signal of `u_retry` in all ten tests with
+  check compares. Every signal of `u_retry` was dumped in all ten tests with
   and without the fault. Clocks and gate enables aside, only these registers
   and the match terms formed from them differ, in the retry test alone and
   after the two checks that close in this way. This is an argument by
