@@ -31,4 +31,5 @@ r17   r16's release 1.2, power by part        power       n/a     n/a       n/a 
 r16c  r16's 1.0 tree, scan order by arrival   tree        0       0         +10.0  n/a       n/a    n/a     2,141 hold buffers (5,286)
 r18   release 2.0, tree built for power       signoff     +11.3   0         +5.0   0         0      10410   58,792; 64,160 final
 r19   all four releases, clean checkout       signoff     +11.3   0         +5.0   0         0      10410   58,792; 64,160 final (2.0)
+r20   r19 in sign-off order 1.0 to 2.0        signoff     +11.3   0         +5.0   0         0      10410   58,792; 64,160 final (2.0)
 ====  ======================================  ==========  ======  ========  =====  ========  =====  ======  ===========================

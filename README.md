@@ -17,19 +17,19 @@ one. It is release 1.0's netlist and floorplan built again with a clock
 network designed for power at full load, the M8 straps of release 1.2 and
 the SRAM clock trim of release 1.1, with max and min timing models timed on
 the block at every load. It replaces release 1.2 at the chip with the same
-ports, pins, outline and supply pins. The release notes name every release
-by its commit and give its history.
+ports, pins, outline and supply pins. One `make signoff` from a clean
+checkout rebuilds all four releases and signs each off (run r20, commit
+40e58ce, SIGNOFF PASS on all four). The release notes name every release by
+its commit and give its history.
 
 ## Targets
 
-Every figure comes from run r18 (record `runs/r18_release_2_0.rst`): the
-release 2.0 stages built by make in an existing build folder, whose release
-1.0 to 1.2 stages come from run r16, and `signoff run --record` on the 2.0
-configuration at commit 0b584f6. Run r19 (record
-`runs/r19_clean_signoff.rst`) rebuilt all four releases from a clean
-checkout of commit ebfc9bf with `make signoff`, and every figure that
-sign-off records, for each release, came out equal to runs r16 and r18.
-The targets of releases 1.0 to 1.2 stand in the release notes.
+Every figure comes from run r20 (record `runs/r20_clean_signoff.rst`):
+one `make signoff` from a clean checkout of commit 40e58ce with an empty
+build folder, which rebuilt all four releases from the RTL and gave SIGNOFF
+PASS on each. Every figure equals that of run r18 (record
+`runs/r18_release_2_0.rst`, commit 0b584f6), where release 2.0 was first
+built. The targets of releases 1.0 to 1.2 stand in the release notes.
 
 | Target | Specification or release goal | Measured |
 |---|---|---|
@@ -39,7 +39,7 @@ The targets of releases 1.0 to 1.2 stand in the release notes.
 | Setup at SS | no negative slack | +11.3 ps (func, extracted) |
 | Hold at every corner | no negative slack | +5.0 ps, the worst of func and shift |
 | Throughput | 288 Gb/s, 2 commands a cycle | 288.03 Gb/s, 2.0 commands a cycle (RTL and both netlists) |
-| Bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | every run passes, 99.78% of lines and 98.02% of branches (the RTL of run r16), 96.7% of mutants, control 85% |
+| Bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | every run passes, 99.78% of lines and 98.02% of branches, 96.7% of mutants, control 85% |
 | Clock gating transparent | same ports with the coarse gates held open | 10 of 10 tests equal at every clock edge, and enables one cycle late caught |
 | Power at full load (release goal) | at most 85.5 mW, standard cells at most 33.0 mW | 82.72 mW, standard cells 30.22 mW (release 1.2: 89.22 and 36.72) |
 | dfi_clk insertion at flops without offset | at most 350 ps; release goal 340 ps at SS | 347.2 ps at SS (316.8 mean), 269.5 at TT, 229.1 at FF; the 340 ps goal is open |
@@ -52,7 +52,7 @@ The targets of releases 1.0 to 1.2 stand in the release notes.
 | Static IR drop | at most 3% per rail | 1.86% on VDD, 1.50% on VSS at full load |
 | DRC, LVS, routing | clean | DRC clean, LVS with no short or open, 0 routing violations |
 | Pins and outline | those of release 1.2 | abstract byte-identical to release 1.2's (`make lef-compare`) |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** on ddr5_einj-v2 (31 checks), and with `--release` (32 checks, record 23 of 23); faults 2 of 2, every own script passing on the 2.0 database; one item in `signoff/pending` (the 340 ps goal) |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** on ddr5_einj-v2 (31 checks), and with `--release` (32 checks, record 23 of 23) in the same build; faults 2 of 2, every own script passing on the 2.0 database; one item in `signoff/pending` (the 340 ps goal) |
 
 ## Use
 
@@ -63,13 +63,13 @@ command is `make ci`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement and its floorplan check, then `signoff run --early` on the placed database (15.3 minutes by `.ci/run` on a clean clone of de3e472 with an empty HOME) |
+| `make ci` | `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement and its floorplan check, then `signoff run --early` on the placed database (12.8 minutes by `.ci/run` on a clean clone of 027d915 with an empty HOME) |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/ddr5_einj/` |
 | `make gds` | clock tree, shift-mode hold repair, routing, fill, the ECO on the routed database and GDS of release 1.0 (125 minutes in run r15, 50 of them in the two routed-database ECO stages) |
 | `make views` | LEF, netlist, SPEF, SDC per mode, max and min Liberty at SS, TT and FF and the offset schedule into `views/` of `BUILD_DIR` (of `build/ddr5_einj_v2` for the committed `views/2.0/`, of `build/ddr5_einj_eco2` for release 1.2's `views/`) |
 | `make eco1`, `make eco2` | the 1.1 clock ECO on release 1.0 into `build/ddr5_einj_eco1/`, the 1.2 grid ECO on release 1.1 into `build/ddr5_einj_eco2/` |
 | `make v2` | release 2.0: the flow from release 1.0's floorplan with `flow/settings_2_0.tcl` into `build/ddr5_einj_v2_flow/` (about 115 minutes in run r18), then the SRAM trim, GDS and views into `build/ddr5_einj_v2/` (about 35 minutes) |
-| `make signoff` | all four releases, 2.0 beside the 1.x chain, `signoff run --record` on their configurations one at a time as each release is built, the port comparison of 1.1 and 2.0, and the drop split, power by part and own scripts on the 2.0 database (`scripts/release_signoff`; 223.9 minutes from a clean checkout of ebfc9bf in run r19, where 2.0's sign-off ran before release 1.2 was built and failed its frozen item; the order that waits for 1.2, from dd872a5, has not yet run from a clean checkout) |
+| `make signoff` | all four releases, 2.0 beside the 1.x chain, `signoff run --record` on their configurations one at a time in the order 1.0, 1.1, 1.2, 2.0 as each is built (2.0's frozen item reads 1.2's database), the port comparison of 1.1 and 2.0, and the drop split, power by part and own scripts on the 2.0 database (`scripts/release_signoff`, which ends RELEASE SIGNOFF PASS or FAIL; 205.2 minutes from a clean checkout of 40e58ce in run r20, with SIGNOFF PASS on all four) |
 | `make own-scripts` | the own checks and their bad inputs on `BUILD_DIR`: floorplan, cell and clock reports, path report, port arcs, view and abstract checks, four-state runs, gating check, scan shift, idle power |
 | `make gating-check` | every bench test with the coarse gates working and held open, ports compared at every edge, gate probes in the working build |
 | `make path-report` | the worst path in full of the shadow loop, the write store read and compare, the clock gate enables and each port group at SS, and of hold and each port group at FF, into `paths_ss.rpt` and `paths_ff.rpt` |
@@ -89,13 +89,6 @@ command is `make ci`.
   left a decode slot register 26.7 and 41.0 ps ahead of the nominal mean,
   where its offset plan needs 40 ps after routing, and the built tree lost
   8 ps in global routing (run r18, three attempts).
-- `make signoff` from a clean checkout (run r19, ebfc9bf, 223.9 minutes)
-  rebuilt every release and gave SIGNOFF PASS on 1.0, 1.1 and 1.2, but ran
-  2.0's sign-off before release 1.2's final database, which 2.0's frozen
-  item reads, was built, so that run failed there and the whole ended
-  RELEASE SIGNOFF FAIL. In the same build, once 1.2 was built, 2.0's
-  sign-off passed (31 checks) and so did `--release`. Commit dd872a5 makes
-  2.0's run wait for 1.2; that order has not yet run from a clean checkout.
 - The min model generator's bad inputs for the 1.x views (an unread line,
   a missing table, an arc of another kind, an output without its arc) were
   each run once by hand. The 2.0 generator's bad input runs in

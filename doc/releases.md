@@ -8,7 +8,7 @@ a clock network designed for power. A release is named by its commit.
 
 | Release | Commit | What it is | Sign-off configuration | Build folder | Run |
 |---|---|---|---|---|---|
-| 2.0 | 0b584f6 | The frozen netlist built again from release 1.0's floorplan with a clock network designed for power, the grid of 1.2 and the SRAM trim of 1.1, with max and min timing models timed on the block at every load | `signoff/ddr5_einj_v2.toml` | `build/ddr5_einj_v2_flow/`, `build/ddr5_einj_v2/` | r18 |
+| 2.0 | 0b584f6 | The frozen netlist built again from release 1.0's floorplan with a clock network designed for power, the grid of 1.2 and the SRAM trim of 1.1, with max and min timing models timed on the block at every load | `signoff/ddr5_einj_v2.toml` | `build/ddr5_einj_v2_flow/`, `build/ddr5_einj_v2/` | r18, r20 |
 | 1.2 | 622e362 | The grid ECO on 1.1, with an M8 strap of each supply every 10.8 um for the drop at full load, and min-delay timing models beside the max ones | `signoff/ddr5_einj_eco2.toml` | `build/ddr5_einj_eco2/` | r16 |
 | 1.1 | ff4cf11 | The clock ECO on 1.0, with a delay buffer in front of three SRAM clock pins so that every SRAM pin meets its plan at SS, TT and FF | `signoff/ddr5_einj_eco1.toml` | `build/ddr5_einj_eco1/` | r15 |
 | 1.0 | 75772c1 | The frozen RTL to GDS, with an ECO on the routed database | `signoff/ddr5_einj.toml` | `build/ddr5_einj/` | r14 |
@@ -27,7 +27,12 @@ the three 1.x releases by `make signoff` from a clean checkout of ebfc9bf,
 and every figure that sign-off records came out equal
 (`runs/r19_clean_signoff.rst`); that run's own 2.0 sign-off failed only
 because it started before release 1.2's final database was built, and the
-2.0 sign-off run in the same build after it passed.
+2.0 sign-off run in the same build after it passed. Commit dd872a5 orders
+the sign-off runs 1.0, 1.1, 1.2, 2.0. Run r20, `make signoff` from a clean
+checkout of 40e58ce in 205.2 minutes, gave SIGNOFF PASS on all four
+configurations, every own script and its bad input passed on the 2.0
+database, and every recorded figure again equals runs r16 and r18
+(`runs/r20_clean_signoff.rst`).
 
 The power breakdown of release 1.2 (run r17) showed half of the standard
 cells' 36.7 mW at full load in the clock network, with the pads, 919
