@@ -122,10 +122,12 @@ in cycle ``k - 3``, the domain is in reset from cycle ``k`` on:
   PHY side, because the reset masks the output of the forward register
   directly.
 
-When ``dfi_rst_n`` is first high again in cycle ``m - 3``, the domain is out
-of reset from cycle ``m``. Controller cycle ``m - 1`` is the first to pass
-through, and it leaves in cycle ``m + 4``. ``mc_dfi_alert_n`` is still 1 in
-cycle ``m`` and follows ``phy_dfi_alert_n`` again from cycle ``m + 1``.
+When ``dfi_rst_n`` is first high again in cycle ``m - 3``, the domain is out of
+reset from cycle ``m``. Controller cycle ``m - 1`` is the first to pass
+through, and it leaves in cycle ``m + 4``. Cycle ``m - 2``, which leaves as NOP
+with its own CS_n, is the first that the block decodes. Its NOP starts are
+counted, and CS_n high in it ends a rank's hold. ``mc_dfi_alert_n`` is still 1
+in cycle ``m`` and follows ``phy_dfi_alert_n`` again from cycle ``m + 1``.
 
 Commands
 --------
@@ -167,11 +169,11 @@ Framing
 ~~~~~~~
 
 A phase can start a command for a rank whose CS_n is low in it, unless that
-rank is held (below) or the phase is the second UI of a two-UI command that
-started in the previous phase (the previous cycle's phase 3 for phase 0).
-CS_n low on the second UI of a WR, RD or MRR asks that rank for non-target
-termination only (command truth table, note 8), so the block needs the second
-UI to tell a command from a non-target command:
+rank is held (below) or the phase is the second UI of a two-UI command or of a
+non-target command that began in the previous phase (the previous cycle's phase
+3 for phase 0). CS_n low on the second UI of a WR, RD or MRR asks that rank for
+non-target termination only (command truth table, note 8), so the block needs
+the second UI to tell a command from a non-target command:
 
 * One rank's CS_n low in the first UI starts a command for that rank. If the
   same rank's CS_n is also low in the second UI of a WR, RD or MRR, it is a
@@ -185,7 +187,8 @@ UI to tell a command from a non-target command:
 * Both ranks' CS_n low in both UIs of a WR, RD or MRR gives two non-target
   commands and no start.
 * Every other phase with both ranks' CS_n low in a first UI, and CS_n low on
-  the second UI of the other rank's command, is a framing error.
+  the second UI of the other rank's command or non-target command, is a framing
+  error.
 
 A framing error is not a start. The phase passes through unchanged, is counted
 and gives a ``FRAMING`` event. Non-target commands pass through unchanged, are
@@ -248,7 +251,7 @@ nothing and gives no ``CA_ALIAS``.
 Trigger entries
 ---------------
 
-``TRIGGER_ENTRIES`` entries (16 unless noted in the README) watch the slots.
+``TRIGGER_ENTRIES`` entries (8 in this block) watch the slots.
 An armed entry matches a slot when every field with its care bit set is equal:
 command, rank, bank group and bank, and row. The row of an ACT is its own; the
 row of RD and WR is the open row of the bank in the shadow (a closed bank
@@ -383,12 +386,12 @@ Nibble in beats 0 to 15         CRC    Beat 16  Beat 17
 beat ``b`` holds ``b``          0xC9   0x9      0xC
 ==============================  =====  =======  =======
 
-Every window that holds at least one phase with ALERT_n low gives
-``ALERT_OK``, so one long alert can answer several windows. A window that
-closes with none gives ``ALERT_MISSING``. A falling edge of ALERT_n (a low
-phase after a high one) in a phase that lies in no window gives one
-``ALERT_UNEXPECTED``. With ALERT_EN clear no window opens and no alert event
-is given.
+Every window that holds at least one phase with ALERT_n low gives ``ALERT_OK``
+at the window's first low phase, so one long alert can answer several windows.
+A window that closes with none gives ``ALERT_MISSING``. A falling edge of
+ALERT_n (a low phase after a high one) in a phase that lies in no window gives
+one ``ALERT_UNEXPECTED``. With ALERT_EN clear no window opens and no alert
+event is given.
 
 The block tracks at most 8 windows at a time. A window holds its slot from its
 prediction until it has closed and been reported. A window predicted while all
@@ -530,19 +533,19 @@ Code  Name                  Payload
 ====  ====================  ======================================================
 
 Several events in one cycle are written in code order, lowest first, one per
-dfi_clk cycle, and two of one code (slot A and slot B) slot A first. Each
-event source (a code, with slot A and slot B apart) holds one record until it
-is written. A holder that is written into the FIFO in a cycle takes a new
-event in that same cycle. An event whose source still holds an earlier record
-that is not written in that cycle, or that finds the FIFO full (128 records),
-is dropped and counted, and the DFI path is never stalled. The trace port is a
-plain valid/ready port: a record offered with ``trc_valid`` stays unchanged until
-``trc_ready`` takes it, and only ``trc_rst_n`` withdraws it. A reset of the
-DFI domain alone flushes the records that the FIFO holds, but not the one
-already offered. Records that a flush discards are not counted as dropped.
-Events found while a flush is under way are dropped and counted, even when
-their holders are free. A record that already waits in its holder when the
-flush starts is kept and written once the flush is over. If
-dfi_clk is stopped when ``trc_rst_n`` is applied, ``trc_valid`` stays 0 after
-the reset ends, and the flush that the reset started completes once dfi_clk
-runs.
+dfi_clk cycle from the cycle after they are found, and two of one code (slot A
+and slot B) slot A first. Each event source (a code, with slot A and slot B
+apart) holds one record until it is written. A holder that is written into the
+FIFO in a cycle takes a new event in that same cycle. An event whose source
+still holds an earlier record that is not written in that cycle, or that finds
+the FIFO full (128 records, the one on offer included), is dropped and counted,
+and the DFI path is never stalled. The trace port is a plain valid/ready port:
+a record offered with ``trc_valid`` stays unchanged until ``trc_ready`` takes
+it, and only ``trc_rst_n`` withdraws it. A reset of the DFI domain alone
+flushes the records that the FIFO holds, but not the one already offered.
+Records that a flush discards are not counted as dropped. Events found while a
+flush is under way are dropped and counted, even when their holders are free. A
+record that already waits in its holder when the flush starts is kept and
+written once the flush is over. If dfi_clk is stopped when ``trc_rst_n`` is
+applied, ``trc_valid`` stays 0 after the reset ends, and the flush that the
+reset started completes once dfi_clk runs.

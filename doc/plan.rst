@@ -19,17 +19,17 @@ the PHY. Nothing ever stalls it, so it carries two commands and 320 write bits
 a cycle (320 bits in 1.111 ns is 288.03 Gb/s).
 
 While the bits travel, the block watches them. It frames and decodes the
-commands, keeps a shadow of the open banks and rows, and lets its armed
-trigger entries (16, set between 8 and 20 at the first synthesis) pick one
-command by command, rank, bank, row and occurrence.
-A fired entry corrupts that command's CA beat or parity bit, or one data or CRC
-beat of its write burst, by XOR at the last stage. The block then predicts the
-ALERT_n that the RDIMM register (RCD) or a DRAM must raise, compares it with
-the alert that comes back from the PHY, and forwards that alert to the
-controller two cycles later. When the controller retries, the block checks the
-reissued commands against its command history and the shadow, and the replayed
-write data against its write store. Results leave as 64-bit event records on
-a trace port, and configuration and counters sit on AHB-Lite.
+commands, keeps a shadow of the open banks and rows, and lets its armed trigger
+entries (8, the smallest count that the first synthesis could set) pick one
+command by command, rank, bank, row and occurrence. A fired entry corrupts that
+command's CA beat or parity bit, or one data or CRC beat of its write burst, by
+XOR at the last stage. The block then predicts the ALERT_n that the RDIMM
+register (RCD) or a DRAM must raise, compares it with the alert that comes back
+from the PHY, and forwards that alert to the controller two cycles later. When
+the controller retries, the block checks the reissued commands against its
+command history and the shadow, and the replayed write data against its write
+store. Results leave as 64-bit event records on a trace port, and configuration
+and counters sit on AHB-Lite.
 
 Units and pipeline
 ------------------

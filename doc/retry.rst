@@ -96,8 +96,11 @@ Event                     When                                          Counter
                           compare
 ``RETRY_WRONG``           a considered command differs from its entry   RETRY_FAIL
                           or is illegal, or 4095 cycles pass without
-                          a matched command or a write burst (CA seen
-                          is then 0x3FFF)
+                          a matched command or a replayed half burst,
+                          counted from the stream end and from the
+                          last of these (CA seen is then 0x3FFF). A
+                          reissue is matched three cycles after it
+                          passes P4
 ``RETRY_DATA``            a replayed write differs from its stored      RETRY_FAIL
                           copy
 ``RETRY_NOT_RECORDED``    the check would have passed, but an entry     RETRY_OTHER
@@ -105,14 +108,14 @@ Event                     When                                          Counter
 ``RETRY_OVERLAP``         a second alert arrived during the compare     RETRY_OTHER
 ========================  ============================================  ===========
 
-The payloads are as in the interface's event table. The sequence of
-RETRY_WRONG is the entry's own (0 for a CRC entry beyond the four kept), that
-of RETRY_DATA is the replayed WR's new sequence, and that of
-RETRY_NOT_RECORDED is the first entry without a record. A timeout can also
-come after every entry has matched, when an error predicted during the compare
-is not followed by its alert. No entry is then waiting, so RETRY_WRONG carries
-the list's first sequence, which is the one that RETRY_PASS would have given.
-After the list is matched, later commands are new traffic and are not
+The payloads are as in the interface's event table. The sequence of RETRY_WRONG
+is the entry's own (0 for a CRC entry beyond the four kept), that of RETRY_DATA
+is the replayed WR's new sequence, and that of RETRY_NOT_RECORDED is the first
+entry without a record (0 for a CRC entry beyond the four kept). A timeout can
+also come after every entry has matched, when an error predicted during the
+compare is not followed by its alert. No entry is then waiting, so RETRY_WRONG
+carries the list's first sequence, which is the one that RETRY_PASS would have
+given. After the list is matched, later commands are new traffic and are not
 compared, and they are not recorded until the check has closed.
 
 Entries without a record
@@ -121,15 +124,19 @@ Entries without a record
 An entry has no record when its sequence is outside the history window (more
 than 512 two-UI commands back, recorded while RETRY_EN was clear, or issued
 while a check compared). A write has no stored copy when more than 128 writes
-followed it. Such an entry takes any command of its class (a WR in the CRC
-part, any two-UI command elsewhere), so the rest of the retry stays aligned
-and is still checked, and the check ends as RETRY_NOT_RECORDED at best. An
-alert with no error predicted at all gives a list with nothing to compare, and
-the check ends at once as RETRY_NOT_RECORDED with the next sequence number.
+followed it or when it was issued during a compare, since its burst is then a
+replay. A WR entry's replay is compared wherever its stored copy exists, with
+or without a record. An entry without a record takes any legal command of its
+class (a WR in the CRC part, any two-UI command elsewhere), so the rest of the
+retry stays aligned and is still checked, and the check ends as
+RETRY_NOT_RECORDED at best. An alert with no error predicted at all gives a
+list with nothing to compare, and the check ends at once as RETRY_NOT_RECORDED
+with the next sequence number.
 
 The CRC part keeps four writes with their sequence and burst number. Later
 CRC errors in the same check become entries without a record, up to 31 CRC
-entries in all.
+entries in all. Further CRC errors of the check are ignored, and their replays
+are new traffic.
 
 Overlapping alerts
 ~~~~~~~~~~~~~~~~~~
