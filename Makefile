@@ -21,12 +21,14 @@ ECO_CONFIG := signoff/$(DESIGN)_eco1.toml
 # Release 1.2: the grid ECO on the final database of release 1.1
 ECO2_DIR := build/$(DESIGN)_eco2
 ECO2_CONFIG := signoff/$(DESIGN)_eco2.toml
-# Release 2.0: the flow again from release 1.0's floorplan with the grid
-# and the clock network of flow/settings_2_0.tcl (build/ddr5_einj_v2_flow),
-# then release 1.1's SRAM trim on its routed database (build/ddr5_einj_v2)
-V2_FLOW_DIR := build/$(DESIGN)_v2_flow
-V2_DIR := build/$(DESIGN)_v2
-V2_CONFIG := signoff/$(DESIGN)_v2.toml
+# Release 2.1, the current release: the netlist and floorplan of
+# build/ddr5_einj through the flow with the grid and the clock network of
+# flow/settings_2_0.tcl (build/ddr5_einj_v2_1_flow), then the SRAM trim on
+# its routed database (build/ddr5_einj_v2_1). Releases 1.0 to 2.0 are built
+# from the RTL before the release 2.1 repairs (README, Releases).
+V2_FLOW_DIR := build/$(DESIGN)_v2_1_flow
+V2_DIR := build/$(DESIGN)_v2_1
+V2_CONFIG := signoff/$(DESIGN)_v2_1.toml
 ECO_DIRS := $(ECO_DIR) $(ECO2_DIR) $(V2_DIR)
 supply_net_names := VDD VSS
 ifneq ($(filter $(BUILD_DIR),$(V2_FLOW_DIR) $(V2_DIR)),)
@@ -53,7 +55,7 @@ place: $(BUILD_DIR)/3_place.odb
 # The release 1.1 ECO (below) has its own folder and its own rules there.
 ifeq ($(filter $(BUILD_DIR),$(ECO_DIRS)),)
 ifeq ($(BUILD_DIR),$(V2_FLOW_DIR))
-# Release 2.0 keeps release 1.0's netlist and floorplan
+# Release 2.1 takes the netlist and floorplan of build/ddr5_einj
 $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/%: build/$(DESIGN)/%
 	mkdir -p $(BUILD_DIR) && ln -sfn ../$(DESIGN)/$* $@
 else
@@ -108,7 +110,7 @@ $(BUILD_DIR)/4_0_tree.odb: $(BUILD_DIR)/3_place.odb flow/clock_build.tcl $(LAYOU
 	$(call run_stage,4_0_tree,$(openroad) flow/clock_build.tcl)
 
 ifeq ($(BUILD_DIR),$(V2_FLOW_DIR))
-# Release 2.0 orders the scan chains again by clock arrival between the
+# Release 2.1 orders the scan chains again by clock arrival between the
 # tree and the hold repair, each a stage of its own
 $(BUILD_DIR)/4_1_tree.odb: $(BUILD_DIR)/4_0_tree.odb flow/cts.tcl $(LAYOUT_COMMON)
 	$(call run_stage,4_1_tree,$(openroad) flow/cts.tcl)
@@ -218,10 +220,10 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/eco1_routed.odb $(BUILD_DIR)/eco1_before.
 
 endif
 
-# Release 2.0 (make v2): release 1.0's netlist and floorplan through the flow
-# with the settings of flow/settings_2_0.tcl in $(V2_FLOW_DIR), then release
-# 1.1's SRAM trim on that routed database in $(V2_DIR), which holds the
-# release's final database and views
+# Release 2.1 (make v2): the netlist and floorplan of build/ddr5_einj
+# through the flow with the settings of flow/settings_2_0.tcl in
+# $(V2_FLOW_DIR), then the SRAM trim on that routed database in $(V2_DIR),
+# which holds the release's final database and views
 .PHONY: v2
 v2:
 	$(MAKE) build/$(DESIGN)/2_floorplan.odb
@@ -345,7 +347,7 @@ idle-power-doctored: idle-power
 # POWER_TOLERANCE_PCT of sign-off's standard cells in POWER_REFERENCE, the
 # report.json of a sign-off run on the same database whose power window is
 # the stream window.
-POWER_REFERENCE ?= build/signoff/$(DESIGN)-$(if $(filter $(BUILD_DIR),$(V2_DIR)),v2,eco2)/report.json
+POWER_REFERENCE ?= build/signoff/$(DESIGN)-$(if $(filter $(BUILD_DIR),$(V2_DIR)),v2.1,eco2)/report.json
 POWER_TOLERANCE_PCT ?= 2.0
 power_session = env POWER_NETLIST=$(BUILD_DIR)/6_final.v POWER_SPEF=$(BUILD_DIR)/6_final.spef POWER_VCD=$(1) \
 	POWER_REFERENCE=$(POWER_REFERENCE) POWER_TOLERANCE_PCT=$(POWER_TOLERANCE_PCT) \
@@ -400,17 +402,23 @@ own-scripts:
 	done; \
 	exit $$status
 
-# Continuous integration: the function checks, the flow through placement with
-# its own checks, and the early sign-off run on the placed database
-.PHONY: ci ci-function model signoff
+# Continuous integration: the function checks, release 2.1's flow through
+# placement with its own checks, and the early sign-off run on the placed
+# database
+.PHONY: ci ci-function ci-flow-release model signoff
 
 # The function checks and the flow run side by side, four threads each
 ci:
-	$(MAKE) -j 2 ci-function ci-flow
-	$(MAKE) early
+	$(MAKE) -j 2 ci-function ci-flow-release
+	$(MAKE) BUILD_DIR=$(V2_FLOW_DIR) SIGNOFF_CONFIG=$(V2_CONFIG) early
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_function
+	signoff run $(V2_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_function
+
+# The current release's flow through placement, from the floorplan of build/ddr5_einj
+ci-flow-release:
+	$(MAKE) build/$(DESIGN)/2_floorplan.odb
+	$(MAKE) BUILD_DIR=$(V2_FLOW_DIR) check-floorplan
 
 model:
 	$(MAKE) -C model
@@ -439,7 +447,7 @@ $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v .spef) &: $(BUILD_DIR)/6_final.odb fl
 $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/$(DESIGN).spef flow/views_sdc.tcl constraints/$(DESIGN)_%.sdc $(OPENROAD_COMMON)
 	$(call run_stage,7_views_$*,env SDC_FILE=constraints/$(DESIGN)_$*.sdc $(openroad) flow/views_sdc.tcl)
 
-# Release 2.0: one session a corner writes both models, with the block's
+# Release 2.1: one session a corner writes both models, with the block's
 # longest and shortest path at every load index in their output tables, and
 # keeps the model writer's own text in liberty_writer/ for the view check's
 # bad input. The view check then holds both models to the block at every
@@ -485,16 +493,16 @@ port-arcs: $(BUILD_DIR)/6_final.odb $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR
 abstract-check: $(VIEWS_DIR)/$(DESIGN).lef $(BUILD_DIR)/6_final.gds scripts/abstract_check.py
 	$(call run_stage,abstract_check,$(PYTHON_EXE) scripts/abstract_check.py $(VIEWS_DIR)/$(DESIGN).lef $(BUILD_DIR)/6_final.gds)
 
-# The abstract's pins and outline against release 1.2's committed abstract,
+# The abstract's pins and outline against release 2.0's committed abstract,
 # which the chip already holds; and the same with one pin shape moved,
 # which must fail
 .PHONY: lef-compare lef-compare-moved
 lef-compare: $(VIEWS_DIR)/$(DESIGN).lef scripts/lef_compare.py
-	$(PYTHON_EXE) scripts/lef_compare.py views/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).lef | tee $(BUILD_DIR)/lef_compare.txt
+	$(PYTHON_EXE) scripts/lef_compare.py views/2.0/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).lef | tee $(BUILD_DIR)/lef_compare.txt
 
 lef-compare-moved: $(VIEWS_DIR)/$(DESIGN).lef scripts/lef_compare.py
 	sed '0,/RECT  /s//RECT  1/' $(VIEWS_DIR)/$(DESIGN).lef > $(BUILD_DIR)/lef_moved.lef
-	! $(PYTHON_EXE) scripts/lef_compare.py views/$(DESIGN).lef $(BUILD_DIR)/lef_moved.lef > $(BUILD_DIR)/lef_compare_moved.txt
+	! $(PYTHON_EXE) scripts/lef_compare.py views/2.0/$(DESIGN).lef $(BUILD_DIR)/lef_moved.lef > $(BUILD_DIR)/lef_compare_moved.txt
 	grep -q 'differs$$' $(BUILD_DIR)/lef_compare_moved.txt
 	grep -q '^LEF COMPARE FAIL$$' $(BUILD_DIR)/lef_compare_moved.txt
 	@echo "lef-compare-moved: caught"
@@ -539,14 +547,11 @@ ir-split-crossed: ir-split
 	grep -q '^IR SPLIT FAIL$$' $(IR_SPLIT_DIR)/crossed/result.txt
 	@echo "ir-split-crossed: caught"
 
-# Full sign-off: rebuild release 1.0's database and the two ECOs' with
-# their GDS and the views of release 1.2, and beside them release 2.0 from
-# release 1.0's floorplan with its GDS and views; then the command on each
-# of the four configurations, each as soon as its release is built, and the
-# project's own scripts on the database of release 2.0, with the ECO port
-# comparison of both releases that carry the SRAM trim and the drop and
-# power split of release 2.0 (scripts/release_signoff, which says how the
-# parts overlap). Every part runs, and any failure fails the target. Logs
-# and elapsed times are in build/release_signoff.
+# Full sign-off of release 2.1: the release from the RTL, the command on its
+# configuration with --record, the own scripts on its final database, and
+# the SRAM trim's port comparison, the drop split and the power parts
+# (scripts/release_signoff, which says how the parts overlap). Every part
+# runs, and any failure fails the target. Logs and elapsed times are in
+# build/release_signoff.
 signoff:
 	MAKE="$(MAKE)" scripts/release_signoff
