@@ -241,6 +241,10 @@ generate
         wire [1:0]  kind = action_q[1:0];
         wire [39:0] mask = {mask_high_q, mask_low_q};
 
+        // A decision that takes the ARM of this cycle's ACTION write takes
+        // its kind too
+        wire        write_only = write_action ? write_value[1] : kind[1];
+
         assign entry_kind[entry*2 +: 2] = kind;
         assign entry_select[entry*5 +: 5] = action_q[6:2];
         assign entry_mask[entry*40 +: 40] = mask;
@@ -248,9 +252,9 @@ generate
 
         // Field match at P3
         assign match_a[entry] = slot_matches(p3_slot_a_valid, p3_slot_a_code, p3_slot_a_bank[5], p3_slot_a_bank[4:0],
-            p3_slot_a_activate_row, p3_slot_a_read_row, p3_slot_a_read_open, match_q, row_q, row_care_q, kind[1]);
+            p3_slot_a_activate_row, p3_slot_a_read_row, p3_slot_a_read_open, match_q, row_q, row_care_q, write_only);
         assign match_b[entry] = slot_matches(p3_slot_b_valid, p3_slot_b_code, p3_slot_b_bank[5], p3_slot_b_bank[4:0],
-            p3_slot_b_activate_row, p3_slot_b_read_row, p3_slot_b_read_open, match_q, row_q, row_care_q, kind[1]);
+            p3_slot_b_activate_row, p3_slot_b_read_row, p3_slot_b_read_open, match_q, row_q, row_care_q, write_only);
 
         // Count and fire. The fire decision for the command now at P3 is
         // taken here from the counter's next state and registered, so that
