@@ -323,6 +323,9 @@ wire         event_unslotted_b_valid;
 wire [42:0]  event_unslotted_b_payload;
 wire         event_framing_valid;
 wire [42:0]  event_framing_payload;
+wire [1:0]   event_framing_extra;
+wire [2:0]   event_alert_extra;
+wire [3:0]   event_extra_drops;
 wire         event_wren_valid;
 wire [42:0]  event_wren_payload;
 wire         event_parity_a_valid;
@@ -510,6 +513,7 @@ einj_decode u_decode (
     .event_unslotted_b_payload       (event_unslotted_b_payload),
     .event_framing_valid             (event_framing_valid),
     .event_framing_payload           (event_framing_payload),
+    .event_framing_extra             (event_framing_extra),
     .decode_open                     (decode_open),
     .p3_slot_load                    (p3_slot_load),
     .p4_slot_load                    (p4_slot_load)
@@ -798,6 +802,7 @@ einj_alert u_alert (
     .event_alert_missing_payload    (event_alert_missing_payload),
     .event_alert_unexpected_valid   (event_alert_unexpected_valid),
     .event_alert_unexpected_payload (event_alert_unexpected_payload),
+    .event_extra_drops              (event_alert_extra),
     .count_add                      (alert_count_add),
     .alert_open                     (alert_open)
 );
@@ -991,6 +996,8 @@ assign event_source_open = free_units_open | wrinj_open | burst_open | alert_ope
 assign count_source_open = free_units_open | burst_open | alert_open | event_open;
 
 // Event records, FIFO and trace port
+assign event_extra_drops = {2'd0, event_framing_extra} + {1'b0, event_alert_extra};
+
 einj_event #(
     .SOURCES       (EVENT_SOURCES),
     .SOURCE_WIDTHS (EVENT_WIDTHS)
@@ -1002,6 +1009,7 @@ einj_event #(
     .source_valid           (source_valid),
     .source_code            (source_code),
     .source_payload         (source_payload),
+    .extra_drops            (event_extra_drops),
     .count_add              (event_count_add),
     .fifo_write_clock       (fifo_write_clock),
     .fifo_write_enable      (fifo_write_enable),

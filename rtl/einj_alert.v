@@ -68,6 +68,7 @@ module einj_alert #(
     output wire [42:0]  event_alert_missing_payload,
     output wire         event_alert_unexpected_valid,
     output wire [42:0]  event_alert_unexpected_payload,
+    output wire [2:0]   event_extra_drops,
 
     output wire [47:0]  count_add,
 
@@ -613,6 +614,9 @@ assign event_alert_missing_valid      = missing_valid_q;
 assign event_alert_missing_payload    = {26'd0, missing_payload_q};
 assign event_alert_unexpected_valid   = unexpected_valid_q;
 assign event_alert_unexpected_payload = {41'd0, unexpected_phase_q};
+
+// A second unexpected fall or untracked window in one cycle has no record
+assign event_extra_drops = (count_unexpected_q - {2'd0, unexpected_valid_q}) + (count_missing_q - {2'd0, missing_valid_q});
 
 // COUNT[5] to COUNT[9]
 assign count_parity = {2'd0, parity_error_q[1]} + {2'd0, parity_error_q[0]};

@@ -102,6 +102,7 @@ module einj_decode (
     output wire [42:0]  event_unslotted_b_payload,
     output wire         event_framing_valid,
     output wire [42:0]  event_framing_payload,
+    output wire [1:0]   event_framing_extra,
 
     // Coarse gate, and the slot loads that the later units gate on
     output wire         decode_open,
@@ -867,6 +868,11 @@ assign event_unslotted_b_valid = unslotted_b_event_q;
 assign event_unslotted_b_payload = {26'd0, unslotted_b_payload_q};
 assign event_framing_valid = framing_event_q;
 assign event_framing_payload = {33'd0, framing_payload_q};
+
+// Framing errors after the first of a cycle
+wire [2:0] framing_extra = count_q[11:9] - {2'd0, framing_event_q};
+
+assign event_framing_extra = framing_extra[1:0];
 assign status_rank_held = held_q;
 
 // Copies at P4

@@ -5,7 +5,9 @@
 // written into the FIFO one a cycle, oldest first, and lower index first
 // among events found in the same cycle; an age matrix keeps that order. An
 // event that finds its holder still full, or the FIFO full, is dropped and
-// counted, so the DFI path never waits for the trace port.
+// counted, so the DFI path never waits for the trace port. A source that
+// finds several events in one cycle offers the first and counts the others
+// in extra_drops, and they are dropped with it.
 module einj_event #(
     parameter SOURCES = 24,
     parameter [6*SOURCES-1:0] SOURCE_WIDTHS = {SOURCES{6'd43}}
@@ -20,6 +22,7 @@ module einj_event #(
     input  wire [SOURCES-1:0]    source_valid,
     input  wire [5*SOURCES-1:0]  source_code,
     input  wire [43*SOURCES-1:0] source_payload,
+    input  wire [3:0]            extra_drops,
 
     output wire [47:0]           count_add,
 
@@ -64,6 +67,7 @@ reg  [6:0]         record_address_q;
 reg  [63:0]        record_q;
 
 reg  [SOURCES-1:0] drop_q;
+reg  [3:0]         extra_drops_q;
 reg  [5:0]         drop_count_q;
 reg  [DROP_BITS-1:0] drop_pending_q;
 
@@ -151,7 +155,7 @@ always @(*) begin
 end
 
 always @(*) begin
-    drop_count = 6'd0;
+    drop_count = {2'd0, extra_drops_q};
     for (i = 0; i < SOURCES; i = i + 1) begin
         drop_count = drop_count + {5'd0, drop_q[i]};
     end
@@ -306,10 +310,12 @@ assign drop_total = drop_pending_q - {{(DROP_BITS-3){1'b0}}, drop_add} + {{(DROP
 always @(posedge branch_clock) begin
     if (reset) begin
         drop_q <= {SOURCES{1'b0}};
+        extra_drops_q <= 4'd0;
         drop_count_q <= 6'd0;
         drop_pending_q <= {DROP_BITS{1'b0}};
     end else begin
         drop_q <= drop;
+        extra_drops_q <= extra_drops;
         drop_count_q <= drop_count;
         drop_pending_q <= drop_total;
     end
@@ -332,6 +338,7 @@ assign branch_open_d = reset
     | (|holder_valid_q)
     | record_valid_q
     | (|drop_q)
+    | (|extra_drops_q)
     | (|drop_count_q)
     | (|drop_pending_q);
 
