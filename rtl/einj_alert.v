@@ -252,6 +252,7 @@ reg  [15:0]  crc_sequence_q;
 reg  [1:0]   crc_reference_q;
 
 wire [3:0]   after_first;
+wire [3:0]   after_last_first;
 wire [3:0]   before_crc;
 wire [3:0]   phase_next;
 wire [3:0]   phase_last;
@@ -284,12 +285,15 @@ always @(posedge branch_clock) begin
     tag_sequence_q <= p4_burst_sequence;
 end
 
-// Phase masks are decoded from the tags a cycle ahead, at P4
-assign after_first = {|p4_burst_first[3:0], |p4_burst_first[2:0], |p4_burst_first[1:0], p4_burst_first[0]};
-assign before_crc  = {1'b0, p4_burst_crc[3], |p4_burst_crc[3:2], |p4_burst_crc[3:1]};
-assign phase_next  = p4_burst_data & ((|p4_burst_first) ? after_first : {4{~(|p4_burst_crc)}});
-assign phase_last  = p4_burst_data & before_crc & ~after_first;
-assign keep        = ~(|p4_burst_first) & ~(|p4_burst_crc);
+// Phase masks are decoded from the tags a cycle ahead, at P4. With two
+// first beats in a cycle the later burst cuts the earlier one, so the next
+// remainder starts at the last first beat.
+assign after_first      = {|p4_burst_first[3:0], |p4_burst_first[2:0], |p4_burst_first[1:0], p4_burst_first[0]};
+assign after_last_first = {1'b1, ~p4_burst_first[3], ~(|p4_burst_first[3:2]), ~(|p4_burst_first[3:1])};
+assign before_crc       = {1'b0, p4_burst_crc[3], |p4_burst_crc[3:2], |p4_burst_crc[3:1]};
+assign phase_next       = p4_burst_data & ((|p4_burst_first) ? after_last_first : {4{~(|p4_burst_crc)}});
+assign phase_last       = p4_burst_data & before_crc & ~after_first;
+assign keep             = ~(|p4_burst_first) & ~(|p4_burst_crc);
 
 genvar nibble;
 generate
