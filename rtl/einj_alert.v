@@ -130,7 +130,7 @@ always @(posedge clock) begin
         low_q        <= ~capture_q;
         low_sample_q <= low_q;
         low_last_q   <= low_sample_q[3];
-        alert_fall_q <= (|(~capture_q)) & ~(|low_q);
+        alert_fall_q <= |(~capture_q & {capture_q[2:0], ~low_q[3]});
     end
 end
 
