@@ -775,6 +775,8 @@ einj_alert u_alert (
     .p4_slot_b_phase                (p4_slot_b_phase),
     .p4_slot_b_sequence             (p4_slot_b_sequence),
     .p4_rcd_blocking                (p4_rcd_blocking),
+    .p4_unslotted_error_before_a    (p4_unslotted_error_before_a),
+    .p4_unslotted_error_before_b    (p4_unslotted_error_before_b),
     .burst_open                     (burst_open),
     .p4_burst_data                  (p4_burst_data),
     .p4_burst_first                 (p4_burst_first),

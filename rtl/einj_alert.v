@@ -31,6 +31,8 @@ module einj_alert #(
     input  wire [1:0]   p4_slot_b_phase,
     input  wire [15:0]  p4_slot_b_sequence,
     input  wire         p4_rcd_blocking,
+    input  wire         p4_unslotted_error_before_a,
+    input  wire         p4_unslotted_error_before_b,
 
     // Burst tags, from einj_burst
     input  wire         burst_open,
@@ -140,8 +142,8 @@ assign alert_fall = alert_fall_q;
 
 // Parity, one cycle behind P5 so that a second UI in the next cycle is seen
 reg  [1:0]   slot_valid_q;
-reg          slot_blocking_q;
-reg          check_blocking_q;
+reg  [1:0]   slot_blocking_q;
+reg  [1:0]   check_blocking_q;
 reg  [1:0]   parity_window_q;
 reg  [1:0]   slot_two_ui_q;
 reg  [3:0]   slot_phase_q;
@@ -173,13 +175,14 @@ always @(posedge branch_clock) begin
     if (reset) begin
         slot_valid_q     <= 2'd0;
         check_valid_q    <= 2'd0;
-        slot_blocking_q  <= 1'b0;
-        check_blocking_q <= 1'b0;
+        slot_blocking_q  <= 2'd0;
+        check_blocking_q <= 2'd0;
     end else begin
         slot_valid_q     <= {p4_slot_b_valid, p4_slot_a_valid};
         check_valid_q    <= slot_valid_q;
         if (p4_slot_a_valid | p4_slot_b_valid) begin
-            slot_blocking_q <= p4_rcd_blocking;
+            slot_blocking_q <= {p4_rcd_blocking | p4_unslotted_error_before_b,
+                                p4_rcd_blocking | p4_unslotted_error_before_a};
         end
         check_blocking_q <= slot_blocking_q;
     end
@@ -214,9 +217,10 @@ generate
     end
 endgenerate
 
-// The RCD already drops a command while it blocks, and slot B after a bad
-// slot A, so such an error is counted and reported but opens no window
-assign parity_window = parity_error & {~parity_error[0], 1'b1} & {2{~check_blocking_q}};
+// The RCD already drops a command while it blocks, after an unslotted start
+// with bad parity earlier in the cycle, and slot B after a bad slot A, so
+// such an error is counted and reported but opens no window
+assign parity_window = parity_error & {~parity_error[0], 1'b1} & ~check_blocking_q;
 
 always @(posedge branch_clock) begin
     if (reset) begin
