@@ -31,6 +31,8 @@ module einj_alert #(
     input  wire [1:0]   p4_slot_b_phase,
     input  wire [15:0]  p4_slot_b_sequence,
     input  wire         p4_rcd_blocking,
+    input  wire         p4_unslotted_error_before_a,
+    input  wire         p4_unslotted_error_before_b,
 
     // Burst tags, from einj_burst
     input  wire         burst_open,
@@ -68,6 +70,7 @@ module einj_alert #(
     output wire [42:0]  event_alert_missing_payload,
     output wire         event_alert_unexpected_valid,
     output wire [42:0]  event_alert_unexpected_payload,
+    output wire [2:0]   event_extra_drops,
 
     output wire [47:0]  count_add,
 
@@ -129,7 +132,7 @@ always @(posedge clock) begin
         low_q        <= ~capture_q;
         low_sample_q <= low_q;
         low_last_q   <= low_sample_q[3];
-        alert_fall_q <= (|(~capture_q)) & ~(|low_q);
+        alert_fall_q <= |(~capture_q & {capture_q[2:0], ~low_q[3]});
     end
 end
 
@@ -139,8 +142,8 @@ assign alert_fall = alert_fall_q;
 
 // Parity, one cycle behind P5 so that a second UI in the next cycle is seen
 reg  [1:0]   slot_valid_q;
-reg          slot_blocking_q;
-reg          check_blocking_q;
+reg  [1:0]   slot_blocking_q;
+reg  [1:0]   check_blocking_q;
 reg  [1:0]   parity_window_q;
 reg  [1:0]   slot_two_ui_q;
 reg  [3:0]   slot_phase_q;
@@ -172,13 +175,14 @@ always @(posedge branch_clock) begin
     if (reset) begin
         slot_valid_q     <= 2'd0;
         check_valid_q    <= 2'd0;
-        slot_blocking_q  <= 1'b0;
-        check_blocking_q <= 1'b0;
+        slot_blocking_q  <= 2'd0;
+        check_blocking_q <= 2'd0;
     end else begin
         slot_valid_q     <= {p4_slot_b_valid, p4_slot_a_valid};
         check_valid_q    <= slot_valid_q;
         if (p4_slot_a_valid | p4_slot_b_valid) begin
-            slot_blocking_q <= p4_rcd_blocking;
+            slot_blocking_q <= {p4_rcd_blocking | p4_unslotted_error_before_b,
+                                p4_rcd_blocking | p4_unslotted_error_before_a};
         end
         check_blocking_q <= slot_blocking_q;
     end
@@ -213,9 +217,10 @@ generate
     end
 endgenerate
 
-// The RCD already drops a command while it blocks, and slot B after a bad
-// slot A, so such an error is counted and reported but opens no window
-assign parity_window = parity_error & {~parity_error[0], 1'b1} & {2{~check_blocking_q}};
+// The RCD already drops a command while it blocks, after an unslotted start
+// with bad parity earlier in the cycle, and slot B after a bad slot A, so
+// such an error is counted and reported but opens no window
+assign parity_window = parity_error & {~parity_error[0], 1'b1} & ~check_blocking_q;
 
 always @(posedge branch_clock) begin
     if (reset) begin
@@ -251,6 +256,7 @@ reg  [15:0]  crc_sequence_q;
 reg  [1:0]   crc_reference_q;
 
 wire [3:0]   after_first;
+wire [3:0]   after_last_first;
 wire [3:0]   before_crc;
 wire [3:0]   phase_next;
 wire [3:0]   phase_last;
@@ -283,12 +289,15 @@ always @(posedge branch_clock) begin
     tag_sequence_q <= p4_burst_sequence;
 end
 
-// Phase masks are decoded from the tags a cycle ahead, at P4
-assign after_first = {|p4_burst_first[3:0], |p4_burst_first[2:0], |p4_burst_first[1:0], p4_burst_first[0]};
-assign before_crc  = {1'b0, p4_burst_crc[3], |p4_burst_crc[3:2], |p4_burst_crc[3:1]};
-assign phase_next  = p4_burst_data & ((|p4_burst_first) ? after_first : {4{~(|p4_burst_crc)}});
-assign phase_last  = p4_burst_data & before_crc & ~after_first;
-assign keep        = ~(|p4_burst_first) & ~(|p4_burst_crc);
+// Phase masks are decoded from the tags a cycle ahead, at P4. With two
+// first beats in a cycle the later burst cuts the earlier one, so the next
+// remainder starts at the last first beat.
+assign after_first      = {|p4_burst_first[3:0], |p4_burst_first[2:0], |p4_burst_first[1:0], p4_burst_first[0]};
+assign after_last_first = {1'b1, ~p4_burst_first[3], ~(|p4_burst_first[3:2]), ~(|p4_burst_first[3:1])};
+assign before_crc       = {1'b0, p4_burst_crc[3], |p4_burst_crc[3:2], |p4_burst_crc[3:1]};
+assign phase_next       = p4_burst_data & ((|p4_burst_first) ? after_last_first : {4{~(|p4_burst_crc)}});
+assign phase_last       = p4_burst_data & before_crc & ~after_first;
+assign keep             = ~(|p4_burst_first) & ~(|p4_burst_crc);
 
 genvar nibble;
 generate
@@ -613,6 +622,9 @@ assign event_alert_missing_valid      = missing_valid_q;
 assign event_alert_missing_payload    = {26'd0, missing_payload_q};
 assign event_alert_unexpected_valid   = unexpected_valid_q;
 assign event_alert_unexpected_payload = {41'd0, unexpected_phase_q};
+
+// A second unexpected fall or untracked window in one cycle has no record
+assign event_extra_drops = (count_unexpected_q - {2'd0, unexpected_valid_q}) + (count_missing_q - {2'd0, missing_valid_q});
 
 // COUNT[5] to COUNT[9]
 assign count_parity = {2'd0, parity_error_q[1]} + {2'd0, parity_error_q[0]};
