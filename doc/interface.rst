@@ -394,7 +394,12 @@ one ``ALERT_UNEXPECTED``. With ALERT_EN clear no window opens and no alert
 event is given.
 
 The block tracks at most 8 windows at a time. A window holds its slot from its
-prediction until it has closed and been reported. A window predicted while all
+prediction until it has closed and been reported. Counted in cycles at the
+PHY-side ports, a closed window's slot serves a new window whose reference
+phase lies two cycles after the cycle that holds the old window's last phase,
+or later. If the old window's ALERT_OK or ALERT_MISSING is only found in that
+last cycle, its report takes one more cycle, and every report of the same
+kind from another slot that is written before it adds one. A window predicted while all
 8 slots are in use is reported at once as ``ALERT_MISSING`` and counted, and
 an alert that only it would have covered gives ``ALERT_UNEXPECTED``.
 
@@ -536,16 +541,18 @@ Several events in one cycle are written in code order, lowest first, one per
 dfi_clk cycle from the cycle after they are found, and two of one code (slot A
 and slot B) slot A first. Each event source (a code, with slot A and slot B
 apart) holds one record until it is written. A holder that is written into the
-FIFO in a cycle takes a new event in that same cycle. An event whose source
-still holds an earlier record that is not written in that cycle, or that finds
-the FIFO full (128 records, the one on offer included), is dropped and counted,
-and the DFI path is never stalled. The trace port is a plain valid/ready port:
-a record offered with ``trc_valid`` stays unchanged until ``trc_ready`` takes
-it, and only ``trc_rst_n`` withdraws it. A reset of the DFI domain alone
-flushes the records that the FIFO holds, but not the one already offered.
-Records that a flush discards are not counted as dropped. Events found while a
-flush is under way are dropped and counted, even when their holders are free. A
-record that already waits in its holder when the flush starts is kept and
-written once the flush is over. If dfi_clk is stopped when ``trc_rst_n`` is
-applied, ``trc_valid`` stays 0 after the reset ends, and the flush that the
-reset started completes once dfi_clk runs.
+FIFO in a cycle takes a new event in that same cycle. A source that finds
+several events in one cycle (FRAMING, ALERT_UNEXPECTED, or ALERT_MISSING for
+windows that find no free slot) takes the first, and each other is dropped and
+counted. An event whose source still holds an earlier record that is not
+written in that cycle, or that finds the FIFO full (128 records, the one on
+offer included), is dropped and counted, and the DFI path is never stalled. The
+trace port is a plain valid/ready port: a record offered with ``trc_valid``
+stays unchanged until ``trc_ready`` takes it, and only ``trc_rst_n`` withdraws
+it. A reset of the DFI domain alone flushes the records that the FIFO holds,
+but not the one already offered. Records that a flush discards are not counted
+as dropped. Events found while a flush is under way are dropped and counted,
+even when their holders are free. A record that already waits in its holder
+when the flush starts is kept and written once the flush is over. If dfi_clk is
+stopped when ``trc_rst_n`` is applied, ``trc_valid`` stays 0 after the reset
+ends, and the flush that the reset started completes once dfi_clk runs.
