@@ -63,6 +63,8 @@ reg         request_q;
 reg         sent_q;
 reg         address_ok_q;
 reg         size_ok_q;
+reg         transfer_write_q;
+reg  [11:0] transfer_address_q;
 reg         write_q;
 reg  [11:0] address_q;
 reg  [31:0] write_data_q;
@@ -119,12 +121,14 @@ wire accept;
 wire catch;
 wire outstanding;
 wire answered;
+wire issue;
 
 assign address_phase = ahb_hsel && ahb_htrans[1] && ahb_hready && readyout_q;
 assign accept = address_phase && !ahb_reset;
 assign catch = address_phase && ahb_reset;
 assign outstanding = (request_q != acknowledge_seen);
 assign answered = sent_q && !outstanding;
+assign issue = state_q == STATE_ISSUE && !outstanding && address_ok_q && size_ok_q && dfi_up_q && wait_count_q != 6'd63;
 
 einj_clock_gate u_request_gate (
     .clock       (ahb_clock),
@@ -135,17 +139,26 @@ einj_clock_gate u_request_gate (
 
 always @(posedge request_clock) begin
     if (accept || catch) begin
-        write_q <= ahb_hwrite;
-        address_q <= ahb_haddr;
+        transfer_write_q <= ahb_hwrite;
+        transfer_address_q <= ahb_haddr;
         address_ok_q <= (ahb_haddr[1:0] == 2'b00);
         size_ok_q <= (ahb_hsize == 3'b010);
     end else if (ahb_reset && state_q != STATE_CAUGHT) begin
-        write_q <= 1'b0;
-        address_q <= 12'd0;
-        write_data_q <= 32'd0;
+        transfer_write_q <= 1'b0;
+        transfer_address_q <= 12'd0;
         address_ok_q <= 1'b0;
         size_ok_q <= 1'b0;
-    end else if (state_q == STATE_ISSUE && !outstanding) begin
+    end
+end
+
+// Request fields for the DFI side. They are loaded only at the edge that
+// toggles the request and have no reset, because the DFI side may copy them
+// at any edge until the acknowledge is back, even after hresetn while
+// dfi_clk is stopped.
+always @(posedge request_clock) begin
+    if (!ahb_reset && issue) begin
+        write_q <= transfer_write_q;
+        address_q <= transfer_address_q;
         write_data_q <= ahb_hwdata;
     end
 end
@@ -232,7 +245,7 @@ end
 always @(posedge ahb_clock) begin
     if (ahb_reset) begin
         request_q <= 1'b0;
-    end else if (state_q == STATE_ISSUE && !outstanding && address_ok_q && size_ok_q && dfi_up_q && wait_count_q != 6'd63) begin
+    end else if (issue) begin
         request_q <= !request_q;
     end
 end

@@ -57,7 +57,7 @@ reason = "event FIFO flush request and acknowledge flags, through einj_sync"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.address_q[*]_reg", "u_ahb.write_data_q[*]_reg", "u_ahb.write_q_reg"]
-reason = "address, data and direction of an AHB request, held from before its toggle until the acknowledge; the DFI side takes them after the request synchronizer"
+reason = "address, data and direction of an AHB request, loaded only at the edge that toggles the request and, with no reset, held until its acknowledge has come back; the DFI side takes them after the request synchronizer"
 
 [[crossing]]
 scheme = "qualified"
