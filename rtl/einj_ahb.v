@@ -298,13 +298,17 @@ always @(posedge clock) begin
     dfi_ready_q <= !reset;
 end
 
+// A reset sets the error answer only together with a toggle of the
+// acknowledge, because the hclk side may still be taking the answer before it.
 always @(posedge clock) begin
     if (reset || ahb_reset_seen) begin
         acknowledge_q <= request_seen;
         access_q <= 1'b0;
         strobe_q <= 1'b0;
         answer_q <= 1'b0;
-        answer_error_q <= 1'b1;
+        if (pending) begin
+            answer_error_q <= 1'b1;
+        end
     end else if (answer_q) begin
         acknowledge_q <= !acknowledge_q;
         answer_q <= 1'b0;
@@ -351,7 +355,7 @@ einj_clock_gate u_answer_gate (
 );
 
 always @(posedge answer_clock) begin
-    if (answer_q) begin
+    if (answer_q && !reset && !ahb_reset_seen) begin
         answer_data_q <= host_read_data;
     end
 end

@@ -62,7 +62,7 @@ reason = "address, data and direction of an AHB request, loaded only at the edge
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.answer_data_q[*]_reg", "u_ahb.answer_error_q_reg"]
-reason = "the answer of the DFI side, held from before the acknowledge toggles; the AHB side takes it after the acknowledge synchronizer"
+reason = "the answer of the DFI side, loaded only at an edge that toggles the acknowledge, a DFI reset included, and held until the next request; the AHB side takes it after the acknowledge synchronizer"
 
 # The event FIFO words cross inside fakeregfile_128x64, which signoff does not search
 # ("crossings inside fakeregfile_128x64 ... are not seen"), so they take no entry.
