@@ -57,12 +57,12 @@ reason = "event FIFO flush request and acknowledge flags, through einj_sync"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.address_q[*]_reg", "u_ahb.write_data_q[*]_reg", "u_ahb.write_q_reg"]
-reason = "address, data and direction of an AHB request, held from before its toggle until the acknowledge; the DFI side takes them after the request synchronizer"
+reason = "address, data and direction of an AHB request, loaded only at the edge that toggles the request and, with no reset, held until its acknowledge has come back; the DFI side takes them after the request synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.answer_data_q[*]_reg", "u_ahb.answer_error_q_reg"]
-reason = "the answer of the DFI side, held from before the acknowledge toggles; the AHB side takes it after the acknowledge synchronizer"
+reason = "the answer of the DFI side, loaded only at an edge that toggles the acknowledge, a DFI reset included, and held until the next request; the AHB side takes it after the acknowledge synchronizer"
 
 # The event FIFO words cross inside fakeregfile_128x64, which signoff does not search
 # ("crossings inside fakeregfile_128x64 ... are not seen"), so they take no entry.
