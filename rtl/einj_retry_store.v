@@ -53,10 +53,22 @@ reg  [15:0]  ring_sequence_q [0:3];
 reg  [9:0]   ring_number_q [0:3];
 reg  [3:0]   ring_valid_q;
 reg  [1:0]   ring_pointer_q;
+reg          first_written_q;
 
 reg          found;
 reg  [9:0]   found_number;
 
+// Classification at P3: a burst numbered before the check's write end is an
+// original and is stored, a later one is a replay while a check compares.
+wire         replay;
+wire         original;
+
+assign replay    = p3_store_valid & active & ((burst_count_q - write_end) < 10'd512);
+assign original  = p3_store_valid & ~replay;
+
+// A replay is not written, so its ring entry stays invalid and the lookup
+// finds no stored copy. Both halves must have been written, because a check
+// can open or close between them.
 always @(posedge clock) begin
     if (reset) begin
         burst_count_q  <= 10'd0;
@@ -64,8 +76,14 @@ always @(posedge clock) begin
         ring_pointer_q <= 2'd0;
     end else if (p3_store_valid & p3_store_half) begin
         burst_count_q                <= burst_count_q + 10'd1;
-        ring_valid_q[ring_pointer_q] <= 1'b1;
+        ring_valid_q[ring_pointer_q] <= original & first_written_q;
         ring_pointer_q               <= ring_pointer_q + 2'd1;
+    end
+end
+
+always @(posedge clock) begin
+    if (p3_store_valid & ~p3_store_half) begin
+        first_written_q <= original;
     end
 end
 
@@ -116,14 +134,6 @@ function [10:0] entry_number;
         end
     end
 endfunction
-
-// Classification at P3: a burst numbered before the check's write end is an
-// original and is stored, a later one is a replay while a check compares.
-wire         replay;
-wire         original;
-
-assign replay    = p3_store_valid & active & ((burst_count_q - write_end) < 10'd512);
-assign original  = p3_store_valid & ~replay;
 
 // Arrival pointer over the expected writes
 reg  [9:0]   arrival_q;
