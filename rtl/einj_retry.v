@@ -1347,8 +1347,13 @@ always @(posedge branch_clock) begin
 end
 
 // A burst's CRC error comes three or four cycles after its second half at P3,
-// later than its data compare. A pass waits until the error would be seen.
+// later than its data compare. The branch gate stays open until then for
+// every burst, and a pass waits as long for the check's own replays only,
+// because later bursts are new traffic.
 reg  [2:0]   crc_settle_q;
+reg  [2:0]   replay_settle_q;
+
+wire         replay_arrived;
 
 always @(posedge branch_clock) begin
     if (reset) begin
@@ -1357,6 +1362,16 @@ always @(posedge branch_clock) begin
         crc_settle_q <= CRC_SETTLE;
     end else if (crc_settle_q != 3'd0) begin
         crc_settle_q <= crc_settle_q - 3'd1;
+    end
+end
+
+always @(posedge branch_clock) begin
+    if (reset) begin
+        replay_settle_q <= 3'd0;
+    end else if (replay_arrived) begin
+        replay_settle_q <= CRC_SETTLE - 3'd1;
+    end else if (replay_settle_q != 3'd0) begin
+        replay_settle_q <= replay_settle_q - 3'd1;
     end
 end
 
@@ -1401,6 +1416,7 @@ einj_retry_store u_store (
     .data_fail_devices  (data_fail_devices),
     .data_fail_sequence (data_fail_sequence),
     .data_skipped       (data_skipped),
+    .replay_arrived     (replay_arrived),
     .macro_access       (store_access)
 );
 
@@ -1412,7 +1428,7 @@ einj_retry_store u_store (
 assign data_decides  = data_failed_q & (data_failed_index_q < (failed_q ? failed_writes_q : matched_writes_q));
 assign wrong_decides = failed_q & ~data_decides & (data_done >= failed_writes_q);
 assign list_complete = ~failed_q & list_done & (data_done >= matched_writes_q) & ~spoiled_q & ~overlapped_q
-                     & (crc_settle_q == 3'd0);
+                     & (replay_settle_q == 3'd0);
 
 // An overlapped check waits for the new stream end with its failure, because
 // the next check carries from the failed entry. Only the timeout closes it early.

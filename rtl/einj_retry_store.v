@@ -39,6 +39,9 @@ module einj_retry_store (
     output wire [15:0]  data_fail_sequence,
     output wire         data_skipped,
 
+    // second half of one of the check's replays, a cycle after P3
+    output wire         replay_arrived,
+
     // the macros' chip enable in the next cycle, for the SRAM gate
     output wire         macro_access
 );
@@ -348,5 +351,6 @@ assign data_fail_index    = result_entry_q;
 assign data_fail_devices  = result_devices_q;
 assign data_fail_sequence = result_sequence_q;
 assign data_skipped       = skipped_q;
+assign replay_arrived     = compare_expected_q & compare_last_q;
 
 endmodule
