@@ -264,7 +264,6 @@ reg          compare_expected_q;
 reg          compare_last_q;
 reg  [9:0]   compare_entry_q;
 reg  [15:0]  compare_sequence_q;
-reg          check_q;
 reg          check_expected_q;
 reg          check_last_q;
 reg  [9:0]   check_entry_q;
@@ -273,6 +272,7 @@ reg          result_fail_q;
 reg  [9:0]   result_entry_q;
 reg  [4:0]   result_devices_q;
 reg  [15:0]  result_sequence_q;
+reg  [4:0]   first_devices_q;
 reg          skipped_q;
 reg  [9:0]   done_q;
 
@@ -310,23 +310,26 @@ generate
 endgenerate
 
 // The lanes compare in the cycle after the arrival and their results are
-// reduced in the cycle after that.
+// reduced in the cycle after that. A write's result comes with its second
+// half and names the failing devices of both halves.
 always @(posedge clock) begin
     if (reset | start | ~active) begin
         compare_q          <= 1'b0;
         compare_expected_q <= 1'b0;
-        check_q            <= 1'b0;
         check_expected_q   <= 1'b0;
+        first_devices_q    <= 5'd0;
         result_fail_q      <= 1'b0;
         skipped_q          <= 1'b0;
         done_q             <= 10'd0;
     end else begin
         compare_q          <= consume;
         compare_expected_q <= arrival_expected;
-        check_q            <= compare_q;
         check_expected_q   <= compare_expected_q;
-        result_fail_q      <= check_q & (|lane_mismatch);
+        result_fail_q      <= check_expected_q & check_last_q & ((|lane_mismatch) | (|first_devices_q));
         skipped_q          <= arrival_expected & ~consume;
+        if (check_expected_q) begin
+            first_devices_q <= check_last_q ? 5'd0 : lane_mismatch;
+        end
         if (check_expected_q & check_last_q) begin
             done_q <= check_entry_q + 10'd1;
         end
@@ -341,7 +344,7 @@ always @(posedge clock) begin
     check_entry_q      <= compare_entry_q;
     check_sequence_q   <= compare_sequence_q;
     result_entry_q     <= check_entry_q;
-    result_devices_q   <= lane_mismatch;
+    result_devices_q   <= lane_mismatch | first_devices_q;
     result_sequence_q  <= check_sequence_q;
 end
 
