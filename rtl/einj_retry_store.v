@@ -39,6 +39,9 @@ module einj_retry_store (
     output wire [15:0]  data_fail_sequence,
     output wire         data_skipped,
 
+    // second half of one of the check's replays, a cycle after P3
+    output wire         replay_arrived,
+
     // the macros' chip enable in the next cycle, for the SRAM gate
     output wire         macro_access
 );
@@ -53,10 +56,22 @@ reg  [15:0]  ring_sequence_q [0:3];
 reg  [9:0]   ring_number_q [0:3];
 reg  [3:0]   ring_valid_q;
 reg  [1:0]   ring_pointer_q;
+reg          first_written_q;
 
 reg          found;
 reg  [9:0]   found_number;
 
+// Classification at P3: a burst numbered before the check's write end is an
+// original and is stored, a later one is a replay while a check compares.
+wire         replay;
+wire         original;
+
+assign replay    = p3_store_valid & active & ((burst_count_q - write_end) < 10'd512);
+assign original  = p3_store_valid & ~replay;
+
+// A replay is not written, so its ring entry stays invalid and the lookup
+// finds no stored copy. Both halves must have been written, because a check
+// can open or close between them.
 always @(posedge clock) begin
     if (reset) begin
         burst_count_q  <= 10'd0;
@@ -64,8 +79,14 @@ always @(posedge clock) begin
         ring_pointer_q <= 2'd0;
     end else if (p3_store_valid & p3_store_half) begin
         burst_count_q                <= burst_count_q + 10'd1;
-        ring_valid_q[ring_pointer_q] <= 1'b1;
+        ring_valid_q[ring_pointer_q] <= original & first_written_q;
         ring_pointer_q               <= ring_pointer_q + 2'd1;
+    end
+end
+
+always @(posedge clock) begin
+    if (p3_store_valid & ~p3_store_half) begin
+        first_written_q <= original;
     end
 end
 
@@ -116,14 +137,6 @@ function [10:0] entry_number;
         end
     end
 endfunction
-
-// Classification at P3: a burst numbered before the check's write end is an
-// original and is stored, a later one is a replay while a check compares.
-wire         replay;
-wire         original;
-
-assign replay    = p3_store_valid & active & ((burst_count_q - write_end) < 10'd512);
-assign original  = p3_store_valid & ~replay;
 
 // Arrival pointer over the expected writes
 reg  [9:0]   arrival_q;
@@ -251,7 +264,6 @@ reg          compare_expected_q;
 reg          compare_last_q;
 reg  [9:0]   compare_entry_q;
 reg  [15:0]  compare_sequence_q;
-reg          check_q;
 reg          check_expected_q;
 reg          check_last_q;
 reg  [9:0]   check_entry_q;
@@ -260,6 +272,7 @@ reg          result_fail_q;
 reg  [9:0]   result_entry_q;
 reg  [4:0]   result_devices_q;
 reg  [15:0]  result_sequence_q;
+reg  [4:0]   first_devices_q;
 reg          skipped_q;
 reg  [9:0]   done_q;
 
@@ -297,23 +310,26 @@ generate
 endgenerate
 
 // The lanes compare in the cycle after the arrival and their results are
-// reduced in the cycle after that.
+// reduced in the cycle after that. A write's result comes with its second
+// half and names the failing devices of both halves.
 always @(posedge clock) begin
     if (reset | start | ~active) begin
         compare_q          <= 1'b0;
         compare_expected_q <= 1'b0;
-        check_q            <= 1'b0;
         check_expected_q   <= 1'b0;
+        first_devices_q    <= 5'd0;
         result_fail_q      <= 1'b0;
         skipped_q          <= 1'b0;
         done_q             <= 10'd0;
     end else begin
         compare_q          <= consume;
         compare_expected_q <= arrival_expected;
-        check_q            <= compare_q;
         check_expected_q   <= compare_expected_q;
-        result_fail_q      <= check_q & (|lane_mismatch);
+        result_fail_q      <= check_expected_q & check_last_q & ((|lane_mismatch) | (|first_devices_q));
         skipped_q          <= arrival_expected & ~consume;
+        if (check_expected_q) begin
+            first_devices_q <= check_last_q ? 5'd0 : lane_mismatch;
+        end
         if (check_expected_q & check_last_q) begin
             done_q <= check_entry_q + 10'd1;
         end
@@ -328,7 +344,7 @@ always @(posedge clock) begin
     check_entry_q      <= compare_entry_q;
     check_sequence_q   <= compare_sequence_q;
     result_entry_q     <= check_entry_q;
-    result_devices_q   <= lane_mismatch;
+    result_devices_q   <= lane_mismatch | first_devices_q;
     result_sequence_q  <= check_sequence_q;
 end
 
@@ -338,5 +354,6 @@ assign data_fail_index    = result_entry_q;
 assign data_fail_devices  = result_devices_q;
 assign data_fail_sequence = result_sequence_q;
 assign data_skipped       = skipped_q;
+assign replay_arrived     = compare_expected_q & compare_last_q;
 
 endmodule
