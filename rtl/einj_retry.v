@@ -925,6 +925,7 @@ wire [15:0]  first_sequence;
 wire [15:0]  second_sequence;
 wire [3:0]   in_flight;
 wire         read_room;
+wire         read_room_single;
 wire         take_first;
 wire         take_second;
 wire [1:0]   consumed;
@@ -938,12 +939,15 @@ assign first_sequence  = cursor_first_sequence(read_cursor, crc_sequence_q);
 assign second_sequence = cursor_second_sequence(read_cursor, crc_sequence_q);
 assign in_flight       = {2'd0, stage1_valid_q[0]} + {2'd0, stage1_valid_q[1]}
                        + {2'd0, stage2_valid_q[0]} + {2'd0, stage2_valid_q[1]};
-assign read_room       = fifo_count_q + in_flight <= FIFO_DEPTH - 4'd2;
+assign read_room        = fifo_count_q + in_flight <= FIFO_DEPTH - 4'd2;
+assign read_room_single = fifo_count_q + in_flight <= FIFO_DEPTH - 4'd1;
 
 // Two records a cycle only from different macros. A read in a build cycle is
-// dropped with the stage valids, which keeps the build off this path.
-assign take_first  = comparing & read_room & first_in_list;
-assign take_second = take_first & second_in_list
+// dropped with the stage valids, which keeps the build off this path. A single
+// entry is taken when only one place is free, because waiting for two would
+// leave the compare one entry short two cycles later.
+assign take_first  = comparing & read_room_single & first_in_list;
+assign take_second = take_first & read_room & second_in_list
                    & ~(first_record & second_record & (first_sequence[0] == second_sequence[0]));
 
 always @(*) begin
