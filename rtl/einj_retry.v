@@ -1137,7 +1137,7 @@ assign a_in_range   = cursor_range(compare_cursor_q) != 16'd0;
 assign a_considered = compare_live & p7_valid_q[0] & ~list_done
                     & (a_entry_crc ? p7_write_q[0] : p7_two_ui_q[0]);
 assign a_match      = ~head[0] | (head[29:1] == {p7_ca_q[27:0], p7_rank_q[0]});
-assign a_ok         = head_ready & a_match & p7_legal_q[0];
+assign a_ok         = head_ready & a_match & (p7_legal_q[0] | p7_dropped_q[0]);
 assign a_take       = a_considered & a_ok;
 assign a_fail       = a_considered & ~a_ok;
 
@@ -1153,7 +1153,7 @@ assign b_in_range   = b_use_second ? cursor_range(compare_one) != 16'd0 : a_in_r
 assign b_considered = compare_live & ~a_fail & p7_valid_q[1] & b_in_list
                     & (b_entry_crc ? p7_write_q[1] : p7_two_ui_q[1]);
 assign b_ok         = (b_use_second ? second_ready & b_match_second : head_ready & b_match_head)
-                    & p7_legal_q[1];
+                    & (p7_legal_q[1] | p7_dropped_q[1]);
 assign b_take       = b_considered & b_ok;
 assign b_fail       = b_considered & ~b_ok;
 
