@@ -359,19 +359,22 @@ einj_sram_256x64 u_history1 (
 );
 
 // The window holds the sequences recorded since recording last started, up
-// to the 512 that the macros keep. It stands still while a check reads it and
-// starts again with the first record after the check.
+// to the 512 that the macros keep. It stands still while a check reads it or
+// RETRY_EN is clear, because an open check still needs it, and starts again
+// when recording does.
 reg          window_restart_q;
 
 always @(posedge branch_clock) begin
-    if (reset | ~config_retry_enable) begin
+    if (reset) begin
         window_count_q   <= 10'd0;
         window_restart_q <= 1'b0;
-    end else if (build) begin
+    end else if (build | ~config_retry_enable) begin
         window_restart_q <= 1'b1;
-    end else if (recording & (|p5_record)) begin
-        last_recorded_q  <= next_sequence - 16'd1;
+    end else if (recording & (window_restart_q | (|p5_record))) begin
         window_restart_q <= 1'b0;
+        if (|p5_record) begin
+            last_recorded_q <= next_sequence - 16'd1;
+        end
         if (window_restart_q) begin
             window_count_q <= {8'd0, p5_record[0] & p5_record[1], p5_record[0] ^ p5_record[1]};
         end else begin
