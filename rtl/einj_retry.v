@@ -830,11 +830,11 @@ always @(*) begin
     end
 end
 
-// a check with nothing to compare
+// a check with nothing to compare, also after an overlap that carries nothing
 wire         nothing_predicted;
 
-assign nothing_predicted = ~carry & ~pending_drop_q & (pending_crc_count == 3'd0)
-                         & (pending_crc_unknown == 5'd0);
+assign nothing_predicted = (carry ? ~cursor_first_in(carry_cursor) & ~beyond_q : ~pending_drop_q)
+                         & (pending_crc_count == 3'd0) & (pending_crc_unknown == 5'd0);
 
 
 // ---------------------------------------------------------------------------
