@@ -359,19 +359,22 @@ einj_sram_256x64 u_history1 (
 );
 
 // The window holds the sequences recorded since recording last started, up
-// to the 512 that the macros keep. It stands still while a check reads it and
-// starts again with the first record after the check.
+// to the 512 that the macros keep. It stands still while a check reads it or
+// RETRY_EN is clear, because an open check still needs it, and starts again
+// when recording does.
 reg          window_restart_q;
 
 always @(posedge branch_clock) begin
-    if (reset | ~config_retry_enable) begin
+    if (reset) begin
         window_count_q   <= 10'd0;
         window_restart_q <= 1'b0;
-    end else if (build) begin
+    end else if (build | ~config_retry_enable) begin
         window_restart_q <= 1'b1;
-    end else if (recording & (|p5_record)) begin
-        last_recorded_q  <= next_sequence - 16'd1;
+    end else if (recording & (window_restart_q | (|p5_record))) begin
         window_restart_q <= 1'b0;
+        if (|p5_record) begin
+            last_recorded_q <= next_sequence - 16'd1;
+        end
         if (window_restart_q) begin
             window_count_q <= {8'd0, p5_record[0] & p5_record[1], p5_record[0] ^ p5_record[1]};
         end else begin
@@ -827,11 +830,11 @@ always @(*) begin
     end
 end
 
-// a check with nothing to compare
+// a check with nothing to compare, also after an overlap that carries nothing
 wire         nothing_predicted;
 
-assign nothing_predicted = ~carry & ~pending_drop_q & (pending_crc_count == 3'd0)
-                         & (pending_crc_unknown == 5'd0);
+assign nothing_predicted = (carry ? ~cursor_first_in(carry_cursor) & ~beyond_q : ~pending_drop_q)
+                         & (pending_crc_count == 3'd0) & (pending_crc_unknown == 5'd0);
 
 
 // ---------------------------------------------------------------------------
@@ -925,6 +928,7 @@ wire [15:0]  first_sequence;
 wire [15:0]  second_sequence;
 wire [3:0]   in_flight;
 wire         read_room;
+wire         read_room_single;
 wire         take_first;
 wire         take_second;
 wire [1:0]   consumed;
@@ -938,12 +942,15 @@ assign first_sequence  = cursor_first_sequence(read_cursor, crc_sequence_q);
 assign second_sequence = cursor_second_sequence(read_cursor, crc_sequence_q);
 assign in_flight       = {2'd0, stage1_valid_q[0]} + {2'd0, stage1_valid_q[1]}
                        + {2'd0, stage2_valid_q[0]} + {2'd0, stage2_valid_q[1]};
-assign read_room       = fifo_count_q + in_flight <= FIFO_DEPTH - 4'd2;
+assign read_room        = fifo_count_q + in_flight <= FIFO_DEPTH - 4'd2;
+assign read_room_single = fifo_count_q + in_flight <= FIFO_DEPTH - 4'd1;
 
 // Two records a cycle only from different macros. A read in a build cycle is
-// dropped with the stage valids, which keeps the build off this path.
-assign take_first  = comparing & read_room & first_in_list;
-assign take_second = take_first & second_in_list
+// dropped with the stage valids, which keeps the build off this path. A single
+// entry is taken when only one place is free, because waiting for two would
+// leave the compare one entry short two cycles later.
+assign take_first  = comparing & read_room_single & first_in_list;
+assign take_second = take_first & read_room & second_in_list
                    & ~(first_record & second_record & (first_sequence[0] == second_sequence[0]));
 
 always @(*) begin
@@ -1133,7 +1140,7 @@ assign a_in_range   = cursor_range(compare_cursor_q) != 16'd0;
 assign a_considered = compare_live & p7_valid_q[0] & ~list_done
                     & (a_entry_crc ? p7_write_q[0] : p7_two_ui_q[0]);
 assign a_match      = ~head[0] | (head[29:1] == {p7_ca_q[27:0], p7_rank_q[0]});
-assign a_ok         = head_ready & a_match & p7_legal_q[0];
+assign a_ok         = head_ready & a_match & (p7_legal_q[0] | p7_dropped_q[0]);
 assign a_take       = a_considered & a_ok;
 assign a_fail       = a_considered & ~a_ok;
 
@@ -1149,7 +1156,7 @@ assign b_in_range   = b_use_second ? cursor_range(compare_one) != 16'd0 : a_in_r
 assign b_considered = compare_live & ~a_fail & p7_valid_q[1] & b_in_list
                     & (b_entry_crc ? p7_write_q[1] : p7_two_ui_q[1]);
 assign b_ok         = (b_use_second ? second_ready & b_match_second : head_ready & b_match_head)
-                    & p7_legal_q[1];
+                    & (p7_legal_q[1] | p7_dropped_q[1]);
 assign b_take       = b_considered & b_ok;
 assign b_fail       = b_considered & ~b_ok;
 
