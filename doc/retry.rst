@@ -22,10 +22,12 @@ pass P4 and bursts in the order they arrive, so the burst of write ``n`` is
 burst ``n`` and goes to slot ``n mod 128``.
 
 Recording needs RETRY_EN. The history is not written while a check compares,
-because the macros are single-port and the check reads them. The block keeps a window
-of the sequences recorded since recording last started, and a sequence outside
-it counts as not recorded even when an old record with that number is still
-in the macro.
+because the macros are single-port and the check reads them. The block keeps a
+window of the sequences recorded since recording last started, and a sequence
+outside it counts as not recorded even when an old record with that number is
+still in the macro. The window stands still while RETRY_EN is clear, so an
+open check keeps its records, and it starts again when recording does
+(RETRY_EN set again, or the end of a compare).
 
 A check
 ~~~~~~~
@@ -75,7 +77,8 @@ correct retry.
 
 A reissued command matches its entry when the CA of both UIs and the rank
 equal the record and the command is legal against the shadow
-(``p4_slot_s_legal``). For every WR matched in the list, the replayed burst
+(``p4_slot_s_legal``). A reissue that the RCD drops is not judged for
+legality, because the shadow does not apply dropped commands. For every WR matched in the list, the replayed burst
 must equal the stored original in all 16 beats of every device. The CRC beats
 are not compared, because the controller recomputes them.
 
@@ -116,7 +119,11 @@ also come after every entry has matched, when an error predicted during the
 compare is not followed by its alert. No entry is then waiting, so RETRY_WRONG
 carries the list's first sequence, which is the one that RETRY_PASS would have
 given. After the list is matched, later commands are new traffic and are not
-compared, and they are not recorded until the check has closed.
+compared, and they are not recorded until the check has closed. A passing check
+closes, and STATUS[3] falls, at the end of cycle ``L + 9``, where ``L`` is the
+cycle that carries the last replayed data beat at the controller ports. For a
+list without writes it closes at the end of cycle ``C + 8``, where ``C``
+carries the first UI of the last matched command.
 
 Entries without a record
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -131,7 +138,8 @@ class (a WR in the CRC part, any two-UI command elsewhere), so the rest of the
 retry stays aligned and is still checked, and the check ends as
 RETRY_NOT_RECORDED at best. An alert with no error predicted at all gives a
 list with nothing to compare, and the check ends at once as RETRY_NOT_RECORDED
-with the next sequence number.
+with the next sequence number. So does a new check after an overlap when the
+old check leaves nothing to carry.
 
 The CRC part keeps four writes with their sequence and burst number. Later
 CRC errors in the same check become entries without a record, up to 31 CRC
