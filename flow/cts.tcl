@@ -117,7 +117,6 @@ if {[llength $sram_gates] == 0} {
 }
 set free_buffer [$block findInst free_branch_buffer]
 dict set branch_gates $free_buffer [branch_registers [[$free_buffer findITerm Y] getNet]]
-set decode_clock [[$block findInst $decode_gate] findITerm CLK]
 set decode_pins [branch_registers [[[$block findInst $decode_gate] findITerm GCLK] getNet]]
 puts "cts: [dict size $branch_gates] branches on the dfi_clk root, SRAM group gates [lmap gate $sram_gates {$gate getName}]"
 
@@ -265,7 +264,10 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
         place_group $gate [branch_registers [[$gate findITerm GCLK] getNet]] $dfi_root \
             [expr {$nominal + $sram_offset_ps}] sram
     }
-    place_group [$block findInst $decode_gate] $decode_pins [branch_root_net $decode_clock] \
+    # The decode slot gate hangs on the root tree like the SRAM gates. The
+    # earliest tap of its own branch left the slot registers only 36 ps ahead
+    # of the nominal mean on release 2.1's placement, against the planned 60.
+    place_group [$block findInst $decode_gate] $decode_pins $dfi_root \
         [expr {$nominal + $decode_offset_ps}] decode
     estimate_parasitics -placement
     puts "cts: offset round $round\n[format_clock_groups [clock_groups ss]]"

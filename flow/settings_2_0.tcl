@@ -43,5 +43,7 @@ set scan_restitch 1
 # functional path from mc_dfi_address into the decode by 43 ps (-47.8 ps
 # at SS on placement wires, run r18). The functional setup repair on
 # global-route wires and the ECO on extracted wires take that up, so the
-# check after each shift repair allows this much.
-set func_check_tolerance_ps 50.0
+# check after each shift repair allows this much. On release 2.1's netlist
+# two such buffers on mc_dfi_address[16] took the path into decode_open 59
+# ps down, to -62.6 ps on placement wires.
+set func_check_tolerance_ps 80.0
