@@ -160,6 +160,76 @@ foreach inst [sram_macros] {
         }
     }
 }
+# Decode slot gate. Where the flow hung it on the root tree (release 2.1)
+# it no longer sits below its branch gate, so its enable takes the branch
+# gate's enable too and the slot registers load exactly as the RTL's two
+# gates in series let them.
+set slot_gate [$block findInst $decode_gate]
+set decode_branch_gate [$block findInst u_decode.u_branch_gate.u_cell]
+set slot_root [[branch_root_net [$slot_gate findITerm CLK]] getFirstOutput]
+if {$slot_root eq "NULL" || [$slot_root getInst] ne $decode_branch_gate} {
+    set slot_enable [[$slot_gate findITerm ENA] getNet]
+    set branch_enable [[$decode_branch_gate findITerm ENA] getNet]
+    set enable_and [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_SL] decode_slot_enable_and]
+    set enable_net [odb::dbNet_create $block decode_slot_enable]
+    [$slot_gate findITerm ENA] disconnect
+    [$enable_and findITerm A] connect $slot_enable
+    [$enable_and findITerm B] connect $branch_enable
+    [$enable_and findITerm Y] connect $enable_net
+    [$slot_gate findITerm ENA] connect $enable_net
+    $enable_and setLocation {*}[$slot_gate getLocation]
+    $enable_and setPlacementStatus PLACED
+    note "decode slot gate on the root tree: its enable ANDed with [$branch_enable getName] of [$decode_branch_gate getName]"
+}
+
+# Clock leaves with a slow edge. The far half of the sinks of a leaf
+# buffer whose slowest clock pin passes the slew bound moves to a twin of
+# that buffer beside them, fed from the same net.
+set slow_leaves {}
+foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $eco_leaf_slew_ps} {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net ni $slow_leaves} {
+            lappend slow_leaves $net
+        }
+    }
+}
+foreach net $slow_leaves {
+    set leaf [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$leaf getMaster] getName]]} {
+        note "clock leaf [$net getName]: driven by [$leaf getName], not a buffer, left as it is"
+        continue
+    }
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $iterm [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}] $x $y]
+        }
+    }
+    set sinks [lsort -integer -decreasing -index 1 $sinks]
+    set far [lrange $sinks 0 [expr {[llength $sinks] / 2 - 1}]]
+    set twin [odb::dbInst_create $block [$leaf getMaster] [$leaf getName]_twin]
+    set twin_net [odb::dbNet_create $block [$net getName]_twin]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$leaf findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $far {
+        lassign $sink iterm distance x y
+        $iterm disconnect
+        $iterm connect $twin_net
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $twin setPlacementStatus PLACED
+    lappend removed_nets $net
+    note "clock leaf [$net getName]: [llength $far] of [llength $sinks] sinks moved to [$twin getName]"
+}
+
 # The new nets carry no parasitics until the final extraction
 log_figures "after the trim, new nets without wires"
 

@@ -40,3 +40,8 @@ set eco_hold_margin_ps 2.0
 # Fill cells within this box around a new cell are taken out before the
 # new cells are legalized, and the gaps are filled again after
 set eco_fill_clear_um {8.0 1.08}
+
+# A clock leaf whose slowest sink edge at SS passes this gets a twin buffer
+# beside its far sinks. The clock-pin slew limit is 60 ps at TT, and the
+# store clock's leaves read about 2.6 ps slower at SS than at TT (run r21).
+set eco_leaf_slew_ps 58.0
