@@ -8,16 +8,67 @@ alert from the PHY back with a fixed latency of two. The validation chip
 places four copies, one per subchannel, and they share nothing: each copy has
 its own clocks, resets, AHB slave, trace port and scan chains.
 
-Release 2.0 is the one to integrate. It builds release 1.0's netlist and
-floorplan again with a clock network designed for power (run r18), and it
-replaces release 1.2 without a change at the chip's floorplan: the ports,
-pins, pin order, outline and M9 supply pins are the same, and its abstract,
-``views/2.0/ddr5_einj.lef``, is byte-identical to release 1.2's. What the
-chip sees differently is its power, its clock latencies and its port arcs,
-given in the next section. The sections after it describe release 1.2 and
-give its figures, from the routed database of run r14 unless another run is
-named, and they hold for release 2.0 wherever the next section gives no
-figure of its own.
+Release 2.1 is the one to integrate. It builds the RTL with the release
+2.1 repairs (release notes) through release 2.0's flow (run r21), and it
+replaces release 2.0 without a change at the chip's floorplan: the ports,
+pins, pin order, outline and M9 supply pins are the same. What the chip sees
+differently is its register behaviour where the repairs change it, its clock
+latencies and its port arcs, given in the next section. The section after it
+compares release 2.0 with release 1.2, and the sections after that describe
+release 1.2 and give its figures, from the routed database of run r14 unless
+another run is named. They hold for release 2.1 wherever the two sections
+before them give no figure of their own.
+
+Release 2.1 against release 2.0
+-------------------------------
+
+The views of release 2.1 are in ``views/2.1/``: the abstract, max and min
+Liberty at SS, TT and FF and the offset schedule. ``make v2`` writes them
+with the netlist, SPEF and SDC per mode into ``build/ddr5_einj_v2_1/views``.
+The abstract's pins and outline equal release 2.0's, and its obstructions
+start at y = 2.059 um in place of 2.053 um. Both timing models are timed on
+the block at every load index, as in release 2.0.
+
+===============================  ==============  ==============
+Per copy at TT                   Release 2.0     Release 2.1
+===============================  ==============  ==============
+Full load, sign-off (mW)         82.72           82.72
+Standard cells at full load      30.22           30.22
+Drop at full load, VDD           1.86%           1.86%
+Drop at full load, VSS           1.50%           1.49%
+===============================  ==============  ==============
+
+The dfi_clk registers without an offset see 311.0 ps on average at SS from
+an ideal edge at the pin (240.8 ps at TT, 203.7 ps at FF), against 312.1,
+243.1 and 206.7 ps in release 2.0, with a spread of 270.7 to 338.5 ps at
+SS. The decode slot gate now hangs on the root of the tree, so the decode
+group keeps its offset plan within 7.2 ps at every corner. Hold inside the
+block is +5.0 ps at its worst, and the advice of the next section on timing
+the block's inner hold paths flat stands.
+
+The port arcs at 4 fF, in ps, with release 2.0's figure first
+(``build/ddr5_einj_v2_1/port_arcs.rst`` after ``make port-arcs``):
+
+===============================================  ==============  ==============  ==============
+Figure                                           SS              TT              FF
+===============================================  ==============  ==============  ==============
+``mc_dfi_`` inputs setup                         226.6 / 230.3   129.6 / 136.9   79.5 / 85.7
+``mc_dfi_`` inputs hold                          198.6 / 189.8   166.8 / 161.6   151.6 / 148.1
+``phy_dfi_alert_n`` setup                        -76.8 / -95.9   -89.1 / -100.5  -94.0 / -101.1
+``phy_dfi_alert_n`` hold                         179.4 / 189.0   158.2 / 163.4   148.7 / 150.6
+``phy_dfi_`` outputs, max clock to output        679.2 / 652.1   483.8 / 462.5   376.1 / 355.5
+``phy_dfi_`` outputs, min clock to output        430.0 / 421.3   321.5 / 314.8   263.2 / 257.6
+``mc_dfi_alert_n``, max clock to output          752.4 / 714.3   544.8 / 517.0   429.7 / 407.8
+``mc_dfi_alert_n``, min clock to output          493.3 / 484.1   368.7 / 362.7   300.9 / 296.0
+===============================================  ==============  ==============  ==============
+
+Outputs come 5 to 9 ps earlier at their shortest and 21 to 38 ps earlier at
+their longest. The controller's DFI inputs need 3 to 9 ps less hold and 4 to
+7 ps more setup, and ``phy_dfi_alert_n`` needs 7 to 19 ps less setup and 2
+to 10 ps more hold. A chip closed against release 2.0 therefore loses up to
+9 ps of hold where it captures the block's outputs, up to 7 ps of setup
+where it drives the controller's DFI inputs and up to 10 ps of hold at
+``phy_dfi_alert_n``, and gains the rest.
 
 Release 2.0 against release 1.2
 -------------------------------
@@ -116,7 +167,7 @@ leaves. The controller's DFI drivers and the PHY's DFI receivers should be
 placed level with the pin bands, so that each bit runs straight.
 
 Every layer from M1 to M9 is one obstruction over the outline above
-y = 2.005 um, so no chip wire may cross the block on any layer. The bottom
+y = 2.059 um in release 2.1, so no chip wire may cross the block on any layer. The bottom
 2 um strip is free of block shapes and left open. Routes to the pins leave
 each edge on the pin layer. Other macros and standard cells should keep at
 least the pin channel that the chip's router needs beside the west, east and

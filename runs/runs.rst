@@ -32,4 +32,5 @@ r16c  r16's 1.0 tree, scan order by arrival   tree        0       0         +10.
 r18   release 2.0, tree built for power       signoff     +11.3   0         +5.0   0         0      10410   58,792; 64,160 final
 r19   all four releases, clean checkout       signoff     +11.3   0         +5.0   0         0      10410   58,792; 64,160 final (2.0)
 r20   r19 in sign-off order 1.0 to 2.0        signoff     +11.3   0         +5.0   0         0      10410   58,792; 64,160 final (2.0)
+r21   release 2.1, repaired RTL               signoff     +14.3   0         +5.0   0         0      10494   59,382; 64,922 final
 ====  ======================================  ==========  ======  ========  =====  ========  =====  ======  ===========================

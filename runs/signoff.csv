@@ -80,3 +80,24 @@ ddr5_einj-v2,standard_cell_power_mw,30.2214
 ddr5_einj-v2,synth_cells,58309
 ddr5_einj-v2,timed_endpoints,54357
 ddr5_einj-v2,wire_length_um,489851
+ddr5_einj-v2.1,bench_commands_per_cycle,2
+ddr5_einj-v2.1,bench_idle_end_ns,2258.7
+ddr5_einj-v2.1,bench_idle_start_ns,1592.3
+ddr5_einj-v2.1,bench_workload_end_ns,1177.7
+ddr5_einj-v2.1,bench_workload_start_ns,768.8
+ddr5_einj-v2.1,bench_write_gbps,288.03
+ddr5_einj-v2.1,cell_area_um2,10493.7
+ddr5_einj-v2.1,core_area_um2,26630.7
+ddr5_einj-v2.1,die_area_um2,28089.8
+ddr5_einj-v2.1,die_aspect_ratio,1.49901
+ddr5_einj-v2.1,excepted_endpoints,226
+ddr5_einj-v2.1,exceptions,12
+ddr5_einj-v2.1,hold_slack_ns,0.004972
+ddr5_einj-v2.1,max_delays_ns,7.611
+ddr5_einj-v2.1,period_ns,1.111
+ddr5_einj-v2.1,power_mw,82.7182
+ddr5_einj-v2.1,setup_slack_ns,0.014334
+ddr5_einj-v2.1,standard_cell_power_mw,30.2168
+ddr5_einj-v2.1,synth_cells,58842
+ddr5_einj-v2.1,timed_endpoints,54467
+ddr5_einj-v2.1,wire_length_um,498175

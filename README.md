@@ -10,49 +10,52 @@ against a command history and a write store in seven SRAM macros, and reports
 AHB-Lite. The block is built in ASAP7 as one flat level of about 59,000
 placed standard cells (the first estimate was 50,000) and eight macros.
 
-![Final database of release 2.0 (run r18), cells coloured by unit: pipe red, decode yellow, shadow green, trigger blue, write queue orange, burst purple, alert cyan, retry magenta, event light green, trace pink, AHB teal, registers lavender, cells without a unit name dark grey, macros light grey](runs/r18_final.png)
+![Final database of release 2.1 (run r21), cells coloured by unit: pipe red, decode yellow, shadow green, trigger blue, write queue orange, burst purple, alert cyan, retry magenta, event light green, trace pink, AHB teal, registers lavender, cells without a unit name dark grey, macros light grey](runs/r21_final.png)
 
-Release 2.0 is the current release, and it is signed off at its goals but
-one. It is release 1.0's netlist and floorplan built again with a clock
-network designed for power at full load, the M8 straps of release 1.2 and
-the SRAM clock trim of release 1.1, with max and min timing models timed on
-the block at every load. It replaces release 1.2 at the chip with the same
-ports, pins, outline and supply pins. One `make signoff` from a clean
-checkout rebuilds all four releases and signs each off (run r20, commit
-40e58ce, SIGNOFF PASS on all four). The release notes name every release by
-its commit and give its history.
+Release 2.1 is the current release. It mends fourteen faults of the RTL
+against the specification, in the trigger, event, alert, burst, retry and
+AHB bridge logic, each with a testbench case that fails on release 2.0's
+RTL, and builds the repaired RTL with release 2.0's flow from its own
+synthesis and floorplan, with the decode slot gate moved onto the root of
+the clock tree. It replaces release 2.0 at the chip with the same ports,
+pins, pin order, outline and supply pins. `make signoff` builds and signs
+off release 2.1. Releases 1.0 to 2.0 were built from the RTL before the
+repairs, and `make signoff` at commit 24ecda4 rebuilds and signs off all
+four (run r20). The scripts that only they use (release 1.0's flow after
+the floorplan, the 1.1 and 1.2 ECO targets, `eco/grid*.tcl`, and their
+sign-off configurations) stay in the tree, outside `make signoff` and CI.
+The release notes name every release by its commit and give its history.
 
 ## Targets
 
-Every figure comes from run r20 (record `runs/r20_clean_signoff.rst`):
-one `make signoff` from a clean checkout of commit 40e58ce with an empty
-build folder, which rebuilt all four releases from the RTL and gave SIGNOFF
-PASS on each. Every figure equals that of run r18 (record
-`runs/r18_release_2_0.rst`, commit 0b584f6), where release 2.0 was first
-built. The targets of releases 1.0 to 1.2 stand in the release notes.
+Every figure comes from run r21 (record `runs/r21_release_2_1.rst`):
+release 2.1 built by `make v2` in one checkout at commit ac61b3d, and
+`scripts/release_signoff` on it at commit 0a69e40, whose `signoff run
+--record` gave SIGNOFF PASS. The targets of releases 1.0 to 2.0 stand in
+the release notes.
 
 | Target | Specification or release goal | Measured |
 |---|---|---|
-| Placed standard cells | about 50,000 (first estimate), corrected plan 59,000 | 58,792 before the tree, 64,160 final with tree, pads, hold buffers, repair and the SRAM trim |
-| Synthesized cells (ceiling) | at most 100,000 | 58,309, 12,938 flops, 8,435.6 um2 |
-| Outline | fixed at freeze: 28,050 to 28,130 um2, 1.49 to 1.51 | die 136.89 x 205.20 um (28,090 um2), 1.499, with 48.6% of the free core in standard cells |
-| Setup at SS | no negative slack | +11.3 ps (func, extracted) |
+| Placed standard cells | about 50,000 (first estimate), corrected plan 59,000 | 59,382 before the tree, 64,922 final with tree, pads, hold buffers, repair, the SRAM trim, the decode enable gate and the clock leaf twin |
+| Synthesized cells (ceiling) | at most 100,000 | 58,842, 12,965 flops |
+| Outline | fixed at freeze: 28,050 to 28,130 um2, 1.49 to 1.51 | die 136.89 x 205.20 um (28,090 um2), 1.499, with 49.0% of the free core in standard cells |
+| Setup at SS | no negative slack | +14.3 ps (func, extracted) |
 | Hold at every corner | no negative slack | +5.0 ps, the worst of func and shift |
 | Throughput | 288 Gb/s, 2 commands a cycle | 288.03 Gb/s, 2.0 commands a cycle (RTL and both netlists) |
-| Bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | every run passes, 99.78% of lines and 98.02% of branches, 96.7% of mutants, control 85% |
-| Clock gating transparent | same ports with the coarse gates held open | 10 of 10 tests equal at every clock edge, and enables one cycle late caught |
-| Power at full load (release goal) | at most 85.5 mW, standard cells at most 33.0 mW | 82.72 mW, standard cells 30.22 mW (release 1.2: 89.22 and 36.72) |
-| dfi_clk insertion at flops without offset | at most 350 ps; release goal 340 ps at SS | 347.2 ps at SS (316.8 mean), 269.5 at TT, 229.1 at FF; the 340 ps goal is open |
-| Skew among flops without offset | at most 80 ps | 61.7 ps at SS, 50.7 at TT, 46.1 at FF |
-| Scheduled offsets | within 120 ps of nominal and 20 ps of plan, each member | SRAM -65.3 / -53.1 / -47.5 ps at SS / TT / FF, every member within 12.7 ps of plan. Decode -51.0 / -41.4 / -36.7 ps, every member within 18.3 ps |
-| Clock-pin slew at TT | at most 60 ps | 49.2 ps over 12,946 clock pins |
-| Hold buffers | under 8% of cell area | 2.08% (2,972 buffers, 216.7 um2), of which 224 on scan shift-in, 2,417 on data and 331 on SRAM inputs |
-| SLVT share | at most 35% of cells | 7.7% |
-| Idle power | at most 15% of full load | 3.9% (1.166 mW idle against 29.66 mW in the stream window, standard cells at TT, extracted) |
-| Static IR drop | at most 3% per rail | 1.86% on VDD, 1.50% on VSS at full load |
+| Bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | every run passes, 99.78% of lines and 98.07% of branches, 96.7% of mutants, control 80% |
+| Clock gating transparent | same ports with the coarse gates held open | see the record of run r21 (own scripts) |
+| Power at full load (release goal) | at most 85.5 mW, standard cells at most 33.0 mW | 82.72 mW, standard cells 30.22 mW (release 2.0: 82.72 and 30.22) |
+| dfi_clk insertion at flops without offset | at most 350 ps; release goal 340 ps at SS | 338.5 ps at SS (311.0 mean), 262.9 at TT, 224.6 at FF |
+| Skew among flops without offset | at most 80 ps | 67.8 ps at SS, 55.9 at TT, 51.9 at FF |
+| Scheduled offsets | within 120 ps of nominal and 20 ps of plan, each member | SRAM -64.7 / -52.3 / -46.6 ps at SS / TT / FF, every member within 12.2 ps of plan. Decode -61.5 / -44.3 / -35.2 ps, every member within 7.2 ps |
+| Clock-pin slew at TT | at most 60 ps | 50.7 ps over 12,973 clock pins |
+| Hold buffers | under 8% of cell area | 2.15% (3,091 buffers, 225.3 um2), of which 242 on scan shift-in, 2,579 on data and 263 on SRAM inputs |
+| SLVT share | at most 35% of cells | 7.9% |
+| Idle power | at most 15% of full load | see the record of run r21 (own scripts) |
+| Static IR drop | at most 3% per rail | 1.86% on VDD, 1.49% on VSS at full load |
 | DRC, LVS, routing | clean | DRC clean, LVS with no short or open, 0 routing violations |
-| Pins and outline | those of release 1.2 | abstract byte-identical to release 1.2's (`make lef-compare`) |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** on ddr5_einj-v2 (31 checks), and with `--release` (32 checks, record 23 of 23) in the same build; faults 2 of 2, every own script passing on the 2.0 database; one item in `signoff/pending` (the 340 ps goal) |
+| Pins and outline | those of release 2.0 | frozen ports, pins, pin order and outline against release 2.0's frame, 0 changes; abstract pins and outline equal to release 2.0's (`make lef-compare`), its obstructions start at y = 2.059 um in place of 2.053 um |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** on ddr5_einj-v2.1 (31 checks); faults 2 of 2, goals 8 of 8, frozen 4 of 4, rebuilt 8 of 8 |
 
 ## Use
 
@@ -63,13 +66,13 @@ command is `make ci`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement and its floorplan check, then `signoff run --early` on the placed database (12.8 minutes by `.ci/run` on a clean clone of 027d915 with an empty HOME) |
-| `make place` | synthesis, floorplan, power grid, scan and placement into `build/ddr5_einj/` |
-| `make gds` | clock tree, shift-mode hold repair, routing, fill, the ECO on the routed database and GDS of release 1.0 (125 minutes in run r15, 50 of them in the two routed-database ECO stages) |
-| `make views` | LEF, netlist, SPEF, SDC per mode, max and min Liberty at SS, TT and FF and the offset schedule into `views/` of `BUILD_DIR` (of `build/ddr5_einj_v2` for the committed `views/2.0/`, of `build/ddr5_einj_eco2` for release 1.2's `views/`) |
-| `make eco1`, `make eco2` | the 1.1 clock ECO on release 1.0 into `build/ddr5_einj_eco1/`, the 1.2 grid ECO on release 1.1 into `build/ddr5_einj_eco2/` |
-| `make v2` | release 2.0: the flow from release 1.0's floorplan with `flow/settings_2_0.tcl` into `build/ddr5_einj_v2_flow/` (about 115 minutes in run r18), then the SRAM trim, GDS and views into `build/ddr5_einj_v2/` (about 35 minutes) |
-| `make signoff` | all four releases, 2.0 beside the 1.x chain, `signoff run --record` on their configurations one at a time in the order 1.0, 1.1, 1.2, 2.0 as each is built (2.0's frozen item reads 1.2's database), the port comparison of 1.1 and 2.0, and the drop split, power by part and own scripts on the 2.0 database (`scripts/release_signoff`, which ends RELEASE SIGNOFF PASS or FAIL; 205.2 minutes from a clean checkout of 40e58ce in run r20, with SIGNOFF PASS on all four) |
+| `make ci` | `signoff run --only lock,design,bench,coverage,mutants` on release 2.1's configuration beside its flow through placement and the floorplan check, then `signoff run --early` on the placed database (20.0 minutes by `.ci/run` on a clean clone of ac61b3d with an empty HOME) |
+| `make place` | synthesis, floorplan, power grid, scan and placement into `build/ddr5_einj/` (release 2.1 takes the synthesis and floorplan from there, and the later stages are release 1.0's) |
+| `make gds` | release 1.0's flow to GDS in `build/ddr5_einj/` (clock tree, shift-mode hold repair, routing, fill, the ECO on the routed database), which only the releases before 2.1 use |
+| `make views` | LEF, netlist, SPEF, SDC per mode, max and min Liberty at SS, TT and FF and the offset schedule into `views/` of `BUILD_DIR` (of `build/ddr5_einj_v2_1` for the committed `views/2.1/`) |
+| `make eco1`, `make eco2` | the 1.1 clock ECO and the 1.2 grid ECO of the releases before 2.1, which build them at commit 24ecda4 |
+| `make v2` | release 2.1: synthesis and floorplan in `build/ddr5_einj/`, the flow with `flow/settings_2_0.tcl` into `build/ddr5_einj_v2_1_flow/`, then the SRAM trim (with the decode slot gate's enable and the clock leaf twins), GDS and views into `build/ddr5_einj_v2_1/` (in run r21 about 40 minutes to the tree stage, 150 from there to the views, and 50 for the trim stage and views again) |
+| `make signoff` | release 2.1 from the RTL, `signoff run --record` on `signoff/ddr5_einj_v2_1.toml`, the own scripts on its database beside it, then the SRAM trim's port comparison, the drop split and the power by part (`scripts/release_signoff`, which ends RELEASE SIGNOFF PASS or FAIL; not yet run from a clean checkout; in run r21 the sign-off run took 35.0 minutes on the built release) |
 | `make own-scripts` | the own checks and their bad inputs on `BUILD_DIR`: floorplan, cell and clock reports, path report, port arcs, view and abstract checks, four-state runs, gating check, scan shift, idle power |
 | `make gating-check` | every bench test with the coarse gates working and held open, ports compared at every edge, gate probes in the working build |
 | `make path-report` | the worst path in full of the shadow loop, the write store read and compare, the clock gate enables and each port group at SS, and of hold and each port group at FF, into `paths_ss.rpt` and `paths_ff.rpt` |
@@ -83,32 +86,62 @@ command is `make ci`.
 
 ## Open items
 
-- The release goal of 340 ps insertion at SS is missed (347.2 ps, the
-  specification's 350 ps is met), and stands in `signoff/pending`. The
-  trees that brought the latest register under 340 ps on placement wires
-  left a decode slot register 26.7 and 41.0 ps ahead of the nominal mean,
-  where its offset plan needs 40 ps after routing, and the built tree lost
-  8 ps in global routing (run r18, three attempts).
-- The min model generator's bad inputs for the 1.x views (an unread line,
-  a missing table, an arc of another kind, an output without its arc) were
-  each run once by hand. The 2.0 generator's bad input runs in
-  `scripts/bad_inputs`.
-- The max timing model of releases 1.0 to 1.2 leaves out the net's
-  resistance at heavy load (38.6 ps at 184 fF at SS), so their outputs
-  loaded beyond about 23 fF must be timed flat. Release 2.0's models are
-  timed on the block at every load.
+- Release 2.1 was built stage by stage in one checkout (run r21), with its
+  tree stage run once outside make from the committed script, and has not
+  yet been built by `make signoff` from a clean checkout.
+- The bridge repair keeps a request fixed from its toggle to its
+  acknowledge, but `hresetn` alone while dfi_clk is stopped still clears
+  the request toggle. If the DFI side had already seen the request, it can
+  perform it a second time when dfi_clk runs again, or perform an access
+  accepted after that reset. Keeping the toggle through `hresetn` conflicts
+  with the four-state check's reset rule, so this is left open (found while
+  testing the bridge repair).
+- The reference model decides that a write has a stored copy when its WR
+  passes P4, the RTL when its burst arrives. They differ for a WR issued
+  during a compare whose burst arrives after the check has closed, which
+  shows only if that write later becomes a CRC entry whose replay differs.
+  The RTL also compares the replay of a CRC entry without a record that has
+  a stored copy, and the model does not. No bench case covers either.
+- If an overlapping stream end falls exactly between a replayed write's
+  failing first half and its second half, the first half's failure is not
+  reported and the check ends as RETRY_OVERLAP.
+- Since release 2.1 the history window restarts as soon as a check closes,
+  so a CRC entry of the next list whose write was recorded in the old
+  window counts as not recorded. This matches the model and the retry
+  section, but no bench case covers it.
+- Two windows without a free slot in one cycle (one parity, one CRC) are
+  mended in the RTL and the model, with no bench case of their own.
+- A scratch case during the mutant analysis (a CRC error on the last burst
+  before a long idle, and retries whose last replay has a bad CRC beat)
+  ended with the model and the RTL apart (RETRY_DATA against RETRY_OVERLAP,
+  RETRY_NOT_RECORDED against RETRY_WRONG). It is likely the case's own
+  stimulus leaving checks open, but this was not confirmed, and the case is
+  not in the testbench.
+- A dropped RD in slot B one cycle after a dropped ACT is rated legal by
+  the shadow's pending bypass, while in slot A it is rated illegal. Dropped
+  reissues are no longer judged for legality, so no outcome depends on it.
+- The flow's shift-mode hold repair times hold with `scan_en` free, so it
+  also buffers port-to-D paths that the scan mux blocks in shift mode. On
+  release 2.1 this cost the path from `mc_dfi_address[16]` into
+  `decode_open` 59 ps on placement wires, which the later repairs took up.
+- The alert slot reuse figure in the interface (two cycles from a window's
+  last phase) was derived from the RTL and has no bench case.
 - No bench case sends a power-down entry (PDE), so its decode is not covered
   (design review, second reading).
 - The SRAM timing views are typical only, so every figure that touches the
   macros (SRAM paths, the SRAM group's hold, the macros' power and drop) is
   an estimate.
-- Four mutants survive sign-off's function check (29 of 30 caught, 17 of 20
-  in control logic). The two that hold a coarse gate open
-  (`u_retry.sram_open_q`, `u_regs.count_open_q`) change no port, and the
-  gate probes of `make gating-check` catch them. For the other two (bit 9 of
-  the close counter of alert slot 0, the retry tracker's hangover
-  `|activity_q`) no case that a port can see was found, by reading and, for
-  the hangover, one simulation, not by proof (release notes, Surviving mutants).
+- Five mutants survive sign-off's function check on release 2.1's RTL (29
+  of 30 caught, 16 of 20 in control logic). Three hold or close a coarse
+  gate (`u_retry.sram_open_q` and `u_regs.count_open_q` stuck at 1, the
+  load of `crc_settle_q` stuck at 0), change no port, and fail the gate
+  probes of `make gating-check`. For the other two (bit 9 of the close
+  counter of alert slot 0, the retry tracker's hangover `|activity_q`) no
+  case that a port can see was found, by reading and simulation, not by
+  proof (release notes, Surviving mutants).
+- The releases before 2.1 keep their own open items in the release notes
+  (the min model generator's bad inputs for the 1.x views run by hand, and
+  the 1.x max models' heavy-load tables).
 
 ## Layout of the repository
 

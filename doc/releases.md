@@ -1,17 +1,71 @@
 # Skua-EINJ release notes
 
-Every release of `ddr5_einj` is built from the same frozen RTL and outline,
-and every release keeps every port and pin in place. Release 1.0 takes the
-RTL to GDS, releases 1.1 and 1.2 are ECOs on the routed database before
-them, and release 2.0 builds release 1.0's netlist and floorplan again with
-a clock network designed for power. A release is named by its commit.
+Releases 1.0 to 2.0 of `ddr5_einj` are built from the same frozen RTL and
+outline. Release 1.0 takes the RTL to GDS, releases 1.1 and 1.2 are ECOs on
+the routed database before them, and release 2.0 builds release 1.0's
+netlist and floorplan again with a clock network designed for power.
+Release 2.1 builds the RTL with the release 2.1 repairs through release
+2.0's flow. Every release keeps every port and pin in place. A release is
+named by its commit, and `make signoff` at commit 24ecda4 rebuilds and signs
+off releases 1.0 to 2.0.
 
 | Release | Commit | What it is | Sign-off configuration | Build folder | Run |
 |---|---|---|---|---|---|
+| 2.1 | 0a69e40 | The RTL with fourteen repairs against the specification through release 2.0's flow from its own synthesis and floorplan, with the decode slot gate on the root of the clock tree | `signoff/ddr5_einj_v2_1.toml` | `build/ddr5_einj_v2_1_flow/`, `build/ddr5_einj_v2_1/` | r21 |
 | 2.0 | 0b584f6 | The frozen netlist built again from release 1.0's floorplan with a clock network designed for power, the grid of 1.2 and the SRAM trim of 1.1, with max and min timing models timed on the block at every load | `signoff/ddr5_einj_v2.toml` | `build/ddr5_einj_v2_flow/`, `build/ddr5_einj_v2/` | r18, r20 |
 | 1.2 | 622e362 | The grid ECO on 1.1, with an M8 strap of each supply every 10.8 um for the drop at full load, and min-delay timing models beside the max ones | `signoff/ddr5_einj_eco2.toml` | `build/ddr5_einj_eco2/` | r16 |
 | 1.1 | ff4cf11 | The clock ECO on 1.0, with a delay buffer in front of three SRAM clock pins so that every SRAM pin meets its plan at SS, TT and FF | `signoff/ddr5_einj_eco1.toml` | `build/ddr5_einj_eco1/` | r15 |
 | 1.0 | 75772c1 | The frozen RTL to GDS, with an ECO on the routed database | `signoff/ddr5_einj.toml` | `build/ddr5_einj/` | r14 |
+
+## Release 2.1
+
+Release 2.1 mends fourteen faults of the RTL against the specification, in
+the trigger, event, alert, burst, retry and AHB bridge logic, and builds the
+repaired RTL with release 2.0's flow from its own synthesis and floorplan.
+It replaces release 2.0 at the chip with the same ports, pins, pin order,
+outline and M9 supply pins. The flow runs in `build/ddr5_einj_v2_1_flow/`
+with the settings of `flow/settings_2_0.tcl`, and the SRAM trim then runs on
+its routed database in `build/ddr5_einj_v2_1/`, which holds the final
+database and the views (`make v2`). The record is `runs/r21_release_2_1.rst`.
+
+| Part | What the block now does | Testbench case |
+|---|---|---|
+| Trigger entries | An ACTION write that arms an entry and changes its kind is seen whole by the decision after it | `arm_changes_kind` |
+| Events | A source that finds several events in one cycle (FRAMING, ALERT_UNEXPECTED, ALERT_MISSING without a slot) records the first and counts each other as dropped | `framing_errors_in_one_cycle`, `unexpected_falls_in_one_cycle` |
+| Alert check | A burst that cuts an earlier one starting in the same cycle keeps its CRC to itself | `crc_cut_in_start_cycle` |
+| Alert check | Any low phase after a high one is a falling edge, for the stream end and the retry tracker too | `alert_fall_soon_after_rise`, `alert_fall_in_compare` |
+| Alert check | A parity error in a command that an unslotted parity error earlier in the cycle dropped opens no window | `parity_after_unslotted_error` |
+| Retry | The history reader keeps two entries ready for the compare in every alignment | `retry_pair_alignment` |
+| Retry | A reissue that the RCD drops is not judged for legality | `retry_dropped_illegal` |
+| Retry | A burst that arrived as a replay has no stored copy | `retry_replay_not_stored` |
+| Retry | A pass waits only for the CRC results of the check's own replays | `retry_pass_during_writes` |
+| Retry | RETRY_DATA names the failing devices of all 16 beats | `retry_data_both_halves` |
+| Retry | Clearing RETRY_EN keeps the history window that an open check needs | `retry_enable_cleared` |
+| Retry | A new check after an overlap with nothing to carry ends as RETRY_NOT_RECORDED | `retry_empty_carry` |
+| AHB bridge | A request's address, direction and data stay fixed from its toggle to its acknowledge, and a later access waits for it | `timed_out_write_then`, `timed_out_write_across_hresetn`, `restart_around_next_access` |
+| AHB bridge | The DFI side changes its answer only with an acknowledge toggle | `dfi_reset_across_answer` |
+
+Each case fails on the RTL of release 2.0 and passes on release 2.1's (run
+r21 gives the failing lines). A gate probe of `make gating-check` was added
+for a new mutant survivor in the retry tracker's CRC settle count.
+
+The repaired netlist left the decode slot registers too little ahead of
+the nominal mean below their own branch, so the flow now hangs the decode
+slot gate on the root of the tree, as it hangs the SRAM group gates, and
+the trim stage ANDs the slot gate's enable with its branch gate's enable so
+that the slot registers load exactly as the RTL's two gates in series let
+them. The same stage gives a clock leaf of the store clock, whose 40 sinks
+spread over 32 um, a twin buffer beside its far half (79.0 ps of clock-pin
+slew at TT before, 50.7 ps worst after). The functional check after the
+shift-mode hold repair allows 80 ps in place of 50 (run r21).
+
+Sign-off passes all 31 checks (`signoff run --record` in run r21). Setup is
++14.3 ps and hold +5.0 ps after extraction. Full load is 82.72 mW, of which
+30.22 mW are standard cells, as in release 2.0. The latest register without
+an offset sees 338.5 ps at SS, so the release goal of 340 ps that release
+2.0 missed is met, and its row has left `signoff/pending`. The decode group
+lies within 7.2 ps of its plan and the SRAM pins within 12.2 ps at every
+corner. The static drop at full load is 1.86% on VDD and 1.49% on VSS.
 
 ## Release 2.0
 
@@ -276,6 +330,23 @@ survive:
   and the match terms formed from them differ, in the retry test alone and
   after the two checks that close in this way. This is an argument by
   reading and one simulation, not a proof.
+
+The function check on release 2.1's RTL (run r21, `signoff run --only
+lock,design,bench,coverage,mutants -j 4`) catches 29 of 30 mutants and 16 of
+20 in control logic. The four above survive again, and one more:
+- `p3_store_valid` stuck at 0 in the load of the retry tracker's
+  `crc_settle_q`. Since release 2.1 that count only keeps the tracker's
+  coarse gate open until each burst's CRC result has come, and the idle
+  count, which every command at P4 restarts, keeps the gate open far longer
+  (at most 68 cycles from a WR to its CRC result at a write latency of 255
+  phases, against 255 cycles of idle count). In all ten tests, with the real
+  RTL, `crc_settle_q` was never the only open term of the gate, and the port
+  traces of all ten tests and of a case with a CRC error on the last burst
+  before 400 idle cycles were equal with and without the fault. A gate probe
+  now requires every CRC error at the tracker to fall inside the settle
+  count with the gate open; with the fault it fails the retry and alerts
+  tests, and `make gating-check` still passes on the RTL. This is an
+  argument by reading and simulation, not a proof.
 
 ## RTL freeze
 
