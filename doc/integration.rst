@@ -74,13 +74,13 @@ Release 2.0 against release 1.2
 -------------------------------
 
 The views of release 2.0 are in ``views/2.0/``: the abstract, max and min
-Liberty at SS, TT and FF and the offset schedule. ``make v2`` followed by
-``make BUILD_DIR=build/ddr5_einj_v2 views`` writes them with the netlist,
-SPEF and SDC per mode. Both timing models of release 2.0 are timed on the
-block at every load index, so the max and min output tables agree with the
-block's extracted timing at any load (0.01 ps at 4 fF on the final
-database, every index within 1 ps in ``make view-check``), and no output
-needs to be timed flat for its load.
+Liberty at SS, TT and FF and the offset schedule. At commit 24ecda4, ``make
+v2`` followed by ``make BUILD_DIR=build/ddr5_einj_v2 views`` writes them with
+the netlist, SPEF and SDC per mode. Both timing models of release 2.0 are timed
+on the block at every load index, so the max and min output tables agree with
+the block's extracted timing at any load (0.01 ps at 4 fF on the final
+database, every index within 1 ps in ``make view-check``), and no output needs
+to be timed flat for its load.
 
 ===============================  ==============  ==============
 Per copy at TT                   Release 1.2     Release 2.0
