@@ -147,3 +147,22 @@ enable gate. ``runs/signoff.csv`` holds the release's recorded figures.
 
 CI (``.ci/run`` with an empty HOME) passed on a clean clone of ac61b3d in
 20.0 minutes, on a machine busy with the trim stage.
+
+Own scripts
+-----------
+
+``make BUILD_DIR=build/ddr5_einj_v2_1 own-scripts`` ran beside the sign-off
+run. Up to the end of this record these passed, each with its bad input
+caught where it has one: the floorplan check, the cell report (hold
+buffers 2.15%, SLVT 7.9%, utilization 49.0%), the clock report at SS, TT and
+FF (all items, figures above), the path report, the port arcs, the view and
+abstract checks, the abstract comparison with release 2.0 (and its moved
+pin), every bad input of ``scripts/bad_inputs``, the four-state runs on the
+RTL and on the final netlist (and the lost reset caught on ``trc_valid``),
+the gating check (10 of 10 tests equal to the open-gate build at every
+edge, with the new CRC settle probe, and enables one cycle late caught) and
+the scan shift through all 16 chains (12,965 flops). The SRAM trim's port
+comparison against sign-off passed with its shifted input caught, and the
+drop split ran with its crossed input caught. The idle power run and its
+doctored input, and the power by part, which waits for them, had not ended
+when this record was written, so release 2.1 has no idle power figure yet.

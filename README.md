@@ -43,7 +43,7 @@ the release notes.
 | Hold at every corner | no negative slack | +5.0 ps, the worst of func and shift |
 | Throughput | 288 Gb/s, 2 commands a cycle | 288.03 Gb/s, 2.0 commands a cycle (RTL and both netlists) |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | every run passes, 99.78% of lines and 98.07% of branches, 96.7% of mutants, control 80% |
-| Clock gating transparent | same ports with the coarse gates held open | see the record of run r21 (own scripts) |
+| Clock gating transparent | same ports with the coarse gates held open | 10 of 10 tests equal at every clock edge, and enables one cycle late caught (run r21) |
 | Power at full load (release goal) | at most 85.5 mW, standard cells at most 33.0 mW | 82.72 mW, standard cells 30.22 mW (release 2.0: 82.72 and 30.22) |
 | dfi_clk insertion at flops without offset | at most 350 ps; release goal 340 ps at SS | 338.5 ps at SS (311.0 mean), 262.9 at TT, 224.6 at FF |
 | Skew among flops without offset | at most 80 ps | 67.8 ps at SS, 55.9 at TT, 51.9 at FF |
@@ -51,11 +51,11 @@ the release notes.
 | Clock-pin slew at TT | at most 60 ps | 50.7 ps over 12,973 clock pins |
 | Hold buffers | under 8% of cell area | 2.15% (3,091 buffers, 225.3 um2), of which 242 on scan shift-in, 2,579 on data and 263 on SRAM inputs |
 | SLVT share | at most 35% of cells | 7.9% |
-| Idle power | at most 15% of full load | see the record of run r21 (own scripts) |
+| Idle power | at most 15% of full load | not measured on release 2.1: `scripts/idle_power` had not finished when run r21 was recorded (release 2.0: 3.9%) |
 | Static IR drop | at most 3% per rail | 1.86% on VDD, 1.49% on VSS at full load |
 | DRC, LVS, routing | clean | DRC clean, LVS with no short or open, 0 routing violations |
 | Pins and outline | those of release 2.0 | frozen ports, pins, pin order and outline against release 2.0's frame, 0 changes; abstract pins and outline equal to release 2.0's (`make lef-compare`), its obstructions start at y = 2.059 um in place of 2.053 um |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** on ddr5_einj-v2.1 (31 checks); faults 2 of 2, goals 8 of 8, frozen 4 of 4, rebuilt 8 of 8 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** on ddr5_einj-v2.1 (31 checks); faults 2 of 2, goals 8 of 8, frozen 4 of 4, rebuilt 8 of 8; every own script that had ended in run r21 passed with its bad input caught (the idle power ratio and the power by part had not ended) |
 
 ## Use
 
@@ -89,6 +89,9 @@ command is `make ci`.
 - Release 2.1 was built stage by stage in one checkout (run r21), with its
   tree stage run once outside make from the committed script, and has not
   yet been built by `make signoff` from a clean checkout.
+- The idle power ratio (`scripts/idle_power` and its doctored input) and
+  the power by part had not ended on release 2.1's database when run r21
+  was recorded, so the idle target is not measured for release 2.1.
 - The bridge repair keeps a request fixed from its toggle to its
   acknowledge, but `hresetn` alone while dfi_clk is stopped still clears
   the request toggle. If the DFI side had already seen the request, it can
