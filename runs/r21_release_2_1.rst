@@ -163,6 +163,16 @@ the gating check (10 of 10 tests equal to the open-gate build at every
 edge, with the new CRC settle probe, and enables one cycle late caught) and
 the scan shift through all 16 chains (12,965 flops). The SRAM trim's port
 comparison against sign-off passed with its shifted input caught, and the
-drop split ran with its crossed input caught. The idle power run and its
-doctored input, and the power by part, which waits for them, had not ended
-when this record was written, so release 2.1 has no idle power figure yet.
+drop split ran with its crossed input caught.
+
+``scripts/idle_power`` failed: its gate-level runs of the final netlist
+wrote their dumps, but the OpenSTA session stopped while reading the idle
+dump::
+
+    Warning 809: .../idle_power/idle.vcd line 61, Unknown variable type event.
+    Error: stoll
+
+The ``event`` variable (``dfi_tick``) was in release 2.0's dumps too, so the
+warning alone is not the cause, and the cause was not traced. Release 2.1
+therefore has no idle power figure, the power by part did not run, and
+``scripts/release_signoff`` cannot end RELEASE SIGNOFF PASS for it.

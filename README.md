@@ -51,11 +51,11 @@ the release notes.
 | Clock-pin slew at TT | at most 60 ps | 50.7 ps over 12,973 clock pins |
 | Hold buffers | under 8% of cell area | 2.15% (3,091 buffers, 225.3 um2), of which 242 on scan shift-in, 2,579 on data and 263 on SRAM inputs |
 | SLVT share | at most 35% of cells | 7.9% |
-| Idle power | at most 15% of full load | not measured on release 2.1: `scripts/idle_power` had not finished when run r21 was recorded (release 2.0: 3.9%) |
+| Idle power | at most 15% of full load | not measured on release 2.1: `scripts/idle_power` failed in run r21 (its timing session stopped reading the idle dump), and the cause was not traced (release 2.0: 3.9%) |
 | Static IR drop | at most 3% per rail | 1.86% on VDD, 1.49% on VSS at full load |
 | DRC, LVS, routing | clean | DRC clean, LVS with no short or open, 0 routing violations |
 | Pins and outline | those of release 2.0 | frozen ports, pins, pin order and outline against release 2.0's frame, 0 changes; abstract pins and outline equal to release 2.0's (`make lef-compare`), its obstructions start at y = 2.059 um in place of 2.053 um |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** on ddr5_einj-v2.1 (31 checks); faults 2 of 2, goals 8 of 8, frozen 4 of 4, rebuilt 8 of 8; every own script that had ended in run r21 passed with its bad input caught (the idle power ratio and the power by part had not ended) |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** on ddr5_einj-v2.1 (31 checks); faults 2 of 2, goals 8 of 8, frozen 4 of 4, rebuilt 8 of 8; every own script in run r21 passed with its bad input caught except the idle power ratio, which failed to run (power by part, which needs its dump, did not run) |
 
 ## Use
 
@@ -89,9 +89,14 @@ command is `make ci`.
 - Release 2.1 was built stage by stage in one checkout (run r21), with its
   tree stage run once outside make from the committed script, and has not
   yet been built by `make signoff` from a clean checkout.
-- The idle power ratio (`scripts/idle_power` and its doctored input) and
-  the power by part had not ended on release 2.1's database when run r21
-  was recorded, so the idle target is not measured for release 2.1.
+- `scripts/idle_power` failed on release 2.1's database in run r21: its
+  OpenSTA session stopped with "Error: stoll" while reading the idle run's
+  dump of the final netlist (after warning 809 on the testbench's `event`
+  variable, which release 2.0's dumps also held). The cause was not traced,
+  so the idle target (at most 15% of full load) is not measured for release
+  2.1, and `make power-parts`, which reads the same dumps, did not run.
+  RELEASE SIGNOFF therefore does not pass for release 2.1, although its
+  sign-off run gave SIGNOFF PASS.
 - The bridge repair keeps a request fixed from its toggle to its
   acknowledge, but `hresetn` alone while dfi_clk is stopped still clears
   the request toggle. If the DFI side had already seen the request, it can
