@@ -21,14 +21,15 @@ ECO_CONFIG := signoff/$(DESIGN)_eco1.toml
 # Release 1.2: the grid ECO on the final database of release 1.1
 ECO2_DIR := build/$(DESIGN)_eco2
 ECO2_CONFIG := signoff/$(DESIGN)_eco2.toml
-# Release 2.1, the current release: the netlist and floorplan of
+# Release 2.2, the current release: the netlist and floorplan of
 # build/ddr5_einj through the flow with the grid and the clock network of
-# flow/settings_2_0.tcl (build/ddr5_einj_v2_1_flow), then the SRAM trim on
-# its routed database (build/ddr5_einj_v2_1). Releases 1.0 to 2.0 are built
-# from the RTL before the release 2.1 repairs (README, Releases).
-V2_FLOW_DIR := build/$(DESIGN)_v2_1_flow
-V2_DIR := build/$(DESIGN)_v2_1
-V2_CONFIG := signoff/$(DESIGN)_v2_1.toml
+# flow/settings_2_0.tcl (build/ddr5_einj_v2_2_flow), then the SRAM trim on
+# its routed database (build/ddr5_einj_v2_2). Earlier releases are built
+# from the RTL before the repairs of the release that followed them (README,
+# Releases).
+V2_FLOW_DIR := build/$(DESIGN)_v2_2_flow
+V2_DIR := build/$(DESIGN)_v2_2
+V2_CONFIG := signoff/$(DESIGN)_v2_2.toml
 ECO_DIRS := $(ECO_DIR) $(ECO2_DIR) $(V2_DIR)
 supply_net_names := VDD VSS
 ifneq ($(filter $(BUILD_DIR),$(V2_FLOW_DIR) $(V2_DIR)),)
@@ -55,7 +56,7 @@ place: $(BUILD_DIR)/3_place.odb
 # The release 1.1 ECO (below) has its own folder and its own rules there.
 ifeq ($(filter $(BUILD_DIR),$(ECO_DIRS)),)
 ifeq ($(BUILD_DIR),$(V2_FLOW_DIR))
-# Release 2.1 takes the netlist and floorplan of build/ddr5_einj
+# The current release takes the netlist and floorplan of build/ddr5_einj
 $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/%: build/$(DESIGN)/%
 	mkdir -p $(BUILD_DIR) && ln -sfn ../$(DESIGN)/$* $@
 else
@@ -110,7 +111,7 @@ $(BUILD_DIR)/4_0_tree.odb: $(BUILD_DIR)/3_place.odb flow/clock_build.tcl $(LAYOU
 	$(call run_stage,4_0_tree,$(openroad) flow/clock_build.tcl)
 
 ifeq ($(BUILD_DIR),$(V2_FLOW_DIR))
-# Release 2.1 orders the scan chains again by clock arrival between the
+# The current release orders the scan chains again by clock arrival between the
 # tree and the hold repair, each a stage of its own
 $(BUILD_DIR)/4_1_tree.odb: $(BUILD_DIR)/4_0_tree.odb flow/cts.tcl $(LAYOUT_COMMON)
 	$(call run_stage,4_1_tree,$(openroad) flow/cts.tcl)
@@ -220,7 +221,7 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/eco1_routed.odb $(BUILD_DIR)/eco1_before.
 
 endif
 
-# Release 2.1 (make v2): the netlist and floorplan of build/ddr5_einj
+# Release 2.2 (make v2): the netlist and floorplan of build/ddr5_einj
 # through the flow with the settings of flow/settings_2_0.tcl in
 # $(V2_FLOW_DIR), then the SRAM trim on that routed database in $(V2_DIR),
 # which holds the release's final database and views
@@ -347,7 +348,7 @@ idle-power-doctored: idle-power
 # POWER_TOLERANCE_PCT of sign-off's standard cells in POWER_REFERENCE, the
 # report.json of a sign-off run on the same database whose power window is
 # the stream window.
-POWER_REFERENCE ?= build/signoff/$(DESIGN)-$(if $(filter $(BUILD_DIR),$(V2_DIR)),v2.1,eco2)/report.json
+POWER_REFERENCE ?= build/signoff/$(DESIGN)-$(if $(filter $(BUILD_DIR),$(V2_DIR)),v2.2,eco2)/report.json
 POWER_TOLERANCE_PCT ?= 2.0
 power_session = env POWER_NETLIST=$(BUILD_DIR)/6_final.v POWER_SPEF=$(BUILD_DIR)/6_final.spef POWER_VCD=$(1) \
 	POWER_REFERENCE=$(POWER_REFERENCE) POWER_TOLERANCE_PCT=$(POWER_TOLERANCE_PCT) \
@@ -402,7 +403,7 @@ own-scripts:
 	done; \
 	exit $$status
 
-# Continuous integration: the function checks, release 2.1's flow through
+# Continuous integration: the function checks, release 2.2's flow through
 # placement with its own checks, and the early sign-off run on the placed
 # database
 .PHONY: ci ci-function ci-flow-release model signoff
@@ -447,7 +448,7 @@ $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v .spef) &: $(BUILD_DIR)/6_final.odb fl
 $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/$(DESIGN).spef flow/views_sdc.tcl constraints/$(DESIGN)_%.sdc $(OPENROAD_COMMON)
 	$(call run_stage,7_views_$*,env SDC_FILE=constraints/$(DESIGN)_$*.sdc $(openroad) flow/views_sdc.tcl)
 
-# Release 2.1: one session a corner writes both models, with the block's
+# The current release: one session a corner writes both models, with the block's
 # longest and shortest path at every load index in their output tables, and
 # keeps the model writer's own text in liberty_writer/ for the view check's
 # bad input. The view check then holds both models to the block at every
@@ -493,16 +494,16 @@ port-arcs: $(BUILD_DIR)/6_final.odb $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR
 abstract-check: $(VIEWS_DIR)/$(DESIGN).lef $(BUILD_DIR)/6_final.gds scripts/abstract_check.py
 	$(call run_stage,abstract_check,$(PYTHON_EXE) scripts/abstract_check.py $(VIEWS_DIR)/$(DESIGN).lef $(BUILD_DIR)/6_final.gds)
 
-# The abstract's pins and outline against release 2.0's committed abstract,
+# The abstract's pins and outline against release 2.1's committed abstract,
 # which the chip already holds; and the same with one pin shape moved,
 # which must fail
 .PHONY: lef-compare lef-compare-moved
 lef-compare: $(VIEWS_DIR)/$(DESIGN).lef scripts/lef_compare.py
-	$(PYTHON_EXE) scripts/lef_compare.py views/2.0/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).lef | tee $(BUILD_DIR)/lef_compare.txt
+	$(PYTHON_EXE) scripts/lef_compare.py views/2.1/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).lef | tee $(BUILD_DIR)/lef_compare.txt
 
 lef-compare-moved: $(VIEWS_DIR)/$(DESIGN).lef scripts/lef_compare.py
 	sed '0,/RECT  /s//RECT  1/' $(VIEWS_DIR)/$(DESIGN).lef > $(BUILD_DIR)/lef_moved.lef
-	! $(PYTHON_EXE) scripts/lef_compare.py views/2.0/$(DESIGN).lef $(BUILD_DIR)/lef_moved.lef > $(BUILD_DIR)/lef_compare_moved.txt
+	! $(PYTHON_EXE) scripts/lef_compare.py views/2.1/$(DESIGN).lef $(BUILD_DIR)/lef_moved.lef > $(BUILD_DIR)/lef_compare_moved.txt
 	grep -q 'differs$$' $(BUILD_DIR)/lef_compare_moved.txt
 	grep -q '^LEF COMPARE FAIL$$' $(BUILD_DIR)/lef_compare_moved.txt
 	@echo "lef-compare-moved: caught"
@@ -547,7 +548,7 @@ ir-split-crossed: ir-split
 	grep -q '^IR SPLIT FAIL$$' $(IR_SPLIT_DIR)/crossed/result.txt
 	@echo "ir-split-crossed: caught"
 
-# Full sign-off of release 2.1: the release from the RTL, the command on its
+# Full sign-off of release 2.2: the release from the RTL, the command on its
 # configuration with --record, the own scripts on its final database, and
 # the SRAM trim's port comparison, the drop split and the power parts
 # (scripts/release_signoff, which says how the parts overlap). Every part

@@ -47,3 +47,7 @@ set scan_restitch 1
 # two such buffers on mc_dfi_address[16] took the path into decode_open 59
 # ps down, to -62.6 ps on placement wires.
 set func_check_tolerance_ps 80.0
+
+# Threads. The layout stages of release 2.2 run on 12 threads. A stage
+# repeats exactly only at the thread count it ran with.
+set layout_thread_count 12
