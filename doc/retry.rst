@@ -138,8 +138,10 @@ class (a WR in the CRC part, any two-UI command elsewhere), so the rest of the
 retry stays aligned and is still checked, and the check ends as
 RETRY_NOT_RECORDED at best. An alert with no error predicted at all gives a
 list with nothing to compare, and the check ends at once as RETRY_NOT_RECORDED
-with the next sequence number. So does a new check after an overlap when the
-old check leaves nothing to carry.
+with the next sequence number. So does an alert whose only dropped commands
+are one-UI commands (a REF, PREpb or PREab with nothing after it), because
+these take no entry, and a new check after an overlap when the old check
+leaves nothing to carry.
 
 The CRC part keeps four writes with their sequence and burst number. Later
 CRC errors in the same check become entries without a record, up to 31 CRC

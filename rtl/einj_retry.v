@@ -467,6 +467,15 @@ always @(posedge branch_clock) begin
     pending_crc_number_q   <= pending_crc_number;
 end
 
+// A dropped one-UI command with no two-UI command after it leaves the range
+// empty. The flag is formed a cycle ahead, which holds because P5 is empty in
+// the cycle before a stream end.
+reg          pending_range_empty_q;
+
+always @(posedge branch_clock) begin
+    pending_range_empty_q <= next_sequence_q == pending_drop_sequence_q;
+end
+
 // ---------------------------------------------------------------------------
 // The check's expected list, in this order: CRC entries with a known sequence,
 // CRC entries beyond the four kept, the range of sequences from the first
@@ -483,8 +492,33 @@ reg  [9:0]   range_write_start_q;
 reg  [9:0]   range_write_end_q;
 reg  [15:0]  tail_start_q;
 reg  [15:0]  tail_count_q;
+reg  [63:0]  tail_jump_q;
 reg  [9:0]   write_end_q;
 reg  [15:0]  first_sequence_q;
+
+// A carried tail can hold two runs of sequences: what is left of the old tail,
+// then the commands dropped after the old list was complete. The second run
+// is kept with the list, as its first sequence, that sequence plus one, and
+// the tail counts left at which a step of one and of two reach it.
+function automatic [15:0] jump_sequence;
+    input [63:0] jump;
+    jump_sequence = jump[15:0];
+endfunction
+
+function automatic [15:0] jump_sequence_next;
+    input [63:0] jump;
+    jump_sequence_next = jump[31:16];
+endfunction
+
+function automatic [15:0] jump_at_one;
+    input [63:0] jump;
+    jump_at_one = jump[47:32];
+endfunction
+
+function automatic [15:0] jump_at_two;
+    input [63:0] jump;
+    jump_at_two = jump[63:48];
+endfunction
 
 // A cursor walks the list section by section. It holds what is left of the
 // CRC part (and of its known entries), of the range and of the tail, the
@@ -553,6 +587,7 @@ endfunction
 // one entry on
 function automatic [CURSOR_WIDTH-1:0] cursor_one;
     input [CURSOR_WIDTH-1:0] cursor;
+    input [63:0]             jump;
     reg   [2:0]  known;
     reg   [4:0]  crc;
     reg   [15:0] range;
@@ -573,7 +608,7 @@ function automatic [CURSOR_WIDTH-1:0] cursor_one;
             range_next = range_next + 16'd1;
         end else if (tail != 16'd0) begin
             tail      = tail - 16'd1;
-            tail_next = tail_next + 16'd1;
+            tail_next = (cursor_tail(cursor) == jump_at_one(jump)) ? jump_sequence(jump) : tail_next + 16'd1;
         end
         cursor_one = cursor_pack(known, crc, range, range_next, tail, tail_next,
                                  cursor_index(cursor) + 3'd1);
@@ -583,6 +618,7 @@ endfunction
 // two entries on, written out so that no increment follows another
 function automatic [CURSOR_WIDTH-1:0] cursor_two;
     input [CURSOR_WIDTH-1:0] cursor;
+    input [63:0]             jump;
     reg   [2:0]  known;
     reg   [4:0]  crc;
     reg   [15:0] range;
@@ -605,7 +641,7 @@ function automatic [CURSOR_WIDTH-1:0] cursor_two;
         end else if (crc == 5'd1) begin
             crc       = 5'd0;
             tail      = tail - 16'd1;
-            tail_next = tail_next + 16'd1;
+            tail_next = (cursor_tail(cursor) == jump_at_one(jump)) ? jump_sequence(jump) : tail_next + 16'd1;
         end else if (range > 16'd1) begin
             range      = range - 16'd2;
             range_next = range_next + 16'd2;
@@ -613,10 +649,11 @@ function automatic [CURSOR_WIDTH-1:0] cursor_two;
             range      = 16'd0;
             range_next = range_next + 16'd1;
             tail       = tail - 16'd1;
-            tail_next  = tail_next + 16'd1;
+            tail_next  = (cursor_tail(cursor) == jump_at_one(jump)) ? jump_sequence(jump) : tail_next + 16'd1;
         end else begin
             tail      = tail - 16'd2;
-            tail_next = tail_next + 16'd2;
+            tail_next = (cursor_tail(cursor) == jump_at_one(jump)) ? jump_sequence_next(jump)
+                      : ((cursor_tail(cursor) == jump_at_two(jump)) ? jump_sequence(jump) : tail_next + 16'd2);
         end
         cursor_two = cursor_pack(known, crc, range, range_next, tail, tail_next,
                                  cursor_index(cursor) + 3'd2);
@@ -676,6 +713,7 @@ endfunction
 function automatic [15:0] cursor_second_sequence;
     input [CURSOR_WIDTH-1:0] cursor;
     input [63:0]             crc_sequences;
+    input [63:0]             jump;
     reg   [1:0]              second;
     begin
         second = cursor[73:72] + 2'd1;
@@ -688,7 +726,8 @@ function automatic [15:0] cursor_second_sequence;
         end else if ((cursor_crc(cursor) == 5'd0) & (cursor_range(cursor) > 16'd1)) begin
             cursor_second_sequence = cursor_range_next(cursor) + 16'd1;
         end else if ((cursor_crc(cursor) == 5'd0) & (cursor_range(cursor) == 16'd0)) begin
-            cursor_second_sequence = cursor_tail_next(cursor) + 16'd1;
+            cursor_second_sequence = (cursor_tail(cursor) == jump_at_one(jump)) ? jump_sequence(jump)
+                                   : cursor_tail_next(cursor) + 16'd1;
         end else begin
             cursor_second_sequence = cursor_tail_next(cursor);
         end
@@ -750,6 +789,7 @@ reg  [9:0]   build_range_write_start;
 reg  [9:0]   build_range_write_end;
 reg  [15:0]  build_tail_start;
 reg  [15:0]  build_tail_count;
+reg  [63:0]  build_tail_jump;
 reg  [3:0]   source;
 reg  [3:0]   extra;
 reg  [6:0]   crc_sum;
@@ -766,6 +806,7 @@ always @(*) begin
     build_range_write_end   = 10'd0;
     build_tail_start        = 16'd0;
     build_tail_count        = 16'd0;
+    build_tail_jump         = 64'd0;
     source                  = 4'd0;
     extra                   = 4'd0;
     crc_sum                 = 7'd0;
@@ -808,6 +849,15 @@ always @(*) begin
         build_tail_count        = cursor_tail(carry_cursor) + beyond_count_q;
         build_tail_start        = (cursor_tail(carry_cursor) != 16'd0) ? cursor_tail_next(carry_cursor)
                                 : beyond_sequence_q;
+
+        // The commands dropped beyond the old list start the second run. Without
+        // them the carried tail keeps its own, still counted from the tail's end.
+        // Only one second run is kept: a tail carried from inside its first run
+        // while it has a second, with new commands beyond, numbers that old
+        // second run on from the first.
+        build_tail_jump         = beyond_q ? {beyond_count_q + 16'd2, beyond_count_q + 16'd1,
+                                              beyond_sequence_q + 16'd1, beyond_sequence_q}
+                                : tail_jump_q;
     end else begin
         build_sequence     = pending_crc_sequence;
         build_number       = pending_crc_number;
@@ -833,7 +883,8 @@ end
 // a check with nothing to compare, also after an overlap that carries nothing
 wire         nothing_predicted;
 
-assign nothing_predicted = (carry ? ~cursor_first_in(carry_cursor) & ~beyond_q : ~pending_drop_q)
+assign nothing_predicted = (carry ? ~cursor_first_in(carry_cursor) & ~beyond_q
+                                   : ~pending_drop_q | pending_range_empty_q)
                          & (pending_crc_count == 3'd0) & (pending_crc_unknown == 5'd0);
 
 
@@ -895,6 +946,7 @@ always @(posedge branch_clock) begin
         range_write_end_q   <= build_range_write_end;
         tail_start_q        <= build_tail_start;
         tail_count_q        <= build_tail_count;
+        tail_jump_q         <= build_tail_jump;
         write_end_q         <= write_count_q;
     end
 end
@@ -939,7 +991,7 @@ assign second_in_list  = cursor_second_in(read_cursor);
 assign first_record    = cursor_first_record(read_cursor);
 assign second_record   = cursor_second_record(read_cursor);
 assign first_sequence  = cursor_first_sequence(read_cursor, crc_sequence_q);
-assign second_sequence = cursor_second_sequence(read_cursor, crc_sequence_q);
+assign second_sequence = cursor_second_sequence(read_cursor, crc_sequence_q, tail_jump_q);
 assign in_flight       = {2'd0, stage1_valid_q[0]} + {2'd0, stage1_valid_q[1]}
                        + {2'd0, stage2_valid_q[0]} + {2'd0, stage2_valid_q[1]};
 assign read_room        = fifo_count_q + in_flight <= FIFO_DEPTH - 4'd2;
@@ -995,9 +1047,9 @@ always @(posedge branch_clock) begin
     if (build) begin
         read_cursor_q <= build_cursor;
     end else if (take_second) begin
-        read_cursor_q <= cursor_two(read_cursor);
+        read_cursor_q <= cursor_two(read_cursor, tail_jump_q);
     end else if (take_first) begin
-        read_cursor_q <= cursor_one(read_cursor);
+        read_cursor_q <= cursor_one(read_cursor, tail_jump_q);
     end else begin
         read_cursor_q <= read_cursor;
     end
@@ -1128,8 +1180,8 @@ assign head            = head_q;
 assign second          = second_q;
 assign head_ready      = fifo_count_q != 4'd0;
 assign second_ready    = fifo_count_q > 4'd1;
-assign compare_one     = cursor_one(compare_cursor_q);
-assign compare_two     = cursor_two(compare_cursor_q);
+assign compare_one     = cursor_one(compare_cursor_q, tail_jump_q);
+assign compare_two     = cursor_two(compare_cursor_q, tail_jump_q);
 assign list_done       = ~cursor_first_in(compare_cursor_q);
 // No term for the build here: P7 is empty in a stream-end cycle, because the
 // three P4 cycles before it were idle.
@@ -1162,7 +1214,7 @@ assign b_fail       = b_considered & ~b_ok;
 
 assign consumed              = {1'b0, a_take} + {1'b0, b_take};
 assign a_sequence            = cursor_first_sequence(compare_cursor_q, crc_sequence_q);
-assign second_entry_sequence = cursor_second_sequence(compare_cursor_q, crc_sequence_q);
+assign second_entry_sequence = cursor_second_sequence(compare_cursor_q, crc_sequence_q, tail_jump_q);
 assign b_sequence            = b_use_second ? second_entry_sequence : a_sequence;
 
 // writes that the data compare counts: the CRC part and the range's WRs

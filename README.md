@@ -117,6 +117,12 @@ command is `make ci`.
   so a CRC entry of the next list whose write was recorded in the old
   window counts as not recorded. This matches the model and the retry
   section, but no bench case covers it.
+- A carried tail keeps at most two runs of sequences. When a tail is
+  carried from inside its first run while it has a second run, and two-UI
+  commands were dropped beyond the old list, the old second run is numbered
+  on from the first, so RETRY_WRONG or RETRY_NOT_RECORDED can name another
+  command's sequence there (a third successive overlap with new traffic
+  behind each). Matching is not affected, and no bench case covers it.
 - Two windows without a free slot in one cycle (one parity, one CRC) are
   mended in the RTL and the model, with no bench case of their own.
 - A scratch case during the mutant analysis (a CRC error on the last burst
