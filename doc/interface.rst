@@ -474,13 +474,15 @@ the first rising edge of hclk with ``hresetn`` high therefore takes two more
 wait states than usual, and one at the second edge takes one more.
 
 An access in flight when ``hresetn`` is asserted is abandoned, and a write may
-take effect or not. An access that the DFI domain has not answered when it
-enters reset ends with ERROR, and the registers then hold their reset values
-whether or not a write took effect. An access answered before that ends with
-its answer. The hclk side learns that the DFI domain has left reset up to 3
-dfi_clk cycles plus 4 hclk cycles after ``dfi_rst_n`` rises (19.3 ns at the
-nominal periods). An access whose address phase is sampled within that time may
-still end with ERROR, and every later one is served.
+take effect or not. An access that has already ended is never performed again
+because of ``hresetn``, whether or not dfi_clk runs during it. An access that
+the DFI domain has not answered when it enters reset ends with ERROR, and the
+registers then hold their reset values whether or not a write took effect. An
+access answered before that ends with its answer. The hclk side learns that
+the DFI domain has left reset up to 3 dfi_clk cycles plus 4 hclk cycles after
+``dfi_rst_n`` rises (19.3 ns at the nominal periods). An access whose address
+phase is sampled within that time may still end with ERROR, and every later
+one is served.
 
 Command codes for ENTRY.MATCH: 0 ACT, 1 WR, 2 RD, 3 MRW, 4 MRR, 5 other 2-UI,
 6 PREpb, 7 PREab, 8 PREsb, 9 REF, 10 SRE, 11 PDE, 12 NOP, 13 other 1-UI.

@@ -387,12 +387,19 @@ and data held beside it, and the DFI side answers with a toggle of an
 acknowledge flag. It must not take a stale request after either side's reset.
 While the DFI side is in reset, or sees the hclk side in reset, it copies the
 request into its acknowledge, so that nothing is pending when it comes out,
-and an access that arrives then is answered with an error. The hclk side
-toggles the request only while no earlier request is outstanding and its
-synchronized copy of the DFI domain's ready flag is set. That copy reads "in
-reset" from ``hresetn`` on until the DFI side has reported, because dfi_clk
-may be stopped. Its synchronizer keeps sampling during ``hresetn``, so the
-copy is valid from the first cycle after ``hresetn`` ends.
+and an access that arrives then is answered with an error. The hclk side keeps
+the request flag through ``hresetn``, because with dfi_clk stopped the DFI
+side still holds the flag's old value and would take any change as a new
+request when the clock runs again. For example, after an odd number of
+accesses a cleared flag would repeat the last one, say an ARM write, and
+re-arm an entry that has already fired. The flag is cleared only while the DFI
+domain is in reset as well, when the DFI side copies it, so it has a known
+value after power-up. The hclk side toggles the request only while no earlier
+request is outstanding and its synchronized copy of the DFI domain's ready
+flag is set. That copy reads "in reset" from ``hresetn`` on until the DFI side
+has reported, because dfi_clk may be stopped. Its synchronizer keeps sampling
+during ``hresetn``, so the copy is valid from the first cycle after
+``hresetn`` ends.
 
 The copy lags the DFI domain by two crossings. After ``dfi_rst_n`` rises, the
 pin is sampled within one dfi_clk cycle, and two cycles later the reset
@@ -439,8 +446,8 @@ Interface minimum                                                     16
 ====================================================================  ======
 
 For ``hresetn``, counted in hclk cycles (4000 ps), the synchronizer and the
-gate latch take 3 cycles. Clearing the request flag and seeing the DFI side's
-acknowledge follow it takes at most 3 x 1111 + 3 x 4000 = 15,333 ps, or 4 hclk
+gate latch take 3 cycles. Seeing the DFI side answer an open request and its
+acknowledge come back takes at most 3 x 1111 + 3 x 4000 = 15,333 ps, or 4 hclk
 cycles, and clearing the timeout and response takes 1 more. That is 8
 cycles, equal to the interface's minimum. Because of the interlock above,
 correctness does not rest on that round trip, and without it the count is 4

@@ -239,12 +239,16 @@ always @(posedge ahb_clock) begin
     end
 end
 
-// The request flag is cleared one cycle after the reset flag rises and can
-// toggle one cycle after it falls, so the DFI side always sees the flag
-// first.
+// The request flag keeps its value through hresetn. With dfi_clk stopped the
+// DFI side still holds the old flag, and any change would read as a new
+// request once the clock runs. It is cleared only while the DFI domain is in
+// reset as well, when the DFI side copies it, which gives it a known value
+// from power-up.
 always @(posedge ahb_clock) begin
     if (ahb_reset) begin
-        request_q <= 1'b0;
+        if (!dfi_ready_seen) begin
+            request_q <= 1'b0;
+        end
     end else if (issue) begin
         request_q <= !request_q;
     end
