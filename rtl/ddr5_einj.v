@@ -246,6 +246,14 @@ wire         next_inject;
 wire [4:0]   next_inject_beat;
 wire [39:0]  next_mask;
 wire [15:0]  next_sequence;
+wire         after_valid;
+wire [9:0]   after_offset;
+wire         after_crc;
+wire         after_check;
+wire         after_inject;
+wire [4:0]   after_inject_beat;
+wire [39:0]  after_mask;
+wire [15:0]  after_sequence;
 
 // Burst bundle and burst tags
 wire         p3_store_valid;
@@ -700,6 +708,14 @@ einj_wrinj u_wrinj (
     .next_inject_beat       (next_inject_beat),
     .next_mask              (next_mask),
     .next_sequence          (next_sequence),
+    .after_valid            (after_valid),
+    .after_offset           (after_offset),
+    .after_crc              (after_crc),
+    .after_check            (after_check),
+    .after_inject           (after_inject),
+    .after_inject_beat      (after_inject_beat),
+    .after_mask             (after_mask),
+    .after_sequence         (after_sequence),
     .event_late_a_valid     (event_late_a_valid),
     .event_late_a_payload   (event_late_a_payload),
     .event_late_b_valid     (event_late_b_valid),
@@ -735,6 +751,14 @@ einj_burst u_burst (
     .next_inject_beat     (next_inject_beat),
     .next_mask            (next_mask),
     .next_sequence        (next_sequence),
+    .after_valid          (after_valid),
+    .after_offset         (after_offset),
+    .after_crc            (after_crc),
+    .after_check          (after_check),
+    .after_inject         (after_inject),
+    .after_inject_beat    (after_inject_beat),
+    .after_mask           (after_mask),
+    .after_sequence       (after_sequence),
     .p2_wrdata_en         (p2_wrdata_en),
     .p3_wrdata            (p3_wrdata),
     .p3_wrdata_en         (p3_wrdata_en),

@@ -2,9 +2,9 @@
 //
 // Each WR that leaves P4 is queued in order with the data or CRC mask it
 // fired, its sequence number and the phase at which its burst reaches P3.
-// The two oldest entries sit in head and next registers whose phase offsets
-// advance by four a cycle, so einj_burst frames from flops and not through
-// the read mux. Only the first WR of a cycle is queued, because a second one
+// The three oldest entries sit in head, next and after registers whose phase
+// offsets advance by four a cycle, so einj_burst frames from flops and not
+// through the read mux. Only the first WR of a cycle is queued, because a second one
 // within four phases already breaks tCCD, and a WR left out passes unchanged
 // with LATE in place of any data or CRC injection it carries.
 module einj_wrinj (
@@ -45,7 +45,7 @@ module einj_wrinj (
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire [39:0] p4_slot_b_mask,
 
-    // Oldest two entries, to einj_burst
+    // Oldest three entries, to einj_burst
     input  wire        queue_pop,
     output wire        head_valid,
     output wire [9:0]  head_offset,
@@ -63,6 +63,14 @@ module einj_wrinj (
     output wire [4:0]  next_inject_beat,
     output wire [39:0] next_mask,
     output wire [15:0] next_sequence,
+    output wire        after_valid,
+    output wire [9:0]  after_offset,
+    output wire        after_crc,
+    output wire        after_check,
+    output wire        after_inject,
+    output wire [4:0]  after_inject_beat,
+    output wire [39:0] after_mask,
+    output wire [15:0] after_sequence,
 
     // Events
     output wire        event_late_a_valid,
@@ -77,9 +85,9 @@ module einj_wrinj (
     output wire        wrinj_open
 );
 
-// Head, next and 16 entries hold one WR every eight phases up to WL 141
-localparam FIFO_DEPTH = 16;
-localparam CAPACITY   = FIFO_DEPTH + 2;
+// Head, next, after and 15 entries hold one WR every eight phases up to WL 141
+localparam FIFO_DEPTH = 15;
+localparam CAPACITY   = FIFO_DEPTH + 3;
 localparam ENTRY_BITS = 74;
 
 // Entry layout: start or offset in [9:0]
@@ -108,7 +116,6 @@ wire                  accept_a;
 wire                  accept_b;
 wire [ENTRY_BITS-1:0] entry_in;
 wire [9:0]            offset_in;
-wire [4:0]            occupancy;
 wire [4:0]            position;
 wire                  pop;
 wire                  fifo_read;
@@ -116,21 +123,29 @@ wire                  fifo_write;
 
 wire                  head_from_in;
 wire                  next_from_in;
+wire                  after_from_in;
 wire                  head_load;
 wire                  next_load;
+wire                  after_load;
 wire [ENTRY_BITS-1:0] head_d;
 wire [ENTRY_BITS-1:0] next_d;
+wire [ENTRY_BITS-1:0] after_d;
 wire                  head_clock;
 wire                  next_clock;
+wire                  after_clock;
 
 reg  [7:0]            cycle_q;
 reg                   head_valid_q;
 reg                   next_valid_q;
+reg                   after_valid_q;
 reg  [9:0]            head_offset_q;
 reg  [9:0]            next_offset_q;
+reg  [9:0]            after_offset_q;
 reg  [ENTRY_BITS-1:10] head_q;
 reg  [ENTRY_BITS-1:10] next_q;
+reg  [ENTRY_BITS-1:10] after_q;
 reg  [4:0]            fifo_count_q;
+reg  [4:0]            occupancy_q;
 reg  [FIFO_DEPTH-1:0] read_select_q;
 reg  [3:0]            write_pointer_q;
 wire [ENTRY_BITS*FIFO_DEPTH-1:0] fifo_entries;
@@ -202,17 +217,17 @@ assign entry_in = {(write_a ? p4_slot_a_sequence : p4_slot_b_sequence),
                    config_crc_enable,
                    start_in};
 
-// Queue positions: 0 head, 1 next, 2 and up the FIFO
+// Queue positions: 0 head, 1 next, 2 after, 3 and up the FIFO. The entry count
+// is kept in its own register to keep the adder off the accept path.
 assign candidate = write_a | write_b;
 assign pop       = queue_pop & head_valid_q;
-assign occupancy = {4'd0, head_valid_q} + {4'd0, next_valid_q} + fifo_count_q;
-assign position  = occupancy - {4'd0, pop};
+assign position  = occupancy_q - {4'd0, pop};
 assign accept    = candidate & latency_ok & (position < CAPACITY);
 assign accept_a  = accept & write_a;
 assign accept_b  = accept & ~write_a;
 
 assign fifo_read    = pop & (fifo_count_q != 5'd0);
-assign fifo_write   = accept & (position >= 5'd2);
+assign fifo_write   = accept & (position >= 5'd3);
 assign fifo_head    = read_mux;
 assign offset_fifo  = time_next - fifo_head[9:0];
 
@@ -226,39 +241,49 @@ always @(*) begin
     end
 end
 
-// Head and next registers
-assign head_from_in = accept & (position == 5'd0);
-assign next_from_in = accept & (position == 5'd1);
-assign head_load    = pop | head_from_in;
-assign next_load    = pop | next_from_in;
+// Head, next and after registers
+assign head_from_in  = accept & (position == 5'd0);
+assign next_from_in  = accept & (position == 5'd1);
+assign after_from_in = accept & (position == 5'd2);
+assign head_load     = pop | head_from_in;
+assign next_load     = pop | next_from_in;
+assign after_load    = pop | after_from_in;
 
-assign head_d = next_valid_q           ? {next_q, next_offset_q + 10'd4} :
-                                         {entry_in[ENTRY_BITS-1:10], offset_in};
-assign next_d = (fifo_count_q != 5'd0) ? {fifo_head[ENTRY_BITS-1:10], offset_fifo} :
-                                         {entry_in[ENTRY_BITS-1:10], offset_in};
+assign head_d  = next_valid_q           ? {next_q, next_offset_q + 10'd4} :
+                                          {entry_in[ENTRY_BITS-1:10], offset_in};
+assign next_d  = after_valid_q          ? {after_q, after_offset_q + 10'd4} :
+                                          {entry_in[ENTRY_BITS-1:10], offset_in};
+assign after_d = (fifo_count_q != 5'd0) ? {fifo_head[ENTRY_BITS-1:10], offset_fifo} :
+                                          {entry_in[ENTRY_BITS-1:10], offset_in};
 
 always @(posedge branch_clock) begin
     if (reset) begin
         cycle_q         <= 8'd0;
         head_valid_q    <= 1'b0;
         next_valid_q    <= 1'b0;
+        after_valid_q   <= 1'b0;
         fifo_count_q    <= 5'd0;
+        occupancy_q     <= 5'd0;
         read_select_q   <= {{FIFO_DEPTH-1{1'b0}}, 1'b1};
         write_pointer_q <= 4'd0;
     end else begin
         cycle_q         <= cycle_q + 8'd1;
         head_valid_q    <= (head_valid_q & ~pop) | (pop & next_valid_q) | head_from_in;
-        next_valid_q    <= (next_valid_q & ~pop) | fifo_read | next_from_in;
+        next_valid_q    <= (next_valid_q & ~pop) | (pop & after_valid_q) | next_from_in;
+        after_valid_q   <= (after_valid_q & ~pop) | fifo_read | after_from_in;
         fifo_count_q    <= fifo_count_q - {4'd0, fifo_read} + {4'd0, fifo_write};
+        occupancy_q     <= position + {4'd0, accept};
         read_select_q   <= fifo_read ? {read_select_q[FIFO_DEPTH-2:0], read_select_q[FIFO_DEPTH-1]} : read_select_q;
-        write_pointer_q <= write_pointer_q + {3'd0, fifo_write};
+        if (fifo_write)
+            write_pointer_q <= (write_pointer_q == FIFO_DEPTH - 1) ? 4'd0 : write_pointer_q + 4'd1;
     end
 end
 
 // Offsets advance by a cycle of phases unless loaded
 always @(posedge branch_clock) begin
-    head_offset_q <= head_load ? head_d[9:0] : head_offset_q + 10'd4;
-    next_offset_q <= next_load ? next_d[9:0] : next_offset_q + 10'd4;
+    head_offset_q  <= head_load ? head_d[9:0] : head_offset_q + 10'd4;
+    next_offset_q  <= next_load ? next_d[9:0] : next_offset_q + 10'd4;
+    after_offset_q <= after_load ? after_d[9:0] : after_offset_q + 10'd4;
 end
 
 einj_clock_gate u_head_gate (
@@ -275,12 +300,23 @@ einj_clock_gate u_next_gate (
     .gated_clock (next_clock)
 );
 
+einj_clock_gate u_after_gate (
+    .clock       (branch_clock),
+    .enable      (after_load | reset),
+    .test_enable (scan_enable),
+    .gated_clock (after_clock)
+);
+
 always @(posedge head_clock) begin
     head_q <= head_d[ENTRY_BITS-1:10];
 end
 
 always @(posedge next_clock) begin
     next_q <= next_d[ENTRY_BITS-1:10];
+end
+
+always @(posedge after_clock) begin
+    after_q <= after_d[ENTRY_BITS-1:10];
 end
 
 // FIFO storage, one gate per entry
@@ -354,5 +390,13 @@ assign next_inject      = next_q[INJECT_BIT];
 assign next_inject_beat = next_q[17:13];
 assign next_mask        = next_q[57:18];
 assign next_sequence    = next_q[73:58];
+assign after_valid       = after_valid_q;
+assign after_offset      = after_offset_q;
+assign after_crc         = after_q[CRC_BIT];
+assign after_check       = after_q[CHECK_BIT];
+assign after_inject      = after_q[INJECT_BIT];
+assign after_inject_beat = after_q[17:13];
+assign after_mask        = after_q[57:18];
+assign after_sequence    = after_q[73:58];
 
 endmodule
