@@ -261,6 +261,7 @@ wire         close;
 wire [2:0]   outcome;
 wire         carry;
 wire         build;
+wire         data_found;
 wire         data_decides;
 wire         wrong_decides;
 wire         list_complete;
@@ -715,6 +716,7 @@ reg  [15:0]  failed_sequence_q;
 reg  [13:0]  failed_ca_q;
 reg  [9:0]   failed_writes_q;
 reg          data_failed_q;
+reg          data_failed_first_q;
 reg  [9:0]   data_failed_index_q;
 reg  [4:0]   data_failed_devices_q;
 reg  [15:0]  data_failed_sequence_q;
@@ -1225,6 +1227,7 @@ endfunction
 // data results from the write store
 wire [9:0]   data_done;
 wire         data_fail;
+wire         data_fail_first;
 wire [9:0]   data_fail_index;
 wire [4:0]   data_fail_devices;
 wire [15:0]  data_fail_sequence;
@@ -1299,8 +1302,10 @@ always @(posedge branch_clock) begin
             failed_writes_q   <= matched_writes_q;
         end
 
-        if (data_fail & ~data_failed_q) begin
+        // a first half's failure is completed by its second half's result
+        if (data_fail & (~data_failed_q | data_failed_first_q)) begin
             data_failed_q          <= 1'b1;
+            data_failed_first_q    <= data_fail_first;
             data_failed_index_q    <= data_fail_index;
             data_failed_devices_q  <= data_fail_devices;
             data_failed_sequence_q <= data_fail_sequence;
@@ -1419,6 +1424,7 @@ einj_retry_store u_store (
     .range_write_end    (range_write_end_q),
     .data_done          (data_done),
     .data_fail          (data_fail),
+    .data_fail_first    (data_fail_first),
     .data_fail_index    (data_fail_index),
     .data_fail_devices  (data_fail_devices),
     .data_fail_sequence (data_fail_sequence),
@@ -1431,9 +1437,14 @@ einj_retry_store u_store (
 // Close. The earliest failure in list order decides: a replayed write's data
 // counts at the position of its WR, so a data failure wins over a later wrong
 // command, and a wrong command waits for the data of the writes before it.
+// A failure found in a first half decides an overlap's close at once, and
+// any other close waits for the second half to name all failing devices. The
+// store gives a write's last result in the cycle that its done count covers
+// the write, so a wrong command also waits while a result is in flight.
 
-assign data_decides  = data_failed_q & (data_failed_index_q < (failed_q ? failed_writes_q : matched_writes_q));
-assign wrong_decides = failed_q & ~data_decides & (data_done >= failed_writes_q);
+assign data_found    = data_failed_q & (data_failed_index_q < (failed_q ? failed_writes_q : matched_writes_q));
+assign data_decides  = data_found & ~data_failed_first_q;
+assign wrong_decides = failed_q & ~data_found & ~data_fail & (data_done >= failed_writes_q);
 assign list_complete = ~failed_q & list_done & (data_done >= matched_writes_q) & ~spoiled_q & ~overlapped_q
                      & (replay_settle_q == 3'd0);
 
@@ -1443,7 +1454,7 @@ assign close = comparing & ~build & (data_decides | wrong_decides) & (~overlappe
              | comparing & ~build & list_complete
              | overlap_end;
 
-assign outcome = data_decides ? OUTCOME_DATA
+assign outcome = data_found ? OUTCOME_DATA
                : (failed_q ? OUTCOME_WRONG
                : (overlap_end ? OUTCOME_OVER
                : (unrecorded_q ? OUTCOME_NOT : OUTCOME_PASS)));

@@ -34,6 +34,7 @@ module einj_retry_store (
     // results, in expected-write order
     output wire [9:0]   data_done,
     output wire         data_fail,
+    output wire         data_fail_first,
     output wire [9:0]   data_fail_index,
     output wire [4:0]   data_fail_devices,
     output wire [15:0]  data_fail_sequence,
@@ -269,6 +270,7 @@ reg          check_last_q;
 reg  [9:0]   check_entry_q;
 reg  [15:0]  check_sequence_q;
 reg          result_fail_q;
+reg          result_first_q;
 reg  [9:0]   result_entry_q;
 reg  [4:0]   result_devices_q;
 reg  [15:0]  result_sequence_q;
@@ -310,8 +312,10 @@ generate
 endgenerate
 
 // The lanes compare in the cycle after the arrival and their results are
-// reduced in the cycle after that. A write's result comes with its second
-// half and names the failing devices of both halves.
+// reduced in the cycle after that. A differing first half is reported at once,
+// because an overlap's stream end may close the check before the second half
+// is compared. The second half's result then follows and names the failing
+// devices of both halves.
 always @(posedge clock) begin
     if (reset | start | ~active) begin
         compare_q          <= 1'b0;
@@ -325,7 +329,7 @@ always @(posedge clock) begin
         compare_q          <= consume;
         compare_expected_q <= arrival_expected;
         check_expected_q   <= compare_expected_q;
-        result_fail_q      <= check_expected_q & check_last_q & ((|lane_mismatch) | (|first_devices_q));
+        result_fail_q      <= check_expected_q & ((|lane_mismatch) | (check_last_q & (|first_devices_q)));
         skipped_q          <= arrival_expected & ~consume;
         if (check_expected_q) begin
             first_devices_q <= check_last_q ? 5'd0 : lane_mismatch;
@@ -343,6 +347,7 @@ always @(posedge clock) begin
     check_last_q       <= compare_last_q;
     check_entry_q      <= compare_entry_q;
     check_sequence_q   <= compare_sequence_q;
+    result_first_q     <= ~check_last_q;
     result_entry_q     <= check_entry_q;
     result_devices_q   <= lane_mismatch | first_devices_q;
     result_sequence_q  <= check_sequence_q;
@@ -350,6 +355,7 @@ end
 
 assign data_done          = done_q;
 assign data_fail          = result_fail_q;
+assign data_fail_first    = result_first_q;
 assign data_fail_index    = result_entry_q;
 assign data_fail_devices  = result_devices_q;
 assign data_fail_sequence = result_sequence_q;
