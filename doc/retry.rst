@@ -175,6 +175,12 @@ arrives after the reissued 41, its replayed data then fails, and 42 is
 reissued before the new stream end. The old check closes with RETRY_DATA, and
 the new check expects 43 and 44.
 
+A data failure is found as soon as the half burst that differs has been
+compared, without waiting for the other half. When the new stream end falls
+between the two halves of a replay whose first half differs, the old check
+therefore closes with RETRY_DATA naming the failing devices of that half only.
+Every other RETRY_DATA names the failing devices of both halves.
+
 An error predicted during the compare (a dropped reissue, or a CRC error on
 any burst) keeps the check from passing, because its alert will overlap the
 check. If that alert never comes, the check ends through the timeout. The
