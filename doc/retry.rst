@@ -119,11 +119,32 @@ also come after every entry has matched, when an error predicted during the
 compare is not followed by its alert. No entry is then waiting, so RETRY_WRONG
 carries the list's first sequence, which is the one that RETRY_PASS would have
 given. After the list is matched, later commands are new traffic and are not
-compared, and they are not recorded until the check has closed. A passing check
-closes, and STATUS[3] falls, at the end of cycle ``L + 9``, where ``L`` is the
-cycle that carries the last replayed data beat at the controller ports. For a
-list without writes it closes at the end of cycle ``C + 8``, where ``C``
-carries the first UI of the last matched command.
+compared. Commands that pass P4 in the cycle in which a check closes, or later,
+are recorded.
+
+The close is counted in cycles at the controller ports. ``L`` is the cycle that
+carries the last data beat of a replayed write and ``C`` the cycle that carries
+the first UI of a reissued command. A check closes, and STATUS[3] falls, at the
+end of the cycle given below.
+
+======================  ===========================================================
+Outcome                 Close
+======================  ===========================================================
+RETRY_PASS              ``L + 9`` of the last replayed write, or ``C + 8`` of the
+                        last matched command for a list without writes
+RETRY_NOT_RECORDED      as RETRY_PASS, also waiting for the replays of writes
+                        without a stored copy, except those of commands dropped
+                        after an earlier list was complete
+RETRY_WRONG             ``C + 8`` of the wrong reissue, or ``L + 7`` of the last
+                        replayed write before it in the list when that is later
+RETRY_DATA              ``L + 8`` of the failing replayed write
+RETRY_OVERLAP           the new stream end (see Overlapping alerts)
+======================  ===========================================================
+
+A dropped command keeps a check from passing only if it passes P4 four or more
+cycles before the cycle in which the check would close. A CRC error of another
+burst keeps a check from passing only if that burst's CRC beats arrive at the
+controller ports four or more cycles before that cycle.
 
 Entries without a record
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -131,17 +152,15 @@ Entries without a record
 An entry has no record when its sequence is outside the history window (more
 than 512 two-UI commands back, recorded while RETRY_EN was clear, or issued
 while a check compared). A write has no stored copy when more than 128 writes
-followed it or when it was issued during a compare, since its burst is then a
-replay. A WR entry's replay is compared wherever its stored copy exists, with
+followed it, or when a half of its burst arrived while a check compared and
+its WR had passed P4 after that check's stream end. A WR entry's replay is compared wherever its stored copy exists, with
 or without a record. An entry without a record takes any legal command of its
 class (a WR in the CRC part, any two-UI command elsewhere), so the rest of the
 retry stays aligned and is still checked, and the check ends as
-RETRY_NOT_RECORDED at best. An alert with no error predicted at all gives a
-list with nothing to compare, and the check ends at once as RETRY_NOT_RECORDED
-with the next sequence number. So does an alert whose only dropped commands
-are one-UI commands (a REF, PREpb or PREab with nothing after it), because
-these take no entry, and a new check after an overlap when the old check
-leaves nothing to carry.
+RETRY_NOT_RECORDED at best. A list with nothing to compare (no error
+predicted, only one-UI commands dropped, or an overlap that leaves nothing to
+carry) ends at once as RETRY_NOT_RECORDED with the next sequence number.
+One-UI commands (REF, PREpb, PREab) take no entry.
 
 The CRC part keeps four writes with their sequence and burst number. Later
 CRC errors in the same check become entries without a record, up to 31 CRC
@@ -178,10 +197,13 @@ reissued before the new stream end. The old check closes with RETRY_DATA, and
 the new check expects 43 and 44.
 
 A data failure is found as soon as the half burst that differs has been
-compared, without waiting for the other half. When the new stream end falls
-between the two halves of a replay whose first half differs, the old check
-therefore closes with RETRY_DATA naming the failing devices of that half only.
-Every other RETRY_DATA names the failing devices of both halves.
+compared, without waiting for the other half. A differing half decides the
+old check's close when the new stream end falls in cycle ``H + 8`` or later,
+where ``H`` carries that half's last data beat at the controller ports. When
+the new stream end falls between the two halves of a replay whose first half
+differs, the old check therefore closes with RETRY_DATA naming the failing
+devices of that half only. Every other RETRY_DATA names the failing devices of
+both halves.
 
 An error predicted during the compare (a dropped reissue, or a CRC error on
 any burst) keeps the check from passing, because its alert will overlap the
