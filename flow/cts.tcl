@@ -273,6 +273,86 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     puts "cts: offset round $round\n[format_clock_groups [clock_groups ss]]"
 }
 
+# A pad can add twice its step where the driver it sits behind is far from
+# its old sinks, and the offset groups load the trunk after the padding: on
+# release 2.2's tree a single BUFx16f put a store lane's registers 20 ps
+# past the target, and the P4 pipe registers ended 12 ps past it. The first
+# pad of a chain whose registers end more than pad_overshoot_ps past the
+# target is taken out again, twice over.
+set pad_overshoot_ps 3.0
+for {set pass 0} {$pass < 2} {incr pass} {
+    estimate_parasitics -placement
+    set latencies [nominal_latencies $decode_pins]
+    set removed {}
+    set pad_latest {}
+    foreach inst [$block getInsts] {
+        if {![string match branch_delay_* [$inst getName]]} {
+            continue
+        }
+        set in_net [[$inst findITerm A] getNet]
+        set driver [$in_net getFirstOutput]
+        if {$driver ne "NULL" && [string match branch_delay_* [[$driver getInst] getName]]} {
+            continue
+        }
+        set latest [latest_below [[$inst findITerm Y] getNet] $latencies $skip]
+        if {$latest ne "" && $latest > $pad_target + $pad_overshoot_ps} {
+            lappend removed $inst
+            dict set pad_latest $inst $latest
+        }
+    }
+
+    # Only the lowest of such pads on a path goes, since the ones above it
+    # also hold registers that meet the target
+    set above {}
+    foreach inst $removed {
+        set net [[$inst findITerm A] getNet]
+        while {[$net getFirstOutput] ne "NULL"} {
+            set up [[$net getFirstOutput] getInst]
+            if {$up in $removed} {
+                dict set above $up 1
+            }
+            set next ""
+            foreach iterm [$up getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                    set next [$iterm getNet]
+                    break
+                }
+            }
+            if {$next eq ""} {
+                break
+            }
+            set net $next
+        }
+    }
+    set removed [lmap inst $removed {expr {[dict exists $above $inst] ? [continue] : $inst}}]
+    foreach inst $removed {
+        puts [format "cts: pad %s taken out, registers below it at %.1f ps against %.1f ps" [$inst getName] [dict get $pad_latest $inst] $pad_target]
+    }
+
+    # A chain behind a driver gives its net back to the driver, and a chain to
+    # some sinks of a net gives them back to that net
+    foreach inst $removed {
+        set in_net [[$inst findITerm A] getNet]
+        set out_net [[$inst findITerm Y] getNet]
+        set driver [$in_net getFirstOutput]
+        set others [lmap iterm [$in_net getITerms] {expr {[$iterm getInst] eq $inst || [$iterm isOutputSignal] ? [continue] : $iterm}}]
+        set sinks [lmap iterm [$out_net getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
+        odb::dbInst_destroy $inst
+        if {[llength $others] == 0 && $driver ne "NULL"} {
+            $driver disconnect
+            odb::dbNet_destroy $in_net
+            $driver connect $out_net
+        } else {
+            foreach iterm $sinks {
+                $iterm disconnect
+                $iterm connect $in_net
+            }
+            odb::dbNet_destroy $out_net
+        }
+    }
+    puts "cts: [llength $removed] pads taken out"
+}
+
 # Delay chains behind the hclk and trc_clk root muxes, sized in two steps:
 # a first guess at 20 ps a buffer, then the rest at the measured step
 proc mean_latency {clock} {
