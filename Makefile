@@ -394,14 +394,14 @@ gating-check-late:
 scan-shift: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/scan_chains.txt
 	$(call run_stage,scan_shift,scripts/scan_shift_sim $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/scan_chains.txt)
 
-# The project's own scripts, each run whatever the others give
+# The project's own scripts, each run whatever the others give, three at a
+# time
+OWN_SCRIPTS := check-floorplan cell-report clock-report path-report port-arcs view-check abstract-check lef-compare \
+	lef-compare-moved check-scripts four-state four-state-gates four-state-lost-reset gating-check gating-check-late \
+	scan-shift idle-power idle-power-doctored
 .PHONY: own-scripts scan-shift
 own-scripts:
-	status=0; \
-	for target in check-floorplan cell-report clock-report path-report port-arcs view-check abstract-check lef-compare lef-compare-moved check-scripts four-state four-state-gates four-state-lost-reset gating-check gating-check-late scan-shift idle-power idle-power-doctored; do \
-		$(MAKE) $$target || { echo "own-scripts: $$target failed"; status=1; }; \
-	done; \
-	exit $$status
+	$(MAKE) -k -j 3 $(OWN_SCRIPTS) || { echo "own-scripts: failed, see the make errors above"; exit 1; }
 
 # Continuous integration: the function checks, release 2.2's flow through
 # placement with its own checks, and the early sign-off run on the placed

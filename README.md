@@ -97,22 +97,23 @@ command is `make ci`.
   2.1, and `make power-parts`, which reads the same dumps, did not run.
   RELEASE SIGNOFF therefore does not pass for release 2.1, although its
   sign-off run gave SIGNOFF PASS.
-- The bridge repair keeps a request fixed from its toggle to its
-  acknowledge, but `hresetn` alone while dfi_clk is stopped still clears
-  the request toggle. If the DFI side had already seen the request, it can
-  perform it a second time when dfi_clk runs again, or perform an access
-  accepted after that reset. Keeping the toggle through `hresetn` conflicts
-  with the four-state check's reset rule, so this is left open (found while
-  testing the bridge repair).
+- The bridge keeps its request flag through `hresetn` and clears it only
+  while the DFI domain is in reset too. If `dfi_rst_n` is asserted in the
+  last four or so hclk cycles of an `hresetn` of minimum length, with the
+  flag set, the clear reaches the DFI side about one dfi_clk cycle before
+  its own reset ends, and a lost synchronizer cycle there would make it
+  perform the last access again. This was found by reasoning and not
+  simulated. An access in flight when `hresetn` comes with dfi_clk stopped
+  is performed once, late, when the clock runs, which the interface allows.
+- The four-state check does not judge AHB responses: a trial version of
+  the bridge whose request flag came out of reset unknown ended every AHB
+  access of the four-state run in ERROR, and the check still passed.
 - The reference model decides that a write has a stored copy when its WR
   passes P4, the RTL when its burst arrives. They differ for a WR issued
   during a compare whose burst arrives after the check has closed, which
   shows only if that write later becomes a CRC entry whose replay differs.
   The RTL also compares the replay of a CRC entry without a record that has
   a stored copy, and the model does not. No bench case covers either.
-- If an overlapping stream end falls exactly between a replayed write's
-  failing first half and its second half, the first half's failure is not
-  reported and the check ends as RETRY_OVERLAP.
 - Since release 2.1 the history window restarts as soon as a check closes,
   so a CRC entry of the next list whose write was recorded in the old
   window counts as not recorded. This matches the model and the retry
@@ -122,15 +123,29 @@ command is `make ci`.
   commands were dropped beyond the old list, the old second run is numbered
   on from the first, so RETRY_WRONG or RETRY_NOT_RECORDED can name another
   command's sequence there (a third successive overlap with new traffic
-  behind each). Matching is not affected, and no bench case covers it.
+  behind each). Matching is not affected, and no bench case covers it. The
+  release 2.2 repair mends the case of a tail carried once more; a full
+  mend needs a table of runs or a sequence per entry.
+- A random sweep of the burst framing (WL 8 to 48, CRC on or off, WRs in
+  random phases, a data entry) outside the testbench found, on releases 2.1
+  and 2.2 alike, rounds with WL a multiple of 4 and CRC on in which the RTL
+  drops more event records than the model (EVENTS_DROPPED 9 against 4, a
+  WREN record missing). WREN, FIRE and CRC records then compete for the one
+  record a cycle. The cause, in the RTL or in the model's event timing, was
+  not traced. A change of WRLAT with writes in flight is not covered by the
+  framing or the model.
+- The retry section's figures on which commands are recorded around a
+  check's close, and on how late a dropped command or a CRC error still
+  keeps a check from passing, have no bench case of their own.
 - Two windows without a free slot in one cycle (one parity, one CRC) are
   mended in the RTL and the model, with no bench case of their own.
 - A scratch case during the mutant analysis (a CRC error on the last burst
   before a long idle, and retries whose last replay has a bad CRC beat)
   ended with the model and the RTL apart (RETRY_DATA against RETRY_OVERLAP,
   RETRY_NOT_RECORDED against RETRY_WRONG). It is likely the case's own
-  stimulus leaving checks open, but this was not confirmed, and the case is
-  not in the testbench.
+  stimulus leaving checks open, or the model fault that release 2.2 mends
+  (a replay compared by the next check). It was not run again, and the
+  case is not in the testbench.
 - A dropped RD in slot B one cycle after a dropped ACT is rated legal by
   the shadow's pending bypass, while in slot A it is rated illegal. Dropped
   reissues are no longer judged for legality, so no outcome depends on it.
@@ -138,8 +153,8 @@ command is `make ci`.
   also buffers port-to-D paths that the scan mux blocks in shift mode. On
   release 2.1 this cost the path from `mc_dfi_address[16]` into
   `decode_open` 59 ps on placement wires, which the later repairs took up.
-- The alert slot reuse figure in the interface (two cycles from a window's
-  last phase) was derived from the RTL and has no bench case.
+- The alert slot reuse figure in the interface (three cycles from a
+  window's last phase) has no bench case.
 - No bench case sends a power-down entry (PDE), so its decode is not covered
   (design review, second reading).
 - The SRAM timing views are typical only, so every figure that touches the
