@@ -224,12 +224,13 @@ endif
 # Release 2.2 (make v2): the netlist and floorplan of build/ddr5_einj
 # through the flow with the settings of flow/settings_2_0.tcl in
 # $(V2_FLOW_DIR), then the SRAM trim on that routed database in $(V2_DIR),
-# which holds the release's final database and views
+# which holds the release's final database and views. The views, one
+# session a corner, are written three at a time.
 .PHONY: v2
 v2:
 	$(MAKE) build/$(DESIGN)/2_floorplan.odb
 	$(MAKE) BUILD_DIR=$(V2_FLOW_DIR) gds
-	$(MAKE) BUILD_DIR=$(V2_DIR) gds views $(V2_DIR)/scan_chains.txt
+	$(MAKE) -j 3 BUILD_DIR=$(V2_DIR) gds views $(V2_DIR)/scan_chains.txt
 
 # Release 1.2: the grid ECO on the final database of release 1.1 (make
 # eco2, or make BUILD_DIR=build/ddr5_einj_eco2 with a target of the final
