@@ -8,14 +8,20 @@ load_stage $build_dir/5_4_eco.odb
 set block [ord::get_db_block]
 
 # Threshold swaps of the ECO. Flavours share a footprint, so no wire moves.
+# The swaps name cells of release 1.0's netlist, so a release built from
+# another netlist (RELEASE_SETTINGS) takes none.
 source flow/settings_eco.tcl
-foreach {name master_name} $eco_vt_swaps {
-    set inst [$block findInst $name]
-    set master [[ord::get_db] findMaster $master_name]
-    if {$inst eq "NULL" || $master eq "NULL"} {
-        utl::error FLW 31 "threshold swap $name to $master_name: instance or master not found"
+if {![info exists ::env(RELEASE_SETTINGS)]} {
+    foreach {name master_name} $eco_vt_swaps {
+        set inst [$block findInst $name]
+        set master [[ord::get_db] findMaster $master_name]
+        if {$inst eq "NULL" || $master eq "NULL"} {
+            utl::error FLW 31 "threshold swap $name to $master_name: instance or master not found"
+        }
+        if {![$inst swapMaster $master]} {
+            utl::error FLW 32 "threshold swap $name to $master_name: the masters' pins differ"
+        }
     }
-    $inst swapMaster $master
 }
 set progress [open $build_dir/progress.txt a]
 puts $progress "\n6_final [clock format [clock seconds] -format %H:%M:%S]"
