@@ -282,6 +282,37 @@ foreach {group selection} $eco_port_groups {
         $group $slack $start_slack [llength $swapped] $now]
 }
 
+# Drivers of nets near the slew limit. Sign-off holds every pin at every
+# corner to the libraries' 320 ps, and on release 2.2's first final database
+# one buffer's net of 91 loads came to 334.7 ps at FF (317.8 ps at SS). A
+# buffer that drives a pin within eco_slew_margin_pct of the limit takes the
+# strongest buffer of its flavour.
+set_max_transition [expr {0.320 * (1.0 - $eco_slew_margin_pct / 100.0)}] [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slew_drivers {}
+foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $slew_report] {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+        continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        continue
+    }
+    dict set slew_drivers [[$net getFirstOutput] getInst] 1
+}
+foreach inst [dict keys $slew_drivers] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(R|L|SL)$} $master_name -> flavour] || [string match BUFx16f_* $master_name]} {
+        note "slew: [$inst getName] ($master_name) drives a pin near the limit and is left as it is"
+        continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$flavour]
+    note "slew: [$inst getName] $master_name to BUFx16f_ASAP7_75t_$flavour"
+}
+
 # Repair only where the trim left a negative slack
 set setup_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_wns [expr {[sta::worst_slack_cmd min] * 1e12}]

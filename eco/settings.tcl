@@ -45,3 +45,7 @@ set eco_fill_clear_um {8.0 1.08}
 # beside its far sinks. The clock-pin slew limit is 60 ps at TT, and the
 # store clock's leaves read about 2.6 ps slower at SS than at TT (run r21).
 set eco_leaf_slew_ps 58.0
+
+# A buffer whose net brings a pin within this share of the 320 ps slew
+# limit is made stronger by the trim stage
+set eco_slew_margin_pct 10.0
