@@ -287,12 +287,16 @@ foreach {group selection} $eco_port_groups {
 # one buffer's net of 91 loads came to 334.7 ps at FF (317.8 ps at SS). A
 # buffer that drives a pin within eco_slew_margin_pct of the limit takes the
 # strongest buffer of its flavour.
-set_max_transition [expr {0.320 * (1.0 - $eco_slew_margin_pct / 100.0)}] [current_design]
+set_max_transition [sta::time_sta_ui [expr {320e-12 * (1.0 - $eco_slew_margin_pct / 100.0)}]] [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
 set slew_drivers {}
-foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $slew_report] {
+set slew_pins [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $slew_report]
+if {[llength $slew_pins] > 400} {
+    utl::error FLW 40 "slew: [expr {[llength $slew_pins] / 2}] pins near the limit, more than a trim should touch"
+}
+foreach {line pin_name} $slew_pins {
     set pin [get_pins -quiet $pin_name]
     if {$pin eq ""} {
         continue
@@ -305,13 +309,14 @@ foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s
 }
 foreach inst [dict keys $slew_drivers] {
     set master_name [[$inst getMaster] getName]
-    if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(R|L|SL)$} $master_name -> flavour] || [string match BUFx16f_* $master_name]} {
+    if {![regexp {^BUFx(?:2|3|4f?|5|6f|8|10|12f?)_ASAP7_75t_(R|L|SL)$} $master_name -> flavour]} {
         note "slew: [$inst getName] ($master_name) drives a pin near the limit and is left as it is"
         continue
     }
     $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$flavour]
     note "slew: [$inst getName] $master_name to BUFx16f_ASAP7_75t_$flavour"
 }
+set_max_transition [sta::time_sta_ui 320e-12] [current_design]
 
 # Repair only where the trim left a negative slack
 set setup_wns [expr {[sta::worst_slack_cmd max] * 1e12}]

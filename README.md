@@ -12,19 +12,21 @@ placed standard cells (the first estimate was 50,000) and eight macros.
 
 ![Final database of release 2.1 (run r21), cells coloured by unit: pipe red, decode yellow, shadow green, trigger blue, write queue orange, burst purple, alert cyan, retry magenta, event light green, trace pink, AHB teal, registers lavender, cells without a unit name dark grey, macros light grey](runs/r21_final.png)
 
-Release 2.1 is the current release. It mends fourteen faults of the RTL
-against the specification, in the trigger, event, alert, burst, retry and
-AHB bridge logic, each with a testbench case that fails on release 2.0's
-RTL, and builds the repaired RTL with release 2.0's flow from its own
-synthesis and floorplan, with the decode slot gate moved onto the root of
-the clock tree. It replaces release 2.0 at the chip with the same ports,
-pins, pin order, outline and supply pins. `make signoff` builds and signs
-off release 2.1. Releases 1.0 to 2.0 were built from the RTL before the
-repairs, and `make signoff` at commit 24ecda4 rebuilds and signs off all
-four (run r20). The scripts that only they use (release 1.0's flow after
-the floorplan, the 1.1 and 1.2 ECO targets, `eco/grid*.tcl`, and their
-sign-off configurations) stay in the tree, outside `make signoff` and CI.
-The release notes name every release by its commit and give its history.
+Release 2.2 is the current release. It mends six faults that the release
+2.1 repairs left or caused, in the burst framing, the retry tracker and
+store, and the AHB bridge, each with a testbench case that fails on release
+2.1's RTL, and builds the repaired RTL with release 2.1's flow from its own
+synthesis and floorplan. It replaces release 2.1 at the chip with the same
+ports, pins, pin order, outline and supply pins. `make signoff` builds and
+signs off release 2.2. Release 2.1 was built from the RTL before the 2.2
+repairs (`make v2` and `make signoff` at commit 84a7e13 build and sign off
+release 2.1, which run r21 built at 0a69e40), and releases 1.0 to 2.0 from
+the RTL before the 2.1 repairs, which `make signoff` at commit 24ecda4
+rebuilds and signs off (run r20). The scripts that only they use (release
+1.0's flow after the floorplan, the 1.1 and 1.2 ECO targets,
+`eco/grid*.tcl`, and their sign-off configurations) stay in the tree,
+outside `make signoff` and CI. The release notes name every release by its
+commit and give its history.
 
 ## Targets
 

@@ -5,17 +5,47 @@ outline. Release 1.0 takes the RTL to GDS, releases 1.1 and 1.2 are ECOs on
 the routed database before them, and release 2.0 builds release 1.0's
 netlist and floorplan again with a clock network designed for power.
 Release 2.1 builds the RTL with the release 2.1 repairs through release
-2.0's flow. Every release keeps every port and pin in place. A release is
-named by its commit, and `make signoff` at commit 24ecda4 rebuilds and signs
-off releases 1.0 to 2.0.
+2.0's flow, and release 2.2 the RTL with the release 2.2 repairs through
+release 2.1's flow. Every release keeps every port and pin in place. A
+release is named by its commit, and `make signoff` at commit 24ecda4
+rebuilds and signs off releases 1.0 to 2.0.
 
 | Release | Commit | What it is | Sign-off configuration | Build folder | Run |
 |---|---|---|---|---|---|
+| 2.2 | RELCOMMIT | The RTL with six repairs of the 2.1 repairs through release 2.1's flow from its own synthesis and floorplan, with overshooting tree pads taken out again | `signoff/ddr5_einj_v2_2.toml` | `build/ddr5_einj_v2_2_flow/`, `build/ddr5_einj_v2_2/` | r22 |
 | 2.1 | 0a69e40 | The RTL with fourteen repairs against the specification through release 2.0's flow from its own synthesis and floorplan, with the decode slot gate on the root of the clock tree | `signoff/ddr5_einj_v2_1.toml` | `build/ddr5_einj_v2_1_flow/`, `build/ddr5_einj_v2_1/` | r21 |
 | 2.0 | 0b584f6 | The frozen netlist built again from release 1.0's floorplan with a clock network designed for power, the grid of 1.2 and the SRAM trim of 1.1, with max and min timing models timed on the block at every load | `signoff/ddr5_einj_v2.toml` | `build/ddr5_einj_v2_flow/`, `build/ddr5_einj_v2/` | r18, r20 |
 | 1.2 | 622e362 | The grid ECO on 1.1, with an M8 strap of each supply every 10.8 um for the drop at full load, and min-delay timing models beside the max ones | `signoff/ddr5_einj_eco2.toml` | `build/ddr5_einj_eco2/` | r16 |
 | 1.1 | ff4cf11 | The clock ECO on 1.0, with a delay buffer in front of three SRAM clock pins so that every SRAM pin meets its plan at SS, TT and FF | `signoff/ddr5_einj_eco1.toml` | `build/ddr5_einj_eco1/` | r15 |
 | 1.0 | 75772c1 | The frozen RTL to GDS, with an ECO on the routed database | `signoff/ddr5_einj.toml` | `build/ddr5_einj/` | r14 |
+
+## Release 2.2
+
+Release 2.2 mends six faults that release 2.1's repairs left or caused, in
+the burst framing, the retry tracker and store, and the AHB bridge, and
+builds the repaired RTL with release 2.1's flow from its own synthesis and
+floorplan. It replaces release 2.1 at the chip with the same ports, pins,
+pin order, outline and M9 supply pins. The flow runs in
+`build/ddr5_einj_v2_2_flow/` with the settings of `flow/settings_2_0.tcl`,
+now with the layout stages on 12 threads, and the SRAM trim then runs in
+`build/ddr5_einj_v2_2/` (`make v2`). The record is
+`runs/r22_release_2_2.rst`.
+
+| Part | What the block now does | Testbench case |
+|---|---|---|
+| Burst framing | A burst that cuts the second of three bursts in one cycle is framed in that cycle, with its WREN overlap record, its own CRC and its injections | `cut_in_second_burst` |
+| Retry | A list left empty by one-UI drops (REF, PREpb, PREab) ends as RETRY_NOT_RECORDED with the next sequence | `retry_one_ui_drop` |
+| Retry | A carried tail carried again names each entry's own sequence | `retry_tail_carried_again` |
+| Retry | A replayed write's data failure wins over a wrong command later in the list | `retry_data_before_wrong` |
+| Retry | A differing first half counts once compared, so an overlap's stream end between the halves gives RETRY_DATA | `retry_data_at_overlap` |
+| AHB bridge | `hresetn` alone while dfi_clk is stopped performs no access again | `hresetn_after_last_access` |
+
+Each case fails on the RTL of release 2.1 and passes on release 2.2's (run
+r22 gives the failing lines). `scripts/idle_power` keeps only the wires and
+regs of each dump, since the timer's dump reader read a real variable of the
+testbench as a time and stopped on release 2.1's database.
+
+LAYOUTPARA
 
 ## Release 2.1
 
