@@ -8,16 +8,47 @@ alert from the PHY back with a fixed latency of two. The validation chip
 places four copies, one per subchannel, and they share nothing: each copy has
 its own clocks, resets, AHB slave, trace port and scan chains.
 
-Release 2.1 is the one to integrate. It builds the RTL with the release
-2.1 repairs (release notes) through release 2.0's flow (run r21), and it
-replaces release 2.0 without a change at the chip's floorplan: the ports,
+Release 2.2 is the one to integrate. It builds the RTL with the release
+2.2 repairs (release notes) through release 2.1's flow (run r22), and it
+replaces release 2.1 without a change at the chip's floorplan: the ports,
 pins, pin order, outline and M9 supply pins are the same. What the chip sees
-differently is its register behaviour where the repairs change it, its clock
-latencies and its port arcs, given in the next section. The section after it
-compares release 2.0 with release 1.2, and the sections after that describe
-release 1.2 and give its figures, from the routed database of run r14 unless
-another run is named. They hold for release 2.1 wherever the two sections
-before them give no figure of their own.
+differently is given in the next section, and release 2.1 against 2.0 in the
+one after. The sections after those compare release 2.0 with release 1.2 and
+describe release 1.2 with its figures, from the routed database of run r14
+unless another run is named. They hold for release 2.2 wherever the
+sections before them give no figure of their own.
+
+Release 2.2 against release 2.1
+-------------------------------
+
+The views of release 2.2 are in ``views/2.2/``. ``make v2`` writes them with
+the netlist, SPEF and SDC per mode into ``build/ddr5_einj_v2_2/views``. The
+abstract's 987 pins and outline equal release 2.1's (``make lef-compare``).
+Both timing models are timed on the block at every load index, and the
+view check held both to the block at every index in run r22.
+
+Two of the repairs change what a chip's software sees: a list left empty by
+one-UI drops ends as RETRY_NOT_RECORDED where release 2.1 gave RETRY_PASS,
+and ``hresetn`` alone no longer performs the last completed access again.
+
+===============================  ==============  ==============
+Per copy at TT                   Release 2.1     Release 2.2
+===============================  ==============  ==============
+Full load, sign-off (mW)         82.72           83.58
+Standard cells at full load      30.22           31.08
+Idle, standard cells             1.176           1.190
+Drop at full load, VDD           1.86%           1.86%
+===============================  ==============  ==============
+
+Release 2.1's idle figure is the mended ``scripts/idle_power`` on release
+2.1's own dumps; the other figures come from runs r21 and r22. The dfi_clk
+registers without an offset see 320.8 ps on average at SS from an ideal edge
+at the pin (249.4 ps at TT, 211.8 ps at FF), against 311.0, 240.8 and 203.7
+ps in release 2.1, with a spread of 287.6 to 345.7 ps at SS, so the chip
+must feed ``dfi_clk`` about 10 ps earlier. Hold inside the block is +5.8 ps
+at its worst, and setup at SS +1.8 ps. The port arcs of release 2.2 are in
+``build/ddr5_einj_v2_2/port_arcs.rst`` after ``make port-arcs``; they were
+not compared with release 2.1's in run r22.
 
 Release 2.1 against release 2.0
 -------------------------------

@@ -101,3 +101,24 @@ ddr5_einj-v2.1,standard_cell_power_mw,30.2168
 ddr5_einj-v2.1,synth_cells,58842
 ddr5_einj-v2.1,timed_endpoints,54467
 ddr5_einj-v2.1,wire_length_um,498175
+ddr5_einj-v2.2,bench_commands_per_cycle,2
+ddr5_einj-v2.2,bench_idle_end_ns,2258.7
+ddr5_einj-v2.2,bench_idle_start_ns,1592.3
+ddr5_einj-v2.2,bench_workload_end_ns,1177.7
+ddr5_einj-v2.2,bench_workload_start_ns,768.8
+ddr5_einj-v2.2,bench_write_gbps,288.03
+ddr5_einj-v2.2,cell_area_um2,10626
+ddr5_einj-v2.2,core_area_um2,26630.7
+ddr5_einj-v2.2,die_area_um2,28089.8
+ddr5_einj-v2.2,die_aspect_ratio,1.49901
+ddr5_einj-v2.2,excepted_endpoints,226
+ddr5_einj-v2.2,exceptions,12
+ddr5_einj-v2.2,hold_slack_ns,0.005811
+ddr5_einj-v2.2,max_delays_ns,7.611
+ddr5_einj-v2.2,period_ns,1.111
+ddr5_einj-v2.2,power_mw,83.5767
+ddr5_einj-v2.2,setup_slack_ns,0.001848
+ddr5_einj-v2.2,standard_cell_power_mw,31.0754
+ddr5_einj-v2.2,synth_cells,59840
+ddr5_einj-v2.2,timed_endpoints,54947
+ddr5_einj-v2.2,wire_length_um,500209

@@ -12,7 +12,7 @@ rebuilds and signs off releases 1.0 to 2.0.
 
 | Release | Commit | What it is | Sign-off configuration | Build folder | Run |
 |---|---|---|---|---|---|
-| 2.2 | RELCOMMIT | The RTL with six repairs of the 2.1 repairs through release 2.1's flow from its own synthesis and floorplan, with overshooting tree pads taken out again | `signoff/ddr5_einj_v2_2.toml` | `build/ddr5_einj_v2_2_flow/`, `build/ddr5_einj_v2_2/` | r22 |
+| 2.2 | f06d473 | The RTL with six repairs of the 2.1 repairs through release 2.1's flow from its own synthesis and floorplan, with overshooting tree pads taken out again | `signoff/ddr5_einj_v2_2.toml` | `build/ddr5_einj_v2_2_flow/`, `build/ddr5_einj_v2_2/` | r22 |
 | 2.1 | 0a69e40 | The RTL with fourteen repairs against the specification through release 2.0's flow from its own synthesis and floorplan, with the decode slot gate on the root of the clock tree | `signoff/ddr5_einj_v2_1.toml` | `build/ddr5_einj_v2_1_flow/`, `build/ddr5_einj_v2_1/` | r21 |
 | 2.0 | 0b584f6 | The frozen netlist built again from release 1.0's floorplan with a clock network designed for power, the grid of 1.2 and the SRAM trim of 1.1, with max and min timing models timed on the block at every load | `signoff/ddr5_einj_v2.toml` | `build/ddr5_einj_v2_flow/`, `build/ddr5_einj_v2/` | r18, r20 |
 | 1.2 | 622e362 | The grid ECO on 1.1, with an M8 strap of each supply every 10.8 um for the drop at full load, and min-delay timing models beside the max ones | `signoff/ddr5_einj_eco2.toml` | `build/ddr5_einj_eco2/` | r16 |
@@ -45,7 +45,24 @@ r22 gives the failing lines). `scripts/idle_power` keeps only the wires and
 regs of each dump, since the timer's dump reader read a real variable of the
 testbench as a time and stopped on release 2.1's database.
 
-LAYOUTPARA
+The repaired netlist's tree set its pad target 9.5 ps later than release
+2.1's, and single pads behind far leaves overshot it, so the tree stage now
+takes out again the first pad of any chain whose registers end more than
+3 ps past the target after the offset groups (15 pads, latest register
+354.2 to 340.7 ps at SS on placement wires). The final stage applies
+release 1.0's threshold swap only to release 1.0's netlist, and the trim
+stage makes a buffer stronger where its net brings a pin within 10% of the
+320 ps slew limit (one BUFx10 of 91 loads to BUFx16f, whose net came to
+334.7 ps at FF in the first sign-off run).
+
+Sign-off passes all checks (`signoff run --record` in run r22): SIGNOFF PASS ddr5_einj-v2.2: 31 passed; not applicable: antenna, levels, record.
+Setup is +1.8 ps and hold +5.8 ps after extraction. Full load is 83.58 mW,
+of which 31.08 mW are standard cells, and idle is 3.9% of full load (`scripts/idle_power`). The
+latest register without an offset sees 345.7 ps at SS, within the
+specification's 350 ps but past the release goal of 340 ps that release 2.1
+met. The decode group lies within 16.5 ps of its plan and the SRAM pins
+within 14.1 ps at every corner. The static drop at full load is 1.86% on
+VDD; the VSS split had not ended in run r22.
 
 ## Release 2.1
 
