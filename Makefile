@@ -307,7 +307,7 @@ layout-scripts: check-floorplan cell-report clock-report view-check abstract-che
 
 # Own simulation checks: the four-state run and the idle power ratio.
 # Each has a bad input that must make it fail.
-.PHONY: four-state four-state-gates four-state-lost-reset idle-power idle-power-doctored
+.PHONY: four-state four-state-gates four-state-lost-reset four-state-ahb-request idle-power idle-power-doctored
 
 four-state:
 	scripts/four_state_sim --work $(BUILD_DIR)/four_state_sim
@@ -325,6 +325,17 @@ four-state-lost-reset:
 	grep -q '^trc_valid .* unknown [1-9]' $(BUILD_DIR)/four_state_lost_reset/result.txt
 	grep -q '^FOUR-STATE FAIL$$' $(BUILD_DIR)/four_state_lost_reset/result.txt
 	@echo "four-state-lost-reset: trc_valid caught"
+
+# The RTL whose AHB request flag comes out of reset unknown must fail on its responses
+four-state-ahb-request:
+	rm -rf $(BUILD_DIR)/four_state_ahb_request
+	mkdir -p $(BUILD_DIR)/four_state_ahb_request
+	cp -r rtl $(BUILD_DIR)/four_state_ahb_request/
+	patch -s -d $(BUILD_DIR)/four_state_ahb_request -p1 < tests/cases/four_state_ahb_request.patch
+	! scripts/four_state_sim --rtl $(BUILD_DIR)/four_state_ahb_request/rtl --work $(BUILD_DIR)/four_state_ahb_request/sim > $(BUILD_DIR)/four_state_ahb_request/result.txt
+	grep -q '^ahb responses judged [0-9]*, wrong [1-9]' $(BUILD_DIR)/four_state_ahb_request/result.txt
+	grep -q '^FOUR-STATE FAIL$$' $(BUILD_DIR)/four_state_ahb_request/result.txt
+	@echo "four-state-ahb-request: wrong responses caught"
 
 idle-power: $(BUILD_DIR)/6_final.odb
 	scripts/idle_power --netlist $(BUILD_DIR)/6_final.v --spef $(BUILD_DIR)/6_final.spef --work $(BUILD_DIR)/idle_power
@@ -398,7 +409,7 @@ scan-shift: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/scan_chains.txt
 # The project's own scripts, each run whatever the others give, three at a
 # time
 OWN_SCRIPTS := check-floorplan cell-report clock-report path-report port-arcs view-check abstract-check lef-compare \
-	lef-compare-moved check-scripts four-state four-state-gates four-state-lost-reset gating-check gating-check-late \
+	lef-compare-moved check-scripts four-state four-state-gates four-state-lost-reset four-state-ahb-request gating-check gating-check-late \
 	scan-shift idle-power idle-power-doctored
 .PHONY: own-scripts scan-shift
 own-scripts:

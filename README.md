@@ -110,9 +110,6 @@ command is `make ci`.
   perform the last access again. This was found by reasoning and not
   simulated. An access in flight when `hresetn` comes with dfi_clk stopped
   is performed once, late, when the clock runs, which the interface allows.
-- The four-state check does not judge AHB responses: a trial version of
-  the bridge whose request flag came out of reset unknown ended every AHB
-  access of the four-state run in ERROR, and the check still passed.
 - The reference model decides that a write has a stored copy when its WR
   passes P4, the RTL when its burst arrives. They differ for a WR issued
   during a compare whose burst arrives after the check has closed, which
