@@ -832,7 +832,8 @@ Sign-off (``signoff``) runs the bench on the RTL and on the synthesized and
 final netlists from random and all-ones starts, with coverage and mutants, and
 the timing, crossing, layout and deck checks. The project's own scripts cover the rest:
 a scan shift simulation through every chain on the final netlist, a short
-four-state Icarus run in which no control output is unknown after reset, a
+four-state Icarus run in which no control output is unknown after reset and
+every AHB access that must be served ends OKAY with its known read value, a
 clock report (insertion, skew and each offset group against this plan at SS
 and FF), hold buffer area, SLVT share, the idle power ratio from the idle and
 workload activities, and a check of the placed design against the floorplan
