@@ -139,7 +139,7 @@ Skew at SS / TT / FF (ps)                    67.8 / 55.9 / 51.9     58.0 / 50.9 
 Decode / SRAM worst member off plan (ps)     7.2 / 12.2             16.5 / 14.1
 Hold buffers / SLVT                          2.15% / 7.9%           2.23% / 7.6%
 Coverage lines / branches                    99.78% / 98.07%        99.73% / 97.60%
-Mutants caught, all / control                29/30, 16/20           93.3FRAC
+Mutants caught, all / control                29/30, 16/20           28/30, 16/20
 Cells synthesized / final                    58,842 / 64,922        59,840 / 66,027
 ===========================================  =====================  =====================
 
