@@ -542,9 +542,15 @@ Code  Name                  Payload
 19    CA_ALIAS              [15:0] sequence (0 for one-UI)
 ====  ====================  ======================================================
 
-Several events in one cycle are written in code order, lowest first, one per
-dfi_clk cycle from the cycle after they are found, and two of one code (slot A
-and slot B) slot A first. Each event source (a code, with slot A and slot B
+The stamp is the cycle in which the event is found. For a command at the
+controller ports in cycle t, UNSLOTTED is found in t + 4, FIRE, FIRE_LOST,
+CA_ALIAS and ILLEGAL in t + 5, LATE and NO_CRC in t + 6, and PARITY in t + 8.
+WREN is found five cycles after the controller cycle that carries its phase,
+and CRC eight cycles after the one that carries the burst's CRC beats.
+
+Records are written oldest first, one per dfi_clk cycle from the cycle after
+they are found. Several events found in one cycle are written in code order,
+lowest first, and two of one code (slot A and slot B) slot A first. Each event source (a code, with slot A and slot B
 apart) holds one record until it is written. A holder that is written into the
 FIFO in a cycle takes a new event in that same cycle. A source that finds
 several events in one cycle (FRAMING, ALERT_UNEXPECTED, or ALERT_MISSING for

@@ -128,14 +128,13 @@ command is `make ci`.
   behind each). Matching is not affected, and no bench case covers it. The
   release 2.2 repair mends the case of a tail carried once more; a full
   mend needs a table of runs or a sequence per entry.
-- A random sweep of the burst framing (WL 8 to 48, CRC on or off, WRs in
-  random phases, a data entry) outside the testbench found, on releases 2.1
-  and 2.2 alike, rounds with WL a multiple of 4 and CRC on in which the RTL
-  drops more event records than the model (EVENTS_DROPPED 9 against 4, a
-  WREN record missing). WREN, FIRE and CRC records then compete for the one
-  record a cycle. The cause, in the RTL or in the model's event timing, was
-  not traced. A change of WRLAT with writes in flight is not covered by the
-  framing or the model.
+- A change of WRLAT or CRC_EN with writes in flight is not specified by
+  the interface and not covered by the bench. The block fixes each burst's
+  start when its WR is queued, as the model does.
+- The reference model finds the retry events up to a cycle away from the
+  block's cycle, and four ALERT_OK records of the ten runs a cycle late (the
+  extra cycle of a report found in a window's last cycle is not modelled),
+  so drops among those sources are only bounded.
 - The retry section's figures on which commands are recorded around a
   check's close, and on how late a dropped command or a CRC error still
   keeps a check from passing, have no bench case of their own.
