@@ -163,8 +163,11 @@ command is `make ci`.
   an estimate.
 - A new mutant survives sign-off's function check on release 2.2's RTL
   (bit 7 of the write queue's third offset register `u_wrinj.after_offset_q`
-  stuck at 1); no better test was written for it yet (28 of 30 caught, 16
-  of 20 in control logic in run r22).
+  stuck at 1; 28 of 30 caught, 16 of 20 in control logic in run r22). No
+  input within the interface's write latencies (8 to 120 phases) can show
+  it, so no better test exists. The argument is by reading, a bounded
+  formal run and simulation, not a full proof (release notes, Surviving
+  mutants).
 - Run r22's own scripts on release 2.2's database had not all ended when
   its results were taken: those listed in the record passed with their
   bad inputs caught, and the rest (among them the view check, the bad

@@ -395,6 +395,36 @@ lock,design,bench,coverage,mutants -j 4`) catches 29 of 30 mutants and 16 of
   tests, and `make gating-check` still passes on the RTL. This is an
   argument by reading and simulation, not a proof.
 
+The function check on release 2.2's RTL (run r22) catches 28 of 30 mutants
+and 16 of 20 in control logic. The five above survive again, and one more:
+- Bit 7 of the write queue's third offset register (`u_wrinj.after_offset_q`)
+  stuck at 1. The register holds the phases from the third queued write's
+  first beat to phase 0 of the current cycle, modulo 1024, and the burst
+  unit gives that write a phase only when the offset plus the phase lies
+  in 0 to 7 (8 with CRC on). An entry is loaded with at least 8 - p - WL,
+  so with WL from 8 to 120 every value it holds while waiting lies in -115
+  to -1, where bit 7 is already 1. It never holds 0 or more while it is the
+  third entry: the entry ahead of it would have to have started while it
+  was itself third, one cycle earlier, and so on back to reset, because
+  one write is queued per cycle and a started second entry is popped in the
+  cycle it starts. So no legal input shows the fault. A bounded formal run
+  (SymbiYosys on `einj_wrinj.v` with the burst unit's pop logic, any input,
+  WL 8 to 24, 30 cycles from reset) held that a valid third entry has bits
+  9 to 7 set, and the same run at WL 130 to 140 failed in cycle 4. The
+  mutant passed all ten tests with port traces equal to the RTL's at every
+  edge (seeds 1 to 4), and a sweep of dense writes at WL 8, 9, 13, 31, 64
+  and 120 saw no difference. It shows at WL 134 and above, which the
+  interface reserves. This is an argument by reading with a bounded proof
+  and simulation, not a full proof, and the formal run is not in the tree.
+- The argument for `|activity_q` above was read again on release 2.2's RTL
+  and holds: an edge is lost only after a quiet cycle, which needs 255
+  cycles without a slot at P4 or an alert fall, and the registers that can
+  then be left stale are read only in a compare, which a COLLECT of at
+  least four open cycles precedes, against a pipeline at most three deep.
+  The mutant passed all ten tests with equal port traces (seeds 1 to 4) and
+  a sweep of 25 checks closed by timeout with an erroneous ACT from 8
+  cycles before to 16 after the close.
+
 ## RTL freeze
 
 The RTL was frozen at commit aa79016 and the outline with it. After freeze
