@@ -21,8 +21,10 @@ two words, and the store holds 128 bursts. WRs are numbered in the order they
 pass P4 and bursts in the order they arrive, so the burst of write ``n`` is
 burst ``n`` and goes to slot ``n mod 128``.
 
-Recording needs RETRY_EN. The history is not written while a check compares,
-because the macros are single-port and the check reads them. The block keeps a
+Recording in the history needs RETRY_EN. The write store takes every original
+burst whether RETRY_EN is set or not, so a WR sent with RETRY_EN clear still
+has a stored copy. The history is not written while a check compares, because
+the macros are single-port and the check reads them. The block keeps a
 window of the sequences recorded since recording last started, and a sequence
 outside it counts as not recorded even when an old record with that number is
 still in the macro. The window stands still while RETRY_EN is clear, so an
@@ -234,10 +236,11 @@ then ends as RETRY_NOT_RECORDED at best.
 RETRY_EN and resets
 ~~~~~~~~~~~~~~~~~~~
 
-With RETRY_EN clear nothing is recorded and no check opens, but the stream end
-is still detected after each alert, because the command path needs it. A check
-that is open when RETRY_EN is cleared runs to its end. A reset of the DFI
-domain clears the tracker, and ``retry_check_open`` (STATUS bit 3) reads 0.
+With RETRY_EN clear nothing is recorded in the history and no check opens, but
+the stream end is still detected after each alert, because the command path
+needs it. A check that is open when RETRY_EN is cleared runs to its end. A
+reset of the DFI domain clears the tracker, and ``retry_check_open`` (STATUS
+bit 3) reads 0.
 
 What the other units must provide
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
