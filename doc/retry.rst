@@ -145,8 +145,11 @@ RETRY_OVERLAP           the new stream end (see Overlapping alerts)
 
 A dropped command keeps a check from passing only if it passes P4 four or more
 cycles before the cycle in which the check would close. A CRC error of another
-burst keeps a check from passing only if that burst's CRC beats arrive at the
-controller ports four or more cycles before that cycle.
+burst keeps a check from passing only if that burst's CRC beats pass P4 four or
+more cycles before that cycle, which means that they arrive at the controller
+ports eight or more cycles before it. For a list of one ACT reissued in cycle
+``C``, CRC beats at the controller ports in ``C`` still block the pass in
+``C + 8``, and those in ``C + 1`` do not.
 
 Entries without a record
 ~~~~~~~~~~~~~~~~~~~~~~~~
