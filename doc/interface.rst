@@ -397,9 +397,11 @@ The block tracks at most 8 windows at a time. A window holds its slot from its
 prediction until it has closed and been reported. Counted in cycles at the
 PHY-side ports, a closed window's slot serves a new window whose reference
 phase lies three cycles after the cycle that holds the old window's last
-phase, or later. If the old window's ALERT_OK or ALERT_MISSING is only found in that
-last cycle, its report takes one more cycle, and every report of the same
-kind from another slot that is written before it adds one. A window predicted while all
+phase, or later. If the old window's ALERT_OK or ALERT_MISSING is only found
+in that last cycle, its report takes one more cycle. Every report of the same
+kind from another slot that is written before it adds one, and so does, for
+an ALERT_MISSING, a window reported missing at once in the cycle in which it
+would be written. A window predicted while all
 8 slots are in use is reported at once as ``ALERT_MISSING`` and counted, and
 an alert that only it would have covered gives ``ALERT_UNEXPECTED``.
 

@@ -102,24 +102,11 @@ command is `make ci`.
   against 324.5 ps), and store lanes 3 and 4, whose gates the late-gate
   step had moved, are the latest registers. No further tree attempt was
   made.
-- The bridge keeps its request flag through `hresetn` and clears it only
-  while the DFI domain is in reset too. If `dfi_rst_n` is asserted in the
-  last four or so hclk cycles of an `hresetn` of minimum length, with the
-  flag set, the clear reaches the DFI side about one dfi_clk cycle before
-  its own reset ends, and a lost synchronizer cycle there would make it
-  perform the last access again. This was found by reasoning and not
-  simulated. An access in flight when `hresetn` comes with dfi_clk stopped
-  is performed once, late, when the clock runs, which the interface allows.
-- The reference model decides that a write has a stored copy when its WR
-  passes P4, the RTL when its burst arrives. They differ for a WR issued
-  during a compare whose burst arrives after the check has closed, which
-  shows only if that write later becomes a CRC entry whose replay differs.
-  The RTL also compares the replay of a CRC entry without a record that has
-  a stored copy, and the model does not. No bench case covers either.
-- Since release 2.1 the history window restarts as soon as a check closes,
-  so a CRC entry of the next list whose write was recorded in the old
-  window counts as not recorded. This matches the model and the retry
-  section, but no bench case covers it.
+- The tail writes of a carried list (writes dropped after an earlier list
+  was complete) whose bursts arrive after the new stream end are stored by
+  the RTL, but their replays are never compared, while the retry section
+  says that a WR entry's replay is compared wherever its stored copy
+  exists. This was found by reading and not simulated.
 - A carried tail keeps at most two runs of sequences. When a tail is
   carried from inside its first run while it has a second run, and two-UI
   commands were dropped beyond the old list, the old second run is numbered
@@ -132,14 +119,17 @@ command is `make ci`.
   the interface and not covered by the bench. The block fixes each burst's
   start when its WR is queued, as the model does.
 - The reference model finds the retry events up to a cycle away from the
-  block's cycle, and four ALERT_OK records of the ten runs a cycle late (the
-  extra cycle of a report found in a window's last cycle is not modelled),
-  so drops among those sources are only bounded.
-- The retry section's figures on which commands are recorded around a
-  check's close, and on how late a dropped command or a CRC error still
-  keeps a check from passing, have no bench case of their own.
-- Two windows without a free slot in one cycle (one parity, one CRC) are
-  mended in the RTL and the model, with no bench case of their own.
+  block's cycle and does not model the extra cycle that an ALERT_OK can
+  wait for its report, so the bench holds those codes to a bound of one
+  cycle and drops among them are only approximated. The model also closes
+  a check a few cycles before the RTL's state change (3 of 716 stored-copy
+  decisions of the retry run differ, none of them looked up by a check),
+  does not wait for replays without a stored copy before
+  RETRY_NOT_RECORDED, and resumes recording one cycle late after a wrong
+  command that waited for a write.
+- Two windows without a free slot in one cycle (one parity, one CRC) give
+  one record and one counted drop in the RTL, and in the reference model
+  since commit 30c0ca0; no bench case checks it.
 - A scratch case during the mutant analysis (a CRC error on the last burst
   before a long idle, and retries whose last replay has a bad CRC beat)
   ended with the model and the RTL apart (RETRY_DATA against RETRY_OVERLAP,
@@ -154,10 +144,6 @@ command is `make ci`.
   also buffers port-to-D paths that the scan mux blocks in shift mode. On
   release 2.1 this cost the path from `mc_dfi_address[16]` into
   `decode_open` 59 ps on placement wires, which the later repairs took up.
-- The alert slot reuse figure in the interface (three cycles from a
-  window's last phase) has no bench case.
-- No bench case sends a power-down entry (PDE), so its decode is not covered
-  (design review, second reading).
 - The SRAM timing views are typical only, so every figure that touches the
   macros (SRAM paths, the SRAM group's hold, the macros' power and drop) is
   an estimate.
