@@ -104,9 +104,15 @@ command is `make ci`.
   made.
 - The tail writes of a carried list (writes dropped after an earlier list
   was complete) whose bursts arrive after the new stream end are stored by
-  the RTL, but their replays are never compared, while the retry section
-  says that a WR entry's replay is compared wherever its stored copy
-  exists. This was found by reading and not simulated.
+  the RTL, but their replays are never compared and the check closes before
+  they arrive, while the retry section says that a WR entry's replay is
+  compared wherever its stored copy exists. The store's expected writes
+  cover only the CRC entries and the range, and a carried tail keeps
+  sequences but no write numbers. The bench case `retry_tail_write` shows
+  it in the `open_faults` test, outside the ten sign-off runs, where it
+  fails: at WL 120 a replay with device 2 changed ends as
+  RETRY_NOT_RECORDED where RETRY_DATA is due. The RTL is not mended in
+  release 2.2.
 - A carried tail keeps at most two runs of sequences. When a tail is
   carried from inside its first run while it has a second run, and two-UI
   commands were dropped beyond the old list, the old second run is numbered
