@@ -264,10 +264,9 @@ rule below now stands in the specification.
        starts.
      - SRE and SREF have CA10 low and hold the rank, and PDE has CA10 high.
      - ``idle`` with SRE and SREF and ``framing`` with SRE,
-       run r14 (``bench``, ``gatesim``). PDE is open, because the
-       ``triggers`` case that sends PDE (in active and in precharge
-       power-down, and with a parity entry on it) has not yet passed in a
-       numbered run.
+       run r14 (``bench``, ``gatesim``). ``triggers`` with PDE in active
+       and in precharge power-down, and with a parity entry on it, run r23
+       (``bench`` on the RTL only, not yet on the netlists).
    * - 8
      - moderate
      - Other two-UI commands were given as CA[1:0]=10, which the standard

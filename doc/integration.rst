@@ -25,7 +25,7 @@ The views of release 2.2 are in ``views/2.2/``. ``make v2`` writes them with
 the netlist, SPEF and SDC per mode into ``build/ddr5_einj_v2_2/views``. The
 abstract's 987 pins and outline equal release 2.1's (``make lef-compare``).
 Both timing models are timed on the block at every load index, and the
-view check held both to the block at every index in run r22.
+view check held both to the block at every index in runs r22 and r23.
 
 Two of the repairs change what a chip's software sees: a list left empty by
 one-UI drops ends as RETRY_NOT_RECORDED where release 2.1 gave RETRY_PASS,
@@ -46,9 +46,27 @@ registers without an offset see 320.8 ps on average at SS from an ideal edge
 at the pin (249.4 ps at TT, 211.8 ps at FF), against 311.0, 240.8 and 203.7
 ps in release 2.1, with a spread of 287.6 to 345.7 ps at SS, so the chip
 must feed ``dfi_clk`` about 10 ps earlier. Hold inside the block is +5.8 ps
-at its worst, and setup at SS +1.8 ps. The port arcs of release 2.2 are in
-``build/ddr5_einj_v2_2/port_arcs.rst`` after ``make port-arcs``; they were
-not compared with release 2.1's in run r22.
+at its worst, and setup at SS +1.8 ps.
+
+The port arcs moved as below (``make port-arcs`` on the final database of
+each release, runs r21 and r23, figures in ps). The PHY-side outputs leave
+up to 46.6 ps later at SS, so the chip's paths from them must be timed
+again with the new views.
+
+=================================================  ===============  ===============
+At SS (TT, FF)                                     Release 2.1      Release 2.2
+=================================================  ===============  ===============
+``phy_dfi_`` outputs, clock to output max          652.1 (462.5,    698.7 (497.0,
+                                                   355.5)           385.2)
+``phy_dfi_`` outputs, clock to output min          421.3            435.1
+``mc_dfi_alert_n``, clock to output max / min      714.3 / 484.1    714.2 / 474.2
+``ahb_`` outputs, clock to output max / min        512.9 / 405.7    505.7 / 417.9
+``trc_`` outputs, clock to output max / min        575.7 / 496.1    559.3 / 493.7
+``mc_dfi_`` inputs, setup / hold                   230.3 / 189.8    239.0 / 206.5
+``phy_dfi_alert_n``, setup / hold                  -95.9 / 189.0    -92.9 / 210.4
+``ahb_`` inputs, setup / hold                      51.3 / 193.3     36.3 / 221.0
+``trc_ready``, setup / hold                        186.8 / 212.3    240.0 / 205.4
+=================================================  ===============  ===============
 
 Release 2.1 against release 2.0
 -------------------------------

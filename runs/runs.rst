@@ -34,4 +34,5 @@ r19   all four releases, clean checkout       signoff     +11.3   0         +5.0
 r20   r19 in sign-off order 1.0 to 2.0        signoff     +11.3   0         +5.0   0         0      10410   58,792; 64,160 final (2.0)
 r21   release 2.1, repaired RTL               signoff     +14.3   0         +5.0   0         0      10494   59,382; 64,922 final
 r22   release 2.2, six more repairs           signoff     +1.8    0         +5.8   0         0      10626   60,205; 66,027 final
+r23   r22 from a clean checkout, one run      signoff     +1.8    0         +5.8   0         0      10626   60,205; 66,027 final
 ====  ======================================  ==========  ======  ========  =====  ========  =====  ======  ===========================

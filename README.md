@@ -10,30 +10,33 @@ against a command history and a write store in seven SRAM macros, and reports
 AHB-Lite. The block is built in ASAP7 as one flat level of about 60,000
 placed standard cells (the first estimate was 50,000) and eight macros.
 
-![Final database of release 2.2 (run r22), cells coloured by unit: pipe red, decode yellow, shadow green, trigger blue, write queue orange, burst purple, alert cyan, retry magenta, event light green, trace pink, AHB teal, registers lavender, cells without a unit name dark grey, macros light grey](runs/r22_final.png)
+![Final database of release 2.2 (runs r22 and r23), cells coloured by unit: pipe red, decode yellow, shadow green, trigger blue, write queue orange, burst purple, alert cyan, retry magenta, event light green, trace pink, AHB teal, registers lavender, cells without a unit name dark grey, macros light grey](runs/r22_final.png)
 
-Release 2.2 is the current release. It mends six faults that the release
-2.1 repairs left or caused, in the burst framing, the retry tracker and
-store, and the AHB bridge, each with a testbench case that fails on release
-2.1's RTL, and builds the repaired RTL with release 2.1's flow from its own
+Release 2.2 is the current release. It mends six faults that the release 2.1
+repairs left or caused, in the burst framing, the retry tracker and store,
+and the AHB bridge, each with a testbench case that fails on release 2.1's
+RTL, and builds the repaired RTL with release 2.1's flow from its own
 synthesis and floorplan. It replaces release 2.1 at the chip with the same
 ports, pins, pin order, outline and supply pins. `make signoff` builds and
-signs off release 2.2. Release 2.1 was built from the RTL before the 2.2
-repairs (`make v2` and `make signoff` at commit 84a7e13 build and sign off
-release 2.1, which run r21 built at 0a69e40), and releases 1.0 to 2.0 from
-the RTL before the 2.1 repairs, which `make signoff` at commit 24ecda4
-rebuilds and signs off (run r20). The scripts that only they use (release
-1.0's flow after the floorplan, the 1.1 and 1.2 ECO targets,
-`eco/grid*.tcl`, and their sign-off configurations) stay in the tree,
-outside `make signoff` and CI. The release notes name every release by its
-commit and give its history.
+signs off release 2.2, which one run from a clean checkout did (run r23).
+Release 2.1 was built from the RTL before the 2.2 repairs (`make v2` and
+`make signoff` at commit 84a7e13 build and sign off release 2.1, which run
+r21 built at 0a69e40), and releases 1.0 to 2.0 from the RTL before the 2.1
+repairs, which `make signoff` at commit 24ecda4 rebuilds and signs off (run
+r20). The scripts that only they use (release 1.0's flow after the
+floorplan, the 1.1 and 1.2 ECO targets, `eco/grid*.tcl`, and their sign-off
+configurations) stay in the tree, outside `make signoff` and CI. The release
+notes name every release by its commit and give its history.
 
 ## Targets
 
-Every figure comes from run r22 (record `runs/r22_release_2_2.rst`):
-release 2.2 built by `make v2` in a clone of 0bafb99 with an empty build
-folder, brought forward to commit e111026, and `make signoff` on it at
-commit f06d473, whose `signoff run --record` gave SIGNOFF PASS. The
+Every layout figure comes from run r23 (record
+`runs/r23_clean_signoff.rst`): release 2.2 built and signed off by one `make
+signoff` in a clean clone of commit 3a8de02 with an empty build folder,
+whose `signoff run --record` gave SIGNOFF PASS. It reproduced run r22's
+build (`runs/r22_release_2_2.rst`) stage by stage, with views equal to the
+committed ones and the same figures. The bench figures come from `.ci/run`
+on a clean clone of commit 9a3fcb5 with an empty HOME, also in run r23. The
 targets of releases 1.0 to 2.1 stand in the release notes.
 
 | Target | Specification or release goal | Measured |
@@ -44,8 +47,8 @@ targets of releases 1.0 to 2.1 stand in the release notes.
 | Setup at SS | no negative slack | +1.8 ps (func, extracted) |
 | Hold at every corner | no negative slack | +5.8 ps, the worst of func and shift |
 | Throughput | 288 Gb/s, 2 commands a cycle | 288.03 Gb/s, 2.0 commands a cycle (RTL and both netlists) |
-| Bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | every run passes, 99.73% of lines and 97.60% of branches, 93.3% of mutants, control 80%% |
-| Clock gating transparent | same ports with the coarse gates held open | 10 of 10 tests equal at every clock edge, and enables one cycle late caught (run r22) |
+| Bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | the ten sign-off runs pass (the `open_faults` test outside them fails, Open items), 99.73% of lines and 97.60% of branches, 28 of 30 mutants (93.3%), 16 of 20 in control logic (80%) |
+| Clock gating transparent | same ports with the coarse gates held open | 10 of 10 tests equal at every clock edge, and enables one cycle late caught (run r23) |
 | Power at full load (release goal) | at most 85.5 mW, standard cells at most 33.0 mW | 83.58 mW, standard cells 31.08 mW (release 2.1: 82.72 and 30.22) |
 | dfi_clk insertion at flops without offset | at most 350 ps; release goal 340 ps at SS | 345.7 ps at SS (320.8 mean), 270.8 at TT, 235.3 at FF: the specification is met and the release goal missed (release 2.1: 338.5 ps) |
 | Skew among flops without offset | at most 80 ps | 58.0 ps at SS, 50.9 at TT, 51.3 at FF |
@@ -54,10 +57,10 @@ targets of releases 1.0 to 2.1 stand in the release notes.
 | Hold buffers | under 8% of cell area | 2.23% (3,256 buffers, 237.4 um2), of which 251 on scan shift-in, 2,890 on data and 112 on SRAM inputs |
 | SLVT share | at most 35% of cells | 7.6% |
 | Idle power | at most 15% of full load | 3.9% (1.190 against 30.462 mW of standard cells, `scripts/idle_power`, mended in this release; release 2.1's own dumps give 4.0% with it) |
-| Static IR drop | at most 3% per rail | 1.86% on VDD at full load (sign-off); the VSS figure of the drop split had not ended in run r22 (release 2.1: 1.49%) |
+| Static IR drop | at most 3% per rail | 1.86% on VDD (sign-off) and 1.50% on VSS (drop split) at full load |
 | DRC, LVS, routing | clean | DRC clean, LVS with no short or open, 0 routing violations |
 | Pins and outline | those of release 2.1 | frozen ports, pins, pin order and outline against release 2.1's frame, 0 changes; abstract pins and outline equal to release 2.1's (`make lef-compare`, 987 pins) |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** on ddr5_einj-v2.2 (31 checks); faults 2 of 2, goals 8 of 8, frozen 4 of 4, rebuilt 8 of 8; port comparison passed with its shifted input caught; the own scripts that had ended by the time of the record passed with their bad inputs caught (run r22 lists them), the rest, the idle power ratio among them, had 3.9% |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** on ddr5_einj-v2.2 (31 checks); faults 2 of 2, goals 8 of 8, frozen 4 of 4, rebuilt 8 of 8 (views equal to the committed ones); every own script ended and passed with its bad input caught, and `scripts/release_signoff` ended RELEASE SIGNOFF PASS |
 
 ## Use
 
@@ -68,14 +71,14 @@ command is `make ci`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | `signoff run --only lock,design,bench,coverage,mutants` on release 2.2's configuration beside its flow through placement and the floorplan check, then `signoff run --early` on the placed database (17.3 minutes by `.ci/run` on a clean clone of 0bafb99 with an empty HOME) |
+| `make ci` | `signoff run --only lock,design,bench,coverage,mutants` on release 2.2's configuration beside its flow through placement and the floorplan check, then `signoff run --early` on the placed database (27.1 minutes by `.ci/run` on a clean clone of 9a3fcb5 with an empty HOME, beside the end of run r23's sign-off) |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/ddr5_einj/` (release 2.2 takes the synthesis and floorplan from there, and the later stages are release 1.0's) |
 | `make gds` | release 1.0's flow to GDS in `build/ddr5_einj/` (clock tree, shift-mode hold repair, routing, fill, the ECO on the routed database), which only the releases before 2.1 use |
 | `make views` | LEF, netlist, SPEF, SDC per mode, max and min Liberty at SS, TT and FF and the offset schedule into `views/` of `BUILD_DIR` (of `build/ddr5_einj_v2_2` for the committed `views/2.2/`) |
 | `make eco1`, `make eco2` | the 1.1 clock ECO and the 1.2 grid ECO of the releases before 2.1, which build them at commit 24ecda4 |
-| `make v2` | release 2.2: synthesis and floorplan in `build/ddr5_einj/`, the flow with `flow/settings_2_0.tcl` on 12 threads into `build/ddr5_einj_v2_2_flow/`, then the SRAM trim (with the decode slot gate's enable, the clock leaf twins and the slew step), GDS and views into `build/ddr5_einj_v2_2/` (in run r22 about 25 minutes to placement, 130 from there to the flow's GDS, and 32 for the trim stage and the views) |
-| `make signoff` | release 2.2 from the RTL, `signoff run --record` on `signoff/ddr5_einj_v2_2.toml`, the own scripts on its database beside it (three at a time), then the SRAM trim's port comparison, the drop split and the power by part (`scripts/release_signoff`, which ends RELEASE SIGNOFF PASS or FAIL; SIGNOFF_JOBS sets the sign-off run's jobs, 6 by default) |
-| `make own-scripts` | the own checks and their bad inputs on `BUILD_DIR`: floorplan, cell and clock reports, path report, port arcs, view and abstract checks, four-state runs, gating check, scan shift, idle power |
+| `make v2` | release 2.2: synthesis and floorplan in `build/ddr5_einj/`, the flow with `flow/settings_2_0.tcl` on 12 threads into `build/ddr5_einj_v2_2_flow/`, then the SRAM trim (with the decode slot gate's enable, the clock leaf twins and the slew step), GDS and views into `build/ddr5_einj_v2_2/` (180.8 minutes in run r23) |
+| `make signoff` | release 2.2 from the RTL, `signoff run --record` on `signoff/ddr5_einj_v2_2.toml`, the own scripts on its database beside it (three at a time), then the SRAM trim's port comparison, the drop split and the power by part (`scripts/release_signoff`, which ends RELEASE SIGNOFF PASS or FAIL; SIGNOFF_JOBS sets the sign-off run's jobs, 6 by default; 257.8 minutes from a clean checkout with 8 jobs in run r23) |
+| `make own-scripts` | the own checks and their bad inputs on `BUILD_DIR`: floorplan, cell and clock reports, path report, port arcs, view and abstract checks, four-state runs (with AHB responses judged), gating check, scan shift, idle power |
 | `make gating-check` | every bench test with the coarse gates working and held open, ports compared at every edge, gate probes in the working build |
 | `make path-report` | the worst path in full of the shadow loop, the write store read and compare, the clock gate enables and each port group at SS, and of hold and each port group at FF, into `paths_ss.rpt` and `paths_ff.rpt` |
 | `make port-arcs` | the max and min models' port arcs beside the block's longest and shortest clock to output into `port_arcs.rst` |
@@ -88,13 +91,6 @@ command is `make ci`.
 
 ## Open items
 
-- Release 2.2 was built from the RTL in a clone of 0bafb99 with an empty
-  build folder, by `make v2` and `make signoff`, but not in one run of a
-  clean checkout: the clone was brought forward four times while it built
-  (the tree stage's pad removal at 2bd3a84, the final stage's swap at
-  7e282d9, the trim stage's slew step at 4d5fbc5 and e111026), and make
-  built again only the stages whose inputs had changed. The committed views
-  then come from that build (run r22).
 - The dfi_clk insertion of release 2.2, 345.7 ps at SS, meets the
   specification's 350 ps but not the release goal of 340 ps that release
   2.1 met (338.5 ps). The pad target, the 99.5th percentile of the
@@ -160,12 +156,8 @@ command is `make ci`.
   it, so no better test exists. The argument is by reading, a bounded
   formal run and simulation, not a full proof (release notes, Surviving
   mutants).
-- Run r22's own scripts on release 2.2's database had not all ended when
-  its results were taken: those listed in the record passed with their
-  bad inputs caught, and the rest (among them the view check, the bad
-  inputs of every layout check, the idle power's doctored input, the power
-  by part and the drop split) were not run to their end.
-  Setup at SS is +1.8 ps, against +14.3 ps in release 2.1.
+- Setup at SS is +1.8 ps, against +14.3 ps in release 2.1, which leaves
+  little margin for the next change of the netlist.
 - Five mutants survived sign-off's function check on release 2.1's RTL (29
   of 30 caught, 16 of 20 in control logic). Three hold or close a coarse
   gate (`u_retry.sram_open_q` and `u_regs.count_open_q` stuck at 1, the

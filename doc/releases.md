@@ -12,7 +12,7 @@ rebuilds and signs off releases 1.0 to 2.0.
 
 | Release | Commit | What it is | Sign-off configuration | Build folder | Run |
 |---|---|---|---|---|---|
-| 2.2 | f06d473 | The RTL with six repairs of the 2.1 repairs through release 2.1's flow from its own synthesis and floorplan, with overshooting tree pads taken out again | `signoff/ddr5_einj_v2_2.toml` | `build/ddr5_einj_v2_2_flow/`, `build/ddr5_einj_v2_2/` | r22 |
+| 2.2 | 3a8de02 | The RTL with six repairs of the 2.1 repairs through release 2.1's flow from its own synthesis and floorplan, with overshooting tree pads taken out again | `signoff/ddr5_einj_v2_2.toml` | `build/ddr5_einj_v2_2_flow/`, `build/ddr5_einj_v2_2/` | r22, r23 |
 | 2.1 | 0a69e40 | The RTL with fourteen repairs against the specification through release 2.0's flow from its own synthesis and floorplan, with the decode slot gate on the root of the clock tree | `signoff/ddr5_einj_v2_1.toml` | `build/ddr5_einj_v2_1_flow/`, `build/ddr5_einj_v2_1/` | r21 |
 | 2.0 | 0b584f6 | The frozen netlist built again from release 1.0's floorplan with a clock network designed for power, the grid of 1.2 and the SRAM trim of 1.1, with max and min timing models timed on the block at every load | `signoff/ddr5_einj_v2.toml` | `build/ddr5_einj_v2_flow/`, `build/ddr5_einj_v2/` | r18, r20 |
 | 1.2 | 622e362 | The grid ECO on 1.1, with an M8 strap of each supply every 10.8 um for the drop at full load, and min-delay timing models beside the max ones | `signoff/ddr5_einj_eco2.toml` | `build/ddr5_einj_eco2/` | r16 |
@@ -35,7 +35,7 @@ now with the layout stages on 12 threads, and the SRAM trim then runs in
 |---|---|---|
 | Burst framing | A burst that cuts the second of three bursts in one cycle is framed in that cycle, with its WREN overlap record, its own CRC and its injections | `cut_in_second_burst` |
 | Retry | A list left empty by one-UI drops (REF, PREpb, PREab) ends as RETRY_NOT_RECORDED with the next sequence | `retry_one_ui_drop` |
-| Retry | A carried tail carried again names each entry's own sequence | `retry_tail_carried_again` |
+| Retry | A carried tail carried again names each entry's own sequence (a tail with two runs carried from inside its first run with new drops still does not, README) | `retry_tail_carried_again` |
 | Retry | A replayed write's data failure wins over a wrong command later in the list | `retry_data_before_wrong` |
 | Retry | A differing first half counts once compared, so an overlap's stream end between the halves gives RETRY_DATA | `retry_data_at_overlap` |
 | AHB bridge | `hresetn` alone while dfi_clk is stopped performs no access again | `hresetn_after_last_access` |
@@ -62,7 +62,13 @@ latest register without an offset sees 345.7 ps at SS, within the
 specification's 350 ps but past the release goal of 340 ps that release 2.1
 met. The decode group lies within 16.5 ps of its plan and the SRAM pins
 within 14.1 ps at every corner. The static drop at full load is 1.86% on
-VDD; the VSS split had not ended in run r22.
+VDD. The drop split of run r23 gives 1.50% on VSS (10.47 mV at the FIFO
+macro, 36.5% of it in the M5 and M6 straps) beside 1.86% on VDD.
+
+Run r23 built release 2.2 again with one `make signoff` in a clean clone of
+commit 3a8de02, and every stage gave run r22's result: the same netlists,
+placement, tree, routing and trimmed layout, and views equal to the
+committed ones. Its sign-off run passed with the same figures.
 
 ## Release 2.1
 
