@@ -119,7 +119,15 @@ command is `make ci`.
   mend needs a table of runs or a sequence per entry.
 - A change of WRLAT or CRC_EN with writes in flight is not specified by
   the interface and not covered by the bench. The block fixes each burst's
-  start when its WR is queued, as the model does.
+  start when its WR is queued, as the model does. By reading, a lower WRLAT
+  lets a younger write start first and pop the older head, which is then
+  never framed.
+- Two scratch sweeps near a check's close, run during the mutant analysis
+  of run r23 before the reference model's close timing was mended, had the
+  RTL and the model apart: an erroneous ACT right after a correct reissue
+  (RETRY_OVERLAP against RETRY_WRONG) and an ACT at P4 within about four
+  cycles of a timeout close (RETRY_NOT_RECORDED against RETRY_PASS). They
+  were not run again on the mended model and are not in the testbench.
 - The reference model finds the retry events up to a cycle away from the
   block's cycle and does not model the extra cycle that an ALERT_OK can
   wait for its report, so the bench holds those codes to a bound of one
