@@ -122,12 +122,20 @@ command is `make ci`.
   start when its WR is queued, as the model does. By reading, a lower WRLAT
   lets a younger write start first and pop the older head, which is then
   never framed.
-- Two scratch sweeps near a check's close, run during the mutant analysis
-  of run r23 before the reference model's close timing was mended, had the
-  RTL and the model apart: an erroneous ACT right after a correct reissue
-  (RETRY_OVERLAP against RETRY_WRONG) and an ACT at P4 within about four
-  cycles of a timeout close (RETRY_NOT_RECORDED against RETRY_PASS). They
-  were not run again on the mended model and are not in the testbench.
+- Two scratch sweeps near a check's close, from the mutant analysis of run
+  r23 and run again on the mended reference model (not in the testbench),
+  still have the RTL and the model apart in some rounds. After a timeout
+  or a RETRY_WRONG that leaves an entry without a record, the RTL's
+  RETRY_NOT_RECORDED names that entry's own sequence and waits, while the
+  model names the next sequence and closes at once; the retry section
+  supports the RTL, so this is a model fault. A timeout close lies one cycle
+  earlier in the RTL than in the model, because the RTL restarts the
+  timeout when a replayed half is stored and the model when it is compared,
+  and the retry section does not fix that cycle; an ACT at P4 three cycles
+  before the close then passes in the RTL and is counted not recorded in
+  the model. In one round set the RTL closes RETRY_WRONG where the model
+  takes the command for an entry without a record; which is right was not
+  traced.
 - The reference model finds the retry events up to a cycle away from the
   block's cycle and does not model the extra cycle that an ALERT_OK can
   wait for its report, so the bench holds those codes to a bound of one
