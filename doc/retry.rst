@@ -164,7 +164,8 @@ class (a WR in the CRC part, any two-UI command elsewhere), so the rest of the
 retry stays aligned and is still checked, and the check ends as
 RETRY_NOT_RECORDED at best. A list with nothing to compare (no error
 predicted, only one-UI commands dropped, or an overlap that leaves nothing to
-carry) ends at once as RETRY_NOT_RECORDED with the next sequence number.
+carry) ends at once, unless an alert overlaps it in its stream-end cycle, as
+RETRY_NOT_RECORDED with the next sequence number.
 One-UI commands (REF, PREpb, PREab) take no entry.
 
 The CRC part keeps four writes with their sequence and burst number. Later
@@ -176,15 +177,17 @@ Overlapping alerts
 ~~~~~~~~~~~~~~~~~~
 
 An alert that arrives while the check is still collecting joins it. An alert
-during the compare starts a new run towards a stream end, and the check goes
-on comparing the commands that were already in flight, but it can no longer
-pass. At the new stream end it closes as RETRY_OVERLAP (or with its failure,
-if one was found) and a new check starts at once. The new check's list holds
-what the DRAM has not carried out yet: the old check's entries from its first
-reissue that the RCD dropped, or else from its compare position, then the CRC
-writes predicted since, and last every two-UI command that was dropped after
-the old list was complete (these were never recorded). The CRC entries go
-first in the new list, as in any check.
+during the compare starts a new run towards a stream end, and the check goes on
+comparing the commands that were already in flight, but it can no longer pass.
+An alert in the cycle of the stream end overlaps the check that starts there,
+also one with nothing to compare, which then closes as RETRY_OVERLAP with
+payload 0 at the new stream end. At the new stream end it closes as
+RETRY_OVERLAP (or with its failure, if one was found) and a new check starts at
+once. The new check's list holds what the DRAM has not carried out yet: the old
+check's entries from its first reissue that the RCD dropped, or else from its
+compare position, then the CRC writes predicted since, and last every two-UI
+command that was dropped after the old list was complete (these were never
+recorded). The CRC entries go first in the new list, as in any check.
 
 For example, the list is 41, 42, 43 and the controller reissues 41 and 42, and
 the block injects a parity error into the reissued 42. The RCD drops it, the
