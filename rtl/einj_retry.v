@@ -123,6 +123,8 @@ reg  [55:0]  p7_ca_q;
 reg  [31:0]  p7_sequence_q;
 reg  [1:0]   p7_dropped_q;
 reg  [1:0]   p7_legal_q;
+reg  [19:0]  p6_write_number_q;
+reg  [19:0]  p7_write_number_q;
 
 always @(posedge branch_clock) begin
     if (reset) begin
@@ -199,6 +201,12 @@ always @(posedge branch_clock) begin
         next_sequence_q <= next_sequence;
         write_count_q   <= write_count;
     end
+end
+
+// each slot's write number, for the writes of a tail
+always @(posedge slot_clock) begin
+    p6_write_number_q <= {write_count_q + {9'd0, p5_new_write[0]}, write_count_q};
+    p7_write_number_q <= p6_write_number_q;
 end
 
 // ---------------------------------------------------------------------------
@@ -491,42 +499,56 @@ reg  [15:0]  range_start_q;
 reg  [15:0]  range_count_q;
 reg  [9:0]   range_write_start_q;
 reg  [9:0]   range_write_end_q;
-reg  [15:0]  tail_start_q;
-reg  [15:0]  tail_count_q;
-reg  [63:0]  tail_jump_q;
+reg  [9:0]   tail_base_q;
+reg  [9:0]   tail_writes_q;
+reg  [63:0]  run_start_q;
+reg  [63:0]  run_count_q;
+reg  [3:0]   run_unknown_q;
+reg  [39:0]  write_run_end_q;
+reg  [39:0]  write_run_offset_q;
+reg  [39:0]  write_run_stored_q;
+reg  [3:0]   write_run_valid_q;
 reg  [9:0]   write_end_q;
 reg  [15:0]  first_sequence_q;
 
-// A carried tail can hold two runs of sequences: what is left of the old tail,
-// then the commands dropped after the old list was complete. The second run
-// is kept with the list, as its first sequence, that sequence plus one, and
-// the tail counts left at which a step of one and of two reach it.
-function automatic [15:0] jump_sequence;
-    input [63:0] jump;
-    jump_sequence = jump[15:0];
+// The tail is kept as up to four runs of sequences, each a first sequence and
+// a length. Every carry keeps the runs from the carry position and adds the
+// commands dropped beyond the old list as a new run. A fifth run is joined to
+// the fourth, and the joined run's entries name sequence 0, as CRC entries
+// beyond the four kept do.
+localparam RUNS_WIDTH = 132;
+
+/* verilator lint_off UNUSEDSIGNAL */
+
+function automatic [15:0] run_start;
+    input [RUNS_WIDTH-1:0] runs;
+    input [2:0]            run;
+    run_start = run[2] ? 16'd0 : runs[16*run[1:0] +: 16];
 endfunction
 
-function automatic [15:0] jump_sequence_next;
-    input [63:0] jump;
-    jump_sequence_next = jump[31:16];
+function automatic [15:0] run_count;
+    input [RUNS_WIDTH-1:0] runs;
+    input [2:0]            run;
+    run_count = run[2] ? 16'd0 : runs[64 + 16*run[1:0] +: 16];
 endfunction
 
-function automatic [15:0] jump_at_one;
-    input [63:0] jump;
-    jump_at_one = jump[47:32];
+function automatic run_unknown;
+    input [RUNS_WIDTH-1:0] runs;
+    input [2:0]            run;
+    reg   [3:0]            unknown;
+    begin
+        unknown     = runs[131:128];
+        run_unknown = ~run[2] & unknown[run[1:0]];
+    end
 endfunction
-
-function automatic [15:0] jump_at_two;
-    input [63:0] jump;
-    jump_at_two = jump[63:48];
-endfunction
+/* verilator lint_on UNUSEDSIGNAL */
 
 // A cursor walks the list section by section. It holds what is left of the
-// CRC part (and of its known entries), of the range and of the tail, the
-// sequences of the next range and tail entries, and the index of the next CRC
-// entry. The reader and the compare each keep one, so neither needs position
-// arithmetic against the section bounds.
-localparam CURSOR_WIDTH = 75;
+// CRC part (and of its known entries), of the range and of the tail's current
+// run, the sequences of the next range and tail entries, the tail run and the
+// index of the next CRC entry. The reader and the compare each keep one, so
+// neither needs position arithmetic against the section bounds.
+localparam CURSOR_WIDTH = 78;
 
 reg          settle_q;
 
@@ -572,6 +594,11 @@ function automatic [2:0] cursor_index;
     cursor_index = cursor[74:72];
 endfunction
 
+function automatic [2:0] cursor_run;
+    input [CURSOR_WIDTH-1:0] cursor;
+    cursor_run = cursor[77:75];
+endfunction
+
 /* verilator lint_on UNUSEDSIGNAL */
 
 function automatic [CURSOR_WIDTH-1:0] cursor_pack;
@@ -579,60 +606,92 @@ function automatic [CURSOR_WIDTH-1:0] cursor_pack;
     input [4:0]  crc;
     input [15:0] range;
     input [15:0] range_next;
-    input [15:0] tail;
-    input [15:0] tail_next;
+    input [34:0] tail;
     input [2:0]  crc_index;
-    cursor_pack = {crc_index, tail_next, tail, range_next, range, crc, known};
+    cursor_pack = {tail[34:32], crc_index, tail[15:0], tail[31:16], range_next, range, crc, known};
+endfunction
+
+// Tail position as {run, length left in the run, next sequence}. A run that
+// ends moves the position to the next run, whose length is 0 past the last.
+function automatic [34:0] tail_position;
+    input [CURSOR_WIDTH-1:0] cursor;
+    tail_position = {cursor_run(cursor), cursor_tail(cursor), cursor_tail_next(cursor)};
+endfunction
+
+function automatic [34:0] tail_one;
+    input [CURSOR_WIDTH-1:0] cursor;
+    input [RUNS_WIDTH-1:0]   runs;
+    reg   [2:0] run;
+    begin
+        run = cursor_run(cursor);
+        if (cursor_tail(cursor) > 16'd1) begin
+            tail_one = {run, cursor_tail(cursor) - 16'd1, cursor_tail_next(cursor) + 16'd1};
+        end else begin
+            tail_one = {run + 3'd1, run_count(runs, run + 3'd1), run_start(runs, run + 3'd1)};
+        end
+    end
+endfunction
+
+function automatic [34:0] tail_two;
+    input [CURSOR_WIDTH-1:0] cursor;
+    input [RUNS_WIDTH-1:0]   runs;
+    reg   [2:0] run;
+    begin
+        run = cursor_run(cursor);
+        if (cursor_tail(cursor) > 16'd2) begin
+            tail_two = {run, cursor_tail(cursor) - 16'd2, cursor_tail_next(cursor) + 16'd2};
+        end else if (cursor_tail(cursor) == 16'd2) begin
+            tail_two = {run + 3'd1, run_count(runs, run + 3'd1), run_start(runs, run + 3'd1)};
+        end else if (run_count(runs, run + 3'd1) > 16'd1) begin
+            tail_two = {run + 3'd1, run_count(runs, run + 3'd1) - 16'd1, run_start(runs, run + 3'd1) + 16'd1};
+        end else begin
+            tail_two = {run + 3'd2, run_count(runs, run + 3'd2), run_start(runs, run + 3'd2)};
+        end
+    end
 endfunction
 
 // one entry on
 function automatic [CURSOR_WIDTH-1:0] cursor_one;
     input [CURSOR_WIDTH-1:0] cursor;
-    input [63:0]             jump;
+    input [RUNS_WIDTH-1:0]   runs;
     reg   [2:0]  known;
     reg   [4:0]  crc;
     reg   [15:0] range;
     reg   [15:0] range_next;
-    reg   [15:0] tail;
-    reg   [15:0] tail_next;
+    reg   [34:0] tail;
     begin
         known      = (cursor_known(cursor) == 3'd0) ? 3'd0 : cursor_known(cursor) - 3'd1;
         crc        = cursor_crc(cursor);
         range      = cursor_range(cursor);
         range_next = cursor_range_next(cursor);
-        tail       = cursor_tail(cursor);
-        tail_next  = cursor_tail_next(cursor);
+        tail       = tail_position(cursor);
         if (crc != 5'd0) begin
             crc = crc - 5'd1;
         end else if (range != 16'd0) begin
             range      = range - 16'd1;
             range_next = range_next + 16'd1;
-        end else if (tail != 16'd0) begin
-            tail      = tail - 16'd1;
-            tail_next = (cursor_tail(cursor) == jump_at_one(jump)) ? jump_sequence(jump) : tail_next + 16'd1;
+        end else if (cursor_tail(cursor) != 16'd0) begin
+            tail = tail_one(cursor, runs);
         end
-        cursor_one = cursor_pack(known, crc, range, range_next, tail, tail_next,
-                                 cursor_index(cursor) + 3'd1);
+        cursor_one = cursor_pack(known, crc, range, range_next, tail, cursor_index(cursor) + 3'd1);
     end
 endfunction
 
 // two entries on, written out so that no increment follows another
 function automatic [CURSOR_WIDTH-1:0] cursor_two;
     input [CURSOR_WIDTH-1:0] cursor;
-    input [63:0]             jump;
+    input [RUNS_WIDTH-1:0]   runs;
     reg   [2:0]  known;
     reg   [4:0]  crc;
     reg   [15:0] range;
     reg   [15:0] range_next;
-    reg   [15:0] tail;
-    reg   [15:0] tail_next;
+    reg   [34:0] tail;
     begin
         known      = (cursor_known(cursor) <= 3'd1) ? 3'd0 : cursor_known(cursor) - 3'd2;
         crc        = cursor_crc(cursor);
         range      = cursor_range(cursor);
         range_next = cursor_range_next(cursor);
-        tail       = cursor_tail(cursor);
-        tail_next  = cursor_tail_next(cursor);
+        tail       = tail_position(cursor);
         if (crc > 5'd1) begin
             crc = crc - 5'd2;
         end else if ((crc == 5'd1) & (range != 16'd0)) begin
@@ -640,24 +699,19 @@ function automatic [CURSOR_WIDTH-1:0] cursor_two;
             range      = range - 16'd1;
             range_next = range_next + 16'd1;
         end else if (crc == 5'd1) begin
-            crc       = 5'd0;
-            tail      = tail - 16'd1;
-            tail_next = (cursor_tail(cursor) == jump_at_one(jump)) ? jump_sequence(jump) : tail_next + 16'd1;
+            crc  = 5'd0;
+            tail = tail_one(cursor, runs);
         end else if (range > 16'd1) begin
             range      = range - 16'd2;
             range_next = range_next + 16'd2;
         end else if (range == 16'd1) begin
             range      = 16'd0;
             range_next = range_next + 16'd1;
-            tail       = tail - 16'd1;
-            tail_next  = (cursor_tail(cursor) == jump_at_one(jump)) ? jump_sequence(jump) : tail_next + 16'd1;
+            tail       = tail_one(cursor, runs);
         end else begin
-            tail      = tail - 16'd2;
-            tail_next = (cursor_tail(cursor) == jump_at_one(jump)) ? jump_sequence_next(jump)
-                      : ((cursor_tail(cursor) == jump_at_two(jump)) ? jump_sequence(jump) : tail_next + 16'd2);
+            tail = tail_two(cursor, runs);
         end
-        cursor_two = cursor_pack(known, crc, range, range_next, tail, tail_next,
-                                 cursor_index(cursor) + 3'd2);
+        cursor_two = cursor_pack(known, crc, range, range_next, tail, cursor_index(cursor) + 3'd2);
     end
 endfunction
 
@@ -669,13 +723,20 @@ endfunction
 
 function automatic cursor_second_in;
     input [CURSOR_WIDTH-1:0] cursor;
+    input [RUNS_WIDTH-1:0]   runs;
     reg   [1:0] crc;
     reg   [1:0] range;
     reg   [1:0] tail;
     begin
         crc   = (cursor_crc(cursor) > 5'd1) ? 2'd2 : {1'b0, cursor_crc(cursor) != 5'd0};
         range = (cursor_range(cursor) > 16'd1) ? 2'd2 : {1'b0, cursor_range(cursor) != 16'd0};
-        tail  = (cursor_tail(cursor) > 16'd1) ? 2'd2 : {1'b0, cursor_tail(cursor) != 16'd0};
+        if (cursor_tail(cursor) > 16'd1) begin
+            tail = 2'd2;
+        end else if (cursor_tail(cursor) == 16'd1) begin
+            tail = (run_count(runs, cursor_run(cursor) + 3'd1) != 16'd0) ? 2'd2 : 2'd1;
+        end else begin
+            tail = 2'd0;
+        end
         cursor_second_in = ({1'b0, crc} + {1'b0, range} + {1'b0, tail}) > 3'd1;
     end
 endfunction
@@ -696,6 +757,7 @@ endfunction
 function automatic [15:0] cursor_first_sequence;
     input [CURSOR_WIDTH-1:0] cursor;
     input [63:0]             crc_sequences;
+    input [RUNS_WIDTH-1:0]   runs;
     reg   [1:0]              first;
     begin
         first = cursor[73:72];
@@ -705,6 +767,8 @@ function automatic [15:0] cursor_first_sequence;
             cursor_first_sequence = 16'd0;
         end else if (cursor_range(cursor) != 16'd0) begin
             cursor_first_sequence = cursor_range_next(cursor);
+        end else if (run_unknown(runs, cursor_run(cursor))) begin
+            cursor_first_sequence = 16'd0;
         end else begin
             cursor_first_sequence = cursor_tail_next(cursor);
         end
@@ -714,10 +778,12 @@ endfunction
 function automatic [15:0] cursor_second_sequence;
     input [CURSOR_WIDTH-1:0] cursor;
     input [63:0]             crc_sequences;
-    input [63:0]             jump;
+    input [RUNS_WIDTH-1:0]   runs;
     reg   [1:0]              second;
+    reg   [2:0]              run;
     begin
         second = cursor[73:72] + 2'd1;
+        run    = cursor_run(cursor);
         if (cursor_known(cursor) > 3'd1) begin
             cursor_second_sequence = crc_sequences[16*second +: 16];
         end else if (cursor_crc(cursor) > 5'd1) begin
@@ -727,10 +793,13 @@ function automatic [15:0] cursor_second_sequence;
         end else if ((cursor_crc(cursor) == 5'd0) & (cursor_range(cursor) > 16'd1)) begin
             cursor_second_sequence = cursor_range_next(cursor) + 16'd1;
         end else if ((cursor_crc(cursor) == 5'd0) & (cursor_range(cursor) == 16'd0)) begin
-            cursor_second_sequence = (cursor_tail(cursor) == jump_at_one(jump)) ? jump_sequence(jump)
-                                   : cursor_tail_next(cursor) + 16'd1;
+            if (cursor_tail(cursor) > 16'd1) begin
+                cursor_second_sequence = run_unknown(runs, run) ? 16'd0 : cursor_tail_next(cursor) + 16'd1;
+            end else begin
+                cursor_second_sequence = run_unknown(runs, run + 3'd1) ? 16'd0 : run_start(runs, run + 3'd1);
+            end
         end else begin
-            cursor_second_sequence = cursor_tail_next(cursor);
+            cursor_second_sequence = run_unknown(runs, run) ? 16'd0 : cursor_tail_next(cursor);
         end
     end
 endfunction
@@ -741,19 +810,23 @@ endfunction
 reg  [CURSOR_WIDTH-1:0] compare_cursor_q;
 reg  [9:0]   range_writes_q;
 reg  [9:0]   matched_writes_q;
+reg  [9:0]   waited_writes_q;
 reg  [9:0]   checked_q;
 reg          dropped_seen_q;
 reg  [CURSOR_WIDTH-1:0] dropped_cursor_q;
 reg  [9:0]   dropped_range_writes_q;
+reg  [9:0]   dropped_matched_writes_q;
 reg          beyond_q;
 reg  [15:0]  beyond_sequence_q;
 reg  [15:0]  beyond_count_q;
+reg  [9:0]   beyond_write_q;
 reg          unrecorded_q;
 reg  [15:0]  unrecorded_sequence_q;
 reg          failed_q;
 reg  [15:0]  failed_sequence_q;
 reg  [13:0]  failed_ca_q;
 reg  [9:0]   failed_writes_q;
+reg  [9:0]   failed_waited_q;
 reg          data_failed_q;
 reg          data_failed_first_q;
 reg  [9:0]   data_failed_index_q;
@@ -765,8 +838,10 @@ reg          timed_out_q;
 // Carry: from the first dropped reissue if there was one, else from the
 // compare position. A dropped reissue is always behind the position, because
 // it was taken.
+wire [RUNS_WIDTH-1:0]   tail_runs;
 wire [CURSOR_WIDTH-1:0] carry_cursor;
 wire [9:0]   carry_range_writes;
+wire [9:0]   carry_matched_writes;
 wire [2:0]   carry_known;
 wire [4:0]   carry_crc;
 wire [4:0]   carry_unknown;
@@ -774,6 +849,8 @@ wire [2:0]   carry_index;
 
 assign carry_cursor       = dropped_seen_q ? dropped_cursor_q : compare_cursor_q;
 assign carry_range_writes = dropped_seen_q ? dropped_range_writes_q : range_writes_q;
+assign carry_matched_writes = dropped_seen_q ? dropped_matched_writes_q : matched_writes_q;
+assign tail_runs          = {run_unknown_q, run_count_q, run_start_q};
 assign carry_known        = cursor_known(carry_cursor);
 assign carry_crc          = cursor_crc(carry_cursor);
 assign carry_unknown      = carry_crc - {2'd0, carry_known};
@@ -789,12 +866,26 @@ reg  [15:0]  build_range_start;
 reg  [15:0]  build_range_count;
 reg  [9:0]   build_range_write_start;
 reg  [9:0]   build_range_write_end;
-reg  [15:0]  build_tail_start;
-reg  [15:0]  build_tail_count;
-reg  [63:0]  build_tail_jump;
+reg  [RUNS_WIDTH-1:0] build_runs;
+reg  [9:0]   build_tail_base;
+reg  [9:0]   build_tail_writes;
+reg  [39:0]  build_write_end;
+reg  [39:0]  build_write_offset;
+reg  [39:0]  build_write_stored;
+reg  [3:0]   build_write_valid;
 reg  [3:0]   source;
 reg  [3:0]   extra;
 reg  [6:0]   crc_sum;
+reg  [2:0]   run_source;
+reg  [2:0]   runs_kept;
+reg  [9:0]   carried_writes;
+reg  [2:0]   write_runs_done;
+reg  [2:0]   write_runs_kept;
+reg  [9:0]   kept_writes;
+reg  [9:0]   new_writes;
+reg  [9:0]   new_stored;
+
+wire [9:0]   stored_from;
 
 always @(*) begin
     build_sequence          = 64'd0;
@@ -806,12 +897,23 @@ always @(*) begin
     build_range_count       = 16'd0;
     build_range_write_start = 10'd0;
     build_range_write_end   = 10'd0;
-    build_tail_start        = 16'd0;
-    build_tail_count        = 16'd0;
-    build_tail_jump         = 64'd0;
+    build_runs              = {RUNS_WIDTH{1'b0}};
+    build_tail_writes       = 10'd0;
+    build_write_end         = 40'd0;
+    build_write_offset      = 40'd0;
+    build_write_stored      = 40'd0;
+    build_write_valid       = 4'd0;
     source                  = 4'd0;
     extra                   = 4'd0;
     crc_sum                 = 7'd0;
+    run_source              = 3'd0;
+    runs_kept               = 3'd0;
+    carried_writes          = 10'd0;
+    write_runs_done         = 3'd0;
+    write_runs_kept         = 3'd0;
+    kept_writes             = 10'd0;
+    new_writes              = 10'd0;
+    new_stored              = 10'd0;
     index                   = 0;
     if (carry) begin
         // carried known entries, shifted to the front
@@ -848,18 +950,91 @@ always @(*) begin
         build_range_count       = cursor_range(carry_cursor);
         build_range_write_start = range_write_start_q + carry_range_writes;
         build_range_write_end   = range_write_end_q;
-        build_tail_count        = cursor_tail(carry_cursor) + beyond_count_q;
-        build_tail_start        = (cursor_tail(carry_cursor) != 16'd0) ? cursor_tail_next(carry_cursor)
-                                : beyond_sequence_q;
 
-        // The commands dropped beyond the old list start the second run. Without
-        // them the carried tail keeps its own, still counted from the tail's end.
-        // Only one second run is kept: a tail carried from inside its first run
-        // while it has a second, with new commands beyond, numbers that old
-        // second run on from the first.
-        build_tail_jump         = beyond_q ? {beyond_count_q + 16'd2, beyond_count_q + 16'd1,
-                                              beyond_sequence_q + 16'd1, beyond_sequence_q}
-                                : tail_jump_q;
+        // tail runs from the carry position, the current one as far as it is left
+        for (index = 0; index < 4; index = index + 1) begin
+            run_source = cursor_run(carry_cursor) + index[2:0];
+            if (index == 0) begin
+                build_runs[16*index +: 16]      = cursor_tail_next(carry_cursor);
+                build_runs[64 + 16*index +: 16] = cursor_tail(carry_cursor);
+            end else begin
+                build_runs[16*index +: 16]      = run_start(tail_runs, run_source);
+                build_runs[64 + 16*index +: 16] = run_count(tail_runs, run_source);
+            end
+            build_runs[128 + index] = run_unknown(tail_runs, run_source);
+            if (build_runs[64 + 16*index +: 16] != 16'd0) begin
+                runs_kept = runs_kept + 3'd1;
+            end
+        end
+
+        // then the commands dropped beyond the old list, joined to the fourth run
+        // when all four are taken
+        if (beyond_q) begin
+            for (index = 0; index < 4; index = index + 1) begin
+                if (runs_kept == index[2:0]) begin
+                    build_runs[16*index +: 16]      = beyond_sequence_q;
+                    build_runs[64 + 16*index +: 16] = beyond_count_q;
+                    build_runs[128 + index]         = 1'b0;
+                end
+            end
+            if (runs_kept[2]) begin
+                build_runs[112 +: 16] = build_runs[112 +: 16] + beyond_count_q;
+                build_runs[131]       = 1'b1;
+            end
+        end
+
+        // Tail writes, in positions from the tail's first write. The write runs
+        // that the carry passed go, and the rest move down by the writes passed.
+        if (carry_matched_writes <= tail_base_q) begin
+            carried_writes = 10'd0;
+        end else if (carry_matched_writes - tail_base_q >= tail_writes_q) begin
+            carried_writes = tail_writes_q;
+        end else begin
+            carried_writes = carry_matched_writes - tail_base_q;
+        end
+        for (index = 0; index < 4; index = index + 1) begin
+            if (write_run_valid_q[index] & (write_run_end_q[10*index +: 10] <= carried_writes)) begin
+                write_runs_done = write_runs_done + 3'd1;
+            end
+        end
+        for (index = 0; index < 4; index = index + 1) begin
+            run_source = write_runs_done + index[2:0];
+            if (~run_source[2] & write_run_valid_q[run_source[1:0]]) begin
+                build_write_valid[index]          = 1'b1;
+                build_write_end[10*index +: 10]    = write_run_end_q[10*run_source[1:0] +: 10] - carried_writes;
+                build_write_offset[10*index +: 10] = write_run_offset_q[10*run_source[1:0] +: 10] + carried_writes;
+                build_write_stored[10*index +: 10] = (write_run_stored_q[10*run_source[1:0] +: 10] > carried_writes)
+                                                   ? write_run_stored_q[10*run_source[1:0] +: 10] - carried_writes
+                                                   : 10'd0;
+                write_runs_kept = write_runs_kept + 3'd1;
+            end
+        end
+        kept_writes = tail_writes_q - carried_writes;
+
+        // The beyond writes whose first half arrived by this cycle were replays
+        // and have no stored copy.
+        new_writes = beyond_q ? write_count_q - beyond_write_q : 10'd0;
+        new_stored = stored_from - beyond_write_q;
+        if (new_stored[9]) begin
+            new_stored = 10'd0;
+        end else if (new_stored > new_writes) begin
+            new_stored = new_writes;
+        end
+        if (new_writes != 10'd0) begin
+            for (index = 0; index < 4; index = index + 1) begin
+                if (write_runs_kept == index[2:0]) begin
+                    build_write_valid[index]          = 1'b1;
+                    build_write_end[10*index +: 10]    = kept_writes + new_writes;
+                    build_write_offset[10*index +: 10] = beyond_write_q - kept_writes;
+                    build_write_stored[10*index +: 10] = kept_writes + new_stored;
+                end
+            end
+            if (write_runs_kept[2]) begin
+                build_write_end[30 +: 10]    = kept_writes + new_writes;
+                build_write_stored[30 +: 10] = kept_writes + new_writes;
+            end
+        end
+        build_tail_writes = kept_writes + new_writes;
     end else begin
         build_sequence     = pending_crc_sequence;
         build_number       = pending_crc_number;
@@ -877,9 +1052,8 @@ always @(*) begin
             build_range_write_start = write_count_q;
         end
         build_range_write_end = write_count_q;
-        build_tail_start      = next_sequence_q;
-        build_tail_count      = 16'd0;
     end
+    build_tail_base = {5'd0, build_total} + build_range_write_end - build_range_write_start;
 end
 
 // a check with nothing to compare, also after an overlap that carries nothing
@@ -946,9 +1120,15 @@ always @(posedge branch_clock) begin
         range_count_q       <= build_range_count;
         range_write_start_q <= build_range_write_start;
         range_write_end_q   <= build_range_write_end;
-        tail_start_q        <= build_tail_start;
-        tail_count_q        <= build_tail_count;
-        tail_jump_q         <= build_tail_jump;
+        tail_base_q         <= build_tail_base;
+        tail_writes_q       <= build_tail_writes;
+        run_start_q         <= build_runs[63:0];
+        run_count_q         <= build_runs[127:64];
+        run_unknown_q       <= build_runs[131:128];
+        write_run_end_q     <= build_write_end;
+        write_run_offset_q  <= build_write_offset;
+        write_run_stored_q  <= build_write_stored;
+        write_run_valid_q   <= build_write_valid;
         write_end_q         <= write_count_q;
     end
 end
@@ -989,11 +1169,11 @@ wire [1:0]   consumed;
 
 assign read_cursor     = read_cursor_q;
 assign first_in_list   = cursor_first_in(read_cursor);
-assign second_in_list  = cursor_second_in(read_cursor);
+assign second_in_list  = cursor_second_in(read_cursor, tail_runs);
 assign first_record    = cursor_first_record(read_cursor);
 assign second_record   = cursor_second_record(read_cursor);
-assign first_sequence  = cursor_first_sequence(read_cursor, crc_sequence_q);
-assign second_sequence = cursor_second_sequence(read_cursor, crc_sequence_q, tail_jump_q);
+assign first_sequence  = cursor_first_sequence(read_cursor, crc_sequence_q, tail_runs);
+assign second_sequence = cursor_second_sequence(read_cursor, crc_sequence_q, tail_runs);
 assign in_flight       = {2'd0, stage1_valid_q[0]} + {2'd0, stage1_valid_q[1]}
                        + {2'd0, stage2_valid_q[0]} + {2'd0, stage2_valid_q[1]};
 assign read_room        = fifo_count_q + in_flight <= FIFO_DEPTH - 4'd2;
@@ -1042,16 +1222,16 @@ end
 // same logic as the list, so that the reader can start in the next cycle.
 wire [CURSOR_WIDTH-1:0] build_cursor;
 
-assign build_cursor = {3'd0, build_tail_start, build_tail_count, build_range_start, build_range_count,
-                       build_total, build_known};
+assign build_cursor = cursor_pack(build_known, build_total, build_range_count, build_range_start,
+                                  {3'd0, build_runs[79:64], build_runs[15:0]}, 3'd0);
 
 always @(posedge branch_clock) begin
     if (build) begin
         read_cursor_q <= build_cursor;
     end else if (take_second) begin
-        read_cursor_q <= cursor_two(read_cursor, tail_jump_q);
+        read_cursor_q <= cursor_two(read_cursor, tail_runs);
     end else if (take_first) begin
-        read_cursor_q <= cursor_one(read_cursor, tail_jump_q);
+        read_cursor_q <= cursor_one(read_cursor, tail_runs);
     end else begin
         read_cursor_q <= read_cursor;
     end
@@ -1146,7 +1326,7 @@ wire [15:0]  list_first_sequence;
 assign list_first_sequence = ~settle_q ? first_sequence_q
                            : ((crc_known_q != 3'd0) ? crc_sequence_q[15:0]
                            : ((range_count_q != 16'd0) ? range_start_q
-                           : ((tail_count_q != 16'd0) ? tail_start_q : 16'd0)));
+                           : ((run_count_q[15:0] != 16'd0) & ~run_unknown_q[0] ? run_start_q[15:0] : 16'd0)));
 
 wire [29:0]  head;
 wire [29:0]  second;
@@ -1182,8 +1362,8 @@ assign head            = head_q;
 assign second          = second_q;
 assign head_ready      = fifo_count_q != 4'd0;
 assign second_ready    = fifo_count_q > 4'd1;
-assign compare_one     = cursor_one(compare_cursor_q, tail_jump_q);
-assign compare_two     = cursor_two(compare_cursor_q, tail_jump_q);
+assign compare_one     = cursor_one(compare_cursor_q, tail_runs);
+assign compare_two     = cursor_two(compare_cursor_q, tail_runs);
 assign list_done       = ~cursor_first_in(compare_cursor_q);
 // No term for the build here: P7 is empty in a stream-end cycle, because the
 // three P4 cycles before it were idle.
@@ -1205,7 +1385,7 @@ assign b_match_second = ~second[0] | (second[29:1] == {p7_ca_q[55:28], p7_rank_q
 assign b_use_second = a_take;
 assign b_marker     = b_use_second ? ~second[0] : ~head[0];
 assign b_entry_crc  = b_use_second ? (cursor_crc(compare_cursor_q) > 5'd1) : a_entry_crc;
-assign b_in_list    = b_use_second ? cursor_second_in(compare_cursor_q) : ~list_done;
+assign b_in_list    = b_use_second ? cursor_second_in(compare_cursor_q, tail_runs) : ~list_done;
 assign b_in_range   = b_use_second ? cursor_range(compare_one) != 16'd0 : a_in_range;
 assign b_considered = compare_live & ~a_fail & p7_valid_q[1] & b_in_list
                     & (b_entry_crc ? p7_write_q[1] : p7_two_ui_q[1]);
@@ -1215,11 +1395,12 @@ assign b_take       = b_considered & b_ok;
 assign b_fail       = b_considered & ~b_ok;
 
 assign consumed              = {1'b0, a_take} + {1'b0, b_take};
-assign a_sequence            = cursor_first_sequence(compare_cursor_q, crc_sequence_q);
-assign second_entry_sequence = cursor_second_sequence(compare_cursor_q, crc_sequence_q, tail_jump_q);
+assign a_sequence            = cursor_first_sequence(compare_cursor_q, crc_sequence_q, tail_runs);
+assign second_entry_sequence = cursor_second_sequence(compare_cursor_q, crc_sequence_q, tail_runs);
 assign b_sequence            = b_use_second ? second_entry_sequence : a_sequence;
 
-// writes that the data compare counts: the CRC part and the range's WRs
+// writes that the data compare counts: every matched WR, in list order. In
+// the CRC part only WRs are considered.
 wire         a_write_entry;
 wire         b_write_entry;
 wire         a_range_write;
@@ -1229,8 +1410,8 @@ wire         b_unrecorded;
 
 assign a_range_write = a_take & ~a_entry_crc & a_in_range & p7_write_q[0];
 assign b_range_write = b_take & ~b_entry_crc & b_in_range & p7_write_q[1];
-assign a_write_entry = (a_take & a_entry_crc) | a_range_write;
-assign b_write_entry = (b_take & b_entry_crc) | b_range_write;
+assign a_write_entry = a_take & p7_write_q[0];
+assign b_write_entry = b_take & p7_write_q[1];
 assign a_unrecorded  = a_take & ~head[0];
 assign b_unrecorded  = b_take & b_marker;
 
@@ -1292,6 +1473,16 @@ wire [CURSOR_WIDTH-1:0] compare_next;
 
 assign range_writes_next   = advance_count(range_write_count, range_writes_q, range_writes_one, range_writes_two);
 assign matched_writes_next = advance_count(write_entry_count, matched_writes_q, matched_writes_one, matched_writes_two);
+
+// The close waits for the replays of every matched write but a tail write
+// without a stored copy. The store tells which of the next two writes the
+// check waits for.
+wire [1:0]   write_waited;
+wire [9:0]   waited_writes_next;
+
+assign waited_writes_next = (write_entry_count[1] & write_waited[1]) ? matched_writes_two
+                          : ((write_entry_count != 2'd0) & write_waited[0]) ? matched_writes_one
+                          : waited_writes_q;
 assign checked_next        = advance_count(consumed, checked_q, checked_one, checked_two);
 assign compare_next        = consumed[1] ? compare_two : (consumed[0] ? compare_one : compare_cursor_q);
 
@@ -1318,6 +1509,7 @@ always @(posedge branch_clock) begin
     if (reset | build | ~comparing) begin
         range_writes_q   <= 10'd0;
         matched_writes_q <= 10'd0;
+        waited_writes_q  <= 10'd0;
         checked_q        <= 10'd0;
         dropped_seen_q   <= 1'b0;
         beyond_q         <= 1'b0;
@@ -1327,6 +1519,7 @@ always @(posedge branch_clock) begin
     end else begin
         range_writes_q   <= range_writes_next;
         matched_writes_q <= matched_writes_next;
+        waited_writes_q  <= waited_writes_next;
         if (checked_q != 10'h3FF) begin
             checked_q <= checked_next;
         end
@@ -1335,10 +1528,12 @@ always @(posedge branch_clock) begin
             dropped_seen_q         <= 1'b1;
             dropped_cursor_q       <= (a_dropped_take | ~b_use_second) ? compare_cursor_q : compare_one;
             dropped_range_writes_q <= (a_dropped_take | ~a_range_write) ? range_writes_q : range_writes_one;
+            dropped_matched_writes_q <= (a_dropped_take | ~a_write_entry) ? matched_writes_q : matched_writes_one;
         end
         if (~beyond_q & (a_beyond | b_beyond)) begin
             beyond_q          <= 1'b1;
             beyond_sequence_q <= a_beyond ? p7_sequence_q[15:0] : p7_sequence_q[31:16];
+            beyond_write_q    <= a_beyond ? p7_write_number_q[9:0] : p7_write_number_q[19:10];
         end
 
         if (a_fail | b_fail) begin
@@ -1346,12 +1541,14 @@ always @(posedge branch_clock) begin
             failed_sequence_q <= a_fail ? a_sequence : b_sequence;
             failed_ca_q       <= a_fail ? p7_ca_q[13:0] : p7_ca_q[41:28];
             failed_writes_q   <= a_write_entry ? matched_writes_one : matched_writes_q;
+            failed_waited_q   <= (a_write_entry & write_waited[0]) ? matched_writes_one : waited_writes_q;
         end else if (timeout_q == TIMEOUT_LIMIT) begin
             failed_q          <= 1'b1;
             timed_out_q       <= 1'b1;
             failed_sequence_q <= list_done ? list_first_sequence : a_sequence;
             failed_ca_q       <= CA_NONE;
             failed_writes_q   <= matched_writes_q;
+            failed_waited_q   <= waited_writes_q;
         end
 
         // a first half's failure is completed by its second half's result
@@ -1473,7 +1670,14 @@ einj_retry_store u_store (
     .crc_number_valid   (crc_number_valid_q),
     .crc_number         (crc_number_q),
     .range_write_start  (range_write_start_q),
-    .range_write_end    (range_write_end_q),
+    .tail_base          (tail_base_q),
+    .tail_writes        (tail_writes_q),
+    .write_run_end      (write_run_end_q[29:0]),
+    .write_run_offset   (write_run_offset_q),
+    .write_run_stored   (write_run_stored_q),
+    .stored_from        (stored_from),
+    .wait_position      (matched_writes_q),
+    .write_waited       (write_waited),
     .data_done          (data_done),
     .data_fail          (data_fail),
     .data_fail_first    (data_fail_first),
@@ -1496,8 +1700,8 @@ einj_retry_store u_store (
 
 assign data_found    = data_failed_q & (data_failed_index_q < (failed_q ? failed_writes_q : matched_writes_q));
 assign data_decides  = data_found & ~data_failed_first_q;
-assign wrong_decides = failed_q & ~data_found & ~data_fail & (data_done >= failed_writes_q);
-assign list_complete = ~failed_q & list_done & (data_done >= matched_writes_q) & ~spoiled_q & ~overlapped_q
+assign wrong_decides = failed_q & ~data_found & ~data_fail & (data_done >= failed_waited_q);
+assign list_complete = ~failed_q & list_done & (data_done >= waited_writes_q) & ~spoiled_q & ~overlapped_q
                      & (replay_settle_q == 3'd0);
 
 // An overlapped check waits for the new stream end with its failure, because

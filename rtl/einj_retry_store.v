@@ -29,7 +29,19 @@ module einj_retry_store (
     input  wire [3:0]   crc_number_valid,
     input  wire [39:0]  crc_number,
     input  wire [9:0]   range_write_start,
-    input  wire [9:0]   range_write_end,
+    input  wire [9:0]   tail_base,
+    input  wire [9:0]   tail_writes,
+    input  wire [29:0]  write_run_end,
+    input  wire [39:0]  write_run_offset,
+    input  wire [39:0]  write_run_stored,
+
+    // the first burst that is still to arrive whole, at a build
+    output wire [9:0]   stored_from,
+
+    // whether the close waits for the replays of the writes at wait_position
+    // and after it
+    input  wire [9:0]   wait_position,
+    output wire [1:0]   write_waited,
 
     // results, in expected-write order
     output wire [9:0]   data_done,
@@ -91,6 +103,20 @@ always @(posedge clock) begin
     end
 end
 
+// A burst whose first half has arrived is not stored whole by a check that
+// starts now.
+reg          half_open_q;
+
+always @(posedge clock) begin
+    if (reset) begin
+        half_open_q <= 1'b0;
+    end else if (p3_store_valid) begin
+        half_open_q <= ~p3_store_half;
+    end
+end
+
+assign stored_from = burst_count_q + {9'd0, half_open_q | p3_store_valid};
+
 always @(posedge clock) begin
     if (p3_store_valid & p3_store_half) begin
         ring_sequence_q[ring_pointer_q] <= p3_store_sequence;
@@ -113,31 +139,69 @@ assign lookup_found  = found;
 assign lookup_number = found_number;
 
 // Expected writes: the known CRC entries, the CRC entries without a number,
-// then the writes of the range. A write whose slot has been written again since
+// the writes of the range, then the tail's writes. A tail write run gives its
+// writes' numbers as an offset from their place in the tail, and the first
+// place whose burst is stored. A write whose slot has been written again since
 // is not compared.
-wire [9:0]   range_count;
 wire [9:0]   expected_total;
 
-assign range_count    = range_write_end - range_write_start;
-assign expected_total = {5'd0, crc_total} + range_count;
+assign expected_total = tail_base + tail_writes;
 
-function [10:0] entry_number;
+function automatic [10:0] entry_number;
     input [9:0]  entry;
     input [2:0]  known;
     input [4:0]  total;
     input [3:0]  number_valid;
     input [39:0] numbers;
     input [9:0]  range_start;
+    input [9:0]  base;
+    input [29:0] run_end;
+    input [39:0] run_offset;
+    input [39:0] run_stored;
+    reg   [9:0]  place;
+    reg   [1:0]  run;
     begin
+        place = entry - base;
+        if (place < run_end[9:0]) begin
+            run = 2'd0;
+        end else if (place < run_end[19:10]) begin
+            run = 2'd1;
+        end else if (place < run_end[29:20]) begin
+            run = 2'd2;
+        end else begin
+            run = 2'd3;
+        end
         if (entry < {7'd0, known}) begin
             entry_number = {number_valid[entry[1:0]], numbers[10*entry[1:0] +: 10]};
         end else if (entry < {5'd0, total}) begin
             entry_number = 11'd0;
-        end else begin
+        end else if (entry < base) begin
             entry_number = {1'b1, range_start + (entry - {5'd0, total})};
+        end else begin
+            entry_number = {place >= run_stored[10*run +: 10], place + run_offset[10*run +: 10]};
         end
     end
 endfunction
+
+// The close waits for every replay but that of a tail write without a
+// stored copy.
+wire [10:0]  wait_number_first;
+wire [10:0]  wait_number_second;
+wire [9:0]   wait_age_first;
+wire [9:0]   wait_age_second;
+
+assign wait_number_first  = entry_number(wait_position, crc_known, crc_total, crc_number_valid, crc_number,
+                                         range_write_start, tail_base, write_run_end, write_run_offset,
+                                         write_run_stored);
+assign wait_number_second = entry_number(wait_position + 10'd1, crc_known, crc_total, crc_number_valid, crc_number,
+                                         range_write_start, tail_base, write_run_end, write_run_offset,
+                                         write_run_stored);
+assign wait_age_first     = write_end - wait_number_first[9:0];
+assign wait_age_second    = write_end - wait_number_second[9:0];
+assign write_waited[0]    = (wait_position < tail_base)
+                          | (wait_number_first[10] & (wait_age_first <= STORE_DEPTH));
+assign write_waited[1]    = (wait_position + 10'd1 < tail_base)
+                          | (wait_number_second[10] & (wait_age_second <= STORE_DEPTH));
 
 // Arrival pointer over the expected writes
 reg  [9:0]   arrival_q;
@@ -148,7 +212,8 @@ wire [9:0]   arrival_age;
 wire         arrival_expected;
 wire         arrival_stored;
 
-assign arrival_number   = entry_number(arrival_q, crc_known, crc_total, crc_number_valid, crc_number, range_write_start);
+assign arrival_number   = entry_number(arrival_q, crc_known, crc_total, crc_number_valid, crc_number, range_write_start,
+                                       tail_base, write_run_end, write_run_offset, write_run_stored);
 assign arrival_age      = write_end - arrival_number[9:0];
 assign arrival_expected = replay & (arrival_q < expected_total);
 assign arrival_stored   = arrival_number[10] & (arrival_age <= STORE_DEPTH);
@@ -185,7 +250,8 @@ wire         effective_half;
 wire         staged_match;
 wire         consume;
 
-assign read_number  = entry_number(read_entry_q, crc_known, crc_total, crc_number_valid, crc_number, range_write_start);
+assign read_number  = entry_number(read_entry_q, crc_known, crc_total, crc_number_valid, crc_number, range_write_start,
+                                   tail_base, write_run_end, write_run_offset, write_run_stored);
 assign read_age     = write_end - read_number[9:0];
 assign read_written = burst_count_q - read_number[9:0];
 assign read_more    = read_entry_q < expected_total;
