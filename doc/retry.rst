@@ -114,9 +114,10 @@ Event                     When                                          Counter
 ========================  ============================================  ===========
 
 The payloads are as in the interface's event table. The sequence of RETRY_WRONG
-is the entry's own (0 for a CRC entry beyond the four kept), that of RETRY_DATA
-is the replayed WR's new sequence, and that of RETRY_NOT_RECORDED is the first
-entry without a record (0 for a CRC entry beyond the four kept). A timeout can
+is the entry's own (0 for a CRC entry beyond the four kept or an entry of a
+joined tail run, see Overlapping alerts), that of RETRY_DATA is the replayed
+WR's new sequence, and that of RETRY_NOT_RECORDED is the first entry without a
+record (0 in the same cases). A timeout can
 also come after every entry has matched, when an error predicted during the
 compare is not followed by its alert. No entry is then waiting, so RETRY_WRONG
 carries the list's first sequence, which is the one that RETRY_PASS would have
@@ -187,7 +188,12 @@ once. The new check's list holds what the DRAM has not carried out yet: the old
 check's entries from its first reissue that the RCD dropped, or else from its
 compare position, then the CRC writes predicted since, and last every two-UI
 command that was dropped after the old list was complete (these were never
-recorded). The CRC entries go first in the new list, as in any check.
+recorded). The CRC entries go first in the new list, as in any check. The
+tracker keeps this tail of unrecorded commands as up to four runs of
+consecutive sequences, and the tail's writes as up to four runs of consecutive
+write numbers. When a carry would make a fifth run, the new run is joined to
+the fourth, whose entries then name sequence 0 and whose writes have no stored
+copy.
 
 For example, the list is 41, 42, 43 and the controller reissues 41 and 42, and
 the block injects a parity error into the reissued 42. The RCD drops it, the
