@@ -204,11 +204,10 @@ the new check expects 43 and 44.
 A data failure is found as soon as the half burst that differs has been
 compared, without waiting for the other half. A differing half decides the
 old check's close when the new stream end falls in cycle ``H + 8`` or later,
-where ``H`` carries that half's last data beat at the controller ports. When
-the new stream end falls between the two halves of a replay whose first half
-differs, the old check therefore closes with RETRY_DATA naming the failing
-devices of that half only. Every other RETRY_DATA names the failing devices of
-both halves.
+where ``H`` carries that half's last data beat at the controller ports.
+RETRY_DATA names the failing devices of both halves of the write. This holds
+also when the new stream end falls between the halves and a differing first
+half decides, because the second half has been compared by then.
 
 An error predicted during the compare (a dropped reissue, or a CRC error on
 any burst) keeps the check from passing, because its alert will overlap the

@@ -1511,6 +1511,16 @@ assign outcome = data_found ? OUTCOME_DATA
                : (overlap_end ? OUTCOME_OVER
                : (unrecorded_q ? OUTCOME_NOT : OUTCOME_PASS)));
 
+// The store gives a write's second half in the first cycle in which its
+// first-half failure is held. An overlap's stream end in that cycle takes the
+// second half's devices from the store, because the new check's build clears
+// the store's stages at the end of the cycle.
+wire         second_half_now;
+wire [4:0]   data_close_devices;
+
+assign second_half_now    = data_failed_first_q & data_fail & ~data_fail_first & (data_fail_index == data_failed_index_q);
+assign data_close_devices = data_failed_devices_q | (data_fail_devices & {5{second_half_now}});
+
 // events and counters, one cycle after the close
 reg  [4:0]   event_q;
 reg  [42:0]  payload_q;
@@ -1531,7 +1541,7 @@ always @(posedge branch_clock) begin
         case (outcome)
             OUTCOME_PASS:  payload_q <= {17'd0, checked_q, list_first_sequence};
             OUTCOME_WRONG: payload_q <= {13'd0, failed_ca_q, failed_sequence_q};
-            OUTCOME_DATA:  payload_q <= {22'd0, data_failed_devices_q, data_failed_sequence_q};
+            OUTCOME_DATA:  payload_q <= {22'd0, data_close_devices, data_failed_sequence_q};
             OUTCOME_NOT:   payload_q <= {27'd0, unrecorded_sequence_q};
             default:       payload_q <= {27'd0, list_first_sequence};
         endcase

@@ -313,9 +313,8 @@ endgenerate
 
 // The lanes compare in the cycle after the arrival and their results are
 // reduced in the cycle after that. A differing first half is reported at once,
-// because an overlap's stream end may close the check before the second half
-// is compared. The second half's result then follows and names the failing
-// devices of both halves.
+// so that it can decide an overlap's close in the cycle in which the second
+// half's result follows. That result names the failing devices of both halves.
 always @(posedge clock) begin
     if (reset | start | ~active) begin
         compare_q          <= 1'b0;
