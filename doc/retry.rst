@@ -180,20 +180,21 @@ Overlapping alerts
 An alert that arrives while the check is still collecting joins it. An alert
 during the compare starts a new run towards a stream end, and the check goes on
 comparing the commands that were already in flight, but it can no longer pass.
-An alert in the cycle of the stream end overlaps the check that starts there,
-also one with nothing to compare, which then closes as RETRY_OVERLAP with
-payload 0 at the new stream end. At the new stream end it closes as
-RETRY_OVERLAP (or with its failure, if one was found) and a new check starts at
-once. The new check's list holds what the DRAM has not carried out yet: the old
-check's entries from its first reissue that the RCD dropped, or else from its
-compare position, then the CRC writes predicted since, and last every two-UI
-command that was dropped after the old list was complete (these were never
-recorded). The CRC entries go first in the new list, as in any check. The
-tracker keeps this tail of unrecorded commands as up to four runs of
-consecutive sequences, and the tail's writes as up to four runs of consecutive
-write numbers. When a carry would make a fifth run, the new run is joined to
-the fourth, whose entries then name sequence 0 and whose writes have no stored
-copy.
+At the new stream end it closes as RETRY_OVERLAP (or with its failure, if one
+was found) and a new check starts at once. An alert in the cycle of the stream
+end overlaps the check that starts there, also one with nothing to compare,
+which then closes as RETRY_OVERLAP with payload 0 at the new stream end. The
+new check's list holds what the DRAM has not carried out yet: the old check's
+entries from its first reissue that the RCD dropped, or else from its compare
+position, then the CRC writes predicted since, and last every two-UI command
+that was dropped after the old list was complete (these were never recorded).
+The CRC entries go first in the new list, as in any check. The tracker keeps
+this tail of unrecorded commands as up to four runs of consecutive sequences,
+and the tail's writes as up to four runs of consecutive write numbers. Only
+runs that hold a WR take a run of writes, so the two kinds are counted apart.
+When a carry would make a fifth run of either kind, the new run is joined to
+the fourth: the entries of a joined run of sequences name sequence 0, and the
+writes of a joined run of writes have no stored copy.
 
 For example, the list is 41, 42, 43 and the controller reissues 41 and 42, and
 the block injects a parity error into the reissued 42. The RCD drops it, the

@@ -499,13 +499,13 @@ reg  [15:0]  range_start_q;
 reg  [15:0]  range_count_q;
 reg  [9:0]   range_write_start_q;
 reg  [9:0]   range_write_end_q;
-reg  [9:0]   tail_base_q;
+reg  [9:0]   range_write_count_q;
 reg  [9:0]   tail_writes_q;
 reg  [63:0]  run_start_q;
 reg  [63:0]  run_count_q;
 reg  [3:0]   run_unknown_q;
+reg  [39:0]  write_run_first_q;
 reg  [39:0]  write_run_end_q;
-reg  [39:0]  write_run_offset_q;
 reg  [39:0]  write_run_stored_q;
 reg  [3:0]   write_run_valid_q;
 reg  [9:0]   write_end_q;
@@ -539,6 +539,19 @@ function automatic run_unknown;
     begin
         unknown     = runs[131:128];
         run_unknown = ~run[2] & unknown[run[1:0]];
+    end
+endfunction
+/* verilator lint_on UNUSEDSIGNAL */
+
+// a write number at or after another, both within 512 of each other
+/* verilator lint_off UNUSEDSIGNAL */
+function automatic number_reached;
+    input [9:0] number;
+    input [9:0] from;
+    reg   [9:0] distance;
+    begin
+        distance       = number - from;
+        number_reached = ~distance[9];
     end
 endfunction
 /* verilator lint_on UNUSEDSIGNAL */
@@ -810,12 +823,16 @@ endfunction
 reg  [CURSOR_WIDTH-1:0] compare_cursor_q;
 reg  [9:0]   range_writes_q;
 reg  [9:0]   matched_writes_q;
-reg  [9:0]   waited_writes_q;
+reg  [2:0]   tail_write_run_q;
+reg  [9:0]   tail_write_number_q;
+reg  [9:0]   tail_writes_matched_q;
+reg  [2:0]   dropped_tail_write_run_q;
+reg  [9:0]   dropped_tail_write_number_q;
+reg  [9:0]   dropped_tail_writes_q;
 reg  [9:0]   checked_q;
 reg          dropped_seen_q;
 reg  [CURSOR_WIDTH-1:0] dropped_cursor_q;
 reg  [9:0]   dropped_range_writes_q;
-reg  [9:0]   dropped_matched_writes_q;
 reg          beyond_q;
 reg  [15:0]  beyond_sequence_q;
 reg  [15:0]  beyond_count_q;
@@ -826,7 +843,6 @@ reg          failed_q;
 reg  [15:0]  failed_sequence_q;
 reg  [13:0]  failed_ca_q;
 reg  [9:0]   failed_writes_q;
-reg  [9:0]   failed_waited_q;
 reg          data_failed_q;
 reg          data_failed_first_q;
 reg  [9:0]   data_failed_index_q;
@@ -841,7 +857,9 @@ reg          timed_out_q;
 wire [RUNS_WIDTH-1:0]   tail_runs;
 wire [CURSOR_WIDTH-1:0] carry_cursor;
 wire [9:0]   carry_range_writes;
-wire [9:0]   carry_matched_writes;
+wire [2:0]   carry_tail_write_run;
+wire [9:0]   carry_tail_write_number;
+wire [9:0]   carry_tail_writes;
 wire [2:0]   carry_known;
 wire [4:0]   carry_crc;
 wire [4:0]   carry_unknown;
@@ -849,7 +867,9 @@ wire [2:0]   carry_index;
 
 assign carry_cursor       = dropped_seen_q ? dropped_cursor_q : compare_cursor_q;
 assign carry_range_writes = dropped_seen_q ? dropped_range_writes_q : range_writes_q;
-assign carry_matched_writes = dropped_seen_q ? dropped_matched_writes_q : matched_writes_q;
+assign carry_tail_write_run    = dropped_seen_q ? dropped_tail_write_run_q : tail_write_run_q;
+assign carry_tail_write_number = dropped_seen_q ? dropped_tail_write_number_q : tail_write_number_q;
+assign carry_tail_writes       = dropped_seen_q ? dropped_tail_writes_q : tail_writes_matched_q;
 assign tail_runs          = {run_unknown_q, run_count_q, run_start_q};
 assign carry_known        = cursor_known(carry_cursor);
 assign carry_crc          = cursor_crc(carry_cursor);
@@ -867,21 +887,18 @@ reg  [15:0]  build_range_count;
 reg  [9:0]   build_range_write_start;
 reg  [9:0]   build_range_write_end;
 reg  [RUNS_WIDTH-1:0] build_runs;
-reg  [9:0]   build_tail_base;
+reg  [9:0]   build_range_write_count;
 reg  [9:0]   build_tail_writes;
+reg  [39:0]  build_write_first;
 reg  [39:0]  build_write_end;
-reg  [39:0]  build_write_offset;
 reg  [39:0]  build_write_stored;
 reg  [3:0]   build_write_valid;
 reg  [3:0]   source;
 reg  [3:0]   extra;
 reg  [6:0]   crc_sum;
 reg  [2:0]   run_source;
-reg  [2:0]   runs_kept;
-reg  [9:0]   carried_writes;
-reg  [2:0]   write_runs_done;
-reg  [2:0]   write_runs_kept;
-reg  [9:0]   kept_writes;
+reg          run_free;
+reg          write_run_free;
 reg  [9:0]   new_writes;
 reg  [9:0]   new_stored;
 
@@ -899,19 +916,17 @@ always @(*) begin
     build_range_write_end   = 10'd0;
     build_runs              = {RUNS_WIDTH{1'b0}};
     build_tail_writes       = 10'd0;
+    build_range_write_count = 10'd0;
+    build_write_first       = 40'd0;
     build_write_end         = 40'd0;
-    build_write_offset      = 40'd0;
     build_write_stored      = 40'd0;
     build_write_valid       = 4'd0;
     source                  = 4'd0;
     extra                   = 4'd0;
     crc_sum                 = 7'd0;
     run_source              = 3'd0;
-    runs_kept               = 3'd0;
-    carried_writes          = 10'd0;
-    write_runs_done         = 3'd0;
-    write_runs_kept         = 3'd0;
-    kept_writes             = 10'd0;
+    run_free                = 1'b0;
+    write_run_free          = 1'b0;
     new_writes              = 10'd0;
     new_stored              = 10'd0;
     index                   = 0;
@@ -962,79 +977,66 @@ always @(*) begin
                 build_runs[64 + 16*index +: 16] = run_count(tail_runs, run_source);
             end
             build_runs[128 + index] = run_unknown(tail_runs, run_source);
-            if (build_runs[64 + 16*index +: 16] != 16'd0) begin
-                runs_kept = runs_kept + 3'd1;
-            end
-        end
-
-        // then the commands dropped beyond the old list, joined to the fourth run
-        // when all four are taken
-        if (beyond_q) begin
-            for (index = 0; index < 4; index = index + 1) begin
-                if (runs_kept == index[2:0]) begin
+            if ((build_runs[64 + 16*index +: 16] == 16'd0) & ~run_free) begin
+                run_free = 1'b1;
+                if (beyond_q) begin
                     build_runs[16*index +: 16]      = beyond_sequence_q;
                     build_runs[64 + 16*index +: 16] = beyond_count_q;
                     build_runs[128 + index]         = 1'b0;
                 end
             end
-            if (runs_kept[2]) begin
-                build_runs[112 +: 16] = build_runs[112 +: 16] + beyond_count_q;
-                build_runs[131]       = 1'b1;
-            end
         end
 
-        // Tail writes, in positions from the tail's first write. The write runs
-        // that the carry passed go, and the rest move down by the writes passed.
-        if (carry_matched_writes <= tail_base_q) begin
-            carried_writes = 10'd0;
-        end else if (carry_matched_writes - tail_base_q >= tail_writes_q) begin
-            carried_writes = tail_writes_q;
-        end else begin
-            carried_writes = carry_matched_writes - tail_base_q;
+        // then the commands dropped beyond the old list, which join the fourth
+        // run when all four are taken (the tail then starts at run 0)
+        if (beyond_q & ~run_free) begin
+            build_runs[112 +: 16] = run_count_q[63:48] + beyond_count_q;
+            build_runs[131]       = 1'b1;
         end
+
+        // Tail writes as runs of write numbers: from the carry position's write
+        // in its run, then the runs after it
         for (index = 0; index < 4; index = index + 1) begin
-            if (write_run_valid_q[index] & (write_run_end_q[10*index +: 10] <= carried_writes)) begin
-                write_runs_done = write_runs_done + 3'd1;
-            end
-        end
-        for (index = 0; index < 4; index = index + 1) begin
-            run_source = write_runs_done + index[2:0];
+            run_source = carry_tail_write_run + index[2:0];
             if (~run_source[2] & write_run_valid_q[run_source[1:0]]) begin
-                build_write_valid[index]          = 1'b1;
-                build_write_end[10*index +: 10]    = write_run_end_q[10*run_source[1:0] +: 10] - carried_writes;
-                build_write_offset[10*index +: 10] = write_run_offset_q[10*run_source[1:0] +: 10] + carried_writes;
-                build_write_stored[10*index +: 10] = (write_run_stored_q[10*run_source[1:0] +: 10] > carried_writes)
-                                                   ? write_run_stored_q[10*run_source[1:0] +: 10] - carried_writes
-                                                   : 10'd0;
-                write_runs_kept = write_runs_kept + 3'd1;
+                build_write_valid[index]         = 1'b1;
+                build_write_first[10*index +: 10] = (index == 0) ? carry_tail_write_number
+                                                  : write_run_first_q[10*run_source[1:0] +: 10];
+                build_write_end[10*index +: 10]   = write_run_end_q[10*run_source[1:0] +: 10];
+                build_write_stored[10*index +: 10] = ((index == 0) & number_reached(carry_tail_write_number,
+                                                        write_run_stored_q[10*run_source[1:0] +: 10]))
+                                                   ? carry_tail_write_number
+                                                   : write_run_stored_q[10*run_source[1:0] +: 10];
             end
         end
-        kept_writes = tail_writes_q - carried_writes;
 
         // The beyond writes whose first half arrived by this cycle were replays
-        // and have no stored copy.
+        // and have no stored copy. A fifth run joins the fourth with none stored.
         new_writes = beyond_q ? write_count_q - beyond_write_q : 10'd0;
-        new_stored = stored_from - beyond_write_q;
-        if (new_stored[9]) begin
-            new_stored = 10'd0;
-        end else if (new_stored > new_writes) begin
-            new_stored = new_writes;
+        if (number_reached(beyond_write_q, stored_from)) begin
+            new_stored = beyond_write_q;
+        end else if (number_reached(stored_from, write_count_q)) begin
+            new_stored = write_count_q;
+        end else begin
+            new_stored = stored_from;
         end
-        if (new_writes != 10'd0) begin
-            for (index = 0; index < 4; index = index + 1) begin
-                if (write_runs_kept == index[2:0]) begin
+        for (index = 0; index < 4; index = index + 1) begin
+            if (~build_write_valid[index] & ~write_run_free) begin
+                write_run_free = 1'b1;
+                if (new_writes != 10'd0) begin
                     build_write_valid[index]          = 1'b1;
-                    build_write_end[10*index +: 10]    = kept_writes + new_writes;
-                    build_write_offset[10*index +: 10] = beyond_write_q - kept_writes;
-                    build_write_stored[10*index +: 10] = kept_writes + new_stored;
+                    build_write_first[10*index +: 10]  = beyond_write_q;
+                    build_write_end[10*index +: 10]    = write_count_q;
+                    build_write_stored[10*index +: 10] = new_stored;
                 end
             end
-            if (write_runs_kept[2]) begin
-                build_write_end[30 +: 10]    = kept_writes + new_writes;
-                build_write_stored[30 +: 10] = kept_writes + new_writes;
-            end
         end
-        build_tail_writes = kept_writes + new_writes;
+        if ((new_writes != 10'd0) & ~write_run_free) begin
+            build_write_end[30 +: 10]    = write_run_end_q[30 +: 10] + new_writes;
+            build_write_stored[30 +: 10] = write_run_end_q[30 +: 10] + new_writes;
+        end
+        build_tail_writes       = tail_writes_q - carry_tail_writes + new_writes;
+        build_range_write_count = range_write_count_q - carry_range_writes;
     end else begin
         build_sequence     = pending_crc_sequence;
         build_number       = pending_crc_number;
@@ -1051,9 +1053,9 @@ always @(*) begin
             build_range_count       = 16'd0;
             build_range_write_start = write_count_q;
         end
-        build_range_write_end = write_count_q;
+        build_range_write_end   = write_count_q;
+        build_range_write_count = pending_drop_q ? write_count_q - pending_drop_write_q : 10'd0;
     end
-    build_tail_base = {5'd0, build_total} + build_range_write_end - build_range_write_start;
 end
 
 // a check with nothing to compare, also after an overlap that carries nothing
@@ -1120,13 +1122,13 @@ always @(posedge branch_clock) begin
         range_count_q       <= build_range_count;
         range_write_start_q <= build_range_write_start;
         range_write_end_q   <= build_range_write_end;
-        tail_base_q         <= build_tail_base;
+        range_write_count_q <= build_range_write_count;
         tail_writes_q       <= build_tail_writes;
         run_start_q         <= build_runs[63:0];
         run_count_q         <= build_runs[127:64];
         run_unknown_q       <= build_runs[131:128];
+        write_run_first_q   <= build_write_first;
         write_run_end_q     <= build_write_end;
-        write_run_offset_q  <= build_write_offset;
         write_run_stored_q  <= build_write_stored;
         write_run_valid_q   <= build_write_valid;
         write_end_q         <= write_count_q;
@@ -1405,6 +1407,8 @@ wire         a_write_entry;
 wire         b_write_entry;
 wire         a_range_write;
 wire         b_range_write;
+wire         a_tail_write;
+wire         b_tail_write;
 wire         a_unrecorded;
 wire         b_unrecorded;
 
@@ -1412,6 +1416,8 @@ assign a_range_write = a_take & ~a_entry_crc & a_in_range & p7_write_q[0];
 assign b_range_write = b_take & ~b_entry_crc & b_in_range & p7_write_q[1];
 assign a_write_entry = a_take & p7_write_q[0];
 assign b_write_entry = b_take & p7_write_q[1];
+assign a_tail_write  = a_write_entry & ~a_entry_crc & ~a_in_range;
+assign b_tail_write  = b_write_entry & ~b_entry_crc & ~b_in_range;
 assign a_unrecorded  = a_take & ~head[0];
 assign b_unrecorded  = b_take & b_marker;
 
@@ -1458,7 +1464,7 @@ function automatic [9:0] advance_count;
 endfunction
 
 // data results from the write store
-wire [9:0]   data_done;
+wire [9:0]   data_waited;
 wire         data_fail;
 wire         data_fail_first;
 wire [9:0]   data_fail_index;
@@ -1474,15 +1480,41 @@ wire [CURSOR_WIDTH-1:0] compare_next;
 assign range_writes_next   = advance_count(range_write_count, range_writes_q, range_writes_one, range_writes_two);
 assign matched_writes_next = advance_count(write_entry_count, matched_writes_q, matched_writes_one, matched_writes_two);
 
-// The close waits for the replays of every matched write but a tail write
-// without a stored copy. The store tells which of the next two writes the
-// check waits for.
-wire [1:0]   write_waited;
-wire [9:0]   waited_writes_next;
+// The next tail write's run and number, one and two tail writes on
+function automatic [12:0] write_step;
+    input [2:0]  run;
+    input [9:0]  number;
+    input [39:0] run_first;
+    input [39:0] run_end;
+    reg   [2:0]  next_run;
+    begin
+        next_run = run + 3'd1;
+        if (number + 10'd1 != (run[2] ? 10'd0 : run_end[10*run[1:0] +: 10])) begin
+            write_step = {run, number + 10'd1};
+        end else begin
+            write_step = {next_run, next_run[2] ? 10'd0 : run_first[10*next_run[1:0] +: 10]};
+        end
+    end
+endfunction
 
-assign waited_writes_next = (write_entry_count[1] & write_waited[1]) ? matched_writes_two
-                          : ((write_entry_count != 2'd0) & write_waited[0]) ? matched_writes_one
-                          : waited_writes_q;
+wire [12:0]  tail_write_one;
+wire [12:0]  tail_write_two;
+wire [1:0]   tail_write_count;
+
+assign tail_write_one   = write_step(tail_write_run_q, tail_write_number_q, write_run_first_q, write_run_end_q);
+assign tail_write_two   = write_step(tail_write_one[12:10], tail_write_one[9:0], write_run_first_q, write_run_end_q);
+assign tail_write_count = {1'b0, a_tail_write} + {1'b0, b_tail_write};
+
+always @(posedge branch_clock) begin
+    if (build) begin
+        tail_write_run_q    <= 3'd0;
+        tail_write_number_q <= build_write_first[9:0];
+    end else if (tail_write_count[1]) begin
+        {tail_write_run_q, tail_write_number_q} <= tail_write_two;
+    end else if (tail_write_count[0]) begin
+        {tail_write_run_q, tail_write_number_q} <= tail_write_one;
+    end
+end
 assign checked_next        = advance_count(consumed, checked_q, checked_one, checked_two);
 assign compare_next        = consumed[1] ? compare_two : (consumed[0] ? compare_one : compare_cursor_q);
 
@@ -1509,7 +1541,7 @@ always @(posedge branch_clock) begin
     if (reset | build | ~comparing) begin
         range_writes_q   <= 10'd0;
         matched_writes_q <= 10'd0;
-        waited_writes_q  <= 10'd0;
+        tail_writes_matched_q <= 10'd0;
         checked_q        <= 10'd0;
         dropped_seen_q   <= 1'b0;
         beyond_q         <= 1'b0;
@@ -1519,7 +1551,7 @@ always @(posedge branch_clock) begin
     end else begin
         range_writes_q   <= range_writes_next;
         matched_writes_q <= matched_writes_next;
-        waited_writes_q  <= waited_writes_next;
+        tail_writes_matched_q <= tail_writes_matched_q + {8'd0, tail_write_count};
         if (checked_q != 10'h3FF) begin
             checked_q <= checked_next;
         end
@@ -1528,7 +1560,10 @@ always @(posedge branch_clock) begin
             dropped_seen_q         <= 1'b1;
             dropped_cursor_q       <= (a_dropped_take | ~b_use_second) ? compare_cursor_q : compare_one;
             dropped_range_writes_q <= (a_dropped_take | ~a_range_write) ? range_writes_q : range_writes_one;
-            dropped_matched_writes_q <= (a_dropped_take | ~a_write_entry) ? matched_writes_q : matched_writes_one;
+            dropped_tail_writes_q  <= (a_dropped_take | ~a_tail_write) ? tail_writes_matched_q : tail_writes_matched_q + 10'd1;
+            {dropped_tail_write_run_q, dropped_tail_write_number_q}
+                                   <= (a_dropped_take | ~a_tail_write) ? {tail_write_run_q, tail_write_number_q}
+                                                                       : tail_write_one;
         end
         if (~beyond_q & (a_beyond | b_beyond)) begin
             beyond_q          <= 1'b1;
@@ -1541,14 +1576,12 @@ always @(posedge branch_clock) begin
             failed_sequence_q <= a_fail ? a_sequence : b_sequence;
             failed_ca_q       <= a_fail ? p7_ca_q[13:0] : p7_ca_q[41:28];
             failed_writes_q   <= a_write_entry ? matched_writes_one : matched_writes_q;
-            failed_waited_q   <= (a_write_entry & write_waited[0]) ? matched_writes_one : waited_writes_q;
         end else if (timeout_q == TIMEOUT_LIMIT) begin
             failed_q          <= 1'b1;
             timed_out_q       <= 1'b1;
             failed_sequence_q <= list_done ? list_first_sequence : a_sequence;
             failed_ca_q       <= CA_NONE;
             failed_writes_q   <= matched_writes_q;
-            failed_waited_q   <= waited_writes_q;
         end
 
         // a first half's failure is completed by its second half's result
@@ -1670,15 +1703,13 @@ einj_retry_store u_store (
     .crc_number_valid   (crc_number_valid_q),
     .crc_number         (crc_number_q),
     .range_write_start  (range_write_start_q),
-    .tail_base          (tail_base_q),
+    .range_writes       (range_write_count_q),
     .tail_writes        (tail_writes_q),
-    .write_run_end      (write_run_end_q[29:0]),
-    .write_run_offset   (write_run_offset_q),
+    .write_run_first    (write_run_first_q),
+    .write_run_end      (write_run_end_q),
     .write_run_stored   (write_run_stored_q),
     .stored_from        (stored_from),
-    .wait_position      (matched_writes_q),
-    .write_waited       (write_waited),
-    .data_done          (data_done),
+    .data_waited        (data_waited),
     .data_fail          (data_fail),
     .data_fail_first    (data_fail_first),
     .data_fail_index    (data_fail_index),
@@ -1700,8 +1731,8 @@ einj_retry_store u_store (
 
 assign data_found    = data_failed_q & (data_failed_index_q < (failed_q ? failed_writes_q : matched_writes_q));
 assign data_decides  = data_found & ~data_failed_first_q;
-assign wrong_decides = failed_q & ~data_found & ~data_fail & (data_done >= failed_waited_q);
-assign list_complete = ~failed_q & list_done & (data_done >= waited_writes_q) & ~spoiled_q & ~overlapped_q
+assign wrong_decides = failed_q & ~data_found & ~data_fail & (data_waited >= failed_writes_q);
+assign list_complete = ~failed_q & list_done & (data_waited >= matched_writes_q) & ~spoiled_q & ~overlapped_q
                      & (replay_settle_q == 3'd0);
 
 // An overlapped check waits for the new stream end with its failure, because

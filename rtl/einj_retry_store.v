@@ -29,22 +29,17 @@ module einj_retry_store (
     input  wire [3:0]   crc_number_valid,
     input  wire [39:0]  crc_number,
     input  wire [9:0]   range_write_start,
-    input  wire [9:0]   tail_base,
+    input  wire [9:0]   range_writes,
     input  wire [9:0]   tail_writes,
-    input  wire [29:0]  write_run_end,
-    input  wire [39:0]  write_run_offset,
+    input  wire [39:0]  write_run_first,
+    input  wire [39:0]  write_run_end,
     input  wire [39:0]  write_run_stored,
 
     // the first burst that is still to arrive whole, at a build
     output wire [9:0]   stored_from,
 
-    // whether the close waits for the replays of the writes at wait_position
-    // and after it
-    input  wire [9:0]   wait_position,
-    output wire [1:0]   write_waited,
-
     // results, in expected-write order
-    output wire [9:0]   data_done,
+    output wire [9:0]   data_waited,
     output wire         data_fail,
     output wire         data_fail_first,
     output wire [9:0]   data_fail_index,
@@ -139,83 +134,111 @@ assign lookup_found  = found;
 assign lookup_number = found_number;
 
 // Expected writes: the known CRC entries, the CRC entries without a number,
-// the writes of the range, then the tail's writes. A tail write run gives its
-// writes' numbers as an offset from their place in the tail, and the first
-// place whose burst is stored. A write whose slot has been written again since
-// is not compared.
-wire [9:0]   expected_total;
+// the writes of the range, then the tail's writes. The tail's writes come in
+// up to four runs of consecutive write numbers, each with the first number
+// whose burst is stored. A write whose slot has been written again since is
+// not compared.
+// The section bounds are registered from the cycle after the start. In that
+// cycle the read pointer is at the first entry, and no replay can arrive
+// before the third cycle, so the first read decides on the counts alone.
+reg  [9:0]   tail_base_q;
+reg  [9:0]   expected_total_q;
+reg          settled_q;
 
-assign expected_total = tail_base + tail_writes;
+always @(posedge clock) begin
+    tail_base_q      <= {5'd0, crc_total} + range_writes;
+    expected_total_q <= {5'd0, crc_total} + range_writes + tail_writes;
+    settled_q        <= active & ~start;
+end
 
-function automatic [10:0] entry_number;
+function [10:0] entry_number;
     input [9:0]  entry;
     input [2:0]  known;
     input [4:0]  total;
     input [3:0]  number_valid;
     input [39:0] numbers;
     input [9:0]  range_start;
-    input [9:0]  base;
-    input [29:0] run_end;
-    input [39:0] run_offset;
-    input [39:0] run_stored;
-    reg   [9:0]  place;
-    reg   [1:0]  run;
     begin
-        place = entry - base;
-        if (place < run_end[9:0]) begin
-            run = 2'd0;
-        end else if (place < run_end[19:10]) begin
-            run = 2'd1;
-        end else if (place < run_end[29:20]) begin
-            run = 2'd2;
-        end else begin
-            run = 2'd3;
-        end
         if (entry < {7'd0, known}) begin
             entry_number = {number_valid[entry[1:0]], numbers[10*entry[1:0] +: 10]};
         end else if (entry < {5'd0, total}) begin
             entry_number = 11'd0;
-        end else if (entry < base) begin
-            entry_number = {1'b1, range_start + (entry - {5'd0, total})};
         end else begin
-            entry_number = {place >= run_stored[10*run +: 10], place + run_offset[10*run +: 10]};
+            entry_number = {1'b1, range_start + (entry - {5'd0, total})};
         end
     end
 endfunction
 
-// The close waits for every replay but that of a tail write without a
-// stored copy.
-wire [10:0]  wait_number_first;
-wire [10:0]  wait_number_second;
-wire [9:0]   wait_age_first;
-wire [9:0]   wait_age_second;
+function automatic [9:0] run_field;
+    input [39:0] field;
+    input [2:0]  run;
+    run_field = run[2] ? 10'd0 : field[10*run[1:0] +: 10];
+endfunction
 
-assign wait_number_first  = entry_number(wait_position, crc_known, crc_total, crc_number_valid, crc_number,
-                                         range_write_start, tail_base, write_run_end, write_run_offset,
-                                         write_run_stored);
-assign wait_number_second = entry_number(wait_position + 10'd1, crc_known, crc_total, crc_number_valid, crc_number,
-                                         range_write_start, tail_base, write_run_end, write_run_offset,
-                                         write_run_stored);
-assign wait_age_first     = write_end - wait_number_first[9:0];
-assign wait_age_second    = write_end - wait_number_second[9:0];
-assign write_waited[0]    = (wait_position < tail_base)
-                          | (wait_number_first[10] & (wait_age_first <= STORE_DEPTH));
-assign write_waited[1]    = (wait_position + 10'd1 < tail_base)
-                          | (wait_number_second[10] & (wait_age_second <= STORE_DEPTH));
+// a write number at or after another, both within 512 of each other
+/* verilator lint_off UNUSEDSIGNAL */
+function automatic number_reached;
+    input [9:0] number;
+    input [9:0] from;
+    reg   [9:0] distance;
+    begin
+        distance       = number - from;
+        number_reached = ~distance[9];
+    end
+endfunction
+/* verilator lint_on UNUSEDSIGNAL */
+
+// The read and arrival pointers each keep a tail cursor (run and write
+// number), which steps with the pointer once it is in the tail.
+reg          read_tail_started_q;
+reg  [2:0]   read_tail_run_q;
+reg  [9:0]   read_tail_number_q;
+reg          arrival_tail_started_q;
+reg  [2:0]   arrival_tail_run_q;
+reg  [9:0]   arrival_tail_number_q;
+
+wire [2:0]   read_tail_run;
+wire [9:0]   read_tail_number;
+wire [2:0]   arrival_tail_run;
+wire [9:0]   arrival_tail_number;
+
+assign read_tail_run       = read_tail_started_q ? read_tail_run_q : 3'd0;
+assign read_tail_number    = read_tail_started_q ? read_tail_number_q : write_run_first[9:0];
+assign arrival_tail_run    = arrival_tail_started_q ? arrival_tail_run_q : 3'd0;
+assign arrival_tail_number = arrival_tail_started_q ? arrival_tail_number_q : write_run_first[9:0];
+
+function automatic [12:0] tail_step;
+    input [2:0]  run;
+    input [9:0]  number;
+    input [39:0] run_first;
+    input [39:0] run_end;
+    begin
+        if (number + 10'd1 != run_field(run_end, run)) begin
+            tail_step = {run, number + 10'd1};
+        end else begin
+            tail_step = {run + 3'd1, run_field(run_first, run + 3'd1)};
+        end
+    end
+endfunction
 
 // Arrival pointer over the expected writes
 reg  [9:0]   arrival_q;
 reg          lost_q;
 
+wire         arrival_in_tail;
 wire [10:0]  arrival_number;
 wire [9:0]   arrival_age;
 wire         arrival_expected;
 wire         arrival_stored;
 
-assign arrival_number   = entry_number(arrival_q, crc_known, crc_total, crc_number_valid, crc_number, range_write_start,
-                                       tail_base, write_run_end, write_run_offset, write_run_stored);
+assign arrival_in_tail  = arrival_q >= tail_base_q;
+assign arrival_number   = arrival_in_tail
+                        ? {number_reached(arrival_tail_number, run_field(write_run_stored, arrival_tail_run)),
+                           arrival_tail_number}
+                        : entry_number(arrival_q, crc_known, crc_total, crc_number_valid, crc_number,
+                                       range_write_start);
 assign arrival_age      = write_end - arrival_number[9:0];
-assign arrival_expected = replay & (arrival_q < expected_total);
+assign arrival_expected = replay & (arrival_q < expected_total_q);
 assign arrival_stored   = arrival_number[10] & (arrival_age <= STORE_DEPTH);
 
 // Read-ahead. The staged copy in the lanes and the SRAM output hold the next
@@ -235,6 +258,7 @@ reg  [9:0]   staged_entry_q;
 reg          staged_half_q;
 reg          capture_q;
 
+wire         read_in_tail;
 wire [10:0]  read_number;
 wire [9:0]   read_age;
 wire [9:0]   read_written;
@@ -250,11 +274,15 @@ wire         effective_half;
 wire         staged_match;
 wire         consume;
 
-assign read_number  = entry_number(read_entry_q, crc_known, crc_total, crc_number_valid, crc_number, range_write_start,
-                                   tail_base, write_run_end, write_run_offset, write_run_stored);
+assign read_in_tail = settled_q ? read_entry_q >= tail_base_q : (crc_total == 5'd0) & (range_writes == 10'd0);
+assign read_number  = read_in_tail
+                    ? {number_reached(read_tail_number, run_field(write_run_stored, read_tail_run)), read_tail_number}
+                    : entry_number(read_entry_q, crc_known, crc_total, crc_number_valid, crc_number,
+                                   range_write_start);
 assign read_age     = write_end - read_number[9:0];
 assign read_written = burst_count_q - read_number[9:0];
-assign read_more    = read_entry_q < expected_total;
+assign read_more    = settled_q ? read_entry_q < expected_total_q
+                    : (crc_total != 5'd0) | (range_writes != 10'd0) | (tail_writes != 10'd0);
 assign read_stored  = read_number[10] & (read_age <= STORE_DEPTH);
 
 // the slot's burst must be complete, and the macro free of an original
@@ -277,6 +305,8 @@ always @(posedge clock) begin
         lost_q          <= 1'b0;
         read_entry_q    <= 10'd0;
         read_half_q     <= 1'b0;
+        read_tail_started_q    <= 1'b0;
+        arrival_tail_started_q <= 1'b0;
         prime_q         <= 2'd0;
         pending_valid_q <= 1'b0;
         output_valid_q  <= 1'b0;
@@ -286,6 +316,11 @@ always @(posedge clock) begin
         // arrivals
         if (arrival_expected & p3_store_half) begin
             arrival_q <= arrival_q + 10'd1;
+        end
+        if (arrival_expected & p3_store_half & arrival_in_tail) begin
+            arrival_tail_started_q                       <= 1'b1;
+            {arrival_tail_run_q, arrival_tail_number_q} <= tail_step(arrival_tail_run, arrival_tail_number,
+                                                                     write_run_first, write_run_end);
         end
         if (arrival_expected & arrival_stored & ~staged_match) begin
             lost_q <= 1'b1;
@@ -299,6 +334,11 @@ always @(posedge clock) begin
             if (read_half_q) begin
                 read_entry_q <= read_entry_q + 10'd1;
             end
+        end
+        if (read_in_tail & ((read_more & ~read_stored) | (read_issue & read_half_q))) begin
+            read_tail_started_q                   <= 1'b1;
+            {read_tail_run_q, read_tail_number_q} <= tail_step(read_tail_run, read_tail_number,
+                                                               write_run_first, write_run_end);
         end
         if (prime_issue) begin
             prime_q <= prime_q + 2'd1;
@@ -418,7 +458,66 @@ always @(posedge clock) begin
     result_sequence_q  <= check_sequence_q;
 end
 
-assign data_done          = done_q;
+// The close does not wait for the replays of tail writes without a stored
+// copy. While no half is in the compare stages and the arrival pointer waits
+// at such a write, the writes up to the next one with a stored copy count as
+// done. Each run's count of them (with those of the runs after it, while a
+// run has no stored write) is formed in two steps after the list is built,
+// before a tail write can be matched.
+reg  [39:0]  unstored_own_q;
+reg  [2:0]   unstored_whole_q;
+reg  [39:0]  unstored_run_q;
+reg  [9:0]   done_waited_q;
+
+wire [9:0]   done_next;
+wire [9:0]   arrival_unstored;
+wire         arrival_run_unstored;
+wire [9:0]   arrival_skip;
+
+genvar run;
+generate
+    for (run = 0; run < 4; run = run + 1) begin : g_unstored
+        always @(posedge clock) begin
+            unstored_own_q[10*run +: 10] <= write_run_stored[10*run +: 10] - write_run_first[10*run +: 10];
+        end
+        if (run < 3) begin : g_whole
+            always @(posedge clock) begin
+                unstored_whole_q[run] <= write_run_stored[10*run +: 10] == write_run_end[10*run +: 10];
+            end
+        end
+    end
+endgenerate
+
+// each run's unstored writes and those of the runs after it while a run has
+// no stored write, as a sum of masked terms
+always @(posedge clock) begin
+    unstored_run_q[30 +: 10] <= unstored_own_q[30 +: 10];
+    unstored_run_q[20 +: 10] <= unstored_own_q[20 +: 10]
+                              + (unstored_whole_q[2] ? unstored_own_q[30 +: 10] : 10'd0);
+    unstored_run_q[10 +: 10] <= (unstored_own_q[10 +: 10] + (unstored_whole_q[1] ? unstored_own_q[20 +: 10] : 10'd0))
+                              + ((&unstored_whole_q[2:1]) ? unstored_own_q[30 +: 10] : 10'd0);
+    unstored_run_q[0 +: 10]  <= (unstored_own_q[0 +: 10] + (unstored_whole_q[0] ? unstored_own_q[10 +: 10] : 10'd0))
+                              + (((&unstored_whole_q[1:0]) ? unstored_own_q[20 +: 10] : 10'd0)
+                                 + ((&unstored_whole_q[2:0]) ? unstored_own_q[30 +: 10] : 10'd0));
+end
+
+assign done_next            = (check_expected_q & check_last_q) ? check_entry_q + 10'd1 : done_q;
+assign arrival_unstored     = run_field(write_run_stored, arrival_tail_run) - arrival_tail_number;
+assign arrival_run_unstored = run_field(write_run_stored, arrival_tail_run) == run_field(write_run_end, arrival_tail_run);
+assign arrival_skip         = (arrival_in_tail & (arrival_q < expected_total_q) & ~arrival_unstored[9])
+                            ? arrival_unstored + (arrival_run_unstored ? run_field(unstored_run_q, arrival_tail_run + 3'd1)
+                                                                       : 10'd0)
+                            : 10'd0;
+
+always @(posedge clock) begin
+    if (reset | start | ~active) begin
+        done_waited_q <= 10'd0;
+    end else begin
+        done_waited_q <= done_next + ((arrival_expected | compare_expected_q) ? 10'd0 : arrival_skip);
+    end
+end
+
+assign data_waited        = done_waited_q;
 assign data_fail          = result_fail_q;
 assign data_fail_first    = result_first_q;
 assign data_fail_index    = result_entry_q;
