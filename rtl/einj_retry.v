@@ -504,6 +504,8 @@ reg  [9:0]   tail_writes_q;
 reg  [63:0]  run_start_q;
 reg  [63:0]  run_count_q;
 reg  [3:0]   run_unknown_q;
+reg  [3:0]   run_taken_q;
+reg  [3:0]   run_several_q;
 reg  [39:0]  write_run_first_q;
 reg  [39:0]  write_run_end_q;
 reg  [39:0]  write_run_stored_q;
@@ -516,7 +518,7 @@ reg  [15:0]  first_sequence_q;
 // commands dropped beyond the old list as a new run. A fifth run is joined to
 // the fourth, and the joined run's entries name sequence 0, as CRC entries
 // beyond the four kept do.
-localparam RUNS_WIDTH = 132;
+localparam RUNS_WIDTH = 140;
 
 /* verilator lint_off UNUSEDSIGNAL */
 
@@ -539,6 +541,27 @@ function automatic run_unknown;
     begin
         unknown     = runs[131:128];
         run_unknown = ~run[2] & unknown[run[1:0]];
+    end
+endfunction
+
+// a run holds an entry, or more than one, kept as flags with the list
+function automatic run_taken;
+    input [RUNS_WIDTH-1:0] runs;
+    input [2:0]            run;
+    reg   [3:0]            taken;
+    begin
+        taken     = runs[135:132];
+        run_taken = ~run[2] & taken[run[1:0]];
+    end
+endfunction
+
+function automatic run_several;
+    input [RUNS_WIDTH-1:0] runs;
+    input [2:0]            run;
+    reg   [3:0]            several;
+    begin
+        several     = runs[139:136];
+        run_several = ~run[2] & several[run[1:0]];
     end
 endfunction
 /* verilator lint_on UNUSEDSIGNAL */
@@ -655,7 +678,7 @@ function automatic [34:0] tail_two;
             tail_two = {run, cursor_tail(cursor) - 16'd2, cursor_tail_next(cursor) + 16'd2};
         end else if (cursor_tail(cursor) == 16'd2) begin
             tail_two = {run + 3'd1, run_count(runs, run + 3'd1), run_start(runs, run + 3'd1)};
-        end else if (run_count(runs, run + 3'd1) > 16'd1) begin
+        end else if (run_several(runs, run + 3'd1)) begin
             tail_two = {run + 3'd1, run_count(runs, run + 3'd1) - 16'd1, run_start(runs, run + 3'd1) + 16'd1};
         end else begin
             tail_two = {run + 3'd2, run_count(runs, run + 3'd2), run_start(runs, run + 3'd2)};
@@ -746,7 +769,7 @@ function automatic cursor_second_in;
         if (cursor_tail(cursor) > 16'd1) begin
             tail = 2'd2;
         end else if (cursor_tail(cursor) == 16'd1) begin
-            tail = (run_count(runs, cursor_run(cursor) + 3'd1) != 16'd0) ? 2'd2 : 2'd1;
+            tail = run_taken(runs, cursor_run(cursor) + 3'd1) ? 2'd2 : 2'd1;
         end else begin
             tail = 2'd0;
         end
@@ -870,7 +893,7 @@ assign carry_range_writes = dropped_seen_q ? dropped_range_writes_q : range_writ
 assign carry_tail_write_run    = dropped_seen_q ? dropped_tail_write_run_q : tail_write_run_q;
 assign carry_tail_write_number = dropped_seen_q ? dropped_tail_write_number_q : tail_write_number_q;
 assign carry_tail_writes       = dropped_seen_q ? dropped_tail_writes_q : tail_writes_matched_q;
-assign tail_runs          = {run_unknown_q, run_count_q, run_start_q};
+assign tail_runs          = {run_several_q, run_taken_q, run_unknown_q, run_count_q, run_start_q};
 assign carry_known        = cursor_known(carry_cursor);
 assign carry_crc          = cursor_crc(carry_cursor);
 assign carry_unknown      = carry_crc - {2'd0, carry_known};
@@ -1127,6 +1150,10 @@ always @(posedge branch_clock) begin
         run_start_q         <= build_runs[63:0];
         run_count_q         <= build_runs[127:64];
         run_unknown_q       <= build_runs[131:128];
+        run_taken_q         <= {build_runs[112 +: 16] != 16'd0, build_runs[96 +: 16] != 16'd0,
+                                build_runs[80 +: 16] != 16'd0, build_runs[64 +: 16] != 16'd0};
+        run_several_q       <= {build_runs[112 +: 16] > 16'd1, build_runs[96 +: 16] > 16'd1,
+                                build_runs[80 +: 16] > 16'd1, build_runs[64 +: 16] > 16'd1};
         write_run_first_q   <= build_write_first;
         write_run_end_q     <= build_write_end;
         write_run_stored_q  <= build_write_stored;
@@ -1481,6 +1508,12 @@ assign range_writes_next   = advance_count(range_write_count, range_writes_q, ra
 assign matched_writes_next = advance_count(write_entry_count, matched_writes_q, matched_writes_one, matched_writes_two);
 
 // The next tail write's run and number, one and two tail writes on
+function automatic [9:0] run_field_first;
+    input [39:0] run_first;
+    input [2:0]  run;
+    run_field_first = run[2] ? 10'd0 : run_first[10*run[1:0] +: 10];
+endfunction
+
 function automatic [12:0] write_step;
     input [2:0]  run;
     input [9:0]  number;
@@ -1497,12 +1530,38 @@ function automatic [12:0] write_step;
     end
 endfunction
 
+function automatic [12:0] write_step_two;
+    input [2:0]  run;
+    input [9:0]  number;
+    input [39:0] run_first;
+    input [39:0] run_end;
+    reg   [2:0]  next_run;
+    reg   [9:0]  run_end_now;
+    reg   [9:0]  next_first;
+    reg   [9:0]  next_end;
+    begin
+        next_run    = run + 3'd1;
+        run_end_now = run[2] ? 10'd0 : run_end[10*run[1:0] +: 10];
+        next_first  = next_run[2] ? 10'd0 : run_first[10*next_run[1:0] +: 10];
+        next_end    = next_run[2] ? 10'd0 : run_end[10*next_run[1:0] +: 10];
+        if ((number + 10'd1 != run_end_now) & (number + 10'd2 != run_end_now)) begin
+            write_step_two = {run, number + 10'd2};
+        end else if (number + 10'd2 == run_end_now) begin
+            write_step_two = {next_run, next_first};
+        end else if (next_first + 10'd1 != next_end) begin
+            write_step_two = {next_run, next_first + 10'd1};
+        end else begin
+            write_step_two = {run + 3'd2, run_field_first(run_first, run + 3'd2)};
+        end
+    end
+endfunction
+
 wire [12:0]  tail_write_one;
 wire [12:0]  tail_write_two;
 wire [1:0]   tail_write_count;
 
 assign tail_write_one   = write_step(tail_write_run_q, tail_write_number_q, write_run_first_q, write_run_end_q);
-assign tail_write_two   = write_step(tail_write_one[12:10], tail_write_one[9:0], write_run_first_q, write_run_end_q);
+assign tail_write_two   = write_step_two(tail_write_run_q, tail_write_number_q, write_run_first_q, write_run_end_q);
 assign tail_write_count = {1'b0, a_tail_write} + {1'b0, b_tail_write};
 
 always @(posedge branch_clock) begin

@@ -143,28 +143,40 @@ assign lookup_number = found_number;
 // before the third cycle, so the first read decides on the counts alone.
 reg  [9:0]   tail_base_q;
 reg  [9:0]   expected_total_q;
+reg  [9:0]   range_offset_q;
+reg  [9:0]   range_age_q;
 reg          settled_q;
 
 always @(posedge clock) begin
     tail_base_q      <= {5'd0, crc_total} + range_writes;
     expected_total_q <= {5'd0, crc_total} + range_writes + tail_writes;
+    range_offset_q   <= range_write_start - {5'd0, crc_total};
+    range_age_q      <= write_end - range_write_start + {5'd0, crc_total};
     settled_q        <= active & ~start;
 end
 
-function [10:0] entry_number;
+// The range's write number and age come from the caller, which forms them
+// from registered offsets.
+function automatic [10:0] entry_number;
     input [9:0]  entry;
     input [2:0]  known;
     input [4:0]  total;
     input [3:0]  number_valid;
     input [39:0] numbers;
-    input [9:0]  range_start;
+    input [9:0]  range_number;
+    input [9:0]  range_age;
+    input [9:0]  end_number;
+    reg   [9:0]  number;
+    reg   [9:0]  age;
     begin
+        number = numbers[10*entry[1:0] +: 10];
+        age    = end_number - number;
         if (entry < {7'd0, known}) begin
-            entry_number = {number_valid[entry[1:0]], numbers[10*entry[1:0] +: 10]};
+            entry_number = {number_valid[entry[1:0]] & (age <= STORE_DEPTH), number};
         end else if (entry < {5'd0, total}) begin
             entry_number = 11'd0;
         end else begin
-            entry_number = {1'b1, range_start + (entry - {5'd0, total})};
+            entry_number = {range_age <= STORE_DEPTH, range_number};
         end
     end
 endfunction
@@ -226,20 +238,22 @@ reg  [9:0]   arrival_q;
 reg          lost_q;
 
 wire         arrival_in_tail;
+/* verilator lint_off UNUSEDSIGNAL */
 wire [10:0]  arrival_number;
-wire [9:0]   arrival_age;
+/* verilator lint_on UNUSEDSIGNAL */
+wire [9:0]   arrival_tail_age;
 wire         arrival_expected;
 wire         arrival_stored;
 
 assign arrival_in_tail  = arrival_q >= tail_base_q;
+assign arrival_tail_age = write_end - arrival_tail_number;
 assign arrival_number   = arrival_in_tail
-                        ? {number_reached(arrival_tail_number, run_field(write_run_stored, arrival_tail_run)),
-                           arrival_tail_number}
+                        ? {number_reached(arrival_tail_number, run_field(write_run_stored, arrival_tail_run))
+                           & (arrival_tail_age <= STORE_DEPTH), arrival_tail_number}
                         : entry_number(arrival_q, crc_known, crc_total, crc_number_valid, crc_number,
-                                       range_write_start);
-assign arrival_age      = write_end - arrival_number[9:0];
+                                       arrival_q + range_offset_q, range_age_q - arrival_q, write_end);
 assign arrival_expected = replay & (arrival_q < expected_total_q);
-assign arrival_stored   = arrival_number[10] & (arrival_age <= STORE_DEPTH);
+assign arrival_stored   = arrival_number[10];
 
 // Read-ahead. The staged copy in the lanes and the SRAM output hold the next
 // two halves, and each compared half reads the one after them, so the SRAM
@@ -259,9 +273,12 @@ reg          staged_half_q;
 reg          capture_q;
 
 wire         read_in_tail;
+/* verilator lint_off UNUSEDSIGNAL */
 wire [10:0]  read_number;
-wire [9:0]   read_age;
-wire [9:0]   read_written;
+/* verilator lint_on UNUSEDSIGNAL */
+wire [9:0]   read_tail_age;
+wire [9:0]   read_range_number;
+wire [9:0]   read_range_age;
 wire         read_more;
 wire         read_stored;
 wire         read_ready;
@@ -275,18 +292,34 @@ wire         staged_match;
 wire         consume;
 
 assign read_in_tail = settled_q ? read_entry_q >= tail_base_q : (crc_total == 5'd0) & (range_writes == 10'd0);
+assign read_tail_age     = write_end - read_tail_number;
+assign read_range_number = settled_q ? read_entry_q + range_offset_q : range_write_start;
+assign read_range_age    = settled_q ? range_age_q - read_entry_q : write_end - range_write_start;
 assign read_number  = read_in_tail
-                    ? {number_reached(read_tail_number, run_field(write_run_stored, read_tail_run)), read_tail_number}
+                    ? {number_reached(read_tail_number, run_field(write_run_stored, read_tail_run))
+                       & (read_tail_age <= STORE_DEPTH), read_tail_number}
                     : entry_number(read_entry_q, crc_known, crc_total, crc_number_valid, crc_number,
-                                   range_write_start);
-assign read_age     = write_end - read_number[9:0];
-assign read_written = burst_count_q - read_number[9:0];
+                                   read_range_number, read_range_age, write_end);
+
+// Whether the slot's burst is complete, formed for each section and then
+// selected, so that the section compare does not feed the subtraction.
+wire [9:0]   read_written_crc;
+wire [9:0]   read_written_range;
+wire [9:0]   read_written_tail;
+wire         read_complete;
+
+assign read_written_crc   = burst_count_q - crc_number[10*read_entry_q[1:0] +: 10];
+assign read_written_range = burst_count_q - read_range_number;
+assign read_written_tail  = burst_count_q - read_tail_number;
+assign read_complete      = read_in_tail ? (read_written_tail != 10'd0) & ~read_written_tail[9]
+                          : (read_entry_q < {7'd0, crc_known}) ? (read_written_crc != 10'd0) & ~read_written_crc[9]
+                          : (read_written_range != 10'd0) & ~read_written_range[9];
 assign read_more    = settled_q ? read_entry_q < expected_total_q
                     : (crc_total != 5'd0) | (range_writes != 10'd0) | (tail_writes != 10'd0);
-assign read_stored  = read_number[10] & (read_age <= STORE_DEPTH);
+assign read_stored  = read_number[10];
 
 // the slot's burst must be complete, and the macro free of an original
-assign read_ready  = read_more & read_stored & ~original & (read_written != 10'd0) & ~read_written[9];
+assign read_ready  = read_more & read_stored & ~original & read_complete;
 assign prime_issue = active & (prime_q != 2'd2) & read_ready;
 assign read_issue  = prime_issue | (consume & read_ready);
 
@@ -467,6 +500,9 @@ end
 reg  [39:0]  unstored_own_q;
 reg  [2:0]   unstored_whole_q;
 reg  [39:0]  unstored_run_q;
+reg  [9:0]   skip_q;
+reg          skip_ready_q;
+reg  [9:0]   check_next_q;
 reg  [9:0]   done_waited_q;
 
 wire [9:0]   done_next;
@@ -501,19 +537,27 @@ always @(posedge clock) begin
                                  + ((&unstored_whole_q[2:0]) ? unstored_own_q[30 +: 10] : 10'd0));
 end
 
-assign done_next            = (check_expected_q & check_last_q) ? check_entry_q + 10'd1 : done_q;
+assign done_next            = (check_expected_q & check_last_q) ? check_next_q : done_q;
 assign arrival_unstored     = run_field(write_run_stored, arrival_tail_run) - arrival_tail_number;
 assign arrival_run_unstored = run_field(write_run_stored, arrival_tail_run) == run_field(write_run_end, arrival_tail_run);
-assign arrival_skip         = (arrival_in_tail & (arrival_q < expected_total_q) & ~arrival_unstored[9])
+assign arrival_skip         = (skip_ready_q & arrival_in_tail & (arrival_q < expected_total_q) & ~arrival_unstored[9])
                             ? arrival_unstored + (arrival_run_unstored ? run_field(unstored_run_q, arrival_tail_run + 3'd1)
                                                                        : 10'd0)
                             : 10'd0;
 
+// The count is formed from the arrival cursor a cycle earlier, which holds
+// because the cursor only moves with an arrival, and a cycle after an arrival
+// the compare stages are not empty.
 always @(posedge clock) begin
+    check_next_q <= compare_entry_q + 10'd1;
     if (reset | start | ~active) begin
+        skip_ready_q  <= 1'b0;
+        skip_q        <= 10'd0;
         done_waited_q <= 10'd0;
     end else begin
-        done_waited_q <= done_next + ((arrival_expected | compare_expected_q) ? 10'd0 : arrival_skip);
+        skip_ready_q  <= settled_q;
+        skip_q        <= arrival_skip;
+        done_waited_q <= done_next + ((arrival_expected | compare_expected_q) ? 10'd0 : skip_q);
     end
 end
 
