@@ -849,6 +849,8 @@ reg  [9:0]   matched_writes_q;
 reg  [2:0]   tail_write_run_q;
 reg  [9:0]   tail_write_number_q;
 reg  [9:0]   tail_writes_matched_q;
+reg  [9:0]   waited_writes_q;
+reg  [9:0]   failed_waited_q;
 reg  [2:0]   dropped_tail_write_run_q;
 reg  [9:0]   dropped_tail_write_number_q;
 reg  [9:0]   dropped_tail_writes_q;
@@ -1491,7 +1493,7 @@ function automatic [9:0] advance_count;
 endfunction
 
 // data results from the write store
-wire [9:0]   data_waited;
+wire [9:0]   data_done;
 wire         data_fail;
 wire         data_fail_first;
 wire [9:0]   data_fail_index;
@@ -1564,6 +1566,35 @@ assign tail_write_one   = write_step(tail_write_run_q, tail_write_number_q, writ
 assign tail_write_two   = write_step_two(tail_write_run_q, tail_write_number_q, write_run_first_q, write_run_end_q);
 assign tail_write_count = {1'b0, a_tail_write} + {1'b0, b_tail_write};
 
+// The close waits for the replays of every matched write but a tail write
+// without a stored copy. The cursor gives the stored copy of the next two
+// tail writes.
+function automatic tail_write_stored;
+    input [2:0]  run;
+    input [9:0]  number;
+    input [39:0] run_stored;
+    input [9:0]  end_number;
+    reg   [9:0]  age;
+    begin
+        age               = end_number - number;
+        tail_write_stored = ~run[2] & number_reached(number, run_stored[10*run[1:0] +: 10]) & (age <= 10'd128);
+    end
+endfunction
+
+wire         tail_write_now_stored;
+wire         tail_write_one_stored;
+wire         a_waited;
+wire         b_waited;
+wire [9:0]   waited_writes_next;
+
+assign tail_write_now_stored = tail_write_stored(tail_write_run_q, tail_write_number_q, write_run_stored_q, write_end_q);
+assign tail_write_one_stored = tail_write_stored(tail_write_one[12:10], tail_write_one[9:0], write_run_stored_q,
+                                                 write_end_q);
+assign a_waited              = a_write_entry & (~a_tail_write | tail_write_now_stored);
+assign b_waited              = b_write_entry & (~b_tail_write | (a_tail_write ? tail_write_one_stored
+                                                                               : tail_write_now_stored));
+assign waited_writes_next    = b_waited ? matched_writes_next : (a_waited ? matched_writes_one : waited_writes_q);
+
 always @(posedge branch_clock) begin
     if (build) begin
         tail_write_run_q    <= 3'd0;
@@ -1601,6 +1632,7 @@ always @(posedge branch_clock) begin
         range_writes_q   <= 10'd0;
         matched_writes_q <= 10'd0;
         tail_writes_matched_q <= 10'd0;
+        waited_writes_q       <= 10'd0;
         checked_q        <= 10'd0;
         dropped_seen_q   <= 1'b0;
         beyond_q         <= 1'b0;
@@ -1611,6 +1643,7 @@ always @(posedge branch_clock) begin
         range_writes_q   <= range_writes_next;
         matched_writes_q <= matched_writes_next;
         tail_writes_matched_q <= tail_writes_matched_q + {8'd0, tail_write_count};
+        waited_writes_q       <= waited_writes_next;
         if (checked_q != 10'h3FF) begin
             checked_q <= checked_next;
         end
@@ -1635,12 +1668,14 @@ always @(posedge branch_clock) begin
             failed_sequence_q <= a_fail ? a_sequence : b_sequence;
             failed_ca_q       <= a_fail ? p7_ca_q[13:0] : p7_ca_q[41:28];
             failed_writes_q   <= a_write_entry ? matched_writes_one : matched_writes_q;
+            failed_waited_q   <= a_waited ? matched_writes_one : waited_writes_q;
         end else if (timeout_q == TIMEOUT_LIMIT) begin
             failed_q          <= 1'b1;
             timed_out_q       <= 1'b1;
             failed_sequence_q <= list_done ? list_first_sequence : a_sequence;
             failed_ca_q       <= CA_NONE;
             failed_writes_q   <= matched_writes_q;
+            failed_waited_q   <= waited_writes_q;
         end
 
         // a first half's failure is completed by its second half's result
@@ -1768,7 +1803,7 @@ einj_retry_store u_store (
     .write_run_end      (write_run_end_q),
     .write_run_stored   (write_run_stored_q),
     .stored_from        (stored_from),
-    .data_waited        (data_waited),
+    .data_done          (data_done),
     .data_fail          (data_fail),
     .data_fail_first    (data_fail_first),
     .data_fail_index    (data_fail_index),
@@ -1790,8 +1825,8 @@ einj_retry_store u_store (
 
 assign data_found    = data_failed_q & (data_failed_index_q < (failed_q ? failed_writes_q : matched_writes_q));
 assign data_decides  = data_found & ~data_failed_first_q;
-assign wrong_decides = failed_q & ~data_found & ~data_fail & (data_waited >= failed_writes_q);
-assign list_complete = ~failed_q & list_done & (data_waited >= matched_writes_q) & ~spoiled_q & ~overlapped_q
+assign wrong_decides = failed_q & ~data_found & ~data_fail & (data_done >= failed_waited_q);
+assign list_complete = ~failed_q & list_done & (data_done >= waited_writes_q) & ~spoiled_q & ~overlapped_q
                      & (replay_settle_q == 3'd0);
 
 // An overlapped check waits for the new stream end with its failure, because

@@ -39,7 +39,7 @@ module einj_retry_store (
     output wire [9:0]   stored_from,
 
     // results, in expected-write order
-    output wire [9:0]   data_waited,
+    output wire [9:0]   data_done,
     output wire         data_fail,
     output wire         data_fail_first,
     output wire [9:0]   data_fail_index,
@@ -47,7 +47,7 @@ module einj_retry_store (
     output wire [15:0]  data_fail_sequence,
     output wire         data_skipped,
 
-    // second half of one of the check's replays, a cycle after P3
+    // second half of a replay that the check waits for, a cycle after P3
     output wire         replay_arrived,
 
     // the macros' chip enable in the next cycle, for the SRAM gate
@@ -401,6 +401,7 @@ end
 // Lanes
 reg          compare_q;
 reg          compare_expected_q;
+reg          compare_waited_q;
 reg          compare_last_q;
 reg  [9:0]   compare_entry_q;
 reg  [15:0]  compare_sequence_q;
@@ -458,6 +459,7 @@ always @(posedge clock) begin
     if (reset | start | ~active) begin
         compare_q          <= 1'b0;
         compare_expected_q <= 1'b0;
+        compare_waited_q   <= 1'b0;
         check_expected_q   <= 1'b0;
         first_devices_q    <= 5'd0;
         result_fail_q      <= 1'b0;
@@ -466,6 +468,7 @@ always @(posedge clock) begin
     end else begin
         compare_q          <= consume;
         compare_expected_q <= arrival_expected;
+        compare_waited_q   <= arrival_expected & ~(arrival_in_tail & ~arrival_stored);
         check_expected_q   <= compare_expected_q;
         result_fail_q      <= check_expected_q & ((|lane_mismatch) | (check_last_q & (|first_devices_q)));
         skipped_q          <= arrival_expected & ~consume;
@@ -491,83 +494,13 @@ always @(posedge clock) begin
     result_sequence_q  <= check_sequence_q;
 end
 
-// The close does not wait for the replays of tail writes without a stored
-// copy. While no half is in the compare stages and the arrival pointer waits
-// at such a write, the writes up to the next one with a stored copy count as
-// done. Each run's count of them (with those of the runs after it, while a
-// run has no stored write) is formed in two steps after the list is built,
-// before a tail write can be matched.
-reg  [39:0]  unstored_own_q;
-reg  [2:0]   unstored_whole_q;
-reg  [39:0]  unstored_run_q;
-reg  [9:0]   skip_q;
-reg          skip_ready_q;
-reg  [9:0]   check_next_q;
-reg  [9:0]   done_waited_q;
-
-wire [9:0]   done_next;
-wire [9:0]   arrival_unstored;
-wire         arrival_run_unstored;
-wire [9:0]   arrival_skip;
-
-genvar run;
-generate
-    for (run = 0; run < 4; run = run + 1) begin : g_unstored
-        always @(posedge clock) begin
-            unstored_own_q[10*run +: 10] <= write_run_stored[10*run +: 10] - write_run_first[10*run +: 10];
-        end
-        if (run < 3) begin : g_whole
-            always @(posedge clock) begin
-                unstored_whole_q[run] <= write_run_stored[10*run +: 10] == write_run_end[10*run +: 10];
-            end
-        end
-    end
-endgenerate
-
-// each run's unstored writes and those of the runs after it while a run has
-// no stored write, as a sum of masked terms
-always @(posedge clock) begin
-    unstored_run_q[30 +: 10] <= unstored_own_q[30 +: 10];
-    unstored_run_q[20 +: 10] <= unstored_own_q[20 +: 10]
-                              + (unstored_whole_q[2] ? unstored_own_q[30 +: 10] : 10'd0);
-    unstored_run_q[10 +: 10] <= (unstored_own_q[10 +: 10] + (unstored_whole_q[1] ? unstored_own_q[20 +: 10] : 10'd0))
-                              + ((&unstored_whole_q[2:1]) ? unstored_own_q[30 +: 10] : 10'd0);
-    unstored_run_q[0 +: 10]  <= (unstored_own_q[0 +: 10] + (unstored_whole_q[0] ? unstored_own_q[10 +: 10] : 10'd0))
-                              + (((&unstored_whole_q[1:0]) ? unstored_own_q[20 +: 10] : 10'd0)
-                                 + ((&unstored_whole_q[2:0]) ? unstored_own_q[30 +: 10] : 10'd0));
-end
-
-assign done_next            = (check_expected_q & check_last_q) ? check_next_q : done_q;
-assign arrival_unstored     = run_field(write_run_stored, arrival_tail_run) - arrival_tail_number;
-assign arrival_run_unstored = run_field(write_run_stored, arrival_tail_run) == run_field(write_run_end, arrival_tail_run);
-assign arrival_skip         = (skip_ready_q & arrival_in_tail & (arrival_q < expected_total_q) & ~arrival_unstored[9])
-                            ? arrival_unstored + (arrival_run_unstored ? run_field(unstored_run_q, arrival_tail_run + 3'd1)
-                                                                       : 10'd0)
-                            : 10'd0;
-
-// The count is formed from the arrival cursor a cycle earlier, which holds
-// because the cursor only moves with an arrival, and a cycle after an arrival
-// the compare stages are not empty.
-always @(posedge clock) begin
-    check_next_q <= compare_entry_q + 10'd1;
-    if (reset | start | ~active) begin
-        skip_ready_q  <= 1'b0;
-        skip_q        <= 10'd0;
-        done_waited_q <= 10'd0;
-    end else begin
-        skip_ready_q  <= settled_q;
-        skip_q        <= arrival_skip;
-        done_waited_q <= done_next + ((arrival_expected | compare_expected_q) ? 10'd0 : skip_q);
-    end
-end
-
-assign data_waited        = done_waited_q;
+assign data_done          = done_q;
 assign data_fail          = result_fail_q;
 assign data_fail_first    = result_first_q;
 assign data_fail_index    = result_entry_q;
 assign data_fail_devices  = result_devices_q;
 assign data_fail_sequence = result_sequence_q;
 assign data_skipped       = skipped_q;
-assign replay_arrived     = compare_expected_q & compare_last_q;
+assign replay_arrived     = compare_waited_q & compare_last_q;
 
 endmodule
