@@ -71,13 +71,13 @@ command is `make ci`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | `signoff run --only lock,design,bench,coverage,mutants` on release 2.2's configuration beside its flow through placement and the floorplan check, then `signoff run --early` on the placed database (27.1 minutes by `.ci/run` on a clean clone of 9a3fcb5 with an empty HOME, beside the end of run r23's sign-off) |
-| `make place` | synthesis, floorplan, power grid, scan and placement into `build/ddr5_einj/` (release 2.2 takes the synthesis and floorplan from there, and the later stages are release 1.0's) |
+| `make ci` | `signoff run --only lock,design,bench,coverage,mutants` on release 2.3's configuration beside its flow through placement and the floorplan check, then `signoff run --early` on the placed database (27.1 minutes by `.ci/run` on a clean clone of 9a3fcb5 with an empty HOME, beside the end of run r23's sign-off) |
+| `make place` | synthesis, floorplan, power grid, scan and placement into `build/ddr5_einj/` (release 2.3 takes the synthesis and floorplan from there, and the later stages are release 1.0's) |
 | `make gds` | release 1.0's flow to GDS in `build/ddr5_einj/` (clock tree, shift-mode hold repair, routing, fill, the ECO on the routed database), which only the releases before 2.1 use |
-| `make views` | LEF, netlist, SPEF, SDC per mode, max and min Liberty at SS, TT and FF and the offset schedule into `views/` of `BUILD_DIR` (of `build/ddr5_einj_v2_2` for the committed `views/2.2/`) |
+| `make views` | LEF, netlist, SPEF, SDC per mode, max and min Liberty at SS, TT and FF and the offset schedule into `views/` of `BUILD_DIR` (of `build/ddr5_einj_v2_3` for the committed `views/2.3/`) |
 | `make eco1`, `make eco2` | the 1.1 clock ECO and the 1.2 grid ECO of the releases before 2.1, which build them at commit 24ecda4 |
-| `make v2` | release 2.2: synthesis and floorplan in `build/ddr5_einj/`, the flow with `flow/settings_2_0.tcl` on 12 threads into `build/ddr5_einj_v2_2_flow/`, then the SRAM trim (with the decode slot gate's enable, the clock leaf twins and the slew step), GDS and views into `build/ddr5_einj_v2_2/` (180.8 minutes in run r23) |
-| `make signoff` | release 2.2 from the RTL, `signoff run --record` on `signoff/ddr5_einj_v2_2.toml`, the own scripts on its database beside it (three at a time), then the SRAM trim's port comparison, the drop split and the power by part (`scripts/release_signoff`, which ends RELEASE SIGNOFF PASS or FAIL; SIGNOFF_JOBS sets the sign-off run's jobs, 6 by default; 257.8 minutes from a clean checkout with 8 jobs in run r23) |
+| `make v2` | release 2.3: synthesis and floorplan in `build/ddr5_einj/`, the flow with `flow/settings_2_0.tcl` on 12 threads into `build/ddr5_einj_v2_3_flow/`, then the SRAM trim (with the decode slot gate's enable, the clock leaf twins and the slew step), GDS and views into `build/ddr5_einj_v2_3/` (release 2.2 took 180.8 minutes in run r23) |
+| `make signoff` | release 2.3 from the RTL, `signoff run --record` on `signoff/ddr5_einj_v2_3.toml`, the own scripts on its database beside it (three at a time), then the SRAM trim's port comparison, the drop split and the power by part (`scripts/release_signoff`, which ends RELEASE SIGNOFF PASS or FAIL; SIGNOFF_JOBS sets the sign-off run's jobs, 6 by default; 257.8 minutes for release 2.2 from a clean checkout with 8 jobs in run r23) |
 | `make own-scripts` | the own checks and their bad inputs on `BUILD_DIR`: floorplan, cell and clock reports, path report, port arcs, view and abstract checks, four-state runs (with AHB responses judged), gating check, scan shift, idle power |
 | `make gating-check` | every bench test with the coarse gates working and held open, ports compared at every edge, gate probes in the working build |
 | `make path-report` | the worst path in full of the shadow loop, the write store read and compare, the clock gate enables and each port group at SS, and of hold and each port group at FF, into `paths_ss.rpt` and `paths_ff.rpt` |
@@ -98,25 +98,16 @@ command is `make ci`.
   against 324.5 ps), and store lanes 3 and 4, whose gates the late-gate
   step had moved, are the latest registers. No further tree attempt was
   made.
-- The tail writes of a carried list (writes dropped after an earlier list
-  was complete) whose bursts arrive after the new stream end are stored by
-  the RTL, but their replays are never compared and the check closes before
-  they arrive, while the retry section says that a WR entry's replay is
-  compared wherever its stored copy exists. The store's expected writes
-  cover only the CRC entries and the range, and a carried tail keeps
-  sequences but no write numbers. The bench case `retry_tail_write` shows
-  it in the `open_faults` test, outside the ten sign-off runs, where it
-  fails: at WL 120 a replay with device 2 changed ends as
-  RETRY_NOT_RECORDED where RETRY_DATA is due. The RTL is not mended in
-  release 2.2.
-- A carried tail keeps at most two runs of sequences. When a tail is
-  carried from inside its first run while it has a second run, and two-UI
-  commands were dropped beyond the old list, the old second run is numbered
-  on from the first, so RETRY_WRONG or RETRY_NOT_RECORDED can name another
-  command's sequence there (a third successive overlap with new traffic
-  behind each). Matching is not affected, and no bench case covers it. The
-  release 2.2 repair mends the case of a tail carried once more; a full
-  mend needs a table of runs or a sequence per entry.
+- A carried tail keeps four runs of sequences and four runs of writes
+  (retry section, Overlapping alerts). Beyond them, RETRY_WRONG and
+  RETRY_NOT_RECORDED name sequence 0 for an entry of the joined run of
+  sequences, and the replays of a joined run of writes are not compared.
+  The bench covers five runs of each kind (`retry_tail_runs`,
+  `retry_tail_write_runs`).
+- RETRY_DATA at an overlap's stream end between a replay's halves takes the
+  second half's devices from the store's result register, matched by the
+  write's place in the list. No bench case drives a replay that a later
+  burst cuts at such a close.
 - A change of WRLAT or CRC_EN with writes in flight is not specified by
   the interface and not covered by the bench. The block fixes each burst's
   start when its WR is queued, as the model does. By reading, a lower WRLAT
