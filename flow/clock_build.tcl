@@ -16,16 +16,41 @@ proc snap_x {x} {
     return [expr {$origin + round(($x - $origin) / double($site_width)) * $site_width}]
 }
 
-# A FIRM cell on the site grid, in its row's orientation
+# A FIRM cell on the site grid, in its row's orientation. The legalizer
+# leaves FIRM cells where they are, so a cell that would overlap a tap cell
+# or another fixed cell of its row moves right past it: on release 2.3's
+# placement five root gates landed on tap cells and the check after hold
+# repair stopped the flow.
 proc place_firm {inst x y} {
-    global block
+    global block site_width
     foreach row [$block getRows] {
         if {[lindex [$row getOrigin] 1] == $y} {
             $inst setOrient [$row getOrient]
             break
         }
     }
-    $inst setLocation [snap_x $x] $y
+    set x [snap_x $x]
+    set width [[$inst getMaster] getWidth]
+    set moved 1
+    while {$moved} {
+        set moved 0
+        foreach other [$block getInsts] {
+            if {$other eq $inst || [$other getPlacementStatus] ni {FIRM LOCKED FIXED}} {
+                continue
+            }
+            lassign [$other getLocation] other_x other_y
+            if {$other_y != $y} {
+                continue
+            }
+            set other_end [expr {$other_x + [[$other getMaster] getWidth]}]
+            if {$x < $other_end && $other_x < $x + $width} {
+                set origin [[$block getCoreArea] xMin]
+                set x [expr {$origin + int(ceil(($other_end - $origin) / double($site_width))) * $site_width}]
+                set moved 1
+            }
+        }
+    }
+    $inst setLocation $x $y
     $inst setPlacementStatus FIRM
 }
 set progress [open $build_dir/progress.txt a]

@@ -280,78 +280,83 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
 # pad of a chain whose registers end more than pad_overshoot_ps past the
 # target is taken out again, twice over.
 set pad_overshoot_ps 3.0
-for {set pass 0} {$pass < 2} {incr pass} {
-    estimate_parasitics -placement
-    set latencies [nominal_latencies $decode_pins]
-    set removed {}
-    set pad_latest {}
-    foreach inst [$block getInsts] {
-        if {![string match branch_delay_* [$inst getName]]} {
-            continue
-        }
-        set in_net [[$inst findITerm A] getNet]
-        set driver [$in_net getFirstOutput]
-        if {$driver ne "NULL" && [string match branch_delay_* [[$driver getInst] getName]]} {
-            continue
-        }
-        set latest [latest_below [[$inst findITerm Y] getNet] $latencies $skip]
-        if {$latest ne "" && $latest > $pad_target + $pad_overshoot_ps} {
-            lappend removed $inst
-            dict set pad_latest $inst $latest
-        }
-    }
-
-    # Only the lowest of such pads on a path goes, since the ones above it
-    # also hold registers that meet the target
-    set above {}
-    foreach inst $removed {
-        set net [[$inst findITerm A] getNet]
-        while {[$net getFirstOutput] ne "NULL"} {
-            set up [[$net getFirstOutput] getInst]
-            if {$up in $removed} {
-                dict set above $up 1
+proc take_out_overshooting_pads {passes} {
+    global block decode_pins skip pad_target pad_overshoot_ps
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        estimate_parasitics -placement
+        set latencies [nominal_latencies $decode_pins]
+        set removed {}
+        set pad_latest {}
+        foreach inst [$block getInsts] {
+            if {![string match branch_delay_* [$inst getName]]} {
+                continue
             }
-            set next ""
-            foreach iterm [$up getITerms] {
-                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-                    set next [$iterm getNet]
+            set in_net [[$inst findITerm A] getNet]
+            set driver [$in_net getFirstOutput]
+            if {$driver ne "NULL" && [string match branch_delay_* [[$driver getInst] getName]]} {
+                continue
+            }
+            set latest [latest_below [[$inst findITerm Y] getNet] $latencies $skip]
+            if {$latest ne "" && $latest > $pad_target + $pad_overshoot_ps} {
+                lappend removed $inst
+                dict set pad_latest $inst $latest
+            }
+        }
+
+        # Only the lowest of such pads on a path goes, since the ones above it
+        # also hold registers that meet the target
+        set above {}
+        foreach inst $removed {
+            set net [[$inst findITerm A] getNet]
+            while {[$net getFirstOutput] ne "NULL"} {
+                set up [[$net getFirstOutput] getInst]
+                if {$up in $removed} {
+                    dict set above $up 1
+                }
+                set next ""
+                foreach iterm [$up getITerms] {
+                    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                        set next [$iterm getNet]
+                        break
+                    }
+                }
+                if {$next eq ""} {
                     break
                 }
+                set net $next
             }
-            if {$next eq ""} {
-                break
-            }
-            set net $next
         }
-    }
-    set removed [lmap inst $removed {expr {[dict exists $above $inst] ? [continue] : $inst}}]
-    foreach inst $removed {
-        puts [format "cts: pad %s taken out, registers below it at %.1f ps against %.1f ps" [$inst getName] [dict get $pad_latest $inst] $pad_target]
-    }
+        set removed [lmap inst $removed {expr {[dict exists $above $inst] ? [continue] : $inst}}]
+        foreach inst $removed {
+            puts [format "cts: pad %s taken out, registers below it at %.1f ps against %.1f ps" [$inst getName] [dict get $pad_latest $inst] $pad_target]
+        }
 
-    # A chain behind a driver gives its net back to the driver, and a chain to
-    # some sinks of a net gives them back to that net
-    foreach inst $removed {
-        set in_net [[$inst findITerm A] getNet]
-        set out_net [[$inst findITerm Y] getNet]
-        set driver [$in_net getFirstOutput]
-        set others [lmap iterm [$in_net getITerms] {expr {[$iterm getInst] eq $inst || [$iterm isOutputSignal] ? [continue] : $iterm}}]
-        set sinks [lmap iterm [$out_net getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
-        odb::dbInst_destroy $inst
-        if {[llength $others] == 0 && $driver ne "NULL"} {
-            $driver disconnect
-            odb::dbNet_destroy $in_net
-            $driver connect $out_net
-        } else {
-            foreach iterm $sinks {
-                $iterm disconnect
-                $iterm connect $in_net
+        # A chain behind a driver gives its net back to the driver, and a chain to
+        # some sinks of a net gives them back to that net
+        foreach inst $removed {
+            set in_net [[$inst findITerm A] getNet]
+            set out_net [[$inst findITerm Y] getNet]
+            set driver [$in_net getFirstOutput]
+            set others [lmap iterm [$in_net getITerms] {expr {[$iterm getInst] eq $inst || [$iterm isOutputSignal] ? [continue] : $iterm}}]
+            set sinks [lmap iterm [$out_net getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
+            odb::dbInst_destroy $inst
+            if {[llength $others] == 0 && $driver ne "NULL"} {
+                $driver disconnect
+                odb::dbNet_destroy $in_net
+                $driver connect $out_net
+            } else {
+                foreach iterm $sinks {
+                    $iterm disconnect
+                    $iterm connect $in_net
+                }
+                odb::dbNet_destroy $out_net
             }
-            odb::dbNet_destroy $out_net
         }
+        puts "cts: [llength $removed] pads taken out"
     }
-    puts "cts: [llength $removed] pads taken out"
 }
+
+take_out_overshooting_pads 2
 
 # Delay chains behind the hclk and trc_clk root muxes, sized in two steps:
 # a first guess at 20 ps a buffer, then the rest at the measured step
@@ -430,6 +435,11 @@ foreach {iterm net_name} $held_pins {
     puts "cts: [hang_on_tree $iterm $net $domain $target 0 1]"
 }
 estimate_parasitics -placement
+
+# A FIFO pin on a tap slows every register below that tap: on release 2.3's
+# tree the event holders behind the write clock's tap ended 16 ps past the
+# pad target, so the overshooting pads are looked for once more.
+take_out_overshooting_pads 1
 
 # Port budgets follow the tree from here on
 set ::clock_tree_built 1
