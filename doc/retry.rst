@@ -157,17 +157,18 @@ Entries without a record
 
 An entry has no record when its sequence is outside the history window (more
 than 512 two-UI commands back, recorded while RETRY_EN was clear, or issued
-while a check compared). A write has no stored copy when more than 128 writes
-followed it, or when a half of its burst arrived while a check compared and
-its WR had passed P4 after that check's stream end. A WR entry's replay is compared wherever its stored copy exists, with
-or without a record. An entry without a record takes any legal command of its
-class (a WR in the CRC part, any two-UI command elsewhere), so the rest of the
-retry stays aligned and is still checked, and the check ends as
-RETRY_NOT_RECORDED at best. A list with nothing to compare (no error
-predicted, only one-UI commands dropped, or an overlap that leaves nothing to
-carry) ends at once, unless an alert overlaps it in its stream-end cycle, as
-RETRY_NOT_RECORDED with the next sequence number.
-One-UI commands (REF, PREpb, PREab) take no entry.
+while a check compared). A write has no stored copy when 128 or more writes
+followed it (write ``n + 128`` takes its slot), or when a half of its burst
+arrived while a check compared and its WR had passed P4 after that check's
+stream end. A WR entry's replay is compared wherever its stored copy exists,
+with or without a record. An entry without a record takes any legal command of
+its class (a WR in the CRC part, any two-UI command elsewhere), so the rest of
+the retry stays aligned and is still checked, and the check ends as
+RETRY_NOT_RECORDED at best. A list with nothing to compare (no error predicted,
+only one-UI commands dropped, or an overlap that leaves nothing to carry) ends
+at once, unless an alert overlaps it in its stream-end cycle, as
+RETRY_NOT_RECORDED with the next sequence number. One-UI commands (REF, PREpb,
+PREab) take no entry.
 
 The CRC part keeps four writes with their sequence and burst number. Later
 CRC errors in the same check become entries without a record, up to 31 CRC

@@ -5,19 +5,45 @@ outline. Release 1.0 takes the RTL to GDS, releases 1.1 and 1.2 are ECOs on
 the routed database before them, and release 2.0 builds release 1.0's
 netlist and floorplan again with a clock network designed for power.
 Release 2.1 builds the RTL with the release 2.1 repairs through release
-2.0's flow, and release 2.2 the RTL with the release 2.2 repairs through
-release 2.1's flow. Every release keeps every port and pin in place. A
+2.0's flow, release 2.2 the RTL with the release 2.2 repairs through
+release 2.1's flow, and release 2.3 the RTL with the release 2.3 repairs
+through the same flow. Every release keeps every port and pin in place. A
 release is named by its commit, and `make signoff` at commit 24ecda4
 rebuilds and signs off releases 1.0 to 2.0.
 
 | Release | Commit | What it is | Sign-off configuration | Build folder | Run |
 |---|---|---|---|---|---|
+| 2.3 | (run r24) | The RTL with the carried tail's write replays and runs, and RETRY_DATA's devices at an overlap, mended, through release 2.2's flow from its own synthesis and floorplan | `signoff/ddr5_einj_v2_3.toml` | `build/ddr5_einj_v2_3_flow/`, `build/ddr5_einj_v2_3/` | r24 |
 | 2.2 | 3a8de02 | The RTL with six repairs of the 2.1 repairs through release 2.1's flow from its own synthesis and floorplan, with overshooting tree pads taken out again | `signoff/ddr5_einj_v2_2.toml` | `build/ddr5_einj_v2_2_flow/`, `build/ddr5_einj_v2_2/` | r22, r23 |
 | 2.1 | 0a69e40 | The RTL with fourteen repairs against the specification through release 2.0's flow from its own synthesis and floorplan, with the decode slot gate on the root of the clock tree | `signoff/ddr5_einj_v2_1.toml` | `build/ddr5_einj_v2_1_flow/`, `build/ddr5_einj_v2_1/` | r21 |
 | 2.0 | 0b584f6 | The frozen netlist built again from release 1.0's floorplan with a clock network designed for power, the grid of 1.2 and the SRAM trim of 1.1, with max and min timing models timed on the block at every load | `signoff/ddr5_einj_v2.toml` | `build/ddr5_einj_v2_flow/`, `build/ddr5_einj_v2/` | r18, r20 |
 | 1.2 | 622e362 | The grid ECO on 1.1, with an M8 strap of each supply every 10.8 um for the drop at full load, and min-delay timing models beside the max ones | `signoff/ddr5_einj_eco2.toml` | `build/ddr5_einj_eco2/` | r16 |
 | 1.1 | ff4cf11 | The clock ECO on 1.0, with a delay buffer in front of three SRAM clock pins so that every SRAM pin meets its plan at SS, TT and FF | `signoff/ddr5_einj_eco1.toml` | `build/ddr5_einj_eco1/` | r15 |
 | 1.0 | 75772c1 | The frozen RTL to GDS, with an ECO on the routed database | `signoff/ddr5_einj.toml` | `build/ddr5_einj/` | r14 |
+
+## Release 2.3
+
+Release 2.3 mends three faults of the retry tracker's carried tail and of
+RETRY_DATA at an overlap, which release 2.2 left, and builds the repaired
+RTL with release 2.2's flow from its own synthesis and floorplan. It
+replaces release 2.2 at the chip with the same ports, pins, pin order,
+outline and M9 supply pins (frozen against release 2.2's frame). The flow
+runs in `build/ddr5_einj_v2_3_flow/` and the SRAM trim in
+`build/ddr5_einj_v2_3/` (`make v2`). The record is
+`runs/r24_release_2_3.rst`.
+
+| Part | What the block now does | Testbench case |
+|---|---|---|
+| Retry | The replay of a tail WR with a stored copy is compared, in a first or a later carry, and the close does not wait for the replays of tail writes without one | `retry_tail_write`, `retry_tail_write_again`, `retry_tail_unstored_write` |
+| Retry | A carried tail keeps up to four runs of sequences, so an entry names its own sequence after any carry; a fifth run joins the fourth, whose entries name sequence 0 | `retry_tail_runs` |
+| Retry | The tail's writes keep up to four runs of their own; a fifth joins the fourth, whose writes have no stored copy | `retry_tail_write_runs` |
+| Retry | RETRY_DATA at an overlap's stream end between a replay's halves names the failing devices of both halves | `retry_data_at_overlap` |
+
+Each case fails on release 2.2's RTL (run r24 gives the failing lines). The tail keeps its writes as runs of
+write numbers with the first stored number of each, walked by cursors in
+the compare and in the store's read and arrival pointers, so that no list
+position is turned into a write number by arithmetic on the store's read
+path.
 
 ## Release 2.2
 
