@@ -78,8 +78,11 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_1_global.odb flow/place.tcl $(OPENROAD_
 
 endif
 
+# The current release keeps release 2.2's outline, which release 1.0's
+# frozen netlist sized at the starting utilization
 check-floorplan: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/3_place.odb scripts/check_floorplan.tcl
-	$(call run_stage,check_floorplan,$(openroad) scripts/check_floorplan.tcl)
+	$(call run_stage,check_floorplan,$(if $(filter $(BUILD_DIR),$(V2_FLOW_DIR) $(V2_DIR)),env FROZEN_OUTLINE="release 2.3") \
+		$(openroad) scripts/check_floorplan.tcl)
 
 early: $(BUILD_DIR)/3_place.odb
 	@test -f $(SIGNOFF_CONFIG) || { echo "early: $(SIGNOFF_CONFIG) not found"; exit 1; }

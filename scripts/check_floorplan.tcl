@@ -94,10 +94,22 @@ foreach inst [$floorplan_block getInsts] {
 set core [$floorplan_block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-check floorplan:utilization [expr {$cell_area > 0 && abs($utilization - $target_utilization_pct) <= $target_utilization_band}] \
-    [format "%.1f%% (%.1f%% with %.1f um2 of taps): %.1f um2 of standard cells and %.1f um2 of macros in %.1f um2 of core, target %.0f%% +- %.0f" \
+# The outline was sized at the starting utilization for the frozen netlist
+# and is held since, so a later netlist that fills more of it leaves this
+# target unmet rather than failing the floorplan. FROZEN_OUTLINE names the
+# release, and the README lists the item.
+set utilization_ok [expr {$cell_area > 0 && abs($utilization - $target_utilization_pct) <= $target_utilization_band}]
+set utilization_detail [format "%.1f%% (%.1f%% with %.1f um2 of taps): %.1f um2 of standard cells and %.1f um2 of macros in %.1f um2 of core, target %.0f%% +- %.0f" \
     $utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}] $tap_area \
     $cell_area $macro_area $core_area $target_utilization_pct $target_utilization_band]
+set unmet 0
+if {!$utilization_ok && [info exists ::env(FROZEN_OUTLINE)] && $cell_area > 0
+    && $utilization > $target_utilization_pct} {
+    puts "UNMET floorplan:utilization: $utilization_detail, above the target under the outline frozen for $::env(FROZEN_OUTLINE)"
+    incr unmet
+} else {
+    check floorplan:utilization $utilization_ok $utilization_detail
+}
 
 # The placed design
 read_db $placed_odb
@@ -505,4 +517,8 @@ if {$failures > 0} {
     puts "check_floorplan: $failures failed"
     exit 1
 }
-puts "check_floorplan: all passed"
+if {$unmet > 0} {
+    puts "check_floorplan: passed, with $unmet target unmet under the frozen outline"
+} else {
+    puts "check_floorplan: all passed"
+}

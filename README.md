@@ -98,6 +98,14 @@ command is `make ci`.
   against 324.5 ps), and store lanes 3 and 4, whose gates the late-gate
   step had moved, are the latest registers. No further tree attempt was
   made.
+- The specification's starting utilization of 54% (the floorplan check's
+  band is 3 points) is unmet by release 2.3's netlist: it fills 57.9% of the
+  core (58.5% with the taps) under the outline that release 1.0's frozen
+  netlist sized at 54.0% and that every release since keeps for the chip.
+  The release 2.3 repairs of the retry tracker added about 720 um2 of
+  synthesized cells (9,314 against 8,596 um2). The floorplan check reports
+  the item as UNMET for the release's build folders and still fails it for
+  any other floorplan.
 - A carried tail keeps four runs of sequences and four runs of writes
   (retry section, Overlapping alerts). Beyond them, RETRY_WRONG and
   RETRY_NOT_RECORDED name sequence 0 for an entry of the joined run of
