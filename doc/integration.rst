@@ -8,15 +8,36 @@ alert from the PHY back with a fixed latency of two. The validation chip
 places four copies, one per subchannel, and they share nothing: each copy has
 its own clocks, resets, AHB slave, trace port and scan chains.
 
-Release 2.2 is the one to integrate. It builds the RTL with the release
-2.2 repairs (release notes) through release 2.1's flow (run r22), and it
-replaces release 2.1 without a change at the chip's floorplan: the ports,
-pins, pin order, outline and M9 supply pins are the same. What the chip sees
-differently is given in the next section, and release 2.1 against 2.0 in the
-one after. The sections after those compare release 2.0 with release 1.2 and
+Release 2.2 is the one to integrate until release 2.3 is signed off. It
+builds the RTL with the release 2.2 repairs (release notes) through release
+2.1's flow (run r22), and it replaces release 2.1 without a change at the
+chip's floorplan: the ports, pins, pin order, outline and M9 supply pins
+are the same. Release 2.3 will replace release 2.2 in the same way. What
+release 2.3 changes for the chip's software is given in the next section,
+what the chip sees differently in release 2.2 in the one after, and release
+2.1 against 2.0 after that. The sections after those compare release 2.0 with release 1.2 and
 describe release 1.2 with its figures, from the routed database of run r14
 unless another run is named. They hold for release 2.2 wherever the
 sections before them give no figure of their own.
+
+Release 2.3 against release 2.2
+-------------------------------
+
+Release 2.3 changes only the retry tracker, and what software reads of it:
+
+- A replayed write carried in a check's tail (dropped after an earlier list
+  was complete) is now compared with its stored copy, so a changed replay
+  gives RETRY_DATA where release 2.2 gave RETRY_NOT_RECORDED, and such a
+  check closes after the replay (``L + 8`` or ``L + 9``), not before it.
+- A tail carried through several overlaps names each entry's own sequence
+  in RETRY_WRONG and RETRY_NOT_RECORDED, up to four runs of sequences, and
+  sequence 0 for an entry beyond them (retry section, Overlapping alerts).
+- RETRY_DATA at an overlap's stream end between a replay's halves names the
+  failing devices of both halves.
+
+The layout of release 2.3 was built in run r24. Its port arcs, power and
+drop against release 2.2 are to be measured with its sign-off, and the
+views of release 2.3 are to be used only after it.
 
 Release 2.2 against release 2.1
 -------------------------------

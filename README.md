@@ -12,26 +12,32 @@ placed standard cells (the first estimate was 50,000) and eight macros.
 
 ![Final database of release 2.2 (runs r22 and r23), cells coloured by unit: pipe red, decode yellow, shadow green, trigger blue, write queue orange, burst purple, alert cyan, retry magenta, event light green, trace pink, AHB teal, registers lavender, cells without a unit name dark grey, macros light grey](runs/r22_final.png)
 
-Release 2.2 is the current release. It mends six faults that the release 2.1
-repairs left or caused, in the burst framing, the retry tracker and store,
-and the AHB bridge, each with a testbench case that fails on release 2.1's
-RTL, and builds the repaired RTL with release 2.1's flow from its own
-synthesis and floorplan. It replaces release 2.1 at the chip with the same
-ports, pins, pin order, outline and supply pins. `make signoff` builds and
-signs off release 2.2, which one run from a clean checkout did (run r23).
-Release 2.1 was built from the RTL before the 2.2 repairs (`make v2` and
-`make signoff` at commit 84a7e13 build and sign off release 2.1, which run
-r21 built at 0a69e40), and releases 1.0 to 2.0 from the RTL before the 2.1
-repairs, which `make signoff` at commit 24ecda4 rebuilds and signs off (run
-r20). The scripts that only they use (release 1.0's flow after the
-floorplan, the 1.1 and 1.2 ECO targets, `eco/grid*.tcl`, and their sign-off
-configurations) stay in the tree, outside `make signoff` and CI. The release
-notes name every release by its commit and give its history.
+Release 2.3 is the release in work. It mends the three faults of the
+retry tracker that release 2.2 left (the replays of a carried tail's writes
+were never compared, a tail carried again could misname sequences, and
+RETRY_DATA at an overlap's stream end between a replay's halves named one
+half's devices), each with testbench cases that fail on release 2.2's RTL,
+and builds the repaired RTL with release 2.2's flow from its own synthesis
+and floorplan, to replace release 2.2 at the chip with the same ports,
+pins, pin order, outline and supply pins. `make v2` and `make signoff`
+are set up for release 2.3. Its first layout run (run r24,
+`runs/r24_release_2_3.rst`) stopped in the SRAM trim stage, and no sign-off
+run of it has been made, so release 2.2 stays the signed-off release: `make signoff` at commit
+eae1169 builds and signs it off, which one run from a clean checkout did
+(run r23). Release 2.1 was built from the RTL before the 2.2 repairs (`make
+v2` and `make signoff` at commit 84a7e13 build and sign off release 2.1,
+which run r21 built at 0a69e40), and releases 1.0 to 2.0 from the RTL
+before the 2.1 repairs, which `make signoff` at commit 24ecda4 rebuilds and
+signs off (run r20). The scripts that only they use (release 1.0's flow
+after the floorplan, the 1.1 and 1.2 ECO targets, `eco/grid*.tcl`, and
+their sign-off configurations) stay in the tree, outside `make signoff` and
+CI. The release notes name every release by its commit and give its
+history.
 
 ## Targets
 
-Every layout figure comes from run r23 (record
-`runs/r23_clean_signoff.rst`): release 2.2 built and signed off by one `make
+The table gives release 2.2, the signed-off release. Every layout figure
+comes from run r23 (record `runs/r23_clean_signoff.rst`): release 2.2 built and signed off by one `make
 signoff` in a clean clone of commit 3a8de02 with an empty build folder,
 whose `signoff run --record` gave SIGNOFF PASS. It reproduced run r22's
 build (`runs/r22_release_2_2.rst`) stage by stage, with views equal to the
@@ -62,6 +68,19 @@ targets of releases 1.0 to 2.1 stand in the release notes.
 | Pins and outline | those of release 2.1 | frozen ports, pins, pin order and outline against release 2.1's frame, 0 changes; abstract pins and outline equal to release 2.1's (`make lef-compare`, 987 pins) |
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS** on ddr5_einj-v2.2 (31 checks); faults 2 of 2, goals 8 of 8, frozen 4 of 4, rebuilt 8 of 8 (views equal to the committed ones); every own script ended and passed with its bad input caught, and `scripts/release_signoff` ended RELEASE SIGNOFF PASS |
 
+Release 2.3 has no signed-off figures yet. At commit ac15d84 (its RTL,
+testbench and flow), `.ci/run` with an empty HOME passed: the ten bench runs
+pass, with 99.61% of lines and 97.54% of branches, 28 of 30 mutants (93.3%)
+and 16 of 20 in control logic (80%), the same survivors as release 2.2's;
+its placement passes the floorplan check but for the utilization, which is
+unmet (Open items), and `signoff run --early`. Synthesis gives 65,731 cells
+and 13,552 flops (9,314.4 um2). Run r24's `make v2` (clean clone at 79e287f, equal in RTL, flow and
+configuration) routed release 2.3 with 0 violations, and its flow's final
+database has no setup or hold violation after extraction, with the latest
+register without an offset at 345.5 ps at SS. The SRAM trim stage then
+stopped on the history macro 0's clock pin, 44.5 ps late at SS (Open
+items), so release 2.3 has no views, final GDS or sign-off run yet.
+
 ## Use
 
 The flow needs Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout, rumur
@@ -71,7 +90,7 @@ command is `make ci`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | `signoff run --only lock,design,bench,coverage,mutants` on release 2.3's configuration beside its flow through placement and the floorplan check, then `signoff run --early` on the placed database (27.1 minutes by `.ci/run` on a clean clone of 9a3fcb5 with an empty HOME, beside the end of run r23's sign-off) |
+| `make ci` | `signoff run --only lock,design,bench,coverage,mutants` on release 2.3's configuration beside its flow through placement and the floorplan check, then `signoff run --early` on the placed database (35.7 minutes by `.ci/run` on a clean clone of ac15d84 with an empty HOME, at lower priority beside run r24's layout) |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/ddr5_einj/` (release 2.3 takes the synthesis and floorplan from there, and the later stages are release 1.0's) |
 | `make gds` | release 1.0's flow to GDS in `build/ddr5_einj/` (clock tree, shift-mode hold repair, routing, fill, the ECO on the routed database), which only the releases before 2.1 use |
 | `make views` | LEF, netlist, SPEF, SDC per mode, max and min Liberty at SS, TT and FF and the offset schedule into `views/` of `BUILD_DIR` (of `build/ddr5_einj_v2_3` for the committed `views/2.3/`) |
@@ -98,6 +117,13 @@ command is `make ci`.
   against 324.5 ps), and store lanes 3 and 4, whose gates the late-gate
   step had moved, are the latest registers. No further tree attempt was
   made.
+- Release 2.3 is not signed off. In run r24 its SRAM trim stage stopped:
+  the clock pin of `u_retry.u_history0` (the macro in the north-west
+  corner) arrives 44.5 ps late against its plan at SS, behind a buffer that
+  a repair put on its long clock net from the group gates at the hub, and
+  the trim only delays early pins. The next layout run must bring that pin
+  back on plan, and then release 2.3 needs its views committed and one
+  `make signoff` from a clean checkout with every own script (issue open).
 - The specification's starting utilization of 54% (the floorplan check's
   band is 3 points) is unmet by release 2.3's netlist: it fills 57.9% of the
   core (58.5% with the taps) under the outline that release 1.0's frozen

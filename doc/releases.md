@@ -13,7 +13,7 @@ rebuilds and signs off releases 1.0 to 2.0.
 
 | Release | Commit | What it is | Sign-off configuration | Build folder | Run |
 |---|---|---|---|---|---|
-| 2.3 | (run r24) | The RTL with the carried tail's write replays and runs, and RETRY_DATA's devices at an overlap, mended, through release 2.2's flow from its own synthesis and floorplan | `signoff/ddr5_einj_v2_3.toml` | `build/ddr5_einj_v2_3_flow/`, `build/ddr5_einj_v2_3/` | r24 |
+| 2.3 | not yet signed off (RTL and flow at ac15d84) | The RTL with the carried tail's write replays and runs, and RETRY_DATA's devices at an overlap, mended, through release 2.2's flow from its own synthesis and floorplan | `signoff/ddr5_einj_v2_3.toml` | `build/ddr5_einj_v2_3_flow/`, `build/ddr5_einj_v2_3/` | r24 |
 | 2.2 | 3a8de02 | The RTL with six repairs of the 2.1 repairs through release 2.1's flow from its own synthesis and floorplan, with overshooting tree pads taken out again | `signoff/ddr5_einj_v2_2.toml` | `build/ddr5_einj_v2_2_flow/`, `build/ddr5_einj_v2_2/` | r22, r23 |
 | 2.1 | 0a69e40 | The RTL with fourteen repairs against the specification through release 2.0's flow from its own synthesis and floorplan, with the decode slot gate on the root of the clock tree | `signoff/ddr5_einj_v2_1.toml` | `build/ddr5_einj_v2_1_flow/`, `build/ddr5_einj_v2_1/` | r21 |
 | 2.0 | 0b584f6 | The frozen netlist built again from release 1.0's floorplan with a clock network designed for power, the grid of 1.2 and the SRAM trim of 1.1, with max and min timing models timed on the block at every load | `signoff/ddr5_einj_v2.toml` | `build/ddr5_einj_v2_flow/`, `build/ddr5_einj_v2/` | r18, r20 |
@@ -44,6 +44,14 @@ write numbers with the first stored number of each, walked by cursors in
 the compare and in the store's read and arrival pointers, so that no list
 position is turned into a write number by arithmetic on the store's read
 path.
+
+The tree stage now moves a root gate past any tap cell in its row, and
+looks for overshooting pads again after the FIFO's clock pins are hung. Run
+r24 routed release 2.3 with the flow's final database free of setup and
+hold violations, but the SRAM trim stopped on the history macro 0's clock
+pin, 44.5 ps late at SS, so release 2.3 has no views or sign-off run yet.
+Its netlist fills 57.9% of the frozen core, above the starting
+utilization's band (README, Open items).
 
 ## Release 2.2
 
