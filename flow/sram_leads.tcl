@@ -30,7 +30,17 @@ proc driver_of {net} {
     return NULL
 }
 
+# The SRAM group gate (or its copy) at the start of a lead, behind the
+# buffers between it and the macro pin
+proc gate_of {driver} {
+    while {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+    }
+    return $driver
+}
+
 set leads {}
+set gate_arrivals {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} {
         continue
@@ -39,6 +49,8 @@ foreach inst [$block getInsts] {
     set driver [driver_of [$clock getNet]]
     set pin_arrival [clock_latency [get_pins [iterm_name $clock]] dfi_clk ss]
     set driver_arrival [clock_latency [get_pins [iterm_name $driver]] dfi_clk ss]
+    set gate [gate_of $driver]
+    dict set gate_arrivals [$inst getName] [clock_latency [get_pins [iterm_name $gate]] dfi_clk ss]
     dict set leads [$inst getName] [list $clock $driver $pin_arrival $driver_arrival]
     puts $progress [format "%s: driver %s at %.1f ps, pin at %.1f ps, slew %.1f ps (SS)" [$inst getName] \
         [iterm_name $driver] $driver_arrival $pin_arrival \
@@ -51,6 +63,46 @@ foreach inst [$block getInsts] {
 # the flops. Delay buffers behind the lead buffer then set each pin.
 remove_fillers
 global_route -start_incremental
+
+# A buffer that the tree builder's net repair put on a lead (a buffer the
+# flow did not name, alone on the macro pin's net) comes out, and the lead
+# starts at its driver: the repeater and lead buffer below take its place.
+# On release 2.3's tree a BUFx16f sat 18 um from the history macro 0's
+# clock pin, so the lead's two buffers came on top of its delay and the pin
+# ended 44.5 ps late at SS, which the trim stage cannot take back.
+proc repair_buffer_on {clock} {
+    set net [$clock getNet]
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+        return NULL
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match sram_* [$inst getName]]
+            || [llength [$net getITerms]] != 2} {
+        return NULL
+    }
+    return $inst
+}
+
+dict for {name lead} $leads {
+    lassign $lead clock driver pin_arrival driver_arrival
+    set buffer [repair_buffer_on $clock]
+    if {$buffer eq "NULL"} {
+        continue
+    }
+    set input [[$buffer findITerm A] getNet]
+    set driver [driver_of $input]
+    set driver_arrival [clock_latency [get_pins [iterm_name $driver]] dfi_clk ss]
+    set taken [$buffer getName]
+    set output [$clock getNet]
+    $clock disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    $clock connect $input
+    dict set leads $name [list $clock $driver $pin_arrival $driver_arrival]
+    puts $progress [format "%s: repair buffer %s taken out, lead from %s at %.1f ps (SS)" \
+        $name $taken [iterm_name $driver] $driver_arrival]
+}
 
 set lead_repeater BUFx12f_ASAP7_75t_SL
 set lead_buffer BUFx4f_ASAP7_75t_SL
@@ -132,8 +184,39 @@ dict for {name lead} $leads {
     lappend created $repeater {*}$chain
 }
 
+# The buffers between a lead's gate and its repeater (the tree stage's
+# delay buffers, set on placement estimates before the leads existed) come
+# out, and the repeater hangs on the gate. Returns their names.
+proc strip_tree_delay {repeater} {
+    global touched
+    set removed {}
+    set input [$repeater findITerm A]
+    while {1} {
+        set net [$input getNet]
+        set inst [[driver_of $net] getInst]
+        if {![string match BUF* [[$inst getMaster] getName]] || [llength [$net getITerms]] != 2} {
+            break
+        }
+        set upstream [[$inst findITerm A] getNet]
+        $input disconnect
+        set touched [lsearch -all -inline -not -exact $touched $net]
+        lappend removed [$inst getName]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        $input connect $upstream
+        if {$upstream ni $touched} {
+            lappend touched $upstream
+        }
+    }
+    return $removed
+}
+
 # Delay behind each lead buffer. The new wires are estimated on placement
-# and added to the extracted arrival at the lead's driver.
+# and added to the extracted arrival at the lead's driver. A lead predicted
+# late loses the tree stage's delay buffers before its repeater and starts
+# at its gate, since the trim stage can only delay a pin: on release 2.3's
+# tree the history macro 0's lead came after one, and its pin was predicted
+# 44 ps late at SS.
 estimate_parasitics -placement
 update_arrivals
 dict for {name lead} $leads {
@@ -142,6 +225,20 @@ dict for {name lead} $leads {
     set estimated_pin [clock_latency [get_pins [iterm_name $clock]] dfi_clk ss]
     set step $sram_lead_step_ps
     set predicted [expr {$driver_arrival + $estimated_pin - $estimated_driver}]
+    if {$predicted > $target} {
+        set removed [strip_tree_delay $repeater]
+        if {[llength $removed] > 0} {
+            estimate_parasitics -placement
+            update_arrivals
+            set driver [driver_of [[$repeater findITerm A] getNet]]
+            set driver_arrival [dict get $gate_arrivals $name]
+            set estimated_driver [clock_latency [get_pins [iterm_name $driver]] dfi_clk ss]
+            set estimated_pin [clock_latency [get_pins [iterm_name $clock]] dfi_clk ss]
+            puts $progress [format "%s: predicted %.1f ps, %s taken out, lead from %s at %.1f ps (SS)" \
+                $name $predicted [join $removed ", "] [iterm_name $driver] $driver_arrival]
+            set predicted [expr {$driver_arrival + $estimated_pin - $estimated_driver}]
+        }
+    }
     set count [expr {max(0, int(round(($target - $predicted) / $step)))}]
     puts $progress [format "%s: predicted %.1f ps against %.1f ps, %d delay buffers of %.1f ps" \
         $name $predicted $target $count $step]
