@@ -160,6 +160,52 @@ foreach inst [sram_macros] {
         }
     }
 }
+# Decode slot group. The tree stage places it on placement wires; on
+# release 2.3's extracted wires the group came 14 to 17 ps ahead of plan at
+# every corner, its earliest member 21.4 ps off at SS against the 20 ps
+# limit. Delay buffers behind the slot gate (delay_output: the tree's pad
+# buffer last, chain buffers before it) move every member alike. A count's
+# delay at SS is the flow's single-pad step and a chain step for each more
+# buffer, scaled to the other corners by their nominal means; the count
+# with the smallest worst member miss over the three corners wins, the
+# smaller among equals.
+set best ""
+for {set count 0} {$count <= $eco_decode_max_added} {incr count} {
+    set delay_ss [expr {$count == 0 ? 0.0 : $fine_delay_step_ps + ($count - 1) * $delay_step_ps}]
+    set worst 0.0
+    set binding ""
+    set predicted {}
+    foreach corner $eco_corners {
+        set decode [dict get $measured $corner decode]
+        set delay [expr {$delay_ss * [dict get $measured $corner nominal] / [dict get $measured ss nominal]}]
+        set misses [lmap side {min max} {expr {[dict get $decode $side] + $delay - [dict get $decode plan]}}]
+        lappend predicted $corner [format "%.1f..%.1f" {*}$misses]
+        foreach miss $misses {
+            if {abs($miss) > $worst} {
+                set worst [expr {abs($miss)}]
+                set binding $corner
+            }
+        }
+    }
+    if {$best eq "" || $worst < [lindex $best 1] - 0.05} {
+        set best [list $count $worst $binding $predicted]
+    }
+}
+lassign $best decode_count worst binding predicted
+set before [lmap corner $eco_corners {
+    set decode [dict get $measured $corner decode]
+    format "%s %.1f..%.1f" $corner [expr {[dict get $decode min] - [dict get $decode plan]}] \
+        [expr {[dict get $decode max] - [dict get $decode plan]}]
+}]
+note [format "decode group: members off plan before [join $before {, }] ps; count %+d, predicted %s ps, worst %.1f ps at %s" \
+    $decode_count [join $predicted " "] $worst $binding]
+if {$worst > $eco_sram_target_ps} {
+    utl::error ECO 12 "decode group: no delay count puts every member within $eco_sram_target_ps ps of plan at every corner; $binding binds at [format %.1f $worst] ps"
+}
+if {$decode_count > 0} {
+    delay_output [[$block findInst $decode_gate] findITerm GCLK] $decode_count eco1_decode_delay
+}
+
 # Decode slot gate. Where the flow hung it on the root tree (release 2.1)
 # it no longer sits below its branch gate, so its enable takes the branch
 # gate's enable too and the slot registers load exactly as the RTL's two
@@ -410,6 +456,7 @@ puts $file "# Changes of the release 1.1 clock ECO, written by eco/edit.tcl"
 dict for {name count} $plan {
     puts $file "trim $name $count"
 }
+puts $file "decode_delay $decode_count"
 foreach inst $added {
     puts $file "added [$inst getName] [[$inst getMaster] getName]"
 }

@@ -93,6 +93,21 @@ foreach inst [sram_macros] {
         miss [expr {$offset - $plan}] delay_buffers [lmap buffer $chain {$buffer getName}] steps $steps]
 }
 
+# The decode slot group: the offsets of the clock pins below the slot gate
+# from the nominal mean, and the group's plan
+set offsets {}
+foreach sink [tree_sinks [[[$block findInst $decode_gate] findITerm GCLK] getNet]] {
+    set latency [clock_latency [get_pins [iterm_name $sink]] dfi_clk $corner]
+    if {$latency ne ""} {
+        lappend offsets [expr {$latency - $nominal}]
+    }
+}
+if {[llength $offsets] == 0} {
+    utl::error ECO 3 "no clock pin below the decode slot gate $decode_gate has a dfi_clk arrival"
+}
+dict set figures decode [dict create plan [dict get $eco_decode_plan $corner] count [llength $offsets] \
+    mean [mean $offsets] min [tcl::mathfunc::min {*}$offsets] max [tcl::mathfunc::max {*}$offsets]]
+
 # Worst setup and hold path of each port group
 foreach {group selection} $eco_port_groups {
     foreach delay {max min} {
@@ -116,6 +131,9 @@ dict for {name sram} [dict get $figures sram] {
     puts [format "measure %s: %s offset %.1f ps, %.1f ps off plan %.0f, %d delay buffers" $corner $name \
         [dict get $sram offset] [dict get $sram miss] $plan [llength [dict get $sram delay_buffers]]]
 }
+set decode [dict get $figures decode]
+puts [format "measure %s: decode group of %d, offset %.1f ps (%.1f to %.1f), plan %.0f" $corner \
+    [dict get $decode count] [dict get $decode mean] [dict get $decode min] [dict get $decode max] [dict get $decode plan]]
 dict for {group delays} [dict get $figures ports] {
     dict for {delay path} $delays {
         puts [format "measure %s: port group %s %s slack %.2f ps, %s to %s" $corner $group $delay \

@@ -15,6 +15,12 @@ set eco_sram_limit_ps 20.0
 set eco_sram_target_ps 15.0
 # Delay buffers that the trim may add at one pin
 set eco_sram_max_added 4
+# Planned offset of the decode slot group at each corner (specification,
+# offset schedule), and the delay buffers that the trim may add behind the
+# slot gate. Every member must lie within the SRAM group's limit of plan,
+# and the trim aims within the same target.
+set eco_decode_plan {ss -60.0 tt -44.0 ff -35.0}
+set eco_decode_max_added 2
 # Name prefix of the ECO's delay buffers
 set eco_trim_prefix eco1_sram_trim
 

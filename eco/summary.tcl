@@ -17,6 +17,8 @@ set counts {}
 foreach line [split [read $handle] "\n"] {
     if {[regexp {^trim (\S+) (\S+)$} $line -> name count]} {
         dict set trims $name $count
+    } elseif {[regexp {^decode_delay (\S+)$} $line -> count]} {
+        set decode_delay $count
     } elseif {[regexp {^(added|resized|swapped|rerouted) } $line -> kind]} {
         dict incr counts $kind
     }
@@ -32,6 +34,18 @@ foreach name [dict keys [dict get $before [lindex $corners 0] sram]] {
         lappend cells [format "%7.1f %7.1f" [dict get $before $corner sram $name miss] [dict get $after $corner sram $name miss]]
     }
     puts [format "%-52s %+6d  %s" [string map {\\ ""} $name] [dict get $trims $name] [join $cells " "]]
+}
+if {[info exists decode_delay]} {
+    puts [format "\nDecode slot group, ps off plan, earliest to latest member (%+d delay buffers behind the slot gate)" $decode_delay]
+    foreach corner $corners {
+        set cells {}
+        foreach figures [list $before $after] {
+            set decode [dict get $figures $corner decode]
+            lappend cells [format "%.1f..%.1f" [expr {[dict get $decode min] - [dict get $decode plan]}] \
+                [expr {[dict get $decode max] - [dict get $decode plan]}]]
+        }
+        puts [format "%-3s plan %.0f: %s -> %s" $corner [dict get $before $corner decode plan] {*}$cells]
+    }
 }
 puts "\nFlops without an offset, ps"
 foreach corner $corners {
