@@ -1,5 +1,6 @@
 #!/usr/bin/env tclsh
-# Release 1.1 clock ECO of ddr5_einj: figures before and after, for the record
+# Clock trim ECO of ddr5_einj (SRAM pins and the decode slot group): figures
+# before and after, for the record
 # tclsh eco/summary.tcl BEFORE AFTER CHANGES: the measurements of the start
 # and of the final database (eco/measure.tcl) and the change list
 # (eco/edit.tcl). It reports and judges nothing; the clock report judges the
@@ -25,7 +26,7 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 
-puts "Release 1.1 clock ECO: figures before (release 1.0 final database) and after, each corner in a session of its own"
+puts "Clock trim ECO: figures before (the final database of the layout flow) and after, each corner in a session of its own"
 puts "\nSRAM clock pins, ps off plan (plan [join [lmap c $corners {format "%s %.0f" $c [dict get $before $c sram_plan]}] {, }])"
 puts [format "%-52s %6s  %s" pin count [join [lmap c $corners {format "%7s %7s" ${c}_was ${c}_now}] " "]]
 foreach name [dict keys [dict get $before [lindex $corners 0] sram]] {
