@@ -1,4 +1,4 @@
-# Release 1.1 clock ECO of ddr5_einj: the edit on the release 1.0 database
+# Clock trim ECO of ddr5_einj (first built for release 1.1): the edit on the layout flow's final database
 #
 # Reason: in release 1.0 the trim of the SRAM clock leads chose its delay
 # count at SS alone, and the clock pin of write-store macro 1 landed 20.2 ps

@@ -1,4 +1,4 @@
-# Release 1.1 clock ECO of ddr5_einj: final database of the routed ECO
+# Clock trim ECO of ddr5_einj (first built for release 1.1): final database of the routed ECO
 # Reads $build_dir/eco1_routed.odb and writes 6_final.odb, .def, .v and
 # .spef beside it. The database and the DEF are written ahead of the
 # extraction, which drops the router's patches.

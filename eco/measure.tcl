@@ -1,4 +1,4 @@
-# Release 1.1 clock ECO of ddr5_einj: clock groups, SRAM leads and port paths
+# Clock trim ECO of ddr5_einj (first built for release 1.1): clock groups, SRAM leads and port paths
 # of a routed database on its extracted wires, one corner a session
 #
 # openroad -no_init -exit eco/measure.tcl with MEASURE_ODB, MEASURE_SPEF and
