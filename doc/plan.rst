@@ -672,7 +672,11 @@ hub to a macro's clock pin is too slow to set on placement estimates (r13
 ended 45 ps early, with 190 ps slews at the pins), so the lead is rebuilt on
 the routed database. A repeater halfway and a lead buffer beside the pin
 shorten each wire, delay buffers behind the lead buffer set the pin, and a
-trim on extracted wires adds buffers where a pin is still early.
+trim on extracted wires adds buffers where a pin is still early. The trim
+can only delay a pin, so the lead stage takes out a buffer that the tree
+builder's net repair left alone on a macro's clock net, and a lead predicted
+late loses the tree stage's delay buffers before its repeater and starts at
+its gate.
 
 The early clock matters most for SRAM input hold. At FF a launch flop's data
 arrives at about 182 + 33 (clock to Q) + 3 (wire) = 218 ps, and the macro
@@ -687,7 +691,9 @@ row then get the rest.
 
 The decode slot gate sits inside the decode branch, below its coarse gate.
 After the padding it hangs on the tap of that branch whose latency puts the
-slot registers 60 ps ahead of the nominal mean at SS. The slots then start
+slot registers 60 ps ahead of the nominal mean at SS, and the trim on
+extracted wires puts up to two delay buffers behind the slot gate where the
+routed group is still early at every corner. The slots then start
 the shadow read and the trigger compare 60 ps earlier, and the decode logic
 between P1 and P2 gives up the same 60 ps of its slack.
 
