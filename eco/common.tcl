@@ -1,4 +1,4 @@
-# Queries shared by the sessions of the release 1.1 clock ECO
+# Queries shared by the sessions of the clock trim ECO (first built for release 1.1)
 
 proc sram_macros {} {
     global sram_master

@@ -1,15 +1,14 @@
 # Clock trim ECO of ddr5_einj (first built for release 1.1): the edit on the layout flow's final database
 #
-# Reason: in release 1.0 the trim of the SRAM clock leads chose its delay
-# count at SS alone, and the clock pin of write-store macro 1 landed 20.2 ps
-# off its FF plan. This session chooses the count at each macro for SS, TT
-# and FF together, from the figures that eco/measure.tcl took on the
-# extracted wires of the start, and adds or takes out delay buffers in front
-# of the pins. It then mends what that leaves: a port group whose worst
-# setup path has less than its margin gets faster gates along that path,
-# found by query, and timing repair runs only where a slack went negative.
-# Only the new and resized cells move, and only the nets that they touch
-# lose their wires.
+# The count of delay buffers in front of each SRAM clock pin is chosen for
+# SS, TT and FF together, from the figures that eco/measure.tcl took on the
+# extracted wires of the start, and buffers are added or taken out in front
+# of the pins; the decode slot group gets the count of pad buffers behind its
+# slot gate that leaves every member nearest its plan. The edit then mends
+# what that leaves: a port group whose worst setup path has less than its
+# margin gets faster gates along that path, found by query, and timing
+# repair runs only where a slack went negative. Only the new and resized
+# cells move, and only the nets that they touch lose their wires.
 #
 # Inputs: ECO_MEASURE (figures of the start), ECO_START_DIR; output
 # $build_dir/eco1_placed.odb and $build_dir/eco1_changes.txt.
@@ -452,7 +451,7 @@ check_placement -verbose
 
 # The change list, for the record and the frozen check's exceptions
 set file [open $build_dir/eco1_changes.txt w]
-puts $file "# Changes of the release 1.1 clock ECO, written by eco/edit.tcl"
+puts $file "# Changes of the clock trim ECO, written by eco/edit.tcl"
 dict for {name count} $plan {
     puts $file "trim $name $count"
 }

@@ -1,6 +1,7 @@
-# Settings of the release 1.1 clock ECO of ddr5_einj
+# Settings of the clock trim ECO of ddr5_einj (first built for release 1.1)
 
-# The ECO edits the final database of release 1.0, as make builds it
+# The ECO edits the final database in ECO_START_DIR: the layout flow's
+# folder of the release that make v2 builds, or release 1.0's by default
 set eco_start_dir [expr {[info exists ::env(ECO_START_DIR)] ? $::env(ECO_START_DIR) : "build/ddr5_einj"}]
 set eco_thread_count 4
 
