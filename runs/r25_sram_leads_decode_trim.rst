@@ -101,8 +101,8 @@ Figure                         ``clean23``
 =============================  ================================================
 Setup at SS                    +12.0 ps (``u_shadow.row_bank[61].row_q[2]`` to
                                ``u_trigger.fire_b_q[6]``)
-Hold                           +4.1 ps at FF (``event_open`` to a trigger
-                               scan input)
+Hold                           +4.1 ps, the worst of both modes (its path
+                               was not kept)
 Full load, standard cells      84.83 mW, 32.33 mW (goals 85.5 and 33.0)
 Synthesized cells              65,270 (sign-off's count)
 Wire                           544,168 um

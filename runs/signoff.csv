@@ -122,3 +122,24 @@ ddr5_einj-v2.2,standard_cell_power_mw,31.0754
 ddr5_einj-v2.2,synth_cells,59840
 ddr5_einj-v2.2,timed_endpoints,54947
 ddr5_einj-v2.2,wire_length_um,500209
+ddr5_einj-v2.3,bench_commands_per_cycle,2
+ddr5_einj-v2.3,bench_idle_end_ns,2258.7
+ddr5_einj-v2.3,bench_idle_start_ns,1592.3
+ddr5_einj-v2.3,bench_workload_end_ns,1177.7
+ddr5_einj-v2.3,bench_workload_start_ns,768.8
+ddr5_einj-v2.3,bench_write_gbps,288.03
+ddr5_einj-v2.3,cell_area_um2,11328.8
+ddr5_einj-v2.3,core_area_um2,26630.7
+ddr5_einj-v2.3,die_area_um2,28089.8
+ddr5_einj-v2.3,die_aspect_ratio,1.49901
+ddr5_einj-v2.3,excepted_endpoints,226
+ddr5_einj-v2.3,exceptions,12
+ddr5_einj-v2.3,hold_slack_ns,0.004093
+ddr5_einj-v2.3,max_delays_ns,7.611
+ddr5_einj-v2.3,period_ns,1.111
+ddr5_einj-v2.3,power_mw,84.8436
+ddr5_einj-v2.3,setup_slack_ns,0.011988
+ddr5_einj-v2.3,standard_cell_power_mw,32.3422
+ddr5_einj-v2.3,synth_cells,65270
+ddr5_einj-v2.3,timed_endpoints,56443
+ddr5_einj-v2.3,wire_length_um,544169
