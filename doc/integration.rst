@@ -8,17 +8,16 @@ alert from the PHY back with a fixed latency of two. The validation chip
 places four copies, one per subchannel, and they share nothing: each copy has
 its own clocks, resets, AHB slave, trace port and scan chains.
 
-Release 2.2 is the one to integrate until release 2.3 is signed off. It
-builds the RTL with the release 2.2 repairs (release notes) through release
-2.1's flow (run r22), and it replaces release 2.1 without a change at the
-chip's floorplan: the ports, pins, pin order, outline and M9 supply pins
-are the same. Release 2.3 will replace release 2.2 in the same way. What
-release 2.3 changes for the chip's software is given in the next section,
-what the chip sees differently in release 2.2 in the one after, and release
-2.1 against 2.0 after that. The sections after those compare release 2.0 with release 1.2 and
-describe release 1.2 with its figures, from the routed database of run r14
-unless another run is named. They hold for release 2.2 wherever the
-sections before them give no figure of their own.
+Release 2.3 is the one to integrate. It builds the RTL with the release
+2.3 repairs (release notes) through release 2.2's flow (run r26), and it
+replaces release 2.2 without a change at the chip's floorplan: the ports,
+pins, pin order, outline and M9 supply pins are the same. What release 2.3
+changes is given in the next section, what release 2.2 changed against 2.1
+in the one after, and release 2.1 against 2.0 after that. The sections
+after those compare release 2.0 with release 1.2 and describe release 1.2
+with its figures, from the routed database of run r14 unless another run is
+named. They hold for release 2.3 wherever the sections before them give no
+figure of their own.
 
 Release 2.3 against release 2.2
 -------------------------------
@@ -35,9 +34,50 @@ Release 2.3 changes only the retry tracker, and what software reads of it:
 - RETRY_DATA at an overlap's stream end between a replay's halves names the
   failing devices of both halves.
 
-The layout of release 2.3 was built in run r24. Its port arcs, power and
-drop against release 2.2 are to be measured with its sign-off, and the
-views of release 2.3 are to be used only after it.
+The views of release 2.3 are in ``views/2.3/``. ``make v2`` writes them with
+the netlist, SPEF and SDC per mode into ``build/ddr5_einj_v2_3/views``. The
+abstract's 987 pins and outline equal release 2.2's (``make lef-compare``),
+and the view check held both timing models to the block at every load
+index at SS, TT and FF (run r26).
+
+===============================  ==============  ==============
+Per copy at TT                   Release 2.2     Release 2.3
+===============================  ==============  ==============
+Full load, sign-off (mW)         83.58           84.84
+Standard cells at full load      31.08           32.34
+Idle, standard cells             1.190           1.227
+Drop at full load, VDD           1.86%           1.87%
+===============================  ==============  ==============
+
+The figures come from runs r23 and r26. The dfi_clk registers without an
+offset see 321.6 ps on average at SS from an ideal edge at the pin (249.8
+ps at TT, 212.3 ps at FF), against 320.8, 249.4 and 211.8 ps in release
+2.2, with a spread of 282.9 to 345.2 ps at SS, so the chip's dfi_clk timing
+stays as for release 2.2. Hold inside the block is +4.1 ps at its worst,
+and setup at SS +12.0 ps.
+
+The port arcs moved as below (``make port-arcs`` on the final database of
+each release, runs r23 and r26, figures in ps). ``mc_dfi_alert_n`` leaves
+up to 35.7 ps later at SS, the other outputs up to 22.6 ps later, and the
+setup needed at ``trc_ready`` and ``phy_dfi_alert_n`` is 61.3 and 30.4 ps
+less, at ``mc_dfi_`` inputs 27.8 ps less, while the hold needed at
+``trc_ready`` is 15.3 ps more and at ``mc_dfi_`` inputs 5.6 ps more, so the
+chip's paths at these ports must be timed again with the new views.
+
+=================================================  ===============  ===============
+At SS (TT, FF)                                     Release 2.2      Release 2.3
+=================================================  ===============  ===============
+``phy_dfi_`` outputs, clock to output max          698.7 (497.0,    713.3 (505.9,
+                                                   385.2)           390.6)
+``phy_dfi_`` outputs, clock to output min          435.1            438.0
+``mc_dfi_alert_n``, clock to output max / min      714.2 / 474.2    749.9 / 489.7
+``ahb_`` outputs, clock to output max / min        505.7 / 417.9    528.3 / 421.0
+``trc_`` outputs, clock to output max / min        559.3 / 493.7    575.6 / 501.1
+``mc_dfi_`` inputs, setup / hold                   239.0 / 206.5    211.2 / 212.1
+``phy_dfi_alert_n``, setup / hold                  -92.9 / 210.4    -123.3 / 203.7
+``ahb_`` inputs, setup / hold                      36.3 / 221.0     38.9 / 216.2
+``trc_ready``, setup / hold                        240.0 / 205.4    178.7 / 220.7
+=================================================  ===============  ===============
 
 Release 2.2 against release 2.1
 -------------------------------

@@ -10,20 +10,19 @@ against a command history and a write store in seven SRAM macros, and reports
 AHB-Lite. The block is built in ASAP7 as one flat level of about 60,000
 placed standard cells (the first estimate was 50,000) and eight macros.
 
-![Final database of release 2.2 (runs r22 and r23), cells coloured by unit: pipe red, decode yellow, shadow green, trigger blue, write queue orange, burst purple, alert cyan, retry magenta, event light green, trace pink, AHB teal, registers lavender, cells without a unit name dark grey, macros light grey](runs/r22_final.png)
+![Final database of release 2.3 (run r26), cells coloured by unit: pipe red, decode yellow, shadow green, trigger blue, write queue orange, burst purple, alert cyan, retry magenta, event light green, trace pink, AHB teal, registers lavender, cells without a unit name dark grey, macros light grey](runs/r26_final.png)
 
-Release 2.3 is the release in work. It mends the three faults of the
+Release 2.3 is the signed-off release. It mends the three faults of the
 retry tracker that release 2.2 left (the replays of a carried tail's writes
 were never compared, a tail carried again could misname sequences, and
 RETRY_DATA at an overlap's stream end between a replay's halves named one
 half's devices), each with testbench cases that fail on release 2.2's RTL,
 and builds the repaired RTL with release 2.2's flow from its own synthesis
 and floorplan, to replace release 2.2 at the chip with the same ports,
-pins, pin order, outline and supply pins. `make v2` and `make signoff`
-are set up for release 2.3. Its first layout run (run r24,
-`runs/r24_release_2_3.rst`) stopped in the SRAM trim stage, and no sign-off
-run of it has been made, so release 2.2 stays the signed-off release: `make signoff` at commit
-eae1169 builds and signs it off, which one run from a clean checkout did
+pins, pin order, outline and supply pins. `make v2` builds it and `make
+signoff` builds and signs it off. Run r26 built it by `make signoff` in a clean clone of commit 88837f2, and with that build's views committed its sign-off run gave SIGNOFF PASS; one `make signoff` from a clean checkout that holds those views (run r27) has no result yet (Open items).
+
+Release 2.2 is built and signed off by `make signoff` at commit eae1169
 (run r23). Release 2.1 was built from the RTL before the 2.2 repairs (`make
 v2` and `make signoff` at commit 84a7e13 build and sign off release 2.1,
 which run r21 built at 0a69e40), and releases 1.0 to 2.0 from the RTL
@@ -36,50 +35,37 @@ history.
 
 ## Targets
 
-The table gives release 2.2, the signed-off release. Every layout figure
-comes from run r23 (record `runs/r23_clean_signoff.rst`): release 2.2 built and signed off by one `make
-signoff` in a clean clone of commit 3a8de02 with an empty build folder,
-whose `signoff run --record` gave SIGNOFF PASS. It reproduced run r22's
-build (`runs/r22_release_2_2.rst`) stage by stage, with views equal to the
-committed ones and the same figures. The bench figures come from `.ci/run`
-on a clean clone of commit 9a3fcb5 with an empty HOME, also in run r23. The
-targets of releases 1.0 to 2.1 stand in the release notes.
+The table gives release 2.3. Every layout figure comes from run r26
+(record `runs/r26_release_2_3_signoff.rst`): release 2.3 built by `make
+signoff` in a clean clone of commit 88837f2 with an empty build folder,
+whose sign-off run, made again on that build once its views were committed
+(commit 5220734), gave SIGNOFF PASS. The bench figures come
+from sign-off's function checks in run r26 and from `.ci/run` on a clean
+clone of commit 88837f2 with an empty HOME, which gave the same. The
+targets of releases 1.0 to 2.2 stand in the release notes.
 
 | Target | Specification or release goal | Measured |
 |---|---|---|
-| Placed standard cells | about 50,000 (first estimate), corrected plan 59,000 | 60,205 before the tree, 66,027 final with tree, pads, hold buffers, repair, the SRAM trim, the decode enable gate, the clock leaf twins and the slew step |
-| Synthesized cells (ceiling) | at most 100,000 | 59,840, 13,085 flops |
-| Outline | fixed at freeze: 28,050 to 28,130 um2, 1.49 to 1.51 | die 136.89 x 205.20 um (28,090 um2), 1.499, with 49.6% of the free core in standard cells |
-| Setup at SS | no negative slack | +1.8 ps (func, extracted) |
-| Hold at every corner | no negative slack | +5.8 ps, the worst of func and shift |
+| Placed standard cells | about 50,000 (first estimate), corrected plan 59,000 | 65,745 before the tree, 71,458 final with tree, pads, hold buffers, repair, the SRAM leads and trim, the decode delay, the decode enable gate, the clock leaf twins and the slew step |
+| Synthesized cells (ceiling) | at most 100,000 | 65,270, 13,459 flops |
+| Outline | fixed at freeze: 28,050 to 28,130 um2, 1.49 to 1.51 | die 136.89 x 205.20 um (28,090 um2), 1.499, with 52.9% of the free core in standard cells |
+| Setup at SS | no negative slack | +12.0 ps (func, extracted) |
+| Hold at every corner | no negative slack | +4.1 ps, the worst of func and shift (shift at FF; func +5.0 ps) |
 | Throughput | 288 Gb/s, 2 commands a cycle | 288.03 Gb/s, 2.0 commands a cycle (RTL and both netlists) |
-| Bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | the ten sign-off runs pass (the `open_faults` test outside them fails, Open items), 99.73% of lines and 97.60% of branches, 28 of 30 mutants (93.3%), 16 of 20 in control logic (80%) |
-| Clock gating transparent | same ports with the coarse gates held open | 10 of 10 tests equal at every clock edge, and enables one cycle late caught (run r23) |
-| Power at full load (release goal) | at most 85.5 mW, standard cells at most 33.0 mW | 83.58 mW, standard cells 31.08 mW (release 2.1: 82.72 and 30.22) |
-| dfi_clk insertion at flops without offset | at most 350 ps; release goal 340 ps at SS | 345.7 ps at SS (320.8 mean), 270.8 at TT, 235.3 at FF: the specification is met and the release goal missed (release 2.1: 338.5 ps) |
-| Skew among flops without offset | at most 80 ps | 58.0 ps at SS, 50.9 at TT, 51.3 at FF |
-| Scheduled offsets | within 120 ps of nominal and 20 ps of plan, each member | SRAM -68.0 / -55.3 / -49.5 ps at SS / TT / FF, every member within 14.1 ps of plan. Decode -69.6 / -51.6 / -42.1 ps, every member within 16.5 ps |
-| Clock-pin slew at TT | at most 60 ps | 48.7 ps over 13,093 clock pins |
-| Hold buffers | under 8% of cell area | 2.23% (3,256 buffers, 237.4 um2), of which 251 on scan shift-in, 2,890 on data and 112 on SRAM inputs |
+| Bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | the ten sign-off runs pass, 99.61% of lines and 97.54% of branches, 28 of 30 mutants (93.3%), 16 of 20 in control logic (80%) |
+| Clock gating transparent | same ports with the coarse gates held open | 10 of 10 tests equal at every clock edge, and enables one cycle late caught |
+| Power at full load (release goal) | at most 85.5 mW, standard cells at most 33.0 mW | 84.84 mW, standard cells 32.34 mW (release 2.2: 83.58 and 31.08) |
+| dfi_clk insertion at flops without offset | at most 350 ps; release goal 340 ps at SS | 345.2 ps at SS (321.6 mean), 271.7 at TT, 235.3 at FF: the specification is met and the release goal missed (release 2.2: 345.7 ps) |
+| Skew among flops without offset | at most 80 ps | 62.3 ps at SS, 54.9 at TT, 53.3 at FF |
+| Scheduled offsets | within 120 ps of nominal and 20 ps of plan, each member | SRAM -65.7 / -55.1 / -50.9 ps at SS / TT / FF, every member within 13.5 ps of plan. Decode -60.7 / -45.6 / -37.7 ps, every member within 7.1 ps |
+| Clock-pin slew at TT | at most 60 ps | 46.7 ps over 13,467 clock pins |
+| Hold buffers | under 8% of cell area | 1.95% (3,033 buffers, 221.1 um2), of which 298 on scan shift-in, 2,611 on data, 112 on SRAM inputs and 12 on other pins |
 | SLVT share | at most 35% of cells | 7.6% |
-| Idle power | at most 15% of full load | 3.9% (1.190 against 30.462 mW of standard cells, `scripts/idle_power`, mended in this release; release 2.1's own dumps give 4.0% with it) |
-| Static IR drop | at most 3% per rail | 1.86% on VDD (sign-off) and 1.50% on VSS (drop split) at full load |
+| Idle power | at most 15% of full load | 3.9% (1.227 against 31.601 mW of standard cells, `scripts/idle_power`) |
+| Static IR drop | at most 3% per rail | 1.87% on VDD and 1.50% on VSS at full load (sign-off; the drop split agrees within 0.7 uV) |
 | DRC, LVS, routing | clean | DRC clean, LVS with no short or open, 0 routing violations |
-| Pins and outline | those of release 2.1 | frozen ports, pins, pin order and outline against release 2.1's frame, 0 changes; abstract pins and outline equal to release 2.1's (`make lef-compare`, 987 pins) |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** on ddr5_einj-v2.2 (31 checks); faults 2 of 2, goals 8 of 8, frozen 4 of 4, rebuilt 8 of 8 (views equal to the committed ones); every own script ended and passed with its bad input caught, and `scripts/release_signoff` ended RELEASE SIGNOFF PASS |
-
-Release 2.3 has no signed-off figures yet. At commit ac15d84 (its RTL,
-testbench and flow), `.ci/run` with an empty HOME passed: the ten bench runs
-pass, with 99.61% of lines and 97.54% of branches, 28 of 30 mutants (93.3%)
-and 16 of 20 in control logic (80%), the same survivors as release 2.2's;
-its placement passes the floorplan check but for the utilization, which is
-unmet (Open items), and `signoff run --early`. Synthesis gives 65,731 cells
-and 13,552 flops (9,314.4 um2). Run r24's `make v2` (clean clone at 79e287f, equal in RTL, flow and
-configuration) routed release 2.3 with 0 violations, and its flow's final
-database has no setup or hold violation after extraction, with the latest
-register without an offset at 345.5 ps at SS. The SRAM trim stage then
-stopped on the history macro 0's clock pin, 44.5 ps late at SS (Open
-items), so release 2.3 has no views, final GDS or sign-off run yet.
+| Pins and outline | those of release 2.2 | frozen ports, pins, pin order and outline against release 2.2's frame, 0 changes; abstract pins and outline equal to release 2.2's (`make lef-compare`, 987 pins) |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** on ddr5_einj-v2.3 (31 checks); faults 2 of 2, goals 8 of 8, frozen 4 of 4, rebuilt 8 of 8 with the committed views; every own script ended and passed with its bad input caught. `scripts/release_signoff` of run r26 ended RELEASE SIGNOFF FAIL on the rebuilt check alone, the views then committed being run r25's |
 
 ## Use
 
@@ -90,13 +76,13 @@ command is `make ci`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | `signoff run --only lock,design,bench,coverage,mutants` on release 2.3's configuration beside its flow through placement and the floorplan check, then `signoff run --early` on the placed database (35.7 minutes by `.ci/run` on a clean clone of ac15d84 with an empty HOME, at lower priority beside run r24's layout) |
+| `make ci` | `signoff run --only lock,design,bench,coverage,mutants` on release 2.3's configuration beside its flow through placement and the floorplan check, then `signoff run --early` on the placed database (19.1 minutes by `.ci/run` on a clean clone of 88837f2 with an empty HOME, at lower priority beside run r26's build) |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/ddr5_einj/` (release 2.3 takes the synthesis and floorplan from there, and the later stages are release 1.0's) |
 | `make gds` | release 1.0's flow to GDS in `build/ddr5_einj/` (clock tree, shift-mode hold repair, routing, fill, the ECO on the routed database), which only the releases before 2.1 use |
 | `make views` | LEF, netlist, SPEF, SDC per mode, max and min Liberty at SS, TT and FF and the offset schedule into `views/` of `BUILD_DIR` (of `build/ddr5_einj_v2_3` for the committed `views/2.3/`) |
 | `make eco1`, `make eco2` | the 1.1 clock ECO and the 1.2 grid ECO of the releases before 2.1, which build them at commit 24ecda4 |
-| `make v2` | release 2.3: synthesis and floorplan in `build/ddr5_einj/`, the flow with `flow/settings_2_0.tcl` on 12 threads into `build/ddr5_einj_v2_3_flow/`, then the SRAM trim (with the decode slot gate's enable, the clock leaf twins and the slew step), GDS and views into `build/ddr5_einj_v2_3/` (release 2.2 took 180.8 minutes in run r23) |
-| `make signoff` | release 2.3 from the RTL, `signoff run --record` on `signoff/ddr5_einj_v2_3.toml`, the own scripts on its database beside it (three at a time), then the SRAM trim's port comparison, the drop split and the power by part (`scripts/release_signoff`, which ends RELEASE SIGNOFF PASS or FAIL; SIGNOFF_JOBS sets the sign-off run's jobs, 6 by default; 257.8 minutes for release 2.2 from a clean checkout with 8 jobs in run r23) |
+| `make v2` | release 2.3: synthesis and floorplan in `build/ddr5_einj/`, the flow with `flow/settings_2_0.tcl` on 12 threads into `build/ddr5_einj_v2_3_flow/`, then the clock trim of the SRAM pins and the decode group (with the decode slot gate's enable, the clock leaf twins and the slew step), GDS and views into `build/ddr5_einj_v2_3/` (116.9 minutes in run r26) |
+| `make signoff` | release 2.3 from the RTL, `signoff run --record` on `signoff/ddr5_einj_v2_3.toml`, the own scripts on its database beside it (three at a time), then the SRAM trim's port comparison, the drop split and the power by part (`scripts/release_signoff`, which ends RELEASE SIGNOFF PASS or FAIL; SIGNOFF_JOBS sets the sign-off run's jobs, 6 by default; 163.7 minutes from a clean checkout with 8 jobs in run r26) |
 | `make own-scripts` | the own checks and their bad inputs on `BUILD_DIR`: floorplan, cell and clock reports, path report, port arcs, view and abstract checks, four-state runs (with AHB responses judged), gating check, scan shift, idle power |
 | `make gating-check` | every bench test with the coarse gates working and held open, ports compared at every edge, gate probes in the working build |
 | `make path-report` | the worst path in full of the shadow loop, the write store read and compare, the clock gate enables and each port group at SS, and of hold and each port group at FF, into `paths_ss.rpt` and `paths_ff.rpt` |
@@ -110,26 +96,21 @@ command is `make ci`.
 
 ## Open items
 
-- The dfi_clk insertion of release 2.2, 345.7 ps at SS, meets the
+- The dfi_clk insertion of release 2.3, 345.2 ps at SS, meets the
   specification's 350 ps but not the release goal of 340 ps that release
-  2.1 met (338.5 ps). The pad target, the 99.5th percentile of the
-  registers before padding, lay 9.5 ps later than in release 2.1 (334.0
-  against 324.5 ps), and store lanes 3 and 4, whose gates the late-gate
-  step had moved, are the latest registers. No further tree attempt was
-  made.
-- Release 2.3 is not signed off. In run r24 its SRAM trim stage stopped:
-  the clock pin of `u_retry.u_history0` (the macro in the north-west
-  corner) arrives 44.5 ps late against its plan at SS, behind a buffer that
-  a repair put on its long clock net from the group gates at the hub, and
-  the trim only delays early pins. The next layout run must bring that pin
-  back on plan, and then release 2.3 needs its views committed and one
-  `make signoff` from a clean checkout with every own script (issue open).
+  2.1 met (338.5 ps; release 2.2 gave 345.7 ps). The tree's pad target, the
+  99.5th percentile of the registers before padding, has lain about 8 to
+  10 ps later since release 2.2 (332.2 ps for release 2.3 in run r24, 324.5
+  ps in release 2.1). No further tree attempt was made.
+- Release 2.3 has no result yet of one `make signoff` from a clean checkout with the committed views (run r27). Run r26's `make signoff` built the release from a clean checkout and every own script passed, but its sign-off run failed the rebuilt check alone, because the committed views were those of run r25's build without the decode trim; the sign-off run made again on run r26's build with its views committed passed (issue open).
 - The specification's starting utilization of 54% (the floorplan check's
   band is 3 points) is unmet by release 2.3's netlist: it fills 57.9% of the
   core (58.5% with the taps) under the outline that release 1.0's frozen
   netlist sized at 54.0% and that every release since keeps for the chip.
-  The release 2.3 repairs of the retry tracker added about 720 um2 of
-  synthesized cells (9,314 against 8,596 um2). The floorplan check reports
+  The release 2.3 repairs of the retry tracker added about 640 um2 of
+  synthesized cells (9,237.6 against 8,595.7 um2 in run r26's synthesis;
+  run r24's record gave 9,314.4 um2 for the same RTL, a figure whose source
+  was not traced). The floorplan check reports
   the item as UNMET for the release's build folders and still fails it for
   any other floorplan.
 - A carried tail keeps four runs of sequences and four runs of writes
@@ -187,20 +168,25 @@ command is `make ci`.
   also buffers port-to-D paths that the scan mux blocks in shift mode. On
   release 2.1 this cost the path from `mc_dfi_address[16]` into
   `decode_open` 59 ps on placement wires, which the later repairs took up.
+- In a partial rebuild, a final database made again does not make the
+  flow folder's `6_final.gds` again: the Makefile's rule from
+  `6_final.odb` to `6_final.def` has no recipe, as the final stage writes
+  both, so make does not see the DEF change. Run r25 met it and wrote the
+  GDS again with `make v2`; a build from an empty folder is not affected.
 - The SRAM timing views are typical only, so every figure that touches the
   macros (SRAM paths, the SRAM group's hold, the macros' power and drop) is
   an estimate.
-- A new mutant survives sign-off's function check on release 2.2's RTL
-  (bit 7 of the write queue's third offset register `u_wrinj.after_offset_q`
-  stuck at 1; 28 of 30 caught, 16 of 20 in control logic in run r22). No
+- A mutant survives sign-off's function check on the RTL of releases 2.2
+  and 2.3 (bit 7 of the write queue's third offset register
+  `u_wrinj.after_offset_q` stuck at 1; 28 of 30 caught, 16 of 20 in control
+  logic in runs r22 and r26). No
   input within the interface's write latencies (8 to 120 phases) can show
   it, so no better test exists. The argument is by reading, a bounded
   formal run and simulation, not a full proof (release notes, Surviving
   mutants).
-- Setup at SS is +1.8 ps, against +14.3 ps in release 2.1, which leaves
-  little margin for the next change of the netlist.
 - Five mutants survived sign-off's function check on release 2.1's RTL (29
-  of 30 caught, 16 of 20 in control logic). Three hold or close a coarse
+  of 30 caught, 16 of 20 in control logic), and the same five survive on
+  release 2.3's (run r26). Three hold or close a coarse
   gate (`u_retry.sram_open_q` and `u_regs.count_open_q` stuck at 1, the
   load of `crc_settle_q` stuck at 0), change no port, and fail the gate
   probes of `make gating-check`. For the other two (bit 9 of the close

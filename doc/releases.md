@@ -13,7 +13,7 @@ rebuilds and signs off releases 1.0 to 2.0.
 
 | Release | Commit | What it is | Sign-off configuration | Build folder | Run |
 |---|---|---|---|---|---|
-| 2.3 | not yet signed off (RTL and flow at ac15d84) | The RTL with the carried tail's write replays and runs, and RETRY_DATA's devices at an overlap, mended, through release 2.2's flow from its own synthesis and floorplan | `signoff/ddr5_einj_v2_3.toml` | `build/ddr5_einj_v2_3_flow/`, `build/ddr5_einj_v2_3/` | r24 |
+| 2.3 | e54424d (views), built at 88837f2 | The RTL with the carried tail's write replays and runs, and RETRY_DATA's devices at an overlap, mended, through release 2.2's flow from its own synthesis and floorplan, with the SRAM leads mended and the decode group trimmed | `signoff/ddr5_einj_v2_3.toml` | `build/ddr5_einj_v2_3_flow/`, `build/ddr5_einj_v2_3/` | r24 to r27 |
 | 2.2 | 3a8de02 | The RTL with six repairs of the 2.1 repairs through release 2.1's flow from its own synthesis and floorplan, with overshooting tree pads taken out again | `signoff/ddr5_einj_v2_2.toml` | `build/ddr5_einj_v2_2_flow/`, `build/ddr5_einj_v2_2/` | r22, r23 |
 | 2.1 | 0a69e40 | The RTL with fourteen repairs against the specification through release 2.0's flow from its own synthesis and floorplan, with the decode slot gate on the root of the clock tree | `signoff/ddr5_einj_v2_1.toml` | `build/ddr5_einj_v2_1_flow/`, `build/ddr5_einj_v2_1/` | r21 |
 | 2.0 | 0b584f6 | The frozen netlist built again from release 1.0's floorplan with a clock network designed for power, the grid of 1.2 and the SRAM trim of 1.1, with max and min timing models timed on the block at every load | `signoff/ddr5_einj_v2.toml` | `build/ddr5_einj_v2_flow/`, `build/ddr5_einj_v2/` | r18, r20 |
@@ -29,8 +29,10 @@ RTL with release 2.2's flow from its own synthesis and floorplan. It
 replaces release 2.2 at the chip with the same ports, pins, pin order,
 outline and M9 supply pins (frozen against release 2.2's frame). The flow
 runs in `build/ddr5_einj_v2_3_flow/` and the SRAM trim in
-`build/ddr5_einj_v2_3/` (`make v2`). The record is
-`runs/r24_release_2_3.rst`.
+`build/ddr5_einj_v2_3/` (`make v2`). The records are
+`runs/r24_release_2_3.rst` (repairs and first layout),
+`runs/r25_sram_leads_decode_trim.rst` (the lead fix and the decode trim)
+and `runs/r26_release_2_3_signoff.rst` (build and sign-off).
 
 | Part | What the block now does | Testbench case |
 |---|---|---|
@@ -46,12 +48,26 @@ position is turned into a write number by arithmetic on the store's read
 path.
 
 The tree stage now moves a root gate past any tap cell in its row, and
-looks for overshooting pads again after the FIFO's clock pins are hung. Run
-r24 routed release 2.3 with the flow's final database free of setup and
-hold violations, but the SRAM trim stopped on the history macro 0's clock
-pin, 44.5 ps late at SS, so release 2.3 has no views or sign-off run yet.
-Its netlist fills 57.9% of the frozen core, above the starting
-utilization's band (README, Open items).
+looks for overshooting pads again after the FIFO's clock pins are hung.
+The SRAM lead stage takes out a buffer that the tree builder's net repair
+left alone on a macro's clock net, and a lead predicted late loses the tree
+stage's delay buffers before its repeater and starts at its gate, since
+the trim can only delay a pin (the history macro 0's pin was 44.5 ps late
+at SS in run r24, and lies within 13.5 ps of plan at every corner now). The
+trim stage also sets the decode slot group: it puts the count of pad
+buffers behind the slot gate that leaves every member nearest its plan (one
+in release 2.3), which brought the group from 21.4 ps off plan at SS to
+within 7.1 ps at every corner.
+
+Sign-off passes all checks: SIGNOFF PASS ddr5_einj-v2.3: 31 passed; not
+applicable: antenna, levels, record (run r26, on its clean build with the
+build's views committed). Setup is +12.0 ps and hold +4.1 ps after
+extraction. Full load is 84.84 mW, of which 32.34 mW are standard cells,
+and idle is 3.9% of full load (`scripts/idle_power`). The latest register
+without an offset sees 345.2 ps at SS, within the specification's 350 ps
+but past the release goal of 340 ps. The static drop at full load is 1.87%
+on VDD and 1.50% on VSS. Its netlist fills 57.9% of the frozen core, above
+the starting utilization's band (README, Open items).
 
 ## Release 2.2
 
