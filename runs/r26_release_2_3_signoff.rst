@@ -39,9 +39,11 @@ the machine before, run r23).
 Build
 -----
 
-Each stage's figures from its progress lines, at SS unless named. They
-equal run r25's at every stage that both ran (global route, SRAM leads,
-trim): the build repeats on the new machine.
+Each stage's figures from its progress lines, at SS unless named. Where
+runs r24 and r25 printed the same figures (global route and flow's final
+database in r24, the SRAM lead predictions, the trim's choices and its
+final database in r25), they are equal: the build repeats on the new
+machine.
 
 =============================================  ===================================
 Stage figure                                   Run r26
