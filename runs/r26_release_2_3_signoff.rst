@@ -40,10 +40,9 @@ Build
 -----
 
 Each stage's figures from its progress lines, at SS unless named. Where
-runs r24 and r25 printed the same figures (global route and flow's final
-database in r24, the SRAM lead predictions, the trim's choices and its
-final database in r25), they are equal: the build repeats on the new
-machine.
+runs r24 and r25 ran the same stage (global route in r24; the SRAM lead
+predictions, the trim's choices and its final database in r25), the figures
+are equal: the build repeats on the new machine.
 
 =============================================  ===================================
 Stage figure                                   Run r26
