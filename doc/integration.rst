@@ -9,7 +9,8 @@ places four copies, one per subchannel, and they share nothing: each copy has
 its own clocks, resets, AHB slave, trace port and scan chains.
 
 Release 2.3 is the one to integrate. It builds the RTL with the release
-2.3 repairs (release notes) through release 2.2's flow (run r26), and it
+2.3 repairs (release notes) through release 2.2's flow (runs r26 and
+r27), and it
 replaces release 2.2 without a change at the chip's floorplan: the ports,
 pins, pin order, outline and M9 supply pins are the same. What release 2.3
 changes is given in the next section, what release 2.2 changed against 2.1

@@ -38,4 +38,5 @@ r23   r22 from a clean checkout, one run      signoff     +1.8    0         +5.8
 r24   release 2.3, retry tail repairs         trim stop   0.00    0         0.00   0         n/a    11332   65,745 before the tree
 r25   r24 from routing, SRAM leads mended     signoff     +12.0   0         +4.1   0         0      11328   65,745; 71,457 final
 r26   release 2.3, clean clone, views after   signoff     +12.0   0         +4.1   0         0      11329   65,745; 71,458 final
+r27   r26 from a clean checkout, one run      signoff     +12.0   0         +4.1   0         0      11329   65,745; 71,458 final
 ====  ======================================  ==========  ======  ========  =====  ========  =====  ======  ===========================

@@ -20,7 +20,7 @@ half's devices), each with testbench cases that fail on release 2.2's RTL,
 and builds the repaired RTL with release 2.2's flow from its own synthesis
 and floorplan, to replace release 2.2 at the chip with the same ports,
 pins, pin order, outline and supply pins. `make v2` builds it and `make
-signoff` builds and signs it off. Run r26 built it by `make signoff` in a clean clone of commit 88837f2, and with that build's views committed its sign-off run gave SIGNOFF PASS; one `make signoff` from a clean checkout that holds those views (run r27) has no result yet (Open items).
+signoff` builds and signs it off. One `make signoff` in a clean clone of commit e54424d with an empty build folder built and signed it off (run r27): SIGNOFF PASS, every own script ended and passed, and `scripts/release_signoff` ended RELEASE SIGNOFF PASS.
 
 Release 2.2 is built and signed off by `make signoff` at commit eae1169
 (run r23). Release 2.1 was built from the RTL before the 2.2 repairs (`make
@@ -39,7 +39,10 @@ The table gives release 2.3. Every layout figure comes from run r26
 (record `runs/r26_release_2_3_signoff.rst`): release 2.3 built by `make
 signoff` in a clean clone of commit 88837f2 with an empty build folder,
 whose sign-off run, made again on that build once its views were committed
-(commit 5220734), gave SIGNOFF PASS. The bench figures come
+(commit 5220734), gave SIGNOFF PASS. Run r27 (record
+`runs/r27_clean_signoff.rst`), one `make signoff` in a clean clone of
+commit e54424d, rebuilt the same layout and views and gave the same
+figures. The bench figures come
 from sign-off's function checks in run r26 and from `.ci/run` on a clean
 clone of commit 88837f2 with an empty HOME, which gave the same. The
 targets of releases 1.0 to 2.2 stand in the release notes.
@@ -65,7 +68,7 @@ targets of releases 1.0 to 2.2 stand in the release notes.
 | Static IR drop | at most 3% per rail | 1.87% on VDD and 1.50% on VSS at full load (sign-off; the drop split agrees within 0.7 uV) |
 | DRC, LVS, routing | clean | DRC clean, LVS with no short or open, 0 routing violations |
 | Pins and outline | those of release 2.2 | frozen ports, pins, pin order and outline against release 2.2's frame, 0 changes; abstract pins and outline equal to release 2.2's (`make lef-compare`, 987 pins) |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** on ddr5_einj-v2.3 (31 checks); faults 2 of 2, goals 8 of 8, frozen 4 of 4, rebuilt 8 of 8 with the committed views; every own script ended and passed with its bad input caught. `scripts/release_signoff` of run r26 ended RELEASE SIGNOFF FAIL on the rebuilt check alone, the views then committed being run r25's |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** on ddr5_einj-v2.3 (31 checks); faults 2 of 2, goals 8 of 8, frozen 4 of 4, rebuilt 8 of 8 with the committed views; every own script ended and passed with its bad input caught. In run r27, one `make signoff` from a clean checkout, `scripts/release_signoff` ended RELEASE SIGNOFF PASS (run r26's ended FAIL on the rebuilt check alone, the views then committed being run r25's) |
 
 ## Use
 
@@ -102,7 +105,6 @@ command is `make ci`.
   99.5th percentile of the registers before padding, has lain about 8 to
   10 ps later since release 2.2 (332.2 ps for release 2.3 in run r24, 324.5
   ps in release 2.1). No further tree attempt was made.
-- Release 2.3 has no result yet of one `make signoff` from a clean checkout with the committed views (run r27). Run r26's `make signoff` built the release from a clean checkout and every own script passed, but its sign-off run failed the rebuilt check alone, because the committed views were those of run r25's build without the decode trim; the sign-off run made again on run r26's build with its views committed passed (issue open).
 - The specification's starting utilization of 54% (the floorplan check's
   band is 3 points) is unmet by release 2.3's netlist: it fills 57.9% of the
   core (58.5% with the taps) under the outline that release 1.0's frozen

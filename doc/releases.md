@@ -13,7 +13,7 @@ rebuilds and signs off releases 1.0 to 2.0.
 
 | Release | Commit | What it is | Sign-off configuration | Build folder | Run |
 |---|---|---|---|---|---|
-| 2.3 | e54424d (views), built at 88837f2 | The RTL with the carried tail's write replays and runs, and RETRY_DATA's devices at an overlap, mended, through release 2.2's flow from its own synthesis and floorplan, with the SRAM leads mended and the decode group trimmed | `signoff/ddr5_einj_v2_3.toml` | `build/ddr5_einj_v2_3_flow/`, `build/ddr5_einj_v2_3/` | r24 to r27 |
+| 2.3 | e54424d | The RTL with the carried tail's write replays and runs, and RETRY_DATA's devices at an overlap, mended, through release 2.2's flow from its own synthesis and floorplan, with the SRAM leads mended and the decode group trimmed | `signoff/ddr5_einj_v2_3.toml` | `build/ddr5_einj_v2_3_flow/`, `build/ddr5_einj_v2_3/` | r24 to r27 |
 | 2.2 | 3a8de02 | The RTL with six repairs of the 2.1 repairs through release 2.1's flow from its own synthesis and floorplan, with overshooting tree pads taken out again | `signoff/ddr5_einj_v2_2.toml` | `build/ddr5_einj_v2_2_flow/`, `build/ddr5_einj_v2_2/` | r22, r23 |
 | 2.1 | 0a69e40 | The RTL with fourteen repairs against the specification through release 2.0's flow from its own synthesis and floorplan, with the decode slot gate on the root of the clock tree | `signoff/ddr5_einj_v2_1.toml` | `build/ddr5_einj_v2_1_flow/`, `build/ddr5_einj_v2_1/` | r21 |
 | 2.0 | 0b584f6 | The frozen netlist built again from release 1.0's floorplan with a clock network designed for power, the grid of 1.2 and the SRAM trim of 1.1, with max and min timing models timed on the block at every load | `signoff/ddr5_einj_v2.toml` | `build/ddr5_einj_v2_flow/`, `build/ddr5_einj_v2/` | r18, r20 |
@@ -31,8 +31,9 @@ outline and M9 supply pins (frozen against release 2.2's frame). The flow
 runs in `build/ddr5_einj_v2_3_flow/` and the SRAM trim in
 `build/ddr5_einj_v2_3/` (`make v2`). The records are
 `runs/r24_release_2_3.rst` (repairs and first layout),
-`runs/r25_sram_leads_decode_trim.rst` (the lead fix and the decode trim)
-and `runs/r26_release_2_3_signoff.rst` (build and sign-off).
+`runs/r25_sram_leads_decode_trim.rst` (the lead fix and the decode trim),
+`runs/r26_release_2_3_signoff.rst` (build and sign-off) and
+`runs/r27_clean_signoff.rst` (one `make signoff` from a clean checkout).
 
 | Part | What the block now does | Testbench case |
 |---|---|---|
@@ -61,7 +62,9 @@ within 7.1 ps at every corner.
 
 Sign-off passes all checks: SIGNOFF PASS ddr5_einj-v2.3: 31 passed; not
 applicable: antenna, levels, record (run r26, on its clean build with the
-build's views committed). Setup is +12.0 ps and hold +4.1 ps after
+build's views committed), and one `make signoff` from a clean checkout of
+e54424d rebuilt the same layout and views and ended RELEASE SIGNOFF PASS
+(run r27). Setup is +12.0 ps and hold +4.1 ps after
 extraction. Full load is 84.84 mW, of which 32.34 mW are standard cells,
 and idle is 3.9% of full load (`scripts/idle_power`). The latest register
 without an offset sees 345.2 ps at SS, within the specification's 350 ps
