@@ -164,7 +164,21 @@ stream end. A WR entry's replay is compared wherever its stored copy exists,
 with or without a record. An entry without a record takes any legal command of
 its class (a WR in the CRC part, any two-UI command elsewhere), so the rest of
 the retry stays aligned and is still checked, and the check ends as
-RETRY_NOT_RECORDED at best. A list with nothing to compare (no error predicted,
+RETRY_NOT_RECORDED at best.
+
+The write store pairs replays with the expected writes in list order, so the
+tracker must know which entries without a record stand for a WR. It keeps
+whether each of the last 256 two-UI commands was a WR, and the same for the
+last 64 commands dropped after a list was complete, numbered in the order in
+which they were dropped. A WR can take the entry of another command there,
+and another command the entry of a WR. From such an entry on, no replay can
+be paired with its copy. The replays of the WRs matched before it are still
+compared, but no later replay of the check is compared or waited for. An entry
+whose command is older than the kept classes counts the same way. For
+example, with the tail MRW (3), WR (4), MRW (5) and the retry WR, MRW, MRW,
+the replayed WR takes entry 3 and is not compared with the copy of write 4,
+and the check ends as RETRY_NOT_RECORDED naming 3 at ``C + 8`` of the last
+MRW. A list with nothing to compare (no error predicted,
 only one-UI commands dropped, or an overlap that leaves nothing to carry) ends
 at once, unless an alert overlaps it in its stream-end cycle, as
 RETRY_NOT_RECORDED with the next sequence number. One-UI commands (REF, PREpb,

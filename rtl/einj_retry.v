@@ -88,6 +88,7 @@ localparam CA_NONE        = 14'h3FFF;
 localparam CRC_SETTLE     = 3'd4;
 
 integer index;
+integer slot;
 
 // Everything below runs on the branch clock, except the gate enables at the
 // end of the module. The macros have a gate of their own.
@@ -207,6 +208,22 @@ end
 always @(posedge slot_clock) begin
     p6_write_number_q <= {write_count_q + {9'd0, p5_new_write[0]}, write_count_q};
     p7_write_number_q <= p6_write_number_q;
+end
+
+// Whether each of the last 256 two-UI commands was a WR, whether recorded or
+// not. An entry without a record takes its class from here, because the write
+// store pairs replays with the expected writes in list order.
+localparam CLASS_DEPTH = 17'd256;
+
+reg  [255:0] class_write_q;
+
+always @(posedge slot_clock) begin
+    if (p5_record[0]) begin
+        class_write_q[p5_sequence_q[7:0]] <= p5_write_q[0];
+    end
+    if (p5_record[1]) begin
+        class_write_q[p5_sequence_q[23:16]] <= p5_write_q[1];
+    end
 end
 
 // ---------------------------------------------------------------------------
@@ -790,6 +807,17 @@ function automatic cursor_second_record;
                          | ((cursor_crc(cursor) == 5'd0) & (cursor_range(cursor) > 16'd1));
 endfunction
 
+function automatic cursor_first_tail;
+    input [CURSOR_WIDTH-1:0] cursor;
+    cursor_first_tail = (cursor_crc(cursor) == 5'd0) & (cursor_range(cursor) == 16'd0);
+endfunction
+
+function automatic cursor_second_tail;
+    input [CURSOR_WIDTH-1:0] cursor;
+    cursor_second_tail = ((cursor_crc(cursor) == 5'd0) & (cursor_range(cursor) <= 16'd1))
+                       | ((cursor_crc(cursor) == 5'd1) & (cursor_range(cursor) == 16'd0));
+endfunction
+
 function automatic [15:0] cursor_first_sequence;
     input [CURSOR_WIDTH-1:0] cursor;
     input [63:0]             crc_sequences;
@@ -875,6 +903,19 @@ reg  [4:0]   data_failed_devices_q;
 reg  [15:0]  data_failed_sequence_q;
 reg  [11:0]  timeout_q;
 reg          timed_out_q;
+reg          unpaired_q;
+reg  [9:0]   pair_limit_q;
+
+// Every command dropped after a list was complete is numbered in a ring that
+// keeps its class. A tail's entries carry consecutive numbers, from the
+// list's tail start on, also across a joined run.
+localparam TAIL_CLASS_DEPTH = 16'd64;
+
+reg  [63:0]  tail_class_q;
+reg  [15:0]  append_q;
+reg  [15:0]  beyond_ordinal_q;
+reg  [15:0]  compare_ordinal_q;
+reg  [15:0]  dropped_ordinal_q;
 
 // Carry: from the first dropped reissue if there was one, else from the
 // compare position. A dropped reissue is always behind the position, because
@@ -900,6 +941,13 @@ assign carry_known        = cursor_known(carry_cursor);
 assign carry_crc          = cursor_crc(carry_cursor);
 assign carry_unknown      = carry_crc - {2'd0, carry_known};
 assign carry_index        = cursor_index(carry_cursor);
+
+wire [15:0]  carry_ordinal;
+wire [15:0]  build_tail_ordinal;
+
+assign carry_ordinal      = dropped_seen_q ? dropped_ordinal_q : compare_ordinal_q;
+assign build_tail_ordinal = (carry & (cursor_tail(carry_cursor) != 16'd0)) ? carry_ordinal
+                          : (beyond_q ? beyond_ordinal_q : append_q);
 
 // new list at a stream end: carried CRC entries, then the pending ones
 reg  [2:0]   build_known;
@@ -1179,6 +1227,10 @@ reg  [1:0]   stage2_valid_q;
 reg  [1:0]   stage2_marker_q;
 reg  [1:0]   stage2_macro_q;
 reg  [31:0]  stage2_sequence_q;
+reg  [15:0]  read_ordinal_q;
+reg  [1:0]   stage1_tail_q;
+reg  [31:0]  stage1_ordinal_q;
+reg  [3:0]   stage2_class_q;
 reg  [29:0]  fifo_q [0:7];
 reg  [2:0]   fifo_read_q;
 reg  [2:0]   fifo_write_q;
@@ -1268,7 +1320,51 @@ always @(posedge branch_clock) begin
     end
 end
 
+// tail numbers of the entries read
+wire         first_tail;
+wire         second_tail;
+
+assign first_tail  = cursor_first_tail(read_cursor);
+assign second_tail = cursor_second_tail(read_cursor);
+
 always @(posedge branch_clock) begin
+    if (build) begin
+        read_ordinal_q <= build_tail_ordinal;
+    end else begin
+        read_ordinal_q <= read_ordinal_q + {15'd0, take_first & first_tail} + {15'd0, take_second & second_tail};
+    end
+end
+
+// Class of each entry read, kept while its command is still in the ring or
+// the class register. A number or sequence older than these has no class.
+genvar class_slot;
+generate
+    for (class_slot = 0; class_slot < 2; class_slot = class_slot + 1) begin : g_class
+        wire [15:0] ordinal;
+        wire [15:0] sequence_number;
+        wire [15:0] age;
+        wire [15:0] distance;
+
+        assign ordinal         = stage1_ordinal_q[16*class_slot +: 16];
+        assign sequence_number = stage1_sequence_q[16*class_slot +: 16];
+        assign age             = append_q - ordinal;
+        assign distance        = next_sequence_q - sequence_number;
+
+        always @(posedge branch_clock) begin
+            if (stage1_tail_q[class_slot]) begin
+                stage2_class_q[2*class_slot]     <= tail_class_q[ordinal[5:0]];
+                stage2_class_q[2*class_slot + 1] <= (age != 16'd0) & (age <= TAIL_CLASS_DEPTH);
+            end else begin
+                stage2_class_q[2*class_slot]     <= class_write_q[sequence_number[7:0]];
+                stage2_class_q[2*class_slot + 1] <= (distance != 16'd0) & ({1'b0, distance} <= CLASS_DEPTH);
+            end
+        end
+    end
+endgenerate
+
+always @(posedge branch_clock) begin
+    stage1_tail_q     <= {second_tail, first_tail};
+    stage1_ordinal_q  <= {read_ordinal_q + {15'd0, first_tail}, read_ordinal_q};
     stage1_marker_q   <= {~second_record, ~first_record};
     stage1_macro_q    <= {second_sequence[0], first_sequence[0]};
     stage1_sequence_q <= {second_sequence, first_sequence};
@@ -1278,11 +1374,10 @@ always @(posedge branch_clock) begin
 end
 
 // A record counts when it carries the expected sequence and lies in the window.
+// An entry without one carries its class where the CA would be.
 reg  [29:0]  returned [0:1];
 reg  [44:0]  returned_record;
 reg  [15:0]  returned_age;
-
-integer slot;
 
 always @(*) begin
     for (slot = 0; slot < 2; slot = slot + 1) begin
@@ -1292,6 +1387,8 @@ always @(*) begin
         if (~stage2_marker_q[slot] & (returned_record[15:0] == stage2_sequence_q[16*slot +: 16])
             & (returned_age < {6'd0, window_count_q})) begin
             returned[slot][0] = 1'b1;
+        end else begin
+            returned[slot][2:1] = stage2_class_q[2*slot +: 2];
         end
     end
 end
@@ -1431,7 +1528,10 @@ assign second_entry_sequence = cursor_second_sequence(compare_cursor_q, crc_sequ
 assign b_sequence            = b_use_second ? second_entry_sequence : a_sequence;
 
 // writes that the data compare counts: every matched WR, in list order. In
-// the CRC part only WRs are considered.
+// the CRC part only WRs are considered. The range and tail cursors step with
+// the entries that stand for a WR, so a carry hands on the right writes.
+wire         a_entry_write;
+wire         b_entry_write;
 wire         a_write_entry;
 wire         b_write_entry;
 wire         a_range_write;
@@ -1441,14 +1541,31 @@ wire         b_tail_write;
 wire         a_unrecorded;
 wire         b_unrecorded;
 
-assign a_range_write = a_take & ~a_entry_crc & a_in_range & p7_write_q[0];
-assign b_range_write = b_take & ~b_entry_crc & b_in_range & p7_write_q[1];
+// An entry without a record taken by the other class, or with no class kept,
+// ends the pairing of replays with stored copies. The replays of WRs matched
+// before it are still compared.
+wire [2:0]   b_class;
+wire         a_unpair;
+wire         b_unpair;
+wire         a_tail_take;
+wire         b_tail_take;
+
+assign b_class       = b_use_second ? second[2:0] : head[2:0];
+assign a_entry_write = (head[0] | ~head[2]) ? p7_write_q[0] : head[1];
+assign b_entry_write = (b_class[0] | ~b_class[2]) ? p7_write_q[1] : b_class[1];
+assign a_range_write = a_take & ~a_entry_crc & a_in_range & a_entry_write;
+assign b_range_write = b_take & ~b_entry_crc & b_in_range & b_entry_write;
 assign a_write_entry = a_take & p7_write_q[0];
 assign b_write_entry = b_take & p7_write_q[1];
-assign a_tail_write  = a_write_entry & ~a_entry_crc & ~a_in_range;
-assign b_tail_write  = b_write_entry & ~b_entry_crc & ~b_in_range;
+assign a_tail_write  = a_take & ~a_entry_crc & ~a_in_range & a_entry_write;
+assign b_tail_write  = b_take & ~b_entry_crc & ~b_in_range & b_entry_write;
 assign a_unrecorded  = a_take & ~head[0];
 assign b_unrecorded  = b_take & b_marker;
+
+assign a_unpair    = a_take & ~head[0] & ~a_entry_crc & (~head[2] | (head[1] ^ p7_write_q[0]));
+assign b_unpair    = b_take & ~b_class[0] & ~b_entry_crc & (~b_class[2] | (b_class[1] ^ p7_write_q[1]));
+assign a_tail_take = a_take & ~a_entry_crc & ~a_in_range;
+assign b_tail_take = b_take & ~b_entry_crc & ~b_in_range;
 
 // a dropped reissue, matched or beyond the list
 wire         a_dropped_take;
@@ -1500,6 +1617,9 @@ wire [9:0]   data_fail_index;
 wire [4:0]   data_fail_devices;
 wire [15:0]  data_fail_sequence;
 wire         data_skipped;
+wire         data_fail_paired;
+
+assign data_fail_paired = data_fail & (~unpaired_q | (data_fail_index < pair_limit_q));
 
 wire [9:0]   range_writes_next;
 wire [9:0]   matched_writes_next;
@@ -1590,9 +1710,9 @@ wire [9:0]   waited_writes_next;
 assign tail_write_now_stored = tail_write_stored(tail_write_run_q, tail_write_number_q, write_run_stored_q, write_end_q);
 assign tail_write_one_stored = tail_write_stored(tail_write_one[12:10], tail_write_one[9:0], write_run_stored_q,
                                                  write_end_q);
-assign a_waited              = a_write_entry & (~a_tail_write | tail_write_now_stored);
-assign b_waited              = b_write_entry & (~b_tail_write | (a_tail_write ? tail_write_one_stored
-                                                                               : tail_write_now_stored));
+assign a_waited              = a_write_entry & ~unpaired_q & ~a_unpair & (~a_tail_write | tail_write_now_stored);
+assign b_waited              = b_write_entry & ~unpaired_q & ~a_unpair & ~b_unpair
+                             & (~b_tail_write | (a_tail_write ? tail_write_one_stored : tail_write_now_stored));
 assign waited_writes_next    = b_waited ? matched_writes_next : (a_waited ? matched_writes_one : waited_writes_q);
 
 always @(posedge branch_clock) begin
@@ -1621,9 +1741,11 @@ always @(posedge branch_clock) begin
         first_sequence_q <= list_first_sequence;
     end
     if (build) begin
-        compare_cursor_q <= build_cursor;
+        compare_cursor_q  <= build_cursor;
+        compare_ordinal_q <= build_tail_ordinal;
     end else if (comparing) begin
-        compare_cursor_q <= compare_next;
+        compare_cursor_q  <= compare_next;
+        compare_ordinal_q <= compare_ordinal_q + {15'd0, a_tail_take} + {15'd0, b_tail_take};
     end
 end
 
@@ -1639,6 +1761,7 @@ always @(posedge branch_clock) begin
         failed_q         <= 1'b0;
         timed_out_q      <= 1'b0;
         data_failed_q    <= 1'b0;
+        unpaired_q       <= 1'b0;
     end else begin
         range_writes_q   <= range_writes_next;
         matched_writes_q <= matched_writes_next;
@@ -1653,12 +1776,18 @@ always @(posedge branch_clock) begin
             dropped_cursor_q       <= (a_dropped_take | ~b_use_second) ? compare_cursor_q : compare_one;
             dropped_range_writes_q <= (a_dropped_take | ~a_range_write) ? range_writes_q : range_writes_one;
             dropped_tail_writes_q  <= (a_dropped_take | ~a_tail_write) ? tail_writes_matched_q : tail_writes_matched_q + 10'd1;
+            dropped_ordinal_q      <= (a_dropped_take | ~a_tail_take) ? compare_ordinal_q : compare_ordinal_q + 16'd1;
             {dropped_tail_write_run_q, dropped_tail_write_number_q}
                                    <= (a_dropped_take | ~a_tail_write) ? {tail_write_run_q, tail_write_number_q}
                                                                        : tail_write_one;
         end
+        if (~unpaired_q & (a_unpair | b_unpair)) begin
+            unpaired_q   <= 1'b1;
+            pair_limit_q <= (a_unpair | ~a_write_entry) ? matched_writes_q : matched_writes_one;
+        end
         if (~beyond_q & (a_beyond | b_beyond)) begin
             beyond_q          <= 1'b1;
+            beyond_ordinal_q  <= append_q;
             beyond_sequence_q <= a_beyond ? p7_sequence_q[15:0] : p7_sequence_q[31:16];
             beyond_write_q    <= a_beyond ? p7_write_number_q[9:0] : p7_write_number_q[19:10];
         end
@@ -1679,7 +1808,7 @@ always @(posedge branch_clock) begin
         end
 
         // a first half's failure is completed by its second half's result
-        if (data_fail & (~data_failed_q | data_failed_first_q)) begin
+        if (data_fail_paired & (~data_failed_q | data_failed_first_q)) begin
             data_failed_q          <= 1'b1;
             data_failed_first_q    <= data_fail_first;
             data_failed_index_q    <= data_fail_index;
@@ -1720,6 +1849,30 @@ always @(posedge branch_clock) begin
     end
 end
 
+// the class of every command from the first one dropped beyond the list
+wire         a_append;
+wire         b_append;
+
+assign a_append = comparing & p7_valid_q[0] & p7_two_ui_q[0] & (beyond_q | a_beyond);
+assign b_append = comparing & p7_valid_q[1] & p7_two_ui_q[1] & (beyond_q | a_beyond | b_beyond);
+
+always @(posedge branch_clock) begin
+    if (reset) begin
+        append_q <= 16'd0;
+    end else begin
+        append_q <= append_q + {15'd0, a_append} + {15'd0, b_append};
+    end
+end
+
+always @(posedge branch_clock) begin
+    if (a_append) begin
+        tail_class_q[append_q[5:0]] <= p7_write_q[0];
+    end
+    if (b_append) begin
+        tail_class_q[append_q[5:0] + {5'd0, a_append}] <= p7_write_q[1];
+    end
+end
+
 // Unrecorded entries, and replayed data that could not be compared. A check
 // with nothing predicted has nothing recorded to compare.
 always @(posedge branch_clock) begin
@@ -1742,6 +1895,7 @@ reg  [2:0]   crc_settle_q;
 reg  [2:0]   replay_settle_q;
 
 wire         replay_arrived;
+wire [9:0]   replay_index;
 
 always @(posedge branch_clock) begin
     if (reset) begin
@@ -1756,7 +1910,7 @@ end
 always @(posedge branch_clock) begin
     if (reset) begin
         replay_settle_q <= 3'd0;
-    end else if (replay_arrived) begin
+    end else if (replay_arrived & (~unpaired_q | (replay_index < pair_limit_q))) begin
         replay_settle_q <= CRC_SETTLE - 3'd1;
     end else if (replay_settle_q != 3'd0) begin
         replay_settle_q <= replay_settle_q - 3'd1;
@@ -1811,6 +1965,7 @@ einj_retry_store u_store (
     .data_fail_sequence (data_fail_sequence),
     .data_skipped       (data_skipped),
     .replay_arrived     (replay_arrived),
+    .replay_index       (replay_index),
     .macro_access       (store_access)
 );
 
@@ -1825,7 +1980,7 @@ einj_retry_store u_store (
 
 assign data_found    = data_failed_q & (data_failed_index_q < (failed_q ? failed_writes_q : matched_writes_q));
 assign data_decides  = data_found & ~data_failed_first_q;
-assign wrong_decides = failed_q & ~data_found & ~data_fail & (data_done >= failed_waited_q);
+assign wrong_decides = failed_q & ~data_found & ~data_fail_paired & (timed_out_q | (data_done >= failed_waited_q));
 assign list_complete = ~failed_q & list_done & (data_done >= waited_writes_q) & ~spoiled_q & ~overlapped_q
                      & (replay_settle_q == 3'd0);
 
@@ -1847,7 +2002,7 @@ assign outcome = data_found ? OUTCOME_DATA
 wire         second_half_now;
 wire [4:0]   data_close_devices;
 
-assign second_half_now    = data_failed_first_q & data_fail & ~data_fail_first & (data_fail_index == data_failed_index_q);
+assign second_half_now    = data_failed_first_q & data_fail_paired & ~data_fail_first & (data_fail_index == data_failed_index_q);
 assign data_close_devices = data_failed_devices_q | (data_fail_devices & {5{second_half_now}});
 
 // events and counters, one cycle after the close

@@ -49,6 +49,7 @@ module einj_retry_store (
 
     // second half of a replay that the check waits for, a cycle after P3
     output wire         replay_arrived,
+    output wire [9:0]   replay_index,
 
     // the macros' chip enable in the next cycle, for the SRAM gate
     output wire         macro_access
@@ -502,5 +503,6 @@ assign data_fail_devices  = result_devices_q;
 assign data_fail_sequence = result_sequence_q;
 assign data_skipped       = skipped_q;
 assign replay_arrived     = compare_waited_q & compare_last_q;
+assign replay_index       = compare_entry_q;
 
 endmodule
