@@ -168,7 +168,7 @@ RETRY_NOT_RECORDED at best.
 
 The write store pairs replays with the expected writes in list order, so the
 tracker must know which entries without a record stand for a WR. It keeps
-whether each of the last 256 two-UI commands was a WR, and the same for the
+whether each of the last 64 two-UI commands was a WR, and the same for the
 last 64 commands dropped after a list was complete, numbered in the order in
 which they were dropped. A WR can take the entry of another command there,
 and another command the entry of a WR. From such an entry on, no replay can

@@ -210,19 +210,19 @@ always @(posedge slot_clock) begin
     p7_write_number_q <= p6_write_number_q;
 end
 
-// Whether each of the last 256 two-UI commands was a WR, whether recorded or
+// Whether each of the last 64 two-UI commands was a WR, whether recorded or
 // not. An entry without a record takes its class from here, because the write
 // store pairs replays with the expected writes in list order.
-localparam CLASS_DEPTH = 17'd256;
+localparam CLASS_DEPTH = 16'd64;
 
-reg  [255:0] class_write_q;
+reg  [63:0]  class_write_q;
 
 always @(posedge slot_clock) begin
     if (p5_record[0]) begin
-        class_write_q[p5_sequence_q[7:0]] <= p5_write_q[0];
+        class_write_q[p5_sequence_q[5:0]] <= p5_write_q[0];
     end
     if (p5_record[1]) begin
-        class_write_q[p5_sequence_q[23:16]] <= p5_write_q[1];
+        class_write_q[p5_sequence_q[21:16]] <= p5_write_q[1];
     end
 end
 
@@ -1355,8 +1355,8 @@ generate
                 stage2_class_q[2*class_slot]     <= tail_class_q[ordinal[5:0]];
                 stage2_class_q[2*class_slot + 1] <= (age != 16'd0) & (age <= TAIL_CLASS_DEPTH);
             end else begin
-                stage2_class_q[2*class_slot]     <= class_write_q[sequence_number[7:0]];
-                stage2_class_q[2*class_slot + 1] <= (distance != 16'd0) & ({1'b0, distance} <= CLASS_DEPTH);
+                stage2_class_q[2*class_slot]     <= class_write_q[sequence_number[5:0]];
+                stage2_class_q[2*class_slot + 1] <= (distance != 16'd0) & (distance <= CLASS_DEPTH);
             end
         end
     end
@@ -1864,12 +1864,37 @@ always @(posedge branch_clock) begin
     end
 end
 
+// The ring is written a cycle later on a gate of its own, because drops
+// beyond a list are rare. No list reads an entry that recent.
+reg  [1:0]   append_write_q;
+reg  [1:0]   append_class_q;
+reg  [5:0]   append_slot_q;
+
+wire         tail_class_clock;
+
 always @(posedge branch_clock) begin
-    if (a_append) begin
-        tail_class_q[append_q[5:0]] <= p7_write_q[0];
+    if (reset) begin
+        append_write_q <= 2'b00;
+    end else begin
+        append_write_q <= {b_append, a_append};
     end
-    if (b_append) begin
-        tail_class_q[append_q[5:0] + {5'd0, a_append}] <= p7_write_q[1];
+    append_class_q <= p7_write_q;
+    append_slot_q  <= append_q[5:0];
+end
+
+einj_clock_gate u_tail_class_gate (
+    .clock       (branch_clock),
+    .enable      (|append_write_q),
+    .test_enable (scan_enable),
+    .gated_clock (tail_class_clock)
+);
+
+always @(posedge tail_class_clock) begin
+    if (append_write_q[0]) begin
+        tail_class_q[append_slot_q] <= append_class_q[0];
+    end
+    if (append_write_q[1]) begin
+        tail_class_q[append_slot_q + {5'd0, append_write_q[0]}] <= append_class_q[1];
     end
 end
 
