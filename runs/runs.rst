@@ -39,4 +39,5 @@ r24   release 2.3, retry tail repairs         trim stop   0.00    0         0.00
 r25   r24 from routing, SRAM leads mended     signoff     +12.0   0         +4.1   0         0      11328   65,745; 71,457 final
 r26   release 2.3, clean clone, views after   signoff     +12.0   0         +4.1   0         0      11329   65,745; 71,458 final
 r27   r26 from a clean checkout, one run      signoff     +12.0   0         +4.1   0         0      11329   65,745; 71,458 final
+r28   release 2.4, class of unrecorded entries signoff     +2.3    0         +5.0   0         0      n/a     67,816 synth; own clock report FAIL 351.0 ps
 ====  ======================================  ==========  ======  ========  =====  ========  =====  ======  ===========================

@@ -143,3 +143,24 @@ ddr5_einj-v2.3,standard_cell_power_mw,32.3422
 ddr5_einj-v2.3,synth_cells,65270
 ddr5_einj-v2.3,timed_endpoints,56443
 ddr5_einj-v2.3,wire_length_um,544169
+ddr5_einj-v2.4,bench_commands_per_cycle,2
+ddr5_einj-v2.4,bench_idle_end_ns,2258.7
+ddr5_einj-v2.4,bench_idle_start_ns,1592.3
+ddr5_einj-v2.4,bench_workload_end_ns,1177.7
+ddr5_einj-v2.4,bench_workload_start_ns,768.8
+ddr5_einj-v2.4,bench_write_gbps,288.03
+ddr5_einj-v2.4,cell_area_um2,11646.9
+ddr5_einj-v2.4,core_area_um2,26630.7
+ddr5_einj-v2.4,die_area_um2,28089.8
+ddr5_einj-v2.4,die_aspect_ratio,1.49901
+ddr5_einj-v2.4,excepted_endpoints,226
+ddr5_einj-v2.4,exceptions,12
+ddr5_einj-v2.4,hold_slack_ns,0.005029
+ddr5_einj-v2.4,max_delays_ns,7.611
+ddr5_einj-v2.4,period_ns,1.111
+ddr5_einj-v2.4,power_mw,85.0979
+ddr5_einj-v2.4,setup_slack_ns,0.002323
+ddr5_einj-v2.4,standard_cell_power_mw,32.5965
+ddr5_einj-v2.4,synth_cells,67816
+ddr5_einj-v2.4,timed_endpoints,57513
+ddr5_einj-v2.4,wire_length_um,560450

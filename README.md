@@ -12,7 +12,18 @@ placed standard cells (the first estimate was 50,000) and eight macros.
 
 ![Final database of release 2.3 (run r26), cells coloured by unit: pipe red, decode yellow, shadow green, trigger blue, write queue orange, burst purple, alert cyan, retry magenta, event light green, trace pink, AHB teal, registers lavender, cells without a unit name dark grey, macros light grey](runs/r26_final.png)
 
-Release 2.3 is the signed-off release. It mends the three faults of the
+Release 2.4 (commit b1133b1) mends the retry tracker's pairing of replays
+with stored copies for entries without a record (retry section, Entries
+without a record), with the testbench case `retry_unrecorded_class`. Its
+build (run r28, `runs/r28_release_2_4.rst`) gave SIGNOFF PASS
+ddr5_einj-v2.4 (setup +2.3 ps, hold +5.0 ps, 85.10 mW, standard cells
+32.60 mW), but the own clock report fails: the latest register without
+an offset sees 351.0 ps at SS against the specification's 350 ps, so
+`scripts/release_signoff` ended RELEASE SIGNOFF FAIL and release 2.4 is
+not closed. No `make signoff` from an empty build folder was run for it.
+The figures below are still release 2.3's.
+
+Release 2.3 is the last release closed in full. It mends the three faults of the
 retry tracker that release 2.2 left (the replays of a carried tail's writes
 were never compared, a tail carried again could misname sequences, and
 RETRY_DATA at an overlap's stream end between a replay's halves named one
@@ -98,6 +109,18 @@ command is `make ci`.
 | `make model` | the Murphi models |
 
 ## Open items
+
+- Release 2.4's dfi_clk insertion is 351.0 ps at SS in the own clock
+  report (run r28), past the specification's 350 ps, while sign-off's
+  clocks check passed. The tree's pad target rose to 342.8 ps, and the
+  retry slot gate, which now also clocks the class register, was 76.9 ps
+  late. Not traced or fixed. `make ci` and `make signoff` already run
+  release 2.4.
+- The retry tracker keeps the class of the last 64 two-UI commands and of
+  the last 64 commands dropped beyond a list. An older entry without a
+  record counts as taken by the other class, and no later replay of its
+  check is compared. The reference model always knows the class, so it
+  would still compare them. No bench case reaches this.
 
 - The dfi_clk insertion of release 2.3, 345.2 ps at SS, meets the
   specification's 350 ps but not the release goal of 340 ps that release

@@ -21,6 +21,18 @@ rebuilds and signs off releases 1.0 to 2.0.
 | 1.1 | ff4cf11 | The clock ECO on 1.0, with a delay buffer in front of three SRAM clock pins so that every SRAM pin meets its plan at SS, TT and FF | `signoff/ddr5_einj_eco1.toml` | `build/ddr5_einj_eco1/` | r15 |
 | 1.0 | 75772c1 | The frozen RTL to GDS, with an ECO on the routed database | `signoff/ddr5_einj.toml` | `build/ddr5_einj/` | r14 |
 
+## Release 2.4
+
+Release 2.4 mends the pairing of replayed writes with their stored copies
+when an entry without a record is taken by a command of the other class
+(retry section, Entries without a record), with the testbench case
+`retry_unrecorded_class`, whose rounds fail on release 2.3's RTL as run
+r28 lists. It is built by `make v2` into `build/ddr5_einj_v2_4_flow/` and
+`build/ddr5_einj_v2_4/` (configuration `signoff/ddr5_einj_v2_4.toml`).
+Run r28 gave SIGNOFF PASS ddr5_einj-v2.4, but the own clock report failed
+at 351.0 ps of dfi_clk insertion at SS against 350 ps, so the release is
+not closed (README, Open items).
+
 ## Release 2.3
 
 Release 2.3 mends three faults of the retry tracker's carried tail and of
