@@ -822,7 +822,7 @@ retry          the retry rules, the Murphi counterexamples, the largest write la
                overlapping alerts, a controller that omits the last late command
 ahb            every register, ERROR cases, dfi_clk stopped, accesses around resets
 trace          backpressure, a full FIFO, record order, an offered record through a
-               DFI reset
+               DFI reset, a DFI reset while records are dropped
 resets         each reset alone in mid-traffic, at its minimum length, together, from a
                random start, in each cycle of a pointer transfer, during self-refresh
 reset_stream   ``dfi_rst_n`` alone in the middle of the sustained write stream, then
