@@ -210,21 +210,24 @@ always @(posedge slot_clock) begin
     p7_write_number_q <= p6_write_number_q;
 end
 
-// Whether each of the last 64 two-UI commands was a WR, whether recorded or
-// not. An entry without a record takes its class from here, because the write
-// store pairs replays with the expected writes in list order.
-localparam CLASS_DEPTH = 16'd64;
+// Whether each of the last 1024 two-UI commands was a WR, whether recorded
+// or not. An entry without a record takes its class from here, because the
+// write store pairs replays with the expected writes in list order. The
+// longest list that the register ranges allow holds about 650 commands.
+localparam CLASS_DEPTH = 16'd1024;
 
-reg  [63:0]  class_write_q;
+wire [19:0]  class_read_index;
+wire [1:0]   class_read;
 
-always @(posedge slot_clock) begin
-    if (p5_record[0]) begin
-        class_write_q[p5_sequence_q[5:0]] <= p5_write_q[0];
-    end
-    if (p5_record[1]) begin
-        class_write_q[p5_sequence_q[21:16]] <= p5_write_q[1];
-    end
-end
+einj_retry_class u_class (
+    .clock       (branch_clock),
+    .scan_enable (scan_enable),
+    .write_valid (p5_record),
+    .write_index ({p5_sequence_q[25:16], p5_sequence_q[9:0]}),
+    .write_class (p5_write_q),
+    .read_index  (class_read_index),
+    .read_class  (class_read)
+);
 
 // ---------------------------------------------------------------------------
 // End of the original stream: the first run of RETRY_GAP cycles without a
@@ -909,9 +912,10 @@ reg  [9:0]   pair_limit_q;
 // Every command dropped after a list was complete is numbered in a ring that
 // keeps its class. A tail's entries carry consecutive numbers, from the
 // list's tail start on, also across a joined run.
-localparam TAIL_CLASS_DEPTH = 16'd64;
+localparam TAIL_CLASS_DEPTH = 16'd1024;
 
-reg  [63:0]  tail_class_q;
+wire [19:0]  tail_class_read_index;
+wire [1:0]   tail_class_read;
 reg  [15:0]  append_q;
 reg  [15:0]  beyond_ordinal_q;
 reg  [15:0]  compare_ordinal_q;
@@ -1350,12 +1354,15 @@ generate
         assign age             = append_q - ordinal;
         assign distance        = next_sequence_q - sequence_number;
 
+        assign tail_class_read_index[10*class_slot +: 10] = ordinal[9:0];
+        assign class_read_index[10*class_slot +: 10]      = sequence_number[9:0];
+
         always @(posedge branch_clock) begin
             if (stage1_tail_q[class_slot]) begin
-                stage2_class_q[2*class_slot]     <= tail_class_q[ordinal[5:0]];
+                stage2_class_q[2*class_slot]     <= tail_class_read[class_slot];
                 stage2_class_q[2*class_slot + 1] <= (age != 16'd0) & (age <= TAIL_CLASS_DEPTH);
             end else begin
-                stage2_class_q[2*class_slot]     <= class_write_q[sequence_number[5:0]];
+                stage2_class_q[2*class_slot]     <= class_read[class_slot];
                 stage2_class_q[2*class_slot + 1] <= (distance != 16'd0) & (distance <= CLASS_DEPTH);
             end
         end
@@ -1864,13 +1871,13 @@ always @(posedge branch_clock) begin
     end
 end
 
-// The ring is written a cycle later on a gate of its own, because drops
-// beyond a list are rare. No list reads an entry that recent.
+// The ring is written a cycle later, because drops beyond a list are rare.
+// No list reads an entry that recent.
 reg  [1:0]   append_write_q;
 reg  [1:0]   append_class_q;
-reg  [5:0]   append_slot_q;
+reg  [9:0]   append_slot_q;
 
-wire         tail_class_clock;
+wire [9:0]   append_second_slot;
 
 always @(posedge branch_clock) begin
     if (reset) begin
@@ -1879,24 +1886,20 @@ always @(posedge branch_clock) begin
         append_write_q <= {b_append, a_append};
     end
     append_class_q <= p7_write_q;
-    append_slot_q  <= append_q[5:0];
+    append_slot_q  <= append_q[9:0];
 end
 
-einj_clock_gate u_tail_class_gate (
+assign append_second_slot = append_slot_q + {9'd0, append_write_q[0]};
+
+einj_retry_class u_tail_class (
     .clock       (branch_clock),
-    .enable      (|append_write_q),
-    .test_enable (scan_enable),
-    .gated_clock (tail_class_clock)
+    .scan_enable (scan_enable),
+    .write_valid (append_write_q),
+    .write_index ({append_second_slot, append_slot_q}),
+    .write_class (append_class_q),
+    .read_index  (tail_class_read_index),
+    .read_class  (tail_class_read)
 );
-
-always @(posedge tail_class_clock) begin
-    if (append_write_q[0]) begin
-        tail_class_q[append_slot_q] <= append_class_q[0];
-    end
-    if (append_write_q[1]) begin
-        tail_class_q[append_slot_q + {5'd0, append_write_q[0]}] <= append_class_q[1];
-    end
-end
 
 // Unrecorded entries, and replayed data that could not be compared. A check
 // with nothing predicted has nothing recorded to compare.

@@ -99,6 +99,38 @@ always @(posedge clock) begin
     end
 end
 
+// Whether a slot holds both halves of one original burst, and bits 8 and 7
+// of its number. A replay is not written, so a burst that came whole as a
+// replay leaves the slot's older burst, and one whose first half came as a
+// replay of an open check and whose second half came after its close leaves
+// the slot mixed.
+reg  [127:0] slot_whole_q;
+reg  [127:0] slot_tag_low_q;
+reg  [127:0] slot_tag_high_q;
+
+always @(posedge clock) begin
+    if (reset) begin
+        slot_whole_q <= 128'd0;
+    end else if (original) begin
+        slot_whole_q[burst_count_q[6:0]] <= p3_store_half & first_written_q;
+    end
+end
+
+always @(posedge clock) begin
+    if (original) begin
+        slot_tag_low_q[burst_count_q[6:0]]  <= burst_count_q[7];
+        slot_tag_high_q[burst_count_q[6:0]] <= burst_count_q[8];
+    end
+end
+
+function automatic slot_holds;
+    input [9:0] number;
+    begin
+        slot_holds = slot_whole_q[number[6:0]] & (slot_tag_low_q[number[6:0]] == number[7])
+                   & (slot_tag_high_q[number[6:0]] == number[8]);
+    end
+endfunction
+
 // A burst whose first half has arrived is not stored whole by a check that
 // starts now.
 reg          half_open_q;
@@ -157,7 +189,7 @@ always @(posedge clock) begin
 end
 
 // The range's write number and age come from the caller, which forms them
-// from registered offsets.
+// from registered offsets, and so does the slot's whole flag.
 function automatic [10:0] entry_number;
     input [9:0]  entry;
     input [2:0]  known;
@@ -166,6 +198,7 @@ function automatic [10:0] entry_number;
     input [39:0] numbers;
     input [9:0]  range_number;
     input [9:0]  range_age;
+    input        range_whole;
     input [9:0]  end_number;
     reg   [9:0]  number;
     reg   [9:0]  age;
@@ -177,7 +210,7 @@ function automatic [10:0] entry_number;
         end else if (entry < {5'd0, total}) begin
             entry_number = 11'd0;
         end else begin
-            entry_number = {range_age <= STORE_DEPTH, range_number};
+            entry_number = {range_whole & (range_age <= STORE_DEPTH), range_number};
         end
     end
 endfunction
@@ -243,16 +276,19 @@ wire         arrival_in_tail;
 wire [10:0]  arrival_number;
 /* verilator lint_on UNUSEDSIGNAL */
 wire [9:0]   arrival_tail_age;
+wire [9:0]   arrival_range_number;
 wire         arrival_expected;
 wire         arrival_stored;
 
+assign arrival_range_number = arrival_q + range_offset_q;
 assign arrival_in_tail  = arrival_q >= tail_base_q;
 assign arrival_tail_age = write_end - arrival_tail_number;
 assign arrival_number   = arrival_in_tail
                         ? {number_reached(arrival_tail_number, run_field(write_run_stored, arrival_tail_run))
                            & (arrival_tail_age <= STORE_DEPTH), arrival_tail_number}
                         : entry_number(arrival_q, crc_known, crc_total, crc_number_valid, crc_number,
-                                       arrival_q + range_offset_q, range_age_q - arrival_q, write_end);
+                                       arrival_range_number, range_age_q - arrival_q,
+                                       slot_holds(arrival_range_number), write_end);
 assign arrival_expected = replay & (arrival_q < expected_total_q);
 assign arrival_stored   = arrival_number[10];
 
@@ -280,6 +316,7 @@ wire [10:0]  read_number;
 wire [9:0]   read_tail_age;
 wire [9:0]   read_range_number;
 wire [9:0]   read_range_age;
+wire         read_range_whole;
 wire         read_more;
 wire         read_stored;
 wire         read_ready;
@@ -300,7 +337,7 @@ assign read_number  = read_in_tail
                     ? {number_reached(read_tail_number, run_field(write_run_stored, read_tail_run))
                        & (read_tail_age <= STORE_DEPTH), read_tail_number}
                     : entry_number(read_entry_q, crc_known, crc_total, crc_number_valid, crc_number,
-                                   read_range_number, read_range_age, write_end);
+                                   read_range_number, read_range_age, read_range_whole, write_end);
 
 // Whether the slot's burst is complete, formed for each section and then
 // selected, so that the section compare does not feed the subtraction.
@@ -312,6 +349,9 @@ wire         read_complete;
 assign read_written_crc   = burst_count_q - crc_number[10*read_entry_q[1:0] +: 10];
 assign read_written_range = burst_count_q - read_range_number;
 assign read_written_tail  = burst_count_q - read_tail_number;
+// A burst still to arrive counts as whole until it has arrived, because the
+// read waits for it.
+assign read_range_whole   = slot_holds(read_range_number) | (read_written_range == 10'd0) | read_written_range[9];
 assign read_complete      = read_in_tail ? (read_written_tail != 10'd0) & ~read_written_tail[9]
                           : (read_entry_q < {7'd0, crc_known}) ? (read_written_crc != 10'd0) & ~read_written_crc[9]
                           : (read_written_range != 10'd0) & ~read_written_range[9];
