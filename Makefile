@@ -21,15 +21,15 @@ ECO_CONFIG := signoff/$(DESIGN)_eco1.toml
 # Release 1.2: the grid ECO on the final database of release 1.1
 ECO2_DIR := build/$(DESIGN)_eco2
 ECO2_CONFIG := signoff/$(DESIGN)_eco2.toml
-# Release 2.4, the current release: the netlist and floorplan of
+# Release 2.5, the current release: the netlist and floorplan of
 # build/ddr5_einj through the flow with the grid and the clock network of
-# flow/settings_2_0.tcl (build/ddr5_einj_v2_4_flow), then the SRAM trim on
-# its routed database (build/ddr5_einj_v2_4). Earlier releases are built
+# flow/settings_2_0.tcl (build/ddr5_einj_v2_5_flow), then the SRAM trim on
+# its routed database (build/ddr5_einj_v2_5). Earlier releases are built
 # from the RTL before the repairs of the release that followed them (README,
 # Releases).
-V2_FLOW_DIR := build/$(DESIGN)_v2_4_flow
-V2_DIR := build/$(DESIGN)_v2_4
-V2_CONFIG := signoff/$(DESIGN)_v2_4.toml
+V2_FLOW_DIR := build/$(DESIGN)_v2_5_flow
+V2_DIR := build/$(DESIGN)_v2_5
+V2_CONFIG := signoff/$(DESIGN)_v2_5.toml
 ECO_DIRS := $(ECO_DIR) $(ECO2_DIR) $(V2_DIR)
 supply_net_names := VDD VSS
 ifneq ($(filter $(BUILD_DIR),$(V2_FLOW_DIR) $(V2_DIR)),)
@@ -78,10 +78,10 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_1_global.odb flow/place.tcl $(OPENROAD_
 
 endif
 
-# The current release keeps release 2.3's outline, which release 1.0's
+# The current release keeps release 2.4's outline, which release 1.0's
 # frozen netlist sized at the starting utilization
 check-floorplan: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/3_place.odb scripts/check_floorplan.tcl
-	$(call run_stage,check_floorplan,$(if $(filter $(BUILD_DIR),$(V2_FLOW_DIR) $(V2_DIR)),env FROZEN_OUTLINE="release 2.4") \
+	$(call run_stage,check_floorplan,$(if $(filter $(BUILD_DIR),$(V2_FLOW_DIR) $(V2_DIR)),env FROZEN_OUTLINE="release 2.5") \
 		$(openroad) scripts/check_floorplan.tcl)
 
 early: $(BUILD_DIR)/3_place.odb
@@ -224,7 +224,7 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/eco1_routed.odb $(BUILD_DIR)/eco1_before.
 
 endif
 
-# Release 2.4 (make v2): the netlist and floorplan of build/ddr5_einj
+# Release 2.5 (make v2): the netlist and floorplan of build/ddr5_einj
 # through the flow with the settings of flow/settings_2_0.tcl in
 # $(V2_FLOW_DIR), then the SRAM trim on that routed database in $(V2_DIR),
 # which holds the release's final database and views. The views, one
@@ -363,7 +363,7 @@ idle-power-doctored: idle-power
 # POWER_TOLERANCE_PCT of sign-off's standard cells in POWER_REFERENCE, the
 # report.json of a sign-off run on the same database whose power window is
 # the stream window.
-POWER_REFERENCE ?= build/signoff/$(DESIGN)-$(if $(filter $(BUILD_DIR),$(V2_DIR)),v2.4,eco2)/report.json
+POWER_REFERENCE ?= build/signoff/$(DESIGN)-$(if $(filter $(BUILD_DIR),$(V2_DIR)),v2.5,eco2)/report.json
 POWER_TOLERANCE_PCT ?= 2.0
 power_session = env POWER_NETLIST=$(BUILD_DIR)/6_final.v POWER_SPEF=$(BUILD_DIR)/6_final.spef POWER_VCD=$(1) \
 	POWER_REFERENCE=$(POWER_REFERENCE) POWER_TOLERANCE_PCT=$(POWER_TOLERANCE_PCT) \
@@ -418,7 +418,7 @@ OWN_SCRIPTS := check-floorplan cell-report clock-report path-report port-arcs vi
 own-scripts:
 	$(MAKE) -k -j 3 $(OWN_SCRIPTS) || { echo "own-scripts: failed, see the make errors above"; exit 1; }
 
-# Continuous integration: the function checks, release 2.4's flow through
+# Continuous integration: the function checks, release 2.5's flow through
 # placement with its own checks, and the early sign-off run on the placed
 # database
 .PHONY: ci ci-function ci-flow-release model signoff
@@ -563,7 +563,7 @@ ir-split-crossed: ir-split
 	grep -q '^IR SPLIT FAIL$$' $(IR_SPLIT_DIR)/crossed/result.txt
 	@echo "ir-split-crossed: caught"
 
-# Full sign-off of release 2.4: the release from the RTL, the command on its
+# Full sign-off of release 2.5: the release from the RTL, the command on its
 # configuration with --record, the own scripts on its final database, and
 # the SRAM trim's port comparison, the drop split and the power parts
 # (scripts/release_signoff, which says how the parts overlap). Every part

@@ -48,6 +48,6 @@ set scan_restitch 1
 # ps down, to -62.6 ps on placement wires.
 set func_check_tolerance_ps 80.0
 
-# Threads. The layout stages of releases 2.2 to 2.4 run on 12 threads. A
+# Threads. The layout stages of releases 2.2 to 2.5 run on 12 threads. A
 # stage repeats exactly only at the thread count it ran with.
 set layout_thread_count 12
