@@ -1,6 +1,8 @@
 // Class of the last 1024 numbered commands (WR or not), with two write and
-// two read ports. The register sits in banks of 64 behind gates of their own,
-// so a write clocks only the one or two banks that it touches.
+// two read ports. The two writes of a cycle carry consecutive numbers, so
+// one goes to the even entries and the other to the odd ones. The register
+// sits in banks of 64 behind gates of their own, so a write clocks only the
+// one or two banks that it touches.
 module einj_retry_class (
     input  wire         clock,
     input  wire         scan_enable,
@@ -15,6 +17,36 @@ module einj_retry_class (
 
 localparam BANKS = 16;
 
+integer entry;
+
+// Writes by parity of the entry
+wire [1:0]   first_to;
+wire [1:0]   parity_valid;
+wire [17:0]  parity_index;
+wire [1:0]   parity_class;
+
+assign first_to[0] = write_valid[0] & ~write_index[0];
+assign first_to[1] = write_valid[0] & write_index[0];
+
+genvar parity;
+generate
+    for (parity = 0; parity < 2; parity = parity + 1) begin : g_parity
+        assign parity_valid[parity]          = first_to[parity] | (write_valid[1] & (write_index[10] == parity));
+        assign parity_index[9*parity +: 9]   = first_to[parity] ? write_index[9:1] : write_index[19:11];
+        assign parity_class[parity]          = first_to[parity] ? write_class[0] : write_class[1];
+    end
+endgenerate
+
+// Entry decode, shared by the banks
+reg  [63:0]  entry_select;
+
+always @(*) begin
+    for (entry = 0; entry < 32; entry = entry + 1) begin
+        entry_select[2*entry]     = parity_index[4:0] == entry;
+        entry_select[2*entry + 1] = parity_index[13:9] == entry;
+    end
+end
+
 wire [1023:0] class_bits;
 
 genvar bank;
@@ -24,8 +56,8 @@ generate
         wire        bank_clock;
         reg  [63:0] class_q;
 
-        assign hit[0] = write_valid[0] & (write_index[9:6] == bank);
-        assign hit[1] = write_valid[1] & (write_index[19:16] == bank);
+        assign hit[0] = parity_valid[0] & (parity_index[8:5] == bank);
+        assign hit[1] = parity_valid[1] & (parity_index[17:14] == bank);
 
         einj_clock_gate u_gate (
             .clock       (clock),
@@ -34,13 +66,12 @@ generate
             .gated_clock (bank_clock)
         );
 
-        // the two ports never meet on one entry
-        always @(posedge bank_clock) begin
-            if (hit[0]) begin
-                class_q[write_index[5:0]] <= write_class[0];
-            end
-            if (hit[1]) begin
-                class_q[write_index[15:10]] <= write_class[1];
+        genvar bit_index;
+        for (bit_index = 0; bit_index < 64; bit_index = bit_index + 1) begin : g_entry
+            always @(posedge bank_clock) begin
+                if (hit[bit_index % 2] & entry_select[bit_index]) begin
+                    class_q[bit_index] <= parity_class[bit_index % 2];
+                end
             end
         end
 

@@ -104,30 +104,57 @@ end
 // replay leaves the slot's older burst, and one whose first half came as a
 // replay of an open check and whose second half came after its close leaves
 // the slot mixed.
-reg  [127:0] slot_whole_q;
-reg  [127:0] slot_tag_low_q;
-reg  [127:0] slot_tag_high_q;
+wire [127:0] slot_whole;
+wire [127:0] slot_tag_low;
+wire [127:0] slot_tag_high;
 
-always @(posedge clock) begin
-    if (reset) begin
-        slot_whole_q <= 128'd0;
-    end else if (original) begin
-        slot_whole_q[burst_count_q[6:0]] <= p3_store_half & first_written_q;
-    end
-end
+genvar slot_bank;
+genvar slot_entry;
+generate
+    for (slot_bank = 0; slot_bank < 8; slot_bank = slot_bank + 1) begin : g_slot_bank
+        wire        hit;
+        wire        bank_clock;
+        reg  [15:0] whole_q;
+        reg  [15:0] tag_low_q;
+        reg  [15:0] tag_high_q;
 
-always @(posedge clock) begin
-    if (original) begin
-        slot_tag_low_q[burst_count_q[6:0]]  <= burst_count_q[7];
-        slot_tag_high_q[burst_count_q[6:0]] <= burst_count_q[8];
+        assign hit = original & (burst_count_q[6:4] == slot_bank);
+
+        einj_clock_gate u_gate (
+            .clock       (clock),
+            .enable      (hit | reset),
+            .test_enable (scan_enable),
+            .gated_clock (bank_clock)
+        );
+
+        for (slot_entry = 0; slot_entry < 16; slot_entry = slot_entry + 1) begin : g_slot
+            always @(posedge bank_clock) begin
+                if (reset) begin
+                    whole_q[slot_entry] <= 1'b0;
+                end else if (hit & (burst_count_q[3:0] == slot_entry)) begin
+                    whole_q[slot_entry] <= p3_store_half & first_written_q;
+                end
+            end
+
+            always @(posedge bank_clock) begin
+                if (hit & (burst_count_q[3:0] == slot_entry)) begin
+                    tag_low_q[slot_entry]  <= burst_count_q[7];
+                    tag_high_q[slot_entry] <= burst_count_q[8];
+                end
+            end
+        end
+
+        assign slot_whole[16*slot_bank +: 16]    = whole_q;
+        assign slot_tag_low[16*slot_bank +: 16]  = tag_low_q;
+        assign slot_tag_high[16*slot_bank +: 16] = tag_high_q;
     end
-end
+endgenerate
 
 function automatic slot_holds;
     input [9:0] number;
     begin
-        slot_holds = slot_whole_q[number[6:0]] & (slot_tag_low_q[number[6:0]] == number[7])
-                   & (slot_tag_high_q[number[6:0]] == number[8]);
+        slot_holds = slot_whole[number[6:0]] & (slot_tag_low[number[6:0]] == number[7])
+                   & (slot_tag_high[number[6:0]] == number[8]);
     end
 endfunction
 
