@@ -168,13 +168,21 @@ RETRY_NOT_RECORDED at best.
 
 The write store pairs replays with the expected writes in list order, so the
 tracker must know which entries without a record stand for a WR. It keeps
-whether each of the last 64 two-UI commands was a WR, and the same for the
-last 64 commands dropped after a list was complete, numbered in the order in
-which they were dropped. A WR can take the entry of another command there,
+whether each of the last 1024 two-UI commands was a WR, and the same for the
+last 1024 commands dropped after a list was complete, numbered in the order in
+which they were dropped. One alert can drop about 650 commands at most: the
+alert comes up to 64 cycles after the erroneous command reaches the PHY and
+two cycles later at the controller, which can still issue for up to 251
+cycles at RETRY_GAP 255, two commands a cycle. Every entry of a list that one
+alert makes, and every command that a carried tail holds, therefore keeps its
+class. An entry that an overlap carries from the old list can lie further
+back, because the reissues before it also took sequence numbers (up to about
+1300 commands after one carry of a list of 650). Such an entry, when it has
+no record, ends the pairing as described below for a WR that takes another
+command's entry. A WR can take the entry of another command there,
 and another command the entry of a WR. From such an entry on, no replay can
 be paired with its copy. The replays of the WRs matched before it are still
-compared, but no later replay of the check is compared or waited for. An entry
-whose command is older than the kept classes counts the same way. For
+compared, but no later replay of the check is compared or waited for. For
 example, with the tail MRW (3), WR (4), MRW (5) and the retry WR, MRW, MRW,
 the replayed WR takes entry 3 and is not compared with the copy of write 4,
 and the check ends as RETRY_NOT_RECORDED naming 3 at ``C + 8`` of the last
@@ -247,6 +255,10 @@ Bursts numbered below the write count at the stream end are originals and are
 stored even after the stream end, because at long write latencies the bursts
 of the writes in flight arrive late (design review, finding DR-3). Later
 bursts are replays, which always follow every original on the data bus.
+A replay is not written, so a slot serves as a write's stored copy only when
+both halves of that write's burst were written as originals. The store keeps
+this per slot with bits 8 and 7 of the burst number, and a write whose burst
+came in part or whole as a replay has no stored copy.
 
 The tracker reads the stored copies ahead in list order, two half bursts
 before the bus. The first read is issued in the cycle after the stream end and
