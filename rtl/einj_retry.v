@@ -220,7 +220,7 @@ wire [19:0]  class_read_index;
 wire [1:0]   class_read;
 
 einj_retry_class u_class (
-    .clock       (branch_clock),
+    .clock       (clock),
     .scan_enable (scan_enable),
     .write_valid (p5_record),
     .write_index ({p5_sequence_q[25:16], p5_sequence_q[9:0]}),
@@ -1892,7 +1892,7 @@ end
 assign append_second_slot = append_slot_q + {9'd0, append_write_q[0]};
 
 einj_retry_class u_tail_class (
-    .clock       (branch_clock),
+    .clock       (clock),
     .scan_enable (scan_enable),
     .write_valid (append_write_q),
     .write_index ({append_second_slot, append_slot_q}),
