@@ -506,6 +506,9 @@ Retry                      a slot at P3 to P7, a half burst due or at P3, a     
                            after. Every slot counts, not only recorded ones,
                            because sequence and write numbers and the stream
                            end run without RETRY_EN.
+Retry class banks (16)     a write to one of the bank's 128 entries (a two-UI   none
+                           command at P5, or a command dropped beyond a list a
+                           cycle after P7)
 Event                      a source about to change or valid, a holder full,    per holder, age order,
                            or a record or drop under way                        record
 Event FIFO pointers        a pointer about to move or a flush clearing them     none

@@ -200,8 +200,12 @@ foreach inst [$block getInsts] {
         continue
     }
     set mean [pins_mean_latency $pins dfi_clk ss]
+    set latest [tcl::mathfunc::max {*}[lmap iterm $pins {dict get $latencies [iterm_name $iterm]}]]
     if {$mean > $body_target + $late_gate_tolerance_ps} {
         place_group $inst $pins [branch_root_net [$inst findITerm CLK]] $body_target late_gate
+    } elseif {$latest > $body_target + $late_register_limit_ps} {
+        place_group $inst $pins [branch_root_net [$inst findITerm CLK]] \
+            [expr {$mean - ($latest - $body_target - $late_register_limit_ps)}] late_register
     }
 }
 

@@ -32,6 +32,13 @@ set legalize_padding 1
 # left the latest of them 41.0 ps ahead on placement wires).
 set late_gate_percentile 85.0
 
+# A late gate is also one whose latest register lies more than 15 ps past
+# the 85th percentile. On release 2.5's tree the store lanes' gates, whose
+# registers spread about 25 ps below them, averaged under the tolerance but
+# put their latest registers at 349 ps, which set the pad target at 347.1
+# ps (run r30's tree stage, first version)
+set late_register_limit_ps 15
+
 # Scan chains ordered again by clock arrival once the tree is built, before
 # the hold repair (flow/scan_restitch.tcl). On release 1.0's tree the repair
 # then placed 2,141 hold buffers in place of 5,286, 231 of them on shift-in

@@ -50,6 +50,10 @@ set pad_percentile 99.5
 # all registers, by more than the tolerance, moves to an earlier tap first
 set late_gate_percentile 95.0
 set late_gate_tolerance_ps 10
+# A gate whose latest register lies this far past that share moves too, by
+# the excess, so that a gate with a wide spread below it does not set the
+# pad target
+set late_register_limit_ps 1000
 set pad_buffer BUFx16f_ASAP7_75t_SL
 set pad_chain_buffer $pad_buffer
 set pad_below_ps 0
