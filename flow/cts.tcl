@@ -178,34 +178,42 @@ proc nominal_latencies {decode_pins} {
 # target for the whole tree: the tracker's slot-field gate, with about 290
 # registers spread over its unit, came 30 ps after the rest, and so did the
 # P1 gates below the free-register buffer (run r13 tree)
-estimate_parasitics -placement
-set latencies [nominal_latencies $decode_pins]
-set values [lsort -real [dict values $latencies]]
-set body_target [lindex $values [expr {int(floor([llength $values] * $late_gate_percentile / 100.0)) - 1}]]
+# A second pass, measured after the first pass's moves, takes the gates whose
+# latest register still lies more than late_register_limit_ps past the
+# target, by the excess. On release 2.5's tree the first moves loaded the
+# store lanes' taps, whose latest registers then reached 349 ps.
 set hub_gates [dict keys $branch_gates]
-foreach inst [$block getInsts] {
-    set off_hub 0
-    foreach pattern $off_hub_gates {
-        if {[string match $pattern [$inst getName]]} {
-            set off_hub 1
+foreach pass {mean latest} {
+    estimate_parasitics -placement
+    set latencies [nominal_latencies $decode_pins]
+    if {$pass eq "mean"} {
+        set values [lsort -real [dict values $latencies]]
+        set body_target [lindex $values [expr {int(floor([llength $values] * $late_gate_percentile / 100.0)) - 1}]]
+    }
+    foreach inst [$block getInsts] {
+        set off_hub 0
+        foreach pattern $off_hub_gates {
+            if {[string match $pattern [$inst getName]]} {
+                set off_hub 1
+            }
         }
-    }
-    if {![string match ICG* [[$inst getMaster] getName]] || ($inst in $hub_gates && !$off_hub)
-            || $inst in $sram_gates || [$inst getName] eq $decode_gate} {
-        continue
-    }
-    set pins [branch_registers [[$inst findITerm GCLK] getNet]]
-    set pins [lmap iterm $pins {expr {[dict exists $latencies [iterm_name $iterm]] ? $iterm : [continue]}}]
-    if {[llength $pins] == 0} {
-        continue
-    }
-    set mean [pins_mean_latency $pins dfi_clk ss]
-    set latest [tcl::mathfunc::max {*}[lmap iterm $pins {dict get $latencies [iterm_name $iterm]}]]
-    if {$mean > $body_target + $late_gate_tolerance_ps} {
-        place_group $inst $pins [branch_root_net [$inst findITerm CLK]] $body_target late_gate
-    } elseif {$latest > $body_target + $late_register_limit_ps} {
-        place_group $inst $pins [branch_root_net [$inst findITerm CLK]] \
-            [expr {$mean - ($latest - $body_target - $late_register_limit_ps)}] late_register
+        if {![string match ICG* [[$inst getMaster] getName]] || ($inst in $hub_gates && !$off_hub)
+                || $inst in $sram_gates || [$inst getName] eq $decode_gate} {
+            continue
+        }
+        set pins [branch_registers [[$inst findITerm GCLK] getNet]]
+        set pins [lmap iterm $pins {expr {[dict exists $latencies [iterm_name $iterm]] ? $iterm : [continue]}}]
+        if {[llength $pins] == 0} {
+            continue
+        }
+        set mean [pins_mean_latency $pins dfi_clk ss]
+        set latest [tcl::mathfunc::max {*}[lmap iterm $pins {dict get $latencies [iterm_name $iterm]}]]
+        if {$pass eq "mean" && $mean > $body_target + $late_gate_tolerance_ps} {
+            place_group $inst $pins [branch_root_net [$inst findITerm CLK]] $body_target late_gate
+        } elseif {$pass eq "latest" && $latest > $body_target + $late_register_limit_ps} {
+            place_group $inst $pins [branch_root_net [$inst findITerm CLK]] \
+                [expr {$mean - ($latest - $body_target - $late_register_limit_ps)}] late_register
+        }
     }
 }
 

@@ -35,8 +35,8 @@ set late_gate_percentile 85.0
 # A late gate is also one whose latest register lies more than 15 ps past
 # the 85th percentile. On release 2.5's tree the store lanes' gates, whose
 # registers spread about 25 ps below them, averaged under the tolerance but
-# put their latest registers at 349 ps, which set the pad target at 347.1
-# ps (run r30's tree stage, first version)
+# put their latest registers at 349 ps after the first moves, which set the
+# pad target at 347.1 ps (run r30's tree stage, first version)
 set late_register_limit_ps 15
 
 # Scan chains ordered again by clock arrival once the tree is built, before
