@@ -214,17 +214,26 @@ end
 // or not. An entry without a record takes its class from here, because the
 // write store pairs replays with the expected writes in list order. The
 // longest list that the register ranges allow holds about 650 commands.
+// A list built from new drops takes a copy of the register in the cycle after
+// its build, and its range reads the copy for as long as the list lives.
+// Every carry keeps a part of the old range, whose head lies further back
+// with each reissue, so the live register alone can't hold a carried range.
 localparam CLASS_DEPTH = 16'd1024;
 
 wire [19:0]  class_read_index;
 wire [1:0]   class_read;
+reg          list_copy_q;
+reg  [15:0]  class_reference_q;
 
-einj_retry_class u_class (
+einj_retry_class #(
+    .LIST_COPY   (1)
+) u_class (
     .clock       (clock),
     .scan_enable (scan_enable),
     .write_valid (p5_record),
     .write_index ({p5_sequence_q[25:16], p5_sequence_q[9:0]}),
     .write_class (p5_write_q),
+    .copy        (list_copy_q),
     .read_index  (class_read_index),
     .read_class  (class_read)
 );
@@ -1218,6 +1227,25 @@ end
 
 assign retry_check_open = state_q != STATE_IDLE;
 
+// The class copy is taken a cycle after a build from new drops. P5 is empty
+// in the build cycle and the one after it, so the copy holds every class of
+// the range.
+always @(posedge branch_clock) begin
+    if (reset) begin
+        list_copy_q <= 1'b0;
+    end else begin
+        list_copy_q <= build & ~carry;
+    end
+end
+
+always @(posedge branch_clock) begin
+    if (reset) begin
+        class_reference_q <= 16'd0;
+    end else if (build & ~carry) begin
+        class_reference_q <= next_sequence_q;
+    end
+end
+
 // ---------------------------------------------------------------------------
 // History reader: up to two entries a cycle in list order, into a FIFO of
 // eight. Entries that have no record pass as markers.
@@ -1340,7 +1368,8 @@ always @(posedge branch_clock) begin
 end
 
 // Class of each entry read, kept while its command is still in the ring or
-// the class register. A number or sequence older than these has no class.
+// in the class copy of its list. A number older than the ring or a sequence
+// more than 1024 before the list's build has no class.
 genvar class_slot;
 generate
     for (class_slot = 0; class_slot < 2; class_slot = class_slot + 1) begin : g_class
@@ -1352,7 +1381,7 @@ generate
         assign ordinal         = stage1_ordinal_q[16*class_slot +: 16];
         assign sequence_number = stage1_sequence_q[16*class_slot +: 16];
         assign age             = append_q - ordinal;
-        assign distance        = next_sequence_q - sequence_number;
+        assign distance        = class_reference_q - sequence_number;
 
         assign tail_class_read_index[10*class_slot +: 10] = ordinal[9:0];
         assign class_read_index[10*class_slot +: 10]      = sequence_number[9:0];
@@ -1897,6 +1926,7 @@ einj_retry_class u_tail_class (
     .write_valid (append_write_q),
     .write_index ({append_second_slot, append_slot_q}),
     .write_class (append_class_q),
+    .copy        (1'b0),
     .read_index  (tail_class_read_index),
     .read_class  (tail_class_read)
 );

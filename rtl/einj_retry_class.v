@@ -5,7 +5,13 @@
 // clock, so a write clocks only the one or two banks that it touches.
 // Below the unit's branch gate the banks came 20 to 25 ps after the rest of
 // the tree, which set the tree's pad target.
-module einj_retry_class (
+//
+// With LIST_COPY set, the reads come from a copy of the whole register that
+// is taken when copy is high and then held, so the entries of a list keep
+// their class while later commands overwrite the register.
+module einj_retry_class #(
+    parameter LIST_COPY = 0
+) (
     input  wire         clock,
     input  wire         scan_enable,
 
@@ -13,6 +19,7 @@ module einj_retry_class (
     input  wire [19:0]  write_index,
     input  wire [1:0]   write_class,
 
+    input  wire         copy,
     input  wire [19:0]  read_index,
     output wire [1:0]   read_class
 );
@@ -81,6 +88,35 @@ generate
     end
 endgenerate
 
-assign read_class = {class_bits[read_index[19:10]], class_bits[read_index[9:0]]};
+// List copy, in banks of its own
+wire [1023:0] read_bits;
+
+generate
+    if (LIST_COPY) begin : g_list
+        for (bank = 0; bank < BANKS; bank = bank + 1) begin : g_list_bank
+            wire         list_clock;
+            reg  [127:0] list_q;
+
+            einj_branch_gate u_gate (
+                .clock       (clock),
+                .enable      (copy),
+                .test_enable (scan_enable),
+                .gated_clock (list_clock)
+            );
+
+            always @(posedge list_clock) begin
+                if (copy) begin
+                    list_q <= class_bits[128*bank +: 128];
+                end
+            end
+
+            assign read_bits[128*bank +: 128] = list_q;
+        end
+    end else begin : g_live
+        assign read_bits = class_bits;
+    end
+endgenerate
+
+assign read_class = {read_bits[read_index[19:10]], read_bits[read_index[9:0]]};
 
 endmodule
