@@ -170,16 +170,20 @@ The write store pairs replays with the expected writes in list order, so the
 tracker must know which entries without a record stand for a WR. It keeps
 whether each of the last 1024 two-UI commands was a WR, and the same for the
 last 1024 commands dropped after a list was complete, numbered in the order in
-which they were dropped. One alert can drop about 650 commands at most: the
-alert comes up to 64 cycles after the erroneous command reaches the PHY and
-two cycles later at the controller, which can still issue for up to 251
-cycles at RETRY_GAP 255, two commands a cycle. Every entry of a list that one
-alert makes, and every command that a carried tail holds, therefore keeps its
-class. An entry that an overlap carries from the old list can lie further
-back, because the reissues before it also took sequence numbers (up to about
-1300 commands after one carry of a list of 650). Such an entry, when it has
-no record, ends the pairing as described below for a WR that takes another
-command's entry. A WR can take the entry of another command there,
+which they were dropped. A list built from new drops takes a copy of the first
+of these in the cycle after its build, and its range reads that copy for as
+long as the list lives, so an entry that an overlap carries keeps its class
+however many reissues have taken sequence numbers since. One alert can drop
+about 650 commands at most: the alert comes up to 64 cycles after the
+erroneous command reaches the PHY and two cycles later at the controller,
+which can still issue for up to 251 cycles at RETRY_GAP 255, two commands a
+cycle. A range therefore lies within the 1024 commands before its build, and
+the dropped commands that a list's tail holds carry consecutive numbers that
+span no more than the list, so every entry of a list keeps its class. An
+entry without a record whose class is not kept (a range longer than 1024
+commands, which the register ranges can't give) ends the pairing as described
+below for a WR that takes another command's entry.
+A WR can take the entry of another command there,
 and another command the entry of a WR. From such an entry on, no replay can
 be paired with its copy. The replays of the WRs matched before it are still
 compared, but no later replay of the check is compared or waited for. For
