@@ -824,7 +824,9 @@ alerts         parity and CRC prediction per device and nibble against independe
 retry          the retry rules, the Murphi counterexamples, the largest write latency,
                overlapping alerts, a controller that omits the last late command,
                a burst stored across a close, ranges and tails of over 90 commands,
-               a list of 540 carried by an overlap
+               a list of 540 carried by an overlap, a WR without a record in each
+               bank of a list's class copy, carried tails of WRs over all 1024 drop
+               numbers
 ahb            every register, ERROR cases, dfi_clk stopped, accesses around resets
 trace          backpressure, a full FIFO, record order, an offered record through a
                DFI reset, a DFI reset while records are dropped
