@@ -10,28 +10,30 @@ against a command history and a write store in seven SRAM macros, and reports
 AHB-Lite. The block is built in ASAP7 as one flat level of about 60,000
 placed standard cells (the first estimate was 50,000) and eight macros.
 
-![Final database of release 2.3 (run r26), cells coloured by unit: pipe red, decode yellow, shadow green, trigger blue, write queue orange, burst purple, alert cyan, retry magenta, event light green, trace pink, AHB teal, registers lavender, cells without a unit name dark grey, macros light grey](runs/r26_final.png)
+![Final database of release 2.5 (run r31), cells coloured by unit: pipe red, decode yellow, shadow green, trigger blue, write queue orange, burst purple, alert cyan, retry magenta, event light green, trace pink, AHB teal, registers lavender, cells without a unit name dark grey, macros light grey](runs/r31_final.png)
 
-Release 2.4 (commit b1133b1) mends the retry tracker's pairing of replays
-with stored copies for entries without a record (retry section, Entries
-without a record), with the testbench case `retry_unrecorded_class`. Its
-build (run r28, `runs/r28_release_2_4.rst`) gave SIGNOFF PASS
-ddr5_einj-v2.4 (setup +2.3 ps, hold +5.0 ps, 85.10 mW, standard cells
-32.60 mW), but the own clock report fails: the latest register without
-an offset sees 351.0 ps at SS against the specification's 350 ps, so
-`scripts/release_signoff` ended RELEASE SIGNOFF FAIL and release 2.4 is
-not closed. No `make signoff` from an empty build folder was run for it.
-The figures below are still release 2.3's.
+Release 2.5 is the current release. It mends three faults of the retry
+tracker that release 2.4 left (retry section, Entries without a record):
+the class of an entry without a record is kept for the last 1024 commands
+by sequence and by drop number (was 64), a list built from new drops keeps
+a copy of the classes for its range as long as it lives, so an entry that
+an overlap carries keeps its class, and a WR whose burst was stored only in
+part across a check's close has no stored copy. The testbench cases
+`retry_write_across_close`, `retry_range_enabled_late`,
+`retry_long_carried_tail` and `retry_carried_unrecorded` fail on the RTL
+before the mends. `make v2` builds release 2.5 from its own synthesis and
+floorplan with release 2.4's flow, and it replaces release 2.3 at the chip
+with the same ports, pins, pin order, outline and supply pins.
+@@STATUS@@
 
-Release 2.3 is the last release closed in full. It mends the three faults of the
-retry tracker that release 2.2 left (the replays of a carried tail's writes
-were never compared, a tail carried again could misname sequences, and
-RETRY_DATA at an overlap's stream end between a replay's halves named one
-half's devices), each with testbench cases that fail on release 2.2's RTL,
-and builds the repaired RTL with release 2.2's flow from its own synthesis
-and floorplan, to replace release 2.2 at the chip with the same ports,
-pins, pin order, outline and supply pins. `make v2` builds it and `make
-signoff` builds and signs it off. One `make signoff` in a clean clone of commit e54424d with an empty build folder built and signed it off (run r27): SIGNOFF PASS, every own script ended and passed, and `scripts/release_signoff` ended RELEASE SIGNOFF PASS.
+Release 2.4 (commit b1133b1, run r28) gave SIGNOFF PASS but failed the own
+clock report at 351.0 ps of dfi_clk insertion at SS, so it was never
+closed, and it lacks the release 2.5 mends. Release 2.3 (commit e54424d)
+is the last release before 2.5 closed in full: one `make signoff` in a
+clean clone of e54424d with an empty build folder built and signed it off
+(run r27), with RELEASE SIGNOFF PASS. It lacks the mends of releases 2.4
+and 2.5. `make v2` and `make signoff` at commit b1133b1 build release 2.4,
+and at commit e54424d release 2.3.
 
 Release 2.2 is built and signed off by `make signoff` at commit eae1169
 (run r23). Release 2.1 was built from the RTL before the 2.2 repairs (`make
@@ -90,13 +92,13 @@ command is `make ci`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | `signoff run --only lock,design,bench,coverage,mutants` on release 2.3's configuration beside its flow through placement and the floorplan check, then `signoff run --early` on the placed database (19.1 minutes by `.ci/run` on a clean clone of 88837f2 with an empty HOME, at lower priority beside run r26's build) |
-| `make place` | synthesis, floorplan, power grid, scan and placement into `build/ddr5_einj/` (release 2.3 takes the synthesis and floorplan from there, and the later stages are release 1.0's) |
+| `make ci` | `signoff run --only lock,design,bench,coverage,mutants` on release 2.5's configuration beside its flow through placement and the floorplan check, then `signoff run --early` on the placed database (@@CI@@) |
+| `make place` | synthesis, floorplan, power grid, scan and placement into `build/ddr5_einj/` (release 2.5 takes the synthesis and floorplan from there, and the later stages are release 1.0's) |
 | `make gds` | release 1.0's flow to GDS in `build/ddr5_einj/` (clock tree, shift-mode hold repair, routing, fill, the ECO on the routed database), which only the releases before 2.1 use |
-| `make views` | LEF, netlist, SPEF, SDC per mode, max and min Liberty at SS, TT and FF and the offset schedule into `views/` of `BUILD_DIR` (of `build/ddr5_einj_v2_3` for the committed `views/2.3/`) |
+| `make views` | LEF, netlist, SPEF, SDC per mode, max and min Liberty at SS, TT and FF and the offset schedule into `views/` of `BUILD_DIR` (of `build/ddr5_einj_v2_5` for the committed `views/2.5/`) |
 | `make eco1`, `make eco2` | the 1.1 clock ECO and the 1.2 grid ECO of the releases before 2.1, which build them at commit 24ecda4 |
-| `make v2` | release 2.3: synthesis and floorplan in `build/ddr5_einj/`, the flow with `flow/settings_2_0.tcl` on 12 threads into `build/ddr5_einj_v2_3_flow/`, then the clock trim of the SRAM pins and the decode group (with the decode slot gate's enable, the clock leaf twins and the slew step), GDS and views into `build/ddr5_einj_v2_3/` (116.9 minutes in run r26) |
-| `make signoff` | release 2.3 from the RTL, `signoff run --record` on `signoff/ddr5_einj_v2_3.toml`, the own scripts on its database beside it (three at a time), then the SRAM trim's port comparison, the drop split and the power by part (`scripts/release_signoff`, which ends RELEASE SIGNOFF PASS or FAIL; SIGNOFF_JOBS sets the sign-off run's jobs, 6 by default; 163.7 minutes from a clean checkout with 8 jobs in run r26) |
+| `make v2` | release 2.5: synthesis and floorplan in `build/ddr5_einj/`, the flow with `flow/settings_2_0.tcl` on 12 threads into `build/ddr5_einj_v2_5_flow/`, then the clock trim of the SRAM pins and the decode group (with the decode slot gate's enable, the clock leaf twins and the slew step), GDS and views into `build/ddr5_einj_v2_5/` (@@V2TIME@@) |
+| `make signoff` | release 2.5 from the RTL, `signoff run --record` on `signoff/ddr5_einj_v2_5.toml`, the own scripts on its database beside it (three at a time), then the SRAM trim's port comparison, the drop split and the power by part (`scripts/release_signoff`, which ends RELEASE SIGNOFF PASS or FAIL; SIGNOFF_JOBS sets the sign-off run's jobs, 6 by default; @@SIGNOFFTIME@@) |
 | `make own-scripts` | the own checks and their bad inputs on `BUILD_DIR`: floorplan, cell and clock reports, path report, port arcs, view and abstract checks, four-state runs (with AHB responses judged), gating check, scan shift, idle power |
 | `make gating-check` | every bench test with the coarse gates working and held open, ports compared at every edge, gate probes in the working build |
 | `make path-report` | the worst path in full of the shadow loop, the write store read and compare, the clock gate enables and each port group at SS, and of hold and each port group at FF, into `paths_ss.rpt` and `paths_ff.rpt` |
@@ -110,34 +112,32 @@ command is `make ci`.
 
 ## Open items
 
-- Release 2.4's dfi_clk insertion is 351.0 ps at SS in the own clock
-  report (run r28), past the specification's 350 ps, while sign-off's
-  clocks check passed. The tree's pad target rose to 342.8 ps, and the
-  retry slot gate, which now also clocks the class register, was 76.9 ps
-  late. Not traced or fixed. `make ci` and `make signoff` already run
-  release 2.4.
-- The retry tracker keeps the class of the last 64 two-UI commands and of
-  the last 64 commands dropped beyond a list. An older entry without a
-  record counts as taken by the other class, and no later replay of its
-  check is compared. The reference model always knows the class, so it
-  would still compare them. No bench case reaches this.
-
-- The dfi_clk insertion of release 2.3, 345.2 ps at SS, meets the
-  specification's 350 ps but not the release goal of 340 ps that release
-  2.1 met (338.5 ps; release 2.2 gave 345.7 ps). The tree's pad target, the
-  99.5th percentile of the registers before padding, has lain about 8 to
-  10 ps later since release 2.2 (332.2 ps for release 2.3 in run r24, 324.5
-  ps in release 2.1). No further tree attempt was made.
+@@INSERTION_ITEM@@
 - The specification's starting utilization of 54% (the floorplan check's
-  band is 3 points) is unmet by release 2.3's netlist: it fills 57.9% of the
-  core (58.5% with the taps) under the outline that release 1.0's frozen
-  netlist sized at 54.0% and that every release since keeps for the chip.
-  The release 2.3 repairs of the retry tracker added about 640 um2 of
-  synthesized cells (9,237.6 against 8,595.7 um2 in run r26's synthesis;
-  run r24's record gave 9,314.4 um2 for the same RTL, a figure whose source
-  was not traced). The floorplan check reports
-  the item as UNMET for the release's build folders and still fails it for
-  any other floorplan.
+  band is 3 points) is unmet by release 2.5's netlist: it fills 69.8% of
+  the core (release 2.4: 59.1%, release 2.3: 57.9%) under the outline that
+  release 1.0's frozen netlist sized at 54.0% and that every release since
+  keeps for the chip. The 1024-entry class register, the 1024-entry ring of
+  dropped commands and the list's copy of the classes add about 3,100
+  flops, and synthesis gives 12,160.1 um2 against release 2.4's 9,535.2 um2
+  (run r31). The floorplan check reports the item as UNMET for the
+  release's build folders and still fails it for any other floorplan.
+- The reference model keeps the class of every command for 4096 commands
+  and knows it for a carried entry, so it never ends a pairing for a lost
+  class; the RTL keeps 1024 by sequence and by drop number and the list's
+  copy. Within the register ranges the two agree. The model also treats a
+  WR whose burst was stored only in part across a close as stored: in a
+  scratch variant of `retry_write_across_close` with a changed replay (not
+  in the testbench) it gave RETRY_DATA 0x40004 where the retry section
+  gives RETRY_NOT_RECORDED 0x3. The case in the testbench replays exactly,
+  where block and model agree.
+- `retry_class_copy_banks` catches a bank of the list's class copy that is
+  never loaded only because the simulator starts every flop at 0; with
+  random start values a round would miss it about one time in four.
+  `retry_tail_ring` fills every entry of the ring of dropped commands with
+  a WR, so it catches an entry stuck at "not a WR" but not one stuck at
+  "WR", and its last WR is stored only because its burst arrives about nine
+  cycles after the check's stream end.
 - A carried tail keeps four runs of sequences and four runs of writes
   (retry section, Overlapping alerts). Beyond them, RETRY_WRONG and
   RETRY_NOT_RECORDED name sequence 0 for an entry of the joined run of
