@@ -8,17 +8,38 @@ alert from the PHY back with a fixed latency of two. The validation chip
 places four copies, one per subchannel, and they share nothing: each copy has
 its own clocks, resets, AHB slave, trace port and scan chains.
 
-Release 2.3 is the one to integrate. It builds the RTL with the release
-2.3 repairs (release notes) through release 2.2's flow (runs r26 and
-r27), and it
-replaces release 2.2 without a change at the chip's floorplan: the ports,
-pins, pin order, outline and M9 supply pins are the same. What release 2.3
-changes is given in the next section, what release 2.2 changed against 2.1
-in the one after, and release 2.1 against 2.0 after that. The sections
-after those compare release 2.0 with release 1.2 and describe release 1.2
-with its figures, from the routed database of run r14 unless another run is
-named. They hold for release 2.3 wherever the sections before them give no
-figure of their own.
+Release 2.5 is the one to integrate. It builds the RTL with the release
+2.5 mends (release notes) through the flow of releases 2.2 to 2.4 (run
+r31), and it replaces release 2.3 without a change at the chip's
+floorplan: the ports, pins, pin order, outline and M9 supply pins are the
+same. Release 2.4 was never closed and goes to no chip. What release 2.5
+changes against release 2.3 is given in the next section, what release 2.3
+changed against 2.2 in the one after, and so on back to release 2.1 against
+2.0. The sections after those compare release 2.0 with release 1.2 and
+describe release 1.2 with its figures, from the routed database of run r14
+unless another run is named. They hold for release 2.5 wherever the
+sections before them give no figure of their own.
+
+Release 2.5 against release 2.3
+-------------------------------
+
+Release 2.5 changes only the retry tracker, and what software reads of it
+(retry section, Entries without a record):
+
+- An entry without a record keeps its class (WR or not) for the last 1024
+  commands, and for as long as its list lives when an overlap carries it,
+  so the replays after it are still paired with their stored copies. Where
+  release 2.3 gave RETRY_NOT_RECORDED for a long list or a carried head,
+  a changed replay now gives RETRY_DATA.
+- A WR whose burst arrived in part or in whole as a replay of an open check
+  has no stored copy, so its exact replay ends RETRY_NOT_RECORDED where
+  release 2.3 gave RETRY_DATA on every device.
+- An entry without a record that a command of the other class takes ends
+  the pairing of replays with stored copies (the mend of release 2.4), so
+  such a retry ends RETRY_NOT_RECORDED where release 2.3 could give
+  RETRY_DATA or never close.
+
+@@INTEGRATION_FIGURES@@
 
 Release 2.3 against release 2.2
 -------------------------------

@@ -40,4 +40,8 @@ r25   r24 from routing, SRAM leads mended     signoff     +12.0   0         +4.1
 r26   release 2.3, clean clone, views after   signoff     +12.0   0         +4.1   0         0      11329   65,745; 71,458 final
 r27   r26 from a clean checkout, one run      signoff     +12.0   0         +4.1   0         0      11329   65,745; 71,458 final
 r28   release 2.4, class of unrecorded entries signoff     +2.3    0         +5.0   0         0      n/a     67,816 synth; own clock report FAIL 351.0 ps
+r29   release 2.5, 1024 classes (1b0aa63)     tree stop   n/a     n/a       n/a    n/a       n/a    n/a     pad target 353.8 ps
+r29b  r29 with root-gated class banks         route stop  n/a     n/a       n/a    n/a       n/a    n/a     85,941 synth; 354.0 ps max at SS after the tree
+r30   r29b, late-register rule in one pass    tree stop   n/a     n/a       n/a    n/a       n/a    n/a     pad target 347.1 ps
+r31   release 2.5, list class copy            @@R31ROW@@
 ====  ======================================  ==========  ======  ========  =====  ========  =====  ======  ===========================

@@ -6,13 +6,15 @@ the routed database before them, and release 2.0 builds release 1.0's
 netlist and floorplan again with a clock network designed for power.
 Release 2.1 builds the RTL with the release 2.1 repairs through release
 2.0's flow, release 2.2 the RTL with the release 2.2 repairs through
-release 2.1's flow, and release 2.3 the RTL with the release 2.3 repairs
-through the same flow. Every release keeps every port and pin in place. A
+release 2.1's flow, and releases 2.3, 2.4 and 2.5 the RTL with their own
+repairs through the same flow. Every release keeps every port and pin in place. A
 release is named by its commit, and `make signoff` at commit 24ecda4
 rebuilds and signs off releases 1.0 to 2.0.
 
 | Release | Commit | What it is | Sign-off configuration | Build folder | Run |
 |---|---|---|---|---|---|
+| 2.5 | @@COMMIT@@ | The RTL with the classes of entries without a record kept for 1024 commands and with the list, and the write store's whole flags, through release 2.4's flow from its own synthesis and floorplan | `signoff/ddr5_einj_v2_5.toml` | `build/ddr5_einj_v2_5_flow/`, `build/ddr5_einj_v2_5/` | r29 to r31 |
+| 2.4 | b1133b1 | The RTL with the class of entries without a record (64 kept), through release 2.3's flow from its own synthesis and floorplan; not closed (351.0 ps of insertion) | `signoff/ddr5_einj_v2_4.toml` | `build/ddr5_einj_v2_4_flow/`, `build/ddr5_einj_v2_4/` | r28 |
 | 2.3 | e54424d | The RTL with the carried tail's write replays and runs, and RETRY_DATA's devices at an overlap, mended, through release 2.2's flow from its own synthesis and floorplan, with the SRAM leads mended and the decode group trimmed | `signoff/ddr5_einj_v2_3.toml` | `build/ddr5_einj_v2_3_flow/`, `build/ddr5_einj_v2_3/` | r24 to r27 |
 | 2.2 | 3a8de02 | The RTL with six repairs of the 2.1 repairs through release 2.1's flow from its own synthesis and floorplan, with overshooting tree pads taken out again | `signoff/ddr5_einj_v2_2.toml` | `build/ddr5_einj_v2_2_flow/`, `build/ddr5_einj_v2_2/` | r22, r23 |
 | 2.1 | 0a69e40 | The RTL with fourteen repairs against the specification through release 2.0's flow from its own synthesis and floorplan, with the decode slot gate on the root of the clock tree | `signoff/ddr5_einj_v2_1.toml` | `build/ddr5_einj_v2_1_flow/`, `build/ddr5_einj_v2_1/` | r21 |
@@ -20,6 +22,32 @@ rebuilds and signs off releases 1.0 to 2.0.
 | 1.2 | 622e362 | The grid ECO on 1.1, with an M8 strap of each supply every 10.8 um for the drop at full load, and min-delay timing models beside the max ones | `signoff/ddr5_einj_eco2.toml` | `build/ddr5_einj_eco2/` | r16 |
 | 1.1 | ff4cf11 | The clock ECO on 1.0, with a delay buffer in front of three SRAM clock pins so that every SRAM pin meets its plan at SS, TT and FF | `signoff/ddr5_einj_eco1.toml` | `build/ddr5_einj_eco1/` | r15 |
 | 1.0 | 75772c1 | The frozen RTL to GDS, with an ECO on the routed database | `signoff/ddr5_einj.toml` | `build/ddr5_einj/` | r14 |
+
+## Release 2.5
+
+Release 2.5 mends three faults of the retry tracker that release 2.4 left
+(retry section, Entries without a record), and builds the mended RTL with
+release 2.4's flow from its own synthesis and floorplan
+(`build/ddr5_einj_v2_5_flow/`, then the SRAM trim in
+`build/ddr5_einj_v2_5/`, configuration `signoff/ddr5_einj_v2_5.toml`). It
+replaces release 2.3 at the chip with the same ports, pins, pin order,
+outline and M9 supply pins (frozen against release 2.2's frame, which
+release 2.3 kept). The record is `runs/r31_release_2_5.rst`.
+
+| Part | What the block now does | Testbench case |
+|---|---|---|
+| Retry | A WR whose burst arrived in part or in whole as a replay of an open check has no stored copy, so an exact replay of it ends RETRY_NOT_RECORDED instead of being compared with a half-written slot | `retry_write_across_close` |
+| Retry | The class of an entry without a record is kept for the last 1024 two-UI commands and the last 1024 commands dropped beyond a list (was 64 each), so a list as long as one alert can make keeps its pairing | `retry_range_enabled_late`, `retry_long_carried_tail` |
+| Retry | A list built from new drops keeps a copy of the classes of its range for as long as it lives, so an entry without a record that an overlap carries keeps its class | `retry_carried_unrecorded` |
+
+Each case fails on the RTL before its mend (run r31 gives the failing
+outcomes). The class register and the ring sit in banks of 128 on coarse
+gates of their own on the retry unit's clock, and so does the list's copy,
+which loads in the cycle after a build from new drops. The clock tree stage
+also moves, in a second pass, a gate whose latest register lies more than
+15 ps past the body target to an earlier tap.
+
+@@RELEASE_2_5_RESULT@@
 
 ## Release 2.4
 
