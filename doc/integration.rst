@@ -8,11 +8,12 @@ alert from the PHY back with a fixed latency of two. The validation chip
 places four copies, one per subchannel, and they share nothing: each copy has
 its own clocks, resets, AHB slave, trace port and scan chains.
 
-Release 2.5 is the one to integrate. It builds the RTL with the release
-2.5 mends (release notes) through the flow of releases 2.2 to 2.4 (run
-r31), and it replaces release 2.3 without a change at the chip's
-floorplan: the ports, pins, pin order, outline and M9 supply pins are the
-same. Release 2.4 was never closed and goes to no chip. What release 2.5
+Release 2.3 (commit e54424d) is the one to integrate: it is the last
+closed release. Release 2.5 holds the RTL mends of the retry tracker
+(release notes), but no layout of it has finished, so it has no views and
+no sign-off. It is built to replace release 2.3 without a change at the
+chip's floorplan: the same ports, pins, pin order, outline and M9 supply
+pins. Release 2.4 was never closed and goes to no chip. What release 2.5
 changes against release 2.3 is given in the next section, what release 2.3
 changed against 2.2 in the one after, and so on back to release 2.1 against
 2.0. The sections after those compare release 2.0 with release 1.2 and
@@ -39,7 +40,9 @@ Release 2.5 changes only the retry tracker, and what software reads of it
   such a retry ends RETRY_NOT_RECORDED where release 2.3 could give
   RETRY_DATA or never close.
 
-@@INTEGRATION_FIGURES@@
+No power, insertion or timing figure of release 2.5 exists, since no
+layout of it has finished; the figures of release 2.3 below stand for the
+release to integrate.
 
 Release 2.3 against release 2.2
 -------------------------------

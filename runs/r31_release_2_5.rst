@@ -8,8 +8,9 @@ Three faults of release 2.4 were mended: the class of an entry without a
 record was kept for only 64 commands, a carried entry lost its class once
 1024 commands had followed it, and a WR whose burst was stored only in part
 across a check's close was compared with its half-written slot. The RTL of
-commit 3c6b7e9 was built into release 2.5 by ``make v2`` in a clean clone,
-with the layout stages on 12 threads. Runs r29 and r30 were earlier builds
+commit 3c6b7e9 went into ``make v2`` in a clean clone, with the layout
+stages on 12 threads, and the run stopped after the flow's ECO routing,
+when its session ended. Runs r29 and r30 were earlier builds
 of release 2.5 that were stopped at the clock tree or in routing.
 
 Causes and mends
@@ -132,3 +133,40 @@ and 338.9 ps max at SS (skew 46.4 ps) on placement wires:
    nominal  ff      16537    208.9    187.4    223.7     36.4      0.0
    decode   ss        305    256.8    253.6    260.1      6.4    -62.6
    sram     ss          7    253.7    237.9    265.5     27.6    -65.7
+
+Layout
+------
+
+Global routing ended without overflow (M3 at 58.8% of its resource, the
+highest), and its repair left setup and hold at 0.00 ps on placement-based
+parasitics. Detailed routing went from 38,723 violations after its first
+iteration to 0 after the eighth (71.8 minutes, 673 mm of wire before the
+SRAM leads). On the extracted routed database the ECO stage found setup at
+-45.6 ps (TNS -274.8 ps) and repaired it to 0.00 ps before its new nets
+were extracted; the routing of its changes then ended with 0 violations.
+
+=================================  ===========
+Stage of ``make v2`` (minutes)     Took
+=================================  ===========
+Synthesis, floorplan, grid         5.9
+Global and detailed placement      35.3
+Tree, restitch, hold               43.7
+Shift-mode hold after the tree     13.1
+Global routing and its repairs     33.3
+Detailed routing                   71.8
+SRAM leads and their routing       36.0
+ECO                                7.1
+=================================  ===========
+
+The session ended after the ECO routing, before the flow's final stage,
+and stopped the run. The build folder did not survive it. Run r32 builds
+the same layout inputs again in a clean clone of commit 06d3d9c (whose
+changes since 3c6b7e9 are in the testbench and the documents only).
+
+Not run or open
+---------------
+
+The flow's final stage and GDS, the SRAM trim, the views, the own clock
+report and every other own script, and the sign-off run were not run, so
+requirement 6 and every figure after the ECO stage are unknown from this
+run.

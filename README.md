@@ -10,10 +10,10 @@ against a command history and a write store in seven SRAM macros, and reports
 AHB-Lite. The block is built in ASAP7 as one flat level of about 60,000
 placed standard cells (the first estimate was 50,000) and eight macros.
 
-![Final database of release 2.5 (run r31), cells coloured by unit: pipe red, decode yellow, shadow green, trigger blue, write queue orange, burst purple, alert cyan, retry magenta, event light green, trace pink, AHB teal, registers lavender, cells without a unit name dark grey, macros light grey](runs/r31_final.png)
+![Final database of release 2.3 (run r26), the last closed release, cells coloured by unit: pipe red, decode yellow, shadow green, trigger blue, write queue orange, burst purple, alert cyan, retry magenta, event light green, trace pink, AHB teal, registers lavender, cells without a unit name dark grey, macros light grey](runs/r26_final.png)
 
-Release 2.5 is the current release. It mends three faults of the retry
-tracker that release 2.4 left (retry section, Entries without a record):
+Release 2.5 holds the RTL mends of three faults of the retry tracker that
+release 2.4 left (retry section, Entries without a record):
 the class of an entry without a record is kept for the last 1024 commands
 by sequence and by drop number (was 64), a list built from new drops keeps
 a copy of the classes for its range as long as it lives, so an entry that
@@ -22,17 +22,28 @@ part across a check's close has no stored copy. The testbench cases
 `retry_write_across_close`, `retry_range_enabled_late`,
 `retry_long_carried_tail` and `retry_carried_unrecorded` fail on the RTL
 before the mends. `make v2` builds release 2.5 from its own synthesis and
-floorplan with release 2.4's flow, and it replaces release 2.3 at the chip
-with the same ports, pins, pin order, outline and supply pins.
-@@STATUS@@
+floorplan with release 2.4's flow, to replace release 2.3 at the chip with
+the same ports, pins, pin order, outline and supply pins.
 
-Release 2.4 (commit b1133b1, run r28) gave SIGNOFF PASS but failed the own
-clock report at 351.0 ps of dfi_clk insertion at SS, so it was never
-closed, and it lacks the release 2.5 mends. Release 2.3 (commit e54424d)
-is the last release before 2.5 closed in full: one `make signoff` in a
+No layout of release 2.5 has finished at this commit, so release 2.5 is
+not the current release: it is not signed off, requirement 6 is unknown
+for it, `views/2.5/` does not exist, and the picture above is release
+2.3's. Run r31 (`make v2` in a clean clone of 3c6b7e9) stopped after the
+flow's ECO routing, when its session ended; its record gives the stages it
+finished. Run r32 builds the same layout inputs again (`make v2` in a
+clean clone of 06d3d9c) and has not finished at this commit. Its netlist
+fills 69.8% of the core (Open items).
+
+Release 2.4 (commit b1133b1, run r28) is the last finished layout. It gave
+SIGNOFF PASS but failed the own clock report at 351.0 ps of dfi_clk
+insertion at SS, so it was never closed, and it lacks the release 2.5
+mends (it keeps the class of 64 commands, with no copy for a carried list
+and no whole flags in the write store). Release 2.3 (commit e54424d) is
+the last closed release and the one to integrate: one `make signoff` in a
 clean clone of e54424d with an empty build folder built and signed it off
 (run r27), with RELEASE SIGNOFF PASS. It lacks the mends of releases 2.4
-and 2.5. `make v2` and `make signoff` at commit b1133b1 build release 2.4,
+and 2.5 (its unrecorded entries take any command, and it has none of the
+class storage or the whole flags). `make v2` and `make signoff` at commit b1133b1 build release 2.4,
 and at commit e54424d release 2.3.
 
 Release 2.2 is built and signed off by `make signoff` at commit eae1169
@@ -48,7 +59,8 @@ history.
 
 ## Targets
 
-The table gives release 2.3. Every layout figure comes from run r26
+The table gives release 2.3, the last closed release; no release 2.5
+figure stands in it. Every layout figure comes from run r26
 (record `runs/r26_release_2_3_signoff.rst`): release 2.3 built by `make
 signoff` in a clean clone of commit 88837f2 with an empty build folder,
 whose sign-off run, made again on that build once its views were committed
@@ -92,13 +104,13 @@ command is `make ci`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | `signoff run --only lock,design,bench,coverage,mutants` on release 2.5's configuration beside its flow through placement and the floorplan check, then `signoff run --early` on the placed database (@@CI@@) |
+| `make ci` | `signoff run --only lock,design,bench,coverage,mutants` on release 2.5's configuration beside its flow through placement and the floorplan check, then `signoff run --early` on the placed database (49.4 minutes in the project's CI run of commit 06d3d9c) |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/ddr5_einj/` (release 2.5 takes the synthesis and floorplan from there, and the later stages are release 1.0's) |
 | `make gds` | release 1.0's flow to GDS in `build/ddr5_einj/` (clock tree, shift-mode hold repair, routing, fill, the ECO on the routed database), which only the releases before 2.1 use |
 | `make views` | LEF, netlist, SPEF, SDC per mode, max and min Liberty at SS, TT and FF and the offset schedule into `views/` of `BUILD_DIR` (of `build/ddr5_einj_v2_5` for the committed `views/2.5/`) |
 | `make eco1`, `make eco2` | the 1.1 clock ECO and the 1.2 grid ECO of the releases before 2.1, which build them at commit 24ecda4 |
-| `make v2` | release 2.5: synthesis and floorplan in `build/ddr5_einj/`, the flow with `flow/settings_2_0.tcl` on 12 threads into `build/ddr5_einj_v2_5_flow/`, then the clock trim of the SRAM pins and the decode group (with the decode slot gate's enable, the clock leaf twins and the slew step), GDS and views into `build/ddr5_einj_v2_5/` (@@V2TIME@@) |
-| `make signoff` | release 2.5 from the RTL, `signoff run --record` on `signoff/ddr5_einj_v2_5.toml`, the own scripts on its database beside it (three at a time), then the SRAM trim's port comparison, the drop split and the power by part (`scripts/release_signoff`, which ends RELEASE SIGNOFF PASS or FAIL; SIGNOFF_JOBS sets the sign-off run's jobs, 6 by default; @@SIGNOFFTIME@@) |
+| `make v2` | release 2.5: synthesis and floorplan in `build/ddr5_einj/`, the flow with `flow/settings_2_0.tcl` on 12 threads into `build/ddr5_einj_v2_5_flow/`, then the clock trim of the SRAM pins and the decode group (with the decode slot gate's enable, the clock leaf twins and the slew step), GDS and views into `build/ddr5_einj_v2_5/` (no release 2.5 build has finished: run r31 took 4.5 hours to the end of the flow's ECO routing) |
+| `make signoff` | release 2.5 from the RTL, `signoff run --record` on `signoff/ddr5_einj_v2_5.toml`, the own scripts on its database beside it (three at a time), then the SRAM trim's port comparison, the drop split and the power by part (`scripts/release_signoff`, which ends RELEASE SIGNOFF PASS or FAIL; SIGNOFF_JOBS sets the sign-off run's jobs, 6 by default; not run for release 2.5) |
 | `make own-scripts` | the own checks and their bad inputs on `BUILD_DIR`: floorplan, cell and clock reports, path report, port arcs, view and abstract checks, four-state runs (with AHB responses judged), gating check, scan shift, idle power |
 | `make gating-check` | every bench test with the coarse gates working and held open, ports compared at every edge, gate probes in the working build |
 | `make path-report` | the worst path in full of the shadow loop, the write store read and compare, the clock gate enables and each port group at SS, and of hold and each port group at FF, into `paths_ss.rpt` and `paths_ff.rpt` |
@@ -112,7 +124,13 @@ command is `make ci`.
 
 ## Open items
 
-@@INSERTION_ITEM@@
+- Requirement 6 (at most 350 ps of dfi_clk insertion at flops without an
+  offset) is unknown for release 2.5, since no layout finished. After the
+  tree stage of run r31 the nominal registers saw 320.6 ps mean and 339.8
+  ps max at SS on placement wires, from a pad target of 331.8 ps; in run
+  r29b the insertion rose about 7 ps past its pad target by the hold
+  stage. Release 2.4 missed it (351.0 ps at SS, run r28), and the release
+  goal of 340 ps at SS was last met by release 2.1.
 - The specification's starting utilization of 54% (the floorplan check's
   band is 3 points) is unmet by release 2.5's netlist: it fills 69.8% of
   the core (release 2.4: 59.1%, release 2.3: 57.9%) under the outline that
@@ -120,8 +138,13 @@ command is `make ci`.
   keeps for the chip. The 1024-entry class register, the 1024-entry ring of
   dropped commands and the list's copy of the classes add about 3,100
   flops, and synthesis gives 12,160.1 um2 against release 2.4's 9,535.2 um2
-  (run r31). The floorplan check reports the item as UNMET for the
-  release's build folders and still fails it for any other floorplan.
+  (run r31). This takes the listed miss of release 2.3 (57.9%) past its
+  figure, so the listing covers nothing: the item is open, and nothing
+  has been tried yet to keep the classes at less cost. The floorplan check
+  reports the item as UNMET for the release's build folders and still
+  fails it for any other floorplan. The netlist also slows the flow: run
+  r31 needed 4.5 hours to the flow's ECO routing, where `make v2` of
+  release 2.3 took 116.9 minutes in run r26.
 - The reference model keeps the class of every command for 4096 commands
   and knows it for a carried entry, so it never ends a pairing for a lost
   class; the RTL keeps 1024 by sequence and by drop number and the list's

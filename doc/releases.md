@@ -13,7 +13,7 @@ rebuilds and signs off releases 1.0 to 2.0.
 
 | Release | Commit | What it is | Sign-off configuration | Build folder | Run |
 |---|---|---|---|---|---|
-| 2.5 | @@COMMIT@@ | The RTL with the classes of entries without a record kept for 1024 commands and with the list, and the write store's whole flags, through release 2.4's flow from its own synthesis and floorplan | `signoff/ddr5_einj_v2_5.toml` | `build/ddr5_einj_v2_5_flow/`, `build/ddr5_einj_v2_5/` | r29 to r31 |
+| 2.5 | none yet (RTL of 3c6b7e9) | The RTL with the classes of entries without a record kept for 1024 commands and with the list, and the write store's whole flags, through release 2.4's flow from its own synthesis and floorplan; no layout finished | `signoff/ddr5_einj_v2_5.toml` | `build/ddr5_einj_v2_5_flow/`, `build/ddr5_einj_v2_5/` | r29 to r32 |
 | 2.4 | b1133b1 | The RTL with the class of entries without a record (64 kept), through release 2.3's flow from its own synthesis and floorplan; not closed (351.0 ps of insertion) | `signoff/ddr5_einj_v2_4.toml` | `build/ddr5_einj_v2_4_flow/`, `build/ddr5_einj_v2_4/` | r28 |
 | 2.3 | e54424d | The RTL with the carried tail's write replays and runs, and RETRY_DATA's devices at an overlap, mended, through release 2.2's flow from its own synthesis and floorplan, with the SRAM leads mended and the decode group trimmed | `signoff/ddr5_einj_v2_3.toml` | `build/ddr5_einj_v2_3_flow/`, `build/ddr5_einj_v2_3/` | r24 to r27 |
 | 2.2 | 3a8de02 | The RTL with six repairs of the 2.1 repairs through release 2.1's flow from its own synthesis and floorplan, with overshooting tree pads taken out again | `signoff/ddr5_einj_v2_2.toml` | `build/ddr5_einj_v2_2_flow/`, `build/ddr5_einj_v2_2/` | r22, r23 |
@@ -47,7 +47,11 @@ which loads in the cycle after a build from new drops. The clock tree stage
 also moves, in a second pass, a gate whose latest register lies more than
 15 ps past the body target to an earlier tap.
 
-@@RELEASE_2_5_RESULT@@
+No layout of release 2.5 has finished at this commit, so it has no
+commit of its own as a release, no views and no sign-off, and it goes to
+no chip. Run r31 stopped after the flow's ECO routing when its session
+ended, and run r32 builds the same layout inputs again. Its netlist fills
+69.8% of the core, against 57.9% for release 2.3 (README, Open items).
 
 ## Release 2.4
 
