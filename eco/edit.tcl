@@ -227,6 +227,132 @@ if {$slot_root eq "NULL" || [$slot_root getInst] ne $decode_branch_gate} {
     note "decode slot gate on the root tree: its enable ANDed with [$branch_enable getName] of [$decode_branch_gate getName]"
 }
 
+# Late registers. The tree stage pads early branches up to its pad target on
+# placement wires, and on extracted wires a padded branch can come later
+# than the specification's insertion allows. Where a register without an
+# offset lies past eco_late_register_ps at SS, the tree's delay buffer
+# (branch_delay_*) nearest above it within its branch is taken out and its
+# sinks hang on the net that fed it, provided that no register below it
+# then comes earlier than the earliest register of the tree, so the skew
+# does not grow. A buffer above an SRAM pin or the decode slot group stays,
+# since those groups keep their own plan. The registers below take the
+# buffer's delay off their latency, and each later register is judged on
+# those figures.
+set offset_pins {}
+foreach inst [sram_macros] {
+    dict set offset_pins [$inst findITerm clk] 1
+}
+foreach iterm [branch_registers [[$slot_gate findITerm GCLK] getNet]] {
+    dict set offset_pins $iterm 1
+}
+update_arrivals
+set late_latency {}
+foreach pin [sta::all_registers -clock_pins -clock dfi_clk] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock] || [dict exists $offset_pins $iterm]} {
+        continue
+    }
+    set latency [clock_latency $pin dfi_clk ss]
+    if {$latency ne ""} {
+        dict set late_latency $iterm $latency
+    }
+}
+set late_floor [tcl::mathfunc::min {*}[dict values $late_latency]]
+set late_before [tcl::mathfunc::max {*}[dict values $late_latency]]
+set late_pads {}
+set late_kept {}
+foreach {iterm value} [lsort -real -decreasing -stride 2 -index 1 $late_latency] {
+    if {[dict get $late_latency $iterm] <= $eco_late_register_ps} {
+        continue
+    }
+    # nearest tree delay buffer above the register, through buffers only
+    set pad ""
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set driver [[$net getFirstOutput] getInst]
+        set master [[$driver getMaster] getName]
+        if {![regexp {^(BUF|INV|CKINV)} $master]} {
+            break
+        }
+        if {[regexp {^branch_delay_[0-9]+$} [$driver getName]] && ![dict exists $late_pads $driver]} {
+            set pad $driver
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    if {$pad eq "" || [dict exists $late_kept $pad]} {
+        continue
+    }
+    set below [branch_registers [[$pad findITerm Y] getNet]]
+    set pad_in [clock_latency [get_pins [$pad getName]/A] dfi_clk ss]
+    set pad_out [clock_latency [get_pins [$pad getName]/Y] dfi_clk ss]
+    if {$pad_in eq "" || $pad_out eq ""} {
+        utl::error ECO 13 "late registers: no SS clock arrival at [$pad getName]"
+    }
+    set delay [expr {$pad_out - $pad_in}]
+    set earliest ""
+    set blocked 0
+    foreach sink $below {
+        if {[dict exists $offset_pins $sink]} {
+            set blocked 1
+            break
+        }
+        if {[dict exists $late_latency $sink]} {
+            set value [dict get $late_latency $sink]
+            if {$earliest eq "" || $value < $earliest} {
+                set earliest $value
+            }
+        }
+    }
+    if {$blocked || $earliest eq "" || $earliest - $delay < $late_floor} {
+        dict set late_kept $pad 1
+        continue
+    }
+    dict set late_pads $pad [list [[$pad getMaster] getName] $delay [llength $below]]
+    foreach sink $below {
+        if {[dict exists $late_latency $sink]} {
+            dict set late_latency $sink [expr {[dict get $late_latency $sink] - $delay}]
+        }
+    }
+}
+set late_after [tcl::mathfunc::max {*}[dict values $late_latency]]
+set late_feeds {}
+set late_removed {}
+dict for {pad figures} $late_pads {
+    set name [$pad getName]
+    set input_net [[$pad findITerm A] getNet]
+    set output_net [[$pad findITerm Y] getNet]
+    set sinks {}
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $pad} {
+            lappend sinks $iterm
+        }
+    }
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+    odb::dbInst_destroy $pad
+    if {[$output_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$output_net getWire]
+    }
+    odb::dbNet_destroy $output_net
+    lappend late_feeds [$input_net getName]
+    lappend late_removed [list $name {*}$figures]
+}
+foreach name [lsort -unique $late_feeds] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        lappend removed_nets $net
+    }
+}
+note [format "late registers: latest %.1f ps at SS (floor %.1f ps), %d tree delay buffers taken out, %d kept, predicted latest %.1f ps" \
+    $late_before $late_floor [llength $late_removed] [dict size $late_kept] $late_after]
+foreach removed $late_removed {
+    lassign $removed name master delay count
+    note [format "late registers: %s (%s, %.1f ps at SS) taken out above %d sinks" $name $master $delay $count]
+}
+
 # Clock leaves with a slow edge. The far half of the sinks of a leaf
 # buffer whose slowest clock pin passes the slew bound moves to a twin of
 # that buffer beside them, fed from the same net.
@@ -462,6 +588,9 @@ foreach inst $added {
 foreach inst $resized {
     puts $file "resized [$inst getName] [dict get $masters [$inst getName]] [[$inst getMaster] getName]"
 }
+foreach removed $late_removed {
+    puts $file "removed [lindex $removed 0] [lindex $removed 1]"
+}
 foreach inst $swapped_only {
     puts $file "swapped [$inst getName] [dict get $masters [$inst getName]] [[$inst getMaster] getName]"
 }
@@ -470,7 +599,7 @@ foreach net $touched {
 }
 puts $file "fill removed $fill_removed, placed [expr {$fill_after - $fill_before}]"
 close $file
-note "eco1: [llength $added] cells added, [llength $resized] resized, [llength $swapped_only] threshold swaps,\
+note "eco1: [llength $added] cells added, [llength $resized] resized, [llength $late_removed] taken out, [llength $swapped_only] threshold swaps,\
     [llength $touched] nets to route again, $fill_removed fill cells cleared and [expr {$fill_after - $fill_before}] placed"
 close $progress
 write_db $build_dir/eco1_placed.odb

@@ -56,3 +56,9 @@ set eco_leaf_slew_ps 58.0
 # A buffer whose net brings a pin within this share of the 320 ps slew
 # limit is made stronger by the trim stage
 set eco_slew_margin_pct 10.0
+
+# A register without an offset later than this at SS on the start's
+# extracted wires loses the tree's delay buffer nearest above it, where the
+# skew allows (specification: at most 350 ps of insertion; the margin
+# covers the change that the incremental route and extraction bring)
+set eco_late_register_ps 345.0
