@@ -212,7 +212,10 @@ $(BUILD_DIR)/eco1_before.txt: $(ECO1_START) eco/measure.tcl $(ECO1_COMMON)
 $(BUILD_DIR)/eco1_placed.odb: $(BUILD_DIR)/eco1_before.txt $(ECO1_START) eco/edit.tcl $(ECO1_COMMON)
 	$(call run_stage,eco1_edit,env ECO_MEASURE=$< ECO_START_DIR=$(ECO_START_DIR) $(openroad) eco/edit.tcl)
 
-$(BUILD_DIR)/eco1_routed.odb: $(BUILD_DIR)/eco1_placed.odb flow/eco_route.tcl flow/settings_eco.tcl $(ECO1_COMMON)
+$(BUILD_DIR)/eco1_held.odb: $(BUILD_DIR)/eco1_placed.odb $(ECO1_START) eco/shift_hold.tcl constraints/$(DESIGN)_shift.sdc $(ECO1_COMMON)
+	$(call run_stage,eco1_shift_hold,env ECO_START_DIR=$(ECO_START_DIR) ECO_HOLD_INPUT=$< ECO_HOLD_OUTPUT=$@ $(openroad) eco/shift_hold.tcl)
+
+$(BUILD_DIR)/eco1_routed.odb: $(BUILD_DIR)/eco1_held.odb flow/eco_route.tcl flow/settings_eco.tcl $(ECO1_COMMON)
 	$(call run_stage,eco1_route,env ECO_INPUT=$< ECO_OUTPUT=$@ $(openroad) flow/eco_route.tcl)
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/eco1_routed.odb $(BUILD_DIR)/eco1_before.txt eco/finish.tcl eco/summary.tcl $(ECO1_COMMON)
