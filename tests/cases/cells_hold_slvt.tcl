@@ -27,10 +27,17 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set free_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu - $macro_area}]
 
-# Hold buffers up to 5 points over the placement density
+# Hold buffers up to 5 points over the placement density, and at least
+# enough for 10% of the cell area in hold buffers with ten left unplaced,
+# since a netlist that already fills the core past that density needs none
+# for the first (release 2.5's final database: 68.5% of the free core)
 set buffer [$db findMaster BUFx24_ASAP7_75t_R]
 set buffer_area [expr {double([$buffer getWidth]) * [$buffer getHeight] / $dbu / $dbu}]
 set added [expr {int(ceil((($place_density + 0.05) * $free_area - $cell_area) / $buffer_area))}]
+set least [expr {int(ceil(0.10 * $cell_area / $buffer_area)) + 10}]
+if {$added < $least} {
+    set added $least
+}
 for {set index 0} {$index < $added} {incr index} {
     set inst [odb::dbInst_create $block $buffer hold[expr {900000 + $index}]]
     if {$index < $added - 10} {
