@@ -9,11 +9,14 @@ places four copies, one per subchannel, and they share nothing: each copy has
 its own clocks, resets, AHB slave, trace port and scan chains.
 
 Release 2.3 (commit e54424d) is the one to integrate: it is the last
-closed release. Release 2.5 holds the RTL mends of the retry tracker
-(release notes), but no layout of it has finished, so it has no views and
-no sign-off. It is built to replace release 2.3 without a change at the
-chip's floorplan: the same ports, pins, pin order, outline and M9 supply
-pins. Release 2.4 was never closed and goes to no chip. What release 2.5
+closed release. It carries the faults of the retry tracker's write checks
+that releases 2.4 and 2.5 mend (release notes). Release 2.5 holds those
+mends, and its layout is finished and was signed off on its build (run
+r32, views in ``views/2.5/``), but it is not closed: its netlist misses
+the specification's starting utilization by far, and no one-run sign-off
+from a clean checkout was made. It is built to replace release 2.3
+without a change at the chip's floorplan: the same ports, pins, pin
+order, outline and M9 supply pins. Release 2.4 was never closed and goes to no chip. What release 2.5
 changes against release 2.3 is given in the next section, what release 2.3
 changed against 2.2 in the one after, and so on back to release 2.1 against
 2.0. The sections after those compare release 2.0 with release 1.2 and
@@ -40,9 +43,26 @@ Release 2.5 changes only the retry tracker, and what software reads of it
   such a retry ends RETRY_NOT_RECORDED where release 2.3 could give
   RETRY_DATA or never close.
 
-No power, insertion or timing figure of release 2.5 exists, since no
-layout of it has finished; the figures of release 2.3 below stand for the
-release to integrate.
+The views of release 2.5 are in ``views/2.5/``. ``make v2`` writes them with
+the netlist, SPEF and SDC per mode into ``build/ddr5_einj_v2_5/views``.
+Release 2.5 is not closed (README), so these figures describe a layout
+that no chip should take yet:
+
+===============================  ==============  ==============
+Per copy at TT                   Release 2.3     Release 2.5
+===============================  ==============  ==============
+Full load, sign-off (mW)         84.84           85.81
+Standard cells at full load      32.34           33.31
+Drop at full load, VDD           1.87%           1.86%
+===============================  ==============  ==============
+
+The figures come from runs r26 and r32. The dfi_clk registers without an
+offset of release 2.5 see 324.2 ps on average at SS from an ideal edge at
+the pin (251.4 ps at TT, 213.1 ps at FF), with a spread of 296.8 to 343.1
+ps at SS, against 321.6 ps mean and 345.2 ps at the latest in release
+2.3. Hold inside the block is +0.5 ps at its worst, and setup at SS +6.5
+ps. The idle power of release 2.5 was not measured (the own idle-power
+run of run r32 did not end).
 
 Release 2.3 against release 2.2
 -------------------------------

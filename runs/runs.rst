@@ -43,6 +43,6 @@ r28   release 2.4, class of unrecorded entries signoff     +2.3    0         +5.
 r29   release 2.5, 1024 classes (1b0aa63)     tree stop   n/a     n/a       n/a    n/a       n/a    n/a     pad target 353.8 ps
 r29b  r29 with root-gated class banks         route stop  n/a     n/a       n/a    n/a       n/a    n/a     85,941 synth; 354.0 ps max at SS after the tree
 r30   r29b, late-register rule in one pass    tree stop   n/a     n/a       n/a    n/a       n/a    n/a     pad target 347.1 ps
-r31   release 2.5, list class copy            route stop  n/a     n/a       n/a    0         n/a    n/a     89,379 synth; 88,698 placed; ended after ECO routing
-r32   r31 again, clean clone of 06d3d9c       running     n/a     n/a       n/a    n/a       n/a    n/a     not finished at this commit
+r31   release 2.5, list class copy            route stop  n/a     n/a       n/a    0         n/a    n/a     89,379 synth; 88,698 placed; session ended after ECO routing
+r32   release 2.5, clean clone, trim again    signoff     +6.5    0         +0.5   0         0      14680   88,698; 95,330 final; SIGNOFF FAIL (power goals), 343.1 ps
 ====  ======================================  ==========  ======  ========  =====  ========  =====  ======  ===========================

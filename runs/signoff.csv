@@ -164,3 +164,24 @@ ddr5_einj-v2.4,standard_cell_power_mw,32.5965
 ddr5_einj-v2.4,synth_cells,67816
 ddr5_einj-v2.4,timed_endpoints,57513
 ddr5_einj-v2.4,wire_length_um,560450
+ddr5_einj-v2.5,bench_commands_per_cycle,2
+ddr5_einj-v2.5,bench_idle_end_ns,2258.7
+ddr5_einj-v2.5,bench_idle_start_ns,1592.3
+ddr5_einj-v2.5,bench_workload_end_ns,1177.7
+ddr5_einj-v2.5,bench_workload_start_ns,768.8
+ddr5_einj-v2.5,bench_write_gbps,288.03
+ddr5_einj-v2.5,cell_area_um2,14680.2
+ddr5_einj-v2.5,core_area_um2,26630.7
+ddr5_einj-v2.5,die_area_um2,28089.8
+ddr5_einj-v2.5,die_aspect_ratio,1.49901
+ddr5_einj-v2.5,excepted_endpoints,226
+ddr5_einj-v2.5,exceptions,12
+ddr5_einj-v2.5,hold_slack_ns,0.000463
+ddr5_einj-v2.5,max_delays_ns,7.611
+ddr5_einj-v2.5,period_ns,1.111
+ddr5_einj-v2.5,power_mw,85.8077
+ddr5_einj-v2.5,setup_slack_ns,0.006457
+ddr5_einj-v2.5,standard_cell_power_mw,33.3063
+ddr5_einj-v2.5,synth_cells,89379
+ddr5_einj-v2.5,timed_endpoints,70971
+ddr5_einj-v2.5,wire_length_um,673743

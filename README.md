@@ -7,44 +7,56 @@ chosen CA beat, parity bit, data bit or CRC bit of a chosen command, predicts
 the ALERT_n that the RCD or the DRAM must raise, checks the controller's retry
 against a command history and a write store in seven SRAM macros, and reports
 64-bit event records on a trace port. Configuration and counters sit on
-AHB-Lite. The block is built in ASAP7 as one flat level of about 60,000
-placed standard cells (the first estimate was 50,000) and eight macros.
+AHB-Lite. The block is built in ASAP7 as one flat level of standard cells
+(95,330 placed in release 2.5, 71,458 in release 2.3; the first estimate
+was 50,000) and eight macros.
 
-![Final database of release 2.3 (run r26), the last closed release, cells coloured by unit: pipe red, decode yellow, shadow green, trigger blue, write queue orange, burst purple, alert cyan, retry magenta, event light green, trace pink, AHB teal, registers lavender, cells without a unit name dark grey, macros light grey](runs/r26_final.png)
+![Final database of release 2.5 (run r32), cells coloured by unit: pipe red, decode yellow, shadow green, trigger blue, write queue orange, burst purple, alert cyan, retry magenta, event light green, trace pink, AHB teal, registers lavender, cells without a unit name dark grey, macros light grey](runs/r32_final.png)
 
-Release 2.5 holds the RTL mends of three faults of the retry tracker that
-release 2.4 left (retry section, Entries without a record):
-the class of an entry without a record is kept for the last 1024 commands
-by sequence and by drop number (was 64), a list built from new drops keeps
-a copy of the classes for its range as long as it lives, so an entry that
-an overlap carries keeps its class, and a WR whose burst was stored only in
-part across a check's close has no stored copy. The testbench cases
-`retry_write_across_close`, `retry_range_enabled_late`,
-`retry_long_carried_tail` and `retry_carried_unrecorded` fail on the RTL
-before the mends. `make v2` builds release 2.5 from its own synthesis and
-floorplan with release 2.4's flow, to replace release 2.3 at the chip with
+Release 2.5 mends three faults of the retry tracker that release 2.4 left
+(retry section, Entries without a record): the class of an entry without
+a record is kept for the last 1024 commands by sequence and by drop number
+(was 64), a list built from new drops keeps a copy of the classes for its
+range as long as it lives, so an entry that an overlap carries keeps its
+class, and a WR whose burst was stored only in part across a check's close
+has no stored copy. The testbench cases `retry_write_across_close`,
+`retry_range_enabled_late`, `retry_long_carried_tail` and
+`retry_carried_unrecorded` fail on the RTL before the mends. `make v2`
+builds release 2.5 from its own synthesis and floorplan with release 2.4's
+flow and a clock trim that also takes out tree pads above late registers
+and repairs hold in shift mode, to replace release 2.3 at the chip with
 the same ports, pins, pin order, outline and supply pins.
 
-No layout of release 2.5 has finished at this commit, so release 2.5 is
-not the current release: it is not signed off, requirement 6 is unknown
-for it, `views/2.5/` does not exist, and the picture above is release
-2.3's. Run r31 (`make v2` in a clean clone of 3c6b7e9) stopped after the
-flow's ECO routing, when its session ended; its record gives the stages it
-finished. Run r32 builds the same layout inputs again (`make v2` in a
-clean clone of 06d3d9c) and has not finished at this commit. Its netlist
-fills 69.8% of the core (Open items).
+Release 2.5's layout is finished (run r32; views at commit 1f8f1b0), but
+the release is not closed. `make v2` in a clean clone with an empty build
+folder built it, and `make signoff` in that clone, once the views were
+committed, ran the sign-off on that build: SIGNOFF FAIL ddr5_einj-v2.5 on the release's two power goals
+alone (85.81 mW at full load against 85.5 mW, standard cells 33.31 mW
+against 33.0 mW), with every other check passed (setup +6.5 ps at SS, hold
++0.5 ps, DRC, LVS, drop, frozen pins and outline, rebuilt views, bench,
+coverage, mutants), and the own cell report failed on utilization, so
+release 2.5 has no RELEASE SIGNOFF PASS. It meets
+requirement 6 (343.1 ps of dfi_clk insertion at SS in the own clock
+report, limit 350 ps) and misses requirement 8: its netlist fills 69.8% of
+the core at the floorplan and 68.5% of the free core in the final
+database, where the own cell report allows 62% (Open items). No one `make
+signoff` from a clean checkout with an empty build folder was run for it.
 
-Release 2.4 (commit b1133b1, run r28) is the last finished layout. It gave
-SIGNOFF PASS but failed the own clock report at 351.0 ps of dfi_clk
-insertion at SS, so it was never closed, and it lacks the release 2.5
-mends (it keeps the class of 64 commands, with no copy for a carried list
-and no whole flags in the write store). Release 2.3 (commit e54424d) is
-the last closed release and the one to integrate: one `make signoff` in a
-clean clone of e54424d with an empty build folder built and signed it off
-(run r27), with RELEASE SIGNOFF PASS. It lacks the mends of releases 2.4
-and 2.5 (its unrecorded entries take any command, and it has none of the
-class storage or the whole flags). `make v2` and `make signoff` at commit b1133b1 build release 2.4,
-and at commit e54424d release 2.3.
+Release 2.3 (commit e54424d) is the last closed release and the one to
+integrate: one `make signoff` in a clean clone of e54424d with an empty
+build folder built and signed it off (run r27), with RELEASE SIGNOFF PASS.
+It lacks the mends of releases 2.4 and 2.5: its unrecorded entries take
+any command, it keeps no class for them, and its write store has no whole
+flags, so it carries the serious faults of the retry tracker's write
+checks that the release notes give under releases 2.4 and 2.5. Release 2.4
+(commit b1133b1, run r28) gave SIGNOFF PASS but failed the own clock
+report at 351.0 ps of dfi_clk insertion at SS, so it was never closed; it
+keeps the class of 64 commands only, with no copy for a carried list and
+no whole flags. `make v2` and `make signoff` at commit b1133b1 build
+release 2.4, and at commit e54424d release 2.3. The tree-pad step of the
+trim (commit 3e18908) and its shift-mode hold stage (commit 7f3f325) are
+in every `make v2` from those commits on; releases 2.3 and 2.4, built at
+their own commits, have neither.
 
 Release 2.2 is built and signed off by `make signoff` at commit eae1169
 (run r23). Release 2.1 was built from the RTL before the 2.2 repairs (`make
@@ -59,41 +71,45 @@ history.
 
 ## Targets
 
-The table gives release 2.3, the last closed release; no release 2.5
-figure stands in it. Every layout figure comes from run r26
-(record `runs/r26_release_2_3_signoff.rst`): release 2.3 built by `make
-signoff` in a clean clone of commit 88837f2 with an empty build folder,
-whose sign-off run, made again on that build once its views were committed
-(commit 5220734), gave SIGNOFF PASS. Run r27 (record
-`runs/r27_clean_signoff.rst`), one `make signoff` in a clean clone of
-commit e54424d, rebuilt the same layout and views and gave the same
-figures. The bench figures come
-from sign-off's function checks in run r26 and from `.ci/run` on a clean
-clone of commit 88837f2 with an empty HOME, which gave the same. The
-targets of releases 1.0 to 2.2 stand in the release notes.
+The table gives release 2.5, which is not closed (the misses are marked).
+Every layout figure comes from run r32 (record `runs/r32_release_2_5.rst`):
+`make v2` in a clean clone with an empty build folder, its views committed
+(commit 1f8f1b0), and `make signoff` in that clone on that build. The
+mutant and coverage figures come from `.ci/run` on a clean clone of commit
+2a5d323 with an empty HOME, whose RTL is release 2.5's and whose bench
+holds `retry_class_sweep`, which the sign-off run's bench did not. The figures of release 2.3, the
+last closed release, stand in the release notes and in run r26's record.
 
 | Target | Specification or release goal | Measured |
 |---|---|---|
-| Placed standard cells | about 50,000 (first estimate), corrected plan 59,000 | 65,745 before the tree, 71,458 final with tree, pads, hold buffers, repair, the SRAM leads and trim, the decode delay, the decode enable gate, the clock leaf twins and the slew step |
-| Synthesized cells (ceiling) | at most 100,000 | 65,270, 13,459 flops |
-| Outline | fixed at freeze: 28,050 to 28,130 um2, 1.49 to 1.51 | die 136.89 x 205.20 um (28,090 um2), 1.499, with 52.9% of the free core in standard cells |
-| Setup at SS | no negative slack | +12.0 ps (func, extracted) |
-| Hold at every corner | no negative slack | +4.1 ps, the worst of func and shift (shift at FF; func +5.0 ps) |
-| Throughput | 288 Gb/s, 2 commands a cycle | 288.03 Gb/s, 2.0 commands a cycle (RTL and both netlists) |
-| Bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | the ten sign-off runs pass, 99.61% of lines and 97.54% of branches, 28 of 30 mutants (93.3%), 16 of 20 in control logic (80%) |
-| Clock gating transparent | same ports with the coarse gates held open | 10 of 10 tests equal at every clock edge, and enables one cycle late caught |
-| Power at full load (release goal) | at most 85.5 mW, standard cells at most 33.0 mW | 84.84 mW, standard cells 32.34 mW (release 2.2: 83.58 and 31.08) |
-| dfi_clk insertion at flops without offset | at most 350 ps; release goal 340 ps at SS | 345.2 ps at SS (321.6 mean), 271.7 at TT, 235.3 at FF: the specification is met and the release goal missed (release 2.2: 345.7 ps) |
-| Skew among flops without offset | at most 80 ps | 62.3 ps at SS, 54.9 at TT, 53.3 at FF |
-| Scheduled offsets | within 120 ps of nominal and 20 ps of plan, each member | SRAM -65.7 / -55.1 / -50.9 ps at SS / TT / FF, every member within 13.5 ps of plan. Decode -60.7 / -45.6 / -37.7 ps, every member within 7.1 ps |
-| Clock-pin slew at TT | at most 60 ps | 46.7 ps over 13,467 clock pins |
-| Hold buffers | under 8% of cell area | 1.95% (3,033 buffers, 221.1 um2), of which 298 on scan shift-in, 2,611 on data, 112 on SRAM inputs and 12 on other pins |
-| SLVT share | at most 35% of cells | 7.6% |
-| Idle power | at most 15% of full load | 3.9% (1.227 against 31.601 mW of standard cells, `scripts/idle_power`) |
-| Static IR drop | at most 3% per rail | 1.87% on VDD and 1.50% on VSS at full load (sign-off; the drop split agrees within 0.7 uV) |
+| Placed standard cells | about 50,000 (first estimate), corrected plan 59,000 | 88,698 before the tree (run r31, which run r32 repeated), 95,330 final with tree, pads, hold buffers, repair, the SRAM leads and trim |
+| Synthesized cells (ceiling) | at most 100,000 | 89,379, 17,075 flops |
+| Outline and starting utilization | fixed at freeze: 28,050 to 28,130 um2, 1.49 to 1.51; 54% starting utilization | die 136.89 x 205.20 um (28,090 um2), 1.499; **missed**: 69.8% of the core at the floorplan, 68.5% of the free core in standard cells in the final database (own cell report limit 62%) |
+| Setup at SS | no negative slack | +6.5 ps (sign-off, extracted) |
+| Hold at every corner | no negative slack | +0.5 ps, the worst of func and shift |
+| Throughput | 288 Gb/s, 2 commands a cycle | 288.03 Gb/s, 2.0 commands a cycle (bench) |
+| Bench, coverage, mutants | every run passes, 90% lines and branches, 85% and 70% of mutants | the ten sign-off runs pass (16 of 16 items), 99.72% of lines and 97.78% of branches, 29 of 30 mutants (96.7%), 16 of 20 in control logic (80%) (`.ci/run` on 2a5d323) |
+| Power at full load (release goal) | at most 85.5 mW, standard cells at most 33.0 mW | **missed**: 85.81 mW, standard cells 33.31 mW (release 2.3: 84.84 and 32.34) |
+| dfi_clk insertion at flops without offset | at most 350 ps; release goal 340 ps at SS | 343.1 ps at SS (324.2 mean), 268.2 at TT, 232.4 at FF: the specification is met and the release goal missed |
+| Skew among flops without offset | at most 80 ps | 46.3 ps at SS, 41.0 at TT, 42.3 at FF |
+| Scheduled offsets | within 120 ps of nominal and 20 ps of plan, each member | SRAM -63.9 / -52.3 / -47.2 ps at SS / TT / FF, every member within 10.2 ps of plan. Decode -54.8 / -38.8 / -30.1 ps, every member within 9.9 ps |
+| Clock-pin slew at TT | at most 60 ps | 50.1 ps over 17,083 clock pins |
+| Hold buffers | under 8% of cell area | 1.64% (3,301 buffers, 240.6 um2), of which 601 on scan shift-in, 2,396 on data, 301 on SRAM inputs and 3 on other pins |
+| SLVT share | at most 35% of cells | 7.2% |
+| Static IR drop | at most 3% per rail | 1.86% on VDD and 1.49% on VSS at full load (sign-off) |
 | DRC, LVS, routing | clean | DRC clean, LVS with no short or open, 0 routing violations |
-| Pins and outline | those of release 2.2 | frozen ports, pins, pin order and outline against release 2.2's frame, 0 changes; abstract pins and outline equal to release 2.2's (`make lef-compare`, 987 pins) |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** on ddr5_einj-v2.3 (31 checks); faults 2 of 2, goals 8 of 8, frozen 4 of 4, rebuilt 8 of 8 with the committed views; every own script ended and passed with its bad input caught. In run r27, one `make signoff` from a clean checkout, `scripts/release_signoff` ended RELEASE SIGNOFF PASS (run r26's ended FAIL on the rebuilt check alone, the views then committed being run r25's) |
+| Pins and outline | those of release 2.2 | frozen ports, pins, pin order and outline against release 2.2's frame, 4 of 4; abstract's 987 pins and outline equal to release 2.3's (`make lef-compare`, LEF COMPARE PASS) |
+| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL** on ddr5_einj-v2.5: 30 checks passed, goals 6 of 8 (the two power goals failed); faults 2 of 2, frozen 4 of 4, rebuilt 8 of 8 with the committed views |
+
+The own scripts on run r32's build: the clock report passed at SS, TT
+and FF, the cell report failed on utilization alone, and the floorplan
+check (with its one unmet target), path report, port arcs, view and
+abstract checks, LEF comparison, four-state runs, gating check and scan
+shift passed. The idle power run had not ended when this was written, so
+the specification's idle-power target (at most 15% of full load) has no
+release 2.5 figure (release 2.3: 3.9%). The cell report's bad input did
+not fail three of its items on this netlist until commit 2a5d323 (run
+r32's record); `make check-scripts` was not run again with that mend.
 
 ## Use
 
@@ -104,12 +120,12 @@ command is `make ci`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | `signoff run --only lock,design,bench,coverage,mutants` on release 2.5's configuration beside its flow through placement and the floorplan check, then `signoff run --early` on the placed database (49.4 minutes in the project's CI run of commit 06d3d9c) |
+| `make ci` | `signoff run --only lock,design,bench,coverage,mutants` on release 2.5's configuration beside its flow through placement and the floorplan check, then `signoff run --early` on the placed database (28.2 minutes by `.ci/run` on a clean clone of commit 2a5d323 with an empty HOME, at the lowest priority beside run r32's sign-off) |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/ddr5_einj/` (release 2.5 takes the synthesis and floorplan from there, and the later stages are release 1.0's) |
 | `make gds` | release 1.0's flow to GDS in `build/ddr5_einj/` (clock tree, shift-mode hold repair, routing, fill, the ECO on the routed database), which only the releases before 2.1 use |
 | `make views` | LEF, netlist, SPEF, SDC per mode, max and min Liberty at SS, TT and FF and the offset schedule into `views/` of `BUILD_DIR` (of `build/ddr5_einj_v2_5` for the committed `views/2.5/`) |
 | `make eco1`, `make eco2` | the 1.1 clock ECO and the 1.2 grid ECO of the releases before 2.1, which build them at commit 24ecda4 |
-| `make v2` | release 2.5: synthesis and floorplan in `build/ddr5_einj/`, the flow with `flow/settings_2_0.tcl` on 12 threads into `build/ddr5_einj_v2_5_flow/`, then the clock trim of the SRAM pins and the decode group (with the decode slot gate's enable, the clock leaf twins and the slew step), GDS and views into `build/ddr5_einj_v2_5/` (no release 2.5 build has finished: run r31 took 4.5 hours to the end of the flow's ECO routing) |
+| `make v2` | release 2.5: synthesis and floorplan in `build/ddr5_einj/`, the flow with `flow/settings_2_0.tcl` on 12 threads into `build/ddr5_einj_v2_5_flow/`, then the clock trim of the SRAM pins and the decode group (with the decode slot gate's enable, the tree pads taken out above late registers, the clock leaf twins, the slew step and the shift-mode hold repair), GDS and views into `build/ddr5_einj_v2_5/` (about 172 minutes in run r32: 127 to the flow's final database, 45 for the trim, GDS and views) |
 | `make signoff` | release 2.5 from the RTL, `signoff run --record` on `signoff/ddr5_einj_v2_5.toml`, the own scripts on its database beside it (three at a time), then the SRAM trim's port comparison, the drop split and the power by part (`scripts/release_signoff`, which ends RELEASE SIGNOFF PASS or FAIL; SIGNOFF_JOBS sets the sign-off run's jobs, 6 by default; not run for release 2.5) |
 | `make own-scripts` | the own checks and their bad inputs on `BUILD_DIR`: floorplan, cell and clock reports, path report, port arcs, view and abstract checks, four-state runs (with AHB responses judged), gating check, scan shift, idle power |
 | `make gating-check` | every bench test with the coarse gates working and held open, ports compared at every edge, gate probes in the working build |
@@ -124,27 +140,46 @@ command is `make ci`.
 
 ## Open items
 
-- Requirement 6 (at most 350 ps of dfi_clk insertion at flops without an
-  offset) is unknown for release 2.5, since no layout finished. After the
-  tree stage of run r31 the nominal registers saw 320.6 ps mean and 339.8
-  ps max at SS on placement wires, from a pad target of 331.8 ps; in run
-  r29b the insertion rose about 7 ps past its pad target by the hold
-  stage. Release 2.4 missed it (351.0 ps at SS, run r28), and the release
-  goal of 340 ps at SS was last met by release 2.1.
+- Release 2.5 is not closed. Its sign-off run (run r32) failed the
+  release's power goals at full load: 85.81 mW against 85.5 mW, and
+  33.31 mW of standard cells against 33.0 mW (release 2.4: 85.10 and
+  32.60 mW in run r28). The class storage below adds about 3,100 flops;
+  the power was not broken down by part for release 2.5 (the power-parts
+  step did not run) and nothing was tried to lower it.
+- No one `make signoff` from a clean checkout with an empty build folder
+  was run for release 2.5. Run r32 committed its views between `make v2`
+  and `make signoff`, and made the clock trim twice in its build folder;
+  the idle power run, the rest of the bad inputs and the post steps of
+  its `make signoff` had not ended when it landed.
+- Requirement 6 holds for release 2.5 with 6.9 ps to spare at SS (343.1
+  ps, own clock report in run r32) only because the clock trim takes out
+  33 of the tree's pads on the routed database: on the flow's final
+  database the registers reached 355.6 ps, since the tree stage pads
+  branches on placement wires and the routed wires made padded branches
+  15 to 20 ps later. The tree stage itself was not changed. A pad above a
+  clock gate is out of the trim's reach; the latest registers left (the
+  alert unit's remainder registers, 347.2 ps predicted) sit below one. The
+  release goal of 340 ps at SS was last met by release 2.1.
 - The specification's starting utilization of 54% (the floorplan check's
-  band is 3 points) is unmet by release 2.5's netlist: it fills 69.8% of
-  the core (release 2.4: 59.1%, release 2.3: 57.9%) under the outline that
-  release 1.0's frozen netlist sized at 54.0% and that every release since
-  keeps for the chip. The 1024-entry class register, the 1024-entry ring of
-  dropped commands and the list's copy of the classes add about 3,100
-  flops, and synthesis gives 12,160.1 um2 against release 2.4's 9,535.2 um2
-  (run r31). This takes the listed miss of release 2.3 (57.9%) past its
-  figure, so the listing covers nothing: the item is open, and nothing
-  has been tried yet to keep the classes at less cost. The floorplan check
-  reports the item as UNMET for the release's build folders and still
-  fails it for any other floorplan. The netlist also slows the flow: run
-  r31 needed 4.5 hours to the flow's ECO routing, where `make v2` of
-  release 2.3 took 116.9 minutes in run r26.
+  band is 3 points) is unmet by release 2.5's netlist, far past the listed
+  miss of release 2.3 (57.9%): it fills 69.8% of the core at the floorplan
+  (release 2.4: 59.1%) under the outline that release 1.0's frozen netlist
+  sized at 54.0% and that every release since keeps for the chip, and the
+  final database of run r32 holds 14,680.2 um2 of standard cells, 68.5% of
+  the free core, where the own cell report allows 62% and fails. The
+  1024-entry class register, the 1024-entry ring of dropped commands and
+  the list's copy of the classes add about 3,100 flops (synthesis: 12,160.1
+  um2 against release 2.4's 9,535.2 um2, run r31). Nothing was tried to
+  keep the classes at less cost. By reasoning only: smaller rings save at
+  most a quarter of them, since one alert's list reaches about 650
+  commands; the history macros hold no spare depth for the classes of
+  commands without a record; so a mend needs storage outside flops or
+  another way to pair replays. The item stays open, and release 2.5 is not
+  closed while it is. The floorplan check reports it as UNMET for the
+  release's build folders and still fails it for any other floorplan. The
+  netlist also slows the flow: `make v2` took about 3 hours in run r32
+  (127 minutes to the flow's final database), where release 2.3's took
+  116.9 minutes in run r26.
 - The reference model keeps the class of every command for 4096 commands
   and knows it for a carried entry, so it never ends a pairing for a lost
   class; the RTL keeps 1024 by sequence and by drop number and the list's
@@ -157,6 +192,13 @@ command is `make ci`.
 - `retry_class_copy_banks` catches a bank of the list's class copy that is
   never loaded only because the simulator starts every flop at 0; with
   random start values a round would miss it about one time in four.
+  `retry_class_sweep`, which reads every entry of the class register
+  through the list's copy in both classes, should catch such a bank
+  whatever the start values, by reasoning only (not emulated). Within one
+  of its rounds every entry of one parity in a chunk of 32 has the same
+  class, so a fault that gives an entry the class of another entry of the
+  same chunk (an index decode off by two) shows only at a chunk's edge,
+  and it runs at one setting (WL 16, RETRY_GAP 8, rank 0, bank 5).
   `retry_tail_ring` fills every entry of the ring of dropped commands with
   a WR, so it catches an entry stuck at "not a WR" but not one stuck at
   "WR", and its last WR is stored only because its burst arrives about nine
@@ -224,6 +266,18 @@ command is `make ci`.
 - The SRAM timing views are typical only, so every figure that touches the
   macros (SRAM paths, the SRAM group's hold, the macros' power and drop) is
   an estimate.
+- On release 2.5's RTL, sign-off's mutant check in `.ci/run` on commit
+  3e18908 caught 29 of 30 mutants and 15 of 20 in control logic. Besides
+  the five survivors named below, it left the class register's bank 4
+  entry 46 with its write enable inverted (control logic), which no case
+  then caught. `retry_class_sweep` catches it and every other single entry
+  of the register inverted or stuck, in scratch copies of the RTL (its
+  commit message lists the failing rounds), and in `.ci/run` on commit
+  2a5d323 the check caught it: 29 of 30, 16 of 20 in control logic, with
+  the five survivors below left. An earlier run of the check, on commit
+  759f70c with the same RTL, named two other survivors in the class
+  storage, which `retry_class_copy_banks` and `retry_tail_ring` catch; why
+  its survivors differed was not traced.
 - A mutant survives sign-off's function check on the RTL of releases 2.2
   and 2.3 (bit 7 of the write queue's third offset register
   `u_wrinj.after_offset_q` stuck at 1; 28 of 30 caught, 16 of 20 in control

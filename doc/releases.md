@@ -13,7 +13,7 @@ rebuilds and signs off releases 1.0 to 2.0.
 
 | Release | Commit | What it is | Sign-off configuration | Build folder | Run |
 |---|---|---|---|---|---|
-| 2.5 | none yet (RTL of 3c6b7e9) | The RTL with the classes of entries without a record kept for 1024 commands and with the list, and the write store's whole flags, through release 2.4's flow from its own synthesis and floorplan; no layout finished | `signoff/ddr5_einj_v2_5.toml` | `build/ddr5_einj_v2_5_flow/`, `build/ddr5_einj_v2_5/` | r29 to r32 |
+| 2.5 | 1f8f1b0 (not closed) | The RTL with the classes of entries without a record kept for 1024 commands and with the list, and the write store's whole flags, through release 2.4's flow from its own synthesis and floorplan, with tree pads above late registers taken out and shift-mode hold repaired in the clock trim; not closed (69.8% of the core) | `signoff/ddr5_einj_v2_5.toml` | `build/ddr5_einj_v2_5_flow/`, `build/ddr5_einj_v2_5/` | r29 to r32 |
 | 2.4 | b1133b1 | The RTL with the class of entries without a record (64 kept), through release 2.3's flow from its own synthesis and floorplan; not closed (351.0 ps of insertion) | `signoff/ddr5_einj_v2_4.toml` | `build/ddr5_einj_v2_4_flow/`, `build/ddr5_einj_v2_4/` | r28 |
 | 2.3 | e54424d | The RTL with the carried tail's write replays and runs, and RETRY_DATA's devices at an overlap, mended, through release 2.2's flow from its own synthesis and floorplan, with the SRAM leads mended and the decode group trimmed | `signoff/ddr5_einj_v2_3.toml` | `build/ddr5_einj_v2_3_flow/`, `build/ddr5_einj_v2_3/` | r24 to r27 |
 | 2.2 | 3a8de02 | The RTL with six repairs of the 2.1 repairs through release 2.1's flow from its own synthesis and floorplan, with overshooting tree pads taken out again | `signoff/ddr5_einj_v2_2.toml` | `build/ddr5_einj_v2_2_flow/`, `build/ddr5_einj_v2_2/` | r22, r23 |
@@ -45,13 +45,27 @@ outcomes). The class register and the ring sit in banks of 128 on coarse
 gates of their own on the retry unit's clock, and so does the list's copy,
 which loads in the cycle after a build from new drops. The clock tree stage
 also moves, in a second pass, a gate whose latest register lies more than
-15 ps past the body target to an earlier tap.
+15 ps past the body target to an earlier tap. The clock trim on the routed
+database takes out the tree's delay buffer nearest above each register
+later than 345 ps at SS, where the skew allows (33 in run r32, from 355.6
+ps to 343.1 ps at the latest), and repairs hold in shift mode as well as
+in func mode before its routing.
 
-No layout of release 2.5 has finished at this commit, so it has no
-commit of its own as a release, no views and no sign-off, and it goes to
-no chip. Run r31 stopped after the flow's ECO routing when its session
-ended, and run r32 builds the same layout inputs again. Its netlist fills
-69.8% of the core, against 57.9% for release 2.3 (README, Open items).
+Run r32 built release 2.5 by `make v2` in a clean clone with an empty
+build folder (its views at commit 1f8f1b0) and ran `make signoff` on that
+build: SIGNOFF FAIL ddr5_einj-v2.5 on the release's two power goals
+alone (85.81 mW at full load against 85.5 mW, standard cells 33.31 mW
+against 33.0 mW), with every other check passed (setup +6.5 ps at SS, hold
++0.5 ps, DRC, LVS, drop, frozen pins and outline, rebuilt views, bench,
+coverage, mutants), and the own cell report failed on utilization, so
+release 2.5 has no RELEASE SIGNOFF PASS. The own clock report passes (343.1 ps at SS).
+The netlist fills 69.8% of the core at the floorplan and 68.5% of the
+free core in the final database, against the specification's 54% and the
+own cell report's 62%, so release 2.5 is not closed and goes to no chip
+(README, Open items). No `make signoff` from a clean checkout with an
+empty build folder was run for it. The records are
+`runs/r31_release_2_5.rst` (the mends, their cases and the first build,
+stopped) and `runs/r32_release_2_5.rst` (layout, trim and sign-off).
 
 ## Release 2.4
 
