@@ -96,6 +96,7 @@ last closed release, stand in the release notes and in run r26's record.
 | Clock-pin slew at TT | at most 60 ps | 50.1 ps over 17,083 clock pins |
 | Hold buffers | under 8% of cell area | 1.64% (3,301 buffers, 240.6 um2), of which 601 on scan shift-in, 2,396 on data, 301 on SRAM inputs and 3 on other pins |
 | SLVT share | at most 35% of cells | 7.2% |
+| Idle power | at most 15% of full load | 4.2% (1.378 against 32.690 mW of standard cells, `scripts/idle_power`) |
 | Static IR drop | at most 3% per rail | 1.86% on VDD and 1.49% on VSS at full load (sign-off) |
 | DRC, LVS, routing | clean | DRC clean, LVS with no short or open, 0 routing violations |
 | Pins and outline | those of release 2.2 | frozen ports, pins, pin order and outline against release 2.2's frame, 4 of 4; abstract's 987 pins and outline equal to release 2.3's (`make lef-compare`, LEF COMPARE PASS) |
@@ -105,9 +106,9 @@ The own scripts on run r32's build: the clock report passed at SS, TT
 and FF, the cell report failed on utilization alone, and the floorplan
 check (with its one unmet target), path report, port arcs, view and
 abstract checks, LEF comparison, four-state runs, gating check and scan
-shift passed. The idle power run had not ended when this was written, so
-the specification's idle-power target (at most 15% of full load) has no
-release 2.5 figure (release 2.3: 3.9%). The cell report's bad input did
+shift passed, and the idle power run gave IDLE POWER PASS (standard cells
+1.378 mW idle against 32.690 mW at full load, 4.2%, limit 15%; release
+2.3: 3.9%). The cell report's bad input did
 not fail three of its items on this netlist until commit 2a5d323 (run
 r32's record); `make check-scripts` was not run again with that mend.
 
@@ -149,8 +150,8 @@ command is `make ci`.
 - No one `make signoff` from a clean checkout with an empty build folder
   was run for release 2.5. Run r32 committed its views between `make v2`
   and `make signoff`, and made the clock trim twice in its build folder;
-  the idle power run, the rest of the bad inputs and the post steps of
-  its `make signoff` had not ended when it landed.
+  the rest of the bad inputs and the post steps of its `make signoff` had
+  not ended when it landed.
 - Requirement 6 holds for release 2.5 with 6.9 ps to spare at SS (343.1
   ps, own clock report in run r32) only because the clock trim takes out
   33 of the tree's pads on the routed database: on the flow's final
